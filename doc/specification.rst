@@ -1,0 +1,429 @@
+=========================
+alruba-fin specification
+=========================
+
+alruba-fin finishes a routed IHP SG13G2 block of up to 35,000 cells. It reads
+the database that detailed routing and extraction left (we call it R0), repairs
+antenna violations, doubles single vias, places density fill, and keeps
+sign-off timing in both modes and at both corners where routing left it. It
+writes the finished block, a change list that replays on a fresh copy of R0,
+and a report.
+
+The tool is written in Python and Tcl. The core (rules, via choice, antenna
+model, fill, timing cost) runs in an ordinary Python 3.11 interpreter with
+OR-Tools. Everything that touches the database runs inside ``openroad -python``
+or ``openroad`` Tcl, in separate processes, and talks to the core through the
+files described here. All coordinates in these files are integer database
+units (1,000 per micron on SG13G2) unless a key ends in ``_um``.
+
+Normal operation
+================
+
+``alruba-fin run CONFIG`` runs these steps in this order:
+
+1. Snapshot. The routed database is exported to a snapshot folder and its
+   fingerprint is taken. Every input is checked first (see `Errors`_).
+2. Reference timing. The four views (two modes, slow and fast corner) are
+   timed on R0 with its own SPEF. This is the reference for the guard.
+3. Antenna repair. Violations found by our calculator are repaired with a
+   jumper or a diode. All repairs route in one scratch routing session in
+   which every other net is held as special wiring. After the session every
+   net's wiring is compared with its state before, every target net and every
+   net that moved without being a target is checked again, and target nets
+   that still fail get one more small session (diode first) before the via
+   step. Nothing routes after this step.
+4. Via doubling. Single vias on signal and clock nets that are neither
+   dont-touch nor fixed get a second cut where the joint choice allows it.
+5. Fill. Every layer that the density deck measures and R0 leaves short is
+   filled to its target.
+6. Timing guard. The edited block is extracted and timed in the four views and
+   edits are undone, in the order given by their summed cost, until the guard
+   bars hold or three rounds or the time limit have passed.
+7. Write. The final change list is replayed on a fresh copy of R0, and that
+   copy is written as database, DEF and GDS. The report is written last.
+
+The order is justified in the report with the run's own figures (vias given up
+for antenna headroom, jumpers that took a via site, fill moved out of
+keep-outs).
+
+``alruba-fin replay CHANGES DB --out FOLDER`` applies a change list to a fresh
+copy of the block it was made on and writes the same three layout files. It
+refuses a database whose fingerprint differs from the change list's header.
+``run`` writes its own outputs through the same replay code, so a replay on
+another copy of R0 gives the same database.
+
+Inputs
+======
+
+The block settings file is TOML. Relative paths count from the folder of the
+file; ``$PDK_ROOT``, ``$FLOW_HOME`` and other environment variables are
+expanded.
+
+.. list-table:: Block settings
+   :header-rows: 1
+
+   * - Key
+     - Meaning
+   * - ``[block] kit``
+     - Must be ``ihp-sg13g2``. Any other kit is refused.
+   * - ``[block] rules``
+     - Kit rule file (default ``kit/ihp-sg13g2.toml`` of the tool).
+   * - ``[block] database``
+     - The routed database (R0). It is only read.
+   * - ``[block] tech_lef``, ``cell_lef``
+     - LEF files used for GDS writing and the scratch routing session.
+   * - ``[block] cell_gds``
+     - GDS of the cells and macros, merged into the written GDS and measured
+       for density.
+   * - ``[block] layer_map``
+     - KLayout technology file (``.lyt``) with its layer map, as the flow uses.
+   * - ``[[corner]]``
+     - ``name``, ``role`` (``slow`` or ``fast``), ``liberty`` (list), ``spef``
+       (R0's parasitics at this corner), ``rcx_rules`` and ``rc``
+       (``max`` at slow, ``min`` at fast). Exactly one slow and one fast corner.
+   * - ``[[mode]]``
+     - ``name``, ``sdc`` (list), ``vars`` (environment for the SDC). At least
+       one mode.
+   * - ``[edit] dont_touch``
+     - Glob patterns of net names that are never edited. Nets with wire type
+       ``FIXED`` or ``COVER`` and special nets are never edited either.
+   * - ``[edit] steps``
+     - Subset of ``antenna``, ``vias``, ``fill``, ``guard``. An empty list
+       passes R0 through the tool unchanged; the no-edit rerun spread is
+       measured this way.
+   * - ``[edit] time_limit_min``
+     - Wall-time limit of the run (default 30).
+   * - ``[edit] workers``, ``seed``
+     - CP-SAT workers and seed (defaults 8 and 1). The change list does not
+       depend on either.
+   * - ``[output] folder``
+     - Output folder. It must not exist or must be empty, and it must not hold
+       any input.
+
+Outputs
+=======
+
+.. list-table:: Output folder
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``6_final.odb``, ``6_final.def``, ``6_final.gds``
+     - The finished block (replay of ``changes.jsonl`` on a fresh copy of R0)
+   * - ``changes.jsonl``
+     - The final change list
+   * - ``report.json``, ``report.txt``
+     - The report
+   * - ``snapshot/``
+     - The snapshot of R0
+   * - ``timing/``
+     - Per-view timing of R0 and of each guard round
+   * - ``logs/``
+     - Tool logs
+
+Snapshot
+========
+
+The exporter (``alruba_fin/odb/export.py``, run by ``openroad -python``)
+writes a folder. JSON files hold one object; ``.jsonl`` files hold one object
+per line, sorted by name, so that two exports of the same database are equal
+byte for byte. A rectangle is ``[x1, y1, x2, y2]`` with ``x1 < x2`` and
+``y1 < y2``; a layer shape is ``[layer, x1, y1, x2, y2]``.
+
+.. list-table:: Snapshot files
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``meta.json``
+     - ``format`` (``alruba-fin-snapshot``), ``version`` (1), ``block``,
+       ``fingerprint``, ``dbu_per_micron``, ``die``, ``core``, ``site``
+       (name, width, height), ``rows`` (name, origin, orientation, site
+       count), ``layers`` (name, type ``ROUTING``/``CUT``/``MASTERSLICE``,
+       routing level, direction ``H``/``V``, pitch, width)
+   * - ``vias.json``
+     - Every via definition used by a signal net, by name: ``kind``
+       (``tech`` or ``block``), ``cut_layer``, ``bottom``, ``top``, ``cuts``
+       (number of cut shapes) and ``shapes`` (layer shapes relative to the
+       via origin)
+   * - ``masters.json``
+     - Every master by name: ``class`` (LEF class), ``width``, ``height``,
+       ``filler`` (a ``CORE SPACER`` or a flow fill cell), ``sites``, and
+       ``pins`` by name with ``direction``, ``use``, ``shapes`` (relative,
+       unrotated), ``gate_area_um2`` and ``diff_area_um2`` per layer from the
+       LEF antenna data
+   * - ``insts.jsonl``
+     - ``name``, ``master``, ``origin``, ``orient``, ``status``, ``bbox``,
+       ``dont_touch``, ``pins`` (pin name to absolute layer shapes) and
+       ``obstructions`` (absolute layer shapes, macros and cells alike)
+   * - ``nets.jsonl``
+     - ``name``, ``type`` (``SIGNAL``, ``CLOCK``, ``POWER``, ``GROUND``,
+       ``RESET``, ``ANALOG``, ``TIEOFF``, ``SCAN``), ``special``,
+       ``dont_touch``, ``wire_type``, ``terms`` (``[inst, pin]`` or
+       ``["PIN", name]``), ``wire`` (the wire as operations, below),
+       ``shapes`` (absolute layer shapes of every wire segment and via) and
+       ``vias`` (each via of the wire: ``op`` index of its via operation,
+       ``name``, ``x``, ``y``, ``cut_layer``, ``cuts``)
+   * - ``special.jsonl``
+     - Supply and other special wiring: ``net`` and absolute ``shapes``
+   * - ``bterms.jsonl``
+     - Block pins: ``name``, ``net``, ``shapes``
+   * - ``fills.jsonl``
+     - Existing fill shapes, ``[layer, x1, y1, x2, y2]`` a line
+   * - ``blockages.jsonl``
+     - Routing and placement blockages
+
+Wire operations
+---------------
+
+A net's wire is the operation stream of OpenDB's wire decoder, one JSON array
+per operation, in order. The first element names the operation; the rest are
+its arguments. Junction numbers refer to the point index that the encoder
+returns, which equals the decoder's index when the stream is re-encoded in the
+same order.
+
+.. list-table:: Wire operations
+   :header-rows: 1
+
+   * - Operation
+     - Arguments
+   * - ``PATH``
+     - layer, wire type
+   * - ``JUNCTION``
+     - junction number, layer, wire type
+   * - ``SHORT``
+     - junction number, layer, wire type
+   * - ``VWIRE``
+     - junction number, layer, wire type
+   * - ``POINT``
+     - x, y
+   * - ``POINT_EXT``
+     - x, y, extension
+   * - ``VIA``
+     - block via name
+   * - ``TECH_VIA``
+     - tech via name
+   * - ``RECT``
+     - dx1, dy1, dx2, dy2 (patch relative to the last point)
+   * - ``ITERM``
+     - instance, pin
+   * - ``BTERM``
+     - pin name
+   * - ``RULE``
+     - non-default rule name
+
+Fingerprint
+-----------
+
+The fingerprint is ``sha256:`` and the hex digest of a canonical text: the
+block name, the die area, one line per instance (name, master, origin,
+orientation, status) in name order, and one line per net (name, type, the
+wire operations as JSON) in name order, then one line per fill shape. It is
+computed by the same function in the exporter and in ``replay``.
+
+Timing views
+------------
+
+``alruba_fin/odb/timing.tcl`` times one view (a mode at a corner) in its own
+``openroad`` process: both Liberty sets are not loaded together, clocks are
+propagated, cells and nets get 5% early and late derates, and parasitics come
+from the SPEF given (R0) or from OpenRCX with the corner's rules and RC
+(edited block). It writes ``timing/ROUND/VIEW.json``:
+
+.. list-table:: Timing view file
+   :header-rows: 1
+
+   * - Key
+     - Content
+   * - ``view``, ``mode``, ``corner``
+     - Names
+   * - ``period_ns``
+     - Period of the first clock
+   * - ``setup_wns_ns``, ``setup_tns_ns``, ``hold_wns_ns``, ``hold_tns_ns``
+     - Worst and total negative slack (0 when met); ``setup_worst_ns`` and
+       ``hold_worst_ns`` carry the signed worst slack
+   * - ``nets``
+     - Net name to ``[setup_slack_ns, hold_slack_ns, cap_ff, driver_pin]``;
+       a clock net carries the worst launch and capture slack of its sinks
+   * - ``endpoints``
+     - ``[pin, setup_slack_ns, hold_slack_ns]`` for every endpoint within the
+       guard band of zero, with the nets of its worst path
+
+Kit rule file
+=============
+
+``kit/ihp-sg13g2.toml`` holds every rule that the core checks. Each rule is a
+table with ``value`` (microns or a ratio), ``rule`` (the rule's name in the
+kit's design rules, such as ``V2.b``) and ``source`` (the document and
+section, or the technology LEF statement, that it comes from). The file has
+these groups:
+
+.. list-table:: Kit rule groups
+   :header-rows: 1
+
+   * - Group
+     - Rules
+   * - ``[cut.LAYER]``
+     - ``width``, ``space``, ``adjacent_space`` with ``adjacent_cuts`` and
+       ``adjacent_within`` (the LEF ``ADJACENTCUTS`` rule), ``array_space``
+       (Vn.b1), ``enclosure_below``, ``enclosure_above``, ``endcap``
+       (Vn.c1), ``resistance_ohm``, ``pitch`` (cut width plus space)
+   * - ``[metal.LAYER]``
+     - ``direction``, ``width``, ``min_area_um2``, ``min_step``, the
+       spacing table (``spacing_widths``, ``spacing_prl``, ``spacing``)
+   * - ``[antenna]``
+     - cumulative metal area ratio, cut area ratio, the diode allowance
+       (piecewise-linear), the diode cell and its size in sites, the jumper
+       margin
+   * - ``[density.LAYER]``
+     - ``window_um``, ``step_um``, ``window_min``, ``window_max``,
+       ``block_min``, ``block_max`` (fractions), as the kit's density deck
+       checks them
+   * - ``[fill.metal]``, ``[fill.topmetal]``
+     - Fill tile rules: width and length bounds, space between tiles, space
+       to other metal
+
+Rules are classed by how many new shapes it takes to break them. A rule of
+one new shape against the layout filters candidates, a rule of two new shapes
+is a conflict edge, and a rule that needs three or more shapes (the
+``ADJACENTCUTS`` rule, the array rule, a net's antenna headroom, a window's
+density) is a linear constraint.
+
+Change list
+===========
+
+``changes.jsonl`` is JSON Lines. The first line is the header; every other
+line is one change, applied in file order.
+
+.. list-table:: Header
+   :header-rows: 1
+
+   * - Key
+     - Content
+   * - ``record``
+     - ``header``
+   * - ``format``, ``version``
+     - ``alruba-fin-changes``, 1
+   * - ``block``, ``fingerprint``
+     - Block name and fingerprint of the database the list was made on
+   * - ``kit``, ``dbu_per_micron``, ``tool``
+     - ``ihp-sg13g2``, 1000, tool version
+
+.. list-table:: Change records
+   :header-rows: 1
+
+   * - ``record``
+     - Keys and effect
+   * - ``diode``
+     - ``inst``, ``master``, ``origin``, ``orient``, ``net``, ``pin``,
+       ``replaces`` (filler instances removed) and ``fillers`` (filler
+       instances added in the sites left over, each with ``inst``,
+       ``master``, ``origin``, ``orient``). No other cell moves.
+   * - ``wiring``
+     - ``net``, ``reason`` (``jumper`` or ``diode``), ``wire`` (the net's new
+       wire operations, which replace its wire whole)
+   * - ``via``
+     - ``net``, ``at`` (via origin), ``old`` (via name), ``direction``
+       (``E``, ``W``, ``N``, ``S``), ``new`` (a block via: ``name``,
+       ``cut_layer``, ``bottom``, ``top`` and relative ``shapes`` with both
+       cuts and the extended enclosures). The via operation at ``at`` in the
+       net's wire is pointed at the new via; the wire is otherwise unchanged.
+   * - ``fill``
+     - ``layer`` and ``rects``; written as fill shapes in the database
+   * - ``gds_fill``
+     - ``layer`` and ``rects``; front-end fill written into the GDS alone
+
+Replay checks each record against the database before it changes anything: a
+via record whose via is missing, a diode over a non-filler cell or a wiring
+record for a dont-touch net stops the replay with an error and nothing is
+written.
+
+Report
+======
+
+``report.json`` holds the figures and ``report.txt`` shows the same in text.
+
+.. list-table:: Report sections
+   :header-rows: 1
+
+   * - Key
+     - Content
+   * - ``inputs``
+     - Block, fingerprint, settings file, modes and corners
+   * - ``order``
+     - The step order and the figures that support it
+   * - ``steps``
+     - Each step's name and wall time in seconds
+   * - ``antenna``
+     - Violations before and after, repairs (net, gate, method, ratio
+       before and after), moved nets that were not targets and their
+       re-check, and each violation left alone with its cause
+   * - ``vias``
+     - Single vias on editable signal and clock nets, candidates, doubled
+       vias, vias given up for timing and for antenna headroom, CP-SAT
+       components (count, largest, timed out with gap), and each single via
+       left alone with its reason for each direction (the rule and the other
+       shape, the via that won the site, the headroom or slack, the
+       dont-touch flag)
+   * - ``fill``
+     - For each layer the block density before and after, its target, and
+       each window still short with the cause
+   * - ``timing``
+     - For each view, setup and hold WNS and TNS of R0 and of the finished
+       block, the guard's rounds and what each undid, and the TNS change by
+       kind of edit
+
+Errors
+======
+
+Bad or unsupported input stops the tool before anything is written, with one
+line that names the file and the fault, and exit status 2:
+
+* another kit than ``ihp-sg13g2``, or a kit rule file that lacks a rule;
+* a missing corner, mode, Liberty, SDC or SPEF file, or two corners of one
+  role;
+* a database with unplaced cells, unrouted or open signal nets;
+* a SPEF whose design name or net names do not match the database;
+* an output folder that is not empty or that holds an input;
+* for ``replay``, a change list whose fingerprint, block or format differs
+  from the database and format given, or a record that does not apply.
+
+A crash or a time-out inside a step stops the run with exit status 1 and
+writes no layout.
+
+Bars
+====
+
+The bars are the requirements' and are judged by other tools, on the
+finished block, in fresh processes.
+
+.. list-table:: Bars
+   :header-rows: 1
+
+   * - Bar
+     - Value
+     - Judged by
+   * - Vias
+     - second cuts on R0's single vias of signal nets at least 1.05 times the
+       coordinate-order script's count on the same block
+     - ``flow/scripts/count_vias.py`` on both written databases
+   * - Antennas
+     - zero violations, apart from a few listed as unfixable with cause
+     - the kit's KLayout antenna deck, signoff's antenna check
+   * - Fill
+     - zero density violations in any window or block-wide
+     - signoff's decks with the kit's density rules
+   * - Timing
+     - setup WNS and TNS within 2% of the period of R0, hold no worse than
+       R0 beyond the spread of a rerun with no edits, in both modes at both
+       corners
+     - signoff's timing
+   * - Area
+     - added cell area under 2%, legal placement, logic equal
+     - signoff's placement and equiv
+   * - Run time
+     - 30 minutes a block (aim)
+     - wall time of ``alruba-fin run``
+
+The guard aims at half of the timing bar (1% of the period) and keeps the
+other half for the difference between its own extraction and sign-off's.
