@@ -245,9 +245,14 @@ from the SPEF given (R0) or from OpenRCX with the corner's rules and RC
    * - ``nets``
      - Net name to ``[setup_slack_ns, hold_slack_ns, cap_ff, driver_pin]``;
        a clock net carries the worst launch and capture slack of its sinks
+   * - ``setup_limit_ns``, ``hold_limit_ns``, ``band_ns``
+     - The guard's limits for this view and the band of zero slack in which
+       endpoints get a share of the budget
    * - ``endpoints``
-     - ``[pin, setup_slack_ns, hold_slack_ns]`` for every endpoint within the
-       guard band of zero, with the nets of its worst path
+     - ``[pin, setup_slack_ns, hold_slack_ns, paths]`` for every endpoint
+       within the band. ``paths`` holds, for ``setup`` and ``hold``, the data,
+       launch and capture nets of the endpoint's five worst paths and each
+       net's ``gap`` (its lead over the worst path)
 
 Kit rule file
 =============

@@ -1,0 +1,1608 @@
+"""Timing views, the delay cost of an edit, endpoint budgets and the timing guard."""
+
+import bisect
+import concurrent.futures
+import dataclasses
+import heapq
+import json
+import math
+import os
+import pathlib
+import re
+import subprocess
+import time
+
+from .context import StepError, StepResult
+
+DERATE = 0.05
+SETUP_CRITICAL = 0.10
+GUARD_SHARE = 0.01
+HOLD_TOLERANCE_NS = 1e-4
+NOMINAL_SLEW_NS = 0.1
+
+# An endpoint's worst path changes as soon as edits on it are undone, so each
+# endpoint in the band carries the nets of its few worst paths.
+PATHS_PER_ENDPOINT = 5
+
+# Per-micron wire capacitance (fF) and resistance (ohm) of a minimum-width
+# wire, from the flow's correlation of the ihp-sg13g2 platform (setRC.tcl).
+# That file gives Metal1 a placeholder capacitance, so Metal1 takes Metal2's.
+# The top metals are not in it and take Metal5's figures, which overstates them.
+WIRE_CAP_FF_PER_UM = {"Metal1": 0.169, "Metal2": 0.169, "Metal3": 0.183, "Metal4": 0.166,
+                      "Metal5": 0.0857, "TopMetal1": 0.0857, "TopMetal2": 0.0857}
+WIRE_OHM_PER_UM = {"Metal1": 8.55, "Metal2": 2.54, "Metal3": 1.54, "Metal4": 0.631,
+                   "Metal5": 0.684, "TopMetal1": 0.1, "TopMetal2": 0.1}
+METAL_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+CUT_OHM = 20.0
+
+# Capacitance of grounded fill to a wire: fF per um of facing run over the
+# space (same layer), per um2 of overlap (next layer), per um of run over one
+# plus the lateral distance (next layer, beside the tile) and per um2 of
+# overlap two layers away. Fitted to OpenRCX with the kit's rules on a routed
+# block that carried the stock density fill as grounded metal (correlation
+# 0.97 over the 439 nets it touched, total within 10%).
+FILL_SIDE = 0.017
+FILL_OVERLAP = 0.14
+FILL_FRINGE = 0.0105
+FILL_OVERLAP_TWO = 0.018
+COUPLING_REACH_UM = 6.0
+
+# Undo order of the guard
+UNDO_ORDER = {"fill": 0, "stub": 1, "cut": 2}
+
+# OpenRCX extracts net and special wiring only: database fill shapes change no
+# net's capacitance. The guard therefore times fill a second time as grounded
+# special wiring.
+EXTRACTOR_READS_FILL = False
+
+
+# Liberty
+
+_TOKEN = re.compile(r'/\*.*?\*/|"(?:[^"\\]|\\.)*"|\\[ \t]*\r?\n|[(){};:,]|[^\s(){};:,"]+', re.S)
+
+
+@dataclasses.dataclass
+class Group:
+    kind: str
+    args: list
+    attributes: dict = dataclasses.field(default_factory=dict)
+    groups: list = dataclasses.field(default_factory=list)
+
+    def all(self, kind):
+        return [group for group in self.groups if group.kind == kind]
+
+
+def _unquote(token):
+    return token[1:-1] if token.startswith('"') else token
+
+
+def parse_liberty(text):
+    tokens = [token for token in _TOKEN.findall(text) if not token.startswith(("/*", "\\"))]
+    root = Group("file", [])
+    stack = [root]
+    position = 0
+    count = len(tokens)
+    while position < count:
+        token = tokens[position]
+        if token == "}":
+            stack.pop()
+            if not stack:
+                raise ValueError("unbalanced braces")
+            position += 1
+            continue
+        if token == ";":
+            position += 1
+            continue
+        name = token
+        following = tokens[position + 1] if position + 1 < count else ""
+        if following == ":":
+            stack[-1].attributes[name] = _unquote(tokens[position + 2])
+            position += 3
+        elif following == "(":
+            end = tokens.index(")", position + 2)
+            args = [_unquote(item) for item in tokens[position + 2:end] if item != ","]
+            position = end + 1
+            if position < count and tokens[position] == "{":
+                group = Group(name, args)
+                stack[-1].groups.append(group)
+                stack.append(group)
+                position += 1
+            else:
+                stack[-1].attributes.setdefault(name, args)
+        else:
+            position += 1
+    return root
+
+
+def _numbers(items):
+    return [float(value) for item in items for value in item.replace(",", " ").split()]
+
+
+@dataclasses.dataclass
+class Table:
+    """A delay or slew table with its slew and load axes (either may be absent)."""
+
+    slews: list
+    loads: list
+    values: list  # [slew][load]
+
+    def load_slope(self, slew, load):
+        if len(self.loads) < 2:
+            return 0.0
+        row = _interpolate_rows(self.slews, self.values, slew)
+        index = min(max(bisect.bisect_right(self.loads, load) - 1, 0), len(self.loads) - 2)
+        return (row[index + 1] - row[index]) / (self.loads[index + 1] - self.loads[index])
+
+    def slew_slope(self, slew, load):
+        if len(self.slews) < 2:
+            return 0.0
+        index = min(max(bisect.bisect_right(self.slews, slew) - 1, 0), len(self.slews) - 2)
+        low = _interpolate(self.loads, self.values[index], load)
+        high = _interpolate(self.loads, self.values[index + 1], load)
+        return (high - low) / (self.slews[index + 1] - self.slews[index])
+
+
+def _interpolate(axis, values, x):
+    if len(axis) < 2:
+        return values[0]
+    index = min(max(bisect.bisect_right(axis, x) - 1, 0), len(axis) - 2)
+    share = (x - axis[index]) / (axis[index + 1] - axis[index])
+    return values[index] + share * (values[index + 1] - values[index])
+
+
+def _interpolate_rows(axis, rows, x):
+    if len(axis) < 2:
+        return rows[0]
+    index = min(max(bisect.bisect_right(axis, x) - 1, 0), len(axis) - 2)
+    share = (x - axis[index]) / (axis[index + 1] - axis[index])
+    return [low + share * (high - low) for low, high in zip(rows[index], rows[index + 1])]
+
+
+@dataclasses.dataclass
+class Arc:
+    related: str
+    delays: list
+    slews: list
+
+
+@dataclasses.dataclass
+class LibertyPin:
+    direction: str
+    capacitance: float
+    arcs: list = dataclasses.field(default_factory=list)
+
+
+DELAY_TYPES = ("combinational", "combinational_rise", "combinational_fall", "rising_edge",
+               "falling_edge", "three_state_enable", "three_state_disable", "clear", "preset")
+
+
+class Library:
+    """The cells of one corner's Liberty files, reduced to what the cost model reads."""
+
+    def __init__(self, paths):
+        self.cells = {}
+        for path in paths:
+            self._read(pathlib.Path(path))
+
+    def _read(self, path):
+        try:
+            root = parse_liberty(path.read_text(errors="replace"))
+        except (OSError, ValueError) as error:
+            raise StepError(f"{path}: cannot read Liberty ({error})")
+        libraries = root.all("library")
+        if not libraries:
+            raise StepError(f"{path}: no library group")
+        library = libraries[0]
+        time_unit = library.attributes.get("time_unit", "1ns")
+        time_scale = {"1ns": 1.0, "1ps": 1e-3, "10ps": 1e-2, "100ps": 0.1}.get(time_unit)
+        load_unit = library.attributes.get("capacitive_load_unit", ["1", "pf"])
+        load_scale = float(load_unit[0]) * {"pf": 1.0, "ff": 1e-3}.get(load_unit[1].lower(), 0.0)
+        if time_scale is None or not load_scale:
+            raise StepError(f"{path}: unsupported units {time_unit} {load_unit}")
+        templates = {}
+        for template in library.all("lu_table_template"):
+            variables = [template.attributes.get(f"variable_{i}", "") for i in (1, 2)]
+            indexes = [_numbers(template.attributes.get(f"index_{i}", [])) for i in (1, 2)]
+            templates[template.args[0] if template.args else ""] = (variables, indexes)
+        for cell in library.all("cell"):
+            pins = {}
+            for group in cell.all("pin"):
+                for name in group.args:
+                    pins[name] = self._pin(group, templates, time_scale, load_scale)
+            for bus in cell.all("bus"):
+                whole = self._pin(bus, templates, time_scale, load_scale)
+                for name in bus.args:
+                    pins[name] = whole
+                for group in bus.all("pin"):
+                    member = self._pin(group, templates, time_scale, load_scale, whole)
+                    for name in group.args:
+                        pins[name] = member
+            self.cells[cell.args[0]] = pins
+
+    def _pin(self, group, templates, time_scale, load_scale, bus=None):
+        direction = group.attributes.get("direction", bus.direction if bus else "")
+        if "capacitance" in group.attributes:
+            capacitance = float(group.attributes["capacitance"]) * load_scale
+        else:
+            capacitance = bus.capacitance if bus else 0.0
+        arcs = []
+        for timing in group.all("timing"):
+            if timing.attributes.get("timing_type", "combinational") not in DELAY_TYPES:
+                continue
+            delays = [self._table(table, templates, time_scale, load_scale)
+                      for kind in ("cell_rise", "cell_fall") for table in timing.all(kind)]
+            slews = [self._table(table, templates, time_scale, load_scale)
+                     for kind in ("rise_transition", "fall_transition") for table in timing.all(kind)]
+            for related in timing.attributes.get("related_pin", "").split():
+                arcs.append(Arc(related, [table for table in delays if table], [table for table in slews if table]))
+        return LibertyPin(direction, capacitance, arcs or (bus.arcs if bus else []))
+
+    @staticmethod
+    def _table(group, templates, time_scale, load_scale):
+        variables, indexes = templates.get(group.args[0] if group.args else "", (["", ""], [[], []]))
+        axes = [_numbers(group.attributes.get(f"index_{i}", [])) or indexes[i - 1] for i in (1, 2)]
+        values = [value * time_scale for value in _numbers(group.attributes.get("values", []))]
+        if not values:
+            return None
+        scales = [load_scale if "capacitance" in variable else time_scale for variable in variables]
+        axes = [[value * scale for value in axis] for axis, scale in zip(axes, scales)]
+        first, second = variables[0], variables[1] if axes[1] else ""
+        if not axes[0]:
+            slews, loads, rows = [0.0], [0.0], [values[:1]]
+        elif not axes[1]:
+            if "capacitance" in first:
+                slews, loads, rows = [0.0], axes[0], [values]
+            else:
+                slews, loads, rows = axes[0], [0.0], [[value] for value in values]
+        else:
+            width = len(axes[1])
+            rows = [values[i:i + width] for i in range(0, len(values), width)]
+            if "capacitance" in first and "transition" in second:
+                slews, loads, rows = axes[1], axes[0], [list(column) for column in zip(*rows)]
+            elif "transition" in first and "capacitance" in second:
+                slews, loads = axes[0], axes[1]
+            else:
+                return None
+        if len(rows) != len(slews) or any(len(row) != len(loads) for row in rows):
+            return None
+        return Table(slews, loads, rows)
+
+    def pin(self, cell, pin):
+        pins = self.cells.get(cell)
+        if pins is None:
+            return None
+        if pin in pins:
+            return pins[pin]
+        return pins.get(re.sub(r"\[\d+\]$", "", pin))
+
+    def drive(self, cell, pin, load_pf, slew_ns=NOMINAL_SLEW_NS):
+        """Delay and output slew per pF of load (kOhm), worst over the pin's arcs."""
+        found = self.pin(cell, pin)
+        if found is None or not found.arcs:
+            return None
+        delay = max((table.load_slope(slew_ns, load_pf) for arc in found.arcs for table in arc.delays), default=0.0)
+        slew = max((table.load_slope(slew_ns, load_pf) for arc in found.arcs for table in arc.slews), default=0.0)
+        return delay, slew
+
+    def slew_gain(self, cell, pin, load_pf=0.01, slew_ns=NOMINAL_SLEW_NS):
+        """Delay per ns of input slew of the arcs that start at an input pin."""
+        pins = self.cells.get(cell, {})
+        gains = [table.slew_slope(slew_ns, load_pf) for other in pins.values() for arc in other.arcs
+                 if arc.related == pin for table in arc.delays]
+        return max(gains, default=0.0)
+
+
+_LIBRARIES = {}
+
+
+def load_library(paths):
+    key = tuple(str(path) for path in paths)
+    if key not in _LIBRARIES:
+        _LIBRARIES[key] = Library(paths)
+    return _LIBRARIES[key]
+
+
+# Timing views
+
+@dataclasses.dataclass
+class Endpoint:
+    pin: str
+    setup: float
+    hold: float
+    paths: dict
+
+    def nets(self, check):
+        """Net name to role (data, launch, capture or common) on the worst path of a check."""
+        path = self.paths.get(check)
+        if not path:
+            return {}
+        roles = {}
+        launch = set(path.get("launch", ()))
+        capture = set(path.get("capture", ()))
+        for name in path.get("data", ()):
+            roles[name] = "data"
+        for name in launch | capture:
+            roles[name] = "common" if name in launch and name in capture else "launch" if name in launch else "capture"
+        return roles
+
+    def gaps(self, check):
+        """Net name to the lead (ns) of its best listed path over the worst, where it is not on the worst."""
+        return (self.paths.get(check) or {}).get("gap", {})
+
+
+@dataclasses.dataclass
+class View:
+    name: str
+    mode: str
+    corner: str
+    period_ns: float
+    setup_wns_ns: float
+    setup_tns_ns: float
+    hold_wns_ns: float
+    hold_tns_ns: float
+    setup_worst_ns: float
+    hold_worst_ns: float
+    band_ns: float
+    nets: dict
+    endpoints: list
+    setup_limit_ns: float = None
+    hold_limit_ns: float = None
+
+    def __post_init__(self):
+        if self.setup_limit_ns is None:
+            self.setup_limit_ns = max(self.band_ns, self.setup_worst_ns + self.band_ns)
+        if self.hold_limit_ns is None:
+            self.hold_limit_ns = max(self.band_ns, self.hold_worst_ns + self.band_ns)
+
+    def limit(self, check):
+        """Slack below which every endpoint of a check is listed."""
+        return self.setup_limit_ns if check == "setup" else self.hold_limit_ns
+
+    @classmethod
+    def load(cls, path):
+        path = pathlib.Path(path)
+        try:
+            data = json.loads(path.read_text())
+        except (OSError, ValueError) as error:
+            raise StepError(f"{path}: cannot read timing view ({error})")
+        missing = [key for key in ("view", "mode", "corner", "period_ns", "setup_tns_ns", "hold_tns_ns",
+                                   "setup_worst_ns", "hold_worst_ns", "nets", "endpoints") if key not in data]
+        if missing:
+            raise StepError(f"{path}: timing view lacks {', '.join(missing)}")
+        endpoints = [Endpoint(item[0], _slack(item[1]), _slack(item[2]), item[3] if len(item) > 3 else {})
+                     for item in data["endpoints"]]
+        return cls(data["view"], data["mode"], data["corner"], data["period_ns"],
+                   data.get("setup_wns_ns") or 0.0, data["setup_tns_ns"] or 0.0,
+                   data.get("hold_wns_ns") or 0.0, data["hold_tns_ns"] or 0.0,
+                   _slack(data["setup_worst_ns"]), _slack(data["hold_worst_ns"]),
+                   data.get("band_ns", SETUP_CRITICAL * data["period_ns"]), data["nets"], endpoints,
+                   data.get("setup_limit_ns"), data.get("hold_limit_ns"))
+
+    def endpoints_by_pin(self):
+        return {end.pin: end for end in self.endpoints}
+
+    def summary(self):
+        return {"setup_wns_ns": self.setup_wns_ns, "setup_tns_ns": self.setup_tns_ns,
+                "hold_wns_ns": self.hold_wns_ns, "hold_tns_ns": self.hold_tns_ns,
+                "setup_worst_ns": _finite(self.setup_worst_ns), "hold_worst_ns": _finite(self.hold_worst_ns)}
+
+
+def _slack(value):
+    return math.inf if value is None else float(value)
+
+
+def _finite(value):
+    return None if value is None or math.isinf(value) else round(value, 6)
+
+
+class TimingViews:
+    """The views of one timing round, by view name."""
+
+    def __init__(self, views):
+        self.views = dict(views)
+
+    @classmethod
+    def load(cls, folder):
+        folder = pathlib.Path(folder)
+        paths = sorted(folder.glob("*.json"))
+        if not paths:
+            raise StepError(f"{folder}: no timing views")
+        return cls({view.name: view for view in map(View.load, paths)})
+
+    def __iter__(self):
+        return iter(self.views.values())
+
+    def __getitem__(self, name):
+        return self.views[name]
+
+    def net_slack(self, net):
+        """Worst setup and hold slack of a net over all views (inf where unconstrained)."""
+        setup = hold = math.inf
+        for view in self:
+            entry = view.nets.get(net)
+            if entry:
+                setup = min(setup, _slack(entry[0]))
+                hold = min(hold, _slack(entry[1]))
+        return setup, hold
+
+    def setup_critical(self, fraction=SETUP_CRITICAL):
+        """Nets whose setup slack in some view is below a fraction of that view's period."""
+        found = set()
+        for view in self:
+            limit = fraction * view.period_ns
+            found.update(name for name, entry in view.nets.items()
+                         if entry[0] is not None and entry[0] < limit)
+        return found
+
+    def summary(self):
+        return {name: view.summary() for name, view in sorted(self.views.items())}
+
+
+# Snapshot access. The snapshot may hold objects or plain records.
+
+def _get(item, key, default=None):
+    if isinstance(item, dict):
+        return item.get(key, default)
+    return getattr(item, key, default)
+
+
+def _by_name(collection):
+    if collection is None:
+        return {}
+    if isinstance(collection, dict):
+        return collection
+    return {_get(item, "name"): item for item in collection}
+
+
+def _layer_shapes(shapes):
+    by_layer = {}
+    for shape in shapes or ():
+        by_layer.setdefault(shape[0], []).append(tuple(shape[1:5]))
+    return by_layer
+
+
+def _uncovered_area(rect, covers):
+    """Area of rect outside the union of covers, by splitting on their edges."""
+    x1, y1, x2, y2 = rect
+    inside = [(max(a, x1), max(b, y1), min(c, x2), min(d, y2)) for a, b, c, d in covers
+              if a < x2 and c > x1 and b < y2 and d > y1]
+    if not inside:
+        return (x2 - x1) * (y2 - y1)
+    xs = sorted({x1, x2, *(v for r in inside for v in (r[0], r[2]))})
+    ys = sorted({y1, y2, *(v for r in inside for v in (r[1], r[3]))})
+    area = 0
+    for left, right in zip(xs, xs[1:]):
+        for bottom, top in zip(ys, ys[1:]):
+            cx, cy = (left + right) / 2, (bottom + top) / 2
+            if not any(a <= cx <= c and b <= cy <= d for a, b, c, d in inside):
+                area += (right - left) * (top - bottom)
+    return area
+
+
+def wire_lengths(wire, vias=None):
+    """Length per layer (database units) and via count of a wire given as operations."""
+    lengths = {}
+    count = 0
+    layer = None
+    last = None
+    vias = vias or {}
+    for operation in wire or ():
+        kind = operation[0]
+        if kind in ("PATH", "JUNCTION", "SHORT", "VWIRE"):
+            layer = operation[2] if kind != "PATH" else operation[1]
+            last = None
+        elif kind in ("POINT", "POINT_EXT"):
+            point = (operation[1], operation[2])
+            if last is not None and layer is not None:
+                lengths[layer] = lengths.get(layer, 0) + abs(point[0] - last[0]) + abs(point[1] - last[1])
+            last = point
+        elif kind in ("VIA", "TECH_VIA"):
+            count += 1
+            definition = vias.get(operation[1])
+            if definition is not None:
+                bottom, top = _get(definition, "bottom"), _get(definition, "top")
+                layer = top if layer == bottom else bottom if layer == top else layer
+    return lengths, count
+
+
+def wire_rects(wire, widths, vias=None):
+    """Rectangles of a wire's segments and patches by layer, without its vias (database units)."""
+    rects = {}
+    layer = None
+    last = None
+    vias = vias or {}
+    for operation in wire or ():
+        kind = operation[0]
+        if kind in ("PATH", "JUNCTION", "SHORT", "VWIRE"):
+            layer = operation[1] if kind == "PATH" else operation[2]
+            last = None
+        elif kind in ("POINT", "POINT_EXT"):
+            point = (operation[1], operation[2])
+            half = widths.get(layer, 200) // 2
+            extension = operation[3] if kind == "POINT_EXT" else half
+            if last is not None and point != last and layer is not None:
+                (x1, y1), (x2, y2) = sorted([last, point])
+                if y1 == y2:
+                    rect = (x1 - extension, y1 - half, x2 + extension, y1 + half)
+                else:
+                    rect = (x1 - half, y1 - extension, x1 + half, y2 + extension)
+                rects.setdefault(layer, []).append(rect)
+            last = point
+        elif kind in ("VIA", "TECH_VIA"):
+            definition = vias.get(operation[1])
+            if definition is not None:
+                bottom, top = _get(definition, "bottom"), _get(definition, "top")
+                layer = top if layer == bottom else bottom if layer == top else layer
+        elif kind == "RECT" and last is not None and layer is not None:
+            x, y = last
+            rects.setdefault(layer, []).append((x + operation[1], y + operation[2], x + operation[3], y + operation[4]))
+    return rects
+
+
+# Cost model
+
+@dataclasses.dataclass
+class Edit:
+    """One piece of a change list, with the capacitance and series resistance it adds per net."""
+
+    kind: str  # fill, stub, cut, diode, jumper
+    record: int
+    part: int = None
+    caps: dict = dataclasses.field(default_factory=dict)  # net: fF
+    ohms: dict = dataclasses.field(default_factory=dict)  # net: ohm in series
+
+    @property
+    def undoable(self):
+        return self.kind in UNDO_ORDER
+
+    @property
+    def key(self):
+        return (self.record, self.part)
+
+    def nets(self):
+        return set(self.caps) | set(self.ohms)
+
+
+class CostModel:
+    """Delay change of an edit on its net at each corner.
+
+    For capacitance dC added to a net we take dt = (Rd + Rw/2) dC + G Sd dC, where
+    Rd and Sd are the slopes of the driver's delay and output slew over load
+    (Liberty, at the net's load and a nominal input slew), Rw is the net's wire
+    resistance and G the largest slope of the loads' delays over input slew.
+    A series resistance dR (a second cut takes 20 ohm to 10) gives
+    dt = dR C / 2, with C the net's load. Both get the late derate.
+    """
+
+    def __init__(self, libraries, snapshot=None, views=None, derate=DERATE, slew_ns=NOMINAL_SLEW_NS):
+        self.libraries = {corner: load_library(paths) for corner, paths in libraries.items()}
+        self.snapshot = snapshot
+        self.views = views
+        self.derate = derate
+        self.slew_ns = slew_ns
+        self.insts = _by_name(_get(snapshot, "insts")) if snapshot is not None else {}
+        self.nets = _by_name(_get(snapshot, "nets")) if snapshot is not None else {}
+        self.fallbacks = 0
+        self._drive = {}
+
+    def _view_entry(self, net, corner):
+        if self.views is None:
+            return None
+        for view in self.views:
+            if view.corner == corner and net in view.nets:
+                return view.nets[net]
+        return None
+
+    def _terms(self, net):
+        record = self.nets.get(net)
+        return _get(record, "terms", []) if record is not None else []
+
+    def _master(self, inst):
+        record = self.insts.get(inst)
+        return _get(record, "master") if record is not None else None
+
+    def wire_ohm(self, net):
+        record = self.nets.get(net)
+        if record is None:
+            return 0.0
+        dbu = _get(_get(self.snapshot, "meta", {}), "dbu_per_micron", 1000) or 1000
+        lengths, _ = wire_lengths(_get(record, "wire"))
+        return sum(length / dbu * WIRE_OHM_PER_UM.get(layer, 1.0) for layer, length in lengths.items())
+
+    def drive(self, net, corner):
+        """(driver kOhm, slew kOhm, load slew gain, load pF, wire kOhm) of a net at a corner."""
+        key = (net, corner)
+        if key in self._drive:
+            return self._drive[key]
+        library = self.libraries[corner]
+        entry = self._view_entry(net, corner)
+        load_pf = (entry[2] / 1000.0) if entry and entry[2] else None
+        driver = entry[3] if entry and len(entry) > 3 else ""
+        cell = pin = None
+        if driver and "/" in driver:
+            inst, pin = driver.rsplit("/", 1)
+            cell = self._master(inst)
+        gain = 0.0
+        pin_load = 0.0
+        for term in self._terms(net):
+            if term[0] == "PIN":
+                continue
+            master = self._master(term[0])
+            found = library.pin(master, term[1]) if master else None
+            if found is None:
+                continue
+            if found.direction == "output" and cell is None:
+                cell, pin = master, term[1]
+            elif found.direction != "output":
+                pin_load += found.capacitance
+                gain = max(gain, library.slew_gain(master, term[1], slew_ns=self.slew_ns))
+        if load_pf is None:
+            load_pf = pin_load
+        found = library.drive(cell, pin, load_pf, self.slew_ns) if cell else None
+        if found is None:
+            # An input port or a cell without arcs: a buffer of drive 1
+            self.fallbacks += 1
+            found = library.drive("sg13g2_buf_1", "X", load_pf, self.slew_ns) or (4.0, 8.0)
+        result = (found[0], found[1], gain, load_pf, self.wire_ohm(net) / 1000.0)
+        self._drive[key] = result
+        return result
+
+    def delay(self, net, added_cap_ff=0.0, series_ohm=0.0):
+        """Delay change (ns, positive is slower) of a net at every corner."""
+        result = {}
+        for corner in self.libraries:
+            driver, slew, gain, load_pf, wire = self.drive(net, corner)
+            cap = added_cap_ff / 1000.0
+            change = (driver + wire / 2) * cap + gain * slew * cap
+            change += series_ohm / 1000.0 * load_pf / 2
+            result[corner] = change * (1 + self.derate)
+        return result
+
+    def second_cut_delay(self, net, stub_um=None):
+        """A second cut: half the cut resistance, and the stub metal (um per layer) that it adds."""
+        cap = sum(wire_cap_ff(layer, length) for layer, length in (stub_um or {}).items())
+        return self.delay(net, cap, -CUT_OHM / 2)
+
+    def diode_delay(self, net, master="sg13g2_antennanp", pin="A"):
+        return self.delay(net, self.pin_cap_ff(master, pin))
+
+    def jumper_delay(self, net, added_um=None, removed_um=None, cuts=2):
+        """A jumper: metal added and removed (um per layer) and the cuts it puts in series."""
+        cap = sum(wire_cap_ff(layer, length) for layer, length in (added_um or {}).items())
+        cap -= sum(wire_cap_ff(layer, length) for layer, length in (removed_um or {}).items())
+        return self.delay(net, max(cap, 0.0), cuts * CUT_OHM)
+
+    @classmethod
+    def from_context(cls, context, views=None):
+        corners = corners_of(context.settings)
+        return cls({corner.name: corner.liberty for corner in corners}, context.snapshot,
+                   views if views is not None else context.reference)
+
+    def pin_cap_ff(self, master, pin):
+        caps = [library.pin(master, pin).capacitance for library in self.libraries.values()
+                if library.pin(master, pin) is not None]
+        return max(caps, default=0.0) * 1000.0
+
+
+def wire_cap_ff(layer, length_um):
+    return WIRE_CAP_FF_PER_UM.get(layer, WIRE_CAP_FF_PER_UM["Metal2"]) * length_um
+
+
+def coupling_cap_ff(wire_layer, wire, fill_layer, fill, dbu=1000):
+    """Capacitance that a grounded fill rectangle adds to a wire rectangle (fF)."""
+    if wire_layer not in METAL_ORDER or fill_layer not in METAL_ORDER:
+        return 0.0
+    gap = abs(METAL_ORDER.index(wire_layer) - METAL_ORDER.index(fill_layer))
+    overlap_x = (min(wire[2], fill[2]) - max(wire[0], fill[0])) / dbu
+    overlap_y = (min(wire[3], fill[3]) - max(wire[1], fill[1])) / dbu
+    if overlap_x > 0 and overlap_y > 0:
+        return {1: FILL_OVERLAP, 2: FILL_OVERLAP_TWO}.get(gap, 0.0) * overlap_x * overlap_y
+    if overlap_x > 0:
+        space, run = -overlap_y, overlap_x
+    elif overlap_y > 0:
+        space, run = -overlap_x, overlap_y
+    else:
+        return 0.0
+    if space > COUPLING_REACH_UM:
+        return 0.0
+    if gap == 0:
+        return FILL_SIDE * run / max(space, 0.05)
+    if gap == 1:
+        return FILL_FRINGE * run / (1.0 + space)
+    return 0.0
+
+
+class FillIndex:
+    """Fill rectangles of a change list in buckets, for the nets near each one."""
+
+    def __init__(self, records, bucket_um=10.0, dbu=1000):
+        self.dbu = dbu
+        self.bucket = int(bucket_um * dbu)
+        self.items = []
+        self.grid = {}
+        for index, record in enumerate(records):
+            if record.get("record") != "fill":
+                continue
+            for part, rect in enumerate(record["rects"]):
+                self.items.append((index, part, record["layer"], tuple(rect)))
+        for number, (_, _, layer, rect) in enumerate(self.items):
+            for key in self._keys(layer, rect, 0):
+                self.grid.setdefault(key, []).append(number)
+
+    def _keys(self, layer, rect, margin):
+        x1, y1, x2, y2 = rect[0] - margin, rect[1] - margin, rect[2] + margin, rect[3] + margin
+        for i in range(x1 // self.bucket, x2 // self.bucket + 1):
+            for j in range(y1 // self.bucket, y2 // self.bucket + 1):
+                yield (layer, i, j)
+
+    def near(self, shapes):
+        """(record, part) to added fF for the given wire shapes of one net."""
+        found = {}
+        margin = int(COUPLING_REACH_UM * self.dbu)
+        for shape in shapes:
+            layer = shape[0]
+            if layer not in METAL_ORDER:
+                continue
+            rect = tuple(shape[1:5])
+            position = METAL_ORDER.index(layer)
+            seen = set()
+            for other in METAL_ORDER[max(position - 2, 0):position + 3]:
+                for key in self._keys(other, rect, margin):
+                    for number in self.grid.get(key, ()):
+                        if number in seen:
+                            continue
+                        seen.add(number)
+                        record, part, fill_layer, fill = self.items[number]
+                        cap = coupling_cap_ff(layer, rect, fill_layer, fill, self.dbu)
+                        if cap > 0:
+                            found[(record, part)] = found.get((record, part), 0.0) + cap
+        return found
+
+
+def record_edits(records, snapshot, model=None, nets_of_interest=None):
+    """Break a change list into edits with their added capacitance and resistance.
+
+    Fill is attributed only to the nets of interest (all nets if None), since
+    finding the neighbours of every tile is the expensive part.
+    """
+    nets = _by_name(_get(snapshot, "nets"))
+    vias = _by_name(_get(snapshot, "vias")) if isinstance(_get(snapshot, "vias"), (list, tuple)) \
+        else (_get(snapshot, "vias") or {})
+    meta = _get(snapshot, "meta", {}) or {}
+    dbu = _get(meta, "dbu_per_micron", 1000) or 1000
+    widths = {_get(layer, "name"): (_get(layer, "width") or 200) / dbu for layer in _get(meta, "layers", []) or []}
+    dbu_widths = {name: int(round(width * dbu)) for name, width in widths.items()}
+    shapes_of = {}
+    wires_of = {}
+
+    def shapes(net):
+        if net not in shapes_of:
+            shapes_of[net] = _layer_shapes(_get(nets.get(net), "shapes", []) if net in nets else [])
+        return shapes_of[net]
+
+    def wires(net):
+        if net not in wires_of:
+            wires_of[net] = wire_rects(_get(nets.get(net), "wire", []) if net in nets else [], dbu_widths, vias)
+        return wires_of[net]
+
+    edits = []
+    for index, record in enumerate(records):
+        kind = record.get("record")
+        if kind == "via":
+            net = record["net"]
+            new = record["new"]
+            x, y = record["at"]
+            cut_layer = new.get("cut_layer")
+            old = vias.get(record["old"])
+            old_cuts = _get(old, "cuts", 1) or 1
+            new_cuts = sum(1 for shape in new["shapes"] if shape[0] == cut_layer) or 2
+            cap = 0.0
+            # The net's wire segments and the old via's own enclosures count as existing metal
+            existing = {layer: list(rects) for layer, rects in wires(net).items()}
+            for shape in _get(old, "shapes", []) or []:
+                existing.setdefault(shape[0], []).append((shape[1] + x, shape[2] + y, shape[3] + x, shape[4] + y))
+            for shape in new["shapes"]:
+                layer = shape[0]
+                if layer == cut_layer or layer not in METAL_ORDER:
+                    continue
+                rect = (shape[1] + x, shape[2] + y, shape[3] + x, shape[4] + y)
+                area = _uncovered_area(rect, existing.get(layer, ()))
+                width = widths.get(layer, 0.2) or 0.2
+                # Slivers below a tenth of a square are enclosure rounding
+                if area > 0.1 * (width * dbu) ** 2:
+                    cap += wire_cap_ff(layer, area / dbu / dbu / width)
+            ohm = CUT_OHM * (1.0 / new_cuts - 1.0 / old_cuts)
+            edits.append(Edit("stub" if cap > 0 else "cut", index, None, {net: cap} if cap else {}, {net: ohm}))
+        elif kind == "diode":
+            cap = model.pin_cap_ff(record["master"], record.get("pin", "A")) if model else 1.1
+            edits.append(Edit("diode", index, None, {record["net"]: cap}, {}))
+        elif kind == "wiring":
+            net = record["net"]
+            before, before_vias = wire_lengths(_get(nets.get(net), "wire", []), vias)
+            after, after_vias = wire_lengths(record["wire"], vias)
+            cap = sum(wire_cap_ff(layer, (after.get(layer, 0) - before.get(layer, 0)) / dbu)
+                      for layer in set(before) | set(after))
+            ohm = CUT_OHM * max(after_vias - before_vias, 0)
+            edits.append(Edit("jumper" if record.get("reason") == "jumper" else "diode", index, None,
+                              {net: max(cap, 0.0)}, {net: ohm}))
+    fills = FillIndex(records, dbu=dbu)
+    if fills.items:
+        by_key = {}
+        for net in (nets_of_interest if nets_of_interest is not None else nets):
+            if net not in nets:
+                continue
+            flat = [[layer, *rect] for layer, rects in shapes(net).items() for rect in rects]
+            for key, cap in fills.near(flat).items():
+                by_key.setdefault(key, {})[net] = cap
+        for (index, part), caps in sorted(by_key.items()):
+            edits.append(Edit("fill", index, part, caps, {}))
+    return edits
+
+
+# Budget
+
+class Budget:
+    """Endpoint shares of the guard's budget, charged by edits before they are made.
+
+    In each view the setup budget is a share of the period (half the bar),
+    split evenly over the endpoints within the band. An endpoint may also
+    spend its own positive slack. Hold gets no share: an endpoint may lose
+    only the slack it has above the reference's worst hold slack (or above
+    zero where that is negative). A net that is near critical but on no
+    endpoint's recorded path is held to its own slack, as a data net.
+    """
+
+    def __init__(self, views, model=None, share=GUARD_SHARE, derate=DERATE):
+        self.model = model
+        self.derate = derate
+        self.views = {}
+        for view in views:
+            self.views[view.name] = _ViewBudget(view, share)
+        self.refused = 0
+        self.charged = 0
+
+    @classmethod
+    def from_context(cls, context):
+        """The budget of a run on its reference views, with a cost model on its snapshot."""
+        if not isinstance(context.reference, TimingViews):
+            raise StepError("the run has no reference timing for the budget")
+        return cls(context.reference, CostModel.from_context(context))
+
+    def delays_by_view(self, delays):
+        """Expand {corner: ns} to {view: ns}; a dict keyed by view passes through."""
+        if set(delays) & set(self.views):
+            return delays
+        return {name: delays.get(budget.corner, 0.0) for name, budget in self.views.items()}
+
+    def cost(self, net, added_cap_ff=0.0, series_ohm=0.0):
+        if self.model is None:
+            raise StepError("the budget has no cost model")
+        return self.delays_by_view(self.model.delay(net, added_cap_ff, series_ohm))
+
+    def fits(self, net, delays):
+        delays = self.delays_by_view(delays)
+        return all(budget.fits(net, delays.get(name, 0.0)) for name, budget in self.views.items())
+
+    def try_charge(self, net, delays):
+        """Charge a delay change (ns, by view or by corner) on a net; False leaves the budget as it was."""
+        delays = self.delays_by_view(delays)
+        if not self.fits(net, delays):
+            self.refused += 1
+            return False
+        for name, budget in self.views.items():
+            budget.charge(net, delays.get(name, 0.0))
+        self.charged += 1
+        return True
+
+    def try_edit(self, net, added_cap_ff=0.0, series_ohm=0.0):
+        return self.try_charge(net, self.cost(net, added_cap_ff, series_ohm))
+
+    def headroom(self, net):
+        """Least remaining allowance (ns) for a slower and a faster net, by view."""
+        return {name: budget.headroom(net) for name, budget in self.views.items()}
+
+
+def _harm(check, role, delay, gap=0.0):
+    """Slack lost at an endpoint when a net of the given role gets slower by delay.
+
+    A net off the endpoint's worst path costs only what exceeds its path's
+    lead (gap), and gains the endpoint nothing.
+    """
+    if role == "common":
+        return 0.0
+    if check == "setup":
+        harm = delay if role in ("data", "launch") else -delay
+    else:
+        harm = -delay if role in ("data", "launch") else delay
+    return max(harm - gap, 0.0) if gap > 0 else harm
+
+
+class _ViewBudget:
+    def __init__(self, view, share):
+        self.corner = view.corner
+        bar = share * view.period_ns
+        band = view.band_ns
+        setup_floor = view.setup_worst_ns - bar if math.isfinite(view.setup_worst_ns) else -math.inf
+        hold_floor = max(view.hold_worst_ns, 0.0) if math.isfinite(view.hold_worst_ns) else 0.0
+        in_band = [end for end in view.endpoints if end.setup < band]
+        each = bar / len(in_band) if in_band else 0.0
+        self.left = []
+        self.roles = {}
+        for end in view.endpoints:
+            for check in ("setup", "hold"):
+                slack = end.setup if check == "setup" else end.hold
+                if math.isinf(slack):
+                    continue
+                if check == "setup":
+                    allowance = min(max(slack, 0.0) + each, slack - setup_floor)
+                else:
+                    allowance = slack - hold_floor
+                number = len(self.left)
+                self.left.append(max(allowance, 0.0))
+                gaps = end.gaps(check)
+                for net, role in end.nets(check).items():
+                    self.roles.setdefault(net, []).append((number, check, role, gaps.get(net, 0.0)))
+        for net, entry in view.nets.items():
+            if net in self.roles:
+                continue
+            setup, hold = _slack(entry[0]), _slack(entry[1])
+            for check, slack, floor in (("setup", setup, max(setup_floor, 0.0)), ("hold", hold, hold_floor)):
+                if slack < view.limit(check):
+                    number = len(self.left)
+                    self.left.append(max(slack - floor, 0.0))
+                    self.roles.setdefault(net, []).append((number, check, "data", 0.0))
+
+    def _costs(self, net, delay):
+        for number, check, role, gap in self.roles.get(net, ()):
+            harm = _harm(check, role, delay, gap)
+            if harm > 0:
+                yield number, harm
+
+    def fits(self, net, delay):
+        return all(self.left[number] >= harm for number, harm in self._costs(net, delay))
+
+    def charge(self, net, delay):
+        for number, harm in self._costs(net, delay):
+            self.left[number] -= harm
+
+    def headroom(self, net):
+        slower = faster = math.inf
+        for number, check, role, gap in self.roles.get(net, ()):
+            sign = _harm(check, role, 1.0)
+            if sign > 0:
+                slower = min(slower, self.left[number] + gap)
+            elif sign < 0:
+                faster = min(faster, self.left[number] + gap)
+        return slower, faster
+
+
+# Views of a database: extraction and timing processes
+
+# The kit ships one set of nominal OpenRCX rules. Sign-off spreads them by the
+# kit's other rule sets, 12% up at maximum RC and 12% down at minimum RC.
+RC_SPREAD = {"IHP_rcx_patterns.rules": {"max": 1.12, "min": 0.88}}
+
+
+@dataclasses.dataclass
+class Corner:
+    name: str
+    role: str
+    liberty: list
+    spef: str
+    rcx_rules: str
+    rc: str
+
+    @property
+    def cap_scale(self):
+        return RC_SPREAD.get(pathlib.Path(self.rcx_rules).name, {}).get(self.rc, 1.0)
+
+
+@dataclasses.dataclass
+class Mode:
+    name: str
+    sdc: list
+    vars: dict
+
+
+def corners_of(settings):
+    found = []
+    for item in _get(settings, "corners", None) or _get(settings, "corner", None) or []:
+        found.append(Corner(_get(item, "name"), _get(item, "role"), [str(path) for path in _get(item, "liberty")],
+                            str(_get(item, "spef") or ""), str(_get(item, "rcx_rules") or ""),
+                            _get(item, "rc") or ("max" if _get(item, "role") == "slow" else "min")))
+    if not found:
+        raise StepError("the settings name no corner")
+    return found
+
+
+def modes_of(settings):
+    found = []
+    for item in _get(settings, "modes", None) or _get(settings, "mode", None) or []:
+        found.append(Mode(_get(item, "name"), [str(path) for path in _get(item, "sdc")],
+                          {key: str(value) for key, value in (_get(item, "vars") or {}).items()}))
+    if not found:
+        raise StepError("the settings name no mode")
+    return found
+
+
+def cut_resistances(tech_lef):
+    """Ohms of each cut layer as the technology LEF states them."""
+    try:
+        text = re.sub(r"#.*", "", pathlib.Path(tech_lef).read_text())
+    except OSError as error:
+        raise StepError(f"{tech_lef}: cannot read ({error})")
+    found = {}
+    for name, body in re.findall(r"^\s*LAYER\s+(\S+)\s*\n(.*?)^\s*END\s+\1\b", text, re.M | re.S):
+        if re.search(r"^\s*TYPE\s+CUT\b", body, re.M):
+            stated = re.search(r"^\s*RESISTANCE\s+([\d.eE+-]+)", body, re.M)
+            if stated:
+                found[name] = float(stated.group(1))
+    return found
+
+
+def run_script(script, arguments, folder, name, timeout=None, binary="openroad"):
+    """Run a Tcl script of alruba_fin/odb with its arguments in a JSON file."""
+    folder = pathlib.Path(folder).resolve()
+    folder.mkdir(parents=True, exist_ok=True)
+    argument_file = folder / f"{name}.args.json"
+    argument_file.write_text(json.dumps(arguments, indent=1))
+    log = folder / f"{name}.log"
+    path = pathlib.Path(__file__).parent / "odb" / script
+    environment = dict(os.environ, ALRUBA_ARGS=str(argument_file))
+    with open(log, "w") as handle:
+        try:
+            done = subprocess.run([binary, "-exit", "-no_init", "-no_splash", str(path)], stdout=handle,
+                                  stderr=subprocess.STDOUT, timeout=timeout, env=environment)
+        except subprocess.TimeoutExpired:
+            raise StepError(f"{script} ({name}) timed out after {timeout} s, see {log}")
+    if done.returncode != 0:
+        raise StepError(f"{script} ({name}) failed with status {done.returncode}, see {log}")
+    return log
+
+
+def _parallel(jobs, workers):
+    """Run (function, args) pairs on threads; the first failure is raised after all have ended."""
+    results = []
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(workers, 1)) as pool:
+        futures = [pool.submit(function, *args) for function, args in jobs]
+        for future in futures:
+            try:
+                results.append(future.result())
+            except Exception as error:  # noqa: BLE001 - collected and raised below
+                results.append(error)
+    for result in results:
+        if isinstance(result, Exception):
+            raise result
+    return results
+
+
+def _absolute(path):
+    return str(pathlib.Path(path).resolve())
+
+
+def extract(database, corner, spef, work, cut_ohms, fill="extracted", timeout=None):
+    if not corner.rcx_rules:
+        raise StepError(f"corner {corner.name} has no rcx_rules")
+    arguments = {"database": _absolute(database), "rules": corner.rcx_rules, "spef": _absolute(spef),
+                 "cut_ohms": cut_ohms, "cap_scale": corner.cap_scale, "fill": fill}
+    run_script("extract.tcl", arguments, work, f"extract-{corner.name}-{fill}", timeout)
+    return spef
+
+
+def time_view(database, corner, mode, spef, output, work, root, band_fraction=SETUP_CRITICAL, derate=DERATE,
+              timeout=None):
+    arguments = {"database": _absolute(database), "liberty": corner.liberty,
+                 "spef": _absolute(spef) if spef else "", "sdc": [_absolute(path) for path in mode.sdc],
+                 "vars": mode.vars, "root": _absolute(root), "mode": mode.name,
+                 "corner": corner.name, "view": view_name(mode, corner), "derate": derate,
+                 "band_fraction": band_fraction, "paths_per_endpoint": PATHS_PER_ENDPOINT,
+                 "output": _absolute(output)}
+    output = pathlib.Path(output)
+    output.parent.mkdir(parents=True, exist_ok=True)
+    run_script("timing.tcl", arguments, work, f"timing-{output.stem}", timeout)
+    return View.load(output)
+
+
+def view_name(mode, corner):
+    return f"{mode.name}-{corner.name}"
+
+
+def time_database(database, corners, modes, folder, work, root, spefs=None, cut_ohms=None, fill="extracted",
+                  workers=4, timeout=None):
+    """Time every view of a database into folder, with the given SPEF per corner or with our own extraction."""
+    work = pathlib.Path(work)
+    work.mkdir(parents=True, exist_ok=True)
+    if spefs is None:
+        spefs = {corner.name: work / f"{corner.name}-{fill}.spef" for corner in corners}
+        _parallel([(extract, (database, corner, spefs[corner.name], work, cut_ohms or {}, fill, timeout))
+                   for corner in corners], workers)
+    views = _parallel([(time_view, (database, corner, mode, spefs[corner.name],
+                                    pathlib.Path(folder) / f"{view_name(mode, corner)}.json", work, root,
+                                    SETUP_CRITICAL, DERATE, timeout))
+                       for corner in corners for mode in modes], workers)
+    return TimingViews({view.name: view for view in views})
+
+
+# Guard
+
+MAX_ROUNDS = 3
+
+
+@dataclasses.dataclass
+class Miss:
+    view: str
+    check: str
+    worst_ns: float
+    worst_floor_ns: float
+    tns_ns: float
+    tns_floor_ns: float
+
+    def report(self):
+        return {"view": self.view, "check": self.check, "worst_ns": _finite(self.worst_ns),
+                "worst_floor_ns": _finite(self.worst_floor_ns), "tns_ns": round(self.tns_ns, 6),
+                "tns_floor_ns": round(self.tns_floor_ns, 6)}
+
+
+def view_misses(baseline, current, share=GUARD_SHARE):
+    """Views where the current block is past the guard's bars against the baseline."""
+    misses = []
+    for name, base in sorted(baseline.views.items()):
+        if name not in current.views:
+            raise StepError(f"view {name} was not timed")
+        now = current.views[name]
+        bar = share * base.period_ns
+        for check, worst, floor, tns, tns_floor in (
+                ("setup", now.setup_worst_ns, base.setup_worst_ns - bar, now.setup_tns_ns, base.setup_tns_ns - bar),
+                ("hold", now.hold_worst_ns, base.hold_worst_ns - HOLD_TOLERANCE_NS, now.hold_tns_ns,
+                 base.hold_tns_ns - HOLD_TOLERANCE_NS)):
+            if worst < floor or tns < tns_floor:
+                misses.append(Miss(name, check, worst, floor, tns, tns_floor))
+    return misses
+
+
+def merge_views(variants):
+    """The worse of several timings of the same views, endpoint by endpoint."""
+    variants = list(variants)
+    if len(variants) == 1:
+        return variants[0]
+    merged = {}
+    for name, first in variants[0].views.items():
+        views = [variant.views[name] for variant in variants]
+        nets = {}
+        for view in views:
+            for net, entry in view.nets.items():
+                old = nets.get(net)
+                if old is None:
+                    nets[net] = list(entry)
+                else:
+                    old[0] = _lesser(old[0], entry[0])
+                    old[1] = _lesser(old[1], entry[1])
+                    old[2] = max(old[2] or 0.0, entry[2] or 0.0)
+        ends = {}
+        for view in views:
+            for end in view.endpoints:
+                old = ends.get(end.pin)
+                if old is None:
+                    ends[end.pin] = Endpoint(end.pin, end.setup, end.hold, dict(end.paths))
+                    continue
+                if end.setup < old.setup and "setup" in end.paths:
+                    old.paths["setup"] = end.paths["setup"]
+                if end.hold < old.hold and "hold" in end.paths:
+                    old.paths["hold"] = end.paths["hold"]
+                old.setup = min(old.setup, end.setup)
+                old.hold = min(old.hold, end.hold)
+        merged[name] = View(name, first.mode, first.corner, first.period_ns,
+                            min(view.setup_wns_ns for view in views), min(view.setup_tns_ns for view in views),
+                            min(view.hold_wns_ns for view in views), min(view.hold_tns_ns for view in views),
+                            min(view.setup_worst_ns for view in views), min(view.hold_worst_ns for view in views),
+                            first.band_ns, nets, [ends[pin] for pin in sorted(ends)],
+                            min(view.setup_limit_ns for view in views), min(view.hold_limit_ns for view in views))
+    return TimingViews(merged)
+
+
+def _lesser(a, b):
+    if a is None:
+        return b
+    if b is None:
+        return a
+    return min(a, b)
+
+
+def _check_slack(end, check):
+    return end.setup if check == "setup" else end.hold
+
+
+# OpenRCX gives a via's enclosures no capacitance (a doubled Via2 with both
+# enclosures extended measured the same net capacitance and 10 ohm less), so
+# in extracted timing a second cut shows only its resistance.
+EXTRACTED_CAP_KINDS = ("fill", "diode", "jumper")
+
+
+class _Harms:
+    """Slack that each edit takes from each endpoint of one view and check, as extraction sees it."""
+
+    def __init__(self, view, check, ends, edits, model, cap_factor):
+        self.by_edit = {}
+        corner = view.corner
+        roles = {}
+        for number, end in enumerate(ends):
+            gaps = end.gaps(check)
+            for net, role in end.nets(check).items():
+                roles.setdefault(net, []).append((number, role, gaps.get(net, 0.0)))
+        for edit in edits:
+            harms = {}
+            seen = edit.kind in EXTRACTED_CAP_KINDS
+            for net in edit.nets():
+                if net not in roles:
+                    continue
+                cap = edit.caps.get(net, 0.0) * cap_factor.get(net, 1.0) if seen else 0.0
+                delay = model.delay(net, cap, edit.ohms.get(net, 0.0))[corner]
+                for number, role, gap in roles[net]:
+                    harms[number] = harms.get(number, 0.0) + _harm(check, role, delay, gap)
+            if harms:
+                self.by_edit[edit.key] = harms
+
+
+def _cap_factors(baseline_view, current_view, edits):
+    """Measured over estimated added capacitance of each edited net, at most one.
+
+    A net that measures more than the model gives it has neighbours that the
+    model did not place, and undoing the ones it did place will not recover
+    the rest, so the ratio is not allowed to grow the edits' harm.
+    """
+    estimated = {}
+    for edit in edits:
+        if edit.kind not in EXTRACTED_CAP_KINDS:
+            continue
+        for net, cap in edit.caps.items():
+            estimated[net] = estimated.get(net, 0.0) + cap
+    factors = {}
+    for net, cap in estimated.items():
+        before, after = baseline_view.nets.get(net), current_view.nets.get(net)
+        if cap > 0 and before and after and before[2] is not None and after[2] is not None:
+            factors[net] = min(max((after[2] - before[2]) / cap, 0.0), 1.0)
+    return factors
+
+
+def plan_undo(misses, baseline, current, edits, model, margin=0.2, recovery=1.0):
+    """Edits to undo so that every missed view meets its bars again, by the cost model's estimate.
+
+    Edits are ranked by their summed harm over the failing endpoints of the
+    view. A setup miss undoes fill first, then stubs, then second cuts. A hold
+    miss first undoes edits on the capture clock branch of a failing endpoint,
+    never fill next to one of their data paths, which would speed the data up.
+    """
+    chosen = {}
+    details = []
+    for miss in misses:
+        base, now = baseline[miss.view], current[miss.view]
+        check = miss.check
+        bar = GUARD_SHARE * base.period_ns
+        goal_worst = miss.worst_floor_ns + (margin * bar if check == "setup" else 1e-3)
+        goal_tns = min(miss.tns_floor_ns + (margin * bar if check == "setup" else 1e-3), 0.0)
+        ends = [end for end in now.endpoints if not math.isinf(_check_slack(end, check))]
+        failing = [number for number, end in enumerate(ends)
+                   if _check_slack(end, check) < max(0.0, goal_worst)]
+        if not failing:
+            details.append({**miss.report(), "undone": 0, "note": "no failing endpoint is listed"})
+            continue
+        failing_ends = [ends[number] for number in failing]
+        candidates = [edit for edit in edits if edit.undoable and edit.key not in chosen]
+        harms = _Harms(now, check, failing_ends, candidates + [e for e in edits if e.key in chosen],
+                       model, _cap_factors(base, now, edits))
+        base_slack = {end.pin: _check_slack(end, check) for end in base.endpoints}
+        # Where the model claims more than the endpoints lost, its harms are
+        # scaled down. They are never scaled up: what the model cannot place
+        # is better met by undoing more of what it can.
+        observed = sum(base_slack.get(end.pin, base.limit(check)) - _check_slack(end, check) for end in failing_ends)
+        estimated = sum(harm for edit_harms in harms.by_edit.values() for harm in edit_harms.values())
+        scale = min(max(observed / estimated, 0.5), 1.0) if estimated > 0 and observed > 0 else 1.0
+        scale *= recovery
+        slack = [_check_slack(end, check) for end in failing_ends]
+        offset = miss.tns_ns - sum(min(value, 0.0) for value in slack)
+
+        # Edits already chosen by another view count first
+        for key, edit_harms in harms.by_edit.items():
+            if key in chosen:
+                for number, harm in edit_harms.items():
+                    slack[number] += harm * scale
+
+        clock_side = {net for end in failing_ends for net, role in end.nets(check).items() if role == "capture"}
+        data_side = {net for end in failing_ends for net, role in end.nets(check).items()
+                     if role in ("data", "launch")}
+        ranked = []
+        for edit in candidates:
+            edit_harms = harms.by_edit.get(edit.key)
+            if not edit_harms:
+                continue
+            total = sum(edit_harms.values())
+            if total <= 0:
+                continue
+            if check == "hold":
+                if edit.kind == "fill" and edit.nets() & data_side:
+                    continue
+                rank = 0 if edit.nets() & clock_side else 1 + UNDO_ORDER[edit.kind]
+            else:
+                rank = UNDO_ORDER[edit.kind]
+            ranked.append((rank, -total, edit.key, edit))
+        ranked.sort(key=lambda item: item[:3])
+
+        tns = offset + sum(min(value, 0.0) for value in slack)
+        heap = [(value, number) for number, value in enumerate(slack)]
+        heapq.heapify(heap)
+
+        def met():
+            while heap[0][0] != slack[heap[0][1]]:
+                heapq.heappop(heap)
+            return heap[0][0] >= goal_worst and tns >= goal_tns
+
+        count = 0
+        for _, _, key, edit in ranked:
+            if met():
+                break
+            chosen[key] = edit
+            count += 1
+            for number, harm in harms.by_edit[key].items():
+                old = slack[number]
+                slack[number] = old + harm * scale
+                tns += min(slack[number], 0.0) - min(old, 0.0)
+                heapq.heappush(heap, (slack[number], number))
+        details.append({**miss.report(), "failing_endpoints": len(failing_ends), "candidates": len(ranked),
+                        "undone": count, "scale": round(scale, 3), "estimate_met": met()})
+    return list(chosen.values()), details
+
+
+def apply_undo(records, undo):
+    """The change list without the undone edits; fill records lose only the undone rectangles."""
+    drop = {edit.record for edit in undo if edit.part is None}
+    parts = {}
+    for edit in undo:
+        if edit.part is not None:
+            parts.setdefault(edit.record, set()).add(edit.part)
+    kept = []
+    for index, record in enumerate(records):
+        if index in drop:
+            continue
+        if index in parts:
+            rects = [rect for part, rect in enumerate(record["rects"]) if part not in parts[index]]
+            if not rects:
+                continue
+            record = dict(record, rects=rects)
+        kept.append(record)
+    return kept
+
+
+def tns_by_kind(baseline, current, edits, model):
+    """Setup TNS change of each view, shared out over the kinds of edit on each endpoint's paths.
+
+    An endpoint's loss goes to the kinds that the model says slowed it, its
+    gain to those that sped it up, and the rest is unexplained.
+    """
+    result = {}
+    for name, base in sorted(baseline.views.items()):
+        now = current[name]
+        base_slack = {end.pin: end.setup for end in base.endpoints}
+        ends = [end for end in now.endpoints if min(end.setup, base_slack.get(end.pin, 0.0)) < 0]
+        harms = _Harms(now, "setup", ends, edits, model, _cap_factors(base, now, edits))
+        kinds = {edit.key: edit.kind for edit in edits}
+        by_end = {}
+        for key, edit_harms in harms.by_edit.items():
+            for number, harm in edit_harms.items():
+                shares = by_end.setdefault(number, {})
+                shares[kinds[key]] = shares.get(kinds[key], 0.0) + harm
+        totals = {}
+        for number, end in enumerate(ends):
+            lost = min(end.setup, 0.0) - min(base_slack.get(end.pin, 0.0), 0.0)
+            if lost == 0:
+                continue
+            sign = 1.0 if lost < 0 else -1.0
+            shares = {kind: harm * sign for kind, harm in by_end.get(number, {}).items() if harm * sign > 0}
+            whole = sum(shares.values())
+            if not whole:
+                shares, whole = {"unexplained": 1.0}, 1.0
+            for kind, share in shares.items():
+                totals[kind] = totals.get(kind, 0.0) + lost * share / whole
+        result[name] = {"measured_ns": round(now.setup_tns_ns - base.setup_tns_ns, 6),
+                        **{kind: round(value, 6) for kind, value in sorted(totals.items())}}
+    return result
+
+
+def _edit_counts(edits):
+    counts = {}
+    for edit in edits:
+        counts[edit.kind] = counts.get(edit.kind, 0) + 1
+    return counts
+
+
+def _interesting_nets(current, misses=None):
+    """Nets on the recorded paths of the endpoints that fail a missed view, or of every negative endpoint."""
+    nets = set()
+    checks = [(miss.view, miss.check, max(miss.worst_floor_ns, 0.0)) for miss in misses] if misses is not None \
+        else [(name, check, 0.0) for name in current.views for check in ("setup", "hold")]
+    for name, check, limit in checks:
+        for end in current[name].endpoints:
+            if _check_slack(end, check) < limit:
+                nets.update(end.nets(check))
+    return nets
+
+
+def _settings_value(settings, *names):
+    for name in names:
+        value = _get(settings, name)
+        if value is not None:
+            return value
+    return None
+
+
+def _root(settings, modes):
+    """Folder the SDC files are sourced from: the settings file's, else the first SDC's."""
+    root = _settings_value(settings, "root", "folder")
+    if root is None:
+        path = _settings_value(settings, "path", "source")
+        sdc = [file for mode in modes for file in mode.sdc]
+        root = pathlib.Path(path).parent if path else pathlib.Path(sdc[0]).parent if sdc else pathlib.Path.cwd()
+    return pathlib.Path(root)
+
+
+def _timing_folder(context):
+    """The run's timing/ folder, where the views of every round are kept."""
+    folder = getattr(context, "timing_folder", None)
+    return pathlib.Path(folder) if folder else pathlib.Path(context.workdir) / "timing"
+
+
+def _inputs(context):
+    settings = context.settings
+    corners, modes = corners_of(settings), modes_of(settings)
+    tech_lef = _settings_value(settings, "tech_lef")
+    block = _get(settings, "block")
+    if tech_lef is None and block is not None:
+        tech_lef = _get(block, "tech_lef")
+    if not tech_lef:
+        raise StepError("the settings give no tech_lef, so the cut resistances are unknown")
+    database = _settings_value(settings, "database") or (_get(block, "database") if block is not None else None)
+    # One openroad process a view, two variants at most, within the machine's cores
+    workers = _settings_value(settings, "timing_workers") or min(2 * len(corners) * len(modes), os.cpu_count() or 4, 8)
+    return corners, modes, cut_resistances(tech_lef), database, int(workers)
+
+
+def time_reference(context):
+    """Time R0 in every view with its own SPEF (the reference), and with our extraction (the guard's baseline).
+
+    Both go under the run's timing folder, as reference/ and r0/.
+    """
+    corners, modes, cut_ohms, database, workers = _inputs(context)
+    if not database:
+        raise StepError("the settings name no database")
+    missing = [corner.name for corner in corners if not corner.spef]
+    if missing:
+        raise StepError(f"corner {missing[0]} has no SPEF for the reference timing")
+    folder = _timing_folder(context)
+    work = pathlib.Path(context.workdir) / "timing"
+    root = _root(context.settings, modes)
+    spefs = {corner.name: corner.spef for corner in corners}
+    reference, _ = _parallel([
+        (time_database, (database, corners, modes, folder / "reference", work / "reference", root, spefs, cut_ohms,
+                         "extracted", max(workers // 2, 1), _timeout(context))),
+        (time_database, (database, corners, modes, folder / "r0", work / "r0", root, None, cut_ohms, "extracted",
+                         max(workers // 2, 1), _timeout(context)))], 2)
+    return reference
+
+
+def _timeout(context):
+    left = context.seconds_left() if hasattr(context, "seconds_left") else None
+    return max(int(left), 60) if left is not None else None
+
+
+def _baseline(context, corners, modes, cut_ohms, database, workers):
+    """R0 as the guard times the edited block; R0's own fill, if any, is timed grounded too."""
+    folder = _timing_folder(context) / "r0"
+    fills = bool(_get(context.snapshot, "fills"))
+    if folder.is_dir() and any(folder.glob("*.json")):
+        variants = [TimingViews.load(folder)]
+        if fills and not EXTRACTOR_READS_FILL:
+            grounded = folder.with_name("r0-fill")
+            variants.append(TimingViews.load(grounded) if grounded.is_dir() else
+                            time_database(database, corners, modes, grounded, pathlib.Path(context.workdir) / "r0-fill",
+                                          _root(context.settings, modes), None, cut_ohms, "grounded", workers,
+                                          _timeout(context)))
+        return merge_views(variants)
+    variants = _time_round(database, corners, modes, folder, pathlib.Path(context.workdir) / "r0",
+                           _root(context.settings, modes), cut_ohms, fills, workers, _timeout(context))
+    return merge_views(variants.values())
+
+
+def _time_round(database, corners, modes, folder, work, root, cut_ohms, fills, workers, timeout):
+    """Time a database as extracted and, where it has fill that OpenRCX would not see, with the fill grounded."""
+    variants = {"extracted": (folder, work, "extracted")}
+    if fills and not EXTRACTOR_READS_FILL:
+        variants["grounded fill"] = (folder.with_name(folder.name + "-fill"), work.with_name(work.name + "-fill"),
+                                     "grounded")
+    share = max(workers // len(variants), 1)
+    timed = _parallel([(time_database, (database, corners, modes, target, scratch, root, None, cut_ohms, fill,
+                                        share, timeout))
+                       for target, scratch, fill in variants.values()], len(variants))
+    return dict(zip(variants, timed))
+
+
+def _refill(context, records, undo):
+    """Fill again away from the nets that lost fill, where the fill step offers it."""
+    taken = [edit for edit in undo if edit.kind == "fill"]
+    if not taken:
+        return records, None
+    try:
+        from . import fill
+    except ImportError:
+        return records, "fill step not available"
+    refill = getattr(fill, "refill", None)
+    if refill is None:
+        return records, "not refilled: the fill step has no refill"
+    avoid = set().union(*(edit.nets() for edit in taken))
+    return refill(context, records, avoid), "refilled"
+
+
+def guard(context):
+    """Extract and time the edited block, and undo edits where a view misses the guard's bars."""
+    started = time.monotonic()
+    corners, modes, cut_ohms, database, workers = _inputs(context)
+    writer = getattr(context, "scratch_database", None)
+    if writer is None:
+        raise StepError("the run gives the guard no scratch database writer")
+    folder = _timing_folder(context)
+    work = pathlib.Path(context.workdir)
+    root = _root(context.settings, modes)
+    baseline = _baseline(context, corners, modes, cut_ohms, database, workers)
+    reference = context.reference if isinstance(context.reference, TimingViews) else baseline
+    model = CostModel({corner.name: corner.liberty for corner in corners}, context.snapshot, reference)
+    records = list(context.records)
+    rounds = []
+    current = None
+    undone_total = {}
+    last = None
+    for number in range(1, MAX_ROUNDS + 1):
+        round_started = time.monotonic()
+        if last is not None and context.seconds_left() < 1.2 * last:
+            rounds.append({"round": number, "stopped": "time limit, the last undo is not timed"})
+            break
+        name = f"round{number}"
+        database_now = writer(records, work / name)
+        fills = any(record.get("record") == "fill" for record in records) or bool(_get(context.snapshot, "fills"))
+        variants = _time_round(database_now, corners, modes, folder / name, work / name, root, cut_ohms, fills,
+                               workers, _timeout(context))
+        current = merge_views(variants.values())
+        misses = view_misses(baseline, current)
+        entry = {"round": number, "views": {variant: views.summary() for variant, views in variants.items()},
+                 "misses": [miss.report() for miss in misses]}
+        rounds.append(entry)
+        last = time.monotonic() - round_started
+        if not misses or number == MAX_ROUNDS:
+            entry["seconds"] = round(last, 1)
+            break
+        edits = record_edits(records, context.snapshot, model, _interesting_nets(current, misses))
+        # An undo recovers less than the model claims for it, since the
+        # endpoints' next paths take over, so we plan for three quarters.
+        undo, details = plan_undo(misses, baseline, current, edits, model, margin=0.25 * number, recovery=0.75)
+        entry["plan"] = details
+        entry["undone"] = _edit_counts(undo)
+        for kind, count in entry["undone"].items():
+            undone_total[kind] = undone_total.get(kind, 0) + count
+        if not undo:
+            entry["stopped"] = "no edit left to undo"
+            entry["seconds"] = round(time.monotonic() - round_started, 1)
+            break
+        records = apply_undo(records, undo)
+        records, refill = _refill(context, records, undo)
+        if refill:
+            entry["refill"] = refill
+        entry["seconds"] = round(time.monotonic() - round_started, 1)
+        last = time.monotonic() - round_started
+    report = {"rounds": rounds, "undone": undone_total, "views": {},
+              "fill_seen_by_extractor": EXTRACTOR_READS_FILL}
+    if current is not None:
+        final_edits = record_edits(records, context.snapshot, model, _interesting_nets(current))
+        report["tns_change_by_kind"] = tns_by_kind(baseline, current, final_edits, model)
+        report["still_over"] = [miss.report() for miss in view_misses(baseline, current)]
+        for name in sorted(baseline.views):
+            report["views"][name] = {"reference": reference[name].summary() if name in reference.views else None,
+                                     "baseline": baseline[name].summary(), "final": current[name].summary()}
+    report["cost_model_fallbacks"] = model.fallbacks
+    return StepResult(records=records, report=report, seconds=time.monotonic() - started)
