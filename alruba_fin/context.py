@@ -10,6 +10,14 @@ class StepError(RuntimeError):
     pass
 
 
+class InputError(Exception):
+    """Bad or unsupported input: one line naming the file and the fault."""
+
+
+INPUT_ERROR_STATUS = 2
+INPUT_ERROR_MARK = "INPUT ERROR: "
+
+
 @dataclasses.dataclass
 class StepResult:
     records: list = dataclasses.field(default_factory=list)
@@ -25,13 +33,17 @@ class OpenRoad:
         self.binary = binary
         self.count = 0
 
+    def log_path(self, stem):
+        """Next numbered log file of the run."""
+        self.log_folder.mkdir(parents=True, exist_ok=True)
+        self.count += 1
+        return self.log_folder / f"{self.count:02d}_{stem}.log"
+
     def run(self, script, args=(), timeout=None, python=None, env=None):
         script = pathlib.Path(__file__).parent / "odb" / script
         if python is None:
             python = script.suffix == ".py"
-        self.log_folder.mkdir(parents=True, exist_ok=True)
-        self.count += 1
-        log = self.log_folder / f"{self.count:02d}_{script.stem}.log"
+        log = self.log_path(script.stem)
         if python:
             command = [self.binary, "-python", "-exit", "-no_init", "-no_splash",
                        str(script), *map(str, args)]
@@ -43,6 +55,12 @@ class OpenRoad:
                                       timeout=timeout, env=env)
             except subprocess.TimeoutExpired:
                 raise StepError(f"{script.name} timed out after {timeout} s, see {log}")
+        if done.returncode == INPUT_ERROR_STATUS:
+            faults = [line[len(INPUT_ERROR_MARK):].strip()
+                      for line in log.read_text(errors="replace").splitlines()
+                      if line.startswith(INPUT_ERROR_MARK)]
+            if faults:
+                raise InputError(faults[-1])
         if done.returncode != 0:
             raise StepError(f"{script.name} failed with status {done.returncode}, see {log}")
         return log
@@ -58,6 +76,10 @@ class Context:
     openroad: OpenRoad
     deadline: float
     records: list = dataclasses.field(default_factory=list)
+    # The run's timing/ folder, and a writer that replays records on a scratch
+    # copy of R0: scratch_database(records, folder, gds=False) -> database path
+    timing_folder: pathlib.Path = None
+    scratch_database: object = None
 
     def seconds_left(self):
         return self.deadline - time.monotonic()

@@ -1,0 +1,120 @@
+"""Change list records, header and files."""
+
+import copy
+import json
+
+import pytest
+
+from alruba_fin import changes
+
+FINGERPRINT = "sha256:" + "0" * 64
+DOUBLE_VIA2 = [["Metal2", -105, -145, 515, 145], ["Metal3", -145, -100, 555, 100],
+               ["Via2", -95, -95, 95, 95], ["Via2", 315, -95, 505, 95]]
+
+
+def sample_records():
+    return [
+        changes.diode_record("ANTENNA_0", "sg13g2_antennanp", (960, 0), "R0", "n1", "A",
+                             ["FILLER_5", "FILLER_7"],
+                             [{"inst": "FILLER_T0", "master": "sg13g2_fill_1",
+                               "origin": (2400, 0), "orient": "R0"}]),
+        changes.wiring_record("n1", "jumper", [["PATH", "Metal2", "ROUTED"], ["POINT", 0, 0],
+                                               ["POINT", 0, 900], ["TECH_VIA", "Via2_YX"],
+                                               ["POINT", 400, 900]]),
+        changes.via_record("n1", (0, 900), "Via2_YX", "E", "Via2_YX_E", "Via2", "Metal2",
+                           "Metal3", DOUBLE_VIA2),
+        changes.fill_record("Metal5", [[0, 0, 5000, 5000]]),
+        changes.gds_fill_record("Activ", [[0, 0, 4000, 4000]]),
+    ]
+
+
+def test_records_round_trip(tmp_path):
+    path = tmp_path / "changes.jsonl"
+    head = changes.header("blk", FINGERPRINT)
+    changes.write_changes(path, head, sample_records())
+    read_head, records = changes.read_changes(path)
+    assert read_head == head
+    assert records == json.loads(json.dumps(sample_records()))
+    assert changes.count_by_kind(records) == {"diode": 1, "wiring": 1, "via": 1, "fill": 1,
+                                              "gds_fill": 1}
+
+
+def test_written_text_is_canonical(tmp_path):
+    first, second = tmp_path / "a.jsonl", tmp_path / "b.jsonl"
+    changes.write_changes(first, changes.header("blk", FINGERPRINT), sample_records())
+    changes.write_changes(second, changes.header("blk", FINGERPRINT), sample_records())
+    assert first.read_bytes() == second.read_bytes()
+
+
+def broken(index, change):
+    records = sample_records()
+    change(records[index])
+    return records[index]
+
+
+@pytest.mark.parametrize("index, change, fault", [
+    (0, lambda record: record.update(replaces=[]), "replaces"),
+    (0, lambda record: record.update(orient="N"), "orientation"),
+    (0, lambda record: record.update(origin=[0.5, 0]), "origin"),
+    (1, lambda record: record.update(reason="timing"), "reason"),
+    (1, lambda record: record["wire"].append(["POINT", 1]), "bad arguments"),
+    (1, lambda record: record["wire"].insert(0, ["POINT", 0, 0]), "begin with a path"),
+    (1, lambda record: record["wire"][0].__setitem__(2, "WOBBLY"), "wire type"),
+    (2, lambda record: record.update(direction="NE"), "direction"),
+    (2, lambda record: record["new"].update(shapes=DOUBLE_VIA2[:3]), "cut"),
+    (2, lambda record: record["new"]["shapes"].__setitem__(0, ["Metal2", 5, 0, 5, 10]), "empty"),
+    (3, lambda record: record.update(rects=[]), "no rects"),
+    (4, lambda record: record.update(record="paint"), "unknown record"),
+])
+def test_malformed_records_are_refused(index, change, fault):
+    record = broken(index, change)
+    with pytest.raises(changes.ChangeError, match=fault):
+        changes.check_record(record)
+
+
+def test_good_records_pass_the_check():
+    for record in sample_records():
+        changes.check_record(copy.deepcopy(record))
+
+
+def test_read_names_file_and_line(tmp_path):
+    path = tmp_path / "changes.jsonl"
+    changes.write_changes(path, changes.header("blk", FINGERPRINT), sample_records())
+    lines = path.read_text().splitlines()
+    record = json.loads(lines[3])
+    record["direction"] = "UP"
+    lines[3] = json.dumps(record)
+    path.write_text("\n".join(lines) + "\n")
+    with pytest.raises(changes.ChangeError, match=r"changes.jsonl:4: direction"):
+        changes.read_changes(path)
+
+
+@pytest.mark.parametrize("key, value", [("format", "other-changes"), ("version", 2),
+                                        ("kit", "sky130"), ("fingerprint", "md5:00"),
+                                        ("record", "via")])
+def test_bad_header_is_refused(tmp_path, key, value):
+    path = tmp_path / "changes.jsonl"
+    head = changes.header("blk", FINGERPRINT)
+    head[key] = value
+    path.write_text(json.dumps(head) + "\n")
+    with pytest.raises(changes.ChangeError, match=r"changes.jsonl:1"):
+        changes.read_changes(path)
+
+
+def test_not_json_and_empty_are_refused(tmp_path):
+    path = tmp_path / "changes.jsonl"
+    path.write_text(json.dumps(changes.header("blk", FINGERPRINT)) + "\n{not json\n")
+    with pytest.raises(changes.ChangeError, match=r":2: not JSON"):
+        changes.read_changes(path)
+    path.write_text("")
+    with pytest.raises(changes.ChangeError, match="empty"):
+        changes.read_changes(path)
+
+
+def test_write_refuses_a_bad_record(tmp_path):
+    records = sample_records()
+    records[2]["direction"] = "X"
+    with pytest.raises(changes.ChangeError, match="record 4"):
+        changes.write_changes(tmp_path / "changes.jsonl", changes.header("blk", FINGERPRINT),
+                              records)
+    assert not (tmp_path / "changes.jsonl").exists()
