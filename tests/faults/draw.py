@@ -7,6 +7,7 @@ import csv
 import os
 import pathlib
 import random
+import shutil
 import subprocess
 import sys
 import tempfile
@@ -165,6 +166,7 @@ def trace_tests(jobs):
 
     with concurrent.futures.ThreadPoolExecutor(jobs) as pool:
         results = list(pool.map(run, tests))
+    shutil.rmtree(base, ignore_errors=True)
     for test, status, seconds, seen in results:
         print(f"traced {test}: exit {status}, {seconds:.1f} s, {len(seen)} lines")
         if status:
@@ -221,7 +223,8 @@ def choose_check(name, number, traces):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--python", type=int, default=0, help="rows to draw from alruba_fin")
-    parser.add_argument("--settings", type=int, default=0, help="rows to draw from constraints and flow settings")
+    parser.add_argument("--settings", type=int, default=0,
+                        help="rows to draw from constraints and flow settings")
     parser.add_argument("--named", action="append", default=[], choices=sorted(NAMED))
     parser.add_argument("--table", type=pathlib.Path, default=TABLE)
     parser.add_argument("--jobs", type=int, default=int(os.environ.get("NUM_CORES", os.cpu_count())))
@@ -230,8 +233,8 @@ def main():
 
     rows = read_table(arguments.table)
     taken = {(row["file"], row["line"]) for row in rows}
-    # Each draw is seeded by the rows before it, so the same table always
-    # draws the same rows and a later draw never repeats an earlier one.
+    # Each draw is seeded by the number of rows before it, so a given table
+    # always draws the same rows next. Lines already in the table are skipped.
     draw = str(len(rows))
     generator = random.Random(f"{SEED}/{draw}")
     python = pick(generator, python_population(taken), arguments.python) if arguments.python else []
