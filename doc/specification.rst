@@ -139,8 +139,10 @@ byte for byte. A rectangle is ``[x1, y1, x2, y2]`` with ``x1 < x2`` and
      - ``format`` (``alruba-fin-snapshot``), ``version`` (1), ``block``,
        ``fingerprint``, ``dbu_per_micron``, ``die``, ``core``, ``site``
        (name, width, height), ``rows`` (name, origin, orientation, site
-       count), ``layers`` (name, type ``ROUTING``/``CUT``/``MASTERSLICE``,
-       routing level, direction ``H``/``V``, pitch, width)
+       count, site, spacing), ``layers`` (name, type
+       ``ROUTING``/``CUT``/``MASTERSLICE``, routing level, direction
+       ``H``/``V``, pitch, width) and ``rules`` (the width of each
+       non-default rule on each routing layer)
    * - ``vias.json``
      - Every via definition used by a signal net, by name: ``kind``
        (``tech`` or ``block``), ``cut_layer``, ``bottom``, ``top``, ``cuts``
