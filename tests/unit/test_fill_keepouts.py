@@ -1,0 +1,109 @@
+"""Keep-outs of clock and setup-critical nets, and their narrowing."""
+
+import json
+import pathlib
+import sys
+import types
+
+import numpy as np
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[1] / "cases"))
+
+import fill_layouts  # noqa: E402
+
+from alruba_fin import density, fill, kit as kits  # noqa: E402
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+KIT = kits.load_kit(ROOT / "kit" / "ihp-sg13g2.toml", "ihp-sg13g2")
+
+
+def comb(block, net, bottom, top, kind="SIGNAL", pitch=5000):
+    """Metal5 wires across the die every 5 um: 2 um keep-outs leave no room between them."""
+    for y in range(bottom + 2400, top - 2600, pitch):
+        block.wire(net, "Metal5", 0, y, block.die[2], y + 200, kind)
+
+
+def run(folder, split, cost=None, clock_column=False):
+    block = fill_layouts.Block("comb", 200, 200)
+    comb(block, "clk", 0, split[0], "CLOCK")
+    comb(block, "d1", split[0], split[1])
+    comb(block, "d2", split[1], 200000)
+    if clock_column:
+        block.wire("clk", "Metal4", 150000, 0, 150200, 200000, "CLOCK")
+    snapshot = block.snapshot()
+    gds = fill_layouts.write_cell_gds(folder / "cells.gds")
+    built = density.SnapshotLayout(snapshot, [gds])
+    nets = {name: net.shapes for name, net in snapshot.nets.items()}
+    filler = fill.Filler(built, density.density_rules(KIT), fill.tile_rules(KIT, fill_layouts.DIRECTIONS),
+                         nets, clocks={"clk"}, critical={"d1", "d2", "clk"}, cost=cost, threads=2)
+    before, plans = filler.run(["Metal5"])
+    return filler, before, plans["Metal5"]
+
+
+def near(tiles, shapes, reach):
+    rects = np.asarray([shape[1:5] for shape in shapes], dtype=np.int64)
+    rects = rects + np.array([-reach, -reach, reach, reach])
+    return ((tiles[:, None, 0] < rects[None, :, 2]) & (rects[None, :, 0] < tiles[:, None, 2])
+            & (tiles[:, None, 1] < rects[None, :, 3]) & (rects[None, :, 1] < tiles[:, None, 3])).any(axis=1)
+
+
+def test_clock_keep_out_is_never_narrowed(tmp_path):
+    filler, before, plan = run(tmp_path, (140000, 170000), clock_column=True)
+    taken = plan.tiles[plan.taken]
+    clock = filler.nets["clk"]
+    on_metal5 = [shape for shape in clock if shape[0] == "Metal5"]
+    on_metal4 = [shape for shape in clock if shape[0] == "Metal4"]
+    assert not near(taken, on_metal5, 2000).any()
+    assert not near(taken, on_metal4, 1000).any()
+    assert "clk" not in plan.narrowed and "clk" not in filler.critical
+    assert set(plan.narrowed) == {"d1", "d2"}
+    assert near(taken, [shape for shape in filler.nets["d1"]], 1000).any()
+
+    # Most of the die is clock: the layer stays short, and the report says why
+    records, report = fill.summarize(filler, before, {"Metal5": plan})
+    short = [entry for entry in report["short"] if entry["layer"] == "Metal5"]
+    assert short and short[0]["window"] == "block"
+    assert short[0]["cause"].startswith("clock net keep-outs")
+
+
+def test_cheapest_net_is_narrowed_first_and_only_as_far_as_needed(tmp_path):
+    costs = {"d1": 1.0, "d2": 5.0}
+    filler, _, plan = run(tmp_path, (20000, 170000), cost=lambda net, cap: costs[net])
+    assert plan.narrowed == ["d1"]
+    assert plan.state.block_density() >= plan.target
+    costs = {"d1": 5.0, "d2": 1.0}
+    filler, _, plan = run(tmp_path, (20000, 170000), cost=lambda net, cap: costs[net])
+    assert plan.narrowed[0] == "d2"
+
+
+def test_step_orders_narrowing_by_the_cost_model(tmp_path, monkeypatch):
+    from alruba_fin import timing
+
+    asked = {}
+
+    class Model:
+        def __init__(self, libraries, snapshot, views):
+            assert libraries == {"slow": ["slow.lib"]} and views is reference
+
+        def delay(self, net, added_cap_ff=0.0, series_ohm=0.0):
+            asked[net] = added_cap_ff
+            return {"slow": added_cap_ff * (0.005 if net == "d1" else 0.001)}
+
+    monkeypatch.setattr(timing, "CostModel", Model)
+    reference = types.SimpleNamespace(setup_critical=lambda: {"d1", "d2", "clk"})
+    block = fill_layouts.Block("comb", 200, 200)
+    comb(block, "clk", 0, 20000, "CLOCK")
+    comb(block, "d1", 20000, 170000)
+    comb(block, "d2", 170000, 200000)
+    gds = fill_layouts.write_cell_gds(tmp_path / "cells.gds")
+    settings = types.SimpleNamespace(cell_gds=[gds], workers=2,
+                                     corners=[types.SimpleNamespace(name="slow", liberty=["slow.lib"])])
+    context = types.SimpleNamespace(snapshot=block.snapshot(), kit=KIT, reference=reference,
+                                    settings=settings)
+    result = fill.place_fill(context)
+    metal5 = result.report["layers"]["Metal5"]
+    json.dumps(result.report)
+    assert set(asked) == {"d1", "d2"} and all(cap > 0 for cap in asked.values())
+    assert metal5["narrowed"][0] == "d2" and metal5["after"] >= 0.36
+    assert result.report["keep_outs"] == {"clock_nets": 1, "critical_nets": 2, "same_layer_um": 2.0,
+                                          "adjacent_layer_um": 1.0}
