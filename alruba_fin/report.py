@@ -24,6 +24,8 @@ def _clean(value):
         return None
     if hasattr(value, "__dataclass_fields__"):
         return _clean({name: getattr(value, name) for name in value.__dataclass_fields__})
+    if hasattr(value, "item") and hasattr(value, "dtype"):
+        return _clean(value.item())
     return value
 
 

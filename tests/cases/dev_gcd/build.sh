@@ -4,7 +4,7 @@ set -euo pipefail
 root="$(cd "$(dirname "$0")/../../.." && pwd)"
 out="${DEV_BLOCK_OUT:-$root/build/dev-gcd}"
 here="$root/tests/cases/dev_gcd"
-stamp="$(cat "$here/config.mk" "$here/build.sh" | sha256sum | cut -c1-16)"
+stamp="$( (cat "$here/config.mk" "$here/build.sh" "$root"/alruba_fin/odb/*.py; openroad -version 2>/dev/null) | sha256sum | cut -c1-16)"
 if [ -f "$out/dev_block" ] && grep -q "^# stamp $stamp" "$out/dev_block"; then
     echo "dev-gcd: up to date"
     exit 0

@@ -1,0 +1,37 @@
+# alruba-fin: tests, test blocks and judged runs
+
+PYTHON ?= python3
+OPENROAD_PY = openroad -python -exit -no_init -no_splash
+TOOL = $(PYTHON) -m alruba_fin
+SIGNOFF = signoff run
+export PYTHONPATH := $(CURDIR)
+
+.PHONY: ci test-fast test-openroad dev-block full \
+	imgpipe-reduced-fin imgpipe-full-fin imgpipe-reduced-judge imgpipe-full-judge
+
+include flow/blocks.mk
+include tests/faults/faults.mk
+
+# CI: unit and specification tests, the reduced block end to end, planted faults
+ci:
+	@bash tests/ci_stages.sh
+
+test-fast:
+	$(PYTHON) -m pytest -q -p no:cacheprovider -m "not needs_openroad" tests/unit tests/spec tests/faults
+
+test-openroad: dev-block
+	$(PYTHON) -m pytest -q -p no:cacheprovider -m "needs_openroad" tests/unit tests/spec
+
+dev-block:
+	bash tests/cases/dev_gcd/build.sh
+
+# Tool run, replay check and the coordinate-order script on a block's R0
+imgpipe-%-fin: imgpipe-%
+	bash tests/finish_block.sh imgpipe-$*
+
+# Judged by other tools in fresh processes
+imgpipe-%-judge: imgpipe-%-fin
+	bash tests/judge_block.sh imgpipe-$*
+
+# Full size, outside CI
+full: imgpipe-full-figures imgpipe-full-judge

@@ -1,0 +1,165 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through
+it. Each row below is a case on which the plan, as first written, gave a wrong
+or illegal result, with the fix that went into the plan and the test or run
+that covers it. A row is closed only when that test or run exists and passes.
+Rows P1 to P11 come from the first review of the plan, rows S1 to S5 from a
+second one. Status is given as of the commit named in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by, status
+   * - P1
+     - A Via2 joins a vertical Metal2 wire and a horizontal Metal3 wire, so a
+       second cut is on-track on one layer at most. A ban on off-track cuts
+       for setup-critical nets removes a share f of the doubled vias, and the
+       tool then needs 1.05/(1-f) of the script's count on the rest.
+     - high
+     - On-track is recorded per layer. Timing is a per-candidate cost charged
+       to the net's share of the budget, and a candidate is dropped only
+       where the share would be overdrawn.
+     - Unit test of the L-shaped Via2; full-size report counts of vias given
+       up for timing and antenna headroom. See status below.
+   * - P2
+     - An existing cut X has one neighbour at 0.23 um. Candidates a and b of
+       two other vias lie 0.25 um from X on opposite sides, 0.7 um apart.
+       Solved in separate components, both are taken and X ends with three
+       neighbours under 0.29 um. A net's antenna headroom split over two
+       components is spent twice the same way.
+     - high
+     - Components are joined by every shared constraint (pair edges,
+       ``ADJACENTCUTS`` neighbourhoods, a net's headroom).
+     - Unit tests of both cases; signoff's routing check on the full block.
+   * - P3
+     - Metal4 routed at 18%. Filling each window to its 25% minimum leaves
+       the block near 27% against its 35% minimum. TopMetal needs about 19
+       points of fill under its own tile rules, and Activ fill cannot go over
+       cells.
+     - high
+     - Each layer targets the larger of its window and block minimum plus a
+       margin, with the kit's tile rules per layer. Front-end density is
+       measured on R0 before the means are chosen.
+     - Unit test of a layer at 27% with 26% windows that must end at 35% or
+       more; the density deck on the full block.
+   * - P4
+     - A jumper leaves a net at a ratio of 199.5, and two off-track second
+       cuts add about 0.34 each to the cumulative metal ratio while only the
+       cut ratio was constrained. The late fix then routed after fill.
+     - high
+     - Headroom is constrained on every metal and cut layer, jumpers leave
+       10% of margin, and nothing routes after the via step.
+     - Unit net at 199.5 that must stay within its limit; the kit's antenna
+       deck and signoff's routing and drc on the full block.
+   * - P5
+     - Clock nets could take stubs and fill with no slack of their own, and
+       every undo removes capacitance, so a hold miss at a capture flop only
+       got worse.
+     - medium
+     - A clock net gets the worst launch and capture slack of its sinks, its
+       fill keep-out is never narrowed, and a hold miss undoes edits on the
+       failing endpoints' clock branches first and never strips data-path
+       fill.
+     - Unit case of a leaf clock net driving a hold-limited flop; fast-corner
+       hold on the full block against R0 and its rerun.
+   * - P6
+     - Above 10,000 cells a release run of signoff leaves out the kit's extra
+       rules (via array Vn.b1, endcap Vn.c1, filler rules), so an illegal cut
+       cluster or fill tile would pass.
+     - high
+     - A full-size decks run without ``--release`` reads the extra rules on
+       R0, the stock start and the finished block.
+     - That run at every release; a planted 4 x 4 Via2 cluster at 0.22 um
+       that CI must catch.
+   * - P7
+     - CP-SAT with wall-clock limits and parallel workers returns different
+       incumbents on different machines, so the change list differs.
+     - medium
+     - Fixed seed and worker count, deterministic time limits, fixed
+       component order and a canonical tie-break.
+     - Two runs with different worker counts give identical change lists; a
+       unit component forced to time out.
+   * - P8
+     - The run-time rows summed to 30 minutes with two guard rounds while
+       the text allowed four, and two routing rounds were in no row.
+     - medium
+     - One scratch routing session for all repairs with every other net
+       held, at most three guard rounds within the time limit, and the
+       scratch session timed on R0 at full size first.
+     - A timed full-size run that reports each step's time.
+   * - P9
+     - At a 7 ns period the internal TNS budget is 70 ps. 300 endpoints
+       between 0 and +2 ps that each lose 0.5 ps to nearby fill give about
+       -150 ps of TNS, and undoing edits on the worst paths barely moves it.
+     - medium
+     - Each endpoint near zero slack gets a share of the budget, every edit
+       is charged to the endpoints downstream of its net, and undos are ranked
+       by their summed contribution to the miss.
+     - Guard unit test on a generated timing graph with many near-zero
+       endpoints; the full-size report's TNS change by kind of edit.
+   * - P10
+     - CI with a 4,000-cell block, two stock runs, signoff on two layouts and
+       planted faults that rebuild the layout came to about 32 minutes.
+     - medium
+     - The CI block has one SRAM and about 2,000 cells, and planted faults
+       are caught by the cheapest check that sees them. Generated layouts
+       larger than 800 um cover window stepping in unit tests.
+     - CI prints the time of each stage.
+   * - P11
+     - R0 was routed with the stock antenna repair off and the stock start
+       built from it, so the start lacked the flow's own repair before
+       detailed routing.
+     - medium
+     - R0 and the stock start are two routing runs from the same clock-tree
+       database, and the stock start keeps every repair of the stock flow.
+     - The baseline run record shows the stock flow's antenna and fill
+       settings.
+   * - S1
+     - If OpenRCX ignores fill shapes, the guard times fill as grounded metal
+       but the judge extracts the finished block without it, so fill delay
+       passes sign-off unseen, and a hold path that fill slows looks faster.
+     - high
+     - Whether OpenRCX reads fill is measured. The guard times both as
+       extracted and with fill as grounded metal, and requires its bars in
+       both.
+     - The OpenRCX measurement in the baseline run record; guard unit test.
+   * - S2
+     - Every net's headroom constraint and the pair edges chain most of the
+       block into one CP-SAT component, which times out below the script.
+     - high
+     - A headroom constraint is left out when all of the net's candidates
+       together fit in it, and each component starts from a greedy solution.
+     - Unit test of component sizes with slack headroom; the component
+       figures of the full-size report.
+   * - S3
+     - With the same four candidates as the script, the tool gains only the
+       vias that the script lost to competition, which may be under 5%.
+     - high
+     - The script's count and the upper bound are measured on R0 first; the
+       tool may get more candidate shapes than the script.
+     - The via measurement on full-size R0.
+   * - S4
+     - A repair that fails in the routing session (the reroute moves metal
+       under another gate of the net) has no second attempt, and the only
+       late remedy removes second cuts.
+     - medium
+     - All target nets are checked right after the session, and failures are
+       repaired with a diode or another jumper in one more small session
+       before via doubling.
+     - Antenna unit test; the full-size report's re-check figures.
+   * - S5
+     - The via counter credits the tool with second cuts on vias that its
+       own jumpers created.
+     - medium
+     - The counter counts only second cuts on single vias that exist in R0,
+       against the higher of the script's counts on R0 and on the stock
+       start.
+     - Counter unit test; the full-size via figures.

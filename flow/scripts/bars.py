@@ -1,0 +1,140 @@
+#!/usr/bin/env python3
+"""Judge a finished block against the bars from the other tools' figures."""
+
+import argparse
+import json
+import pathlib
+import re
+import sys
+
+DENSITY_RULE = re.compile(r"^rule/(M\d\.[jk]|Mn\.[jk]|AFil\.g\d?|GFil\.g\d?|TM\d\.[cd]|[A-Za-z]+Fil\.\w+)$")
+VIA_LINE = re.compile(r"^(\w+)\s+count_vias\s+(.*)$")
+
+
+class Missing(Exception):
+    pass
+
+
+def need(data, *keys):
+    for key in keys:
+        if not isinstance(data, dict) or key not in data:
+            raise Missing("/".join(keys))
+        data = data[key]
+    return data
+
+
+def failing_items(stage, check):
+    return {item.split(":")[0] for item in need(stage, "signoff_drc", "checks", check, "failing")} \
+        if check == "drc" else set(need(stage, "signoff_layout", "checks", check, "failing"))
+
+
+def read_vias(path):
+    counts = {}
+    for line in pathlib.Path(path).read_text().splitlines():
+        match = VIA_LINE.match(line.strip())
+        if match:
+            counts[match.group(1)] = {key: int(value) for key, value in
+                                      (pair.split("=") for pair in match.group(2).split())}
+    for name in ("tool", "script", "stock"):
+        if name not in counts:
+            raise Missing(f"via count '{name}' in {path}")
+    return counts
+
+
+def judge(build):
+    figures = json.loads((build / "figures.json").read_text())
+    report = json.loads((build / "fin" / "report.json").read_text())
+    r0, fin, noedit = (need(figures, stage) for stage in ("r0", "fin", "noedit"))
+    rows = []
+
+    def row(bar, target, figure, met):
+        rows.append({"bar": bar, "target": target, "figure": figure, "met": bool(met)})
+
+    # vias
+    vias = read_vias(build / "vias.txt")
+    baseline = max(vias["script"]["signal_doubled"], vias["stock"]["signal_doubled"])
+    tool = vias["tool"]["signal_doubled"]
+    row("vias", f">= 1.05 x {baseline} = {1.05 * baseline:.0f}",
+        f"{tool} ({tool / baseline - 1:+.1%} against the higher script count)" if baseline else str(tool),
+        tool >= 1.05 * baseline)
+
+    # antennas
+    unfixable = {entry["net"] for entry in report.get("antenna", {}).get("unfixable", [])
+                 if isinstance(entry, dict) and "net" in entry}
+    deck_nets = set(need(fin, "antennas", "decks", "kit", "nets"))
+    checked = set(need(fin, "antennas", "check_antennas"))
+    left = (deck_nets | checked) - unfixable
+    row("antennas", "0, apart from nets listed unfixable",
+        f"kit deck {len(deck_nets)} nets, check_antennas {len(checked)} nets, "
+        f"{len(unfixable)} listed unfixable", not left)
+
+    # density
+    density = sorted(item for item in failing_items(fin, "drc") if DENSITY_RULE.match(item))
+    row("fill", "0 density violations", ", ".join(density) or "0", not density)
+
+    # new DRC and routing
+    new_drc = sorted(item for item in failing_items(fin, "drc") - failing_items(r0, "drc")
+                     if not DENSITY_RULE.match(item))
+    row("drc", "no rule broken that R0 does not break", ", ".join(new_drc) or "none new", not new_drc)
+    routing = need(fin, "signoff_layout", "checks", "routing", "status")
+    row("routing", "signoff routing as R0", f"R0 {need(r0, 'signoff_layout', 'checks', 'routing', 'status')}, "
+        f"finished {routing}", routing == need(r0, "signoff_layout", "checks", "routing", "status"))
+
+    # timing
+    period = need(r0, "signoff_layout", "figures", "period_ns")
+    for view, before in sorted(need(r0, "tns").items()):
+        after = need(fin, "tns", view)
+        rerun = need(noedit, "tns", view)
+        # worst slack is compared signed, which is stricter than WNS clipped at zero
+        spread = {key: abs(rerun[key] - before[key]) for key in ("hold_wns", "hold_tns")}
+        setup_ok = all(after[key] >= before[key] - 0.02 * period - 1e-6
+                       for key in ("setup_wns", "setup_tns"))
+        hold_ok = all(after[key] >= before[key] - spread[key] - 1e-6 for key in ("hold_wns", "hold_tns"))
+        row(f"setup {view}", f"WNS and TNS within {0.02 * period:.3f} ns of R0",
+            f"WNS {before['setup_wns']:.4f} -> {after['setup_wns']:.4f}, "
+            f"TNS {before['setup_tns']:.4f} -> {after['setup_tns']:.4f}", setup_ok)
+        row(f"hold {view}", "no worse than R0 beyond the rerun spread",
+            f"WNS {before['hold_wns']:.4f} -> {after['hold_wns']:.4f}, "
+            f"TNS {before['hold_tns']:.4f} -> {after['hold_tns']:.4f} "
+            f"(spread {spread['hold_wns']:.4f}, {spread['hold_tns']:.4f})", hold_ok)
+
+    # area and placement
+    area_before = need(r0, "signoff_layout", "figures", "cell_area_um2")
+    area_after = need(fin, "signoff_layout", "figures", "cell_area_um2")
+    row("area", "added cell area under 2%", f"{area_before:.0f} -> {area_after:.0f} um2 "
+        f"({area_after / area_before - 1:+.2%})", area_after < 1.02 * area_before)
+    placement = need(fin, "signoff_layout", "checks", "placement", "status")
+    row("placement", "legal", placement, placement == "pass")
+    equiv = fin.get("signoff_equiv", {}).get("checks", {}).get("equiv", {}).get("status")
+    if equiv is None:
+        raise Missing("fin/signoff_equiv")
+    row("equiv", "logic equal", equiv, equiv == "pass")
+
+    # run time
+    seconds = int(re.search(r"took (\d+) s", (build / "fin.time").read_text()).group(1))
+    row("run time", "30 minutes (aim)", f"{seconds / 60:.1f} min", seconds <= 1800)
+    return rows
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("block", help="folder under build/")
+    arguments = parser.parse_args()
+    build = pathlib.Path(__file__).resolve().parents[2] / "build" / arguments.block
+    try:
+        rows = judge(build)
+    except (Missing, FileNotFoundError, json.JSONDecodeError, AttributeError) as error:
+        print(f"bars: cannot judge {arguments.block}: missing {error}", file=sys.stderr)
+        return 1
+    (build / "bars.json").write_text(json.dumps(rows, indent=1) + "\n")
+    width = max(len(entry["bar"]) for entry in rows)
+    for entry in rows:
+        state = "met" if entry["met"] else "MISSED"
+        print(f"{entry['bar']:<{width}}  {state:<6}  {entry['figure']}  (bar: {entry['target']})")
+    print(f"bars: {sum(entry['met'] for entry in rows)} met, "
+          f"{sum(not entry['met'] for entry in rows)} missed")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

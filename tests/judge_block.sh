@@ -1,0 +1,38 @@
+#!/usr/bin/env bash
+# Judge a finished test block with other tools, each in a fresh process, then read the bars
+set -euo pipefail
+block="$1"
+root="$(cd "$(dirname "$0")/.." && pwd)"
+cd "$root"
+build="build/$block"
+case "$block" in
+    imgpipe-full) config=signoff/imgpipe.toml; top=imgpipe; strict=--strict ;;
+    imgpipe-reduced) config=signoff/imgpipe_reduced.toml; top=imgpipe_reduced; strict= ;;
+    *) echo "judge_block: no signoff configuration for $block"; exit 1 ;;
+esac
+cores="${JUDGE_CORES:-4}"
+python="${PYTHON:-python3}"
+
+# R0 once, then the finished block and the no-edit rerun
+if ! $python -c "import json,sys; d=json.load(open('$build/figures.json')); sys.exit(0 if 'tns' in d.get('r0', {}) and 'antennas' in d.get('r0', {}) else 1)" 2>/dev/null; then
+    $python flow/figures.py "$block" "$config" --top "$top" --stages r0 --skip fill --cores "$cores" $strict
+fi
+$python flow/figures.py "$block" "$config" --top "$top" --stages fin,noedit --skip vias,fill --cores "$cores" $strict
+
+# logic of the finished block
+out="$build/signoff/fin-equiv"
+signoff run "$config" -D stage=fin --only equiv --out "$out" -j "$cores" > "$build/measure/signoff-fin-equiv.log" 2>&1 || true
+$python - "$build" "$out" <<'PY'
+import json, pathlib, sys
+build, out = map(pathlib.Path, sys.argv[1:])
+sys.path.insert(0, "flow")
+from figures import summary
+checks = summary(json.loads((out / "report.json").read_text()))
+if "equiv" not in checks:
+    sys.exit(f"judge_block: signoff wrote no equiv check into {out}/report.json")
+figures = json.loads((build / "figures.json").read_text())
+figures.setdefault("fin", {})["signoff_equiv"] = {"checks": {"equiv": checks["equiv"]}}
+(build / "figures.json").write_text(json.dumps(figures, indent=1, sort_keys=True) + "\n")
+PY
+
+$python flow/scripts/bars.py "$block" | tee "$build/bars.txt"
