@@ -551,8 +551,18 @@ class NetAntenna:
                 gates = set()
                 for node_id in touched:
                     gates |= self.nodes[node_id].gates
+                # A pad on a gate pin joins that pin's own island, which the net's
+                # wire index does not hold, so its new metal is charged to the pin.
+                for pin in self.pins.values():
+                    if pin.is_gate and pin.name in self.ratios and any(
+                            name == layer and _touch(rect, (px1, py1, px2, py2))
+                            for name, px1, py1, px2, py2 in pin.shapes):
+                        gates.add(pin.name)
             for gate in gates:
-                ratio = self.ratios.get(gate, {}).get(layer)
+                layers = self.ratios.get(gate, {})
+                # A gate whose pin is its only metal on this layer has no ratio
+                # here yet; its gate area is the same on every layer.
+                ratio = layers.get(layer) or next(iter(layers.values()), None)
                 if ratio is None:
                     continue
                 partial[gate, layer] += area / ratio.gate_area_um2

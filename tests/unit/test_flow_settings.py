@@ -107,8 +107,9 @@ def common_faults(values, block):
     if values["PLATFORM"] != "ihp-sg13g2":
         faults.append(f"platform is '{values['PLATFORM']}'")
     sdc = pathlib.Path(values["SDC_FILE"]).resolve()
-    if sdc != (block["root"] / block["flow"]["sdc"][0]).resolve():
-        faults.append(f"the flow reads {sdc}, not the first mode's SDC")
+    # The flow may repair in either mode; it must read one of the modes' own SDCs.
+    if sdc not in {(block["root"] / name).resolve() for name in block["flow"]["sdc"]}:
+        faults.append(f"the flow reads {sdc}, which is no mode's SDC")
     return faults
 
 
