@@ -1,0 +1,18 @@
+# Test blocks built by the stock flow: R0 and the stock start of each
+
+STAGE_RUNNER = python3 flow/stage.py
+FIGURES = python3 flow/figures.py
+
+.PHONY: imgpipe-reduced imgpipe-full imgpipe-full-figures imgpipe-reduced-figures
+
+imgpipe-reduced:
+	$(STAGE_RUNNER) imgpipe-reduced
+
+imgpipe-full:
+	$(STAGE_RUNNER) imgpipe-full
+
+imgpipe-full-figures: imgpipe-full
+	$(FIGURES) imgpipe-full signoff/imgpipe.toml --top imgpipe --strict
+
+imgpipe-reduced-figures: imgpipe-reduced
+	$(FIGURES) imgpipe-reduced signoff/imgpipe_reduced.toml --top imgpipe_reduced

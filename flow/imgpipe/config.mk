@@ -1,0 +1,22 @@
+# imgpipe, full size: fifteen line-buffer SRAMs
+export DESIGN_NAME = imgpipe
+export DESIGN_NICKNAME = imgpipe
+export SRAMS = RM_IHPSG13_1P_256x8_c3_bm_bist
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export VERILOG_FILES = $(sort $(wildcard $(FLOW_DIR)/../rtl/imgpipe/*.sv))
+# The flow repairs in mode pixout, where the FIFO's paths into the output
+# domain are single-cycle on clk_pix and need hold repair; in func they are
+# asynchronous, and clk_out drives the same tree behind the clock mux.
+export SDC_FILE = $(FLOW_DIR)/../constraints/imgpipe_pixout.sdc
+
+# Pixel clock at its limit on the slow corner
+export PIX_PERIOD_NS = 8.0
+export ABC_CLOCK_PERIOD_IN_PS = $(shell awk "BEGIN { print $(PIX_PERIOD_NS) * 1000 }")
+
+export CORE_UTILIZATION = 65
+export CORE_ASPECT_RATIO = 1.0
+export PLACE_DENSITY = 0.68
+export SRAM_ROWS = 4
+
+include $(FLOW_DIR)/ihp/kit.mk

@@ -1,0 +1,136 @@
+"""Flow scripts on bad inputs, and the stage runner's stamps."""
+
+import importlib.util
+import os
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+FLOW_DIR = Path(__file__).resolve().parent
+MEASURE = FLOW_DIR / "measure"
+PYTHON_EXE = os.environ.get("PYTHON_EXE", sys.executable)
+
+
+def load_stage():
+    spec = importlib.util.spec_from_file_location("stage", FLOW_DIR / "stage.py")
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module
+
+
+def needs(tool):
+    """A test that cannot run for want of a tool fails rather than skips."""
+    def wrap(test):
+        def checked(*args, **kwargs):
+            if shutil.which(tool) is None:
+                pytest.fail(f"{tool} is not installed, so this test cannot run")
+            return test(*args, **kwargs)
+        checked.__name__ = test.__name__
+        checked.__signature__ = __import__("inspect").signature(test)
+        return checked
+    return wrap
+
+
+def run(command, **options):
+    return subprocess.run(list(map(str, command)), capture_output=True, text=True, timeout=300, **options)
+
+
+# Stage stamps
+def test_stamp_follows_content_not_date(tmp_path):
+    stage = load_stage()
+    first, second = tmp_path / "a.tcl", tmp_path / "b.tcl"
+    first.write_text("puts one\n")
+    second.write_text("puts two\n")
+
+    def digest():
+        into = stage.hashlib.sha256()
+        stage.digest_files([first, second], into)
+        return into.hexdigest()
+
+    before = digest()
+    os.utime(first, (1, 1))
+    assert digest() == before
+    first.write_text("puts three\n")
+    assert digest() != before
+
+
+def test_stamp_refuses_missing_input(tmp_path):
+    stage = load_stage()
+    with pytest.raises(stage.StageError):
+        stage.digest_files([tmp_path / "missing.v"], stage.hashlib.sha256())
+
+
+def test_extract_refuses_unreadable_database(tmp_path):
+    stage = load_stage()
+    if shutil.which("openroad") is None:
+        pytest.skip("openroad is not installed")
+    with pytest.raises(stage.StageError):
+        stage.extract(tmp_path / "missing.odb", tmp_path / "missing.lef", tmp_path, tmp_path / "extract.log")
+
+
+# Measurements
+def test_compare_spef_refuses_file_without_nets(tmp_path):
+    empty = tmp_path / "empty.spef"
+    empty.write_text("*SPEF \"IEEE 1481-1998\"\n")
+    result = run([sys.executable, MEASURE / "compare_spef.py", empty, empty])
+    assert result.returncode != 0 and "no *D_NET" in result.stderr
+
+
+def test_compare_spef_reads_two_files(tmp_path):
+    text = "*NAME_MAP\n*1 a\n*2 b\n\n*D_NET *1 {}\n*END\n*D_NET *2 0.5\n*END\n"
+    first, second = tmp_path / "first.spef", tmp_path / "second.spef"
+    first.write_text(text.format("1.5"))
+    second.write_text(text.format("1.0"))
+    result = run([sys.executable, MEASURE / "compare_spef.py", first, second])
+    assert result.returncode == 0
+    assert "nets whose capacitance changed: 1" in result.stdout
+
+
+@needs("openroad")
+def test_single_vias_refuses_missing_database(tmp_path):
+    result = run(["openroad", "-python", "-exit", MEASURE / "single_vias.py", tmp_path / "missing.odb"])
+    assert result.returncode != 0
+
+
+@needs("klayout")
+def test_density_refuses_layout_without_layers(tmp_path):
+    script = "import klayout.db as db\nlayout = db.Layout()\ntop = layout.create_cell('top')\n" \
+             "top.shapes(layout.layer(8, 0)).insert(db.Box(0, 0, 1000, 1000))\n" \
+             f"layout.write({str(tmp_path / 'bare.gds')!r})\n"
+    assert run([PYTHON_EXE, "-c", script]).returncode == 0
+    result = run([PYTHON_EXE, MEASURE / "density.py", tmp_path / "bare.gds"])
+    assert result.returncode != 0 and "no shape on Activ" in result.stderr
+
+
+@needs("klayout")
+def test_density_windows_follow_the_deck():
+    script = (
+        "import sys; sys.path.insert(0, %r)\n"
+        "import klayout.db as db, density\n"
+        "frames = density.windows(db.Box(0, 0, 1300, 1000), 800, 400)\n"
+        "print(sorted((f.left, f.bottom, f.right, f.top) for f in frames))\n"
+    ) % str(MEASURE)
+    result = run([PYTHON_EXE, "-c", script])
+    assert result.returncode == 0, result.stderr
+    frames = eval(result.stdout)
+    assert (0, 0, 800, 800) in frames and (400, 0, 1200, 800) in frames
+    assert (500, 0, 1300, 800) in frames and (0, 200, 800, 1000) in frames
+    assert (500, 200, 1300, 1000) in frames
+    assert all(right <= 1300 and top <= 1000 for _, _, right, top in frames)
+
+
+@needs("klayout")
+def test_antenna_deck_fails_without_report(tmp_path):
+    result = run([MEASURE / "antenna_deck.sh", tmp_path / "missing.gds", "top", tmp_path / "report.lyrdb"])
+    assert result.returncode != 0
+
+
+@needs("openroad")
+def test_tns_refuses_session_without_parasitics(tmp_path):
+    session = tmp_path / "sta.tcl"
+    session.write_text('set ::so::odb "x.odb"\nset ::so::spef ""\n')
+    result = run(["openroad", "-no_init", "-exit", MEASURE / "tns.tcl"], env=dict(os.environ, SESSION=str(session)))
+    assert result.returncode != 0 and "names no SPEF" in result.stdout + result.stderr
