@@ -14,7 +14,7 @@ cores="${JUDGE_CORES:-4}"
 python="${PYTHON:-python3}"
 
 # R0 once, then the finished block and the no-edit rerun
-if ! $python -c "import json,sys; d=json.load(open('$build/figures.json')); sys.exit(0 if 'tns' in d.get('r0', {}) and 'antennas' in d.get('r0', {}) else 1)" 2>/dev/null; then
+if ! $python -c "import json,sys; d=json.load(open('$build/figures-r0.json')); sys.exit(0 if 'tns' in d and 'antennas' in d and not d['failed'] else 1)" 2>/dev/null; then
     $python flow/figures.py "$block" "$config" --top "$top" --stages r0 --skip fill --cores "$cores" $strict
 fi
 $python flow/figures.py "$block" "$config" --top "$top" --stages fin,noedit --skip vias,fill --cores "$cores" $strict
@@ -30,9 +30,10 @@ from figures import summary
 checks = summary(json.loads((out / "report.json").read_text()))
 if "equiv" not in checks:
     sys.exit(f"judge_block: signoff wrote no equiv check into {out}/report.json")
-figures = json.loads((build / "figures.json").read_text())
-figures.setdefault("fin", {})["signoff_equiv"] = {"checks": {"equiv": checks["equiv"]}}
-(build / "figures.json").write_text(json.dumps(figures, indent=1, sort_keys=True) + "\n")
+path = build / "figures-fin.json"
+figures = json.loads(path.read_text())
+figures["signoff_equiv"] = {"checks": {"equiv": checks["equiv"]}}
+path.write_text(json.dumps(figures, indent=1, sort_keys=True) + "\n")
 PY
 
 $python flow/scripts/bars.py "$block" | tee "$build/bars.txt"

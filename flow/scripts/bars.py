@@ -42,9 +42,12 @@ def read_vias(path):
 
 
 def judge(build):
-    figures = json.loads((build / "figures.json").read_text())
     report = json.loads((build / "fin" / "report.json").read_text())
-    r0, fin, noedit = (need(figures, stage) for stage in ("r0", "fin", "noedit"))
+    r0, fin, noedit = (json.loads((build / f"figures-{stage}.json").read_text())
+                       for stage in ("r0", "fin", "noedit"))
+    for stage, found in (("r0", r0), ("fin", fin), ("noedit", noedit)):
+        if found.get("failed"):
+            raise Missing(f"{stage} figures, which could not all run: {found['failed']}")
     rows = []
 
     def row(bar, target, figure, met):
