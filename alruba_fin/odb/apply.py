@@ -37,6 +37,7 @@ class Plan:
         self.new_vias = {}
         self.removed = set()
         self.added = {}
+        self.added_cells = {}
         self.diodes = []
         self.fills = []
         self.gds_fills = 0
@@ -159,18 +160,28 @@ class Plan:
         if net.isSpecial():
             raise dbio.InputError(f"net {record['net']} is a special net")
 
+        # A filler may be one that an earlier diode record of the list left behind
         replaced = []
         for filler_name in record["replaces"]:
+            if filler_name in self.removed:
+                raise dbio.InputError(f"filler {filler_name} is not in the database")
+            if filler_name in self.added_cells:
+                filler_master, box, orient = self.added_cells[filler_name]
+                if not filler_master.isFiller():
+                    raise dbio.InputError(f"diode {name} replaces {filler_name}, which is a "
+                                          f"{filler_master.getName()} and not a filler")
+                replaced.append((filler_name, box, orient))
+                continue
             inst = self.block.findInst(filler_name)
-            if inst is None or filler_name in self.removed:
+            if inst is None:
                 raise dbio.InputError(f"filler {filler_name} is not in the database")
             if not inst.getMaster().isFiller():
                 raise dbio.InputError(f"diode {name} replaces {filler_name}, which is a "
                                       f"{inst.getMaster().getName()} and not a filler")
             if inst.getPlacementStatus() in ("FIXED", "LOCKED", "COVER", "FIRM"):
                 raise dbio.InputError(f"filler {filler_name} is {inst.getPlacementStatus()}")
-            replaced.append(inst)
-        orients = {inst.getOrient() for inst in replaced}
+            replaced.append((filler_name, dbio.box_rect(inst.getBBox()), inst.getOrient()))
+        orients = {orient for _, _, orient in replaced}
 
         cells = [(name, master, record["origin"], record["orient"])]
         for filler in record["fillers"]:
@@ -178,14 +189,15 @@ class Plan:
             if filler_master is None or not filler_master.isFiller():
                 raise dbio.InputError(f"filler master {filler['master']} is not a filler")
             if (self.block.findInst(filler["inst"]) is not None
-                    and filler["inst"] not in record["replaces"]) or filler["inst"] in self.added:
+                    and filler["inst"] not in record["replaces"]) or (
+                    filler["inst"] in self.added and filler["inst"] not in record["replaces"]):
                 raise dbio.InputError(f"cell {filler['inst']} already exists")
             cells.append((filler["inst"], filler_master, filler["origin"], filler["orient"]))
         if len({cell[0] for cell in cells}) != len(cells):
             raise dbio.InputError(f"diode {name} adds two cells of one name")
 
         # Legal placement: the new cells tile exactly the sites of the fillers they replace
-        free = [dbio.box_rect(inst.getBBox()) for inst in replaced]
+        free = [box for _, box, _ in replaced]
         boxes = []
         for cell_name, cell_master, origin, orient in cells:
             if orient not in orients and orient not in {MIRROR_Y.get(item) for item in orients}:
@@ -204,11 +216,14 @@ class Plan:
             raise dbio.InputError(f"diode {name} and its fillers leave sites of the replaced "
                                   f"fillers empty")
 
-        for inst in replaced:
-            self.removed.add(inst.getName())
-        for cell_name, cell_master, _, _ in cells:
+        for filler_name, _, _ in replaced:
+            self.removed.add(filler_name)
+            self.added_cells.pop(filler_name, None)
+        for (cell_name, cell_master, _, orient), box in zip(cells, boxes):
             self.added[cell_name] = cell_master
-        self.diodes.append((record, replaced, cells))
+            self.removed.discard(cell_name)
+            self.added_cells[cell_name] = (cell_master, box, orient)
+        self.diodes.append((record, [filler_name for filler_name, _, _ in replaced], cells))
 
     def fill(self, record):
         layer = self.layer(record["layer"], "ROUTING")
@@ -222,7 +237,8 @@ class Plan:
                 odb.dbBox.create(via, self.tech.findLayer(layer), x1, y1, x2, y2)
 
         unconnected_supplies = False
-        for record, replaced, cells in self.diodes:
+        for record, replaced_names, cells in self.diodes:
+            replaced = [self.block.findInst(filler_name) for filler_name in replaced_names]
             supplies = {}
             for inst in replaced:
                 for iterm in inst.getITerms():

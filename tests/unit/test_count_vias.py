@@ -7,6 +7,8 @@ import sys
 
 import pytest
 
+pytestmark = pytest.mark.needs_openroad
+
 from test_vias_layouts import ROOT
 
 COUNTER = ROOT / "flow" / "scripts" / "count_vias.py"

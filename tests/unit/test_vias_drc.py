@@ -11,6 +11,8 @@ import re
 
 import pytest
 
+pytestmark = pytest.mark.needs_openroad
+
 from alruba_fin import changes
 from alruba_fin.kit import load_kit
 from alruba_fin.snapshot import load_snapshot

@@ -1,0 +1,94 @@
+============
+Known issues
+============
+
+Every missed target, failing test and part not yet built is listed here with
+its reason. Figures name the run that made them (see ``runs/``).
+
+Missed targets and open bars
+============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Status and reason
+   * - Reduced imgpipe size
+     - The plan asks for about 2,000 cells. The reduced configuration
+       synthesizes to 5,090 cells (buffers excluded), because the register
+       bank, the FIFO and the statistics alone come to about 2,200 cells at
+       their smallest useful size. Its one SRAM (RM_IHPSG13_1P_64x64) is
+       784 um wide, so the CI block is 877 um wide and spans two density
+       windows rather than fitting in one.
+   * - CI time
+     - CI aims at twenty minutes. With the development block, the reduced
+       block's two routing runs and signoff on three layouts it takes longer;
+       the stage times are printed by ``make ci``.
+   * - Antennas on SRAM inputs
+     - Nets into SRAM data pins that have no legal jumper within 20 um and
+       no free filler site within 15 um are reported unfixable with that
+       cause. The full-size count is in the run record.
+   * - Stub capacitance
+     - OpenRCX, which signoff also extracts with, gives a via's enclosure
+       extension no capacitance. The cost model charges second cuts for their
+       resistance change as sign-off sees it; the physical capacitance of a
+       stub (a fraction of a femtofarad) is reported as stub area but not
+       charged.
+   * - Fill and the extractor
+     - OpenRCX does not read fill shapes, so signoff's timing does not see
+       fill coupling. The guard times the block both as extracted and with
+       fill as grounded metal, and holds its bars in both.
+
+Failing tests
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Test
+     - Reason
+   * - ``tests/spec/test_spec_vias.py::test_second_cut_on_the_gate_pin_counts_its_metal1``
+     - A second cut on a gate-pin Via1 adds Metal1 outside the pin that the
+       antenna cost of a candidate did not charge, so a net at 199.7 could
+       end at 200.07.
+   * - ``tests/spec/test_spec_run.py::test_via_bar_against_the_script_on_the_same_block``
+     - On the development block (the flow's gcd, whose R0 fails setup at the
+       slow corner) the tool doubles fewer vias than the script, because the
+       endpoint budget of a failing block leaves little room.
+   * - ``tests/spec/test_spec_timing.py::test_hold_miss_on_a_leaf_clock_net_undoes_the_clock_branch``
+     - The test expects a clock-leaf stub to be undone for its capacitance.
+       Extraction sees only the stub's 10 ohm saving, so the guard does not
+       undo it.
+
+Parts not yet built
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Part
+     - Status
+   * - Decap cells for Activ density
+     - Front-end fill goes only outside cells. Decap cells in place of filler
+       cells are not implemented, because the kit's decap cells break M1.b.
+   * - Second test block
+     - The entropy coder of the second release is not written.
+   * - Netlist drop
+     - The re-run after a netlist drop is not built.
+
+Weaknesses found
+================
+
+* Fill tiles are rectangles placed in bands, so some free area is lost, and
+  distance to kept-out nets is measured on a 2 um grid.
+* The density command line exits 0 even when it prints a layer under its
+  minimum; the fill step and the judges use the figures, not the exit status.
+* The tool version in the change-list header is a constant separate from the
+  package version.
+* A master whose LEF origin is not 0,0 stops the export with an error.
+* Replay refuses a wiring record that uses a block via R0 lacks, since the
+  format has no place for its definition.
+* Planted fault F04 and F06 are equivalent by argument (see the fault table).

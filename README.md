@@ -1,0 +1,78 @@
+# alruba-fin
+
+alruba-fin finishes a routed IHP SG13G2 block of up to 35,000 cells. It runs
+after detailed routing and extraction, repairs antenna violations, doubles
+single vias and places density fill, and keeps sign-off timing in both modes
+and at both corners where routing left it. It writes the edited layout, a
+change list that replays on a fresh copy of the same routed block, and a
+report that lists every single via, antenna violation and underfilled window
+that it left alone, with the rule or slack that stopped it.
+
+The formats, commands and bars are in `doc/specification.rst`, the module
+split in `doc/internals.rst`, the review of the plan in
+`doc/design_review.rst`, and every open item in `doc/known_issues.rst`.
+
+## How it works
+
+| Step | What it does |
+|---|---|
+| Snapshot | Exports the routed database (OpenDB, in its own `openroad` process) to a byte-stable snapshot with a fingerprint |
+| Reference timing | Times R0 in four views (two modes, slow corner with maximum RC, fast corner with minimum RC, 5% derates, propagated clocks), one view per process |
+| Antenna repair | Our calculator (it agrees with `check_antennas` figure for figure) finds the violations; each gets a jumper or a diode, all routed in one scratch session with every other net held as special wiring; every target and every moved net is checked again, and failures get one more session |
+| Via doubling | Candidates for a second cut are screened against the layout, joined by pair conflicts, `ADJACENTCUTS` neighbourhoods, the array rule and each net's antenna headroom, and chosen per component by CP-SAT (one worker, fixed seed, deterministic limit, greedy hint) |
+| Fill | Density is measured the deck's way over its windows; each layer is filled to the larger of its window and block minimum plus one point with the kit's tile rules, farthest from clock and critical nets first |
+| Timing guard | The edited block is extracted (fill both as extracted and as grounded metal, since OpenRCX ignores fill) and timed; edits are undone by their summed cost until the guard's bars hold, in at most three rounds |
+| Write | The final change list is replayed on a fresh copy of R0, which is written as ODB, DEF and GDS |
+
+The order of the steps, and the figures that support it, are in each run's
+report. Nothing routes after the antenna step.
+
+## Using it
+
+    alruba-fin run SETTINGS.toml
+    alruba-fin replay CHANGES.jsonl R0.odb --out FOLDER [--config SETTINGS.toml]
+
+`python3 -m alruba_fin` does the same without installing. The settings file
+names the routed database, the LEF and GDS views, Liberty and SPEF for the
+slow and the fast corner, the SDC of each mode, dont-touch nets and the time
+limit (`tests/cases/imgpipe-full.toml` is an example). Bad or unsupported
+input stops the tool with exit status 2 before anything is written.
+
+## Build and test
+
+The tool needs Python 3.11 with `ortools` and `klayout`, and OpenROAD, Yosys,
+KLayout, OpenROAD-flow-scripts (`$FLOW_HOME`) and the IHP SG13G2 kit
+(`$PDK_ROOT`) as installed on the build machine. `bash .ci/run` installs the
+Python packages into `build/venv` and runs the test command:
+
+    make ci
+
+It prints the time of each stage: tests without OpenROAD, the development
+block (the flow's gcd example, routed like R0), tests with OpenROAD, the
+reduced imgpipe block through the stock flow, alruba-fin on it with its
+replay and a no-edit rerun, signoff and the other judges on R0 and the
+finished block, and the planted faults (`tests/faults/table.csv`).
+
+The full-size run is one target, outside CI:
+
+    make full
+
+It builds full-size imgpipe R0 and the stock start (hours on first build;
+each stage reruns only when the content of its inputs changes), runs
+alruba-fin and the coordinate-order via script, and judges the result with
+signoff, the kit's KLayout decks and the via counter in fresh processes
+(`tests/finish_block.sh`, `tests/judge_block.sh`, `flow/scripts/bars.py`).
+
+## Test block
+
+imgpipe (`doc/imgpipe.rst`) is an image pipeline with a 5 x 5 window filter,
+colour and gamma, statistics, an asynchronous FIFO to a muxed output clock
+and a register bank. The full configuration synthesizes to 32,654 cells
+(buffers excluded) with 15 line-buffer SRAMs (RM_IHPSG13_1P_256x8), and is
+routed at a pixel period of 8 ns; the reduced one has 5,090 cells and one
+SRAM. Its sources and flow settings were frozen before the tool was tuned on
+it, and the start figures are in `runs/imgpipe-baseline.md`.
+
+## Status
+
+FIGURES_PLACEHOLDER
