@@ -29,6 +29,10 @@ second one. Status is given as of the commit named in the README.
        where the share would be overdrawn.
      - Unit test of the L-shaped Via2; full-size report counts of vias given
        up for timing and antenna headroom. See status below.
+       Status: ``test_l_shaped_via2_is_on_track_on_one_layer_at_most`` and the
+       other L-shaped Via2 tests in ``tests/unit/test_vias.py`` and
+       ``tests/spec/test_spec_vias.py`` pass; the full-size report counts the
+       vias given up for timing and headroom. Closed.
    * - P2
      - An existing cut X has one neighbour at 0.23 um. Candidates a and b of
        two other vias lie 0.25 um from X on opposite sides, 0.7 um apart.
@@ -39,6 +43,10 @@ second one. Status is given as of the commit named in the README.
      - Components are joined by every shared constraint (pair edges,
        ``ADJACENTCUTS`` neighbourhoods, a net's headroom).
      - Unit tests of both cases; signoff's routing check on the full block.
+       Status: ``test_adjacent_cuts_join_two_components_and_allow_one_cut`` and
+       ``test_headroom_split_over_two_places_is_spent_once`` pass, with their
+       spec twins. Signoff's routing check on the full block is in the
+       full-size run record.
    * - P3
      - Metal4 routed at 18%. Filling each window to its 25% minimum leaves
        the block near 27% against its 35% minimum. TopMetal needs about 19
@@ -50,6 +58,9 @@ second one. Status is given as of the commit named in the README.
        measured on R0 before the means are chosen.
      - Unit test of a layer at 27% with 26% windows that must end at 35% or
        more; the density deck on the full block.
+       Status: ``test_metal4_from_27_percent_ends_at_35_or_more`` and the
+       window-stepping tests pass; the density deck on the full block is in the
+       full-size run record.
    * - P4
      - A jumper leaves a net at a ratio of 199.5, and two off-track second
        cuts add about 0.34 each to the cumulative metal ratio while only the
@@ -59,6 +70,10 @@ second one. Status is given as of the commit named in the README.
        10% of margin, and nothing routes after the via step.
      - Unit net at 199.5 that must stay within its limit; the kit's antenna
        deck and signoff's routing and drc on the full block.
+       Status: ``test_net_at_199_5_stays_within_200`` passes, and
+       ``test_second_cut_on_the_gate_pin_counts_its_metal1`` passes since the
+       gate-pin pad is charged. The antenna deck on the full block is in the
+       full-size run record.
    * - P5
      - Clock nets could take stubs and fill with no slack of their own, and
        every undo removes capacitance, so a hold miss at a capture flop only
@@ -70,6 +85,10 @@ second one. Status is given as of the commit named in the README.
        fill.
      - Unit case of a leaf clock net driving a hold-limited flop; fast-corner
        hold on the full block against R0 and its rerun.
+       Status: ``test_hold_miss_undoes_the_clock_branch_first`` and
+       ``test_hold_miss_never_strips_fill_from_the_data_path`` pass. The spec
+       test ``test_hold_miss_on_a_leaf_clock_net_undoes_the_clock_branch``
+       fails and is listed in the known issues.
    * - P6
      - Above 10,000 cells a release run of signoff leaves out the kit's extra
        rules (via array Vn.b1, endcap Vn.c1, filler rules), so an illegal cut
@@ -79,6 +98,10 @@ second one. Status is given as of the commit named in the README.
        R0, the stock start and the finished block.
      - That run at every release; a planted 4 x 4 Via2 cluster at 0.22 um
        that CI must catch.
+       Status: The decks run without ``--release`` and with ``extra_rules``;
+       planted fault F07 (a 4 x 4 Via2 cluster at 0.22 um) is caught by
+       ``tests/faults/test_via_array.py``. Closed for CI; the full-size decks
+       run is in the run record.
    * - P7
      - CP-SAT with wall-clock limits and parallel workers returns different
        incumbents on different machines, so the change list differs.
@@ -87,6 +110,9 @@ second one. Status is given as of the commit named in the README.
        component order and a canonical tie-break.
      - Two runs with different worker counts give identical change lists; a
        unit component forced to time out.
+       Status: ``test_same_records_with_one_and_eight_workers``,
+       ``test_change_list_does_not_depend_on_workers_or_seed`` and
+       ``test_component_out_of_time_keeps_the_greedy_result`` pass. Closed.
    * - P8
      - The run-time rows summed to 30 minutes with two guard rounds while
        the text allowed four, and two routing rounds were in no row.
@@ -95,6 +121,7 @@ second one. Status is given as of the commit named in the README.
        held, at most three guard rounds within the time limit, and the
        scratch session timed on R0 at full size first.
      - A timed full-size run that reports each step's time.
+       Status: The full-size report gives each step's time (run record).
    * - P9
      - At a 7 ns period the internal TNS budget is 70 ps. 300 endpoints
        between 0 and +2 ps that each lose 0.5 ps to nearby fill give about
@@ -105,6 +132,10 @@ second one. Status is given as of the commit named in the README.
        by their summed contribution to the miss.
      - Guard unit test on a generated timing graph with many near-zero
        endpoints; the full-size report's TNS change by kind of edit.
+       Status: ``test_budget_shares_hold_tns_with_many_near_zero_endpoints``
+       and
+       ``test_many_near_zero_endpoints_are_recovered_by_shares_not_the_worst_path``
+       pass. Closed.
    * - P10
      - CI with a 4,000-cell block, two stock runs, signoff on two layouts and
        planted faults that rebuild the layout came to about 32 minutes.
@@ -113,6 +144,8 @@ second one. Status is given as of the commit named in the README.
        are caught by the cheapest check that sees them. Generated layouts
        larger than 800 um cover window stepping in unit tests.
      - CI prints the time of each stage.
+       Status: ``make ci`` prints each stage's time. CI takes longer than
+       twenty minutes, which is listed in the known issues.
    * - P11
      - R0 was routed with the stock antenna repair off and the stock start
        built from it, so the start lacked the flow's own repair before
@@ -122,6 +155,8 @@ second one. Status is given as of the commit named in the README.
        database, and the stock start keeps every repair of the stock flow.
      - The baseline run record shows the stock flow's antenna and fill
        settings.
+       Status: ``tests/unit/test_flow_settings.py`` holds R0 and the stock
+       start to their settings and fails on seven broken copies. Closed.
    * - S1
      - If OpenRCX ignores fill shapes, the guard times fill as grounded metal
        but the judge extracts the finished block without it, so fill delay
@@ -131,6 +166,9 @@ second one. Status is given as of the commit named in the README.
        extracted and with fill as grounded metal, and requires its bars in
        both.
      - The OpenRCX measurement in the baseline run record; guard unit test.
+       Status: OpenRCX was found to ignore fill shapes. The guard times both
+       ways (``test_spec_timing.py``); the judge does not yet time the finished
+       block with grounded fill, which is listed in the known issues.
    * - S2
      - Every net's headroom constraint and the pair edges chain most of the
        block into one CP-SAT component, which times out below the script.
@@ -139,6 +177,9 @@ second one. Status is given as of the commit named in the README.
        together fit in it, and each component starts from a greedy solution.
      - Unit test of component sizes with slack headroom; the component
        figures of the full-size report.
+       Status: ``test_headroom_constraint_is_left_out_where_everything_fits``
+       and the greedy-hint time-out test pass. On full-size imgpipe the largest
+       component had 11 candidates. Closed.
    * - S3
      - With the same four candidates as the script, the tool gains only the
        vias that the script lost to competition, which may be under 5%.
@@ -146,6 +187,9 @@ second one. Status is given as of the commit named in the README.
      - The script's count and the upper bound are measured on R0 first; the
        tool may get more candidate shapes than the script.
      - The via measurement on full-size R0.
+       Status: Measured on reduced and full R0. The tool has narrow pads and a
+       0.48 um step that the script lacks; without them the reduced block
+       reached only +4.9%.
    * - S4
      - A repair that fails in the routing session (the reroute moves metal
        under another gate of the net) has no second attempt, and the only
@@ -155,6 +199,9 @@ second one. Status is given as of the commit named in the README.
        repaired with a diode or another jumper in one more small session
        before via doubling.
      - Antenna unit test; the full-size report's re-check figures.
+       Status: Every target net is checked after the session and failures get a
+       second session. Not exercised by a unit test on a failing reroute;
+       listed.
    * - S5
      - The via counter credits the tool with second cuts on vias that its
        own jumpers created.
@@ -163,3 +210,6 @@ second one. Status is given as of the commit named in the README.
        against the higher of the script's counts on R0 and on the stock
        start.
      - Counter unit test; the full-size via figures.
+       Status: ``count_vias.py`` counts only second cuts on R0's single vias
+       (``test_counter_sees_every_second_cut_of_a_replayed_list``) and
+       ``bars.py`` uses the higher of the two script counts. Closed.

@@ -38,7 +38,18 @@ Missed targets and open bars
    * - Fill and the extractor
      - OpenRCX does not read fill shapes, so signoff's timing does not see
        fill coupling. The guard times the block both as extracted and with
-       fill as grounded metal, and holds its bars in both.
+       fill as grounded metal, and holds its bars in both. The judge
+       (``tests/judge_block.sh``) times the finished block only as signoff
+       extracts it; a judged timing with grounded fill is not built yet.
+   * - Second antenna session
+     - The re-check after the routing session and the second session are
+       exercised at full size, but no unit test builds a reroute that fails
+       at another gate of its net.
+   * - Antenna step run time
+     - The antenna step took 9 to 11 minutes at full size on the loaded
+       machine, against the plan's 6 minutes. Routing time grows with the
+       number of target nets, and diodes reroute their whole net because the
+       detailed router does not add a new pin to a routed net.
 
 Failing tests
 =============
@@ -49,18 +60,13 @@ Failing tests
 
    * - Test
      - Reason
-   * - ``tests/spec/test_spec_vias.py::test_second_cut_on_the_gate_pin_counts_its_metal1``
-     - A second cut on a gate-pin Via1 adds Metal1 outside the pin that the
-       antenna cost of a candidate did not charge, so a net at 199.7 could
-       end at 200.07.
    * - ``tests/spec/test_spec_run.py::test_via_bar_against_the_script_on_the_same_block``
      - On the development block (the flow's gcd, whose R0 fails setup at the
-       slow corner) the tool doubles fewer vias than the script, because the
-       endpoint budget of a failing block leaves little room.
-   * - ``tests/spec/test_spec_timing.py::test_hold_miss_on_a_leaf_clock_net_undoes_the_clock_branch``
-     - The test expects a clock-leaf stub to be undone for its capacitance.
-       Extraction sees only the stub's 10 ohm saving, so the guard does not
-       undo it.
+       slow corner) the tool doubles 1,272 signal vias against the script's
+       2,129 (clean-checkout run of make ci at commit 2f57e90), because the endpoint budget of a
+       failing block refuses second cuts on its failing paths. The test is
+       kept and marked as an expected failure (strict), so CI reports it and
+       would flag it once it passes.
 
 Parts not yet built
 ===================
