@@ -25,13 +25,21 @@ test-openroad: dev-block
 dev-block:
 	bash tests/cases/dev_gcd/build.sh
 
-# Tool run, replay check and the coordinate-order script on a block's R0
-imgpipe-%-fin: imgpipe-%
-	bash tests/finish_block.sh imgpipe-$*
+# Tool run, replay check and the coordinate-order script on a block's R0.
+# Explicit rules, since make skips pattern rules for phony targets.
+imgpipe-reduced-fin: imgpipe-reduced
+	bash tests/finish_block.sh imgpipe-reduced
+
+imgpipe-full-fin: imgpipe-full
+	bash tests/finish_block.sh imgpipe-full
 
 # Judged by other tools in fresh processes
-imgpipe-%-judge: imgpipe-%-fin
-	bash tests/judge_block.sh imgpipe-$*
+imgpipe-reduced-judge:
+	bash tests/judge_block.sh imgpipe-reduced
+
+imgpipe-full-judge:
+	bash tests/judge_block.sh imgpipe-full
 
 # Full size, outside CI
-full: imgpipe-full-figures imgpipe-full-judge
+full: imgpipe-full-figures imgpipe-full-fin
+	$(MAKE) imgpipe-full-judge
