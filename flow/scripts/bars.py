@@ -7,7 +7,7 @@ import pathlib
 import re
 import sys
 
-DENSITY_RULE = re.compile(r"^rule/(M\d\.[jk]|Mn\.[jk]|AFil\.g\d?|GFil\.g\d?|TM\d\.[cd]|[A-Za-z]+Fil\.\w+)$")
+DENSITY_RULE = re.compile(r"^rule/(M\d\.[jk]|Mn\.[jk]|AFil\.g\d?|GFil\.g\d?|TM\d\.[cd]|[A-Za-z0-9]+Fil\.\w+)$")
 VIA_LINE = re.compile(r"^(\w+)\s+count_vias\s+(.*)$")
 
 

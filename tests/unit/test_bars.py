@@ -1,0 +1,78 @@
+"""bars.py on made-up figures: each bar met or missed, and unreadable input refused."""
+
+import json
+import pathlib
+import sys
+
+import pytest
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2] / "flow" / "scripts"))
+import bars  # noqa: E402
+
+VIEW = {"setup_wns": 0.10, "setup_tns": 0.0, "hold_wns": 0.05, "hold_tns": 0.0}
+
+
+def stage(tns=VIEW, drc=(), antenna_nets=(), area=1000.0):
+    checks = {name: {"status": "pass", "failing": []} for name in ("routing", "placement", "antenna")}
+    return {
+        "failed": [],
+        "signoff_layout": {"figures": {"period_ns": 8.0, "cell_area_um2": area}, "checks": checks},
+        "signoff_drc": {"checks": {"drc": {"status": "fail" if drc else "pass",
+                                           "failing": [f"{rule}: text" for rule in drc]}}},
+        "tns": {"func/slow": dict(tns)},
+        "antennas": {"check_antennas": {}, "decks": {"kit": {"nets": {net: {} for net in antenna_nets}}}},
+        "signoff_equiv": {"checks": {"equiv": {"status": "pass", "failing": []}}},
+    }
+
+
+def block(tmp_path, tool=1100, script=1000, stock=1000, fin=None, r0=None):
+    (tmp_path / "fin").mkdir()
+    (tmp_path / "fin" / "report.json").write_text(json.dumps({"antenna": {"unfixable": []}}))
+    (tmp_path / "fin.time").write_text("finish_block: alruba-fin run took 1200 s\n")
+    (tmp_path / "vias.txt").write_text(
+        f"tool   count_vias signal_single=2000 signal_doubled={tool} clock_single=0 clock_doubled=0\n"
+        f"script count_vias signal_single=2000 signal_doubled={script} clock_single=0 clock_doubled=0\n"
+        f"stock  count_vias signal_single=2000 signal_doubled={stock} clock_single=0 clock_doubled=0\n")
+    for name, found in (("r0", r0 or stage(drc=["rule/M2.j"])), ("fin", fin or stage()), ("noedit", stage())):
+        (tmp_path / f"figures-{name}.json").write_text(json.dumps(found))
+    return tmp_path
+
+
+def met(rows):
+    return {row["bar"]: row["met"] for row in rows}
+
+
+def test_all_bars_met(tmp_path):
+    assert all(met(bars.judge(block(tmp_path))).values())
+
+
+def test_via_bar_uses_the_higher_script_count(tmp_path):
+    assert not met(bars.judge(block(tmp_path, tool=1100, script=1000, stock=1060)))["vias"]
+
+
+def test_density_and_new_drc_are_missed(tmp_path):
+    rows = met(bars.judge(block(tmp_path, fin=stage(drc=["rule/M2Fil.h", "rule/V2.b"]))))
+    assert not rows["fill"] and not rows["drc"]
+
+
+def test_setup_loss_beyond_two_percent_is_missed(tmp_path):
+    worse = dict(VIEW, setup_wns=0.10 - 0.17)
+    assert not met(bars.judge(block(tmp_path, fin=stage(tns=worse))))["setup func/slow"]
+
+
+def test_antenna_net_left_is_missed(tmp_path):
+    assert not met(bars.judge(block(tmp_path, fin=stage(antenna_nets=["n1"]))))["antennas"]
+
+
+def test_missing_figures_are_refused(tmp_path):
+    build = block(tmp_path)
+    (build / "figures-noedit.json").unlink()
+    with pytest.raises(FileNotFoundError):
+        bars.judge(build)
+
+
+def test_figures_that_could_not_run_are_refused(tmp_path):
+    found = stage()
+    found["failed"] = ["signoff fin drc wrote no report.json"]
+    with pytest.raises(bars.Missing):
+        bars.judge(block(tmp_path, fin=found))
