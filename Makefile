@@ -6,7 +6,7 @@ TOOL = $(PYTHON) -m alruba_fin
 SIGNOFF = signoff run
 export PYTHONPATH := $(CURDIR)
 
-.PHONY: ci test-fast test-openroad dev-block full \
+.PHONY: ci bench test-fast test-openroad dev-block full \
 	imgpipe-reduced-fin imgpipe-full-fin imgpipe-reduced-judge imgpipe-full-judge
 
 include flow/blocks.mk
@@ -21,6 +21,11 @@ test-fast:
 
 test-openroad: dev-block
 	$(PYTHON) -m pytest -q -p no:cacheprovider -m "needs_openroad" tests/unit tests/spec
+
+# Smoke bench of the test block, through signoff's own Verilator run
+bench:
+	signoff run signoff/imgpipe_reduced.toml --only design,bench --out build/signoff-bench-reduced
+	signoff run signoff/imgpipe.toml --only design,bench --out build/signoff-bench-full
 
 dev-block:
 	bash tests/cases/dev_gcd/build.sh

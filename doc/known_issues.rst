@@ -22,9 +22,14 @@ Missed targets and open bars
        784 um wide, so the CI block is 877 um wide and spans two density
        windows rather than fitting in one.
    * - CI time
-     - CI aims at twenty minutes. With the development block, the reduced
-       block's two routing runs and signoff on three layouts it takes longer;
-       the stage times are printed by ``make ci``.
+     - CI aims at twenty minutes and takes about an hour. In a clean-checkout
+       run of ``make ci`` on the shared machine (commits 2f57e90 to 8d14c60,
+       8 cores), the stages took: tests without OpenROAD 330 s, the
+       development block 725 s, tests with OpenROAD 218 s, the reduced
+       block's two routing runs 880 s, alruba-fin with replay, no-edit rerun
+       and script 496 s, and the judges (signoff layout and decks on R0 and
+       the finished block) over 20 minutes. The reduced block is larger than
+       planned (see above), and the development block is built from scratch.
    * - Antennas on SRAM inputs
      - Nets into SRAM data pins that have no legal jumper within 20 um and
        no free filler site within 15 um are reported unfixable with that

@@ -161,9 +161,11 @@ def main():
 
     with concurrent.futures.ThreadPoolExecutor(len(stages)) as pool:
         results = dict(zip(stages, pool.map(one, stages)))
+    # Figures of steps that this run skipped stay as an earlier run left them.
     for stage, found in results.items():
         path = runs.build / f"figures-{stage}.json"
-        path.write_text(json.dumps(found | {"failed": [entry for entry in runs.failed if stage in entry]},
+        earlier = json.loads(path.read_text()) if path.exists() else {}
+        path.write_text(json.dumps(earlier | found | {"failed": [entry for entry in runs.failed if stage in entry]},
                                    indent=1, sort_keys=True) + "\n")
         print(f"figures in {path}")
     for failure in runs.failed:

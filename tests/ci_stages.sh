@@ -19,6 +19,7 @@ stage() {
 }
 
 stage "tests without openroad" $make_ test-fast
+stage "smoke bench, both sizes" $make_ bench
 stage "development block" $make_ dev-block
 stage "tests with openroad" $make_ test-openroad
 stage "reduced block, stock flow" $make_ imgpipe-reduced

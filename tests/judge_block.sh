@@ -17,7 +17,12 @@ python="${PYTHON:-python3}"
 if ! $python -c "import json,sys; d=json.load(open('$build/figures-r0.json')); sys.exit(0 if 'tns' in d and 'antennas' in d and not d['failed'] else 1)" 2>/dev/null; then
     $python flow/figures.py "$block" "$config" --top "$top" --stages r0 --skip fill --cores "$cores" $strict
 fi
-$python flow/figures.py "$block" "$config" --top "$top" --stages fin,noedit --skip vias,fill --cores "$cores" $strict
+# the no-edit rerun only gives the spread of timing
+$python flow/figures.py "$block" "$config" --top "$top" --stages fin --skip vias,fill --cores "$cores" $strict &
+fin_figures=$!
+$python flow/figures.py "$block" "$config" --top "$top" --stages noedit --skip vias,fill,drc,density,antennas \
+    --cores "$cores"
+wait $fin_figures
 
 # logic of the finished block
 out="$build/signoff/fin-equiv"

@@ -75,4 +75,23 @@ it, and the start figures are in `runs/imgpipe-baseline.md`.
 
 ## Status
 
-FIGURES_PLACEHOLDER
+Figures of the full-size run on imgpipe R0 (tool at commit 2f57e90, judged
+by signoff, OpenSTA on signoff's parasitics, the via counter and the kit's
+KLayout decks in fresh processes; record in `runs/imgpipe-full-fin.md`, start
+figures in `runs/imgpipe-baseline.md`):
+
+| Bar | Figure | Status |
+|---|---|---|
+| Vias: 5% more second cuts on R0's single signal vias than the coordinate-order script | 166,150 against 157,344 (the higher of the script's counts on R0, 156,941, and on the stock start), +5.60% | met |
+| Antennas: zero, apart from a few listed unfixable | signoff's antenna check passes (R0: 109 nets); 0 left unfixable. Kit deck: DECK_ANTENNA | ANTENNA_STATUS |
+| Fill: zero density violations | DENSITY_FIGURE | DENSITY_STATUS |
+| No new DRC, opens or shorts | signoff routing passes as on R0; DRC_FIGURE | DRC_STATUS |
+| Setup WNS and TNS within 2% of the period, both modes, both corners | every view's worst slack better than R0's (slow +0.0628 to +0.0954 ns), TNS 0 | met |
+| Hold no worse than R0 beyond the rerun spread | every view better (fast +0.0006 to +0.0104 ns), TNS 0 | met |
+| Added cell area under 2%, legal placement, logic equal | +0.04%; signoff placement and equiv pass | met |
+| 30 minutes a block | 29.0 min wall on the shared machine | met |
+
+The reduced block runs end to end in CI; its figures are printed by
+`make ci`. Open items, failing tests and parts not yet built are in
+`doc/known_issues.rst`. The second test block (an entropy coder) and the
+netlist-drop rerun are not built.
