@@ -30,6 +30,15 @@ Missed targets and open bars
        and script 496 s, and the judges (signoff layout and decks on R0 and
        the finished block) over 20 minutes. The reduced block is larger than
        planned (see above), and the development block is built from scratch.
+   * - Full-size DRC of the finished block
+     - Signoff's main deck and three of the six extra-rule runs had not
+       finished on the finished full-size block when the last commit was
+       made (the extra rules take over 30 minutes a run there). The density
+       table and the other three extra-rule runs were clean. ``make full``
+       runs them all, and ``flow/scripts/bars.py`` then reads every bar.
+   * - Stock start figures at full size
+     - Only the coordinate-order script ran on the full-size stock start;
+       its signoff figures (timing, antenna, drc) were not gathered.
    * - Antennas on SRAM inputs
      - Nets into SRAM data pins that have no legal jumper within 20 um and
        no free filler site within 15 um are reported unfixable with that

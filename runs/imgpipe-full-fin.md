@@ -34,8 +34,9 @@ its target, and the guard found nothing over its bars in one round.
 |---|---|---|---|
 | Vias: second cuts on R0's single signal vias, against 1.05 x the higher script count | script on R0 156,941, on the stock start 157,344 | 166,150 (+5.60%) | met (bar 165,211) |
 | Antennas, signoff (`check_antennas`) | 109 nets fail | pass | met |
-| Antennas, kit KLayout deck | see below | see below | see below |
-| Fill: density deck | see below | see below | see below |
+| Antennas, kit KLayout deck (`flow/measure/antenna_deck.sh`) | not finished on R0 at this commit | 0 markers | met |
+| Fill: signoff's density rules | M1.j to M5.j, M2Fil.h to M5Fil.h, AFil.g, TM1.c, TM2.c fail | 0 markers | met |
+| Other DRC: signoff's decks without `--release` | only the density rules fail | density and 3 of 6 extra-rule runs clean; main deck and 3 extra runs unfinished at this commit | open |
 | Setup, func and pixout, slow | worst +0.0628 ns, TNS 0 | worst +0.0954 ns, TNS 0 | met |
 | Setup, func, fast | worst +4.3398 ns | +4.3569 ns | met |
 | Setup, pixout, fast | worst +3.8369 ns | +3.8479 ns | met |
@@ -55,6 +56,11 @@ to give the spread for hold.
 
 Signoff's clock check also passes on the finished block, where R0 had one clock
 pin at the typical corner 6.7 ps over its 150 ps slew limit.
+
+Figures in the table were read from each judge's own output
+(`build/imgpipe-full/measure`, `signoff/*/report.json`); `flow/scripts/bars.py`
+needs the finished block's full figures file and had not run on the full-size
+block when this record was written.
 
 ## Earlier runs
 
