@@ -94,8 +94,10 @@ expanded.
    * - ``[edit] time_limit_min``
      - Wall-time limit of the run (default 30).
    * - ``[edit] workers``, ``seed``
-     - CP-SAT workers and seed (defaults 8 and 1). The change list does not
-       depend on either.
+     - Processes that screen candidates and solve CP-SAT components side by
+       side, and the solver seed (defaults 8 and 1). Each component is solved
+       with one CP-SAT worker and a deterministic limit, so the change list
+       depends on neither.
    * - ``[output] folder``
      - Output folder. It must not exist or must be empty, and it must not hold
        any input.
