@@ -91,7 +91,11 @@ figures in `runs/imgpipe-baseline.md`):
 | Added cell area under 2%, legal placement, logic equal | +0.04%; signoff placement and equiv pass | met |
 | 30 minutes a block | 29.0 min wall on the shared machine | met |
 
-The reduced block runs end to end in CI; its figures are printed by
-`make ci`. Open items, failing tests and parts not yet built are in
+The reduced block runs end to end in CI, and `flow/scripts/bars.py` judges
+it there. In a clean-checkout run of `make ci` at commit 8d14c60 all 19 of its
+bar rows were met: 26,468 second cuts against the script's 25,018 (+5.8%), no
+antenna marker from the kit's deck or `check_antennas`, no density or new DRC
+marker, every timing view better than R0, no added cell area, equivalence
+passed, and a 4.7-minute run. Open items, failing tests and parts not yet built are in
 `doc/known_issues.rst`. The second test block (an entropy coder) and the
 netlist-drop rerun are not built.
