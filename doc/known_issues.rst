@@ -30,11 +30,17 @@ Missed targets and open bars
        and script 496 s, and the judges (signoff layout and decks on R0 and
        the finished block) over 20 minutes. The reduced block is larger than
        planned (see above), and the development block is built from scratch.
+   * - New DRC markers from TopMetal1 fill
+     - Signoff's extra rules find 2 TM1Fil.b markers on the finished
+       full-size block: two TopMetal1 fill tiles 2.2 um apart against the
+       rule's 3.0 um (``runs/imgpipe-full-fin.md``). The fill step keeps each
+       pass of tiles clear of the earlier ones, so the pair comes from a path
+       that does not; the cause has not been found. The "no new DRC" bar is
+       missed until it is.
    * - Full-size DRC of the finished block
-     - Signoff's main deck and three of the six extra-rule runs had not
+     - Signoff's main deck and one of the six extra-rule runs had not
        finished on the finished full-size block when the last commit was
-       made (the extra rules take over 30 minutes a run there). The density
-       table and the other three extra-rule runs were clean. ``make full``
+       made (an extra-rule run takes up to 33 minutes there). ``make full``
        runs them all, and ``flow/scripts/bars.py`` then reads every bar.
    * - Stock start figures at full size
      - Only the coordinate-order script ran on the full-size stock start;

@@ -85,7 +85,7 @@ figures in `runs/imgpipe-baseline.md`):
 | Vias: 5% more second cuts on R0's single signal vias than the coordinate-order script | 166,150 against 157,344 (the higher of the script's counts on R0, 156,941, and on the stock start), +5.60% | met |
 | Antennas: zero, apart from a few listed unfixable | signoff's antenna check passes (R0: 109 nets); 0 left unfixable; the kit's KLayout antenna deck finds 0 markers on the finished GDS | met |
 | Fill: zero density violations | signoff's density rules: 0 markers on the finished block (R0 breaks M1.j to M5.j, M2Fil.h to M5Fil.h, AFil.g, TM1.c, TM2.c); every layer at 36% (TopMetal 26%) block-wide | met |
-| No new DRC, opens or shorts | signoff routing passes as on R0 (0 router violations, no open or short). Signoff's decks without `--release`: on R0 every rule but the density rules passes; on the finished block the density table and three of the six extra-rule runs were clean when this commit was made, and the rest had not finished | open: main and remaining extra rules not yet judged on the finished block |
+| No new DRC, opens or shorts | signoff routing passes as on R0 (0 router violations, no open or short). Signoff's decks without `--release`: on R0 every rule but the density rules passes. On the finished block the extra rules give 2 TM1Fil.b markers (two TopMetal1 fill tiles 2.2 um apart against 3.0 um); the density table and the other extra-rule runs were clean, and the main deck and one extra-rule run had not finished when this commit was made | missed (2 new markers), main deck not yet judged |
 | Setup WNS and TNS within 2% of the period, both modes, both corners | every view's worst slack better than R0's (slow +0.0628 to +0.0954 ns), TNS 0 | met |
 | Hold no worse than R0 beyond the rerun spread | every view better (fast +0.0006 to +0.0104 ns), TNS 0 | met |
 | Added cell area under 2%, legal placement, logic equal | +0.04%; signoff placement and equiv pass | met |

@@ -36,7 +36,7 @@ its target, and the guard found nothing over its bars in one round.
 | Antennas, signoff (`check_antennas`) | 109 nets fail | pass | met |
 | Antennas, kit KLayout deck (`flow/measure/antenna_deck.sh`) | not finished on R0 at this commit | 0 markers | met |
 | Fill: signoff's density rules | M1.j to M5.j, M2Fil.h to M5Fil.h, AFil.g, TM1.c, TM2.c fail | 0 markers | met |
-| Other DRC: signoff's decks without `--release` | only the density rules fail | density and 3 of 6 extra-rule runs clean; main deck and 3 extra runs unfinished at this commit | open |
+| Other DRC: signoff's decks without `--release` | only the density rules fail | 2 TM1Fil.b markers in extra-rule run 5; density and 4 other extra-rule runs clean; main deck and extra-rule run 0 unfinished at this commit | missed |
 | Setup, func and pixout, slow | worst +0.0628 ns, TNS 0 | worst +0.0954 ns, TNS 0 | met |
 | Setup, func, fast | worst +4.3398 ns | +4.3569 ns | met |
 | Setup, pixout, fast | worst +3.8369 ns | +3.8479 ns | met |
@@ -61,6 +61,17 @@ Figures in the table were read from each judge's own output
 (`build/imgpipe-full/measure`, `signoff/*/report.json`); `flow/scripts/bars.py`
 needs the finished block's full figures file and had not run on the full-size
 block when this record was written.
+
+The two TM1Fil.b markers are one pair of TopMetal1 fill tiles, 10 um wide,
+2.2 um apart (edges at y = 468.46 and 470.66 um, x = 872.5 to 882.5 um),
+where the rule wants 3.0 um:
+
+    <category>'TM1Fil.b'</category>   Min. TopMetal1:filler space = 3.00
+    edge-pair: (872.5,468.46;882.5,468.46)|(882.5,470.66;872.5,470.66)
+
+The fill step keeps each pass of tiles clear of the earlier ones by the tile
+space, so the pair comes from a path that does not; it was not found before
+this commit.
 
 ## Earlier runs
 
