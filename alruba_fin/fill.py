@@ -500,11 +500,16 @@ class Filler:
         clock_zones = self.keep_outs(layer, self.clocks)
         data_zones = self.keep_outs(layer, self.critical)
 
-        # Candidates clear of every keep-out, then those inside data keep-outs
-        base = tile_layer(np.concatenate([zones, clock_zones, data_zones]), domain, tile)
+        # Candidates clear of every keep-out, then those inside data keep-outs.
+        # A keep-out can be narrower than the tile space (2.2 um across a
+        # Metal5 wire on TopMetal1, against 3 um), so tiles on its two sides
+        # would stand too close: it is grown by half the space first.
+        half = (tile.space + 1) // 2
+        base = tile_layer(np.concatenate([zones, _grow(clock_zones, half), _grow(data_zones, half)]),
+                          domain, tile)
         spare = np.zeros((0, 4), dtype=np.int64)
         if self.critical:
-            spare = tile_layer(np.concatenate([zones, clock_zones, _grow(base, tile.space)]),
+            spare = tile_layer(np.concatenate([zones, _grow(clock_zones, half), _grow(base, tile.space)]),
                                domain, tile)
         tiles = np.concatenate([base, spare])
         in_keep_out = np.zeros(len(tiles), dtype=bool)

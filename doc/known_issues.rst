@@ -33,10 +33,14 @@ Missed targets and open bars
    * - New DRC markers from TopMetal1 fill
      - Signoff's extra rules find 2 TM1Fil.b markers on the finished
        full-size block: two TopMetal1 fill tiles 2.2 um apart against the
-       rule's 3.0 um (``runs/imgpipe-full-fin.md``). The fill step keeps each
-       pass of tiles clear of the earlier ones, so the pair comes from a path
-       that does not; the cause has not been found. The "no new DRC" bar is
-       missed until it is.
+       rule's 3.0 um (``runs/imgpipe-full-fin.md``). The gap equals a Metal5
+       wire (0.2 um) with its 1 um keep-out on TopMetal1 on each side, so a
+       keep-out narrower than the tile space let tiles on its two sides stand
+       too close. The fill step now grows keep-outs by half the tile space
+       before placing tiles. That fix comes from this reasoning alone: a unit
+       test built for it passed without the fix too and was not kept, and
+       the full-size block has not been run again since, so the bar stays
+       listed as missed.
    * - Full-size DRC of the finished block
      - Signoff's main deck and one of the six extra-rule runs had not
        finished on the finished full-size block when the last commit was
