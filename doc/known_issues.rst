@@ -46,9 +46,12 @@ Missed targets and open bars
        finished on the finished full-size block when the last commit was
        made (an extra-rule run takes up to 33 minutes there). ``make full``
        runs them all, and ``flow/scripts/bars.py`` then reads every bar.
-   * - Stock start figures at full size
-     - Only the coordinate-order script ran on the full-size stock start;
-       its signoff figures (timing, antenna, drc) were not gathered.
+   * - Stock start hold
+     - The full-size stock start misses hold at the fast corner by 36 ps on
+       two SRAM data pins (``runs/imgpipe-baseline.md``). Its diodes and the
+       rerouting after detailed routing come after the flow's last timing
+       repair. It is recorded as the stock flow gives it; a larger hold
+       margin was not tried.
    * - Antennas on SRAM inputs
      - Nets into SRAM data pins that have no legal jumper within 20 um and
        no free filler site within 15 um are reported unfixable with that

@@ -66,7 +66,7 @@ def test_stamp_refuses_missing_input(tmp_path):
 def test_extract_refuses_unreadable_database(tmp_path):
     stage = load_stage()
     if shutil.which("openroad") is None:
-        pytest.skip("openroad is not installed")
+        pytest.fail("openroad is not installed, so this test cannot run")
     with pytest.raises(stage.StageError):
         stage.extract(tmp_path / "missing.odb", tmp_path / "missing.lef", tmp_path, tmp_path / "extract.log")
 
