@@ -115,6 +115,14 @@ Parts not yet built
 Weaknesses found
 ================
 
+* The flow's own window-density script (``flow/measure/density.py``) finds
+  all seven windows of the stock start's Metal2 and Metal3 under 25%, where
+  the kit's deck marks three; its window placement differs from the deck's
+  and is not resolved. The bars use the deck through signoff.
+* The signoff limits files have no ``[[crossing]]`` entries, and signoff's
+  crossings, macros, grid, power, ir and lvs checks were not run on imgpipe.
+* ``flow/stage.py`` does not include itself in its stage stamps.
+
 * Fill tiles are rectangles placed in bands, so some free area is lost, and
   distance to kept-out nets is measured on a 2 um grid.
 * The density command line exits 0 even when it prints a layer under its

@@ -1,4 +1,4 @@
-"""Density of each layer in every window and over the block, measured from the merged GDS as the kit's density deck does."""
+"""Density of each layer in every window and over the block, measured from the merged GDS."""
 
 import argparse
 import json
@@ -23,7 +23,10 @@ BOUNDARY = (189, 0)
 
 
 def windows(box, size, step):
-    """The deck's windows: a stepped grid from the lower left, and extra rows on the top and right edges where the grid falls short."""
+    """A stepped grid from the lower left, and extra rows on the top and right edges where the grid falls short, as we read the kit's density deck.
+
+    On the full block the deck marked the top, right and top-right windows but not the lower-left one, so its grid may start elsewhere.
+    """
     count_x = max(1 + math.floor((box.width() - size) / step), 1)
     count_y = max(1 + math.floor((box.height() - size) / step), 1)
     origins = {(box.left + i * step, box.bottom + j * step) for i in range(count_x) for j in range(count_y)}

@@ -58,9 +58,9 @@ The reduced block has 6,611 placed cells, 104,479 µm² of cells, 65.2% utilizat
 
 ## Measurements
 
-**OpenRCX and fill.** The stock start was extracted with the kit's rules as routed and again with its 8,000-odd fill shapes deleted in a scratch session. Both extractions gave 210.853 pF in total over 39,319 nets, and no net's capacitance changed. OpenRCX does not read fill shapes, so the timing guard must add fill as grounded metal in a scratch copy. The reduced stock start gave the same result (24.394 pF both ways). On the stock start of a small stand-in block routed by the same flow (8,014 fill shapes), fill turned into grounded wiring raised the capacitance from 3.2191 to 3.4646 pF (+7.6%) and took slow setup TNS from -57.74 to -58.56 ns.
+**OpenRCX and fill.** The stock start was extracted with the kit's rules as routed and again with its 74,138 fill shapes deleted in a scratch session. Both extractions gave 210.853 pF in total over 39,319 nets, and no net's capacitance changed. OpenRCX does not read fill shapes, so the timing guard must add fill as grounded metal in a scratch copy. The reduced stock start gave the same result (24.394 pF both ways, 21,132 fill shapes). On the stock start of a small stand-in block routed by the same flow (8,014 fill shapes), fill turned into grounded wiring raised the capacitance from 3.2191 to 3.4646 pF (+7.6%) and took slow setup TNS from -57.74 to -58.56 ns.
 
-**Antennas of R0.** check_antennas reports 109 nets, with 129 violations at 115 gate pins, and the tool's antenna calculator agrees with it on every figure. The kit's KLayout antenna deck marks 306 gate shapes on 30 nets, all 30 of them among the 109, with markers on Ant.b from Metal2 up (28, 44, 54, 60, 60 and 60 from Metal2 to TopMetal2). The deck counts a net as protected once any diffusion joins it, and marks only the cumulative ratio without a diode. The lists are in `build/imgpipe-full/measure/r0-antennas.json` and `r0-check_antennas.rpt`. STRICT_SUMMARY
+**Antennas of R0.** check_antennas reports 109 nets, with 129 violations at 115 gate pins, and the tool's antenna calculator agrees with it on every figure. The kit's KLayout antenna deck marks 306 gate shapes on 30 nets, all 30 of them among the 109. Every marker is of rule Ant.b, the cumulative metal ratio without a diode (28, 44, 54, 60, 60 and 60 from Metal2 to TopMetal2). The kit's deck counts a net as protected once any diffusion joins it, even one that only a higher metal reaches, which would explain why it passes most of the 109 (this was not checked net by net). The stricter copy of the deck, which counts only diodes, marks 1,072 gate shapes on 115 nets: 90 of the 109, and 25 nets that check_antennas passes (among them `clknet_leaf_0_clk_pix` and some `column_data` nets). A marker is mapped to a net through the nearest input pin of the cell that holds it, so a cell with several inputs can put a marker on the wrong one of its nets. The net lists are in `build/imgpipe-full/measure/r0-antennas.json` and `r0-check_antennas.rpt`. The reduced R0 has one net (pix_sof) under check_antennas, the kit's deck and the strict copy alike.
 
 **Density.** The windows are 800 µm stepped by 400 µm with the extra windows on the top and right edges (seven on the full die of 1,134.6 µm square, two on the reduced die), measured from the merged GDS (`build/BLOCK/measure/STAGE-density.json`).
 
@@ -76,7 +76,7 @@ The reduced block has 6,611 placed cells, 104,479 µm² of cells, 65.2% utilizat
 | TopMetal1 | 7.3% | 6.7 to 7.0% | 35.7% | 34.8 to 36.1% |
 | TopMetal2 | 7.4% | 6.9 to 8.0% | 35.7% | 35.4 to 36.2% |
 
-Activ stands at 31.4% against its block minimum of 35%, and GatPoly at 17.0% against 15%, so front-end fill is needed for Activ only. The stock fill leaves Metal1 to Metal5 under their 35% block minimum, and Metal2 and Metal3 under 25% in three windows.
+Activ stands at 31.4% against its block minimum of 35%, and GatPoly at 17.0% against 15%, so front-end fill is needed for Activ only. The stock fill leaves Metal1 to Metal5 under their 35% block minimum. Our measurement puts Metal2 and Metal3 of the stock start under 25% in all seven windows, while the deck marks three of them (the top, right and top-right ones) and not the lower-left window at 18.0% on Metal2. So the deck places its windows differently from our reading of it, most likely at the lower-left corner, and this was not resolved. The block-wide figures do not depend on it.
 
 **Scratch routing session.** One session on the full R0 that routed 5 target nets, with the other 39,194 nets held as special wiring, took 57.7 s, of which detailed routing took 33.9 s.
 
@@ -117,7 +117,7 @@ deck: ran 862 KLayout rules, density                    (R0, full)
 
 ## What failed or was not run
 
-The stock start misses hold at the fast corner by 36 ps on two SRAM data pins, and at typical by 7 ps. Its diodes and the rerouting after detailed routing come after the last timing repair, and R0 shows that the flow's hold margin of 0.1 ns is down to 0.6 ps at sign-off on the same path. A hold margin of about 0.2 ns should cover this; it was not tried, because R0 was already in use. The same rerouting leaves four SRAM input slews up to 2% over their limit. Both layouts have one clock pin at 153 to 157 ps at the typical corner against 150 ps.
+The stock start misses hold at the fast corner by 36 ps on two SRAM data pins, and at typical by 7 ps. Its diodes and the rerouting after detailed routing come after the last timing repair, and R0's worst hold slack at the fast corner is only +0.6 ps, so the flow's hold margin of 0.1 ns is used up by sign-off's extraction at minimum RC. A larger hold margin (0.2 ns, say) is the likely cure; it was not tried, because R0 was already in use by the tool's runs. The same rerouting leaves four SRAM input slews up to 2% over their limit. Both layouts have one clock pin at 153 to 157 ps at the typical corner against 150 ps.
 
 The reduced block has 6,611 cells, not about 2,000, and its SRAM is 784 µm wide, so the die (880 µm) is wider than one density window. From the CPU time of its runs (about 1,600 s for each routing run, two thirds of it detailed routing and pin access) we estimate 8 to 10 minutes on 15 free cores, over the 7 minutes of the CI budget. It was not timed on an idle machine.
 
