@@ -51,6 +51,15 @@ def digest_files(paths, into):
         into.update(hashlib.sha256(path.read_bytes()).digest())
 
 
+def netlist_digest(path):
+    """Digest of a synthesized netlist without its source-location attributes, which name the
+    checkout's path and the lines of the sources but are not part of the design."""
+    text = Path(path).read_text()
+    text = re.sub(r'^\s*\(\* src = "[^"]*" \*\)\n', "", text, flags=re.M)
+    text = re.sub(r' ?\(\* src = "[^"]*" \*\)', "", text)
+    return hashlib.sha256(text.encode()).hexdigest()
+
+
 def tree_files(folder, pattern="*"):
     # Byte code that a run may leave beside a script is no input.
     return sorted(path for path in Path(folder).rglob(pattern)
@@ -118,10 +127,31 @@ class Block:
             digest_files(tree_files(FLOW_HOME / "platforms" / "ihp-sg13g2"), into)
             digest_files(tree_files(PDK_ROOT / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram", "RM_IHPSG13_1P_*"), into)
         if stage == "synth":
-            verilog, sdc = self.variables("VERILOG_FILES", "SDC_FILE")
-            digest_files(verilog.split() + sdc.split(), into)
+            sdc, = self.variables("SDC_FILE")
+            digest_files(sdc.split(), into)
+            recipe = into.hexdigest()
+            verilog, = self.variables("VERILOG_FILES")
+            digest_files(verilog.split(), into)
+            return f"{recipe}:{into.hexdigest()}"
         if stage in VARIANTS:
             into.update(stage.encode())
+        return into.hexdigest()
+
+    def passed_on(self, stage, stamp):
+        """What a stage hands to the stamp of the next one. Synthesis hands on its recipe and the
+        content of its netlist, so that a change of the sources which leaves the netlist as it was
+        (a file of another block's top, say) rebuilds nothing after it. None while the netlist is
+        missing."""
+        if stage != "synth":
+            return stamp
+        recipe = stamp.split(":")[0]
+        results = self.results("base")
+        netlist, sdc = results / "1_2_yosys.v", results / "1_synth.sdc"
+        if not (netlist.is_file() and sdc.is_file()):
+            return None
+        into = hashlib.sha256(recipe.encode())
+        into.update(netlist_digest(netlist).encode())
+        into.update(hashlib.sha256(sdc.read_bytes()).digest())
         return into.hexdigest()
 
     def recorded(self, stage):
@@ -216,17 +246,16 @@ def run_trunk(block, wanted, force):
     previous, stale = None, None
     for stage in TRUNK:
         stamp = block.stamp(stage, previous)
-        previous = stamp
         current = block.recorded(stage).get("stamp") == stamp and outputs_present(block, stage)
         if stage not in wanted:
             stale = stale or (None if current else stage)
-            continue
-        if stale:
+        elif stale:
             raise StageError(f"{stage} needs {stale}, which is out of date")
-        if current and not force:
+        elif current and not force:
             print(f"{block.name} {stage}: up to date", flush=True)
-            continue
-        run_one(block, stage, stamp)
+        else:
+            run_one(block, stage, stamp)
+        previous = block.passed_on(stage, stamp)
     return previous
 
 
