@@ -134,3 +134,51 @@ def test_tns_refuses_session_without_parasitics(tmp_path):
     session.write_text('set ::so::odb "x.odb"\nset ::so::spef ""\n')
     result = run(["openroad", "-no_init", "-exit", MEASURE / "tns.tcl"], env=dict(os.environ, SESSION=str(session)))
     assert result.returncode != 0 and "names no SPEF" in result.stdout + result.stderr
+
+
+def test_netlist_digest_ignores_source_locations_only(tmp_path):
+    stage = load_stage()
+    netlist = tmp_path / "1_2_yosys.v"
+    text = ('(* src = "../../../work/main/rtl/a.sv:7.8" *)\nmodule a(x, y);\n'
+            '  (* src = "../../../work/main/rtl/a.sv:9.3-9.20" *)\n  sg13g2_inv_1 _1_ (.A(x), .Y(y));\nendmodule\n')
+    netlist.write_text(text)
+    before = stage.netlist_digest(netlist)
+    netlist.write_text(text.replace("/work/main/", "/elsewhere/").replace(":9.3", ":12.3"))
+    assert stage.netlist_digest(netlist) == before
+    netlist.write_text(text.replace("sg13g2_inv_1", "sg13g2_inv_2"))
+    assert stage.netlist_digest(netlist) != before
+
+
+def test_stages_after_synthesis_follow_the_netlist(tmp_path, monkeypatch):
+    stage = load_stage()
+    block = stage.Block("t", FLOW_DIR / "imgpipe_reduced" / "config.mk", tmp_path, 1, 1)
+    results = tmp_path / "results"
+    results.mkdir()
+    monkeypatch.setattr(block, "results", lambda variant: results)
+    assert block.passed_on("synth", "recipe:sources") is None
+    (results / "1_synth.sdc").write_text("create_clock -period 6.2 clk\n")
+    (results / "1_2_yosys.v").write_text('(* src = "a.sv:1" *)\nmodule m; endmodule\n')
+    first = block.passed_on("synth", "recipe:sources")
+    assert block.passed_on("synth", "recipe:other sources") == first
+    assert block.passed_on("synth", "other recipe:sources") != first
+    (results / "1_2_yosys.v").write_text('(* src = "b.sv:4" *)\nmodule m; endmodule\n')
+    assert block.passed_on("synth", "recipe:sources") == first
+    (results / "1_2_yosys.v").write_text("module m; wire w; endmodule\n")
+    assert block.passed_on("synth", "recipe:sources") != first
+    assert block.passed_on("floorplan", "stamp") == "stamp"
+
+
+def test_reduced_top_is_written_from_imgpipe(tmp_path):
+    script = FLOW_DIR / "scripts" / "reduced_top.py"
+    result = run([sys.executable, script, "--check"])
+    assert result.returncode == 0, result.stderr
+    # a top that has lost a unit the script leaves out, and a stale reduced top, both fail
+    source = (FLOW_DIR.parent / "rtl" / "imgpipe" / "imgpipe.sv").read_text()
+    broken = tmp_path / "imgpipe.sv"
+    broken.write_text(source.replace("u_stats ", "u_frame_statistics "))
+    result = run([sys.executable, script, "--source", broken, "--target", tmp_path / "out.sv"])
+    assert result.returncode != 0 and "statistics" in result.stderr
+    stale = tmp_path / "stale.sv"
+    stale.write_text((FLOW_DIR.parent / "rtl" / "imgpipe" / "imgpipe_reduced.sv").read_text() + "// edited\n")
+    result = run([sys.executable, script, "--check", "--target", stale])
+    assert result.returncode != 0 and "not what" in result.stderr

@@ -107,3 +107,29 @@ def test_step_orders_narrowing_by_the_cost_model(tmp_path, monkeypatch):
     assert metal5["narrowed"][0] == "d2" and metal5["after"] >= 0.36
     assert result.report["keep_outs"] == {"clock_nets": 1, "critical_nets": 2, "same_layer_um": 2.0,
                                           "adjacent_layer_um": 1.0}
+
+
+def test_tiles_keep_their_space_across_a_narrow_keep_out(tmp_path):
+    """A 0.2 um Metal5 wire keeps TopMetal1 fill 1 um away, a keep-out 2.2 um across, less than the
+    3 um that TM1Fil.b wants between two tiles: tiles on its two sides must still stand 3 um apart.
+    (Two such pairs on the full-size block failed signoff's extra rules.)"""
+    block = fill_layouts.Block("narrow", 200, 200)
+    for x in range(20000, 190000, 17300):
+        block.wire("d1", "Metal5", x, 0, x + 200, block.die[3])
+    snapshot = block.snapshot()
+    gds = fill_layouts.write_cell_gds(tmp_path / "cells.gds")
+    built = density.SnapshotLayout(snapshot, [gds])
+    nets = {name: net.shapes for name, net in snapshot.nets.items()}
+    tiles = fill.tile_rules(KIT, fill_layouts.DIRECTIONS)
+    filler = fill.Filler(built, density.density_rules(KIT), tiles, nets, clocks=set(), critical={"d1"},
+                         threads=2)
+    _, plans = filler.run(["TopMetal1"])
+    taken = plans["TopMetal1"].tiles[plans["TopMetal1"].taken]
+    assert len(taken) > 100
+    dx = np.maximum(np.maximum(taken[None, :, 0] - taken[:, None, 2], taken[:, None, 0] - taken[None, :, 2]), 0)
+    dy = np.maximum(np.maximum(taken[None, :, 1] - taken[:, None, 3], taken[:, None, 1] - taken[None, :, 3]), 0)
+    distance = np.hypot(dx, dy)
+    np.fill_diagonal(distance, np.inf)
+    space = tiles["TopMetal1"].space
+    assert space == 3000
+    assert distance.min() >= space, f"two TopMetal1 tiles {distance.min() / 1000:.2f} um apart"
