@@ -356,7 +356,7 @@ Parameters
      - Meaning
    * - ``WIDTH``
      - 256
-     - 64
+     - 256
      - Longest line, and the SRAM depth
    * - ``CHANNELS``
      - 3
@@ -368,11 +368,11 @@ Parameters
      - Window size, odd
    * - ``COEF_BITS``
      - 7
-     - 4
+     - 2
      - Width of a filter coefficient
    * - ``COLOUR_BITS``
      - 8
-     - 6
+     - 3
      - Width of a matrix entry (two integer bits)
    * - ``GAMMA_SEGMENTS``
      - 16
@@ -380,19 +380,25 @@ Parameters
      - Segments of the gamma curve, a power of two
    * - ``RAM_BITS``
      - 8
-     - 64
+     - 32
      - SRAM word width; a column of ``TAPS`` x ``CHANNELS`` x 8 bits is split
        over as many SRAMs as it needs
    * - ``FIFO_DEPTH``
      - 16
-     - 8
+     - 4
      - Output FIFO entries, a power of two
 
 The full configuration (top ``imgpipe``) has 15 SRAMs
 ``RM_IHPSG13_1P_256x8_c3_bm_bist``, one for each line slot and channel. The
-reduced configuration (top ``imgpipe_reduced``, a wrapper that sets the
-parameters) has one ``RM_IHPSG13_1P_64x64_c2_bm_bist``, of which 24 bits are
-used. A_DLY is tied high as the macro's datasheet requires, and the BIST port
+reduced configuration (top ``imgpipe_reduced``) has one
+``RM_IHPSG13_1P_256x32_c2_bm_bist``, of which 24 bits are used. Its top level
+is imgpipe's, written from ``rtl/imgpipe/imgpipe.sv`` by
+``flow/scripts/reduced_top.py`` (a flow test fails where the two differ), with
+the parameters above and two units left out: the colour and gamma stage, so
+that filtered pixels go to the FIFO unchanged, and the statistics, whose
+registers (FRAME, SUM and RANGE) then read zero. The matrix and knot
+registers stay, and are written and read back, but drive nothing. Every other
+unit is the same RTL as in the full configuration. A_DLY is tied high as the macro's datasheet requires, and the BIST port
 is tied off.
 
 At equal clock rates a pixel spends 12 ``clk_pix`` cycles in the pipeline,
@@ -425,23 +431,25 @@ The cells were counted on the netlist of the stock flow's synthesis
      - 3,441
      - 15
    * - Reduced
-     - 5,090
-     - 318
-     - 932
+     - 2,100
+     - 115
+     - 418
      - 1
 
 A synthesis that keeps the hierarchy puts a little over half of the full
 configuration in the filter (17,200 cells) and 6,400 in the colour and gamma
-stage. The reduced configuration keeps every unit at its smallest useful
-size, and its register bank, FIFO and statistics alone come to about 2,200
-cells.
+stage. With every unit at its smallest useful size, the reduced
+configuration came to 5,090 cells, its register bank, FIFO and statistics
+alone to about 2,200; leaving out the colour stage and the statistics brings
+it to 2,100.
 
 Verification
 ============
 
 ``tb/imgpipe_tb.sv`` drives the design through its ports and compares every
 output pixel, its markers, and the statistics read over the register bus with
-a reference model in the testbench. The model computes each output pixel from
+a reference model in the testbench (in the reduced configuration the model
+has no colour stage, and the statistics registers must read zero). The model computes each output pixel from
 the frame so far when its input pixel is taken. The same testbench serves
 both configurations: the define ``IMGPIPE_REDUCED`` selects the reduced top
 and its parameters. ``clk_pix`` runs at the period given by ``+period_ns``,

@@ -1,7 +1,7 @@
 # imgpipe, reduced for CI: the specification's limits
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 5100
+cells = 2000
 
 [timing]
 max_delay_ns = 6.2

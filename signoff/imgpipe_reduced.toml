@@ -23,7 +23,7 @@ vars = { PIX_PERIOD_NS = "$pix_period" }
 corners = ["slow_1p08V_125C", "fast_1p32V_m40C"]
 
 [[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [decks]
 density = true

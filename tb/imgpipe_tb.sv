@@ -3,9 +3,11 @@
 
 module imgpipe_tb;
 `ifdef IMGPIPE_REDUCED
-  localparam int WIDTH = 64, CHANNELS = 1, TAPS = 3, COEF_BITS = 4, COLOUR_BITS = 6, SEGMENTS = 2;
+  localparam int WIDTH = 256, CHANNELS = 1, TAPS = 3, COEF_BITS = 2, COLOUR_BITS = 3, SEGMENTS = 2;
+  localparam bit COLOUR_STAGE = 0, STATISTICS = 0;
 `else
   localparam int WIDTH = 256, CHANNELS = 3, TAPS = 5, COEF_BITS = 7, COLOUR_BITS = 8, SEGMENTS = 16;
+  localparam bit COLOUR_STAGE = 1, STATISTICS = 1;
 `endif
   localparam int HALF = (TAPS + 1) / 2;
   localparam int KNOTS = SEGMENTS + 1;
@@ -138,6 +140,11 @@ module imgpipe_tb;
             total += active_coef[a*HALF+b] * frame_pixel[source_y][source_x][channel];
         end
       filtered[channel] = clamp(total >>> active_shift);
+    end
+    // Without the colour and gamma stage, filtered pixels are the output
+    if (!COLOUR_STAGE) begin
+      for (int channel = 0; channel < CHANNELS; channel++) result[channel*8 +: 8] = 8'(filtered[channel]);
+      return result;
     end
     for (int row = 0; row < CHANNELS; row++) begin
       int sum = 0, corrected, low, high, value;
@@ -348,6 +355,15 @@ module imgpipe_tb;
   task automatic check_stats();
     logic [31:0] data;
     int polls = 0;
+    // Without the statistics unit, its registers read zero
+    if (!STATISTICS) begin
+      reg_expect(ADDRESS_FRAME, 0, "frame count without statistics");
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        reg_expect(ADDRESS_SUM + 8'(channel), 0, "sum without statistics");
+        reg_expect(ADDRESS_RANGE + 8'(channel), 0, "range without statistics");
+      end
+      return;
+    end
     do begin
       reg_access(0, ADDRESS_FRAME, 'x, data);
       if (++polls > 200) fail($sformatf("statistics show frame %0d with %0d lines, expected frame %0d with %0d",
