@@ -13,12 +13,12 @@ gds = "build/imgpipe-reduced/$stage/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/imgpipe_func.sdc"]
+sdc = ["constraints/imgpipe_reduced_func.sdc"]
 vars = { PIX_PERIOD_NS = "$pix_period" }
 
 [[mode]]
 name = "pixout"
-sdc = ["constraints/imgpipe_pixout.sdc"]
+sdc = ["constraints/imgpipe_reduced_pixout.sdc"]
 vars = { PIX_PERIOD_NS = "$pix_period" }
 corners = ["slow_1p08V_125C", "fast_1p32V_m40C"]
 

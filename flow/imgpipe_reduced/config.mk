@@ -8,7 +8,7 @@ export VERILOG_FILES = $(sort $(wildcard $(FLOW_DIR)/../rtl/imgpipe/*.sv))
 # The flow repairs in mode pixout, where the FIFO's paths into the output
 # domain are single-cycle on clk_pix and need hold repair; in func they are
 # asynchronous, and clk_out drives the same tree behind the clock mux.
-export SDC_FILE = $(FLOW_DIR)/../constraints/imgpipe_pixout.sdc
+export SDC_FILE = $(FLOW_DIR)/../constraints/imgpipe_reduced_pixout.sdc
 
 export PIX_PERIOD_NS = 6.2
 export ABC_CLOCK_PERIOD_IN_PS = $(shell awk "BEGIN { print $(PIX_PERIOD_NS) * 1000 }")
