@@ -140,23 +140,34 @@ def main():
     stages = arguments.stages.split(",")
 
     def one(stage):
+        """The steps of one stage, side by side: each writes its own keys."""
         found = {}
-        if "layout" not in skip:
+
+        def layout():
             report = runs.signoff(arguments.config, stage, "timing,placement,routing,antenna", "layout")
             found["signoff_layout"] = {"figures": report.get("figures", {}), "checks": summary(report)}
-        if "tns" not in skip:
-            found["tns"] = runs.tns(stage)
-        if "drc" not in skip:
-            report = runs.signoff(arguments.config, stage, "drc", "drc")
-            found["signoff_drc"] = {"checks": summary(report)}
-        if "density" not in skip:
-            found["density"] = runs.density(stage, arguments.top)
-        if "vias" not in skip:
-            found["single_vias"] = runs.single_vias(stage)
-        if stage in ("r0", "fin") and "antennas" not in skip:
-            found["antennas"] = runs.antennas(stage, arguments.top, arguments.strict)
-        if stage == "stock" and "fill" not in skip:
-            found["fill_parasitics"] = runs.fill_parasitics(stage)
+            if "tns" not in skip:
+                found["tns"] = runs.tns(stage)
+
+        def drc():
+            found["signoff_drc"] = {"checks": summary(runs.signoff(arguments.config, stage, "drc", "drc"))}
+
+        steps = {
+            "layout": layout,
+            "drc": drc,
+            "density": lambda: found.update(density=runs.density(stage, arguments.top)),
+            "vias": lambda: found.update(single_vias=runs.single_vias(stage)),
+        }
+        if "layout" in skip and "tns" not in skip:
+            steps["tns"] = lambda: found.update(tns=runs.tns(stage))
+        if stage in ("r0", "fin"):
+            steps["antennas"] = lambda: found.update(antennas=runs.antennas(stage, arguments.top, arguments.strict))
+        if stage == "stock":
+            steps["fill"] = lambda: found.update(fill_parasitics=runs.fill_parasitics(stage))
+        wanted = [step for name, step in steps.items() if name not in skip]
+        with concurrent.futures.ThreadPoolExecutor(max(len(wanted), 1)) as pool:
+            for done in [pool.submit(step) for step in wanted]:
+                done.result()
         return found
 
     with concurrent.futures.ThreadPoolExecutor(len(stages)) as pool:

@@ -1,31 +1,68 @@
 #!/usr/bin/env bash
-# CI stages, each timed: tests, the reduced block end to end, judges, planted faults
-set -euo pipefail
+# CI stages in three lanes that run side by side, each stage timed; a lane stops at its first
+# failure, and CI fails if any lane failed.
+#   block: the reduced block through the stock flow, alruba-fin, and the judges
+#   tests: tests without OpenROAD, the smoke bench of both sizes, the planted faults
+#   dev:   the development block, then the tests that need OpenROAD
+set -uo pipefail
 cd "$(dirname "$0")/.."
 make_="make --no-print-directory"
-declare -a summary
+logs=build/ci
+rm -rf "$logs"
+mkdir -p "$logs"
 
 stage() {
-    local name="$1"; shift
-    local start=$SECONDS
+    local lane="$1" name="$2"; shift 2
+    local start=$SECONDS status=ok
     printf '\n=== %s  %s\n' "$(date -u +%H:%M:%S)" "$name"
-    if "$@"; then
-        summary+=("$(printf '%-28s %5d s  ok' "$name" $((SECONDS - start)))")
-    else
-        summary+=("$(printf '%-28s %5d s  FAILED' "$name" $((SECONDS - start)))")
-        printf '%s\n' "${summary[@]}"
-        exit 1
-    fi
+    "$@" || status=FAILED
+    printf '%-8s %-28s %5d s  %s\n' "$lane" "$name" $((SECONDS - start)) "$status" >> "$logs/$lane.times"
+    [ "$status" = ok ]
 }
 
-stage "tests without openroad" $make_ test-fast
-stage "smoke bench, both sizes" $make_ bench
-stage "development block" $make_ dev-block
-stage "tests with openroad" $make_ test-openroad
-stage "reduced block, stock flow" $make_ imgpipe-reduced
-stage "reduced block, alruba-fin" $make_ imgpipe-reduced-fin
-stage "reduced block, judges" $make_ imgpipe-reduced-judge
-stage "planted faults" $make_ faults
+lane_block() {
+    stage block "reduced block, stock flow" $make_ imgpipe-reduced &&
+    stage block "reduced block, alruba-fin" $make_ imgpipe-reduced-fin &&
+    stage block "reduced block, judges" $make_ imgpipe-reduced-judge
+}
 
-printf '\n=== stage times\n'
-printf '%s\n' "${summary[@]}"
+lane_tests() {
+    stage tests "tests without openroad" $make_ test-fast &&
+    stage tests "smoke bench, both sizes" $make_ bench &&
+    stage tests "planted faults" $make_ faults
+}
+
+lane_dev() {
+    stage dev "development block" $make_ dev-block &&
+    stage dev "tests with openroad" $make_ test-openroad
+}
+
+start=$SECONDS
+declare -A pids
+for lane in block tests dev; do
+    printf '=== %s  lane %s started, log %s/%s.log\n' "$(date -u +%H:%M:%S)" "$lane" "$logs" "$lane"
+    "lane_$lane" > "$logs/$lane.log" 2>&1 &
+    pids[$lane]=$!
+done
+
+failed=()
+for lane in block tests dev; do
+    if wait "${pids[$lane]}"; then
+        printf '=== %s  lane %s passed\n' "$(date -u +%H:%M:%S)" "$lane"
+    else
+        printf '=== %s  lane %s FAILED\n' "$(date -u +%H:%M:%S)" "$lane"
+        failed+=("$lane")
+    fi
+done
+
+for lane in "${failed[@]}"; do
+    printf '\n=== the end of lane %s\n' "$lane"
+    tail -60 "$logs/$lane.log"
+done
+if [ -f build/imgpipe-reduced/bars.txt ]; then
+    printf '\n=== bars of the reduced block\n'
+    cat build/imgpipe-reduced/bars.txt
+fi
+printf '\n=== stage times (lanes run side by side; %d s in all)\n' $((SECONDS - start))
+cat "$logs"/block.times "$logs"/tests.times "$logs"/dev.times 2>/dev/null
+[ ${#failed[@]} -eq 0 ]

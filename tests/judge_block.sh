@@ -13,20 +13,28 @@ esac
 cores="${JUDGE_CORES:-4}"
 python="${PYTHON:-python3}"
 
-# R0 once, then the finished block and the no-edit rerun
-if ! $python -c "import json,sys; d=json.load(open('$build/figures-r0.json')); sys.exit(0 if 'tns' in d and 'antennas' in d and not d['failed'] else 1)" 2>/dev/null; then
-    $python flow/figures.py "$block" "$config" --top "$top" --stages r0 --skip fill --cores "$cores" $strict
-fi
+# R0 once, the finished block and the no-edit rerun, side by side;
 # the no-edit rerun only gives the spread of timing
+pids=()
+if ! $python -c "import json,sys; d=json.load(open('$build/figures-r0.json')); sys.exit(0 if 'tns' in d and 'antennas' in d and not d['failed'] else 1)" 2>/dev/null; then
+    $python flow/figures.py "$block" "$config" --top "$top" --stages r0 --skip fill --cores "$cores" $strict &
+    pids+=($!)
+fi
 $python flow/figures.py "$block" "$config" --top "$top" --stages fin --skip vias,fill --cores "$cores" $strict &
-fin_figures=$!
+pids+=($!)
 $python flow/figures.py "$block" "$config" --top "$top" --stages noedit --skip vias,fill,drc,density,antennas \
-    --cores "$cores"
-wait $fin_figures
-
-# logic of the finished block
+    --cores "$cores" &
+pids+=($!)
+# logic of the finished block; signoff exits non-zero on a failed check, so its report is read below
 out="$build/signoff/fin-equiv"
-signoff run "$config" -D stage=fin --only equiv --out "$out" -j "$cores" > "$build/measure/signoff-fin-equiv.log" 2>&1 || true
+mkdir -p "$build/measure"
+signoff run "$config" -D stage=fin --only equiv --out "$out" -j "$cores" > "$build/measure/signoff-fin-equiv.log" 2>&1 &
+equiv=$!
+status=0
+for pid in "${pids[@]}"; do wait "$pid" || status=1; done
+wait "$equiv" || true
+[ "$status" = 0 ] || { echo "judge_block: a figures run could not run all its steps"; exit 1; }
+
 $python - "$build" "$out" <<'PY'
 import json, pathlib, sys
 build, out = map(pathlib.Path, sys.argv[1:])

@@ -47,11 +47,13 @@ Python packages into `build/venv` and runs the test command:
 
     make ci
 
-It prints the time of each stage: tests without OpenROAD, the development
-block (the flow's gcd example, routed like R0), tests with OpenROAD, the
-reduced imgpipe block through the stock flow, alruba-fin on it with its
-replay and a no-edit rerun, signoff and the other judges on R0 and the
-finished block, and the planted faults (`tests/faults/table.csv`).
+It runs three lanes side by side and prints the time of each stage (logs in
+`build/ci/`): the reduced imgpipe block through the stock flow, alruba-fin on
+it with its replay and a no-edit rerun, then signoff and the other judges on
+R0 and the finished block; the tests without OpenROAD, the smoke bench of
+both sizes and the planted faults (`tests/faults/table.csv`); and the
+development block (the flow's gcd example, routed like R0) with the tests
+that need OpenROAD.
 
 The full-size run is one target, outside CI:
 

@@ -44,6 +44,8 @@ R0 passed through alruba-fin with every step off gave the same figures in every 
 
 ## Start figures, reduced block
 
+These figures are of the first reduced configuration. It was replaced by a second one of 2,100 cells with one RM_IHPSG13_1P_256x32, whose start figures are in `runs/imgpipe-reduced-baseline.md`; the placement picture of the reduced block is of the second.
+
 The reduced block has 6,611 placed cells, 104,479 µm² of cells, 65.2% utilization of a 0.238 mm² core, and a clk_pix period of 6.2 ns.
 
 | Figure | R0 | Stock start |
