@@ -71,9 +71,12 @@ imgpipe (`doc/imgpipe.rst`) is an image pipeline with a 5 x 5 window filter,
 colour and gamma, statistics, an asynchronous FIFO to a muxed output clock
 and a register bank. The full configuration synthesizes to 32,654 cells
 (buffers excluded) with 15 line-buffer SRAMs (RM_IHPSG13_1P_256x8), and is
-routed at a pixel period of 8 ns; the reduced one has 5,090 cells and one
-SRAM. Its sources and flow settings were frozen before the tool was tuned on
-it, and the start figures are in `runs/imgpipe-baseline.md`.
+routed at a pixel period of 8 ns. The reduced one, for CI, has 2,100 cells
+and one SRAM (RM_IHPSG13_1P_256x32) at 6.2 ns: imgpipe's top, written by
+`flow/scripts/reduced_top.py`, with small parameters and without the colour
+stage and the statistics. The sources and flow settings of each were frozen
+before the tool ran on it, and the start figures are in
+`runs/imgpipe-baseline.md` and `runs/imgpipe-reduced-baseline.md`.
 
 ## Status
 
