@@ -10,7 +10,7 @@ Built by `make imgpipe-reduced` (flow/stage.py: R0 and the stock start from one 
 - SDC: `constraints/imgpipe_reduced_{func,pixout}.sdc`, written by the same script from the full block's without the statistics' two crossings. The first figures run read the full block's SDCs and failed signoff's sdc and exceptions checks on the missing statistics cells; the SDCs were then split, the block rebuilt, and the figures below taken again.
 - Flow: CORE_UTILIZATION 57, CORE_ASPECT_RATIO 0.6 (0.3 before, for the 784 µm SRAM), PLACE_DENSITY 0.68, the SRAM along the top edge, clk_pix at 6.2 ns as before.
 - The smoke bench (`signoff run signoff/imgpipe_reduced.toml --only design,bench`) passes all nine runs; the model has no colour stage in this configuration and expects the statistics registers to read zero.
-- The full block's netlist was synthesized again after the change and is the same as before without its source-location attributes, so its floorplan to routing stayed current.
+- The full block's netlist was synthesized again after the change and is the same as before without its source-location attributes, so its floorplan to routing stayed current. This needed the stage runner's new stamps (the stages after synthesis chain on the netlist's content). The full block's seven stage records were restamped once, by a script outside the repository, after it had checked that every record still matched the old stamp formula with its outputs present; the runner then reran only the full block's synthesis.
 
 ## Period
 
