@@ -312,17 +312,29 @@ class Endpoint:
     paths: dict
 
     def nets(self, check):
-        """Net name to role (data, launch, capture or common) on the worst path of a check."""
+        """Net name to role (data, launch, capture, branch or common) on the worst path of a check.
+
+        The branch is the net where the launch and capture clock paths part: both
+        run through it but to different sinks, so an edit on it can move one
+        sink's arrival more than the other's, which common path pessimism
+        removal does not cancel. The lists come from the endpoint towards the
+        clock source, so it is the first launch net that the capture side
+        also has.
+        """
         path = self.paths.get(check)
         if not path:
             return {}
         roles = {}
-        launch = set(path.get("launch", ()))
+        launch_order = list(path.get("launch", ()))
+        launch = set(launch_order)
         capture = set(path.get("capture", ()))
         for name in path.get("data", ()):
             roles[name] = "data"
         for name in launch | capture:
             roles[name] = "common" if name in launch and name in capture else "launch" if name in launch else "capture"
+        branch = next((name for name in launch_order if name in capture), None)
+        if branch is not None:
+            roles[branch] = "branch"
         return roles
 
     def gaps(self, check):
@@ -910,6 +922,10 @@ def _harm(check, role, delay, gap=0.0):
     """
     if role == "common":
         return 0.0
+    if role == "branch":
+        # Either sink may gain the whole change: charged whichever way it goes
+        harm = abs(delay)
+        return max(harm - gap, 0.0) if gap > 0 else harm
     if check == "setup":
         harm = delay if role in ("data", "launch") else -delay
     else:
@@ -968,10 +984,9 @@ class _ViewBudget:
     def headroom(self, net):
         slower = faster = math.inf
         for number, check, role, gap in self.roles.get(net, ()):
-            sign = _harm(check, role, 1.0)
-            if sign > 0:
+            if _harm(check, role, 1.0) > 0:
                 slower = min(slower, self.left[number] + gap)
-            elif sign < 0:
+            if _harm(check, role, -1.0) > 0:
                 faster = min(faster, self.left[number] + gap)
         return slower, faster
 
@@ -1269,8 +1284,9 @@ def plan_undo(misses, baseline, current, edits, model, margin=0.2, recovery=1.0)
 
     Edits are ranked by their summed harm over the failing endpoints of the
     view. A setup miss undoes fill first, then stubs, then second cuts. A hold
-    miss first undoes edits on the capture clock branch of a failing endpoint,
-    never fill next to one of their data paths, which would speed the data up.
+    miss first undoes edits on the capture clock path of a failing endpoint and
+    on the net where its launch and capture clock paths part, and never fill
+    next to one of their data paths, which would speed the data up.
     """
     chosen = {}
     details = []
@@ -1307,7 +1323,8 @@ def plan_undo(misses, baseline, current, edits, model, margin=0.2, recovery=1.0)
                 for number, harm in edit_harms.items():
                     slack[number] += harm * scale
 
-        clock_side = {net for end in failing_ends for net, role in end.nets(check).items() if role == "capture"}
+        clock_side = {net for end in failing_ends for net, role in end.nets(check).items()
+                      if role in ("capture", "branch")}
         data_side = {net for end in failing_ends for net, role in end.nets(check).items()
                      if role in ("data", "launch")}
         ranked = []

@@ -73,10 +73,11 @@ def test_refusal_leaves_the_budget_unchanged():
 
 def test_leaf_clock_net_of_a_hold_limited_flop():
     """A capture clock leaf may not get slower where its flop has no hold slack to spare."""
-    paths = {"setup": path(["d"], ["leaf_a", "root"], ["leaf_b", "root"]),
-             "hold": path(["d"], ["leaf_a", "root"], ["leaf_b", "root"])}
+    paths = {"setup": path(["d"], ["leaf_a", "mid", "root"], ["leaf_b", "mid", "root"]),
+             "hold": path(["d"], ["leaf_a", "mid", "root"], ["leaf_b", "mid", "root"])}
     view = make_view([("ff_b/D", 1.0, 4 * PS, paths),
-                      ("ff_c/D", 1.0, 0.3, {"hold": path(["e"], ["leaf_a", "root"], ["leaf_c", "root"])})],
+                      ("ff_c/D", 1.0, 0.3, {"hold": path(["e"], ["leaf_a", "mid", "root"],
+                                                        ["leaf_c", "mid", "root"])})],
                      corner="fast", name="func-fast")
     budget = timing.Budget([view])
     assert not budget.try_charge("leaf_b", {"fast": 1 * PS})
@@ -84,6 +85,28 @@ def test_leaf_clock_net_of_a_hold_limited_flop():
     assert budget.try_charge("root", {"fast": 50 * PS})
     assert not budget.try_charge("d", {"fast": -1 * PS})
     assert budget.try_charge("leaf_a", {"fast": 2 * PS})
+
+
+def test_branch_net_of_the_clock_paths_is_not_common():
+    """Launch and capture part on 'mid', so a second cut there can move one sink more than the other.
+
+    On the reduced block a 1.9 ps hold loss came from second cuts on such a net,
+    which was charged as common and so free.
+    """
+    hold = path(["d"], ["leaf_a", "mid", "root"], ["leaf_b", "mid", "root"])
+    end = timing.Endpoint("ff_b/D", 1.0, 4 * PS, {"hold": hold})
+    assert end.nets("hold") == {"d": "data", "leaf_a": "launch", "leaf_b": "capture",
+                                "mid": "branch", "root": "common"}
+    view = make_view([("ff_b/D", 1.0, 4 * PS, {"hold": hold}),
+                      ("ff_c/D", 1.0, 0.3, {"hold": path(["e"], ["leaf_c", "root"], ["leaf_d", "root"])})],
+                     corner="fast", name="func-fast")
+    budget = timing.Budget([view])
+    # ff_b is the worst hold endpoint: it has nothing to spare, whichever way the branch moves
+    assert not budget.try_charge("mid", {"fast": -0.1 * PS})
+    assert not budget.try_charge("mid", {"fast": 0.1 * PS})
+    assert budget.headroom("mid")["func-fast"] == (0.0, 0.0)
+    # root is common to both of ff_b's paths, and the branch of ff_c's, which has slack to spare
+    assert budget.try_charge("root", {"fast": -5 * PS})
 
 
 def test_corner_delays_go_to_every_view_of_that_corner():

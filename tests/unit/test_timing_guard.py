@@ -58,6 +58,23 @@ def test_hold_miss_undoes_the_clock_branch_first():
     assert details[0]["estimate_met"]
 
 
+def test_hold_miss_undoes_second_cuts_on_the_branch_net():
+    """The reduced block's case: the clock tree's branch net got second cuts, the launch side
+    sped up more than the capture side, and the guard found nothing to undo."""
+    hold = path(["d"], ["leaf_a", "mid", "root"], ["leaf_b", "mid", "root"])
+    base = make_view([("ff_b/D", 1.0, 4 * PS, {"hold": hold})], corner="fast", name="func-fast")
+    now = make_view([("ff_b/D", 1.0, 2 * PS, {"hold": hold})], corner="fast", name="func-fast")
+    baseline = timing.TimingViews({"func-fast": base})
+    current = timing.TimingViews({"func-fast": now})
+    edits = [timing.Edit("cut", 0, None, {}, {"mid": -80.0}),
+             timing.Edit("cut", 1, None, {}, {"root": -80.0}),
+             timing.Edit("cut", 2, None, {}, {"leaf_b": -80.0})]
+    misses = timing.view_misses(baseline, current)
+    undo, details = timing.plan_undo(misses, baseline, current, edits, FlatModel())
+    assert [edit.key for edit in undo] == [(0, None)]
+    assert details[0]["estimate_met"]
+
+
 def test_hold_miss_never_strips_fill_from_the_data_path():
     baseline, current, edits = hold_case(clock_harm=1.0, cut_harm=4.0)
     misses = timing.view_misses(baseline, current)
