@@ -6,8 +6,9 @@ root="$(cd "$(dirname "$0")/.." && pwd)"
 cd "$root"
 build="build/$block"
 case "$block" in
-    imgpipe-full) config=signoff/imgpipe.toml; top=imgpipe; strict=--strict ;;
-    imgpipe-reduced) config=signoff/imgpipe_reduced.toml; top=imgpipe_reduced; strict= ;;
+    imgpipe-full) config=signoff/imgpipe.toml; top=imgpipe; strict=--strict; bars= ;;
+    # CI's block: a missed bar fails the judge
+    imgpipe-reduced) config=signoff/imgpipe_reduced.toml; top=imgpipe_reduced; strict=; bars=--fail-on-miss ;;
     *) echo "judge_block: no signoff configuration for $block"; exit 1 ;;
 esac
 cores="${JUDGE_CORES:-4}"
@@ -49,4 +50,4 @@ figures["signoff_equiv"] = {"checks": {"equiv": checks["equiv"]}}
 path.write_text(json.dumps(figures, indent=1, sort_keys=True) + "\n")
 PY
 
-$python flow/scripts/bars.py "$block" | tee "$build/bars.txt"
+$python flow/scripts/bars.py "$block" $bars | tee "$build/bars.txt"

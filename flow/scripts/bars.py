@@ -119,11 +119,13 @@ def judge(build):
     return rows
 
 
-def main():
+def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("block", help="folder under build/")
-    arguments = parser.parse_args()
-    build = pathlib.Path(__file__).resolve().parents[2] / "build" / arguments.block
+    parser.add_argument("--folder", type=pathlib.Path, help="the block's folder, if not under build/")
+    parser.add_argument("--fail-on-miss", action="store_true", help="exit 1 if any bar is missed")
+    arguments = parser.parse_args(argv)
+    build = arguments.folder or pathlib.Path(__file__).resolve().parents[2] / "build" / arguments.block
     try:
         rows = judge(build)
     except (Missing, FileNotFoundError, json.JSONDecodeError, AttributeError) as error:
@@ -134,9 +136,9 @@ def main():
     for entry in rows:
         state = "met" if entry["met"] else "MISSED"
         print(f"{entry['bar']:<{width}}  {state:<6}  {entry['figure']}  (bar: {entry['target']})")
-    print(f"bars: {sum(entry['met'] for entry in rows)} met, "
-          f"{sum(not entry['met'] for entry in rows)} missed")
-    return 0
+    missed = sum(not entry["met"] for entry in rows)
+    print(f"bars: {sum(entry['met'] for entry in rows)} met, {missed} missed")
+    return 1 if missed and arguments.fail_on_miss else 0
 
 
 if __name__ == "__main__":

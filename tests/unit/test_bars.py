@@ -76,3 +76,13 @@ def test_figures_that_could_not_run_are_refused(tmp_path):
     found["failed"] = ["signoff fin drc wrote no report.json"]
     with pytest.raises(bars.Missing):
         bars.judge(block(tmp_path, fin=found))
+
+
+def test_a_missed_bar_fails_only_when_asked(tmp_path, capsys):
+    build = block(tmp_path, fin=stage(tns=dict(VIEW, hold_wns=0.04)))
+    assert bars.main(["t", "--folder", str(build)]) == 0
+    assert bars.main(["t", "--folder", str(build), "--fail-on-miss"]) == 1
+    assert "1 missed" in capsys.readouterr().out
+    good = tmp_path / "good"
+    good.mkdir()
+    assert bars.main(["t", "--folder", str(block(good)), "--fail-on-miss"]) == 0

@@ -1,0 +1,30 @@
+# CI on the second reduced configuration
+
+## Run 1: clean checkout of a9980c1, `bash .ci/run`
+
+A clean worktree of commit a9980c1 with `build/` linked to an empty folder, run as `env -i PATH=... HOME=$(mktemp -d) FLOW_HOME PDK_ROOT PDK PYTHON_EXE bash .ci/run`, on the shared machine while a full-size judge was running (load about 25 on 15 cores).
+
+It passed in 19 min 58 s: 19 s of install and 1,180 s of `make ci`, whose three lanes ran side by side:
+
+```
+block    reduced block, stock flow      574 s  ok
+block    reduced block, alruba-fin      229 s  ok
+block    reduced block, judges          225 s  ok
+tests    tests without openroad         421 s  ok
+tests    smoke bench, both sizes        121 s  ok
+tests    planted faults                  95 s  ok
+dev      development block              980 s  ok
+dev      tests with openroad            200 s  ok
+```
+
+The development block's lane was the longest (19.7 min), then the reduced block's (17.1 min). In the earlier clean-checkout runs, with the stages one after the other and the first reduced configuration, CI took 3,064 s.
+
+`flow/scripts/bars.py` on the reduced block: 14 of 19 bar rows met, 5 missed. The missed rows were hold in every view, 1.9 ps worse than R0 (fast corner +0.0879 to +0.0860 ns, slow +0.2837 to +0.2821 ns) with a rerun spread of 0. The vias row was met: 10,719 second cuts against the script's 10,085 (+6.3%).
+
+Cause, read from signoff's hold report of R0 and of the finished block for the worst endpoint (`u_linebuf.p1_data[0]`): no edit touched its data net or its launch leaf, but 17 second cuts on `clknet_3_2__leaf_clk_pix_regs`, the clock net where its launch and capture paths part for different leaf buffers, sped the launch leaf buffer up by 3.9 ps and the capture one by 1.6 ps. The guard's budget charged that net as common to both paths, so free, and its undo found no candidate ("no edit left to undo", one endpoint still over).
+
+Fix (0a97702): the net where the two clock paths part is charged the whole delay change, whichever way it goes, and a hold miss undoes edits on it with those on the capture clock first. Two unit tests reproduce the case and fail on the code before.
+
+## Run 2: the reduced block again, at 0a97702
+
+`bash tests/finish_block.sh imgpipe-reduced` and `bash tests/judge_block.sh imgpipe-reduced` on the same R0 (not a clean checkout; 5 min 30 s for both): 19 of 19 bar rows met. 10,725 second cuts against 10,085 (+6.3%), 787 on clock nets (827 before); every hold view better than R0 (fast +0.0879 to +0.0882 ns, slow +0.2837 to +0.2840 ns), every setup view within its bar; the tool run took 1.3 min.
