@@ -7,7 +7,8 @@ it. Each row below is a case on which the plan, as first written, gave a wrong
 or illegal result, with the fix that went into the plan and the test or run
 that covers it. A row is closed only when that test or run exists and passes.
 Rows P1 to P11 come from the first review of the plan, rows S1 to S5 from a
-second one. Status is given as of the commit named in the README.
+second one, and rows R1 and R2 from judged runs of the tool. Status is given
+as of the commit named in the README.
 
 .. list-table::
    :header-rows: 1
@@ -144,8 +145,10 @@ second one. Status is given as of the commit named in the README.
        are caught by the cheapest check that sees them. Generated layouts
        larger than 800 um cover window stepping in unit tests.
      - CI prints the time of each stage.
-       Status: ``make ci`` prints each stage's time. CI takes longer than
-       twenty minutes, which is listed in the known issues.
+       Status: the reduced block has 2,100 cells and one SRAM, and
+       ``make ci`` runs three lanes side by side and prints each stage's
+       time. A clean-checkout run at commit a9980c1 took 19 min 58 s on a
+       loaded machine (``runs/ci-reduced.md``). Closed.
    * - P11
      - R0 was routed with the stock antenna repair off and the stock start
        built from it, so the start lacked the flow's own repair before
@@ -213,3 +216,28 @@ second one. Status is given as of the commit named in the README.
        Status: ``count_vias.py`` counts only second cuts on R0's single vias
        (``test_counter_sees_every_second_cut_of_a_replayed_list``) and
        ``bars.py`` uses the higher of the two script counts. Closed.
+   * - R1
+     - Second cuts on the clock net where the launch and capture paths of
+       the worst hold endpoint part, for different leaf buffers, sped the
+       launch leaf up 1.5 ps more than the capture leaf. The budget charged
+       the net as common to both paths, so free, and the guard found nothing
+       to undo: on the reduced block every hold view lost 1.9 ps against
+       R0 (``runs/ci-reduced.md``).
+     - high
+     - The net where the two clock paths part is charged the whole delay
+       change whichever way it goes, and a hold miss undoes edits on it with
+       the capture clock's first.
+     - ``test_branch_net_of_the_clock_paths_is_not_common`` and
+       ``test_hold_miss_undoes_second_cuts_on_the_branch_net`` fail on the
+       code before and pass; the reduced block then met every hold bar.
+       Status: closed on the reduced block; the full-size rerun is in the
+       README's status.
+   * - R2
+     - A Metal5 wire's keep-out on TopMetal1 (2.2 um across) is narrower
+       than TM1Fil.b's 3 um, and tiles on its two sides stood 2.2 um apart:
+       two markers on the full-size block.
+     - medium
+     - Keep-outs are grown by half the tile space before tiles are placed.
+     - ``test_tiles_keep_their_space_across_a_narrow_keep_out`` fails without
+       the growth and passes with it. Status: the full-size result is in the
+       README's status.

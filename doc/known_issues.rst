@@ -14,38 +14,6 @@ Missed targets and open bars
 
    * - Item
      - Status and reason
-   * - Reduced imgpipe size
-     - The plan asks for about 2,000 cells. The reduced configuration
-       synthesizes to 5,090 cells (buffers excluded), because the register
-       bank, the FIFO and the statistics alone come to about 2,200 cells at
-       their smallest useful size. Its one SRAM (RM_IHPSG13_1P_64x64) is
-       784 um wide, so the CI block is 877 um wide and spans two density
-       windows rather than fitting in one.
-   * - CI time
-     - CI aims at twenty minutes and takes about an hour. In a clean-checkout
-       run of ``make ci`` on the shared machine (commits 2f57e90 to 8d14c60,
-       8 cores), the stages took: tests without OpenROAD 330 s, the
-       development block 725 s, tests with OpenROAD 218 s, the reduced
-       block's two routing runs 880 s, alruba-fin with replay, no-edit rerun
-       and script 496 s, and the judges (signoff layout and decks on R0 and
-       the finished block) over 20 minutes. The reduced block is larger than
-       planned (see above), and the development block is built from scratch.
-   * - New DRC markers from TopMetal1 fill
-     - Signoff's extra rules find 2 TM1Fil.b markers on the finished
-       full-size block: two TopMetal1 fill tiles 2.2 um apart against the
-       rule's 3.0 um (``runs/imgpipe-full-fin.md``). The gap equals a Metal5
-       wire (0.2 um) with its 1 um keep-out on TopMetal1 on each side, so a
-       keep-out narrower than the tile space let tiles on its two sides stand
-       too close. The fill step now grows keep-outs by half the tile space
-       before placing tiles. That fix comes from this reasoning alone: a unit
-       test built for it passed without the fix too and was not kept, and
-       the full-size block has not been run again since, so the bar stays
-       listed as missed.
-   * - Full-size DRC of the finished block
-     - Signoff's main deck and one of the six extra-rule runs had not
-       finished on the finished full-size block when the last commit was
-       made (an extra-rule run takes up to 33 minutes there). ``make full``
-       runs them all, and ``flow/scripts/bars.py`` then reads every bar.
    * - Stock start hold
      - The full-size stock start misses hold at the fast corner by 36 ps on
        two SRAM data pins (``runs/imgpipe-baseline.md``). Its diodes and the
@@ -74,7 +42,8 @@ Missed targets and open bars
        at another gate of its net.
    * - Antenna step run time
      - The antenna step took 9 to 11 minutes at full size on the loaded
-       machine, against the plan's 6 minutes. Routing time grows with the
+       machine in the first runs and 6.5 minutes in the second
+       (``runs/imgpipe-full-fin2.md``), against the plan's 6 minutes. Routing time grows with the
        number of target nets, and diodes reroute their whole net because the
        detailed router does not add a new pin to a routed net.
 
@@ -119,6 +88,24 @@ Weaknesses found
   all seven windows of the stock start's Metal2 and Metal3 under 25%, where
   the kit's deck marks three; its window placement differs from the deck's
   and is not resolved. The bars use the deck through signoff.
+* The reduced block (CI's) leaves out the colour stage and the statistics,
+  and its R0 has no antenna violation, so in CI the antenna step finds
+  nothing to repair; antenna repair is exercised by unit tests and the
+  full-size run only. Its die fits in one density window.
+* The development block (the flow's gcd) is built from scratch in every CI
+  run and is CI's longest lane (980 s of 1,180 s on a loaded machine,
+  ``runs/ci-reduced.md``). Routing it on the cells' track grid halved its
+  build, but four via-counter spec tests then found too few plantable nets
+  and failed, so the block was left as it was.
+* The full-size block's stage records were restamped once when the stage
+  runner began to chain on the netlist's content, by a script outside the
+  repository that first checked every record against the old stamps
+  (``runs/imgpipe-reduced-baseline.md``).
+* On the finished full-size block the stricter copy of the kit's antenna
+  deck (diodes only) still marks one net, ``_06429_``, with 10 gate shapes
+  (``runs/imgpipe-full-fin2.md``); check_antennas, the kit's deck and
+  signoff pass it. Why the tool's repair of that net does not satisfy the
+  stricter deck was not looked into.
 * The signoff limits files have no ``[[crossing]]`` entries, and signoff's
   crossings, macros, grid, power, ir and lvs checks were not run on imgpipe.
 * ``flow/stage.py`` does not include itself in its stage stamps.

@@ -80,27 +80,32 @@ before the tool ran on it, and the start figures are in
 
 ## Status
 
-Figures of the full-size run on imgpipe R0 (tool at commit 2f57e90, judged
+Figures of the full-size run on imgpipe R0 (tool at commit 0c69ff8, judged
 by signoff, OpenSTA on signoff's parasitics, the via counter and the kit's
-KLayout decks in fresh processes; record in `runs/imgpipe-full-fin.md`, start
+KLayout decks in fresh processes; record in `runs/imgpipe-full-fin2.md`, start
 figures in `runs/imgpipe-baseline.md`):
 
 | Bar | Figure | Status |
 |---|---|---|
 | Vias: 5% more second cuts on R0's single signal vias than the coordinate-order script | 166,150 against 157,344 (the higher of the script's counts on R0, 156,941, and on the stock start), +5.60% | met |
 | Antennas: zero, apart from a few listed unfixable | signoff's antenna check passes (R0: 109 nets); 0 left unfixable; the kit's KLayout antenna deck finds 0 markers on the finished GDS | met |
-| Fill: zero density violations | signoff's density rules: 0 markers on the finished block (R0 breaks M1.j to M5.j, M2Fil.h to M5Fil.h, AFil.g, TM1.c, TM2.c); every layer at 36% (TopMetal 26%) block-wide | met |
-| No new DRC, opens or shorts | signoff routing passes as on R0 (0 router violations, no open or short). Signoff's decks without `--release`: on R0 every rule but the density rules passes. On the finished block the extra rules give 2 TM1Fil.b markers (two TopMetal1 fill tiles 2.2 um apart against 3.0 um); the density table and the other extra-rule runs were clean, and the main deck and one extra-rule run had not finished when this commit was made | missed (2 new markers), main deck not yet judged |
+| Fill: zero density violations | signoff's density rules: 0 markers on the finished block (R0 breaks M1.j to M5.j, M2Fil.h to M5Fil.h, AFil.g, TM1.c, TM2.c); every layer at 35.6% or more block-wide (TopMetal 26.3%) | met |
+| No new DRC, opens or shorts | signoff routing passes as on R0 (0 router violations, no open or short); signoff's drc without `--release` (main deck, density deck and all six extra-rule runs) passes on the finished block | met |
 | Setup WNS and TNS within 2% of the period, both modes, both corners | every view's worst slack better than R0's (slow +0.0628 to +0.0954 ns), TNS 0 | met |
 | Hold no worse than R0 beyond the rerun spread | every view better (fast +0.0006 to +0.0104 ns), TNS 0 | met |
 | Added cell area under 2%, legal placement, logic equal | +0.04%; signoff placement and equiv pass | met |
-| 30 minutes a block | 29.0 min wall on the shared machine | met |
+| 30 minutes a block | 24.1 min wall on the shared machine | met |
 
-The reduced block runs end to end in CI, and `flow/scripts/bars.py` judges
-it there. In a clean-checkout run of `make ci` at commit 8d14c60 all 19 of its
-bar rows were met: 26,468 second cuts against the script's 25,018 (+5.8%), no
-antenna marker from the kit's deck or `check_antennas`, no density or new DRC
-marker, every timing view better than R0, no added cell area, equivalence
-passed, and a 4.7-minute run. Open items, failing tests and parts not yet built are in
-`doc/known_issues.rst`. The second test block (an entropy coder) and the
-netlist-drop rerun are not built.
+The first full-size run (commit 2f57e90, `runs/imgpipe-full-fin.md`) left two
+TM1Fil.b markers from TopMetal1 fill; the fill fix that followed is the only
+change of the tool between the two runs.
+
+The reduced block (2,100 cells) runs end to end in CI, and
+`flow/scripts/bars.py` judges it there and fails CI on a missed bar. A
+clean-checkout run of `bash .ci/run` at commit a9980c1 took 19 min 58 s on a
+loaded machine and missed hold by 1.9 ps in every view; after the timing
+guard's fix (commit 0a97702) the reduced block met all 19 bar rows: 10,725
+second cuts against the script's 10,085 (+6.3%), every hold view better than
+R0 (`runs/ci-reduced.md`). Open items, failing tests and parts not yet built
+are in `doc/known_issues.rst`. The second test block (an entropy coder) and
+the netlist-drop rerun are not built.
