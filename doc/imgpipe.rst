@@ -222,7 +222,9 @@ as their raw two's complement bits.
      - Knot k, 8 bits; 256 k / ``GAMMA_SEGMENTS``, at most 255
 
 The strides 3 in the table are ``CHANNELS`` and (``TAPS`` + 1) / 2 of the full
-configuration. The reduced one has strides of 1 and 2. With the reset
+configuration. The reduced one has strides of 1 and 2; its matrix and knot
+registers are written and read back but drive nothing, and FRAME, SUM and
+RANGE read zero. With the reset
 values of the settings, each output pixel is the input pixel (``TAPS`` - 1) / 2
 lines up and as many columns left, except in the top gamma segment, whose
 upper knot is 255 instead of 256.
@@ -307,6 +309,12 @@ Crossings
      - Reset synchronizers (``u_pix_reset``, ``u_reg_reset``, ``u_out_reset``)
 
 ``out_clk_sel`` is static and crosses nothing.
+
+The reduced configuration has no statistics, so it lacks the statistics
+acknowledge, request and snapshot crossings; its SDCs
+(``constraints/imgpipe_reduced_func.sdc`` and
+``constraints/imgpipe_reduced_pixout.sdc``, written by
+``flow/scripts/reduced_top.py``) leave out their constraints.
 
 Resets
 ======
