@@ -106,7 +106,8 @@ def test_one_view(design):
     roles = end.nets("hold")
     assert roles["n2"] == "data" and roles["q1"] == "data"
     assert end.gaps("hold") == {}
-    assert roles["ck2"] == "capture" and roles["ck1"] == "common"
+    # ck1 reaches first[0] (launch) and the leaf buffer (capture): the paths part on it
+    assert roles["ck2"] == "capture" and roles["ck1"] == "branch" and roles["clk"] == "common"
 
 
 def test_script_error_fails_the_view(design):
