@@ -203,8 +203,13 @@ as of the commit named in the README.
        before via doubling.
      - Antenna unit test; the full-size report's re-check figures.
        Status: Every target net is checked after the session and failures get a
-       second session. Not exercised by a unit test on a failing reroute;
-       listed.
+       second session.
+       ``test_failed_reroute_gets_a_diode_in_a_second_session`` routes the
+       tiny block with the real router, hands the check a first-session
+       wire that still breaks the rule, and sees the net repaired by a
+       diode in a second session; it fails with the second session taken
+       out. The case is a reroute that fails at the same gate, not at
+       another gate of its net. Closed.
    * - S5
      - The via counter credits the tool with second cuts on vias that its
        own jumpers created.

@@ -36,10 +36,6 @@ Missed targets and open bars
        fill as grounded metal, and holds its bars in both. The judge
        (``tests/judge_block.sh``) times the finished block only as signoff
        extracts it; a judged timing with grounded fill is not built yet.
-   * - Second antenna session
-     - The re-check after the routing session and the second session are
-       exercised at full size, but no unit test builds a reroute that fails
-       at another gate of its net.
    * - Antenna step run time
      - The antenna step took 9 to 11 minutes at full size on the loaded
        machine in the first runs and 6.5 minutes in the second

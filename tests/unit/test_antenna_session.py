@@ -148,3 +148,34 @@ def test_router_report_with_an_unknown_line_stops_the_session(tmp_path):
     assert "'sources': ['a', 'b']" in done.stdout and "[1000, 2000, 1200, 2500]" in done.stdout
     report.write_text(report.read_text() + "\tsomething else\n")
     assert openroad(script).returncode != 0
+
+
+def test_failed_reroute_gets_a_diode_in_a_second_session(tiny, monkeypatch):
+    """A reroute that still breaks the rule after the first session is checked, planned again as
+    a diode and routed in a second session. The first session's result is altered so that the
+    jumper's net comes back with its R0 wiring, as if the router had put the metal back."""
+    folder, database, kit, snapshot = tiny
+    work = folder / "work_retry"
+    work.mkdir()
+    settings = types.SimpleNamespace(database=database, tech_lef=TECH_LEF, cell_lef=[CELL_LEF],
+                                     dont_touch=[], corners=None)
+    context = Context(settings=settings, kit=kit, snapshot=snapshot, reference=None, workdir=work,
+                      openroad=OpenRoad(work / "logs"), deadline=time.monotonic() + 900)
+    real_run = antenna.Session.run
+    r0_wire = snapshot.nets["joined"].wire
+
+    def run(self, repairs, settled=()):
+        result = real_run(self, repairs, settled)
+        if self.number == 1:
+            assert "joined" in result["wires"]
+            result["wires"]["joined"] = r0_wire
+        return result
+
+    monkeypatch.setattr(antenna.Session, "run", run)
+    report = antenna.repair_antennas(context).report
+    assert [session["session"] for session in report["sessions"]] == [1, 2]
+    assert [(item["net"], item["method"], item["session"]) for item in report["repairs"]] == \
+        [("joined", "diode", 2)]
+    assert report["repairs"][0]["ratio_after"] <= LOW_RATIO
+    assert [item["net"] for item in report["violations_after"]["list"]] == ["keep"]
+    assert [item["net"] for item in report["unfixable"]] == ["keep"]
