@@ -89,8 +89,8 @@ Weaknesses found
   nothing to repair; antenna repair is exercised by unit tests and the
   full-size run only. Its die fits in one density window.
 * The development block (the flow's gcd) is built from scratch in every CI
-  run and is CI's longest lane (980 s of 1,180 s on a loaded machine,
-  ``runs/ci-reduced.md``). Routing it on the cells' track grid halved its
+  run and is CI's longest lane (980 s of 1,180 s on a loaded machine, 581 s
+  plus 177 s of tests of 758 s in a later run; ``runs/ci-reduced.md``). Routing it on the cells' track grid halved its
   build, but four via-counter spec tests then found too few plantable nets
   and failed, so the block was left as it was.
 * The full-size block's stage records were restamped once when the stage

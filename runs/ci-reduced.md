@@ -25,6 +25,27 @@ Cause, read from signoff's hold report of R0 and of the finished block for the w
 
 Fix (0a97702): the net where the two clock paths part is charged the whole delay change, whichever way it goes, and a hold miss undoes edits on it with those on the capture clock first. Two unit tests reproduce the case and fail on the code before.
 
-## Run 2: the reduced block again, at 0a97702
+## Run 2: the reduced block again, at 0a97702 (not a clean checkout)
 
 `bash tests/finish_block.sh imgpipe-reduced` and `bash tests/judge_block.sh imgpipe-reduced` on the same R0 (not a clean checkout; 5 min 30 s for both): 19 of 19 bar rows met. 10,725 second cuts against 10,085 (+6.3%), 787 on clock nets (827 before); every hold view better than R0 (fast +0.0879 to +0.0882 ns, slow +0.2837 to +0.2840 ns), every setup view within its bar; the tool run took 1.3 min.
+
+## Run 3: clean checkout of 9adfa9b, `bash .ci/run` (failed)
+
+The same way as run 1, with the guard's fix. The block lane passed with 19 of 19 bar rows (`--fail-on-miss` now in force) and the development lane passed, but the tests lane failed: `tests/unit/test_timing_openroad.py::test_one_view` still expected the clock net `ck1`, where its two paths part, to be common. The test was changed to expect the branch role (a512ca4); the whole suite without OpenROAD (435 tests) and with it (67 tests, one expected failure) then passed outside CI.
+
+## Run 4: clean checkout of a512ca4, `bash .ci/run`
+
+Passed in 12 min 57 s (19 s install, 758 s `make ci`), with a full-size tool run's last steps on the machine:
+
+```
+block    reduced block, stock flow      332 s  ok
+block    reduced block, alruba-fin      124 s  ok
+block    reduced block, judges          168 s  ok
+tests    tests without openroad         253 s  ok
+tests    smoke bench, both sizes         68 s  ok
+tests    planted faults                  46 s  ok
+dev      development block              581 s  ok
+dev      tests with openroad            177 s  ok
+```
+
+Bars of the reduced block: 19 of 19 met, the same figures as run 2 (10,725 second cuts, +6.3%; every hold view +0.3 ps against R0), tool run 1.0 min.
