@@ -34,6 +34,11 @@ Normal operation
    step. Nothing routes after this step.
 4. Via doubling. Single vias on signal and clock nets that are neither
    dont-touch nor fixed get a second cut where the joint choice allows it.
+   Each second cut is charged, by the cost model, to the endpoints whose
+   worst paths run through its net. A clock net common to an endpoint's
+   launch and capture paths costs nothing, except the one where the two
+   paths part for different sinks, which is charged its whole delay change
+   whichever way it moves.
 5. Fill. Every layer that the density deck measures and R0 leaves short is
    filled to its target.
 6. Timing guard. The edited block is extracted and timed in the four views and
