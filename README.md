@@ -80,25 +80,28 @@ before the tool ran on it, and the start figures are in
 
 ## Status
 
-Figures of the full-size run on imgpipe R0 (tool at commit 0c69ff8, judged
+Figures of the full-size run on imgpipe R0 (tool at commit 0a97702, judged
 by signoff, OpenSTA on signoff's parasitics, the via counter and the kit's
-KLayout decks in fresh processes; record in `runs/imgpipe-full-fin2.md`, start
+KLayout decks in fresh processes; record in `runs/imgpipe-full-fin3.md`, start
 figures in `runs/imgpipe-baseline.md`):
 
 | Bar | Figure | Status |
 |---|---|---|
-| Vias: 5% more second cuts on R0's single signal vias than the coordinate-order script | 166,150 against 157,344 (the higher of the script's counts on R0, 156,941, and on the stock start), +5.60% | met |
+| Vias: 5% more second cuts on R0's single signal vias than the coordinate-order script | 166,156 against 157,344 (the higher of the script's counts on R0, 156,941, and on the stock start), +5.60% | met |
 | Antennas: zero, apart from a few listed unfixable | signoff's antenna check passes (R0: 109 nets); 0 left unfixable; the kit's KLayout antenna deck finds 0 markers on the finished GDS | met |
 | Fill: zero density violations | signoff's density rules: 0 markers on the finished block (R0 breaks M1.j to M5.j, M2Fil.h to M5Fil.h, AFil.g, TM1.c, TM2.c); every layer at 35.6% or more block-wide (TopMetal 26.3%) | met |
 | No new DRC, opens or shorts | signoff routing passes as on R0 (0 router violations, no open or short); signoff's drc without `--release` (main deck, density deck and all six extra-rule runs) passes on the finished block | met |
-| Setup WNS and TNS within 2% of the period, both modes, both corners | every view's worst slack better than R0's (slow +0.0628 to +0.0954 ns), TNS 0 | met |
-| Hold no worse than R0 beyond the rerun spread | every view better (fast +0.0006 to +0.0104 ns), TNS 0 | met |
+| Setup WNS and TNS within 2% of the period, both modes, both corners | every view's worst slack better than R0's (slow +0.0628 to +0.0957 ns), TNS 0 | met |
+| Hold no worse than R0 beyond the rerun spread | every view better (fast +0.0006 to +0.0132 ns), TNS 0 | met |
 | Added cell area under 2%, legal placement, logic equal | +0.04%; signoff placement and equiv pass | met |
-| 30 minutes a block | 24.1 min wall on the shared machine | met |
+| 30 minutes a block | 23.7 min wall on the shared machine | met |
 
 The first full-size run (commit 2f57e90, `runs/imgpipe-full-fin.md`) left two
-TM1Fil.b markers from TopMetal1 fill; the fill fix that followed is the only
-change of the tool between the two runs.
+TM1Fil.b markers from TopMetal1 fill. The second (0c69ff8,
+`runs/imgpipe-full-fin2.md`), with the fill fix, met all 19 bar rows; the
+third, above, adds the timing guard's fix for clock nets where launch and
+capture paths part, found on the reduced block. The tool's code has not
+changed since 0a97702.
 
 The reduced block (2,100 cells) runs end to end in CI, and
 `flow/scripts/bars.py` judges it there and fails CI on a missed bar. A
