@@ -236,8 +236,9 @@ as of the commit named in the README.
      - ``test_branch_net_of_the_clock_paths_is_not_common`` and
        ``test_hold_miss_undoes_second_cuts_on_the_branch_net`` fail on the
        code before and pass; the reduced block then met every hold bar.
-       Status: closed on the reduced block; the full-size rerun is in the
-       README's status.
+       Status: the reduced block met every hold bar, and the full-size run
+       at 0a97702 met all 19 bar rows with every hold view 1 to 3 ps better
+       than the run before (``runs/imgpipe-full-fin3.md``). Closed.
    * - R2
      - A Metal5 wire's keep-out on TopMetal1 (2.2 um across) is narrower
        than TM1Fil.b's 3 um, and tiles on its two sides stood 2.2 um apart:
@@ -245,5 +246,7 @@ as of the commit named in the README.
      - medium
      - Keep-outs are grown by half the tile space before tiles are placed.
      - ``test_tiles_keep_their_space_across_a_narrow_keep_out`` fails without
-       the growth and passes with it. Status: the full-size result is in the
-       README's status.
+       the growth and passes with it. Status: the full-size runs at 0c69ff8
+       and 0a97702 have no TM1Fil.b marker, and signoff's drc passes with
+       every deck (``runs/imgpipe-full-fin2.md``,
+       ``runs/imgpipe-full-fin3.md``). Closed.

@@ -99,7 +99,9 @@ Weaknesses found
   (``runs/imgpipe-reduced-baseline.md``).
 * On the finished full-size block the stricter copy of the kit's antenna
   deck (diodes only) still marks one net, ``_06429_``, with 10 gate shapes
-  (``runs/imgpipe-full-fin2.md``); check_antennas, the kit's deck and
+  (``runs/imgpipe-full-fin2.md``, ``runs/imgpipe-full-fin3.md``); it is
+  one of 25 nets that only this deck flags on R0, which the tool does not
+  target. check_antennas, the kit's deck and
   signoff pass it. Why the tool's repair of that net does not satisfy the
   stricter deck was not looked into.
 * The signoff limits files have no ``[[crossing]]`` entries, and signoff's
