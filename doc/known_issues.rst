@@ -99,11 +99,11 @@ Weaknesses found
   (``runs/imgpipe-reduced-baseline.md``).
 * On the finished full-size block the stricter copy of the kit's antenna
   deck (diodes only) still marks one net, ``_06429_``, with 10 gate shapes
-  (``runs/imgpipe-full-fin2.md``, ``runs/imgpipe-full-fin3.md``); it is
-  one of 25 nets that only this deck flags on R0, which the tool does not
-  target. check_antennas, the kit's deck and
-  signoff pass it. Why the tool's repair of that net does not satisfy the
-  stricter deck was not looked into.
+  (``runs/imgpipe-full-fin2.md``, ``runs/imgpipe-full-fin3.md``). It is
+  one of the 25 nets that only this deck flags on R0; check_antennas, the
+  kit's deck and signoff pass it, and the tool, which targets what its
+  calculator (in step with check_antennas) finds, leaves it as it is. Why
+  the other 24 no longer show on the finished block was not looked into.
 * The signoff limits files have no ``[[crossing]]`` entries, and signoff's
   crossings, macros, grid, power, ir and lvs checks were not run on imgpipe.
 * ``flow/stage.py`` does not include itself in its stage stamps.
