@@ -38,8 +38,9 @@ Missed targets and open bars
        extracts it; a judged timing with grounded fill is not built yet.
    * - Antenna step run time
      - The antenna step took 9 to 11 minutes at full size on the loaded
-       machine in the first runs and 6.5 minutes in the second
-       (``runs/imgpipe-full-fin2.md``), against the plan's 6 minutes. Routing time grows with the
+       machine in the first runs, and 6.5 and 6.1 minutes in the second and
+       third (``runs/imgpipe-full-fin2.md``, ``runs/imgpipe-full-fin3.md``),
+       against the plan's 6 minutes. Routing time grows with the
        number of target nets, and diodes reroute their whole net because the
        detailed router does not add a new pin to a routed net.
 
