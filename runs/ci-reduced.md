@@ -49,3 +49,7 @@ dev      tests with openroad            177 s  ok
 ```
 
 Bars of the reduced block: 19 of 19 met, the same figures as run 2 (10,725 second cuts, +6.3%; every hold view +0.3 ps against R0), tool run 1.0 min.
+
+## Run 5: clean checkout of 59df70c, `bash .ci/run`
+
+Passed in 13 min 59 s (816 s of `make ci`) on an otherwise idle machine. The development block's lane was the longest (614 s to build it, 201 s of tests), then the reduced block's (310 s, 165 s, 190 s) and the tests' (238 s, 54 s, 56 s). The reduced block met all 19 bar rows with the figures of run 4.
