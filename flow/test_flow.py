@@ -182,3 +182,18 @@ def test_reduced_top_is_written_from_imgpipe(tmp_path):
     stale.write_text((FLOW_DIR.parent / "rtl" / "imgpipe" / "imgpipe_reduced.sv").read_text() + "// edited\n")
     result = run([sys.executable, script, "--check", "--target", stale])
     assert result.returncode != 0 and "not what" in result.stderr
+
+
+def test_grounded_fill_refuses_a_stage_without_signoff_sessions(tmp_path):
+    stage = tmp_path / "fin"
+    stage.mkdir()
+    (stage / "6_final.odb").write_bytes(b"")
+    settings = FLOW_DIR.parent / "tests" / "cases" / "imgpipe-reduced.toml"
+    result = run([sys.executable, MEASURE / "grounded_fill.py", tmp_path, settings, "fin"])
+    assert result.returncode != 0 and "no signoff timing session" in result.stderr, result.stderr
+
+
+def test_grounded_fill_refuses_a_missing_database(tmp_path):
+    settings = FLOW_DIR.parent / "tests" / "cases" / "imgpipe-reduced.toml"
+    result = run([sys.executable, MEASURE / "grounded_fill.py", tmp_path, settings, "fin"])
+    assert result.returncode != 0 and "6_final.odb is missing" in result.stderr, result.stderr

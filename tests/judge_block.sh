@@ -50,4 +50,9 @@ figures["signoff_equiv"] = {"checks": {"equiv": checks["equiv"]}}
 path.write_text(json.dumps(figures, indent=1, sort_keys=True) + "\n")
 PY
 
+# timing with fill as grounded metal, which signoff's extraction leaves out, in signoff's own sessions
+stages=fin
+[ -f "$build/measure/r0-grounded-fill.json" ] || stages="r0 fin"
+$python flow/measure/grounded_fill.py "$build" "tests/cases/$block.toml" $stages
+
 $python flow/scripts/bars.py "$block" $bars | tee "$build/bars.txt"

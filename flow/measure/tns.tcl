@@ -7,6 +7,10 @@ foreach line [split [read $session] "\n"] {
   }
 }
 close $session
+# Other parasitics of the same layout, such as an extraction with fill as grounded metal
+if { [info exists ::env(SPEF)] && $::env(SPEF) ne "" } {
+  set ::so::spef $::env(SPEF)
+}
 if { ![info exists ::so::spef] || $::so::spef eq "" } {
   error "$::env(SESSION) names no SPEF"
 }

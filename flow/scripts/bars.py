@@ -101,6 +101,29 @@ def judge(build):
             f"TNS {before['hold_tns']:.4f} -> {after['hold_tns']:.4f} "
             f"(spread {spread['hold_wns']:.4f}, {spread['hold_tns']:.4f})", hold_ok)
 
+    # timing with fill as grounded metal, which signoff's extraction leaves out
+    # (flow/measure/grounded_fill.py: the same method on R0 and the finished block)
+    grounded = {}
+    for stage in ("r0", "fin"):
+        path = build / "measure" / f"{stage}-grounded-fill.json"
+        if not path.is_file():
+            raise Missing(f"measure/{stage}-grounded-fill.json")
+        grounded[stage] = json.loads(path.read_text())
+    if not grounded["r0"]:
+        raise Missing("r0 views with grounded fill")
+    for view, before in sorted(grounded["r0"].items()):
+        after = need(grounded["fin"], view)
+        rerun = need(noedit, "tns", view)
+        spread = {key: abs(rerun[key] - need(r0, "tns", view)[key]) for key in ("hold_wns", "hold_tns")}
+        setup_ok = all(after[key] >= before[key] - 0.02 * period - 1e-6 for key in ("setup_wns", "setup_tns"))
+        hold_ok = all(after[key] >= before[key] - spread[key] - 1e-6 for key in ("hold_wns", "hold_tns"))
+        row(f"setup {view}, fill grounded", f"WNS and TNS within {0.02 * period:.3f} ns of R0",
+            f"WNS {before['setup_wns']:.4f} -> {after['setup_wns']:.4f}, "
+            f"TNS {before['setup_tns']:.4f} -> {after['setup_tns']:.4f}", setup_ok)
+        row(f"hold {view}, fill grounded", "no worse than R0 beyond the rerun spread",
+            f"WNS {before['hold_wns']:.4f} -> {after['hold_wns']:.4f}, "
+            f"TNS {before['hold_tns']:.4f} -> {after['hold_tns']:.4f}", hold_ok)
+
     # area and placement
     area_before = need(r0, "signoff_layout", "figures", "cell_area_um2")
     area_after = need(fin, "signoff_layout", "figures", "cell_area_um2")

@@ -25,7 +25,7 @@ def stage(tns=VIEW, drc=(), antenna_nets=(), area=1000.0):
     }
 
 
-def block(tmp_path, tool=1100, script=1000, stock=1000, fin=None, r0=None):
+def block(tmp_path, tool=1100, script=1000, stock=1000, fin=None, r0=None, grounded=None):
     (tmp_path / "fin").mkdir()
     (tmp_path / "fin" / "report.json").write_text(json.dumps({"antenna": {"unfixable": []}}))
     (tmp_path / "fin.time").write_text("finish_block: alruba-fin run took 1200 s\n")
@@ -35,6 +35,9 @@ def block(tmp_path, tool=1100, script=1000, stock=1000, fin=None, r0=None):
         f"stock  count_vias signal_single=2000 signal_doubled={stock} clock_single=0 clock_doubled=0\n")
     for name, found in (("r0", r0 or stage(drc=["rule/M2.j"])), ("fin", fin or stage()), ("noedit", stage())):
         (tmp_path / f"figures-{name}.json").write_text(json.dumps(found))
+    (tmp_path / "measure").mkdir()
+    for name, views in (("r0", {"func/slow": VIEW}), ("fin", grounded or {"func/slow": VIEW})):
+        (tmp_path / "measure" / f"{name}-grounded-fill.json").write_text(json.dumps(views))
     return tmp_path
 
 
@@ -86,3 +89,17 @@ def test_a_missed_bar_fails_only_when_asked(tmp_path, capsys):
     good = tmp_path / "good"
     good.mkdir()
     assert bars.main(["t", "--folder", str(block(good)), "--fail-on-miss"]) == 0
+
+
+def test_hold_lost_to_grounded_fill_is_missed(tmp_path):
+    """signoff's extraction leaves fill out; the grounded-fill views see its coupling."""
+    rows = met(bars.judge(block(tmp_path, grounded={"func/slow": dict(VIEW, hold_wns=0.049)})))
+    assert rows["hold func/slow"] and not rows["hold func/slow, fill grounded"]
+    assert rows["setup func/slow, fill grounded"]
+
+
+def test_missing_grounded_fill_views_are_refused(tmp_path):
+    build = block(tmp_path)
+    (build / "measure" / "fin-grounded-fill.json").unlink()
+    with pytest.raises(bars.Missing):
+        bars.judge(build)
