@@ -171,8 +171,12 @@ as of the commit named in the README.
        both.
      - The OpenRCX measurement in the baseline run record; guard unit test.
        Status: OpenRCX was found to ignore fill shapes. The guard times both
-       ways (``test_spec_timing.py``); the judge does not yet time the finished
-       block with grounded fill, which is listed in the known issues.
+       ways (``test_spec_timing.py``). The judge now also times R0 and the
+       finished block with fill as grounded metal, in signoff's own timing
+       sessions (``flow/measure/grounded_fill.py``), and ``bars.py`` holds
+       those views to the same bars; the full-size run at 0a97702 meets all
+       eight (``runs/imgpipe-full-fin3.md``). The grounded-fill extraction is
+       the tool's own script, so that part is not independent. Closed.
    * - S2
      - Every net's headroom constraint and the pair edges chain most of the
        block into one CP-SAT component, which times out below the script.

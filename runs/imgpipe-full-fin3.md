@@ -27,6 +27,24 @@ run time                      met     23.7 min  (bar: 30 minutes (aim))
 bars: 19 met, 0 missed
 ```
 
+## With fill as grounded metal
+
+signoff's extraction (OpenRCX) leaves fill out. `flow/measure/grounded_fill.py` (added after this run, commit cfbf3ef) extracted R0 and the finished block at the slow and fast corner with every fill shape as grounded wiring, and ran signoff's own timing sessions of each on those parasitics; on R0, which has no fill, it gave signoff's figures exactly. `bars.py` then reported 27 of 27 rows met:
+
+```
+setup func/fast_1p32V_m40C, fill grounded    met     WNS 4.3398 -> 4.3352, TNS 0.0000 -> 0.0000  (bar: WNS and TNS within 0.160 ns of R0)
+hold func/fast_1p32V_m40C, fill grounded     met     WNS 0.0006 -> 0.0531, TNS 0.0000 -> 0.0000  (bar: no worse than R0 beyond the rerun spread)
+setup func/slow_1p08V_125C, fill grounded    met     WNS 0.0628 -> 0.0674, TNS 0.0000 -> 0.0000  (bar: WNS and TNS within 0.160 ns of R0)
+hold func/slow_1p08V_125C, fill grounded     met     WNS 0.0714 -> 0.1767, TNS 0.0000 -> 0.0000  (bar: no worse than R0 beyond the rerun spread)
+setup pixout/fast_1p32V_m40C, fill grounded  met     WNS 3.8369 -> 3.8026, TNS 0.0000 -> 0.0000  (bar: WNS and TNS within 0.160 ns of R0)
+hold pixout/fast_1p32V_m40C, fill grounded   met     WNS 0.0006 -> 0.0531, TNS 0.0000 -> 0.0000  (bar: no worse than R0 beyond the rerun spread)
+setup pixout/slow_1p08V_125C, fill grounded  met     WNS 0.0628 -> 0.0674, TNS 0.0000 -> 0.0000  (bar: WNS and TNS within 0.160 ns of R0)
+hold pixout/slow_1p08V_125C, fill grounded   met     WNS 0.0714 -> 0.1767, TNS 0.0000 -> 0.0000  (bar: no worse than R0 beyond the rerun spread)
+bars: 27 met, 0 missed
+```
+
+Fill as grounded metal costs the slow corner's worst setup path 28 ps against the extraction without it (+0.0957 ns), and still leaves it 5 ps better than R0. The measurement took 74 s for the finished block.
+
 ## signoff on the finished block
 
 ```
