@@ -148,8 +148,8 @@ as of the commit named in the README.
        Status: the reduced block has 2,100 cells and one SRAM, and
        ``make ci`` runs three lanes side by side and prints each stage's
        time. Clean-checkout runs took 19 min 58 s at commit a9980c1 on a
-       loaded machine and 12 min 57 s at a512ca4 (``runs/ci-reduced.md``).
-       Closed.
+       loaded machine, and 12 min 57 s at a512ca4 and 12 min 33 s at
+       9149565 (``runs/ci-reduced.md``). Closed.
    * - P11
      - R0 was routed with the stock antenna repair off and the stock start
        built from it, so the start lacked the flow's own repair before

@@ -108,8 +108,9 @@ The reduced block (2,100 cells) runs end to end in CI, and
 `flow/scripts/bars.py` judges it there and fails CI on a missed bar. A
 clean-checkout run of `bash .ci/run` at commit a9980c1 took 19 min 58 s on a
 loaded machine and missed hold by 1.9 ps in every view; after the timing
-guard's fix the reduced block met all 19 bar rows, and a clean-checkout
-run at commit a512ca4 passed in 12 min 57 s: 10,725 second cuts against the
+guard's fix the reduced block met all its bar rows, and a clean-checkout
+run at commit 9149565 passed in 12 min 33 s with 27 of 27 rows met (the 8
+with fill as grounded metal among them): 10,725 second cuts against the
 script's 10,085 (+6.3%), every hold view better than R0
 (`runs/ci-reduced.md`). Open items, failing tests and parts not yet built
 are in `doc/known_issues.rst`. The second test block (an entropy coder) and

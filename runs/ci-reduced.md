@@ -53,3 +53,7 @@ Bars of the reduced block: 19 of 19 met, the same figures as run 2 (10,725 secon
 ## Run 5: clean checkout of 59df70c, `bash .ci/run`
 
 Passed in 13 min 59 s (816 s of `make ci`) on an otherwise idle machine. The development block's lane was the longest (614 s to build it, 201 s of tests), then the reduced block's (310 s, 165 s, 190 s) and the tests' (238 s, 54 s, 56 s). The reduced block met all 19 bar rows with the figures of run 4.
+
+## Run 6: clean checkout of 9149565, `bash .ci/run`
+
+With the judge's grounded-fill views added: passed in 12 min 33 s (735 s of `make ci`; lanes: block 318, 153 and 162 s; tests 238, 60 and 55 s; dev 584 and 151 s). The reduced block met all 27 bar rows, the 8 new ones with fill as grounded metal among them (worst: setup of pixout at the fast corner, 3.1917 to 3.1800 ns against a bar of 0.124 ns).
