@@ -13,7 +13,8 @@ import sys
 import time
 from pathlib import Path
 
-FLOW_DIR = Path(__file__).resolve().parent
+RUNNER = Path(__file__).resolve()
+FLOW_DIR = RUNNER.parent
 PROJECT_DIR = FLOW_DIR.parent
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 PDK_ROOT = Path(os.environ.get("PDK_ROOT", "/opt/pdk"))
@@ -121,7 +122,8 @@ class Block:
     def stamp(self, stage, previous):
         into = hashlib.sha256((previous or "").encode())
         into.update(self.tools_digest().encode())
-        digest_files([self.config, FLOW_DIR / "ihp" / "kit.mk"], into)
+        # the runner itself: a changed stage runner rebuilds every stage
+        digest_files([RUNNER, self.config, FLOW_DIR / "ihp" / "kit.mk"], into)
         digest_files([PROJECT_DIR / path for path in STAGE_FILES["route" if stage in VARIANTS else stage]], into)
         if stage == "platform":
             digest_files(tree_files(FLOW_HOME / "platforms" / "ihp-sg13g2"), into)

@@ -197,3 +197,17 @@ def test_grounded_fill_refuses_a_missing_database(tmp_path):
     settings = FLOW_DIR.parent / "tests" / "cases" / "imgpipe-reduced.toml"
     result = run([sys.executable, MEASURE / "grounded_fill.py", tmp_path, settings, "fin"])
     assert result.returncode != 0 and "6_final.odb is missing" in result.stderr, result.stderr
+
+
+def test_a_changed_stage_runner_changes_every_stamp(tmp_path, monkeypatch):
+    stage = load_stage()
+    block = stage.Block("t", FLOW_DIR / "imgpipe_reduced" / "config.mk", tmp_path, 1, 1)
+    monkeypatch.setattr(block, "tools_digest", lambda: "tools")
+    runner = tmp_path / "stage.py"
+    runner.write_text((FLOW_DIR / "stage.py").read_text())
+    monkeypatch.setattr(stage, "RUNNER", runner)
+    stages = ["platform", "floorplan", "place", "cts", "r0", "stock"]
+    before = {name: block.stamp(name, "previous") for name in stages}
+    runner.write_text(runner.read_text() + "# changed\n")
+    after = {name: block.stamp(name, "previous") for name in stages}
+    assert all(before[name] != after[name] for name in stages)
