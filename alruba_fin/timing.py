@@ -35,6 +35,13 @@ WIRE_OHM_PER_UM = {"Metal1": 8.55, "Metal2": 2.54, "Metal3": 1.54, "Metal4": 0.6
 METAL_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 CUT_OHM = 20.0
 
+# OpenRCX, which sign-off extracts with, gives a via's own metal no
+# capacitance, and a second cut is a via master of its own, so its enclosures
+# add none. On the full-size test block, 38,970 nets whose only edits were
+# second cuts kept their extracted capacitance (median change 0) and lost a
+# median 30 ohm. The models charge via metal only where this is set.
+VIA_METAL_EXTRACTED = False
+
 # Capacitance of grounded fill to a wire: fF per um of facing run over the
 # space (same layer), per um2 of overlap (next layer), per um of run over one
 # plus the lateral distance (next layer, beside the tile) and per um2 of
@@ -673,7 +680,7 @@ class CostModel:
     def second_cut_delay(self, net, stub_um=None):
         """A second cut: half the cut resistance, and the stub metal (um per layer) that it adds."""
         cap = sum(wire_cap_ff(layer, length) for layer, length in (stub_um or {}).items())
-        return self.delay(net, cap, -CUT_OHM / 2)
+        return self.delay(net, cap if VIA_METAL_EXTRACTED else 0.0, -CUT_OHM / 2)
 
     def diode_delay(self, net, master="sg13g2_antennanp", pin="A"):
         return self.delay(net, self.pin_cap_ff(master, pin))
@@ -824,7 +831,8 @@ def record_edits(records, snapshot, model=None, nets_of_interest=None):
                 if area > 0.1 * (width * dbu) ** 2:
                     cap += wire_cap_ff(layer, area / dbu / dbu / width)
             ohm = CUT_OHM * (1.0 / new_cuts - 1.0 / old_cuts)
-            edits.append(Edit("stub" if cap > 0 else "cut", index, None, {net: cap} if cap else {}, {net: ohm}))
+            charged = {net: cap} if cap and VIA_METAL_EXTRACTED else {}
+            edits.append(Edit("stub" if cap > 0 else "cut", index, None, charged, {net: ohm}))
         elif kind == "diode":
             cap = model.pin_cap_ff(record["master"], record.get("pin", "A")) if model else 1.1
             edits.append(Edit("diode", index, None, {record["net"]: cap}, {}))
@@ -906,6 +914,15 @@ class Budget:
         self.charged += 1
         return True
 
+    def refusals(self, net, delays):
+        """Who refuses a delay change: view, check, endpoint, the net's role there, harm and what is left."""
+        delays = self.delays_by_view(delays)
+        found = []
+        for name, budget in self.views.items():
+            for entry in budget.refusals(net, delays.get(name, 0.0)):
+                found.append(dict(entry, view=name))
+        return found
+
     def try_edit(self, net, added_cap_ff=0.0, series_ohm=0.0):
         return self.try_charge(net, self.cost(net, added_cap_ff, series_ohm))
 
@@ -943,6 +960,7 @@ class _ViewBudget:
         in_band = [end for end in view.endpoints if end.setup < band]
         each = bar / len(in_band) if in_band else 0.0
         self.left = []
+        self.owners = []
         self.roles = {}
         for end in view.endpoints:
             for check in ("setup", "hold"):
@@ -955,6 +973,7 @@ class _ViewBudget:
                     allowance = slack - hold_floor
                 number = len(self.left)
                 self.left.append(max(allowance, 0.0))
+                self.owners.append((check, end.pin))
                 gaps = end.gaps(check)
                 for net, role in end.nets(check).items():
                     self.roles.setdefault(net, []).append((number, check, role, gaps.get(net, 0.0)))
@@ -966,6 +985,7 @@ class _ViewBudget:
                 if slack < view.limit(check):
                     number = len(self.left)
                     self.left.append(max(slack - floor, 0.0))
+                    self.owners.append((check, f"net {net}"))
                     self.roles.setdefault(net, []).append((number, check, "data", 0.0))
 
     def _costs(self, net, delay):
@@ -976,6 +996,16 @@ class _ViewBudget:
 
     def fits(self, net, delay):
         return all(self.left[number] >= harm for number, harm in self._costs(net, delay))
+
+    def refusals(self, net, delay):
+        """The budget entries that a delay change on a net would overdraw, most overdrawn first."""
+        found = []
+        for number, check, role, gap in self.roles.get(net, ()):
+            harm = _harm(check, role, delay, gap)
+            if harm > 0 and harm > self.left[number]:
+                found.append({"check": check, "endpoint": self.owners[number][1], "role": role,
+                              "harm_ns": harm, "left_ns": self.left[number]})
+        return sorted(found, key=lambda entry: entry["left_ns"] - entry["harm_ns"])
 
     def charge(self, net, delay):
         for number, harm in self._costs(net, delay):
@@ -1478,7 +1508,8 @@ def _inputs(context):
         raise StepError("the settings give no tech_lef, so the cut resistances are unknown")
     database = _settings_value(settings, "database") or (_get(block, "database") if block is not None else None)
     # One openroad process a view, two variants at most, within the machine's cores
-    workers = _settings_value(settings, "timing_workers") or min(2 * len(corners) * len(modes), os.cpu_count() or 4, 8)
+    workers = min(2 * len(corners) * len(modes), os.cpu_count() or 4, 8,
+                  _settings_value(settings, "workers") or 8)
     return corners, modes, cut_resistances(tech_lef), database, int(workers)
 
 

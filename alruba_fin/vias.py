@@ -339,9 +339,11 @@ class TimingCost:
         self.wire_cap_ff = timing.wire_cap_ff
 
     def delays(self, candidate):
+        from .timing import VIA_METAL_EXTRACTED
+
         cap = 0.0
         for layer, area in candidate.stub.items():
-            if area > 0:
+            if area > 0 and VIA_METAL_EXTRACTED:
                 width = self.widths.get(layer) or 200
                 cap += self.wire_cap_ff(layer, area / width / self.dbu)
         ohm = self.cut_ohm * (0.5 - 1.0)
@@ -357,9 +359,12 @@ class TimingCost:
         """The candidate's delay change and what the net's endpoints have left, by view (ns)."""
         delays = self.budget.delays_by_view(self.delays(candidate))
         left = self.budget.headroom(candidate.via.net)
+        refused = [{key: round(value, 6) if isinstance(value, float) else value for key, value in entry.items()}
+                   for entry in self.budget.refusals(candidate.via.net, delays)]
         return {"delay_ns": {view: round(value, 6) for view, value in sorted(delays.items())},
                 "left_ns": {view: [round(side, 6) if side != math.inf else None for side in sides]
-                            for view, sides in sorted(left.items())}}
+                            for view, sides in sorted(left.items())},
+                "refused_by": refused[:3]}
 
 
 class AntennaCost:
@@ -1275,6 +1280,7 @@ class ViaChoice:
             by_via.setdefault(candidate.via.number, []).append(candidate)
         left_alone = []
         timing_vias, antenna_vias = 0, 0
+        timing_by = {}
         for via in self.vias:
             if via.number in doubled_vias:
                 continue
@@ -1291,6 +1297,10 @@ class ViaChoice:
             rules |= {rule for entry in reasons.values() for rule in entry.get("variants", {})}
             if "timing" in rules:
                 timing_vias += 1
+                first = next((entry["refused_by"][0] for entry in reasons.values()
+                              if entry.get("rule") == "timing" and entry.get("refused_by")), None)
+                key = f"{first['view']} {first['check']} {first['role']}" if first else "no entry overdrawn"
+                timing_by[key] = timing_by.get(key, 0) + 1
             elif "antenna headroom" in rules:
                 antenna_vias += 1
             left_alone.append(dict(via.label(), reasons=reasons))
@@ -1326,6 +1336,7 @@ class ViaChoice:
             "doubled_signal": sum(1 for n in chosen if table[n].via.net_type == "SIGNAL"),
             "doubled_clock": sum(1 for n in chosen if table[n].via.net_type == "CLOCK"),
             "given_up_for_timing": timing_vias,
+            "given_up_for_timing_by": dict(sorted(timing_by.items(), key=lambda item: -item[1])),
             "given_up_for_antenna_headroom": antenna_vias,
             "conflict_edges": len(self.edge_rules),
             "adjacent_cut_rules": len(self.adjacent_rules),

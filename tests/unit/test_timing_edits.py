@@ -26,14 +26,25 @@ def via_record(direction_shapes):
                     "shapes": [["Via2", *CUT], *direction_shapes]}}
 
 
-def test_second_cut_along_the_upper_wire_is_a_stub_below():
+def test_second_cut_along_the_upper_wire_is_a_stub_below(monkeypatch):
     """The review's L-shaped Via2: the cut lies on the Metal3 wire and extends Metal2 the wrong way."""
+    monkeypatch.setattr(timing, "VIA_METAL_EXTRACTED", True)
     record = via_record([["Via2", 315, -95, 505, 95], ["Metal2", -100, -100, 510, 100],
                          ["Metal3", -100, -100, 510, 100]])
     edit, = timing.record_edits([record], snapshot())
     assert edit.kind == "stub"
     assert edit.ohms == {"a": pytest.approx(-10.0)}
     assert edit.caps["a"] == pytest.approx(0.41 * timing.WIRE_CAP_FF_PER_UM["Metal2"], rel=0.05)
+
+
+def test_stub_of_a_second_cut_is_charged_as_the_extractor_sees_it():
+    """OpenRCX gives via metal no capacitance, so the stub is charged only its lower resistance."""
+    record = via_record([["Via2", 315, -95, 505, 95], ["Metal2", -100, -100, 510, 100],
+                         ["Metal3", -100, -100, 510, 100]])
+    edit, = timing.record_edits([record], snapshot())
+    assert edit.kind == "stub"
+    assert edit.caps == {}
+    assert edit.ohms == {"a": pytest.approx(-10.0)}
 
 
 def test_second_cut_covered_by_both_wires_is_a_plain_cut():

@@ -148,8 +148,10 @@ def test_cost_model_delay_of_added_capacitance_and_resistance(tmp_path):
     assert model.delay("n", 1.0)["slow"] == pytest.approx(expected)
     assert model.delay("n", 0.0, -10.0)["slow"] == pytest.approx(-0.01 * 0.005 / 2 * 1.05)
     assert model.diode_delay("n", "inv", "A")["slow"] == pytest.approx(2 * expected)
+    # the extractor sees the second cut's lower resistance and none of its metal
     assert model.second_cut_delay("n", {"Metal2": 0.41})["slow"] == pytest.approx(
-        model.delay("n", 0.41 * timing.WIRE_CAP_FF_PER_UM["Metal2"], -10.0)["slow"])
+        model.delay("n", 0.0, -10.0)["slow"])
+    assert model.second_cut_delay("n", {"Metal2": 0.41})["slow"] < 0
     assert model.jumper_delay("n", {"Metal3": 2.0}, {"Metal2": 2.0})["slow"] == pytest.approx(
         model.delay("n", 2.0 * (0.183 - 0.169), 40.0)["slow"])
     assert model.fallbacks == 0
