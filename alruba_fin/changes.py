@@ -3,12 +3,13 @@
 import json
 import pathlib
 
+from . import __version__
 from .odb.layout import ORIENTATIONS, PATH_OPERATIONS, WIRE_TYPES
 
 FORMAT = "alruba-fin-changes"
 VERSION = 1
 KIT = "ihp-sg13g2"
-TOOL = "alruba-fin 0.1.0"
+TOOL = f"alruba-fin {__version__}"
 DIRECTIONS = ("E", "W", "N", "S")
 REASONS = ("jumper", "diode")
 RECORD_KINDS = ("diode", "wiring", "via", "fill", "gds_fill")

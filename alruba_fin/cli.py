@@ -4,6 +4,7 @@ import argparse
 import sys
 import traceback
 
+from . import __version__
 from .context import InputError, StepError
 
 INPUT_ERROR = 2
@@ -19,6 +20,7 @@ def parser():
     top = _Parser(prog="alruba-fin", description="Post-route finishing of routed "
                   "IHP SG13G2 blocks: antenna repair, via doubling and density fill under "
                   "a timing guard.")
+    top.add_argument("--version", action="version", version=f"alruba-fin {__version__}")
     commands = top.add_subparsers(dest="command", required=True, parser_class=_Parser)
     run = commands.add_parser("run", help="finish a block into a new output folder")
     run.add_argument("config", help="block settings file (TOML)")

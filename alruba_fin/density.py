@@ -631,6 +631,10 @@ def main(argv=None):
     for name, layer, window, value, limit in breaks:
         where = window.um(dbu) if window else "block"
         print(f"violation {name} {layer} {where}: {value * 100:.3f}% against {limit * 100:.2f}%")
+    # 1 for a broken density rule, 2 for a layout or kit that cannot be measured
+    if breaks:
+        print(f"{len(breaks)} density violations", file=sys.stderr)
+        return 1
     return 0
 
 

@@ -118,3 +118,23 @@ def test_write_refuses_a_bad_record(tmp_path):
         changes.write_changes(tmp_path / "changes.jsonl", changes.header("blk", FINGERPRINT),
                               records)
     assert not (tmp_path / "changes.jsonl").exists()
+
+
+def test_tool_version_has_one_source():
+    import subprocess
+    import sys
+    import tomllib
+    from pathlib import Path
+
+    import alruba_fin
+    from alruba_fin import changes
+
+    root = Path(__file__).resolve().parents[2]
+    project = tomllib.loads((root / "pyproject.toml").read_text())
+    assert "version" not in project["project"] and "version" in project["project"]["dynamic"]
+    assert project["tool"]["setuptools"]["dynamic"]["version"] == {"attr": "alruba_fin.__version__"}
+    assert alruba_fin.__version__ == "1.0.0"
+    assert changes.header("b", "sha256:0", 1000)["tool"] == f"alruba-fin {alruba_fin.__version__}"
+    done = subprocess.run([sys.executable, "-m", "alruba_fin", "--version"], capture_output=True, text=True,
+                          cwd=root, timeout=60)
+    assert done.returncode == 0 and done.stdout.strip() == "alruba-fin 1.0.0"

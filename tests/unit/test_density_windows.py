@@ -135,11 +135,13 @@ def test_cli_prints_block_and_worst_window(tmp_path):
     gds = striped_gds(tmp_path / "stripes.gds")
     done = subprocess.run([sys.executable, "-m", "alruba_fin.density", str(gds), "--threads", "2"],
                           capture_output=True, text=True, cwd=ROOT, timeout=120)
-    assert done.returncode == 0, done.stderr
     line = next(line for line in done.stdout.splitlines() if line.startswith("Metal4"))
     block, worst = map(float, line.split()[1:3])
     assert 15.0 < block < 17.0 and worst < block
     assert "violation MFil.h Metal4" in done.stdout
+    # a layer under its minimum fails the command
+    assert done.returncode == 1, done.stderr
+    assert "density violations" in done.stderr
 
 
 @pytest.mark.parametrize("content", [None, b"not a gds file"])
