@@ -1300,7 +1300,7 @@ class Session:
             "lef": [str(_get(settings, "tech_lef")), *map(str, _get(settings, "cell_lef") or ())],
             "def": str(self.scratch_def),
             "routing_layers": f"{self.layers[0]}-{self.layers[1]}",
-            "threads": ROUTER_THREADS,
+            "threads": _get(settings, "workers") or ROUTER_THREADS,
             "iterations": ROUTER_ITERATIONS,
             "targets": sorted(repair.net for repair in repairs),
             "reroute": sorted(repair.net for repair in repairs if repair.method == "diode"),

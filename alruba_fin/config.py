@@ -131,6 +131,7 @@ def load_settings(path, check_output=True):
     except tomllib.TOMLDecodeError as error:
         raise InputError(f"{path}: not TOML ({error})") from None
     reader = _Reader(path, data)
+    _unknown_keys(reader, data)
 
     # Block and kit
     block = reader.table(data, "block", "")
@@ -227,6 +228,32 @@ def load_settings(path, check_output=True):
     if check_output:
         check_output_folder(output, settings.inputs())
     return settings
+
+
+KEYS = {
+    "": {"block", "corner", "mode", "edit", "output"},
+    "block": {"kit", "rules", "database", "tech_lef", "cell_lef", "cell_gds", "layer_map"},
+    "corner": {"name", "role", "liberty", "spef", "rcx_rules", "rc"},
+    "mode": {"name", "sdc", "vars"},
+    "edit": {"dont_touch", "steps", "time_limit_min", "workers", "seed"},
+    "output": {"folder"},
+}
+
+
+def _unknown_keys(reader, data):
+    """A misspelt key would otherwise leave its default in force without a word."""
+    tables = [("", data)]
+    for name in ("block", "edit", "output"):
+        if isinstance(data.get(name), dict):
+            tables.append((name, data[name]))
+    for name in ("corner", "mode"):
+        if isinstance(data.get(name), list):
+            tables += [(name, entry) for entry in data[name] if isinstance(entry, dict)]
+    for name, table in tables:
+        unknown = sorted(set(table) - KEYS[name])
+        if unknown:
+            where = f"[{name}]" if name in ("block", "edit", "output") else f"[[{name}]]" if name else "the top level"
+            reader.fault(f"unknown key {unknown[0]!r} in {where}; the keys there are {', '.join(sorted(KEYS[name]))}")
 
 
 def _number(value):

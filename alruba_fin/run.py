@@ -13,6 +13,9 @@ from .context import Context, InputError, OpenRoad, StepError
 from .odb import gds
 from .snapshot import load_snapshot
 
+# Outputs written, but the guard left a view over its bar
+TIMING_OVER = 3
+
 STEP_FUNCTIONS = {"antenna": ("alruba_fin.antenna", "repair_antennas"),
                   "vias": ("alruba_fin.vias", "choose_vias"),
                   "fill": ("alruba_fin.fill", "place_fill"),
@@ -189,6 +192,7 @@ def run(config_path):
 
     # Snapshot and the input checks that need the database
     staging = pathlib.Path(tempfile.mkdtemp(prefix="alruba-fin-"))
+    kept = False
     try:
         openroad = OpenRoad(staging / "logs")
         openroad.run("export.py", [settings.database, staging / "snapshot"],
@@ -205,8 +209,15 @@ def run(config_path):
         output.mkdir(parents=True, exist_ok=True)
         shutil.move(staging / "snapshot", output / "snapshot")
         shutil.copytree(staging / "logs", output / "logs", dirs_exist_ok=True)
+    except StepError:
+        # A process that failed before the output folder exists names its log in
+        # the staging folder, so that log stays.
+        shutil.rmtree(staging / "snapshot", ignore_errors=True)
+        kept = any((staging / "logs").glob("*.log"))
+        raise
     finally:
-        shutil.rmtree(staging, ignore_errors=True)
+        if not kept:
+            shutil.rmtree(staging, ignore_errors=True)
     snapshot = load_snapshot(output / "snapshot")
     timings.append({"step": "snapshot", "seconds": round(time.monotonic() - started, 1)})
     log(f"snapshot of {snapshot.block}: {len(snapshot.insts)} cells, {len(snapshot.nets)} nets, "
@@ -232,18 +243,23 @@ def run(config_path):
                             "fingerprint": summary["output_fingerprint"],
                             "cuts": summary["cuts"]}
     except BaseException:
+        # The work folder holds the logs that a failure message names, so it stays
         for name in ("6_final.odb", "6_final.def", "6_final.gds"):
             (output / name).unlink(missing_ok=True)
-        shutil.rmtree(work, ignore_errors=True)
         report["status"] = "failed"
         reports.write_report(output, report)
         raise
     shutil.rmtree(work, ignore_errors=True)
     timings.append({"step": "total", "seconds": round(time.monotonic() - started, 1)})
-    report["status"] = "finished"
+    over = (report.get("timing") or {}).get("still_over") or []
+    report["status"] = "timing over" if over else "finished"
     reports.write_report(output, report)
     log(f"finished {snapshot.block} in {timings[-1]['seconds']} s: "
         f"{len(context.records)} change records, outputs in {output}")
+    if over:
+        views = ", ".join(sorted({f"{entry.get('check')} {entry.get('view')}" for entry in over}))
+        log(f"the guard left {views} over the bar after undoing what it could; see the report's timing section")
+        return TIMING_OVER
     return 0
 
 
@@ -263,7 +279,8 @@ def run_steps(context, settings, writer, report, timings):
 
     for step in settings.steps:
         section = SECTIONS[step]
-        if context.seconds_left() <= 0:
+        # The guard runs whatever the time, so that no edit is written untimed
+        if context.seconds_left() <= 0 and step != "guard":
             report[section] = {"skipped": "run time limit reached before the step"}
             timings.append({"step": step, "seconds": 0.0, "skipped": True})
             continue

@@ -44,7 +44,7 @@ def inputs(tmp_path_factory):
     return folder, database, spef
 
 
-def settings_file(folder, database, spef, output, steps=(), sdc=None):
+def settings_file(folder, database, spef, output, steps=(), sdc=None, time_limit_min=30):
     text = f"""[block]
 kit = "ihp-sg13g2"
 database = "{database}"
@@ -73,6 +73,7 @@ sdc = ["{sdc or pathlib.Path(spef).with_suffix('.sdc')}"]
 
 [edit]
 steps = {json.dumps(list(steps))}
+time_limit_min = {time_limit_min}
 
 [output]
 folder = "{output}"
@@ -163,8 +164,9 @@ def test_a_crashing_step_exits_one_and_writes_no_layout(inputs, tmp_path, monkey
     assert cli.main(["run", str(config)]) == 1
     assert "planted fault" in capsys.readouterr().err
     output = tmp_path / "out"
-    assert not any((output / name).exists() for name in ("6_final.odb", "6_final.def",
-                                                         "6_final.gds", "work"))
+    assert not any((output / name).exists() for name in ("6_final.odb", "6_final.def", "6_final.gds"))
+    # the work folder keeps the logs that a failure names
+    assert (output / "work").is_dir()
     assert json.loads((output / "report.json").read_text())["status"] == "failed"
 
 
@@ -197,6 +199,48 @@ def test_steps_get_the_context_and_their_records_are_written(inputs, tmp_path, m
     assert report["order"]["figures"]["fill moved out of keep-outs"] == 3
     assert [step["step"] for step in report["steps"]] == ["snapshot", "reference timing", "fill",
                                                           "guard", "write", "total"]
+
+
+def test_the_guard_runs_after_the_time_limit(inputs, tmp_path, monkeypatch):
+    """Steps after the limit are skipped, but never the guard, so no edit is written untimed."""
+    folder, database, spef = inputs
+    config = settings_file(tmp_path, database, spef, tmp_path / "out", steps=["fill", "guard"],
+                           time_limit_min=1e-6)
+    seen = []
+
+    def step(name):
+        def function(context):
+            seen.append(name)
+            return StepResult(records=list(context.records), report={"rounds": []})
+        return function
+
+    import alruba_fin.timing as timing
+
+    monkeypatch.setattr(timing, "time_reference", lambda context: "views")
+    monkeypatch.setattr(run, "step_function", step)
+    assert cli.main(["run", str(config)]) == 0
+    assert seen == ["guard"]
+    report = json.loads((tmp_path / "out" / "report.json").read_text())
+    assert report["fill"] == {"skipped": "run time limit reached before the step"}
+
+
+def test_a_guard_left_over_its_bar_exits_three(inputs, tmp_path, monkeypatch, capsys):
+    folder, database, spef = inputs
+    config = settings_file(tmp_path, database, spef, tmp_path / "out", steps=["guard"])
+    over = [{"check": "hold", "view": "func-fast", "worst_ns": 0.01, "worst_floor_ns": 0.02}]
+
+    def guard(context):
+        return StepResult(records=[], report={"rounds": [], "still_over": over})
+
+    import alruba_fin.timing as timing
+
+    monkeypatch.setattr(timing, "time_reference", lambda context: "views")
+    monkeypatch.setattr(run, "step_function", lambda step: guard)
+    assert cli.main(["run", str(config)]) == run.TIMING_OVER == 3
+    assert "hold func-fast over the bar" in capsys.readouterr().out
+    output = tmp_path / "out"
+    assert (output / "6_final.odb").is_file()
+    assert json.loads((output / "report.json").read_text())["status"] == "timing over"
 
 
 def test_command_line_faults_give_one_line(capsys):

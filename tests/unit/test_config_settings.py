@@ -118,6 +118,9 @@ FAULTS = [
     ('layer_map = "kit.lyt"', '', "layer_map is missing"),
     ('[edit]', '[edit]\nworkers = 0', "workers must be a positive"),
     ('[edit]', '[edit]\ntime_limit_min = "soon"', "time_limit_min"),
+    ('[edit]', '[edit]\ntime_limit = 5', "unknown key 'time_limit' in \\[edit\\]"),
+    ('rc = "max"', 'rc = "max"\nspef_file = "slow.spef"', "unknown key 'spef_file' in \\[\\[corner\\]\\]"),
+    ('layer_map = "kit.lyt"', 'layer_map = "kit.lyt"\nlayermap = "kit.lyt"', "unknown key 'layermap'"),
 ]
 
 
