@@ -3,6 +3,7 @@
 
 import argparse
 import concurrent.futures
+import hashlib
 import json
 import os
 import re
@@ -124,6 +125,25 @@ def summary(report):
             for name, check in report.get("checks", {}).items()}
 
 
+def inputs_stamp(build, stage):
+    """Digest of what a stage's figures rest on: the stage runner's stamp of the layout, the
+    measuring scripts, signoff's configurations and version, and the kit's decks. None for a
+    stage that the runner did not build (the finished block, say), whose figures always rerun."""
+    record = build / "stamps" / f"{stage}.json"
+    if not record.is_file():
+        return None
+    into = hashlib.sha256(json.loads(record.read_text())["stamp"].encode())
+    decks = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.tech" / "klayout"
+    files = [Path(__file__).resolve(), *MEASURE.rglob("*"), *(PROJECT_DIR / "signoff").rglob("*"), *decks.rglob("*")]
+    for path in sorted(path for path in files if path.is_file() and path.suffix != ".pyc"):
+        into.update(str(path).encode() + b"\0" + hashlib.sha256(path.read_bytes()).digest())
+    version = subprocess.run(["signoff", "--version"], capture_output=True, text=True)
+    if version.returncode:
+        raise SystemExit("figures: signoff --version failed, so no stamp can be made")
+    into.update(version.stdout.encode())
+    return into.hexdigest()
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("block", help="folder under build/")
@@ -133,11 +153,14 @@ def main():
     parser.add_argument("--skip", default="", help="comma-separated: layout, drc, tns, density, vias, antennas, fill")
     parser.add_argument("--strict", action="store_true", help="run the stricter antenna deck too")
     parser.add_argument("--cores", type=int, default=4)
+    parser.add_argument("--again", action="store_true", help="rerun stages whose figures are up to date")
     arguments = parser.parse_args()
 
     runs = Runs(PROJECT_DIR / "build" / arguments.block, arguments.cores)
     skip = set(filter(None, arguments.skip.split(",")))
     stages = arguments.stages.split(",")
+
+    stamps = {stage: inputs_stamp(runs.build, stage) for stage in stages}
 
     def one(stage):
         """The steps of one stage, side by side: each writes its own keys."""
@@ -164,10 +187,19 @@ def main():
             steps["antennas"] = lambda: found.update(antennas=runs.antennas(stage, arguments.top, arguments.strict))
         if stage == "stock":
             steps["fill"] = lambda: found.update(fill_parasitics=runs.fill_parasitics(stage))
-        wanted = [step for name, step in steps.items() if name not in skip]
-        with concurrent.futures.ThreadPoolExecutor(max(len(wanted), 1)) as pool:
-            for done in [pool.submit(step) for step in wanted]:
+        names = [name for name in steps if name not in skip]
+        path = runs.build / f"figures-{stage}.json"
+        earlier = json.loads(path.read_text()) if path.exists() else {}
+        if (not arguments.again and stamps[stage] and earlier.get("stamp") == stamps[stage]
+                and not earlier.get("failed") and set(names) <= set(earlier.get("steps", ()))):
+            print(f"{stage}: figures up to date (stamp {stamps[stage][:12]}), not rerun", flush=True)
+            return {}
+        with concurrent.futures.ThreadPoolExecutor(max(len(names), 1)) as pool:
+            for done in [pool.submit(steps[name]) for name in names]:
                 done.result()
+        found["steps"] = sorted(set(names) | (set(earlier.get("steps", ())) if earlier.get("stamp") == stamps[stage] else set()))
+        if stamps[stage]:
+            found["stamp"] = stamps[stage]
         return found
 
     with concurrent.futures.ThreadPoolExecutor(len(stages)) as pool:

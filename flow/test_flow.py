@@ -211,3 +211,24 @@ def test_a_changed_stage_runner_changes_every_stamp(tmp_path, monkeypatch):
     runner.write_text(runner.read_text() + "# changed\n")
     after = {name: block.stamp(name, "previous") for name in stages}
     assert all(before[name] != after[name] for name in stages)
+
+
+def test_figures_of_a_stage_follow_its_layout_and_the_measuring_scripts(tmp_path, monkeypatch):
+    spec = importlib.util.spec_from_file_location("figures", FLOW_DIR / "figures.py")
+    figures = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(figures)
+    measure = tmp_path / "measure"
+    measure.mkdir()
+    (measure / "tns.tcl").write_text("report_tns\n")
+    monkeypatch.setattr(figures, "MEASURE", measure)
+    build = tmp_path / "build"
+    (build / "stamps").mkdir(parents=True)
+    assert figures.inputs_stamp(build, "r0") is None
+    (build / "stamps" / "r0.json").write_text('{"stamp": "layout-1"}')
+    first = figures.inputs_stamp(build, "r0")
+    assert first and figures.inputs_stamp(build, "r0") == first
+    (measure / "tns.tcl").write_text("report_tns -digits 6\n")
+    second = figures.inputs_stamp(build, "r0")
+    assert second != first
+    (build / "stamps" / "r0.json").write_text('{"stamp": "layout-2"}')
+    assert figures.inputs_stamp(build, "r0") != second
