@@ -125,7 +125,23 @@ def summary(report):
             for name, check in report.get("checks", {}).items()}
 
 
-def inputs_stamp(build, stage):
+# Measuring scripts that the figures run
+SCRIPTS = ("antenna_deck.sh", "antenna_nets.py", "antennas.tcl", "compare_spef.py", "density.py",
+           "fill_parasitics.tcl", "single_vias.py", "tns.tcl")
+
+
+def config_files(config):
+    """A signoff configuration, the files it includes and the design file it names."""
+    found, pending = [], [PROJECT_DIR / config]
+    while pending:
+        path = pending.pop()
+        found.append(path)
+        for name in re.findall(r'^\s*(?:include|design)\s*=\s*"([^"]+)"', path.read_text(), re.M):
+            pending.append(PROJECT_DIR / name)
+    return found
+
+
+def inputs_stamp(build, stage, config):
     """Digest of what a stage's figures rest on: the stage runner's stamp of the layout, the
     measuring scripts, signoff's configurations and version, and the kit's decks. None for a
     stage that the runner did not build (the finished block, say), whose figures always rerun."""
@@ -134,8 +150,9 @@ def inputs_stamp(build, stage):
         return None
     into = hashlib.sha256(json.loads(record.read_text())["stamp"].encode())
     decks = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.tech" / "klayout"
-    files = [Path(__file__).resolve(), *MEASURE.rglob("*"), *(PROJECT_DIR / "signoff").rglob("*"), *decks.rglob("*")]
-    for path in sorted(path for path in files if path.is_file() and path.suffix != ".pyc"):
+    files = [Path(__file__).resolve(), *(MEASURE / name for name in SCRIPTS), *config_files(config)]
+    files += sorted(path for path in decks.rglob("*") if path.is_file() and path.suffix != ".pyc")
+    for path in files:
         into.update(str(path).encode() + b"\0" + hashlib.sha256(path.read_bytes()).digest())
     version = subprocess.run(["signoff", "--version"], capture_output=True, text=True)
     if version.returncode:
@@ -160,7 +177,7 @@ def main():
     skip = set(filter(None, arguments.skip.split(",")))
     stages = arguments.stages.split(",")
 
-    stamps = {stage: inputs_stamp(runs.build, stage) for stage in stages}
+    stamps = {stage: inputs_stamp(runs.build, stage, arguments.config) for stage in stages}
 
     def one(stage):
         """The steps of one stage, side by side: each writes its own keys."""

@@ -219,16 +219,20 @@ def test_figures_of_a_stage_follow_its_layout_and_the_measuring_scripts(tmp_path
     spec.loader.exec_module(figures)
     measure = tmp_path / "measure"
     measure.mkdir()
+    for name in figures.SCRIPTS:
+        (measure / name).write_text("\n")
     (measure / "tns.tcl").write_text("report_tns\n")
     monkeypatch.setattr(figures, "MEASURE", measure)
+    config = "signoff/imgpipe.toml"
     build = tmp_path / "build"
     (build / "stamps").mkdir(parents=True)
-    assert figures.inputs_stamp(build, "r0") is None
+    assert figures.inputs_stamp(build, "r0", config) is None
     (build / "stamps" / "r0.json").write_text('{"stamp": "layout-1"}')
-    first = figures.inputs_stamp(build, "r0")
-    assert first and figures.inputs_stamp(build, "r0") == first
+    first = figures.inputs_stamp(build, "r0", config)
+    assert first and figures.inputs_stamp(build, "r0", config) == first
     (measure / "tns.tcl").write_text("report_tns -digits 6\n")
-    second = figures.inputs_stamp(build, "r0")
+    second = figures.inputs_stamp(build, "r0", config)
     assert second != first
     (build / "stamps" / "r0.json").write_text('{"stamp": "layout-2"}')
-    assert figures.inputs_stamp(build, "r0") != second
+    assert figures.inputs_stamp(build, "r0", config) != second
+    assert any(path.name != "imgpipe.toml" for path in figures.config_files(config))
