@@ -22,14 +22,16 @@ Missed targets and open bars
        margin was not tried.
    * - Antennas on SRAM inputs
      - Nets into SRAM data pins that have no legal jumper within 20 um and
-       no free filler site within 15 um are reported unfixable with that
+       no free filler site within 40 um are reported unfixable with that
        cause. The full-size count is in the run record.
    * - Stub capacitance
-     - OpenRCX, which signoff also extracts with, gives a via's enclosure
-       extension no capacitance. The cost model charges second cuts for their
-       resistance change as sign-off sees it; the physical capacitance of a
-       stub (a fraction of a femtofarad) is reported as stub area but not
-       charged.
+     - OpenRCX, which signoff also extracts with, gives a via master's metal
+       no capacitance (38,970 nets whose only edits were second cuts kept
+       their extracted capacitance, ``runs/dev-gcd-vias.md``). Since commit
+       77408d3 the cost model charges second cuts only for their resistance
+       change, as sign-off sees it. The physical capacitance of a stub (a
+       fraction of a femtofarad) is reported as stub area but is in no timing
+       figure.
    * - Fill and the extractor
      - OpenRCX does not read fill shapes, so signoff's timing does not see
        fill coupling. The guard times the block both as extracted and with
@@ -59,11 +61,14 @@ Failing tests
      - Reason
    * - ``tests/spec/test_spec_run.py::test_via_bar_against_the_script_on_the_same_block``
      - On the development block (the flow's gcd, whose R0 fails setup at the
-       slow corner) the tool doubles 1,272 signal vias against the script's
-       2,129 (clean-checkout run of make ci at commit 2f57e90), because the endpoint budget of a
-       failing block refuses second cuts on its failing paths. The test is
-       kept and marked as an expected failure (strict), so CI reports it and
-       would flag it once it passes.
+       slow corner) the tool gives 2,182 signal vias a second cut against the
+       script's 2,129, 2.5% more where the bar is 5% (2,236), in the run of
+       ``runs/dev-gcd-vias.md`` at commit 77408d3 (1,263 before it). Of the 97
+       vias given up for timing, hold refuses 53, on data and launch nets of
+       endpoints at their view's worst hold slack, and capture-side clock nets
+       refuse 42 at setup. Both follow from the bars as the guard reads them.
+       The test is kept and marked as an expected failure (strict), so CI
+       reports it and would flag it once it passes.
 
 Parts not yet built
 ===================
@@ -111,15 +116,26 @@ Weaknesses found
   the other 24 no longer show on the finished block was not looked into.
 * The signoff limits files have no ``[[crossing]]`` entries, and signoff's
   crossings, macros, grid, power, ir and lvs checks were not run on imgpipe.
-* ``flow/stage.py`` does not include itself in its stage stamps.
 
 * Fill tiles are rectangles placed in bands, so some free area is lost, and
   distance to kept-out nets is measured on a 2 um grid.
-* The density command line exits 0 even when it prints a layer under its
-  minimum; the fill step and the judges use the figures, not the exit status.
-* The tool version in the change-list header is a constant separate from the
-  package version.
 * A master whose LEF origin is not 0,0 stops the export with an error.
 * Replay refuses a wiring record that uses a block via R0 lacks, since the
   format has no place for its definition.
 * Planted fault F04 and F06 are equivalent by argument (see the fault table).
+* The settings have no key for the block size, and nothing checks that a
+  block is within the 35,000 cells that the tool is meant for. A larger
+  block runs, slower, as the full-size imgpipe does.
+* The corners' capacitance spread (1.12 and 0.88) is chosen by the file name
+  of the OpenRCX rules, ``IHP_rcx_patterns.rules``. A renamed copy of the
+  rules gets no spread and no warning.
+* Some faults in the inputs are found only when a late step needs them: a
+  macro or filler master without GDS stops the fill step, an unset
+  ``$FLOW_HOME`` stops the write step, and a fault in the layer map ends the
+  run with status 2 after the output folder was written.
+* The default kit rule file lies outside the Python package, so the tool
+  must be installed editable (``pip install -e .``) or given ``[block]
+  rules``.
+* The via report can give "not chosen within the solver's time limit" for a
+  candidate of a component that did not time out (2 on the development
+  block). The true reason of those candidates was not traced.

@@ -38,12 +38,18 @@ Normal operation
    worst paths run through its net. A clock net common to an endpoint's
    launch and capture paths costs nothing, except the one where the two
    paths part for different sinks, which is charged its whole delay change
-   whichever way it moves.
+   whichever way it moves. A second cut halves the via's cut resistance and
+   adds no capacitance, because the sign-off extractor (OpenRCX) gives a via
+   master's metal none. So a second cut speeds its net, which helps setup on
+   data and launch nets and is charged to hold there, and to setup on the
+   capture side.
 5. Fill. Every layer that the density deck measures and R0 leaves short is
    filled to its target.
 6. Timing guard. The edited block is extracted and timed in the four views and
    edits are undone, in the order given by their summed cost, until the guard
-   bars hold or three rounds or the time limit have passed.
+   bars hold or three rounds or the time limit have passed. An edit step
+   reached after the time limit is skipped, but the guard always runs, so no
+   edit is written untimed.
 7. Write. The final change list is replayed on a fresh copy of R0, and that
    copy is written as database, DEF and GDS. The report is written last.
 
@@ -374,11 +380,15 @@ Report
        re-check, and each violation left alone with its cause
    * - ``vias``
      - Single vias on editable signal and clock nets, candidates, doubled
-       vias, vias given up for timing and for antenna headroom, CP-SAT
+       vias, vias given up for timing (counted by the view, check and role
+       of the first budget entry that refused them) and for antenna
+       headroom, CP-SAT
        components (count, largest, timed out with gap), and each single via
        left alone with its reason for each direction (the rule and the other
        shape, the via that won the site, the headroom or slack, the
-       dont-touch flag)
+       dont-touch flag). A timing refusal names up to three budget entries
+       that the cut would overdraw, each with its view, check, endpoint,
+       the net's role on that endpoint's path, the harm and what was left.
    * - ``fill``
      - For each layer the block density before and after, its target, and
        each window still short with the cause
@@ -402,8 +412,13 @@ line that names the file and the fault, and exit status 2:
 * for ``replay``, a change list whose fingerprint, block or format differs
   from the database and format given, or a record that does not apply.
 
+An unknown key in the settings is refused the same way, since a misspelt key
+would otherwise leave its default in force.
+
 A crash or a time-out inside a step stops the run with exit status 1 and
-writes no layout.
+writes no layout. The work folder and its logs stay in the output folder for
+diagnosis. A run whose guard ends with a view still over its bar writes its
+outputs, sets the report's status to ``timing over`` and exits with status 3.
 
 Bars
 ====

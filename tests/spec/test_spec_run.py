@@ -210,8 +210,9 @@ def count_signal_doubled(r0, judged):
     return int(found.group(1))
 
 
-# Listed in the known issues: the development block's R0 fails setup at the slow
-# corner, so the endpoint budget refuses most second cuts on its failing paths.
+# Listed in the known issues: on the development block the tool gives 2.5% more
+# second cuts than the script, and hold and capture-side clock refusals keep it
+# from 5%.
 @pytest.mark.xfail(strict=True, reason="via bar missed on the development block, see the known issues")
 def test_via_bar_against_the_script_on_the_same_block(full_run, workdir):
     """Second cuts on R0's single signal vias: at least 1.05 times the coordinate-order script's."""
