@@ -7,7 +7,9 @@ it. Each row below is a case on which the plan, as first written, gave a wrong
 or illegal result, with the fix that went into the plan and the test or run
 that covers it. A row is closed only when that test or run exists and passes.
 Rows P1 to P11 come from the first review of the plan, rows S1 to S5 from a
-second one, and rows R1 and R2 from judged runs of the tool. Status is given
+second one, rows R1 and R2 from judged runs of the tool, and rows R3 to R9
+from reading what had landed before the first release and from writing and
+trying the user guide. Status is given
 as of the commit named in the README.
 
 .. list-table::
@@ -175,8 +177,25 @@ as of the commit named in the README.
        finished block with fill as grounded metal, in signoff's own timing
        sessions (``flow/measure/grounded_fill.py``), and ``bars.py`` holds
        those views to the same bars; the full-size run at 0a97702 meets all
-       eight (``runs/imgpipe-full-fin3.md``). The grounded-fill extraction is
-       the tool's own script, so that part is not independent. Closed.
+       eight (``runs/imgpipe-full-fin3.md``). Closed.
+   * - R7
+     - The judge's grounded-fill timing extracted with the tool's own
+       script, so a fault in the tool's fill handling (fill dropped or put on
+       the wrong layer) would pass the guard and the judge alike.
+     - high
+     - The judge reads the fill from the finished GDS with its own script
+       (``flow/measure/fill_to_wiring.py``), which imports nothing from the
+       tool, grounds it as special wiring of VSS in a scratch copy of the
+       database, extracts it with signoff's rules, cut resistances and
+       corner spread, and times it in signoff's sessions.
+     - ``runs/grounded-fill-judge.md``: on the full-size block at 0a97702
+       the judge equals the old one in all 32 figures and the guard within
+       0.1 ps. Tiles laid beside the worst setup path take slow setup WNS to
+       -0.982 ns and fill moved to the wrong layers costs hold in every
+       view, and ``bars.py`` reports those rows missed. Fill dropped gives
+       signoff's plain figures, so only the density bar catches that case.
+       ``flow/test_grounded_fill.py`` (11 tests, each seen to fail on a
+       planted fault). Closed.
    * - S2
      - Every net's headroom constraint and the pair edges chain most of the
        block into one CP-SAT component, which times out below the script.
@@ -254,3 +273,52 @@ as of the commit named in the README.
        and 0a97702 have no TM1Fil.b marker, and signoff's drc passes with
        every deck (``runs/imgpipe-full-fin2.md``,
        ``runs/imgpipe-full-fin3.md``). Closed.
+   * - R3
+     - On the development block, whose R0 fails setup at the slow corner,
+       the tool gave 1,263 signal vias a second cut against the script's
+       2,129. The cost model charged each cut's enclosure stub as wire
+       capacitance, so every cut looked slower, and 920 of the 1,009 vias
+       given up for timing were refused by slow-corner setup shares on data
+       nets. OpenRCX gives a via master's metal no capacitance, so in
+       sign-off's timing those cuts speed their nets.
+     - high
+     - A second cut is charged only its lower resistance, in the via step's
+       cost and in the guard's edit list. Each timing refusal names its view,
+       check, endpoint and role, and the report counts them.
+     - ``tests/unit/test_vias_timing.py`` takes a cut on the data net of a
+       failing setup endpoint, refuses it where the endpoint holds the
+       view's worst hold slack, and refuses it under the old charge; the
+       first two fail on the code before. ``runs/dev-gcd-vias.md``: 2,182
+       signal vias (2.5% over the script, bar 5%), 97 given up (hold 53,
+       capture-side clock nets 42). Status: open, the development-block via
+       bar is missed by the hold and clock-side refusals and stays listed.
+   * - R4
+     - The settings reader ignored unknown keys, so a misspelt
+       ``time_limit`` left the default of 30 minutes in force.
+     - medium
+     - Every table's keys are checked, and an unknown key is refused with
+       exit status 2.
+     - Three rows of ``test_bad_settings_are_refused``. Closed.
+   * - R5
+     - An edit step was skipped when the time limit had passed, and so was
+       the guard, which then left untimed edits in a layout written with exit
+       status 0. A guard that ended with a view still over its bar also
+       exited 0.
+     - high
+     - The guard runs whatever the time. A run whose guard leaves a view over
+       its bar writes its outputs with status ``timing over`` and exits 3.
+     - ``test_the_guard_runs_after_the_time_limit`` and
+       ``test_a_guard_left_over_its_bar_exits_three``. Closed.
+   * - R6
+     - The density command line exited 0 with a layer under its minimum, the
+       stage runner left itself out of its stamps, and the change-list
+       header's tool version was a constant apart from the package's.
+     - low
+     - The command exits 1 on a broken density rule. The runner's own digest
+       joins every stage stamp. The version is read from
+       ``alruba_fin.__version__`` (1.0.0) by the package, the header and
+       ``--version``.
+     - ``test_cli_prints_block_and_worst_window``,
+       ``test_a_changed_stage_runner_changes_every_stamp`` and
+       ``test_tool_version_has_one_source``, each failing on the code
+       before. Closed.

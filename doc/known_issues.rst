@@ -35,13 +35,11 @@ Missed targets and open bars
    * - Fill and the extractor
      - OpenRCX does not read fill shapes, so signoff's timing does not see
        fill coupling. The guard times the block both as extracted and with
-       fill as grounded metal, and holds its bars in both. The judge
-       (``tests/judge_block.sh``) times R0 and the finished block in
-       signoff's sessions on parasitics with fill as grounded metal too, but
-       that extraction is made by the tool's own script
-       (``alruba_fin/odb/extract.tcl``), so it is not an independent
-       judgement of fill coupling. On R0, which has no fill, it gives
-       signoff's figures exactly.
+       fill as grounded metal, and holds its bars in both. The judge times R0
+       and the finished block in signoff's sessions on parasitics with the
+       GDS's fill grounded by its own script (``runs/grounded-fill-judge.md``).
+       Neither times the typical corner with fill, and fill dropped
+       altogether is caught by the density bar only.
    * - Antenna step run time
      - The antenna step took 9 to 11 minutes at full size on the loaded
        machine in the first runs, and 6.5 and 6.1 minutes in the second and

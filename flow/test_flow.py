@@ -184,21 +184,6 @@ def test_reduced_top_is_written_from_imgpipe(tmp_path):
     assert result.returncode != 0 and "not what" in result.stderr
 
 
-def test_grounded_fill_refuses_a_stage_without_signoff_sessions(tmp_path):
-    stage = tmp_path / "fin"
-    stage.mkdir()
-    (stage / "6_final.odb").write_bytes(b"")
-    settings = FLOW_DIR.parent / "tests" / "cases" / "imgpipe-reduced.toml"
-    result = run([sys.executable, MEASURE / "grounded_fill.py", tmp_path, settings, "fin"])
-    assert result.returncode != 0 and "no signoff timing session" in result.stderr, result.stderr
-
-
-def test_grounded_fill_refuses_a_missing_database(tmp_path):
-    settings = FLOW_DIR.parent / "tests" / "cases" / "imgpipe-reduced.toml"
-    result = run([sys.executable, MEASURE / "grounded_fill.py", tmp_path, settings, "fin"])
-    assert result.returncode != 0 and "6_final.odb is missing" in result.stderr, result.stderr
-
-
 def test_a_changed_stage_runner_changes_every_stamp(tmp_path, monkeypatch):
     stage = load_stage()
     block = stage.Block("t", FLOW_DIR / "imgpipe_reduced" / "config.mk", tmp_path, 1, 1)

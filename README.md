@@ -93,7 +93,7 @@ figures in `runs/imgpipe-baseline.md`):
 | No new DRC, opens or shorts | signoff routing passes as on R0 (0 router violations, no open or short); signoff's drc without `--release` (main deck, density deck and all six extra-rule runs) passes on the finished block | met |
 | Setup WNS and TNS within 2% of the period, both modes, both corners | every view's worst slack better than R0's (slow +0.0628 to +0.0957 ns), TNS 0 | met |
 | Hold no worse than R0 beyond the rerun spread | every view better (fast +0.0006 to +0.0132 ns), TNS 0 | met |
-| The same two bars with fill as grounded metal (signoff's extraction leaves fill out; `flow/measure/grounded_fill.py` extracts with the tool's script and times in signoff's sessions) | setup slow +0.0628 to +0.0674 ns, setup fast pixout 3.8369 to 3.8026 ns (bar 0.160), hold fast +0.0006 to +0.0531 ns, TNS 0 | met |
+| The same two bars with fill as grounded metal (signoff's extraction leaves fill out; `flow/measure/grounded_fill.py` grounds the finished GDS's fill with its own script and times in signoff's sessions) | setup slow +0.0628 to +0.0674 ns, setup fast pixout 3.8369 to 3.8026 ns (bar 0.160), hold fast +0.0006 to +0.0531 ns, TNS 0 | met |
 | Added cell area under 2%, legal placement, logic equal | +0.04%; signoff placement and equiv pass | met |
 | 30 minutes a block | 23.7 min wall on the shared machine | met |
 
