@@ -283,6 +283,7 @@ def run_steps(context, settings, writer, report, timings):
         if context.seconds_left() <= 0 and step != "guard":
             report[section] = {"skipped": "run time limit reached before the step"}
             timings.append({"step": step, "seconds": 0.0, "skipped": True})
+            log(f"{step}: skipped, run time limit reached")
             continue
         function = step_function(step)
         step_started = time.monotonic()

@@ -201,7 +201,7 @@ def test_steps_get_the_context_and_their_records_are_written(inputs, tmp_path, m
                                                           "guard", "write", "total"]
 
 
-def test_the_guard_runs_after_the_time_limit(inputs, tmp_path, monkeypatch):
+def test_the_guard_runs_after_the_time_limit(inputs, tmp_path, monkeypatch, capsys):
     """Steps after the limit are skipped, but never the guard, so no edit is written untimed."""
     folder, database, spef = inputs
     config = settings_file(tmp_path, database, spef, tmp_path / "out", steps=["fill", "guard"],
@@ -220,6 +220,7 @@ def test_the_guard_runs_after_the_time_limit(inputs, tmp_path, monkeypatch):
     monkeypatch.setattr(run, "step_function", step)
     assert cli.main(["run", str(config)]) == 0
     assert seen == ["guard"]
+    assert "fill: skipped, run time limit reached" in capsys.readouterr().out
     report = json.loads((tmp_path / "out" / "report.json").read_text())
     assert report["fill"] == {"skipped": "run time limit reached before the step"}
 
