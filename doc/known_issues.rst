@@ -137,3 +137,13 @@ Weaknesses found
 * The via report can give "not chosen within the solver's time limit" for a
   candidate of a component that did not time out (2 on the development
   block). The true reason of those candidates was not traced.
+* An SDC that only warns is used as it is, and its warnings are not kept in
+  the report. An SDC that fails is reported at the line of the tool's timing
+  script, not at its own file and line.
+* The tool cannot tell which corner a SPEF was extracted for. The nominal
+  SPEF given as the slow corner's ran to the end with a slightly different
+  result (``runs/user-guide-trial.md``).
+* On the development block the fill report's density before fill is higher
+  than the kit's deck measures on R0 for Metal1 to Metal4 (Metal2 6.86%
+  against 6.15%), while the figures after fill agree
+  (``runs/user-guide-trial.md``). The cause was not traced.
