@@ -322,3 +322,18 @@ as of the commit named in the README.
        ``test_a_changed_stage_runner_changes_every_stamp`` and
        ``test_tool_version_has_one_source``, each failing on the code
        before. Closed.
+   * - R8
+     - Signoff's lvs (every pin and port on its database net, from the GDS)
+       and grid (every supply pin on a supply net) bear on fill tiles,
+       jumpers and diodes, and neither ran on imgpipe.
+     - medium
+     - The judge runs both on R0 and on the finished block, and ``bars.py``
+       has an ``lvs`` and a ``grid`` row (pass, as R0; a check that cannot
+       run is a miss). In CI a fill tile is planted on one signal wire and
+       one across two nets in copies of the finished reduced block, and the
+       judge fails unless signoff's routing and lvs checks catch them.
+     - ``runs/lvs-grid.md``: both pass on full-size and reduced R0 and
+       finished blocks (lvs 7 to 8 min at full size); the planted tiles are
+       caught, a diode with unconnected supply pins fails grid, and
+       ``tests/unit/test_bars.py`` has eight tests of the rows. A tile on one
+       net in the GDS alone would pass and is listed. Closed.

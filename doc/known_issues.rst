@@ -113,7 +113,13 @@ Weaknesses found
   calculator (in step with check_antennas) finds, leaves it as it is. Why
   the other 24 no longer show on the finished block was not looked into.
 * The signoff limits files have no ``[[crossing]]`` entries, and signoff's
-  crossings, macros, grid, power, ir and lvs checks were not run on imgpipe.
+  crossings, macros, power and ir checks were not run on imgpipe. Its lvs
+  and grid checks run in the judge (``runs/lvs-grid.md``).
+* A fill tile on one signal wire only adds metal to that net, so signoff's
+  lvs passes it. Signoff's routing check catches such a tile where it is in
+  the database. A tile in the GDS alone that touches one net and keeps its
+  spacing would pass every check the judge runs; the tool writes only Activ
+  and GatPoly fill to the GDS alone.
 
 * Fill tiles are rectangles placed in bands, so some free area is lost, and
   distance to kept-out nets is measured on a 2 um grid.

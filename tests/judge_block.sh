@@ -6,21 +6,20 @@ root="$(cd "$(dirname "$0")/.." && pwd)"
 cd "$root"
 build="build/$block"
 case "$block" in
-    imgpipe-full) config=signoff/imgpipe.toml; top=imgpipe; strict=--strict; bars= ;;
-    # CI's block: a missed bar fails the judge
-    imgpipe-reduced) config=signoff/imgpipe_reduced.toml; top=imgpipe_reduced; strict=; bars=--fail-on-miss ;;
+    imgpipe-full) config=signoff/imgpipe.toml; top=imgpipe; strict=--strict; bars=; planted= ;;
+    # CI's block: a missed bar fails the judge, and so does a planted fill short that gets through
+    imgpipe-reduced) config=signoff/imgpipe_reduced.toml; top=imgpipe_reduced; strict=; bars=--fail-on-miss
+        planted="one:routing two:lvs" ;;
     *) echo "judge_block: no signoff configuration for $block"; exit 1 ;;
 esac
 cores="${JUDGE_CORES:-4}"
 python="${PYTHON:-python3}"
 
-# R0 once, the finished block and the no-edit rerun, side by side;
-# the no-edit rerun only gives the spread of timing
+# R0, the finished block and the no-edit rerun, side by side; R0's figures are kept while
+# their content stamp holds, and the no-edit rerun only gives the spread of timing
 pids=()
-if ! $python -c "import json,sys; d=json.load(open('$build/figures-r0.json')); sys.exit(0 if 'tns' in d and 'antennas' in d and not d['failed'] else 1)" 2>/dev/null; then
-    $python flow/figures.py "$block" "$config" --top "$top" --stages r0 --skip fill --cores "$cores" $strict &
-    pids+=($!)
-fi
+$python flow/figures.py "$block" "$config" --top "$top" --stages r0 --skip fill --cores "$cores" $strict &
+pids+=($!)
 $python flow/figures.py "$block" "$config" --top "$top" --stages fin --skip vias,fill --cores "$cores" $strict &
 pids+=($!)
 $python flow/figures.py "$block" "$config" --top "$top" --stages noedit --skip vias,fill,drc,density,antennas \
@@ -31,28 +30,76 @@ out="$build/signoff/fin-equiv"
 mkdir -p "$build/measure"
 signoff run "$config" -D stage=fin --only equiv --out "$out" -j "$cores" > "$build/measure/signoff-fin-equiv.log" 2>&1 &
 equiv=$!
+# connections extracted from the GDS (lvs) and supply pins on the grid, of R0 and the finished block;
+# R0's run every time, since its figures may be kept from an R0 that has since been rebuilt
+judged=()
+for stage in r0 fin; do
+    rm -rf "$build/signoff/$stage-lvsgrid"
+    signoff run "$config" -D stage=$stage --only lvs,grid --out "$build/signoff/$stage-lvsgrid" -j "$cores" \
+        > "$build/measure/signoff-$stage-lvsgrid.log" 2>&1 &
+    judged+=($!)
+done
+# A fill tile on one signal wire only adds metal to its net, so lvs passes it and signoff routing
+# (which traces fill apart from the nets) must catch it; a tile across two nets must fail lvs.
+for entry in $planted; do
+    fault=fault-fill-${entry%%:*}
+    rm -rf "${build:?}/$fault" "$build/signoff/$fault"
+    ( openroad -python -exit -no_init -no_splash flow/measure/fill_short.py "$build/fin" "$build/$fault" "${entry%%:*}" &&
+      signoff run "$config" -D stage=$fault --only "${entry#*:}" --out "$build/signoff/$fault" -j 1
+    ) > "$build/measure/$fault.log" 2>&1 &
+    judged+=($!)
+done
 status=0
 for pid in "${pids[@]}"; do wait "$pid" || status=1; done
 wait "$equiv" || true
+for pid in "${judged[@]}"; do wait "$pid" || true; done
 [ "$status" = 0 ] || { echo "judge_block: a figures run could not run all its steps"; exit 1; }
 
-$python - "$build" "$out" <<'PY'
+$python - "$build" "$out" "$planted" <<'PY'
 import json, pathlib, sys
-build, out = map(pathlib.Path, sys.argv[1:])
+build, out = map(pathlib.Path, sys.argv[1:3])
+planted = [entry.split(":") for entry in sys.argv[3].split()]
 sys.path.insert(0, "flow")
 from figures import summary
-checks = summary(json.loads((out / "report.json").read_text()))
+
+
+def read(path):
+    return summary(json.loads(path.read_text())) if path.is_file() else {}
+
+
+def add(stage, key, checks):
+    path = build / f"figures-{stage}.json"
+    figures = json.loads(path.read_text())
+    figures[key] = {"checks": checks}
+    path.write_text(json.dumps(figures, indent=1, sort_keys=True) + "\n")
+
+
+checks = read(out / "report.json")
 if "equiv" not in checks:
     sys.exit(f"judge_block: signoff wrote no equiv check into {out}/report.json")
-path = build / "figures-fin.json"
-figures = json.loads(path.read_text())
-figures["signoff_equiv"] = {"checks": {"equiv": checks["equiv"]}}
-path.write_text(json.dumps(figures, indent=1, sort_keys=True) + "\n")
+add("fin", "signoff_equiv", {"equiv": checks["equiv"]})
+
+# a check that signoff did not report stays in the figures as missing, which bars.py counts as a miss
+for stage in ("r0", "fin"):
+    report = build / "signoff" / f"{stage}-lvsgrid" / "report.json"
+    checks = read(report)
+    add(stage, "signoff_lvs_grid", {name: checks.get(name) or {"status": "missing", "failing": [f"no {name} in {report}"]}
+                                    for name in ("lvs", "grid")})
+
+for case, check in planted:
+    report = build / "signoff" / f"fault-fill-{case}" / "report.json"
+    tile = build / f"fault-fill-{case}" / "planted.json"
+    nets = json.loads(tile.read_text())["nets"] if tile.is_file() else []
+    shorts = [item for item in read(report).get(check, {}).get("failing", [])
+              if item.startswith("shorts:") and any(net in item for net in nets)]
+    if not shorts:
+        sys.exit(f"judge_block: no short from signoff {check} on the planted fill tile ({case}); "
+                 f"see {build}/measure/fault-fill-{case}.log")
+    print(f"judge_block: planted fill tile ({case}) caught by {check}: {shorts[0]}")
 PY
 
 # timing with fill as grounded metal, which signoff's extraction leaves out, in signoff's own sessions
-stages=fin
-[ -f "$build/measure/r0-grounded-fill.json" ] || stages="r0 fin"
+stages="r0 fin"
 $python flow/measure/grounded_fill.py "$build" "tests/cases/$block.toml" $stages
 
 $python flow/scripts/bars.py "$block" $bars | tee "$build/bars.txt"

@@ -28,6 +28,29 @@ def failing_items(stage, check):
         if check == "drc" else set(need(stage, "signoff_layout", "checks", check, "failing"))
 
 
+def connectivity(r0, fin, check):
+    """Figure and verdict of signoff's lvs or grid: the finished block fails nothing that R0 passes.
+
+    A check that R0 fails too is compared item by item, text included, so a new
+    short on an item that R0 already fails is still a miss.
+    """
+    found = {}
+    for name, stage in (("R0", r0), ("finished", fin)):
+        result = stage.get("signoff_lvs_grid", {}).get("checks", {}).get(check)
+        if not isinstance(result, dict):
+            return f"{name}: no {check} result", False
+        if result.get("status") not in ("pass", "fail"):
+            return f"{name}: {check} {result.get('status')}, " + "; ".join(result.get("failing", [])[:2]), False
+        found[name] = result
+    new = [item for item in found["finished"]["failing"] if item not in found["R0"]["failing"]]
+    figure = f"R0 {found['R0']['status']}, finished {found['finished']['status']}"
+    if found["R0"]["failing"]:
+        figure += f" (R0 fails {'; '.join(found['R0']['failing'][:2])})"
+    if new:
+        figure += f", new: {'; '.join(new[:2])}"
+    return figure, not new
+
+
 def read_vias(path):
     counts = {}
     for line in pathlib.Path(path).read_text().splitlines():
@@ -82,6 +105,11 @@ def judge(build):
     routing = need(fin, "signoff_layout", "checks", "routing", "status")
     row("routing", "signoff routing as R0", f"R0 {need(r0, 'signoff_layout', 'checks', 'routing', 'status')}, "
         f"finished {routing}", routing == need(r0, "signoff_layout", "checks", "routing", "status"))
+
+    # connections from the GDS, and supply pins on the grid
+    for check in ("lvs", "grid"):
+        figure, met = connectivity(r0, fin, check)
+        row(check, "pass, as R0", figure, met)
 
     # timing
     period = need(r0, "signoff_layout", "figures", "period_ns")

@@ -12,8 +12,10 @@ import bars  # noqa: E402
 VIEW = {"setup_wns": 0.10, "setup_tns": 0.0, "hold_wns": 0.05, "hold_tns": 0.0}
 
 
-def stage(tns=VIEW, drc=(), antenna_nets=(), area=1000.0):
+def stage(tns=VIEW, drc=(), antenna_nets=(), area=1000.0, lvs=(), grid=()):
     checks = {name: {"status": "pass", "failing": []} for name in ("routing", "placement", "antenna")}
+    connected = {name: {"status": "fail" if failing else "pass", "failing": list(failing)}
+                 for name, failing in (("lvs", lvs), ("grid", grid))}
     return {
         "failed": [],
         "signoff_layout": {"figures": {"period_ns": 8.0, "cell_area_um2": area}, "checks": checks},
@@ -22,6 +24,7 @@ def stage(tns=VIEW, drc=(), antenna_nets=(), area=1000.0):
         "tns": {"func/slow": dict(tns)},
         "antennas": {"check_antennas": {}, "decks": {"kit": {"nets": {net: {} for net in antenna_nets}}}},
         "signoff_equiv": {"checks": {"equiv": {"status": "pass", "failing": []}}},
+        "signoff_lvs_grid": {"checks": connected},
     }
 
 
@@ -103,3 +106,51 @@ def test_missing_grounded_fill_views_are_refused(tmp_path):
     (build / "measure" / "fin-grounded-fill.json").unlink()
     with pytest.raises(bars.Missing):
         bars.judge(build)
+
+
+SHORT = "shorts: 1 shorts: n1 [u1/Y (10.00, 20.00)] with n2 [u2/Y (11.00, 20.00)]"
+
+
+def test_a_short_on_the_finished_block_is_missed(tmp_path):
+    rows = met(bars.judge(block(tmp_path, fin=stage(lvs=[SHORT]))))
+    assert not rows["lvs"] and rows["grid"]
+
+
+def test_a_supply_pin_off_the_grid_is_missed(tmp_path):
+    rows = met(bars.judge(block(tmp_path, fin=stage(grid=["pins: 1 supply pins are on no net of their kind: ANTENNA_1/VSS"]))))
+    assert not rows["grid"] and rows["lvs"]
+
+
+def test_a_failure_of_r0_stays_a_fact(tmp_path):
+    rows = bars.judge(block(tmp_path, r0=stage(drc=["rule/M2.j"], lvs=[SHORT]), fin=stage(lvs=[SHORT])))
+    lvs = next(row for row in rows if row["bar"] == "lvs")
+    assert lvs["met"] and "R0 fails" in lvs["figure"]
+
+
+def test_a_new_item_beside_a_failure_of_r0_is_missed(tmp_path):
+    other = SHORT.replace("n2", "n3")
+    rows = met(bars.judge(block(tmp_path, r0=stage(drc=["rule/M2.j"], lvs=[SHORT]), fin=stage(lvs=[SHORT, other]))))
+    assert not rows["lvs"]
+
+
+def test_a_check_that_could_not_run_is_missed(tmp_path):
+    found = stage()
+    found["signoff_lvs_grid"]["checks"]["lvs"] = {"status": "error", "failing": ["run: Magic did not write imgpipe.ext"]}
+    rows = bars.judge(block(tmp_path, fin=found))
+    lvs = next(row for row in rows if row["bar"] == "lvs")
+    assert not lvs["met"] and "error" in lvs["figure"]
+
+
+@pytest.mark.parametrize("which", ["r0", "fin"])
+def test_a_missing_grid_result_is_missed(tmp_path, which):
+    found = stage(drc=["rule/M2.j"]) if which == "r0" else stage()
+    del found["signoff_lvs_grid"]["checks"]["grid"]
+    rows = met(bars.judge(block(tmp_path, **{which: found})))
+    assert not rows["grid"] and rows["lvs"]
+
+
+def test_figures_without_the_lvs_and_grid_section_are_missed(tmp_path):
+    found = stage()
+    del found["signoff_lvs_grid"]
+    rows = met(bars.judge(block(tmp_path, fin=found)))
+    assert not rows["lvs"] and not rows["grid"]
