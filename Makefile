@@ -45,6 +45,11 @@ imgpipe-reduced-judge:
 imgpipe-full-judge:
 	bash tests/judge_block.sh imgpipe-full
 
+# Antenna test block end to end: its R0 must break antenna rules, the finished block none
+.PHONY: antenna-block
+antenna-block:
+	bash tests/antenna_block.sh
+
 # Full size, outside CI
 full: imgpipe-full-figures imgpipe-full-fin
 	$(MAKE) imgpipe-full-judge

@@ -337,3 +337,21 @@ as of the commit named in the README.
        caught, a diode with unconnected supply pins fails grid, and
        ``tests/unit/test_bars.py`` has eight tests of the rows. A tile on one
        net in the GDS alone would pass and is listed. Closed.
+   * - R9
+     - CI's end-to-end run repaired no antenna violation, because the
+       reduced block's R0 has none, so a fault in jumper wiring, its replay or
+       the moved-net re-check that shows only on a routed block passed CI.
+     - medium
+     - A fourth CI lane builds the antenna test block (the reduced netlist
+       at 30% utilization on a tall core, pins on the long edges) by the
+       stock flow, whose R0 has five violations by check_antennas and four
+       nets by the kit's deck. The lane runs the tool, replays its change
+       list and judges the result with both, and with signoff's routing and
+       antenna checks. It fails when R0 has no violation, when the tool
+       repairs nothing, or when any violation is left that the tool did not
+       list unfixable.
+     - ``tests/antenna_block.sh``, seen to fail on an R0 without violations,
+       on a tool that edits nothing and on an empty check_antennas report.
+       ``runs/imgpipe-antenna-baseline.md`` and ``runs/imgpipe-antenna-fin.md``:
+       five jumpers, 0 violations left by either judge. Diodes, moved nets
+       and unfixable nets are not exercised there, which is listed. Closed.

@@ -63,7 +63,8 @@ Failing tests
        script's 2,129, 2.5% more where the bar is 5% (2,236), in the run of
        ``runs/dev-gcd-vias.md`` at commit 77408d3 (1,263 before it). Of the 97
        vias given up for timing, hold refuses 53, on data and launch nets of
-       endpoints at their view's worst hold slack, and capture-side clock nets
+       endpoints at or within a picosecond of their view's worst hold slack,
+       which the hold bar does not let them lose, and capture-side clock nets
        refuse 42 at setup. Both follow from the bars as the guard reads them.
        The test is kept and marked as an expected failure (strict), so CI
        reports it and would flag it once it passes.
@@ -93,9 +94,15 @@ Weaknesses found
   the kit's deck marks three; its window placement differs from the deck's
   and is not resolved. The bars use the deck through signoff.
 * The reduced block (CI's) leaves out the colour stage and the statistics,
-  and its R0 has no antenna violation, so in CI the antenna step finds
-  nothing to repair; antenna repair is exercised by unit tests and the
-  full-size run only. Its die fits in one density window.
+  and its R0 has no antenna violation. Its die fits in one density window.
+  CI repairs real antenna violations on the antenna test block (the reduced
+  netlist spread over a tall core, ``runs/imgpipe-antenna-baseline.md``),
+  whose five violations all take jumpers. No diode is placed there, no net
+  moves and nothing is left unfixable, so those paths are exercised on a
+  routed block only by the full-size run. Its one internal violation
+  (``pix_reset_n``, ratio 208 against 200) lies close to the limit, and a
+  change of the stock routing could remove it, in which case the lane fails
+  rather than pass with nothing repaired.
 * The development block (the flow's gcd) is built from scratch in every CI
   run and is CI's longest lane (980 s of 1,180 s on a loaded machine, 581 s
   plus 177 s of tests of 758 s in a later run; ``runs/ci-reduced.md``). Routing it on the cells' track grid halved its

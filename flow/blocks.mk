@@ -16,3 +16,9 @@ imgpipe-full-figures: imgpipe-full
 
 imgpipe-reduced-figures: imgpipe-reduced
 	$(FIGURES) imgpipe-reduced signoff/imgpipe_reduced.toml --top imgpipe_reduced
+
+# Antenna test block: R0 only, in CI's antenna lane
+.PHONY: imgpipe-antenna
+imgpipe-antenna:
+	$(STAGE_RUNNER) --config flow/imgpipe_antenna/config.mk --build build/imgpipe-antenna --name imgpipe-antenna \
+		--stages platform,synth,floorplan,place,cts,r0

@@ -1,9 +1,10 @@
 #!/usr/bin/env bash
-# CI stages in three lanes that run side by side, each stage timed; a lane stops at its first
+# CI stages in four lanes that run side by side, each stage timed; a lane stops at its first
 # failure, and CI fails if any lane failed.
-#   block: the reduced block through the stock flow, alruba-fin, and the judges
-#   tests: tests without OpenROAD, the smoke bench of both sizes, the planted faults
-#   dev:   the development block, then the tests that need OpenROAD
+#   block:   the reduced block through the stock flow, alruba-fin, and the judges
+#   tests:   tests without OpenROAD, the smoke bench of both sizes, the planted faults
+#   dev:     the development block, then the tests that need OpenROAD
+#   antenna: the antenna test block from the stock flow's R0 to its judged antenna repair
 set -uo pipefail
 cd "$(dirname "$0")/.."
 make_="make --no-print-directory"
@@ -37,16 +38,20 @@ lane_dev() {
     stage dev "tests with openroad" $make_ test-openroad
 }
 
+lane_antenna() {
+    stage antenna "antenna block, end to end" $make_ antenna-block
+}
+
 start=$SECONDS
 declare -A pids
-for lane in block tests dev; do
+for lane in block tests dev antenna; do
     printf '=== %s  lane %s started, log %s/%s.log\n' "$(date -u +%H:%M:%S)" "$lane" "$logs" "$lane"
     "lane_$lane" > "$logs/$lane.log" 2>&1 &
     pids[$lane]=$!
 done
 
 failed=()
-for lane in block tests dev; do
+for lane in block tests dev antenna; do
     if wait "${pids[$lane]}"; then
         printf '=== %s  lane %s passed\n' "$(date -u +%H:%M:%S)" "$lane"
     else
@@ -63,6 +68,10 @@ if [ -f build/imgpipe-reduced/bars.txt ]; then
     printf '\n=== bars of the reduced block\n'
     cat build/imgpipe-reduced/bars.txt
 fi
+if [ -f build/imgpipe-antenna/antennas.txt ]; then
+    printf '\n=== antennas of the antenna block\n'
+    cat build/imgpipe-antenna/antennas.txt
+fi
 printf '\n=== stage times (lanes run side by side; %d s in all)\n' $((SECONDS - start))
-cat "$logs"/block.times "$logs"/tests.times "$logs"/dev.times 2>/dev/null
+cat "$logs"/block.times "$logs"/tests.times "$logs"/dev.times "$logs"/antenna.times 2>/dev/null
 [ ${#failed[@]} -eq 0 ]
