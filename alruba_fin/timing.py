@@ -866,7 +866,13 @@ class Budget:
 
     In each view the setup budget is a share of the period (half the bar),
     split evenly over the endpoints within the band. An endpoint may also
-    spend its own positive slack. Hold gets no share: an endpoint may lose
+    spend the slack it has above the reference's worst setup slack (or above
+    zero where that is negative) where that worst lies within the band, so
+    the worst endpoint of a critical view gets its share only and a second
+    cut that speeds the capture clock cannot eat the block's setup margin.
+    In a view with no endpoint in the band, an endpoint may spend its own
+    positive slack down to the worst less the share. Hold gets no share: an
+    endpoint may lose
     only the slack it has above the reference's worst hold slack (or above
     zero where that is negative). A net that is near critical but on no
     endpoint's recorded path is held to its own slack, as a data net.
@@ -956,6 +962,9 @@ class _ViewBudget:
         bar = share * view.period_ns
         band = view.band_ns
         setup_floor = view.setup_worst_ns - bar if math.isfinite(view.setup_worst_ns) else -math.inf
+        # Only a view whose worst setup slack lies in the band has a margin to keep
+        critical = math.isfinite(view.setup_worst_ns) and view.setup_worst_ns < band
+        setup_base = max(view.setup_worst_ns, 0.0) if critical else 0.0
         hold_floor = max(view.hold_worst_ns, 0.0) if math.isfinite(view.hold_worst_ns) else 0.0
         in_band = [end for end in view.endpoints if end.setup < band]
         each = bar / len(in_band) if in_band else 0.0
@@ -968,7 +977,7 @@ class _ViewBudget:
                 if math.isinf(slack):
                     continue
                 if check == "setup":
-                    allowance = min(max(slack, 0.0) + each, slack - setup_floor)
+                    allowance = min(max(slack - setup_base, 0.0) + each, slack - setup_floor)
                 else:
                     allowance = slack - hold_floor
                 number = len(self.left)

@@ -306,10 +306,17 @@ Example
 -------
 
 The settings below finish the flow's ``gcd`` example on the IHP platform,
-which we use as the development block. ``tests/cases/dev_gcd/build.sh``
-routes it and writes an ``r0`` folder with the routed database, the flow's
-final SDC and the SPEF of each corner, and the settings file sits next to
-that folder.
+which we use as the development block. ``tests/cases/dev_gcd/build.sh`` in
+the checkout routes it with the flow and writes its outputs under
+``$DEV_BLOCK_OUT``, which is ``build/dev-gcd`` of the checkout unless set.
+Among them is an ``r0`` folder with the routed database, the flow's final
+SDC and the SPEF of each corner, and the settings file sits next to that
+folder. ``NUM_CORES`` sets the flow's cores (4 unless set). On two cores the
+build took about 15 minutes:
+
+.. code-block:: sh
+
+   DEV_BLOCK_OUT=$HOME/gcd NUM_CORES=2 taskset -c 0,1 /path/to/alruba-fin/tests/cases/dev_gcd/build.sh
 
 .. code-block:: toml
 
@@ -374,31 +381,70 @@ complete example with 15 SRAMs and two modes.
 Running it
 ==========
 
+The tool runs from its checkout, because the default kit rules file
+``kit/ihp-sg13g2.toml`` lies beside the package and not inside it. We
+install it editable into a venv of its own. The venv is made with
+``--system-site-packages`` so that it takes ``ortools`` and ``klayout`` from
+the system Python:
+
+.. code-block:: sh
+
+   python3 -m venv --system-site-packages ~/venvs/alruba-fin
+   . ~/venvs/alruba-fin/bin/activate
+   cd /path/to/alruba-fin && pip install -e .
+
+Note that ``pip install -e .`` writes an ``alruba_fin.egg-info`` folder into
+the checkout (git ignores it) and installs the ``alruba-fin`` command into
+whichever Python is active, which outside a venv is the user's own. The
+package can also run straight from the checkout, with nothing installed:
+
+.. code-block:: sh
+
+   PYTHONPATH=/path/to/alruba-fin python3 -m alruba_fin run gcd.toml
+
+A run is started with the settings file:
+
 .. code-block:: sh
 
    alruba-fin run gcd.toml
 
-The ``alruba-fin`` command comes with an editable install of the checkout
-(``pip install -e .``), which keeps the kit rules file ``kit/ihp-sg13g2.toml``
-where the tool looks for it. ``python3 -m alruba_fin run gcd.toml`` does the
-same with the checkout on ``PYTHONPATH``. The tool prints one line a step:
+The tool prints a line when the snapshot, the reference timing and each step
+end, and a last line with the total. The fill step prints one line after it
+has measured the layers and one for each layer that it fills, before its own
+total. The guard's count is the whole change list after its undoing. On gcd:
 
 .. code-block:: text
 
-   snapshot of gcd: 2317 cells, 587 nets, 2.5 s
-   reference timing: 3.5 s
+   snapshot of gcd: 2317 cells, 587 nets, 2.2 s
+   reference timing: 4.1 s
    antenna: 0 records, 0.0 s
-   vias: 2220 records, 8.0 s
-   fill: 9 records, 2.0 s
-   guard: 2229 records, 7.0 s
-   finished gcd in 34.4 s: 2229 change records, outputs in .../gcd/fin
+   vias: 2220 records, 7.6 s
+   fill: measured 9 layers in 0.5 s
+   fill: Activ 162 tiles in 0.1 s
+   fill: GatPoly 58 tiles in 0.1 s
+   fill: Metal1 267 tiles in 0.4 s
+   fill: Metal2 445 tiles in 0.2 s
+   fill: Metal3 415 tiles in 0.1 s
+   fill: Metal4 422 tiles in 0.1 s
+   fill: Metal5 434 tiles in 0.1 s
+   fill: TopMetal1 25 tiles in 0.0 s
+   fill: TopMetal2 25 tiles in 0.0 s
+   fill: 9 records, 1.7 s
+   guard: 2229 records, 6.9 s
+   finished gcd in 33.6 s: 2229 change records, outputs in .../gcd/fin
+
+These lines go to standard output, and an error's last line goes to
+standard error. A run that ends with status 3 prints one more line after
+the last (see *Exit status and errors*).
 
 ``time_limit_min`` is checked before each step. An edit step that has not
 started by then is skipped, but the guard always runs, so the layout never
 holds untimed edits. The guard starts no further round when the time left
 is under 1.2 times its last round. A step that has started runs to its end,
-so a run can overrun its limit. A skipped step is marked in the report's
-``Steps`` section. Run again with a larger limit to get the skipped edits.
+so a run can overrun its limit. A skipped step prints ``STEP: skipped, run
+time limit reached`` (``vias: skipped, run time limit reached``) in place of
+its line and is marked in the report's ``Steps`` section. Run again with a
+larger limit to get the skipped edits.
 
 Outputs
 -------
@@ -447,8 +493,10 @@ output folder, which must be new or empty. It refuses a database whose block
 name, units or fingerprint differ from the list's header, and it checks
 every record against the database before it changes anything. The run
 writes its own outputs through the same code, so a replay on another copy
-of R0 gives the same DEF byte for byte (``cmp fin/6_final.def
-replay/6_final.def``). On gcd the replay took 7.3 s.
+of R0 gives the same DEF and database byte for byte (``cmp fin/6_final.def
+replay/6_final.def``). The GDS differs from the run's only in its date
+records (``BGNLIB`` and ``BGNSTR``), which hold the time it was written. On
+gcd the replay took 7.3 s.
 
 ``--config`` names the settings file, from which replay takes the LEF, GDS
 and layer map. Without it, replay uses every LEF and GDS of
@@ -546,7 +594,7 @@ refused the same way, with the first such cell or net named.
 
 Some faults are only found later and end with status 1:
 
-* An SDC that does not source cleanly stops the reference timing
+* An SDC with an error (a misspelt command) stops the reference timing
   (``timing.tcl (timing-func-slow) failed with status 1, see
   .../work/timing/reference/timing-func-slow.log``). The log stays in the
   output folder's ``work`` folder. It is quicker to try a new SDC in
@@ -563,6 +611,24 @@ A layer map without a ``<lef-files>`` entry or a layer map file beside it is
 also found only at the write step, and ends with status 2 after the output
 folder has been written.
 
+Two faults are not found at all, and the run ends with status 0 and a
+different result:
+
+* An SDC that only warns is used as it is. With ``set_input_delay 0.1
+  -clock no_such_clock [all_inputs]`` added to gcd's SDC, OpenSTA warned
+  about the clock, the slow view's worst hold slack in the report's
+  ``reference`` moved from 0.381 to 0.491 ns, and the change list grew from
+  2,229 to 2,245 records. The warnings are not kept, because the timing
+  logs are removed with the scratch folder. Compare the report's
+  ``reference`` timing with the flow's own final timing of R0 whenever the
+  SDC is new or changed.
+* The tool cannot tell which corner a SPEF was extracted for, since it
+  checks only the design and the nets. The nominal SPEF given as gcd's slow
+  one ran to the end with 2,230 records instead of 2,229, and the slow
+  view's worst setup slack in ``reference`` was -0.589 ns instead of
+  -0.640 ns. Check each corner's ``spef`` path, and the same comparison with
+  the flow's own timing shows such a swap.
+
 Reading the report
 ==================
 
@@ -570,7 +636,10 @@ Reading the report
 the text are cut at 200 rows (``... 668 more rows in report.json``), so use
 the JSON for the full lists of what was left alone. Points and rectangles in
 the antenna and via lists are in database units (1,000 per micron), and fill
-windows are in microns.
+windows are in microns. The keys of ``report.json`` are written with
+underscores (``left_alone``, ``still_over``), and ``report.txt`` prints the
+same names with spaces (``left alone``, ``still over``), which the tables
+below use.
 
 .. list-table::
    :header-rows: 1
@@ -678,19 +747,30 @@ Via doubling
        that break no rule against R0, and the vias that have at least one
    * - ``doubled``, ``doubled signal``, ``doubled clock``
      - Vias that got a second cut
+   * - ``timing model``
+     - ``used`` when the candidates were costed against R0's reference
+       timing, as in every run with the via step, and otherwise ``not
+       used`` with the reason. Without it no candidate is refused for
+       timing.
    * - ``given up for timing``, ``given up for timing by``
-     - Vias with at least one direction refused for timing, counted by the
+     - Vias with at least one candidate refused for timing, counted by the
        view, check and path role of the first endpoint that refused it
-       (``func-slow setup capture``)
+       (``func-slow setup capture``). ``no entry overdrawn`` counts vias
+       whose only timing refusal is among a direction's ``variants``, which
+       name no endpoint.
    * - ``given up for antenna headroom``
      - The other vias with a direction refused because a second cut would
        push a gate over its ratio
    * - ``conflict edges``, ``adjacent cut rules``, ``array rules``,
        ``antenna rules``
      - Rules between two candidates, and rules of three or more cuts
+   * - ``cut density rules``, ``cut density``
+     - Cut density rules given to the solver (0), and why there are none
+       (the kit has no window rule for cut density)
    * - ``components``
-     - Groups of vias solved together: count, largest, and any that hit the
-       solver's limit (``timed out`` with the gap to the bound)
+     - Groups of vias solved together: ``count``, ``largest``, ``joint``
+       (groups of two or more vias), and any that hit the solver's limit
+       (``timed out`` with the gap to the bound)
    * - ``stub um2``, ``on track by layer``
      - Area of the enclosure metal that second cuts add beside the wires,
        and per layer the second cuts that lie on the wire's track and those
@@ -730,14 +810,65 @@ timing. The reasons by direction were mostly ``M1.b`` (2,132) and ``Mn.b``
        (``headroom`` and ``cost`` are the ratio left and the ratio the cut
        adds)
    * - ``timing``
-     - The cut's delay (``delay_ns`` per view) would overdraw the budget of
-       an endpoint in ``refused_by`` (view, setup or hold, endpoint, role
-       of the net on the path, harm and slack left). The guard's 1% of
-       the period is shared among the endpoints within a tenth of the
-       period of zero slack (or of the worst slack, where that is
-       positive). More slack on them is the only remedy.
+     - The cut's delay change (``delay_ns`` per view) would overdraw the
+       budget of an endpoint in ``refused_by``, as described below
    * - ``none``
      - Nothing blocked the candidate, but the solver did not choose it
+
+A second cut halves the via's resistance, and OpenRCX gives the new cut's
+metal no capacitance. The cut therefore speeds its net up, and
+``delay_ns`` is negative. A faster data or launch net costs its endpoints
+hold slack, and a faster clock net on the capture side costs them setup
+slack. A clock net where the
+launch and capture paths part (role ``branch``) is charged either way, and a
+clock net common to both is not charged.
+
+Each endpoint gets a budget in each view from R0's reference timing, and
+every second cut that the solver chooses is charged against it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Check
+     - What an endpoint may lose
+   * - setup
+     - In a view whose worst setup slack is under a tenth of the period
+       (the band), the setup slack it has above the view's worst setup slack
+       (above zero where the worst is negative), plus a share of 1% of the
+       period. The share is that 1% divided by the number of endpoints in
+       the band. In a view with no endpoint in the band, such as a fast
+       corner, its own setup slack. No endpoint may end up more than 1% of
+       the period below the view's worst setup slack.
+   * - hold
+     - The hold slack it has above the view's worst hold slack (above zero
+       where the worst is negative), and no share. An endpoint at the
+       view's worst hold slack can lose none.
+
+A near-critical net that lies on no endpoint's listed path is held to its
+own slack, and shows in ``refused_by`` as ``net NAME``.
+
+Each entry of ``refused_by`` (at most three, most overdrawn first) gives the
+view, the check, the endpoint, the net's role on its path (``data``,
+``launch``, ``capture`` or ``branch``), ``harm_ns`` (the slack the cut would
+take) and ``left_ns`` (what that endpoint has left once the chosen cuts are
+charged). The ``left_ns`` of the candidate itself holds two figures per
+view: the least that any of the net's endpoints has left for the net getting
+slower, and for it getting faster. A figure is ``null`` where no endpoint
+loses slack that way. A second cut only makes a net faster, so the second
+figure is what it can spend.
+
+On gcd, 53 of the 97 vias given up for timing were refused for hold, 33 of
+them at an endpoint with its view's worst hold slack and 20 at one with only
+0.15 ps above it. The Via2 of ``net68`` at (19320, 39840), for example, would
+take 0.059 ps from ``ctrl.state.out\[2\]$_DFF_P_/D`` at the slow corner,
+where that endpoint has the worst hold slack (+0.38 ns), so its ``left_ns``
+is ``[null, 0.0]``. More slack does not help such a refusal, because the cut
+would lower the view's worst hold slack itself. Leave these vias alone.
+The other 42 were refused for setup on capture-side and ``branch`` clock
+nets. Their endpoints miss setup in R0, so each may spend only its share,
+0.64 ps (1% of 2.8 ns over 44 endpoints). A setup refusal, unlike these hold
+refusals, goes away once the endpoint has setup slack to spare.
 
 Fill
 ----
@@ -748,6 +879,15 @@ Fill
 
    * - Field
      - Meaning
+   * - ``source``
+     - What was measured, which is the snapshot's wiring with the cells'
+       own GDS, measured the way the kit's density deck measures it
+   * - ``margin``
+     - 0.01. Each target is the rule's minimum plus this margin.
+   * - ``windows``
+     - The 800 um windows measured, stepped by 400 um. It is 0 when the die
+       is narrower or lower than one window (gcd is 150 um wide), and then
+       only the block-wide minimum applies.
    * - ``layers``
      - Per layer: block density before and after, the target, the block
        and window minimum, worst window before and after, tiles, fill area,
@@ -762,6 +902,9 @@ Fill
    * - ``keep outs``
      - Clock and setup-critical nets kept clear, and the distances (2 um
        on the same layer, 1 um on the layers next to it)
+   * - ``moved out of keep outs``
+     - Free area inside keep-outs left unfilled, summed over the layers
+       (the sum of ``keep out area left um2``)
 
 A ``short`` entry with ``violation`` set to ``yes`` lies under the rule's
 own minimum, so expect the kit's density deck to report it.
@@ -911,11 +1054,20 @@ Judging the result
 
 The tool's figures guide its edits, but the block is judged by other tools
 in fresh processes, on ``6_final.odb`` and ``6_final.gds`` of the output
-folder against R0. We judge our own test blocks this way
-(``tests/judge_block.sh`` and ``flow/figures.py``), and a block owner can do
-the same with the block's own signoff configuration. In ours, ``-D
-stage=r0`` or ``-D stage=fin`` picks the layout that the ``[files]`` entries
-point at.
+folder against R0.
+
+With sign-off
+-------------
+
+``signoff`` is the sign-off tool installed on the machine. ``signoff
+help`` describes its configuration, and ``signoff help block`` that of a
+digital block. A block needs a signoff configuration of its own, which names
+its limits, design, modes, macros and the layouts to judge, and is run from
+the root of the project that holds it.
+``signoff/imgpipe_reduced.toml`` in the tool's checkout is an example. In
+it, ``-D stage=r0`` or ``-D stage=fin`` picks the layout that the
+``[files]`` entries point at. We judge our own test blocks this way
+(``tests/judge_block.sh`` and ``flow/figures.py``).
 
 .. code-block:: sh
 
@@ -930,23 +1082,50 @@ check's ``status`` in the run's ``report.json`` rather than the exit
 status. Run the same on R0 (``-D stage=r0``) and compare, since a rule that
 R0 already breaks is not the tool's.
 
-The kit's KLayout decks can also be run on their own. The antenna deck is
-run the way ``flow/measure/antenna_deck.sh`` does it, and the density rules
-with the kit's ``run_drc.py``:
+For hold, the spread of a rerun matters. Run the tool once more with
+``steps = []`` and another output folder. That run passes R0 through
+unchanged, and its sign-off timing against R0's shows how far two timings of
+the same layout differ. Note that sign-off extracts with OpenRCX, which
+leaves fill out, so its timing does not see fill coupling. The guard's
+``grounded fill`` round is the tool's own figure for it.
+
+Without sign-off
+----------------
+
+A block without a signoff configuration, such as gcd, can only be judged
+in part. Its timing is then the tool's own, in the report's ``timing``
+section, where ``still over`` must be ``none`` and each view's ``final`` can
+be compared with its ``baseline``. No independent timing of the finished block
+is made, and the hold spread of a rerun cannot be judged. The layout is
+judged with the kit's KLayout decks, OpenROAD's antenna check and the via
+count below.
+
+The commands are run from the block's folder, which holds ``r0/`` and
+``fin/``, with ``ALRUBA_FIN`` set to the tool's checkout. The antenna deck is
+run the way ``$ALRUBA_FIN/flow/measure/antenna_deck.sh`` does it, and the
+density rules and the full DRC with the kit's ``run_drc.py``:
 
 .. code-block:: sh
 
    decks=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc
-   klayout -b -r $decks/rule_decks/antenna.drc -rd input=fin/6_final.gds -rd topcell=gcd \
-       -rd report=fin-antenna.lyrdb -rd log=fin-antenna.log
+   klayout -b -r $decks/rule_decks/antenna.drc -rd input=$PWD/fin/6_final.gds -rd topcell=gcd \
+       -rd report=$PWD/fin-antenna.lyrdb -rd log=$PWD/fin-antenna.log
    python3 $decks/run_drc.py --path fin/6_final.gds --topcell gcd --density_only \
        --density_thr 2 --run_dir density-fin
+   python3 $decks/run_drc.py --path fin/6_final.gds --topcell gcd --no_density --run_dir drc-fin
+
+Give the antenna deck absolute paths. It writes a relative ``report`` next
+to the input GDS, which is in the output folder or in R0's own folder, and
+not in the current folder. The full DRC leaves density out
+(``--no_density``) because the run before it covers density, and without
+that option the density part starts a thread for every core of the machine.
 
 On gcd the antenna deck gave no marker on the finished GDS. The density run
 on R0 reported ``M1.j``, ``M2.j``, ``M3.j``, ``M4.j``, ``M5.j``, ``TM1.c``,
 ``TM2.c``, ``AFil.g`` and ``GFil.g``, and on the finished block it passed
-(``KLayout DRC Check Passed``). ``run_drc.py`` needs a Python with the
-``klayout`` module.
+(``KLayout DRC Check Passed``). The full DRC passed on R0 and on the
+finished block, in about 3 minutes each. ``run_drc.py`` needs a Python with
+the ``klayout`` module.
 
 Two more checks take seconds. OpenROAD's ``check_antennas`` must find no
 violation on the finished database, and the via counter compares it with R0
@@ -954,14 +1133,7 @@ and prints one line. On gcd:
 
 .. code-block:: sh
 
-   ODB=fin/6_final.odb REPORT=fin-antennas.rpt openroad -no_init -exit flow/measure/antennas.tcl
+   ODB=fin/6_final.odb REPORT=fin-antennas.rpt openroad -no_init -exit $ALRUBA_FIN/flow/measure/antennas.tcl
    # [INFO ANT-0002] Found 0 net violations.
-   openroad -python -exit -no_init -no_splash flow/scripts/count_vias.py r0/6_final.odb fin/6_final.odb
+   openroad -python -exit -no_init -no_splash $ALRUBA_FIN/flow/scripts/count_vias.py r0/6_final.odb fin/6_final.odb
    # count_vias signal_single=2952 signal_doubled=2182 clock_single=136 clock_doubled=38
-
-For hold, the spread of a rerun matters. Run the tool once more with
-``steps = []`` and another output folder. That run passes R0 through
-unchanged, and its sign-off timing against R0's shows how far two timings of
-the same layout differ. Note that sign-off extracts with OpenRCX, which
-leaves fill out, so its timing does not see fill coupling. The guard's
-``grounded fill`` round is the tool's own figure for it.

@@ -58,8 +58,34 @@ def test_near_zero_endpoints_are_refused_by_their_shares():
 def test_shared_net_is_charged_to_every_endpoint_below_it():
     view = near_zero_view(low=0.3 * PS, high=0.4 * PS)
     budget = timing.Budget([view])
-    assert budget.try_charge("shared_in", {"func-slow": 0.4 * PS})
-    assert not budget.try_charge("shared_in", {"func-slow": 0.4 * PS})
+    # each endpoint has its share (0.23 ps) and its slack above the worst (up to 0.1 ps)
+    assert budget.try_charge("shared_in", {"func-slow": 0.2 * PS})
+    assert not budget.try_charge("shared_in", {"func-slow": 0.2 * PS})
+
+
+def test_the_worst_setup_endpoint_spends_only_its_share():
+    """Slack above the view's worst may be spent, so a loss on the worst endpoint stays within its share."""
+    view = make_view([("w/D", 60 * PS, 0.2, {"setup": path(["n"], ["clk_a"], ["clk_w"])}),
+                      ("x/D", 80 * PS, 0.2, {"setup": path(["m"], ["clk_a"], ["clk_x"])})] +
+                     [(f"r{number}/D", 0.5, 0.2, {"setup": path([f"o{number}"])}) for number in range(98)],
+                     period=7.0)
+    budget = timing.Budget([view])
+    # a faster capture clock costs setup; all hundred endpoints lie in the band
+    share = 0.01 * 7.0 / 100
+    assert not budget.try_charge("clk_w", {"func-slow": -1.5 * share})
+    assert budget.try_charge("clk_w", {"func-slow": -0.5 * share})
+    assert not budget.try_charge("clk_x", {"func-slow": -(20 * PS + 1.5 * share)})
+    assert budget.try_charge("clk_x", {"func-slow": -(20 * PS + 0.5 * share)})
+
+
+def test_a_view_with_no_endpoint_in_the_band_keeps_a_share_of_the_period():
+    """At the fast corner the worst setup slack is far beyond the band, and its endpoint may lose 1% of the period."""
+    view = make_view([("w/D", 4.3, 0.2, {"setup": path(["n"], ["clk_a"], ["clk_w"])}),
+                      ("x/D", 4.5, 0.2, {"setup": path(["m"], ["clk_a"], ["clk_x"])})],
+                     period=7.0, corner="fast", name="func-fast")
+    budget = timing.Budget([view])
+    assert budget.try_charge("clk_w", {"fast": -0.06})
+    assert not budget.try_charge("clk_w", {"fast": -0.02})
 
 
 def test_refusal_leaves_the_budget_unchanged():
@@ -75,7 +101,7 @@ def test_leaf_clock_net_of_a_hold_limited_flop():
     """A capture clock leaf may not get slower where its flop has no hold slack to spare."""
     paths = {"setup": path(["d"], ["leaf_a", "mid", "root"], ["leaf_b", "mid", "root"]),
              "hold": path(["d"], ["leaf_a", "mid", "root"], ["leaf_b", "mid", "root"])}
-    view = make_view([("ff_b/D", 1.0, 4 * PS, paths),
+    view = make_view([("ff_b/D", 1.2, 4 * PS, paths),
                       ("ff_c/D", 1.0, 0.3, {"hold": path(["e"], ["leaf_a", "mid", "root"],
                                                         ["leaf_c", "mid", "root"])})],
                      corner="fast", name="func-fast")
