@@ -160,3 +160,10 @@ Weaknesses found
   than the kit's deck measures on R0 for Metal1 to Metal4 (Metal2 6.86%
   against 6.15%), while the figures after fill agree
   (``runs/user-guide-trial.md``). The cause was not traced.
+* The guard's undo plan ranks edits by the cost model, so a loss that the
+  model puts on no edit of an endpoint's listed paths has nothing to undo. In
+  one full-size run (fin5 of ``runs/imgpipe-full-via-model.md``) the worst
+  slow hold endpoint lost 1.5 ps that way, the guard undid only fill, which
+  a miss in the extracted view cannot see, and the run ended with status
+  ``timing over``. The budget rule that led there was changed, and the loss
+  itself was not traced.
