@@ -129,12 +129,13 @@ def test_l_shaped_via2_is_on_track_on_one_layer_at_most(kit, workdir):
         assert max(stubs) > 0.08, f"{direction} adds no stub on either layer"
 
 
-def crowded_views(folder, net, slack, crowd=2000):
-    """Both modes at both corners: the net's endpoint at a setup slack among many at zero."""
-    ends = [endpoint("R_net/D", slack, 0.3, data=[net], launch=["clk"], capture=["clk"])]
+def crowded_views(folder, net, slack, crowd=2000, hold=0.3):
+    """Both modes at both corners: the net's endpoint at a setup slack among many at zero,
+    each of those at 0.3 ns of hold slack."""
+    ends = [endpoint("R_net/D", slack, hold, data=[net], launch=["clk"], capture=["clk"])]
     ends += [endpoint(f"R{index}/D", 0.0005, 0.3, data=[f"other{index}"], launch=["clk"],
                       capture=["clk"]) for index in range(crowd)]
-    nets = {net: [slack, 0.3, 3.0, "U1/Y"], "clk": [slack, 0.3, 20.0, "CK/X"]}
+    nets = {net: [slack, hold, 3.0, "U1/Y"], "clk": [slack, 0.3, 20.0, "CK/X"]}
     nets.update({f"other{index}": [0.0005, 0.3, 3.0, f"U{index}/Y"] for index in range(crowd)})
     views = [view(mode, corner, PERIOD, nets, ends) for mode in ("func", "pixout")
              for corner in ("slow", "fast")]
@@ -143,9 +144,10 @@ def crowded_views(folder, net, slack, crowd=2000):
 
 
 def test_setup_critical_l_shaped_via2_is_still_doubled(kit, workdir):
-    """A net with 0.3 ns of slack at a 7 ns period is setup-critical, and its stub is cheap."""
+    """A net with 0.3 ns of slack at a 7 ns period is setup-critical. Its second cut speeds it,
+    which its endpoint's 0.2 ns of hold slack over the view's worst can pay for."""
     layout, info = cases.l_shaped_via2()
-    reference = crowded_views(workdir / "views", info["net"], 0.3)
+    reference = crowded_views(workdir / "views", info["net"], 0.3, hold=0.5)
     assert info["net"] in reference.setup_critical()
     result, _ = run_vias(kit, layout, workdir, reference)
     assert (info["net"], info["at"]) in doubled(result)
@@ -153,7 +155,8 @@ def test_setup_critical_l_shaped_via2_is_still_doubled(kit, workdir):
 
 
 def test_l_shaped_via2_at_an_overdrawn_share_is_given_up_for_timing(kit, workdir):
-    """At zero slack among 2000 endpoints each share is 35 fs, less than any stub costs."""
+    """At zero setup slack the cut is a gain, but its endpoint has the view's worst hold slack,
+    which the cut would lower, so it is given up for timing at hold."""
     layout, info = cases.l_shaped_via2()
     reference = crowded_views(workdir / "views", info["net"], 0.0)
     result, _ = run_vias(kit, layout, workdir, reference)
@@ -161,6 +164,7 @@ def test_l_shaped_via2_at_an_overdrawn_share_is_given_up_for_timing(kit, workdir
     assert result.report["given_up_for_timing"] == 1
     (entry,) = [item for item in result.report["left_alone"] if item.get("net") == info["net"]]
     assert {reason["rule"] for reason in entry["reasons"].values()} == {"timing"}
+    assert {reason["refused_by"][0]["check"] for reason in entry["reasons"].values()} == {"hold"}
 
 
 # Two components joined by ADJACENTCUTS

@@ -8,9 +8,10 @@ change list that replays on a fresh copy of the same routed block, and a
 report that lists every single via, antenna violation and underfilled window
 that it left alone, with the rule or slack that stopped it.
 
-The formats, commands and bars are in `doc/specification.rst`, the module
-split in `doc/internals.rst`, the review of the plan in
-`doc/design_review.rst`, and every open item in `doc/known_issues.rst`.
+A block owner starts with `doc/user_guide.rst`. The formats, commands and
+bars are in `doc/specification.rst`, the module split in
+`doc/internals.rst`, the review table in `doc/design_review.rst`, and every
+open item in `doc/known_issues.rst`.
 
 ## How it works
 
@@ -36,7 +37,10 @@ report. Nothing routes after the antenna step.
 names the routed database, the LEF and GDS views, Liberty and SPEF for the
 slow and the fast corner, the SDC of each mode, dont-touch nets and the time
 limit (`tests/cases/imgpipe-full.toml` is an example). Bad or unsupported
-input stops the tool with exit status 2 before anything is written.
+input, an unknown settings key among it, stops the tool with exit status 2
+before anything is written. A failed step exits 1 and writes no layout, and a
+run whose timing guard leaves a view over its bar writes its outputs and
+exits 3. `alruba-fin --version` prints the version (1.0.0).
 
 ## Build and test
 
@@ -47,13 +51,15 @@ Python packages into `build/venv` and runs the test command:
 
     make ci
 
-It runs three lanes side by side and prints the time of each stage (logs in
-`build/ci/`): the reduced imgpipe block through the stock flow, alruba-fin on
-it with its replay and a no-edit rerun, then signoff and the other judges on
-R0 and the finished block; the tests without OpenROAD, the smoke bench of
-both sizes and the planted faults (`tests/faults/table.csv`); and the
-development block (the flow's gcd example, routed like R0) with the tests
-that need OpenROAD.
+It runs four lanes side by side and prints the time of each stage (logs in
+`build/ci/`):
+
+| Lane | What it runs |
+|---|---|
+| block | the reduced imgpipe block through the stock flow, alruba-fin on it with its replay and a no-edit rerun, then signoff (lvs and grid among its checks), the grounded-fill timing and the other judges on R0 and the finished block, and two planted fill shorts that signoff must catch |
+| tests | the tests without OpenROAD, the smoke bench of both sizes and the planted faults (`tests/faults/table.csv`) |
+| dev | the development block (the flow's gcd example, routed like R0) and the tests that need OpenROAD |
+| antenna | the antenna test block (the reduced netlist spread over a tall core) from the stock flow's R0, whose antenna violations the tool must repair as check_antennas and the kit's deck judge it |
 
 The full-size run is one target, outside CI:
 
