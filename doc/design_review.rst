@@ -148,10 +148,10 @@ as of the commit named in the README.
        larger than 800 um cover window stepping in unit tests.
      - CI prints the time of each stage.
        Status: the reduced block has 2,100 cells and one SRAM, and
-       ``make ci`` runs three lanes side by side and prints each stage's
+       ``make ci`` runs four lanes side by side and prints each stage's
        time. Clean-checkout runs took 19 min 58 s at commit a9980c1 on a
-       loaded machine, and 12 min 57 s at a512ca4 and 12 min 33 s at
-       9149565 (``runs/ci-reduced.md``). Closed.
+       loaded machine, 12 min 33 s at 9149565, and 13 min 28 s at b462b57
+       with the antenna lane (``runs/ci-reduced.md``). Closed.
    * - P11
      - R0 was routed with the stock antenna repair off and the stock start
        built from it, so the start lacked the flow's own repair before

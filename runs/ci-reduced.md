@@ -57,3 +57,25 @@ Passed in 13 min 59 s (816 s of `make ci`) on an otherwise idle machine. The dev
 ## Run 6: clean checkout of 9149565, `bash .ci/run`
 
 With the judge's grounded-fill views added: passed in 12 min 33 s (735 s of `make ci`; lanes: block 318, 153 and 162 s; tests 238, 60 and 55 s; dev 584 and 151 s). The reduced block met all 27 bar rows, the 8 new ones with fill as grounded metal among them (worst: setup of pixout at the fast corner, 3.1917 to 3.1800 ns against a bar of 0.124 ns).
+
+## Run 7: clean checkout of 360ff4c, `bash .ci/run` (failed)
+
+With the fourth lane (the antenna test block), lvs and grid in the judge and the new via charge, on a machine loaded by the full-size figures runs: 15 min 52 s. The block lane met all 29 bar rows (the 27 before, lvs and grid), the antenna lane repaired all 5 violations, and the development lane passed. The tests lane failed on `tests/spec/test_spec_vias.py::test_setup_critical_l_shaped_via2_is_still_doubled`: every endpoint of its crowded views sat at the view's worst hold slack, so the cut, which now speeds its net, was refused at hold. The spec case was given 0.2 ns of hold slack over the worst, and its overdrawn twin now checks that its refusal is at hold (b462b57).
+
+## Run 8: clean checkout of b462b57, `bash .ci/run`
+
+Passed in 13 min 28 s, beside the full-size release judge:
+
+```
+block    reduced block, stock flow      310 s  ok
+block    reduced block, alruba-fin      147 s  ok
+block    reduced block, judges          212 s  ok
+tests    tests without openroad         269 s  ok
+tests    smoke bench, both sizes         60 s  ok
+tests    planted faults                  60 s  ok
+dev      development block              632 s  ok
+dev      tests with openroad            164 s  ok
+antenna  antenna block, end to end      595 s  ok
+```
+
+The reduced block met 29 of 29 bar rows: 10,719 second cuts against 10,085 (+6.3%), every hold view better than R0 (fast +0.0879 to +0.0883 ns), lvs and grid passing on R0 and the finished block, and both planted fill tiles caught. The antenna block went from 5 violations by check_antennas (4 nets, 40 markers by the kit's deck) to none, with 5 jumpers.
