@@ -41,10 +41,10 @@ Missed targets and open bars
        Neither times the typical corner with fill, and fill dropped
        altogether is caught by the density bar only.
    * - Antenna step run time
-     - The antenna step took 9 to 11 minutes at full size on the loaded
-       machine in the first runs, and 6.5 and 6.1 minutes in the second and
-       third (``runs/imgpipe-full-fin2.md``, ``runs/imgpipe-full-fin3.md``),
-       against the plan's 6 minutes. Routing time grows with the
+     - The plan gives the antenna step 6 minutes at full size. It took 259 s
+       in the release run (``runs/imgpipe-full-release.md``) and 266 s in
+       another run, but 405 to 533 s on the machine loaded by other jobs
+       (``runs/imgpipe-full-via-model.md``). Routing time grows with the
        number of target nets, and diodes reroute their whole net because the
        detailed router does not add a new pin to a routed net.
 

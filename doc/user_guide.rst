@@ -996,10 +996,11 @@ What it never does
 Run time and memory
 ===================
 
-On the full-size test block (imgpipe, 32,654 cells and 15 SRAMs), the third
-full-size run (run record *imgpipe full size, third tool run*, tool at
-commit 0a97702, ``workers = 8``, on a shared machine) took 1,424 s wall,
-23.7 minutes.
+On the full-size test block (imgpipe, 32,654 cells and 15 SRAMs), the
+release run (run record *imgpipe full size, release 1.0*, commit b462b57,
+``workers = 8``, on an otherwise quiet machine) took 984 s wall, 16.4
+minutes. On a machine loaded by other jobs the same block took 21 to 29
+minutes, most of the difference in the antenna step.
 
 .. list-table::
    :header-rows: 1
@@ -1013,13 +1014,13 @@ commit 0a97702, ``workers = 8``, on a shared machine) took 1,424 s wall,
      - Guard
      - Write
    * - Seconds
-     - 94
-     - 72
-     - 367
-     - 229
-     - 120
-     - 199
-     - 81
+     - 73
+     - 75
+     - 259
+     - 159
+     - 48
+     - 128
+     - 62
 
 We measured memory on the development block and on the reduced test block,
 each pinned to two cores with ``taskset`` and ``workers = 2``. ``/usr/bin/time
@@ -1046,8 +1047,11 @@ resident set of the whole process tree, sampled from ``/proc`` every 0.5 s.
      - 615,560 kB
      - 1,656,628 kB
 
-The memory of a full-size run was not measured. The replay of gcd's change
-list took 7.3 s with a largest process of 389,112 kB.
+At full size, ``/usr/bin/time -v`` gave a largest process of 7.2 GB
+(7,199,452 kB) for a run at the release's code (fin6 of the run record
+*imgpipe full size: three tool runs on the change of the via cost model*).
+The whole process tree was not sampled there, and the timing runs up to
+eight ``openroad`` processes beside the largest one. The replay of gcd's change list took 7.3 s with a largest process of 389,112 kB.
 
 Judging the result
 ==================

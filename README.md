@@ -86,38 +86,35 @@ before the tool ran on it, and the start figures are in
 
 ## Status
 
-Figures of the full-size run on imgpipe R0 (tool at commit 0a97702, judged
-by signoff, OpenSTA on signoff's parasitics, the via counter and the kit's
-KLayout decks in fresh processes; record in `runs/imgpipe-full-fin3.md`, start
-figures in `runs/imgpipe-baseline.md`):
+Release 1.0 (version 1.0.0) meets every bar on imgpipe at full size. The
+figures below come from `make full` at commit b462b57 in a clean checkout
+with an empty build folder, which rebuilt R0 and the stock start from
+committed files (the rebuilt R0 is byte-identical to the one of
+`runs/imgpipe-baseline.md`). The tool ran and was judged by signoff,
+OpenSTA on signoff's parasitics, the via counter and the kit's KLayout decks
+in fresh processes. The record is `runs/imgpipe-full-release.md`.
 
 | Bar | Figure | Status |
 |---|---|---|
-| Vias: 5% more second cuts on R0's single signal vias than the coordinate-order script | 166,156 against 157,344 (the higher of the script's counts on R0, 156,941, and on the stock start), +5.60% | met |
-| Antennas: zero, apart from a few listed unfixable | signoff's antenna check passes (R0: 109 nets); 0 left unfixable; the kit's KLayout antenna deck finds 0 markers on the finished GDS | met |
+| Vias: 5% more second cuts on R0's single signal vias than the coordinate-order script | 166,220 against 157,344 (the higher of the script's counts on R0, 156,941, and on the stock start), +5.64% | met |
+| Antennas: zero, apart from a few listed unfixable | R0 has 109 nets; the finished block passes signoff's antenna check, check_antennas finds 0 nets and the kit's KLayout antenna deck 0 markers; 0 left unfixable | met |
 | Fill: zero density violations | signoff's density rules: 0 markers on the finished block (R0 breaks M1.j to M5.j, M2Fil.h to M5Fil.h, AFil.g, TM1.c, TM2.c); every layer at 35.6% or more block-wide (TopMetal 26.3%) | met |
-| No new DRC, opens or shorts | signoff routing passes as on R0 (0 router violations, no open or short); signoff's drc without `--release` (main deck, density deck and all six extra-rule runs) passes on the finished block | met |
-| Setup WNS and TNS within 2% of the period, both modes, both corners | every view's worst slack better than R0's (slow +0.0628 to +0.0957 ns), TNS 0 | met |
-| Hold no worse than R0 beyond the rerun spread | every view better (fast +0.0006 to +0.0132 ns), TNS 0 | met |
-| The same two bars with fill as grounded metal (signoff's extraction leaves fill out; `flow/measure/grounded_fill.py` grounds the finished GDS's fill with its own script and times in signoff's sessions) | setup slow +0.0628 to +0.0674 ns, setup fast pixout 3.8369 to 3.8026 ns (bar 0.160), hold fast +0.0006 to +0.0531 ns, TNS 0 | met |
+| No new DRC, opens or shorts | signoff routing passes as on R0; signoff drc without `--release` (main deck, density deck and all six extra-rule runs) passes; signoff lvs and grid pass on R0 and on the finished block | met |
+| Setup WNS and TNS within 2% of the period, both modes, both corners | every view better than R0 (slow +0.0628 to +0.0967 ns), TNS 0 | met |
+| Hold no worse than R0 beyond the rerun spread | every view better (fast +0.0006 to +0.0129 ns, slow +0.0714 to +0.0784 ns), TNS 0 | met |
+| The same two bars with fill as grounded metal (signoff's extraction leaves fill out; `flow/measure/grounded_fill.py` grounds the finished GDS's fill with its own script and times it in signoff's sessions) | setup slow +0.0628 to +0.0685 ns, setup fast pixout 3.8369 to 3.8029 ns (bar 0.160), hold fast +0.0006 to +0.0526 ns, TNS 0 | met |
 | Added cell area under 2%, legal placement, logic equal | +0.04%; signoff placement and equiv pass | met |
-| 30 minutes a block | 23.7 min wall on the shared machine | met |
+| 30 minutes a block | 16.4 min wall | met |
 
-The first full-size run (commit 2f57e90, `runs/imgpipe-full-fin.md`) left two
-TM1Fil.b markers from TopMetal1 fill. The second (0c69ff8,
-`runs/imgpipe-full-fin2.md`), with the fill fix, met all 19 bar rows; the
-third, above, adds the timing guard's fix for clock nets where launch and
-capture paths part, found on the reduced block. The tool's code has not
-changed since 0a97702.
+The reduced block runs end to end in CI, and `flow/scripts/bars.py` judges
+it there and fails CI on a missed bar. A clean-checkout run of `bash .ci/run`
+at commit b462b57 passed in 13 min 28 s with 29 of 29 rows met (10,719
+second cuts against the script's 10,085, +6.3%), and the antenna test block
+went from five antenna violations to none (`runs/ci-reduced.md`, run 8).
 
-The reduced block (2,100 cells) runs end to end in CI, and
-`flow/scripts/bars.py` judges it there and fails CI on a missed bar. A
-clean-checkout run of `bash .ci/run` at commit a9980c1 took 19 min 58 s on a
-loaded machine and missed hold by 1.9 ps in every view; after the timing
-guard's fix the reduced block met all its bar rows, and a clean-checkout
-run at commit 9149565 passed in 12 min 33 s with 27 of 27 rows met (the 8
-with fill as grounded metal among them): 10,725 second cuts against the
-script's 10,085 (+6.3%), every hold view better than R0
-(`runs/ci-reduced.md`). Open items, failing tests and parts not yet built
-are in `doc/known_issues.rst`. The second test block (an entropy coder) and
-the netlist-drop rerun are not built.
+On the development block, whose R0 fails setup, the tool gives 2,182 signal
+vias a second cut against the script's 2,129 (+2.5%), short of the 5% bar,
+because hold and capture-side clock nets refuse 95 of them
+(`runs/dev-gcd-vias.md`). This and every other open item, failing test and
+part not yet built are in `doc/known_issues.rst`. The second test block (an
+entropy coder) and the netlist-drop rerun are not built yet.
