@@ -290,8 +290,11 @@ as of the commit named in the README.
        view's worst hold slack, and refuses it under the old charge; the
        first two fail on the code before. ``runs/dev-gcd-vias.md``: 2,182
        signal vias (2.5% over the script, bar 5%), 97 given up (hold 53,
-       capture-side clock nets 42). Status: open, the development-block via
-       bar is missed by the hold and clock-side refusals and stays listed.
+       capture-side clock nets 42). At full size the release run gives 64
+       more signal cuts than the run at 0a97702 and better setup, with hold
+       0.3 to 0.5 ps lower and still above R0 (``runs/imgpipe-full-release.md``).
+       Status: open, the development-block via bar is missed by the hold and
+       clock-side refusals and stays listed.
    * - R4
      - The settings reader ignored unknown keys, so a misspelt
        ``time_limit`` left the default of 30 minutes in force.

@@ -409,6 +409,13 @@ registers stay, and are written and read back, but drive nothing. Every other
 unit is the same RTL as in the full configuration. A_DLY is tied high as the macro's datasheet requires, and the BIST port
 is tied off.
 
+The antenna test block of CI is the reduced configuration's netlist placed
+differently (``flow/imgpipe_antenna/config.mk``): 30% utilization on a core
+1.25 times as tall as it is wide, a place density of 0.40, and every pin on
+the two long edges. Its ports then reach their input buffers over a few
+hundred microns, so its R0 breaks antenna rules that the reduced block's R0
+keeps (``runs/imgpipe-antenna-baseline.md``).
+
 At equal clock rates a pixel spends 12 ``clk_pix`` cycles in the pipeline,
 and the write side learns of a read about 6 cycles after the write. The input
 therefore takes about 16 pixels in 18 cycles in the full configuration when
