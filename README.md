@@ -104,7 +104,7 @@ in fresh processes. The record is `runs/imgpipe-full-release.md`.
 | Hold no worse than R0 beyond the rerun spread | every view better (fast +0.0006 to +0.0129 ns, slow +0.0714 to +0.0784 ns), TNS 0 | met |
 | The same two bars with fill as grounded metal (signoff's extraction leaves fill out; `flow/measure/grounded_fill.py` grounds the finished GDS's fill with its own script and times it in signoff's sessions) | setup slow +0.0628 to +0.0685 ns, setup fast pixout 3.8369 to 3.8029 ns (bar 0.160), hold fast +0.0006 to +0.0526 ns, TNS 0 | met |
 | Added cell area under 2%, legal placement, logic equal | +0.04%; signoff placement and equiv pass | met |
-| 30 minutes a block | 16.4 min wall | met |
+| 30 minutes a block | 16.4 to 20.1 min wall (16.4 in the release run at b462b57; 20.1 in a clean-checkout rerun of `make full` at e09c626, with vias 207 s and guard 171 s) | met |
 
 The reduced block runs end to end in CI, and `flow/scripts/bars.py` judges
 it there and fails CI on a missed bar. A clean-checkout run of `bash .ci/run`

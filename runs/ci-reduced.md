@@ -79,3 +79,21 @@ antenna  antenna block, end to end      595 s  ok
 ```
 
 The reduced block met 29 of 29 bar rows: 10,719 second cuts against 10,085 (+6.3%), every hold view better than R0 (fast +0.0879 to +0.0883 ns), lvs and grid passing on R0 and the finished block, and both planted fill tiles caught. The antenna block went from 5 violations by check_antennas (4 nets, 40 markers by the kit's deck) to none, with 5 jumpers.
+
+## Run 9: clean checkout of e09c626, `bash .ci/run`
+
+Passed in 15 min 0 s on a machine that was otherwise idle, with 29 of 29 bar rows on the reduced block:
+
+```
+block    reduced block, stock flow      378 s  ok
+block    reduced block, alruba-fin      164 s  ok
+block    reduced block, judges          230 s  ok
+tests    tests without openroad         323 s  ok
+tests    smoke bench, both sizes         73 s  ok
+tests    planted faults                  71 s  ok
+dev      development block              731 s  ok
+dev      tests with openroad            152 s  ok
+antenna  antenna block, end to end      701 s  ok
+```
+
+The landing CI of the same commit passed in 891 s.

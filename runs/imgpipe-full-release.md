@@ -23,7 +23,7 @@ The whole build took 74 min from an empty folder (R0 and the stock start routed 
 
 ## Is the rebuilt R0 the earlier one?
 
-Yes, byte for byte. R0's `6_final.def` has SHA-256 `c9cdca40…a306a3` and its `6_final.odb` `9fe2b7ac…be286db` in both the release build and the build of `runs/imgpipe-baseline.md`. The stock start's DEF (`cfd17bd6…`) is the same in both builds too. Every start figure of R0 and of the stock start (signoff's layout checks and drc, OpenSTA on signoff's parasitics, the single vias, the antenna decks, density and the fill parasitics) came out the same as before.
+Yes, byte for byte. R0's `6_final.def` has SHA-256 `c9cdca400adc48d0b72291dd29a61aa21720132a6e2f6794309b66bda46306a3` and its `6_final.odb` `9fe2b7ac803d4045784f4ed40bd32ce56fd601322e5570605fb4967a9b5ba8ae` in both the release build and the build of `runs/imgpipe-baseline.md`. The stock start's DEF (`cfd17bd6aea69193709195de0029b4f1f2b7b0e2e3a66d4103b5919afd519fed`) is the same in both builds too. Every start figure of R0 and of the stock start (signoff's layout checks and drc, OpenSTA on signoff's parasitics, the single vias, the antenna decks, density and the fill parasitics) came out the same as before. An earlier version of this record gave the digests shortened, and two of the shortened forms were wrong.
 
 ## Bars (flow/scripts/bars.py)
 
