@@ -4,6 +4,7 @@ import dataclasses
 import math
 import os
 import time
+import types
 
 import klayout.db as kdb
 import numpy as np
@@ -981,3 +982,99 @@ def place_fill(context):
     seconds = time.monotonic() - started
     report["seconds"] = round(seconds, 1)
     return StepResult(records=records, report=report, seconds=seconds)
+
+
+# Refill after the guard
+
+def refill(context, records, avoid, removed):
+    """Fill again after the guard took the ``removed`` rectangles off, away from the nets in ``avoid``.
+
+    ``removed`` maps a layer to the rectangles taken off. Returns the records
+    with the new fill added, and a report of every window that lost fill,
+    measured before the undo and after the new fill.
+    """
+    started = time.monotonic()
+    again = types.SimpleNamespace(settings=context.settings, kit=context.kit, snapshot=context.snapshot,
+                                  reference=getattr(context, "reference", None), records=list(records),
+                                  fill_keep_away=set(avoid))
+    added = place_fill(again).records
+    refilled = list(records) + added
+    check = _lost_windows(context, records, refilled, removed)
+    report = {"nets_kept_away": len(avoid), "tiles_removed": sum(len(rects) for rects in removed.values()),
+              "tiles_added": sum(len(record["rects"]) for record in added)}
+
+    # A window under its minimum breaks a foundry rule, while the next round
+    # times the block against the guard's bars. Such a window is filled again
+    # without the keep-outs of the nets that lost fill.
+    if check["violations"]:
+        again.records = refilled
+        again.fill_keep_away = set()
+        more = place_fill(again).records
+        refilled += more
+        check = _lost_windows(context, records, refilled, removed)
+        report["tiles_added_near_those_nets"] = sum(len(record["rects"]) for record in more)
+    report.update(check)
+    report["seconds"] = round(time.monotonic() - started, 1)
+    return refilled, report
+
+
+def _lost_windows(context, undone, refilled, removed):
+    """Density of each window and block that lost fill: before the undo and after the refill."""
+    snapshot = context.snapshot
+    layers = sorted(removed)
+    workers = int(getattr(context.settings, "workers", 4) or 4)
+    threads = max(1, min(workers, os.cpu_count() or 1))
+    try:
+        rules = density.density_rules(context.kit, snapshot.dbu)
+        built = density.SnapshotLayout(snapshot, list(getattr(context.settings, "cell_gds", None) or []))
+    except DensityError as error:
+        raise StepError(f"refill: {error}") from None
+
+    def fill_of(records, extra):
+        regions = {}
+        for layer in layers:
+            rects = [rect for record in records if record.get("record") in ("fill", "gds_fill")
+                     and record["layer"] == layer for rect in record["rects"]]
+            regions[layer] = kdb.Region([kdb.Box(*rect) for rect in rects + list(extra.get(layer, ()))])
+        return regions
+
+    before = built.measure(rules, layers, threads, extra=fill_of(undone, removed))
+    after = built.measure(rules, layers, threads, extra=fill_of(refilled, {}))
+    summary = {}
+    not_restored = []
+    violations = []
+    for layer in layers:
+        rule = rules[layer]
+        taken = _rects(removed[layer])
+        entry = {"block_before": round(before.block(layer), 5), "block_after": round(after.block(layer), 5)}
+        block_target = rule.target(MARGIN)
+        if block_target is not None and after.block(layer) < min(before.block(layer), block_target) - 1e-9:
+            not_restored.append({"layer": layer, "window": "block", "before": entry["block_before"],
+                                 "after": entry["block_after"], "target": round(block_target, 5)})
+        if rule.block_min is not None and after.block(layer) < rule.block_min:
+            violations.append({"layer": layer, "window": "block", "density": entry["block_after"],
+                               "limit": rule.block_min, "rule": rule.names.get("block_min", "block minimum")})
+        lost = []
+        if rule.window and rule.window_min is not None:
+            for number, window in enumerate(before.windows):
+                box = window.box
+                if ((taken[:, 0] < box.right) & (taken[:, 2] > box.left)
+                        & (taken[:, 1] < box.top) & (taken[:, 3] > box.bottom)).any():
+                    lost.append(number)
+        window_target = rule.window_min + MARGIN if lost else None
+        for number in lost:
+            was = before.windows[number].density(layer)
+            now = after.windows[number].density(layer)
+            where = after.windows[number].um(before.dbu)
+            if now < min(was, window_target) - 1e-9:
+                not_restored.append({"layer": layer, "window": where, "before": round(was, 5),
+                                     "after": round(now, 5), "target": round(window_target, 5)})
+            if now < rule.window_min:
+                violations.append({"layer": layer, "window": where, "density": round(now, 5),
+                                   "limit": rule.window_min, "rule": rule.names.get("window_min", "window minimum")})
+        entry["windows_that_lost_fill"] = len(lost)
+        if lost:
+            entry["lowest_window_before"] = round(min(before.windows[n].density(layer) for n in lost), 5)
+            entry["lowest_window_after"] = round(min(after.windows[n].density(layer) for n in lost), 5)
+        summary[layer] = entry
+    return {"layers": summary, "not_restored": not_restored, "violations": violations}

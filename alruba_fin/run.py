@@ -15,6 +15,7 @@ from .snapshot import load_snapshot
 
 # Outputs written, but the guard left a view over its bar
 TIMING_OVER = 3
+DENSITY_OVER = 4
 
 STEP_FUNCTIONS = {"antenna": ("alruba_fin.antenna", "repair_antennas"),
                   "vias": ("alruba_fin.vias", "choose_vias"),
@@ -252,7 +253,10 @@ def run(config_path):
     shutil.rmtree(work, ignore_errors=True)
     timings.append({"step": "total", "seconds": round(time.monotonic() - started, 1)})
     over = (report.get("timing") or {}).get("still_over") or []
-    report["status"] = "timing over" if over else "finished"
+    # The guard's refill may leave a window short where the undone nets block it
+    short = (report.get("timing") or {}).get("density_after_refill")
+    short = short if isinstance(short, list) else []
+    report["status"] = "timing over" if over else "density over" if short else "finished"
     reports.write_report(output, report)
     log(f"finished {snapshot.block} in {timings[-1]['seconds']} s: "
         f"{len(context.records)} change records, outputs in {output}")
@@ -260,6 +264,10 @@ def run(config_path):
         views = ", ".join(sorted({f"{entry.get('check')} {entry.get('view')}" for entry in over}))
         log(f"the guard left {views} over the bar after undoing what it could; see the report's timing section")
         return TIMING_OVER
+    if short:
+        log(f"{len(short)} density windows are under their minimum after the guard's refill; "
+            f"see the report's timing section")
+        return DENSITY_OVER
     return 0
 
 

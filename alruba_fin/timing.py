@@ -36,11 +36,16 @@ METAL_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "T
 CUT_OHM = 20.0
 
 # OpenRCX, which sign-off extracts with, gives a via's own metal no
-# capacitance, and a second cut is a via master of its own, so its enclosures
-# add none. On the full-size test block, 38,970 nets whose only edits were
-# second cuts kept their extracted capacitance (median change 0) and lost a
-# median 30 ohm. The models charge via metal only where this is set.
-VIA_METAL_EXTRACTED = False
+# capacitance (on the full-size test block, 38,970 nets whose only edits were
+# second cuts kept their extracted capacitance). The guard's all-metal view
+# draws the enclosure metal that lies off a net's wires as wiring of the net,
+# so the guard sees it and the models charge it where this is set.
+VIA_METAL_EXTRACTED = True
+
+# Enclosure metal off the wires in fF per um2, the all-metal view over grounded fill with nominal rules, one layer at a
+# time on the full-size finished block (Metal2 10.73 pF on 16,535 um2). Metal5 and up take Metal4's, unmeasured.
+ENCLOSURE_CAP_FF_PER_UM2 = {"Metal1": 0.638, "Metal2": 0.649, "Metal3": 0.783, "Metal4": 0.449,
+                            "Metal5": 0.449, "TopMetal1": 0.449, "TopMetal2": 0.449}
 
 # Capacitance of grounded fill to a wire: fF per um of facing run over the
 # space (same layer), per um2 of overlap (next layer), per um of run over one
@@ -58,9 +63,13 @@ COUPLING_REACH_UM = 6.0
 UNDO_ORDER = {"fill": 0, "stub": 1, "cut": 2}
 
 # OpenRCX extracts net and special wiring only: database fill shapes change no
-# net's capacitance. The guard therefore times fill a second time as grounded
-# special wiring.
+# net's capacitance. The guard's all-metal view therefore holds fill as
+# grounded special wiring.
 EXTRACTOR_READS_FILL = False
+
+# Extraction views of a database, by the name the guard reports them under
+ALL_METAL = "all metal"
+VIEWS = {"extracted": "extracted", "grounded fill": "grounded", ALL_METAL: "metal"}
 
 
 # Liberty
@@ -677,9 +686,13 @@ class CostModel:
             result[corner] = change * (1 + self.derate)
         return result
 
-    def second_cut_delay(self, net, stub_um=None):
-        """A second cut: half the cut resistance, and the stub metal (um per layer) that it adds."""
+    def second_cut_delay(self, net, stub_um=None, stub_um2=None):
+        """A second cut: half the cut resistance, and the metal it adds off the net's wires.
+
+        stub_um is wire length per layer at minimum width, stub_um2 enclosure area per layer.
+        """
         cap = sum(wire_cap_ff(layer, length) for layer, length in (stub_um or {}).items())
+        cap += enclosure_cap_ff(stub_um2)
         return self.delay(net, cap if VIA_METAL_EXTRACTED else 0.0, -CUT_OHM / 2)
 
     def diode_delay(self, net, master="sg13g2_antennanp", pin="A"):
@@ -705,6 +718,14 @@ class CostModel:
 
 def wire_cap_ff(layer, length_um):
     return WIRE_CAP_FF_PER_UM.get(layer, WIRE_CAP_FF_PER_UM["Metal2"]) * length_um
+
+
+def enclosure_cap_ff(areas_um2):
+    """Capacitance of via enclosure metal off a net's wires (um2 per layer), none where the guard cannot see it."""
+    if not VIA_METAL_EXTRACTED:
+        return 0.0
+    return sum(ENCLOSURE_CAP_FF_PER_UM2.get(layer, ENCLOSURE_CAP_FF_PER_UM2["Metal2"]) * area
+               for layer, area in (areas_um2 or {}).items() if area > 0)
 
 
 def coupling_cap_ff(wire_layer, wire, fill_layer, fill, dbu=1000):
@@ -815,7 +836,7 @@ def record_edits(records, snapshot, model=None, nets_of_interest=None):
             old = vias.get(record["old"])
             old_cuts = _get(old, "cuts", 1) or 1
             new_cuts = sum(1 for shape in new["shapes"] if shape[0] == cut_layer) or 2
-            cap = 0.0
+            areas = {}
             # The net's wire segments and the old via's own enclosures count as existing metal
             existing = {layer: list(rects) for layer, rects in wires(net).items()}
             for shape in _get(old, "shapes", []) or []:
@@ -829,7 +850,9 @@ def record_edits(records, snapshot, model=None, nets_of_interest=None):
                 width = widths.get(layer, 0.2) or 0.2
                 # Slivers below a tenth of a square are enclosure rounding
                 if area > 0.1 * (width * dbu) ** 2:
-                    cap += wire_cap_ff(layer, area / dbu / dbu / width)
+                    areas[layer] = areas.get(layer, 0.0) + area / dbu / dbu
+            cap = sum(ENCLOSURE_CAP_FF_PER_UM2.get(layer, ENCLOSURE_CAP_FF_PER_UM2["Metal2"]) * area
+                      for layer, area in areas.items())
             ohm = CUT_OHM * (1.0 / new_cuts - 1.0 / old_cuts)
             charged = {net: cap} if cap and VIA_METAL_EXTRACTED else {}
             edits.append(Edit("stub" if cap > 0 else "cut", index, None, charged, {net: ohm}))
@@ -1135,12 +1158,31 @@ def _absolute(path):
 
 
 def extract(database, corner, spef, work, cut_ohms, fill="extracted", timeout=None):
+    """SPEF of a database at a corner: fill is extracted (as it is), grounded (fill) or metal (fill and via metal)."""
     if not corner.rcx_rules:
         raise StepError(f"corner {corner.name} has no rcx_rules")
+    if fill not in VIEWS.values():
+        raise StepError(f"unknown extraction view {fill}")
     arguments = {"database": _absolute(database), "rules": corner.rcx_rules, "spef": _absolute(spef),
                  "cut_ohms": cut_ohms, "cap_scale": corner.cap_scale, "fill": fill}
-    run_script("extract.tcl", arguments, work, f"extract-{corner.name}-{fill}", timeout)
+    log = run_script("extract.tcl", arguments, work, f"extract-{corner.name}-{fill}", timeout)
+    if fill == "metal" and not via_metal(log):
+        raise StepError(f"extraction of {database} drew no via metal, see {log}")
     return spef
+
+
+def via_metal(log):
+    """Vias and pieces of enclosure metal that the all-metal view drew, from its log (None if absent)."""
+    found = re.search(r"^via metal: (\d+) vias, (\d+) pieces off the wires, um2 by layer: (.*)$",
+                      pathlib.Path(log).read_text(errors="replace"), re.M)
+    if found is None:
+        return None
+    areas = {}
+    for item in found.group(3).split(","):
+        if item.strip():
+            layer, area = item.split()
+            areas[layer] = float(area)
+    return {"vias": int(found.group(1)), "pieces": int(found.group(2)), "um2": areas}
 
 
 def time_view(database, corner, mode, spef, output, work, root, band_fraction=SETUP_CRITICAL, derate=DERATE,
@@ -1179,6 +1221,8 @@ def time_database(database, corners, modes, folder, work, root, spefs=None, cut_
 
 # Guard
 
+# Undo rounds. The last one, or the first in which the cost model finds
+# nothing to undo, takes the edits off the timer's worst paths instead.
 MAX_ROUNDS = 3
 
 
@@ -1266,10 +1310,10 @@ def _check_slack(end, check):
     return end.setup if check == "setup" else end.hold
 
 
-# OpenRCX gives a via's enclosures no capacitance (a doubled Via2 with both
-# enclosures extended measured the same net capacitance and 10 ohm less), so
-# in extracted timing a second cut shows only its resistance.
-EXTRACTED_CAP_KINDS = ("fill", "diode", "jumper")
+# OpenRCX gives a via's enclosures no capacitance, so a stub's metal shows
+# only in the all-metal view, where the guard times it.
+def _seen_kinds():
+    return ("fill", "diode", "jumper") + (("stub",) if VIA_METAL_EXTRACTED else ())
 
 
 class _Harms:
@@ -1285,7 +1329,7 @@ class _Harms:
                 roles.setdefault(net, []).append((number, role, gaps.get(net, 0.0)))
         for edit in edits:
             harms = {}
-            seen = edit.kind in EXTRACTED_CAP_KINDS
+            seen = edit.kind in _seen_kinds()
             for net in edit.nets():
                 if net not in roles:
                     continue
@@ -1306,7 +1350,7 @@ def _cap_factors(baseline_view, current_view, edits):
     """
     estimated = {}
     for edit in edits:
-        if edit.kind not in EXTRACTED_CAP_KINDS:
+        if edit.kind not in _seen_kinds():
             continue
         for net, cap in edit.caps.items():
             estimated[net] = estimated.get(net, 0.0) + cap
@@ -1406,6 +1450,126 @@ def plan_undo(misses, baseline, current, edits, model, margin=0.2, recovery=1.0)
         details.append({**miss.report(), "failing_endpoints": len(failing_ends), "candidates": len(ranked),
                         "undone": count, "scale": round(scale, 3), "estimate_met": met()})
     return list(chosen.values()), details
+
+
+def worst_path(end, check):
+    """(net, role) pairs of an endpoint's worst path as the timer reported it, or None.
+
+    The timer names each net data, launch or capture. A clock net on both
+    sides is common, apart from the last one from the source, where the
+    capture clock leaves the launch clock: that one is the branch.
+    """
+    listed = (end.paths.get(check) or {}).get("worst")
+    if not listed:
+        return None
+    launch = [name for name, role in listed if role == "launch"]
+    capture = {name for name, role in listed if role == "capture"}
+    shared = [name for name in launch if name in capture]
+    branch = shared[-1] if shared else None
+    found = []
+    for name, role in listed:
+        if name in capture and name in launch:
+            role = "branch" if name == branch else "common"
+        if (name, role) not in found:
+            found.append((name, role))
+    return found
+
+
+# Slack gained at an endpoint for each unit of delay taken off a net of a role
+ROLE_GAIN = {"setup": {"data": 1, "launch": 1, "capture": -1},
+             "hold": {"data": -1, "launch": -1, "capture": 1}}
+
+
+def removal_gain(check, role, kind):
+    """Sign of the slack change when an edit is taken off a net of a role: 1, -1, 0 (either way) or None.
+
+    Fill slows its net and a second cut speeds it up. A stub's enclosures add
+    capacitance only where the guard extracts via metal, so a stub counts as
+    a cut unless VIA_METAL_EXTRACTED is set, and then it can go either way.
+    An edit on the branch net reaches one side only, and we cannot tell which.
+    """
+    if role not in ("data", "launch", "capture", "branch") or kind not in UNDO_ORDER:
+        return None
+    if role == "branch" or (kind == "stub" and VIA_METAL_EXTRACTED):
+        return 0
+    return ROLE_GAIN[check][role] * (1 if kind == "fill" else -1)
+
+
+def _failing_ends(miss, baseline, current):
+    """Endpoints of a missed view under zero, or under the floor where it is positive, that lost slack."""
+    check = miss.check
+    base = baseline[miss.view]
+    before = {end.pin: _check_slack(end, check) for end in base.endpoints}
+    limit = max(miss.worst_floor_ns, 0.0)
+    found = []
+    for end in current[miss.view].endpoints:
+        slack = _check_slack(end, check)
+        if slack < limit and slack < before.get(end.pin, base.limit(check)) - HOLD_TOLERANCE_NS:
+            found.append((end, slack, before.get(end.pin)))
+    return found
+
+
+def _worst_path_nets(misses, baseline, current):
+    nets = set()
+    for miss in misses:
+        for end, _, _ in _failing_ends(miss, baseline, current):
+            nets.update(name for name, _ in worst_path(end, miss.check) or ())
+    return nets
+
+
+def plan_path_undo(misses, baseline, current, edits):
+    """Edits on the worst timed paths of the failing endpoints whose removal helps their check.
+
+    An edit is undone when taking it off helps a failing check (or may, on a
+    branch net) and hurts none. A hold miss thus never takes fill off its
+    data path, and never a second cut off its capture clock. Returns the
+    edits and the round's record: the endpoints with their path nets, each
+    undone edit with its reason, and the edits left on the paths.
+    """
+    by_net = {}
+    for edit in edits:
+        if edit.undoable:
+            for net in sorted(edit.nets()):
+                by_net.setdefault(net, []).append(edit)
+    helps = {}
+    hurts = {}
+    endpoints = []
+    for miss in misses:
+        check = miss.check
+        for end, slack, before in _failing_ends(miss, baseline, current):
+            path = worst_path(end, check)
+            endpoints.append({"view": miss.view, "check": check, "endpoint": end.pin,
+                              "slack_ns": round(slack, 6), "baseline_ns": _finite(before),
+                              "path": [list(pair) for pair in path] if path is not None else "not recorded"})
+            for net, role in path or ():
+                for edit in by_net.get(net, ()):
+                    gain = removal_gain(check, role, edit.kind)
+                    if gain is None:
+                        continue
+                    reason = {"view": miss.view, "check": check, "endpoint": end.pin, "net": net, "role": role}
+                    (hurts if gain < 0 else helps).setdefault(edit.key, []).append(reason)
+    undo = [edit for edit in edits if edit.key in helps and edit.key not in hurts]
+    undone = [{"kind": edit.kind, "record": edit.record, "part": edit.part, **helps[edit.key][0],
+               "reasons": len(helps[edit.key])} for edit in undo]
+    left = {}
+    kinds = {edit.key: edit.kind for edit in edits}
+    for key, reasons in hurts.items():
+        label = (reasons[0]["check"], reasons[0]["role"], kinds[key])
+        left[label] = left.get(label, 0) + 1
+    kept = [{"check": check, "role": role, "kind": kind, "edits": count,
+             "reason": "taking it off would cost a failing check slack"}
+            for (check, role, kind), count in sorted(left.items())]
+    return undo, {"endpoints": endpoints, "undone_edits": undone, "left_in_place": kept}
+
+
+def _nothing_to_undo(record):
+    endpoints = record["endpoints"]
+    if not endpoints:
+        return "no failing endpoint lost slack against the baseline"
+    missing = sum(1 for entry in endpoints if entry["path"] == "not recorded")
+    if missing == len(endpoints):
+        return "the timing views record no worst path for the failing endpoints"
+    return "no edit on the failing endpoints' worst paths helps their check"
 
 
 def apply_undo(records, undo):
@@ -1551,16 +1715,16 @@ def _timeout(context):
 
 
 def _baseline(context, corners, modes, cut_ohms, database, workers):
-    """R0 as the guard times the edited block; R0's own fill, if any, is timed grounded too."""
+    """R0 as the guard times the edited block, in the same views."""
     folder = _timing_folder(context) / "r0"
     fills = bool(_get(context.snapshot, "fills"))
     if folder.is_dir() and any(folder.glob("*.json")):
         variants = [TimingViews.load(folder)]
-        if fills and not EXTRACTOR_READS_FILL:
-            grounded = folder.with_name("r0-fill")
-            variants.append(TimingViews.load(grounded) if grounded.is_dir() else
-                            time_database(database, corners, modes, grounded, pathlib.Path(context.workdir) / "r0-fill",
-                                          _root(context.settings, modes), None, cut_ohms, "grounded", workers,
+        if _metal_view_needed(fills):
+            metal = folder.with_name("r0-metal")
+            variants.append(TimingViews.load(metal) if metal.is_dir() and any(metal.glob("*.json")) else
+                            time_database(database, corners, modes, metal, pathlib.Path(context.workdir) / "r0-metal",
+                                          _root(context.settings, modes), None, cut_ohms, VIEWS[ALL_METAL], workers,
                                           _timeout(context)))
         return merge_views(variants)
     variants = _time_round(database, corners, modes, folder, pathlib.Path(context.workdir) / "r0",
@@ -1568,12 +1732,16 @@ def _baseline(context, corners, modes, cut_ohms, database, workers):
     return merge_views(variants.values())
 
 
+def _metal_view_needed(fills):
+    return VIA_METAL_EXTRACTED or (fills and not EXTRACTOR_READS_FILL)
+
+
 def _time_round(database, corners, modes, folder, work, root, cut_ohms, fills, workers, timeout):
-    """Time a database as extracted and, where it has fill that OpenRCX would not see, with the fill grounded."""
-    variants = {"extracted": (folder, work, "extracted")}
-    if fills and not EXTRACTOR_READS_FILL:
-        variants["grounded fill"] = (folder.with_name(folder.name + "-fill"), work.with_name(work.name + "-fill"),
-                                     "grounded")
+    """Time a database as extracted and in the all-metal view (fill grounded, via metal as net wiring)."""
+    variants = {"extracted": (folder, work, VIEWS["extracted"])}
+    if _metal_view_needed(fills):
+        variants[ALL_METAL] = (folder.with_name(folder.name + "-metal"), work.with_name(work.name + "-metal"),
+                               VIEWS[ALL_METAL])
     share = max(workers // len(variants), 1)
     timed = _parallel([(time_database, (database, corners, modes, target, scratch, root, None, cut_ohms, fill,
                                         share, timeout))
@@ -1581,24 +1749,37 @@ def _time_round(database, corners, modes, folder, work, root, cut_ohms, fills, w
     return dict(zip(variants, timed))
 
 
-def _refill(context, records, undo):
-    """Fill again away from the nets that lost fill, where the fill step offers it."""
+def _refill(context, before, records, undo, kept_away, failing=()):
+    """Fill the windows that lost fill again, away from every net that has lost fill in the guard
+    and from the nets on the paths of this round's failing endpoints.
+
+    ``before`` is the change list that the undo was planned on, and
+    ``kept_away`` gathers the nets over the rounds.
+    """
     taken = [edit for edit in undo if edit.kind == "fill"]
     if not taken:
         return records, None
-    try:
-        from . import fill
-    except ImportError:
-        return records, "fill step not available"
-    refill = getattr(fill, "refill", None)
-    if refill is None:
-        return records, "not refilled: the fill step has no refill"
-    avoid = set().union(*(edit.nets() for edit in taken))
-    return refill(context, records, avoid), "refilled"
+    removed = {}
+    for edit in taken:
+        record = before[edit.record]
+        removed.setdefault(record["layer"], []).append(list(record["rects"][edit.part]))
+    for edit in taken:
+        kept_away.update(edit.nets())
+    if not _get(context.settings, "cell_gds"):
+        return records, {"refilled": False, "reason": "the settings give no cell GDS, so density is not measured"}
+    from . import fill
+
+    # New tiles beside another failing path would only move the miss there
+    return fill.refill(context, records, kept_away | set(failing), removed)
 
 
 def guard(context):
-    """Extract and time the edited block, and undo edits where a view misses the guard's bars."""
+    """Extract and time the edited block, and undo edits where a view misses the guard's bars.
+
+    The first rounds undo by the cost model. The last round, or the first in
+    which the model has nothing to undo, takes edits off the worst timed
+    paths of the failing endpoints, and the block is timed once more.
+    """
     started = time.monotonic()
     corners, modes, cut_ohms, database, workers = _inputs(context)
     writer = getattr(context, "scratch_database", None)
@@ -1614,8 +1795,11 @@ def guard(context):
     rounds = []
     current = None
     undone_total = {}
+    kept_away = set()
+    refill = None
+    path_round = None
     last = None
-    for number in range(1, MAX_ROUNDS + 1):
+    for number in range(1, MAX_ROUNDS + 2):
         round_started = time.monotonic()
         if last is not None and context.seconds_left() < 1.2 * last:
             rounds.append({"round": number, "stopped": "time limit, the last undo is not timed"})
@@ -1631,29 +1815,43 @@ def guard(context):
                  "misses": [miss.report() for miss in misses]}
         rounds.append(entry)
         last = time.monotonic() - round_started
-        if not misses or number == MAX_ROUNDS:
+        if not misses or path_round is not None:
+            if misses:
+                entry["stopped"] = "still over after the worst-path round"
             entry["seconds"] = round(last, 1)
             break
-        edits = record_edits(records, context.snapshot, model, _interesting_nets(current, misses))
-        # An undo recovers less than the model claims for it, since the
-        # endpoints' next paths take over, so we plan for three quarters.
-        undo, details = plan_undo(misses, baseline, current, edits, model, margin=0.25 * number, recovery=0.75)
-        entry["plan"] = details
+        interesting = _interesting_nets(current, misses) | _worst_path_nets(misses, baseline, current)
+        edits = record_edits(records, context.snapshot, model, interesting)
+        undo = []
+        if number < MAX_ROUNDS:
+            # An undo recovers less than the model claims for it, since the
+            # endpoints' next paths take over, so we plan for three quarters.
+            undo, details = plan_undo(misses, baseline, current, edits, model, margin=0.25 * number,
+                                      recovery=0.75)
+            entry["undo_by"] = "cost model"
+            entry["plan"] = details
+        if not undo:
+            path_round = number
+            undo, entry["worst_paths"] = plan_path_undo(misses, baseline, current, edits)
+            entry["undo_by"] = "worst paths"
         entry["undone"] = _edit_counts(undo)
         for kind, count in entry["undone"].items():
             undone_total[kind] = undone_total.get(kind, 0) + count
         if not undo:
-            entry["stopped"] = "no edit left to undo"
+            entry["stopped"] = _nothing_to_undo(entry["worst_paths"])
             entry["seconds"] = round(time.monotonic() - round_started, 1)
             break
+        before = records
         records = apply_undo(records, undo)
-        records, refill = _refill(context, records, undo)
-        if refill:
-            entry["refill"] = refill
+        records, filled = _refill(context, before, records, undo, kept_away, interesting)
+        if filled:
+            entry["refill"] = refill = filled
         entry["seconds"] = round(time.monotonic() - round_started, 1)
         last = time.monotonic() - round_started
-    report = {"rounds": rounds, "undone": undone_total, "views": {},
+    report = {"rounds": rounds, "undone": undone_total, "views": {}, "worst_path_round": path_round,
               "fill_seen_by_extractor": EXTRACTOR_READS_FILL}
+    if refill is not None:
+        report["density_after_refill"] = refill.get("violations", refill.get("reason"))
     if current is not None:
         final_edits = record_edits(records, context.snapshot, model, _interesting_nets(current))
         report["tns_change_by_kind"] = tns_by_kind(baseline, current, final_edits, model)

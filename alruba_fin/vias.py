@@ -336,18 +336,12 @@ class TimingCost:
         self.widths = widths
         self.dbu = dbu
         self.cut_ohm = cut_ohm
-        self.wire_cap_ff = timing.wire_cap_ff
+        self.enclosure_cap_ff = timing.enclosure_cap_ff
 
     def delays(self, candidate):
-        from .timing import VIA_METAL_EXTRACTED
-
-        cap = 0.0
-        for layer, area in candidate.stub.items():
-            if area > 0 and VIA_METAL_EXTRACTED:
-                width = self.widths.get(layer) or 200
-                cap += self.wire_cap_ff(layer, area / width / self.dbu)
+        areas = {layer: area / self.dbu / self.dbu for layer, area in candidate.stub.items()}
         ohm = self.cut_ohm * (0.5 - 1.0)
-        return self.budget.cost(candidate.via.net, cap, ohm)
+        return self.budget.cost(candidate.via.net, self.enclosure_cap_ff(areas), ohm)
 
     def fits(self, candidate):
         return self.budget.fits(candidate.via.net, self.delays(candidate))

@@ -24,22 +24,40 @@ Missed targets and open bars
      - Nets into SRAM data pins that have no legal jumper within 20 um and
        no free filler site within 40 um are reported unfixable with that
        cause. The full-size count is in the run record.
-   * - Stub capacitance
+   * - Via metal and fill in timing
      - OpenRCX, which signoff also extracts with, gives a via master's metal
-       no capacitance (38,970 nets whose only edits were second cuts kept
-       their extracted capacitance, ``runs/dev-gcd-vias.md``). Since commit
-       77408d3 the cost model charges second cuts only for their resistance
-       change, as sign-off sees it. The physical capacitance of a stub (a
-       fraction of a femtofarad) is reported as stub area but is in no timing
-       figure.
-   * - Fill and the extractor
-     - OpenRCX does not read fill shapes, so signoff's timing does not see
-       fill coupling. The guard times the block both as extracted and with
-       fill as grounded metal, and holds its bars in both. The judge times R0
-       and the finished block in signoff's sessions on parasitics with the
-       GDS's fill grounded by its own script (``runs/grounded-fill-judge.md``).
-       Neither times the typical corner with fill, and fill dropped
-       altogether is caught by the density bar only.
+       no capacitance and does not read fill. The guard therefore times every
+       round also in a copy that holds all the wafer's metal (fill grounded,
+       enclosure metal off the wires drawn as paths of the net), and the
+       judge builds its own copy of the same kind. The copy draws each piece
+       of enclosure as paths of the layer's width, so a 0.29 um wide piece is
+       drawn as one 0.2 um path (about 69% of its area), a piece narrower than
+       the width is drawn full width and can overlap the wire, and pieces
+       under a tenth of the width are dropped. Enclosure metal under a
+       router's patch rectangle is drawn although the patch covers it, block
+       pins are not subtracted, and special nets are skipped. The cost
+       model's charge per area (Metal1 0.638, Metal2 0.649, Metal3 0.783,
+       Metal4 0.449 fF/um2, Metal4's figure above) was measured one layer at
+       a time on the full-size imgpipe and is block-wide. Neither view times
+       the typical corner, and fill dropped altogether is caught by the
+       density bar only.
+   * - Guard on a block that fails setup
+     - On the development block, whose R0 fails setup on nearly every path,
+       the fill costs about 0.1 ns of slow-corner setup TNS in the all-metal
+       view, against a guard share of 0.028 ns. The block is smaller than a
+       density window, so the refill must put the tiles back beside some
+       failing path, and the guard ends over its bar (exit 3). The spec test
+       ``test_the_guard_ends_within_its_bars`` is a strict expected failure.
+   * - Guard's worst-path round
+     - The round does not check the opposite bar, so taking a cut off a
+       hold-failing data path can cost setup, which only the next timing
+       shows. A stub counts as either way on every path, since its
+       resistance and its enclosure metal pull opposite ways. A loss from
+       cuts that were not placed (as in fin5 of
+       ``runs/imgpipe-full-via-model.md``) has no edit on the path to undo,
+       and the run then ends with exit 3. The refill measures density on the
+       snapshot, which still holds the metal of undone second cuts, so its
+       figure is slightly high.
    * - Antenna step run time
      - The plan gives the antenna step 6 minutes at full size. It took 259 s
        in the release run (``runs/imgpipe-full-release.md``) and 266 s in

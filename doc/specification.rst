@@ -38,16 +38,30 @@ Normal operation
    worst paths run through its net. A clock net common to an endpoint's
    launch and capture paths costs nothing, except the one where the two
    paths part for different sinks, which is charged its whole delay change
-   whichever way it moves. A second cut halves the via's cut resistance and
-   adds no capacitance, because the sign-off extractor (OpenRCX) gives a via
-   master's metal none. So a second cut speeds its net, which helps setup on
-   data and launch nets and is charged to hold there, and to setup on the
-   capture side.
+   whichever way it moves. A second cut halves the via's cut resistance, and
+   its enclosure metal that lies off the net's wires is charged as
+   capacitance by its area. The sign-off extractor (OpenRCX) gives a via
+   master's metal no capacitance, but that metal is on the wafer, and the
+   guard times it (step 6). A cut whose enclosures lie on the wires speeds
+   its net, which helps setup on data and launch nets and is charged to hold
+   there, and to setup on the capture side.
 5. Fill. Every layer that the density deck measures and R0 leaves short is
    filled to its target.
-6. Timing guard. The edited block is extracted and timed in the four views and
-   edits are undone, in the order given by their summed cost, until the guard
-   bars hold or three rounds or the time limit have passed. An edit step
+6. Timing guard. The edited block is extracted and timed in the four views,
+   once as extracted and once in a copy that holds all the wafer's metal:
+   fill as grounded metal, and the enclosure metal of every via that lies off
+   its net's wires drawn as wiring of that net. R0 is timed the same two
+   ways, and the guard's bars must hold in both. The first two rounds undo
+   edits in the order given by their summed cost. The third round, or an
+   earlier one in which the cost model finds nothing to undo, takes the
+   failing endpoints' worst timed paths and undoes only the edits on them
+   whose removal moves the failing check the right way. For hold these are
+   second cuts on data and launch nets and metal on capture clock branches,
+   never fill on a data path. For setup they are fill and enclosure metal on
+   data and launch nets and second cuts on capture clock branches. Windows
+   that lose fill in any round are filled again, away from the nets that
+   lost fill and from the failing paths, before the next timing. The block
+   is timed once more after the last round. An edit step
    reached after the time limit is skipped, but the guard always runs, so no
    edit is written untimed.
 7. Write. The final change list is replayed on a fresh copy of R0, and that
@@ -267,7 +281,9 @@ from the SPEF given (R0) or from OpenRCX with the corner's rules and RC
      - ``[pin, setup_slack_ns, hold_slack_ns, paths]`` for every endpoint
        within the band. ``paths`` holds, for ``setup`` and ``hold``, the data,
        launch and capture nets of the endpoint's five worst paths and each
-       net's ``gap`` (its lead over the worst path)
+       net's ``gap`` (its lead over the worst path), and ``worst``, the nets
+       of the single worst path in order with their roles (``launch``,
+       ``data``, ``capture``), which the guard's worst-path round reads
 
 Kit rule file
 =============
@@ -419,6 +435,9 @@ A crash or a time-out inside a step stops the run with exit status 1 and
 writes no layout. The work folder and its logs stay in the output folder for
 diagnosis. A run whose guard ends with a view still over its bar writes its
 outputs, sets the report's status to ``timing over`` and exits with status 3.
+A run whose timing passes but whose guard could not fill again every density
+window that lost fill writes its outputs, sets the status to ``density over``
+and exits with status 4.
 
 Bars
 ====

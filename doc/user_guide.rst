@@ -53,9 +53,11 @@ How a block is finished
        are narrowed, cheapest first, where a window needs the area.
    * - Timing guard
      - The edited block is extracted with OpenRCX and timed, once as
-       extracted and once with fill as grounded metal. Second cuts and fill
-       are undone, costliest first, until both timings pass the guard's
-       bars, in at most three rounds.
+       extracted and once with all the wafer's metal (fill as grounded
+       metal, and the enclosure metal of vias off their wires as net
+       metal). Second cuts and fill are undone, costliest first, and in the
+       last round by the failing endpoints' worst paths, until both timings
+       pass the guard's bars, in at most three rounds.
    * - Write
      - The final change list is replayed on a fresh copy of R0, which is
        written out as ``6_final.odb``, ``6_final.def`` and ``6_final.gds``.
@@ -278,9 +280,9 @@ The whole ``[edit]`` table may be left out.
 
 Each group of competing vias is solved with one solver worker and a
 deterministic limit, so the change list does not depend on ``workers``.
-Note that ``workers`` does not bound the rest of the run. The timing runs up
-to eight ``openroad`` processes at once (one per view, as extracted and with
-fill grounded), and the antenna router uses eight threads. Pin the run to
+Note that ``workers`` bounds the timing processes (one per view, as
+extracted and with all metal) and the antenna router's threads, and not the
+rest of the run. Pin the run to
 cores with ``taskset`` where the machine is shared.
 
 Leave ``guard`` out only for experiments. Without it the second cuts and the
@@ -470,8 +472,8 @@ Outputs
      - The snapshot of R0 that the steps read
    * - ``timing/``
      - One JSON file a view: ``reference/`` (R0 on its SPEF), ``r0/`` (R0
-       on the tool's extraction), and ``roundN/`` and ``roundN-fill/`` for
-       each guard round
+       on the tool's extraction), ``r0-metal/`` (R0 with all the wafer's
+       metal), and ``roundN/`` and ``roundN-metal/`` for each guard round
    * - ``logs/``
      - Numbered logs of the export, replay and GDS-writing processes. The
        logs of the timing, extraction and routing processes stay in a
@@ -948,8 +950,16 @@ Timing
      - For each view, ``reference``, ``baseline`` (R0 on the tool's own
        extraction, against which the guard judges) and ``final``
    * - ``rounds``
-     - Each guard round: the views as extracted and with fill grounded,
-       the misses, what was undone, and why it stopped
+     - Each guard round: the views as extracted and with all metal, the
+       misses, how the undo was chosen (``undo by``: cost model or worst
+       paths), what was undone, the refill of windows that lost fill, and
+       why it stopped. A worst-path round lists its failing endpoints with
+       the nets of their worst paths and each undone edit with its reason
+   * - ``worst path round``
+     - The round that undid by worst paths, if any
+   * - ``density after refill``
+     - Windows still under their minimum after the last refill; a run that
+       leaves any ends with exit status 4
    * - ``undone``
      - Second cuts and fill taken back, by kind
    * - ``still over``
@@ -959,8 +969,8 @@ Timing
      - Measured TNS change per view, split by the cost model among second
        cuts, stubs and fill
    * - ``fill seen by extractor``
-     - ``no``: OpenRCX ignores fill, which is why the guard also times it as
-       grounded metal
+     - ``no``: OpenRCX ignores fill, which is why the guard also times the
+       all-metal copy
    * - ``cost model fallbacks``
      - Nets whose driver had no Liberty arc, costed as a unit buffer
 
@@ -1090,8 +1100,8 @@ For hold, the spread of a rerun matters. Run the tool once more with
 ``steps = []`` and another output folder. That run passes R0 through
 unchanged, and its sign-off timing against R0's shows how far two timings of
 the same layout differ. Note that sign-off extracts with OpenRCX, which
-leaves fill out, so its timing does not see fill coupling. The guard's
-``grounded fill`` round is the tool's own figure for it.
+leaves fill and via metal out, so its timing does not see them. The guard's
+``all metal`` view is the tool's own figure for both.
 
 Without sign-off
 ----------------

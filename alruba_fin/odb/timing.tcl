@@ -260,6 +260,27 @@ proc path_nets {pins} {
     list $data $clock
 }
 
+# Nets of one path from its clock source on, each once, with its role
+proc ordered_nets {pins clock_role other_role} {
+    global clock_nets
+    set found {}
+    set seen [dict create]
+    foreach pin [lreverse $pins] {
+        set net [$pin net]
+        if {$net eq "NULL"} {
+            if {![$pin is_top_level_port]} continue
+            set name [get_full_name $pin]
+        } else {
+            set name [net_name $net]
+        }
+        if {[dict exists $seen $name]} continue
+        dict set seen $name 1
+        set role [expr {[dict exists $clock_nets $name] ? $clock_role : $other_role}]
+        lappend found [list $name $role]
+    }
+    return $found
+}
+
 # The band reaches from zero, or from the worst slack where that is positive.
 set band [expr {[arg band_fraction] * $period}]
 set limits [dict create]
@@ -291,6 +312,16 @@ foreach {check min_max} {setup max hold min} {
         }
         set entry [dict get $ends $key]
         dict set entry slack [expr {min($slack, [dict get $entry slack])}]
+
+        # The guard's last round undoes edits on the worst path alone
+        if {![dict exists $entry worst] || $slack < [dict get $entry worst_slack]} {
+            set path_order [ordered_nets [[$end path] pins] launch data]
+            if {$target ne "NULL" && $target ne ""} {
+                lappend path_order {*}[ordered_nets [$target pins] capture capture]
+            }
+            dict set entry worst $path_order
+            dict set entry worst_slack $slack
+        }
         foreach role {data launch capture} names [list $data $launch $capture_nets] {
             foreach name $names {
                 if {$name ni [dict get $entry $role]} { dict lappend entry $role $name }
@@ -326,9 +357,12 @@ foreach pin [lsort [dict keys $objects]] {
         dict for {name best} [dict get $entry best] {
             if {$best - $worst > 1e-6} { lappend gaps "[json_string $name]: [format %.6f [expr {$best - $worst}]]" }
         }
+        set worst_nets [lmap pair [dict get $entry worst] {
+            format {[%s, %s]} [json_string [lindex $pair 0]] [json_string [lindex $pair 1]]
+        }]
         lappend paths "[json_string $check]: {\"data\": [json_list [dict get $entry data]],\
  \"launch\": [json_list [dict get $entry launch]], \"capture\": [json_list [dict get $entry capture]],\
- \"gap\": {[join $gaps ", "]}}"
+ \"gap\": {[join $gaps ", "]}, \"worst\": \[[join $worst_nets ", "]\]}"
     }
     lappend end_lines "\[[json_string $pin], $setup, $hold, {[join $paths ", "]}\]"
 }

@@ -155,8 +155,8 @@ def test_setup_critical_l_shaped_via2_is_still_doubled(kit, workdir):
 
 
 def test_l_shaped_via2_at_an_overdrawn_share_is_given_up_for_timing(kit, workdir):
-    """At zero setup slack the cut is a gain, but its endpoint has the view's worst hold slack,
-    which the cut would lower, so it is given up for timing at hold."""
+    """At zero setup slack the stub's enclosure metal outweighs the halved cut resistance on the
+    data net, so the cut is given up for timing at setup."""
     layout, info = cases.l_shaped_via2()
     reference = crowded_views(workdir / "views", info["net"], 0.0)
     result, _ = run_vias(kit, layout, workdir, reference)
@@ -164,7 +164,7 @@ def test_l_shaped_via2_at_an_overdrawn_share_is_given_up_for_timing(kit, workdir
     assert result.report["given_up_for_timing"] == 1
     (entry,) = [item for item in result.report["left_alone"] if item.get("net") == info["net"]]
     assert {reason["rule"] for reason in entry["reasons"].values()} == {"timing"}
-    assert {reason["refused_by"][0]["check"] for reason in entry["reasons"].values()} == {"hold"}
+    assert {reason["refused_by"][0]["check"] for reason in entry["reasons"].values()} == {"setup"}
 
 
 # Two components joined by ADJACENTCUTS

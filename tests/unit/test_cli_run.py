@@ -244,6 +244,23 @@ def test_a_guard_left_over_its_bar_exits_three(inputs, tmp_path, monkeypatch, ca
     assert json.loads((output / "report.json").read_text())["status"] == "timing over"
 
 
+def test_a_window_left_short_by_the_refill_exits_four(inputs, tmp_path, monkeypatch, capsys):
+    folder, database, spef = inputs
+    config = settings_file(tmp_path, database, spef, tmp_path / "out", steps=["guard"])
+    short = [{"layer": "Metal2", "window": [0, 0], "density": 0.21, "minimum": 0.25}]
+
+    def guard(context):
+        return StepResult(records=[], report={"rounds": [], "still_over": [], "density_after_refill": short})
+
+    import alruba_fin.timing as timing
+
+    monkeypatch.setattr(timing, "time_reference", lambda context: "views")
+    monkeypatch.setattr(run, "step_function", lambda step: guard)
+    assert cli.main(["run", str(config)]) == run.DENSITY_OVER == 4
+    assert "1 density windows are under their minimum" in capsys.readouterr().out
+    assert json.loads((tmp_path / "out" / "report.json").read_text())["status"] == "density over"
+
+
 def test_command_line_faults_give_one_line(capsys):
     assert cli.main(["replay", "a.jsonl", "b.odb"]) == 2
     assert cli.main(["launch"]) == 2

@@ -34,11 +34,13 @@ def test_second_cut_along_the_upper_wire_is_a_stub_below(monkeypatch):
     edit, = timing.record_edits([record], snapshot())
     assert edit.kind == "stub"
     assert edit.ohms == {"a": pytest.approx(-10.0)}
-    assert edit.caps["a"] == pytest.approx(0.41 * timing.WIRE_CAP_FF_PER_UM["Metal2"], rel=0.05)
+    # 0.41 x 0.2 um of Metal2 off the wire, at the all-metal view's charge per area
+    assert edit.caps["a"] == pytest.approx(0.41 * 0.2 * timing.ENCLOSURE_CAP_FF_PER_UM2["Metal2"], rel=0.05)
 
 
-def test_stub_of_a_second_cut_is_charged_as_the_extractor_sees_it():
-    """OpenRCX gives via metal no capacitance, so the stub is charged only its lower resistance."""
+def test_stub_of_a_second_cut_is_free_where_the_guard_cannot_see_via_metal(monkeypatch):
+    """Without the all-metal view the stub is charged only its lower resistance."""
+    monkeypatch.setattr(timing, "VIA_METAL_EXTRACTED", False)
     record = via_record([["Via2", 315, -95, 505, 95], ["Metal2", -100, -100, 510, 100],
                          ["Metal3", -100, -100, 510, 100]])
     edit, = timing.record_edits([record], snapshot())

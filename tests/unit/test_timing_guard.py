@@ -83,15 +83,23 @@ def test_hold_miss_never_strips_fill_from_the_data_path():
     assert (0, 1) not in [edit.key for edit in undo]
 
 
-def test_second_cut_stubs_are_charged_for_resistance_only():
-    """Extraction sees no enclosure capacitance, so a data-path stub never pays for a setup miss."""
+def stub_on_a_setup_miss():
     paths = {"setup": path(["a"], ["clk"], ["clk"])}
     base = make_view([("r/D", 0.0, 0.2, paths)], period=1.0)
     now = make_view([("r/D", -0.02, 0.2, paths)], period=1.0)
     baseline, current = timing.TimingViews({"func-slow": base}), timing.TimingViews({"func-slow": now})
     edits = [timing.Edit("stub", 0, None, {"a": 8.0}, {"a": -10.0})]
-    undo, _ = timing.plan_undo(timing.view_misses(baseline, current), baseline, current, edits, FlatModel())
-    assert undo == []
+    return timing.plan_undo(timing.view_misses(baseline, current), baseline, current, edits, FlatModel())[0]
+
+
+def test_second_cut_stubs_are_charged_for_resistance_only_without_the_metal_view(monkeypatch):
+    """Without the all-metal view a stub's enclosure capacitance is not timed, so it never pays for a setup miss."""
+    monkeypatch.setattr(timing, "VIA_METAL_EXTRACTED", False)
+    assert stub_on_a_setup_miss() == []
+
+
+def test_a_data_path_stub_pays_for_a_setup_miss_in_the_metal_view():
+    assert [edit.key for edit in stub_on_a_setup_miss()] == [(0, None)]
 
 
 def near_zero_case(count=300, seed=3):
@@ -218,7 +226,7 @@ def test_guard_undoes_fill_until_the_view_passes(tmp_path, monkeypatch):
     assert not rounds[-1]["misses"]
     assert result.report["still_over"] == []
     assert 50 < len(result.records[0]["rects"]) < 150
-    assert ("round1-fill", "grounded") in timed
+    assert ("round1-metal", "metal") in timed
     assert result.report["tns_change_by_kind"]["func-slow"]["measured_ns"] > -0.07
 
 

@@ -148,10 +148,11 @@ def test_cost_model_delay_of_added_capacitance_and_resistance(tmp_path):
     assert model.delay("n", 1.0)["slow"] == pytest.approx(expected)
     assert model.delay("n", 0.0, -10.0)["slow"] == pytest.approx(-0.01 * 0.005 / 2 * 1.05)
     assert model.diode_delay("n", "inv", "A")["slow"] == pytest.approx(2 * expected)
-    # the extractor sees the second cut's lower resistance and none of its metal
+    # a second cut on the wire only halves the via resistance, and its stub metal is charged
+    assert model.second_cut_delay("n")["slow"] == pytest.approx(model.delay("n", 0.0, -10.0)["slow"])
+    assert model.second_cut_delay("n")["slow"] < 0
     assert model.second_cut_delay("n", {"Metal2": 0.41})["slow"] == pytest.approx(
-        model.delay("n", 0.0, -10.0)["slow"])
-    assert model.second_cut_delay("n", {"Metal2": 0.41})["slow"] < 0
+        model.delay("n", 0.41 * 0.169, -10.0)["slow"])
     assert model.jumper_delay("n", {"Metal3": 2.0}, {"Metal2": 2.0})["slow"] == pytest.approx(
         model.delay("n", 2.0 * (0.183 - 0.169), 40.0)["slow"])
     assert model.fallbacks == 0

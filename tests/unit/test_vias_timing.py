@@ -48,7 +48,8 @@ def choose(kit, view):
     return choice.run()
 
 
-def test_second_cut_on_a_failing_setup_path_is_taken(kit):
+def test_second_cut_on_a_failing_setup_path_is_taken(kit, monkeypatch):
+    monkeypatch.setattr(timing, "VIA_METAL_EXTRACTED", False)
     view = failing_view(hold_of_a=0.2)
     choice = choose(kit, view)
     report = choice.report()
@@ -56,7 +57,8 @@ def test_second_cut_on_a_failing_setup_path_is_taken(kit):
     assert report["given_up_for_timing"] == 0
 
 
-def test_the_same_cut_is_refused_where_it_breaks_the_hold_bar(kit):
+def test_the_same_cut_is_refused_where_it_breaks_the_hold_bar(kit, monkeypatch):
+    monkeypatch.setattr(timing, "VIA_METAL_EXTRACTED", False)
     # r0/D now has the view's worst hold slack, so it may lose none of it
     view = failing_view(hold_of_a=0.01)
     choice = choose(kit, view)
@@ -72,7 +74,7 @@ def test_the_same_cut_is_refused_where_it_breaks_the_hold_bar(kit):
 
 
 def test_cut_metal_charged_as_wire_would_refuse_it(kit, monkeypatch):
-    """The model before the extractor's view: the stub's capacitance overdraws the failing endpoint's share."""
+    """The stub's enclosure metal, which the all-metal view sees, overdraws the failing endpoint's share."""
     monkeypatch.setattr(timing, "VIA_METAL_EXTRACTED", True)
     view = failing_view(hold_of_a=0.2)
     choice = choose(kit, view)
