@@ -22,10 +22,12 @@ test-fast:
 test-openroad: dev-block
 	$(PYTHON) -m pytest -q -p no:cacheprovider -m "needs_openroad" tests/unit tests/spec
 
-# Smoke bench of the test block, through signoff's own Verilator run
+# Smoke benches of the test blocks, through signoff's own Verilator run
 bench:
 	signoff run signoff/imgpipe_reduced.toml --only design,bench --out build/signoff-bench-reduced
 	signoff run signoff/imgpipe.toml --only design,bench --out build/signoff-bench-full
+	signoff run signoff/entropy_reduced.toml --only design,bench --out build/signoff-bench-entropy-reduced
+	signoff run signoff/entropy.toml --only design,bench --out build/signoff-bench-entropy-full
 
 dev-block:
 	bash tests/cases/dev_gcd/build.sh
@@ -50,6 +52,26 @@ imgpipe-full-judge:
 antenna-block:
 	bash tests/antenna_block.sh
 
-# Full size, outside CI
-full: imgpipe-full-figures imgpipe-full-fin
+# entropy, the second test block
+.PHONY: entropy-reduced-fin entropy-full-fin entropy-reduced-judge entropy-full-judge
+entropy-reduced-fin: entropy-reduced
+	bash tests/finish_block.sh entropy-reduced
+
+entropy-full-fin: entropy-full
+	bash tests/finish_block.sh entropy-full
+
+entropy-reduced-judge:
+	bash tests/judge_block.sh entropy-reduced
+
+entropy-full-judge:
+	bash tests/judge_block.sh entropy-full
+
+# Full size, outside CI: each block built, finished and judged
+.PHONY: full-imgpipe full-entropy
+full: full-imgpipe full-entropy
+
+full-imgpipe: imgpipe-full-figures imgpipe-full-fin
 	$(MAKE) imgpipe-full-judge
+
+full-entropy: entropy-full-figures entropy-full-fin
+	$(MAKE) entropy-full-judge

@@ -22,3 +22,20 @@ imgpipe-reduced-figures: imgpipe-reduced
 imgpipe-antenna:
 	$(STAGE_RUNNER) --config flow/imgpipe_antenna/config.mk --build build/imgpipe-antenna --name imgpipe-antenna \
 		--stages platform,synth,floorplan,place,cts,r0
+
+# entropy: no macro, dense logic; routed by the same flow
+.PHONY: entropy-full entropy-reduced entropy-full-figures entropy-reduced-figures
+ENTROPY_CORES ?= 8
+
+entropy-full:
+	$(STAGE_RUNNER) --config flow/entropy/config.mk --build build/entropy-full --name entropy-full \
+		--cores $(ENTROPY_CORES) --variant-cores 4
+
+entropy-reduced:
+	$(STAGE_RUNNER) --config flow/entropy_reduced/config.mk --build build/entropy-reduced --name entropy-reduced
+
+entropy-full-figures: entropy-full
+	$(FIGURES) entropy-full signoff/entropy.toml --top entropy --strict
+
+entropy-reduced-figures: entropy-reduced
+	$(FIGURES) entropy-reduced signoff/entropy_reduced.toml --top entropy_reduced

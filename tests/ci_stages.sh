@@ -1,10 +1,11 @@
 #!/usr/bin/env bash
-# CI stages in four lanes that run side by side, each stage timed; a lane stops at its first
+# CI stages in five lanes that run side by side, each stage timed; a lane stops at its first
 # failure, and CI fails if any lane failed.
 #   block:   the reduced block through the stock flow, alruba-fin, and the judges
 #   tests:   tests without OpenROAD, the smoke bench of both sizes, the planted faults
 #   dev:     the development block, then the tests that need OpenROAD
 #   antenna: the antenna test block from the stock flow's R0 to its judged antenna repair
+#   entropy: the reduced entropy block through the stock flow, alruba-fin, and the judges
 set -uo pipefail
 cd "$(dirname "$0")/.."
 make_="make --no-print-directory"
@@ -42,16 +43,22 @@ lane_antenna() {
     stage antenna "antenna block, end to end" $make_ antenna-block
 }
 
+lane_entropy() {
+    stage entropy "reduced entropy, stock flow" $make_ entropy-reduced &&
+    stage entropy "reduced entropy, alruba-fin" $make_ entropy-reduced-fin &&
+    stage entropy "reduced entropy, judges" $make_ entropy-reduced-judge
+}
+
 start=$SECONDS
 declare -A pids
-for lane in block tests dev antenna; do
+for lane in block entropy tests dev antenna; do
     printf '=== %s  lane %s started, log %s/%s.log\n' "$(date -u +%H:%M:%S)" "$lane" "$logs" "$lane"
     "lane_$lane" > "$logs/$lane.log" 2>&1 &
     pids[$lane]=$!
 done
 
 failed=()
-for lane in block tests dev antenna; do
+for lane in block entropy tests dev antenna; do
     if wait "${pids[$lane]}"; then
         printf '=== %s  lane %s passed\n' "$(date -u +%H:%M:%S)" "$lane"
     else
@@ -68,10 +75,14 @@ if [ -f build/imgpipe-reduced/bars.txt ]; then
     printf '\n=== bars of the reduced block\n'
     cat build/imgpipe-reduced/bars.txt
 fi
+if [ -f build/entropy-reduced/bars.txt ]; then
+    printf '\n=== bars of the reduced entropy block\n'
+    cat build/entropy-reduced/bars.txt
+fi
 if [ -f build/imgpipe-antenna/antennas.txt ]; then
     printf '\n=== antennas of the antenna block\n'
     cat build/imgpipe-antenna/antennas.txt
 fi
 printf '\n=== stage times (lanes run side by side; %d s in all)\n' $((SECONDS - start))
-cat "$logs"/block.times "$logs"/tests.times "$logs"/dev.times "$logs"/antenna.times 2>/dev/null
+cat "$logs"/block.times "$logs"/entropy.times "$logs"/tests.times "$logs"/dev.times "$logs"/antenna.times 2>/dev/null
 [ ${#failed[@]} -eq 0 ]
