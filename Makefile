@@ -20,7 +20,7 @@ test-fast:
 	$(PYTHON) -m pytest -q -p no:cacheprovider -m "not needs_openroad" tests/unit tests/spec tests/faults flow/test_flow.py flow/test_grounded_fill.py
 
 test-openroad: dev-block
-	$(PYTHON) -m pytest -q -p no:cacheprovider -m "needs_openroad" tests/unit tests/spec
+	$(PYTHON) -m pytest -q -p no:cacheprovider -m "needs_openroad" tests/unit tests/spec flow/test_grounded_fill.py
 
 # Smoke benches of the test blocks, through signoff's own Verilator run
 bench:

@@ -1,8 +1,10 @@
-"""The grounded-fill judge on bad inputs, its fill layers, and its independence from the tool."""
+"""The all-metal judge on bad inputs, its fill layers, its via metal on a tiny block, and its independence."""
 
 import ast
 import json
 import os
+import re
+import shutil
 import subprocess
 import sys
 from pathlib import Path
@@ -13,7 +15,7 @@ FLOW_DIR = Path(__file__).resolve().parent
 MEASURE = FLOW_DIR / "measure"
 PYTHON_EXE = os.environ.get("PYTHON_EXE", sys.executable)
 SETTINGS = FLOW_DIR.parent / "tests" / "cases" / "imgpipe-reduced.toml"
-JUDGE_FILES = ("grounded_fill.py", "fill_to_wiring.py")
+JUDGE_FILES = ("metal_view.py", "fill_to_wiring.py", "via_metal.py", "via_stretch.py")
 METAL_FILL = {"Metal1": [8, 22], "Metal2": [10, 22], "Metal3": [30, 22], "Metal4": [50, 22],
               "Metal5": [67, 22], "TopMetal1": [126, 22], "TopMetal2": [134, 22]}
 
@@ -23,7 +25,7 @@ def run(command, **options):
 
 
 def judge(build, **environment):
-    return run([sys.executable, MEASURE / "grounded_fill.py", build, SETTINGS, "fin"],
+    return run([sys.executable, MEASURE / "metal_view.py", build, SETTINGS, "fin"],
                env=dict(os.environ, **environment))
 
 
@@ -40,24 +42,24 @@ def stage_files(build, names=("6_final.odb", "6_final.gds")):
 
 
 # Refused inputs
-def test_grounded_fill_refuses_a_missing_database(tmp_path):
+def test_metal_view_refuses_a_missing_database(tmp_path):
     result = judge(tmp_path)
     assert result.returncode != 0 and "6_final.odb is missing" in result.stderr, result.stderr
 
 
-def test_grounded_fill_refuses_a_missing_gds(tmp_path):
+def test_metal_view_refuses_a_missing_gds(tmp_path):
     stage_files(tmp_path, ["6_final.odb"])
     result = judge(tmp_path)
     assert result.returncode != 0 and "6_final.gds is missing" in result.stderr, result.stderr
 
 
-def test_grounded_fill_refuses_a_stage_without_signoff_sessions(tmp_path):
+def test_metal_view_refuses_a_stage_without_signoff_sessions(tmp_path):
     stage_files(tmp_path)
     result = judge(tmp_path)
     assert result.returncode != 0 and "no signoff timing session" in result.stderr, result.stderr
 
 
-def test_grounded_fill_refuses_a_session_with_a_missing_file(tmp_path):
+def test_metal_view_refuses_a_session_with_a_missing_file(tmp_path):
     stage_files(tmp_path)
     session = tmp_path / "signoff" / "fin-layout" / "timing" / "func" / "slow_1p08V_125C" / "sta.tcl"
     session.parent.mkdir(parents=True)
@@ -71,10 +73,10 @@ def test_grounded_fill_refuses_a_session_with_a_missing_file(tmp_path):
     assert result.returncode != 0 and "gone.sdc, which is missing" in result.stderr, result.stderr
 
 
-def test_grounded_fill_refuses_an_unreadable_settings_file(tmp_path):
+def test_metal_view_refuses_an_unreadable_settings_file(tmp_path):
     bad = tmp_path / "bad.toml"
     bad.write_text("[block\n")
-    result = run([sys.executable, MEASURE / "grounded_fill.py", tmp_path, bad, "fin"])
+    result = run([sys.executable, MEASURE / "metal_view.py", tmp_path, bad, "fin"])
     assert result.returncode != 0 and "bad.toml is no TOML file" in result.stderr, result.stderr
 
 
@@ -90,10 +92,10 @@ def test_fill_to_wiring_refuses_a_missing_gds(tmp_path):
 
 def test_a_spef_net_missing_from_the_database_is_caught():
     script = (f"import sys; sys.path.insert(0, {str(MEASURE)!r})\n"
-              "import grounded_fill\n"
+              "import metal_view\n"
               "log = '[WARNING STA-1650] /w/slow.spef line 9821, net bogus not found.\\nsetup_wns 0.29\\n'\n"
-              "print(len(grounded_fill.spef_warnings(log, '/w/slow.spef')),"
-              " len(grounded_fill.spef_warnings(log, '/w/fast.spef')))\n")
+              "print(len(metal_view.spef_warnings(log, '/w/slow.spef')),"
+              " len(metal_view.spef_warnings(log, '/w/fast.spef')))\n")
     result = run([sys.executable, "-c", script])
     assert result.returncode == 0 and result.stdout.split() == ["1", "0"], result.stderr
 
@@ -164,7 +166,129 @@ def test_judge_runs_with_the_tool_unimportable(tmp_path):
     result = judge(tmp_path, PYTHONPATH=str(poisoned.parent))
     assert "6_final.odb is missing" in result.stderr, result.stderr
     script = (f"import sys; sys.path[:0] = [{str(poisoned.parent)!r}, {str(MEASURE)!r}]\n"
-              "import fill_to_wiring, grounded_fill\n"
+              "import fill_to_wiring, metal_view\n"
               "print(sorted(name for name in sys.modules if name.startswith('alruba_fin')))\n")
     result = run([PYTHON_EXE, "-c", script])
     assert result.returncode == 0 and result.stdout.strip() == "[]", result.stderr
+
+
+# Dangling metal
+def floating_of(tmp_path, text):
+    spef = tmp_path / "net.spef"
+    spef.write_text(text)
+    script = (f"import sys; sys.path.insert(0, {str(MEASURE)!r})\n"
+              f"import metal_view\nprint(*metal_view.floating({str(spef)!r}))\n")
+    result = run([sys.executable, "-c", script])
+    assert result.returncode == 0, result.stderr
+    lost, total, nodes = result.stdout.split()
+    return float(lost), float(total), int(nodes)
+
+
+SPEF_NET = """*D_NET *7 0.0031
+*CONN
+*I *1:Y O *D inv
+*I *2:A I *D inv
+*CAP
+1 *1:Y 0.001
+2 *7:3 0.001
+3 *7:5 0.0005
+4 *7:9 0.0005
+5 *7:3 *8:2 0.0002
+*RES
+1 *1:Y *7:3 1.5
+2 *7:3 *2:A 1.0
+3 *7:3 *7:5 0.1
+{extra}*END
+"""
+
+
+def test_metal_off_its_net_tree_is_counted(tmp_path):
+    assert floating_of(tmp_path, SPEF_NET.format(extra="")) == pytest.approx((0.0005, 0.003, 1))
+    assert floating_of(tmp_path, SPEF_NET.format(extra="4 *7:5 *7:9 0.1\n")) == pytest.approx((0.0, 0.003, 0))
+
+
+# Via metal on the tiny block
+ENCLOSURES = """
+import json, sys
+sys.path.insert(0, sys.argv[1])
+import klayout.db as kdb
+import odb
+import via_metal
+
+source, folder = sys.argv[2:4]
+for case in ("stub", "half", "wire"):
+    database = odb.dbDatabase.create()
+    odb.read_db(database, source)
+    block = database.getChip().getBlock()
+    net = block.findNet("joined")
+    _, layer, enclosure = next(item for item in via_metal.net_metal(net)[1]
+                               if item[0] == "via" and item[1].getName() == "Metal2")
+    centre = enclosure.center()
+    half = 50 if case == "half" else 100
+    stub = kdb.Box(centre.x, centre.y - half, centre.x + 2000, centre.y + half)
+    encoder = odb.dbWireEncoder()
+    encoder.append(net.getWire())
+    if case == "wire":
+        encoder.newPath(layer, "ROUTED")
+        encoder.addPoint(stub.left, centre.y, 0)
+        encoder.addPoint(stub.right, centre.y, 0)
+    else:
+        via_metal.draw(encoder, layer, stub, stub.area(), "start")
+    encoder.end()
+    odb.write_db(database, f"{folder}/{case}.odb")
+"""
+
+EXTRACT = """
+read_db $::env(ODB)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RULES)
+write_spef $::env(SPEF)
+"""
+
+
+def openroad(*arguments, **environment):
+    if shutil.which("openroad") is None:
+        pytest.fail("openroad is not on PATH")
+    done = subprocess.run(["openroad", *map(str, arguments)], capture_output=True, text=True, timeout=300,
+                          env=dict(os.environ, **environment))
+    assert done.returncode == 0, done.stdout + done.stderr
+    return done.stdout
+
+
+def joined_capacitance(spef):
+    text = spef.read_text()
+    index = re.search(r"^(\*\d+) joined$", text, re.M).group(1)
+    return float(re.search(rf"^\*D_NET {re.escape(index)} (\S+)$", text, re.M).group(1))
+
+
+@pytest.mark.needs_openroad
+def test_via_metal_joins_its_net_and_charges_like_wire(tmp_path):
+    """A drawn rectangle costs what a plain wire of its area costs, and every piece hangs on its net."""
+    tiny = tmp_path / "tiny.odb"
+    openroad("-python", "-exit", "-no_init", "-no_splash", FLOW_DIR.parent / "tests" / "cases" / "tiny_block.py",
+             kit() / "lef" / "sg13g2_tech.lef", kit() / "lef" / "sg13g2_stdcell.lef", tiny)
+    script = tmp_path / "enclosures.py"
+    script.write_text(ENCLOSURES)
+    openroad("-python", "-exit", "-no_init", "-no_splash", script, MEASURE, tiny, tmp_path)
+    counts = tmp_path / "counts.json"
+    printed = openroad("-python", "-exit", "-no_init", "-no_splash", MEASURE / "via_metal.py", tiny,
+                       tmp_path / "metal.odb", counts)
+    assert "via metal nets" in printed
+    assert json.loads(counts.read_text()).get("via Metal2", 0) > 0
+
+    extraction = tmp_path / "extract.tcl"
+    extraction.write_text(EXTRACT)
+    capacitance = {}
+    for case, database in (("bare", tiny), ("stub", tmp_path / "stub.odb"), ("half", tmp_path / "half.odb"),
+                           ("wire", tmp_path / "wire.odb"), ("metal", tmp_path / "metal.odb")):
+        spef = tmp_path / f"{case}.spef"
+        openroad("-no_init", "-exit", extraction, ODB=str(database), SPEF=str(spef),
+                 RULES=str(kit() / "IHP_rcx_patterns.rules"))
+        capacitance[case] = joined_capacitance(spef)
+    assert capacitance["stub"] > capacitance["bare"]
+    assert capacitance["stub"] == pytest.approx(capacitance["wire"], rel=1e-3)
+    # half the area, about half the charge
+    added = {case: capacitance[case] - capacitance["bare"] for case in ("stub", "half")}
+    assert added["half"] == pytest.approx(added["stub"] / 2, rel=0.2)
+    assert capacitance["metal"] > capacitance["bare"]
+    assert floating_of(tmp_path, (tmp_path / "metal.spef").read_text())[2] == 0

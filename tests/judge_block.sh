@@ -6,10 +6,13 @@ root="$(cd "$(dirname "$0")/.." && pwd)"
 cd "$root"
 build="build/$block"
 case "$block" in
-    imgpipe-full) config=signoff/imgpipe.toml; top=imgpipe; strict=--strict; bars=; planted= ;;
-    # CI's block: a missed bar fails the judge, and so does a planted fill short that gets through
+    imgpipe-full) config=signoff/imgpipe.toml; top=imgpipe; strict=--strict; bars=; planted=; stretched= ;;
+    # CI's block: a missed bar fails the judge, and so does a planted fill short or via patch that gets through
     imgpipe-reduced) config=signoff/imgpipe_reduced.toml; top=imgpipe_reduced; strict=; bars=--fail-on-miss
-        planted="one:routing two:lvs" ;;
+        planted="one:routing two:lvs"; stretched=fault-via-stretch ;;
+    entropy-full) config=signoff/entropy.toml; top=entropy; strict=--strict; bars=; planted=; stretched= ;;
+    entropy-reduced) config=signoff/entropy_reduced.toml; top=entropy_reduced; strict=; bars=--fail-on-miss
+        planted=; stretched= ;;
     *) echo "judge_block: no signoff configuration for $block"; exit 1 ;;
 esac
 cores="${JUDGE_CORES:-4}"
@@ -98,8 +101,37 @@ for case, check in planted:
     print(f"judge_block: planted fill tile ({case}) caught by {check}: {shorts[0]}")
 PY
 
-# timing with fill as grounded metal, which signoff's extraction leaves out, in signoff's own sessions
+# Long router patches on the worst setup path of the finished block. Signoff's extraction drops
+# router patches, so only the all-metal view can see them, and it must miss a setup row.
 stages="r0 fin"
-$python flow/measure/grounded_fill.py "$build" "tests/cases/$block.toml" $stages
+if [ -n "$stretched" ]; then
+    rm -rf "${build:?}/$stretched"
+    openroad -python -exit -no_init -no_splash flow/measure/via_stretch.py "$build/fin" "$build/$stretched" \
+        "$build/signoff/fin-layout/timing/func/slow_1p08V_125C/setup.rpt" > "$build/measure/$stretched.log" 2>&1 ||
+        { echo "judge_block: planting via patches failed, see $build/measure/$stretched.log"; exit 1; }
+    # same netlist and sessions as the finished block
+    ln -sfn fin-layout "$build/signoff/$stretched-layout"
+    stages="$stages $stretched"
+fi
+
+# timing with all the metal that signoff's extraction leaves out, in signoff's own sessions
+$python flow/measure/metal_view.py "$build" "tests/cases/$block.toml" $stages
+
+if [ -n "$stretched" ]; then
+    $python - "$build" "$stretched" <<'PY'
+import json, pathlib, sys
+build, stage = pathlib.Path(sys.argv[1]), sys.argv[2]
+sys.path.insert(0, "flow/scripts")
+from bars import metal_rows
+figures = {name: json.loads((build / f"figures-{name}.json").read_text()) for name in ("r0", "noedit")}
+# a row that the finished block itself misses proves nothing about the patches
+finished = {row["bar"]: row["met"] for row in metal_rows(build, figures["r0"], figures["noedit"], "fin")}
+missed = [row for row in metal_rows(build, figures["r0"], figures["noedit"], stage)
+          if row["bar"].startswith("setup") and not row["met"] and finished[row["bar"]]]
+if not missed:
+    sys.exit(f"judge_block: the all-metal view let the planted via patches ({stage}) through")
+print(f"judge_block: planted via patches caught by {missed[0]['bar']}: {missed[0]['figure']}")
+PY
+fi
 
 $python flow/scripts/bars.py "$block" $bars | tee "$build/bars.txt"

@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
-"""Parasitics of a finished block with the metal fill of its GDS as grounded wiring.
+"""Parasitics of a routed stage with all its metal: GDS fill as grounded wiring, via and patch metal on its nets.
 
-usage: fill_to_wiring.py STAGE_FOLDER SIGNOFF_LAYOUT_FOLDER WORK_FOLDER
-writes WORK_FOLDER/CORNER.spef for each corner of signoff's parasitics
+usage: fill_to_wiring.py [--bare] STAGE_FOLDER SIGNOFF_LAYOUT_FOLDER WORK_FOLDER
+writes WORK_FOLDER/CORNER.spef for each corner of signoff's parasitics; --bare adds no metal
 """
 
 import filecmp
@@ -126,8 +126,23 @@ def corner_spefs(raw, layout, work):
     return written
 
 
-def extract(stage, layout, work):
-    """Grounded-fill SPEF of a finished stage at each of signoff's corners, and the fill of the GDS and database."""
+def via_metal(database, work):
+    """A copy of the database with its via and patch metal drawn as wiring, and the counts of that metal."""
+    target, listing = work / "via_metal.odb", work / "via_metal.json"
+    target.unlink(missing_ok=True)
+    done = subprocess.run(["openroad", "-python", "-exit", "-no_init", "-no_splash", str(MEASURE / "via_metal.py"),
+                           str(database), str(target), str(listing)], capture_output=True, text=True, timeout=3600)
+    (work / "via_metal.log").write_text(done.stdout + done.stderr)
+    if done.returncode or not target.is_file() or not listing.is_file():
+        raise Failed(f"via metal of {database} failed (exit {done.returncode}), see {work / 'via_metal.log'}")
+    counts = json.loads(listing.read_text())
+    if not counts.get("nets"):
+        raise Failed(f"{database}: no net received via metal, see {work / 'via_metal.log'}")
+    return target, counts
+
+
+def extract(stage, layout, work, bare=False):
+    """SPEF of a stage at each of signoff's corners, with the fill of its GDS and its via metal unless bare."""
     stage, layout, work = Path(stage), Path(layout), Path(work)
     database = stage / "6_final.odb"
     if not database.is_file():
@@ -138,13 +153,14 @@ def extract(stage, layout, work):
     if not rules.is_file() or not filecmp.cmp(rules, kit_rules, shallow=False):
         raise Failed(f"signoff extracts with {rules}, which is not the kit's {kit_rules}")
 
-    fill = metal_fill(gds, fill_layers(kit_file("sg13g2.lyp")))
+    fill = {} if bare else metal_fill(gds, fill_layers(kit_file("sg13g2.lyp")))
     work.mkdir(parents=True, exist_ok=True)
     listing = work / "fill.txt"
     write_fill(listing, fill)
+    wired, vias = (database, {}) if bare else via_metal(database, work)
     raw = work / "grounded.spef"
     raw.unlink(missing_ok=True)
-    environment = dict(os.environ, ODB=str(database), FILL=str(listing), RULES=str(kit_rules),
+    environment = dict(os.environ, ODB=str(wired), FILL=str(listing), RULES=str(kit_rules),
                        CUTS=" ".join(f"{layer} {ohms}" for layer, ohms in cuts.items()), SPEF=str(raw))
     done = subprocess.run(["openroad", "-no_init", "-exit", str(MEASURE / "fill_to_wiring.tcl")],
                           env=environment, capture_output=True, text=True, timeout=3600)
@@ -153,33 +169,40 @@ def extract(stage, layout, work):
     placed = {layer: int(count) for layer, count in re.findall(r"^grounded fill (\S+) (\d+)$", log, re.M)}
     wanted = {layer: len(rects) for layer, rects in fill.items()}
     if done.returncode or not raw.is_file():
-        raise Failed(f"extraction of {database} failed (exit {done.returncode}), see {work / 'fill_to_wiring.log'}")
+        raise Failed(f"extraction of {wired} failed (exit {done.returncode}), see {work / 'fill_to_wiring.log'}")
     if placed != wanted:
         raise Failed(f"{database}: {placed} fill shapes became wiring, the GDS holds {wanted}")
     spefs = corner_spefs(raw, layout, work)
     raw.unlink()
+    if not bare:
+        wired.unlink()
     held = {layer: int(count) for layer, count in re.findall(r"^database fill (\S+) (\d+)$", log, re.M)}
     (work / "fill.json").write_text(json.dumps({"gds": wanted, "database": held}, indent=1, sort_keys=True) + "\n")
-    return spefs, wanted, held
+    return spefs, wanted, held, vias
 
 
-def main():
-    if len(sys.argv) != 4:
+def main(argv):
+    bare = argv[:1] == ["--bare"]
+    arguments = argv[1:] if bare else argv
+    if len(arguments) != 3:
         print(__doc__, file=sys.stderr)
         return 2
     try:
-        spefs, fill, held = extract(*sys.argv[1:])
+        spefs, fill, held, vias = extract(*arguments, bare=bare)
     except (Failed, OSError, subprocess.TimeoutExpired) as error:
         print(f"fill_to_wiring: {error}", file=sys.stderr)
         return 1
     print(f"fill as grounded wiring: {sum(fill.values())} shapes {fill}")
     # The GDS is what is made, so it is timed. A database that disagrees is only reported.
-    if held != fill:
+    if held != fill and not bare:
         print(f"fill in the database differs from the GDS: {sum(held.values())} shapes {held}")
+    pieces = {key: value for key, value in vias.items() if key.startswith(("via ", "patch ")) and "area" not in key}
+    print(f"via metal as net wiring: {sum(pieces.values())} islands of {vias.get('rectangles', 0)} rectangles "
+          f"in {vias.get('strips', 0)} strips on {vias.get('nets', 0)} nets {pieces}")
     for corner, path in spefs.items():
         print(f"{corner} {path}")
     return 0
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    sys.exit(main(sys.argv[1:]))

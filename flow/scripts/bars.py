@@ -64,6 +64,34 @@ def read_vias(path):
     return counts
 
 
+def metal_rows(build, r0, noedit, stage):
+    """Setup and hold of a finished stage against R0, both with fill as grounded metal and via and patch
+    metal on their nets (flow/measure/metal_view.py, the same method on both)."""
+    metal = {}
+    for name in ("r0", stage):
+        path = build / "measure" / f"{name}-all-metal.json"
+        if not path.is_file():
+            raise Missing(f"measure/{name}-all-metal.json")
+        metal[name] = json.loads(path.read_text())
+    if not metal["r0"]:
+        raise Missing("r0 views with all metal")
+    period = need(r0, "signoff_layout", "figures", "period_ns")
+    rows = []
+    for view, before in sorted(metal["r0"].items()):
+        after = need(metal[stage], view)
+        rerun = need(noedit, "tns", view)
+        spread = {key: abs(rerun[key] - need(r0, "tns", view)[key]) for key in ("hold_wns", "hold_tns")}
+        setup_ok = all(after[key] >= before[key] - 0.02 * period - 1e-6 for key in ("setup_wns", "setup_tns"))
+        hold_ok = all(after[key] >= before[key] - spread[key] - 1e-6 for key in ("hold_wns", "hold_tns"))
+        rows.append({"bar": f"setup {view}, all metal", "target": f"WNS and TNS within {0.02 * period:.3f} ns of R0",
+                     "figure": f"WNS {before['setup_wns']:.4f} -> {after['setup_wns']:.4f}, "
+                               f"TNS {before['setup_tns']:.4f} -> {after['setup_tns']:.4f}", "met": setup_ok})
+        rows.append({"bar": f"hold {view}, all metal", "target": "no worse than R0 beyond the rerun spread",
+                     "figure": f"WNS {before['hold_wns']:.4f} -> {after['hold_wns']:.4f}, "
+                               f"TNS {before['hold_tns']:.4f} -> {after['hold_tns']:.4f}", "met": hold_ok})
+    return rows
+
+
 def judge(build):
     report = json.loads((build / "fin" / "report.json").read_text())
     r0, fin, noedit = (json.loads((build / f"figures-{stage}.json").read_text())
@@ -129,28 +157,8 @@ def judge(build):
             f"TNS {before['hold_tns']:.4f} -> {after['hold_tns']:.4f} "
             f"(spread {spread['hold_wns']:.4f}, {spread['hold_tns']:.4f})", hold_ok)
 
-    # timing with fill as grounded metal, which signoff's extraction leaves out
-    # (flow/measure/grounded_fill.py: the same method on R0 and the finished block)
-    grounded = {}
-    for stage in ("r0", "fin"):
-        path = build / "measure" / f"{stage}-grounded-fill.json"
-        if not path.is_file():
-            raise Missing(f"measure/{stage}-grounded-fill.json")
-        grounded[stage] = json.loads(path.read_text())
-    if not grounded["r0"]:
-        raise Missing("r0 views with grounded fill")
-    for view, before in sorted(grounded["r0"].items()):
-        after = need(grounded["fin"], view)
-        rerun = need(noedit, "tns", view)
-        spread = {key: abs(rerun[key] - need(r0, "tns", view)[key]) for key in ("hold_wns", "hold_tns")}
-        setup_ok = all(after[key] >= before[key] - 0.02 * period - 1e-6 for key in ("setup_wns", "setup_tns"))
-        hold_ok = all(after[key] >= before[key] - spread[key] - 1e-6 for key in ("hold_wns", "hold_tns"))
-        row(f"setup {view}, fill grounded", f"WNS and TNS within {0.02 * period:.3f} ns of R0",
-            f"WNS {before['setup_wns']:.4f} -> {after['setup_wns']:.4f}, "
-            f"TNS {before['setup_tns']:.4f} -> {after['setup_tns']:.4f}", setup_ok)
-        row(f"hold {view}, fill grounded", "no worse than R0 beyond the rerun spread",
-            f"WNS {before['hold_wns']:.4f} -> {after['hold_wns']:.4f}, "
-            f"TNS {before['hold_tns']:.4f} -> {after['hold_tns']:.4f}", hold_ok)
+    # timing with all the metal that signoff's extraction leaves out
+    rows += metal_rows(build, r0, noedit, "fin")
 
     # area and placement
     area_before = need(r0, "signoff_layout", "figures", "cell_area_um2")

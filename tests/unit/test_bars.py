@@ -28,7 +28,7 @@ def stage(tns=VIEW, drc=(), antenna_nets=(), area=1000.0, lvs=(), grid=()):
     }
 
 
-def block(tmp_path, tool=1100, script=1000, stock=1000, fin=None, r0=None, grounded=None):
+def block(tmp_path, tool=1100, script=1000, stock=1000, fin=None, r0=None, metal=None):
     (tmp_path / "fin").mkdir()
     (tmp_path / "fin" / "report.json").write_text(json.dumps({"antenna": {"unfixable": []}}))
     (tmp_path / "fin.time").write_text("finish_block: alruba-fin run took 1200 s\n")
@@ -39,8 +39,8 @@ def block(tmp_path, tool=1100, script=1000, stock=1000, fin=None, r0=None, groun
     for name, found in (("r0", r0 or stage(drc=["rule/M2.j"])), ("fin", fin or stage()), ("noedit", stage())):
         (tmp_path / f"figures-{name}.json").write_text(json.dumps(found))
     (tmp_path / "measure").mkdir()
-    for name, views in (("r0", {"func/slow": VIEW}), ("fin", grounded or {"func/slow": VIEW})):
-        (tmp_path / "measure" / f"{name}-grounded-fill.json").write_text(json.dumps(views))
+    for name, views in (("r0", {"func/slow": VIEW}), ("fin", metal or {"func/slow": VIEW})):
+        (tmp_path / "measure" / f"{name}-all-metal.json").write_text(json.dumps(views))
     return tmp_path
 
 
@@ -94,16 +94,36 @@ def test_a_missed_bar_fails_only_when_asked(tmp_path, capsys):
     assert bars.main(["t", "--folder", str(block(good)), "--fail-on-miss"]) == 0
 
 
-def test_hold_lost_to_grounded_fill_is_missed(tmp_path):
-    """signoff's extraction leaves fill out; the grounded-fill views see its coupling."""
-    rows = met(bars.judge(block(tmp_path, grounded={"func/slow": dict(VIEW, hold_wns=0.049)})))
-    assert rows["hold func/slow"] and not rows["hold func/slow, fill grounded"]
-    assert rows["setup func/slow, fill grounded"]
+def test_hold_lost_to_the_metal_view_is_missed(tmp_path):
+    """signoff's extraction leaves fill and via metal out; the all-metal views see them."""
+    rows = met(bars.judge(block(tmp_path, metal={"func/slow": dict(VIEW, hold_wns=0.049)})))
+    assert rows["hold func/slow"] and not rows["hold func/slow, all metal"]
+    assert rows["setup func/slow, all metal"]
+    assert not any("fill grounded" in bar for bar in rows)
 
 
-def test_missing_grounded_fill_views_are_refused(tmp_path):
+def test_setup_lost_to_the_metal_view_is_missed(tmp_path):
+    rows = met(bars.judge(block(tmp_path, metal={"func/slow": dict(VIEW, setup_tns=-0.17)})))
+    assert rows["setup func/slow"] and not rows["setup func/slow, all metal"]
+    assert rows["hold func/slow, all metal"]
+
+
+@pytest.mark.parametrize("stage", ["r0", "fin"])
+def test_missing_metal_views_are_refused(tmp_path, stage):
     build = block(tmp_path)
-    (build / "measure" / "fin-grounded-fill.json").unlink()
+    (build / "measure" / f"{stage}-all-metal.json").unlink()
+    with pytest.raises(bars.Missing):
+        bars.judge(build)
+
+
+def test_a_view_missing_from_the_finished_metal_views_is_refused(tmp_path):
+    with pytest.raises(bars.Missing):
+        bars.judge(block(tmp_path, metal={"pixout/slow": VIEW}))
+
+
+def test_empty_metal_views_of_r0_are_refused(tmp_path):
+    build = block(tmp_path)
+    (build / "measure" / "r0-all-metal.json").write_text("{}")
     with pytest.raises(bars.Missing):
         bars.judge(build)
 
@@ -154,3 +174,13 @@ def test_figures_without_the_lvs_and_grid_section_are_missed(tmp_path):
     del found["signoff_lvs_grid"]
     rows = met(bars.judge(block(tmp_path, fin=found)))
     assert not rows["lvs"] and not rows["grid"]
+
+
+def test_metal_rows_judge_a_planted_stage_against_r0(tmp_path):
+    build = block(tmp_path)
+    (build / "measure" / "planted-all-metal.json").write_text(json.dumps({"func/slow": dict(VIEW, setup_wns=-0.1)}))
+    r0, noedit = stage(drc=["rule/M2.j"]), stage()
+    rows = {row["bar"]: row["met"] for row in bars.metal_rows(build, r0, noedit, "planted")}
+    assert rows == {"setup func/slow, all metal": False, "hold func/slow, all metal": True}
+    with pytest.raises(bars.Missing):
+        bars.metal_rows(build, r0, noedit, "absent")

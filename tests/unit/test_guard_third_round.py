@@ -198,12 +198,14 @@ def test_hold_loss_on_no_modelled_edit_is_undone_by_the_worst_path_round(tmp_pat
     assert record["left_in_place"] == [{"check": "hold", "role": "data", "kind": "fill", "edits": 5,
                                         "reason": "taking it off would cost a failing check slack"}]
 
-    # The data net keeps its fill, and the clock leaf is kept away from in every refill
+    # The data net keeps its fill, and every refill keeps away from the clock leaf that lost fill
+    # and from the nets on the failing endpoint's paths
     data_fill = [record for record in result.records if record["record"] == "fill"
                  and record["rects"][0][0] == 50700]
     assert len(data_fill) == 1 and len(data_fill[0]["rects"]) == 5
     assert not any(record["record"] == "via" for record in result.records)
-    assert [avoid for avoid, _ in refills] == [{"leaf_b"}, {"leaf_b"}]
+    assert len(refills) == 2
+    assert all({"leaf_b", "q", "d"} <= avoid for avoid, _ in refills)
     assert report["density_after_refill"] == []
 
 

@@ -56,7 +56,8 @@ It runs four lanes side by side and prints the time of each stage (logs in
 
 | Lane | What it runs |
 |---|---|
-| block | the reduced imgpipe block through the stock flow, alruba-fin on it with its replay and a no-edit rerun, then signoff (lvs and grid among its checks), the grounded-fill timing and the other judges on R0 and the finished block, and two planted fill shorts that signoff must catch |
+| block | the reduced imgpipe block through the stock flow, alruba-fin on it with its replay and a no-edit rerun, then signoff (lvs and grid among its checks), the timing with all the wafer's metal and the other judges on R0 and the finished block, two planted fill shorts that signoff must catch, and planted via patches on the worst path that the all-metal timing must catch |
+| entropy | the reduced entropy block the same way, without planted faults |
 | tests | the tests without OpenROAD, the smoke bench of both sizes and the planted faults (`tests/faults/table.csv`) |
 | dev | the development block (the flow's gcd example, routed like R0) and the tests that need OpenROAD |
 | antenna | the antenna test block (the reduced netlist spread over a tall core) from the stock flow's R0, whose antenna violations the tool must repair as check_antennas and the kit's deck judge it |
