@@ -459,8 +459,32 @@ ideal clocks, the 5% derate and the constraints of mode div. The longest
 core path of the full configuration takes 9.85 ns, from a lane's node
 register through the model multiplexer, the multiplier and two adders to
 bit 24 of *low*. The reduced configuration's takes 7.62 ns. With about 25%
-added for wires, clock skew and uncertainty, the flow's default core periods
-are 12.5 ns (full) and 9.5 ns (reduced).
+added for wires, clock skew and uncertainty, the first estimates of the core
+period were 12.5 ns (full) and 9.5 ns (reduced).
+
+The full configuration's period was then set by routing R0 at four periods,
+3% apart, with the same sources and settings, and timing each R0 with
+signoff (``runs/entropy-full-baseline.md``). All four passed setup at the
+slow corner with 0.74 to 0.84 ns to spare, since the flow's repair works on
+estimated wires and the extracted layout is faster. The shortest period
+tried, 11.0 ns, plus 3% gives the frozen 11.33 ns. No shorter period was
+tried, so the block is not shown to be at its limit. The reduced
+configuration keeps 9.5 ns, at which its R0 has 0.64 ns of setup slack.
+
+Flow
+====
+
+Both configurations go through the same stock flow as imgpipe (no macro
+placement, 65% utilization, a place density of 0.70), with one change at the
+clock tree. The placer puts a port buffer on ``out_clk``, which sits on the
+output domain's clock net behind the mux, and the tree builder skips a clock
+net that already holds a buffer. Without a fix the FIFO's read side hung on
+the mux output alone (fanout 30 and 580 ps of slew on the reduced block, so
+signoff's clocks and electrical checks failed). ``flow/entropy/pre_cts.tcl``
+therefore takes the port buffer off the net for the tree build, and
+``flow/entropy/post_cts.tcl`` hangs it on the leaf of the new tree that
+clocks the most read-side registers, so ``out_clk`` leaves with about the
+insertion delay of the data it goes with.
 
 Verification
 ============

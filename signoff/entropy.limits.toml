@@ -4,11 +4,11 @@ kit = "ihp-sg13g2"
 cells = 27000
 
 [timing]
-max_delay_ns = 12.5
+max_delay_ns = 11.33
 
 [[timing.clock]]
 name = "clk_core"
-period_ns = 12.5
+period_ns = 11.33
 [[timing.clock]]
 name = "clk_reg"
 period_ns = 10.0
@@ -17,7 +17,7 @@ name = "clk_out"
 period_ns = 9.0
 [[timing.clock]]
 name = "clk_div"
-period_ns = 25.0
+period_ns = 22.66
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.05, 0.2]

@@ -4,7 +4,7 @@ design = "designs/entropy.json"
 
 [vars]
 stage = "r0"
-core_period = "12.5"
+core_period = "11.33"
 
 [files]
 synth = "build/entropy-full/$stage/1_synth.v"

@@ -9,7 +9,7 @@ export VERILOG_FILES = $(sort $(wildcard $(FLOW_DIR)/../rtl/entropy/*.sv))
 export SDC_FILE = $(FLOW_DIR)/../constraints/entropy_div.sdc
 
 # Core clock at its limit on the slow corner
-export CORE_PERIOD_NS = 11.67
+export CORE_PERIOD_NS = 11.33
 export ABC_CLOCK_PERIOD_IN_PS = $(shell awk "BEGIN { print $(CORE_PERIOD_NS) * 1000 }")
 
 export CORE_UTILIZATION = 65
@@ -17,3 +17,9 @@ export CORE_ASPECT_RATIO = 1.0
 export PLACE_DENSITY = 0.70
 
 include $(FLOW_DIR)/ihp/kit.mk
+
+# The forwarded clock's port buffer is kept off the output domain's clock net
+# while the tree is built.
+export PRE_CTS_TCL = $(FLOW_DIR)/entropy/pre_cts.tcl
+export IHP_POST_CTS_TCL := $(POST_CTS_TCL)
+export POST_CTS_TCL = $(FLOW_DIR)/entropy/post_cts.tcl

@@ -14,3 +14,9 @@ export CORE_ASPECT_RATIO = 1.0
 export PLACE_DENSITY = 0.70
 
 include $(FLOW_DIR)/ihp/kit.mk
+
+# The forwarded clock's port buffer is kept off the output domain's clock net
+# while the tree is built (see flow/entropy/pre_cts.tcl).
+export PRE_CTS_TCL = $(FLOW_DIR)/entropy/pre_cts.tcl
+export IHP_POST_CTS_TCL := $(POST_CTS_TCL)
+export POST_CTS_TCL = $(FLOW_DIR)/entropy/post_cts.tcl
