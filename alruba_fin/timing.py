@@ -1709,9 +1709,15 @@ def time_reference(context):
     return reference
 
 
+# A timing process that starts after the run's limit must still finish, since
+# the guard always times the edits. At full size on a loaded machine one
+# extraction and timing took about 6 minutes.
+TIMING_TIMEOUT_FLOOR_S = 1200
+
+
 def _timeout(context):
     left = context.seconds_left() if hasattr(context, "seconds_left") else None
-    return max(int(left), 60) if left is not None else None
+    return max(int(left), TIMING_TIMEOUT_FLOOR_S) if left is not None else None
 
 
 def _baseline(context, corners, modes, cut_ohms, database, workers):
