@@ -1701,12 +1701,17 @@ def time_reference(context):
     work = pathlib.Path(context.workdir) / "timing"
     root = _root(context.settings, modes)
     spefs = {corner.name: corner.spef for corner in corners}
-    reference, _ = _parallel([
-        (time_database, (database, corners, modes, folder / "reference", work / "reference", root, spefs, cut_ohms,
-                         "extracted", max(workers // 2, 1), _timeout(context))),
-        (time_database, (database, corners, modes, folder / "r0", work / "r0", root, None, cut_ohms, "extracted",
-                         max(workers // 2, 1), _timeout(context)))], 2)
-    return reference
+    jobs = [(folder / "reference", work / "reference", spefs, "extracted"),
+            (folder / "r0", work / "r0", None, "extracted")]
+    # The guard's baseline in the all-metal view is timed here too, beside the others
+    steps = getattr(context.settings, "steps", None) or []
+    if "guard" in steps and _metal_view_needed(bool(_get(context.snapshot, "fills"))):
+        jobs.append((folder / "r0-metal", work / "r0-metal", None, VIEWS[ALL_METAL]))
+    share = max(workers // len(jobs), 1)
+    timed = _parallel([(time_database, (database, corners, modes, target, scratch, root, given, cut_ohms, view,
+                                        share, _timeout(context)))
+                       for target, scratch, given, view in jobs], len(jobs))
+    return timed[0]
 
 
 # A timing process that starts after the run's limit must still finish, since
