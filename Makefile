@@ -17,7 +17,7 @@ ci:
 	@bash tests/ci_stages.sh
 
 test-fast:
-	$(PYTHON) -m pytest -q -p no:cacheprovider -m "not needs_openroad" tests/unit tests/spec tests/faults flow/test_flow.py flow/test_grounded_fill.py
+	$(PYTHON) -m pytest -q -p no:cacheprovider -m "not needs_openroad" tests/unit tests/spec tests/faults flow/test_flow.py flow/test_grounded_fill.py flow/test_drop.py
 
 test-openroad: dev-block
 	$(PYTHON) -m pytest -q -p no:cacheprovider -m "needs_openroad" tests/unit tests/spec flow/test_grounded_fill.py

@@ -6,8 +6,9 @@ The plan was reviewed before design work by working concrete cases through
 it. Each row below is a case on which the plan, as first written, gave a wrong
 or illegal result, with the fix that went into the plan and the test or run
 that covers it. A row is closed only when that test or run exists and passes.
-Rows P1 to P11 come from the first review of the plan, rows S1 to S5 from a
-second one, rows R1 and R2 from judged runs of the tool, and rows R3 to R9
+Rows P1 to P11 come from the first review of the plan, rows P12 to P16 from
+its review when the second release was added, rows S1 to S5 from a second
+one, rows R1 and R2 from judged runs of the tool, and rows R3 to R9
 from reading what had landed before the first release and from writing and
 trying the user guide. Status is given
 as of the commit named in the README.
@@ -163,6 +164,96 @@ as of the commit named in the README.
        settings.
        Status: ``tests/unit/test_flow_settings.py`` holds R0 and the stock
        start to their settings and fails on seven broken copies. Closed.
+   * - P12
+     - A netlist drop resynthesized from the changed RTL renumbers every
+       internal cell of the flattened netlist, and R0 also holds clock
+       buffers, repairs and fillers that no synthesis writes, so a count of
+       changed cells by instance name is either thousands or not the edit
+       that was applied.
+     - high
+     - The drop is a patch on the netlist after clock tree synthesis: only
+       the changed logic is synthesized and spliced in under new names,
+       every other instance keeps its name and master, the patched netlist
+       is proved equal to the changed RTL, and the routing stage's own
+       repairs are counted apart.
+     - The drop's run record.
+       Status: open. ``runs/imgpipe-drop-build.md``: the committed count gives 510
+       changed cells (208 removed, 302 added), the patched netlist is proved
+       equal to the drop revision's synthesis (and a patch with one gate
+       changed is found different), no old cell moved and the 302 new ones
+       moved 16.1 um on average, and the routing stage's own repairs (340
+       cells) are counted apart. A clock leaf is left over its fanout limit,
+       which is listed; the tool has not run on the drop.
+   * - P13
+     - The judge's view with second-cut metal was one that the guard never
+       timed, and no view held fill and that metal together. An extension
+       at minimum space from a fill tile on a band net, charged too low,
+       passes the guard's views and misses in the judge's.
+     - high
+     - One scratch copy holds fill as grounded metal and the enclosure
+       metal off each net's wires as wiring of the net. The guard times R0
+       and every round in it as well as extracted, and the cost model
+       charges a second cut's enclosure metal by its area off the wires.
+       The judge builds its own copy of the same kind and holds the timing
+       bars in it.
+     - Unit case of an extension beside a fill tile on a band net; the
+       judge's rows on both full-size blocks and the reduced blocks; the
+       view seen to miss on a copy with enlarged extensions.
+       Status: The guard times R0 and every round as extracted and in its all-metal
+       copy (``alruba_fin/odb/extract.tcl``), and
+       ``tests/unit/test_metal_view.py`` holds the extension beside a fill
+       tile (its net's capacitance in that view above both the plain and the
+       fill-only extraction) and fails with the drawing switched off. The
+       judge builds its own copy (``flow/measure/via_metal.py``,
+       ``metal_view.py``), and on the reduced block in CI planted via
+       patches on the worst path (``flow/measure/via_stretch.py``) must miss
+       a row. Full-size figures are in ``runs/imgpipe-full-metal.md``.
+   * - P14
+     - A last resort that undoes the edits nearest the failing endpoint
+       strips fill beside the last data net of a hold-failing path, so the
+       data gets faster and the miss deeper, and the fill it removes leaves
+       a window short.
+     - high
+     - The third round undoes only edits whose removal moves the failing
+       check the right way, fills the lost windows again away from those
+       nets before timing, and replaces the third model-ranked round.
+     - Guard unit tests with a hold miss and a setup miss that the model
+       attributes to no edit.
+       Status: ``tests/unit/test_guard_third_round.py`` (28 tests) holds a hold miss
+       and a setup miss that the model puts on no edit, each ending within
+       its bar after the round, fill on a hold-failing data path kept, and
+       every window that lost fill filled again; the tests failed on copies
+       with inverted role rules, without the refill and without the round.
+       Closed.
+   * - P15
+     - entropy's FIFO has 8 entries, write pointer 13, read pointer 10. A
+       core reset alone clears the write pointer and the read side sends
+       stale entries; an output reset alone lets the write side overwrite
+       unread entries. A divider cleared by the asynchronous core reset
+       gives the output domain a runt pulse in mode div.
+     - high
+     - A reset of either side clears both pointers (asserted
+       asynchronously into the other side, released there through its
+       synchronizer), neither port moves data until both sides are out of
+       reset, the divider is cleared synchronously, and the output clock is
+       driven out beside the byte port.
+     - The testbench's reset tests in both modes.
+       Status: The testbench's reset_core, reset_reg and reset_out tests, in modes
+       func and div, pass on both configurations under Verilator and Icarus
+       and through signoff's bench, and fail on copies of the bench with a
+       late reset or a divider that keeps running (``doc/entropy.rst``,
+       Verification). Closed.
+   * - P16
+     - A second reduced block run after the first adds its stock flow, run,
+       replay and sign-off to a CI that already takes most of twenty
+       minutes.
+     - medium
+     - Each reduced block runs as its own CI lane, side by side.
+     - CI prints each lane's time; a clean-checkout run near twenty
+       minutes.
+       Status: ``tests/ci_stages.sh`` runs the reduced entropy block as a fifth lane
+       beside the others and prints each stage's time. The reduced block has
+       4,254 cells, about twice the plan's 2,000, which is listed.
    * - S1
      - If OpenRCX ignores fill shapes, the guard times fill as grounded metal
        but the judge extracts the finished block without it, so fill delay

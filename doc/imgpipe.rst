@@ -458,18 +458,49 @@ configuration came to 5,090 cells, its register bank, FIFO and statistics
 alone to about 2,200; leaving out the colour stage and the statistics brings
 it to 2,100.
 
+Drop revision
+=============
+
+The drop revision is a late change of the statistics unit, kept beside the
+frozen RTL so that the frozen block can still be rebuilt. Its files are
+``rtl/imgpipe_drop/imgpipe_stats.sv`` and ``rtl/imgpipe_drop/imgpipe.sv``,
+and ``designs/imgpipe_drop.json`` lists the whole revision. The top only
+passes ``TAPS`` to the statistics unit.
+
+In the drop revision the minimum in STATS_RANGE leaves out the border of the
+frame, which is the first ``TAPS`` - 1 lines and the first ``TAPS`` - 1 pixels
+of every line (four and four in the full configuration). The window of a
+border pixel reaches above or left of the frame and reads black there. With a
+smoothing kernel, and with the reset settings, those pixels come out darker
+than the picture, so the frozen revision reported a minimum near 0 for almost
+every frame. An exposure loop that reads the range then sees a dark frame
+that is not there. A kernel without negative coefficients can only lower a
+border pixel, so the change is kept to the minimum. The maximum, the sums and
+STATS_FRAME still cover every pixel, and the pixel output does not change.
+
+A user sees the minimum of the inner pixels. For a frame of 96 x 8 pixels it
+is taken over columns 4 to 95 of lines 4 to 7. A frame with no inner pixel
+(four lines or fewer, or lines of four pixels or fewer) keeps the minimum's
+start value of 255 (0xff). The unit counts the column of each pixel up to
+``TAPS`` - 1 in three new flip-flops (``u_stats.column``) and takes the line
+from the count that STATS_FRAME already keeps.
+
+The drop is built as an engineering change on imgpipe's clock tree database
+(``make imgpipe-drop``), and ``runs/imgpipe-drop-build.md`` records the run.
+
 Verification
 ============
 
 ``tb/imgpipe_tb.sv`` drives the design through its ports and compares every
 output pixel, its markers, and the statistics read over the register bus with
-a reference model in the testbench (in the reduced configuration the model
-has no colour stage, and the statistics registers must read zero). The model computes each output pixel from
-the frame so far when its input pixel is taken. The same testbench serves
-both configurations: the define ``IMGPIPE_REDUCED`` selects the reduced top
-and its parameters. ``clk_pix`` runs at the period given by ``+period_ns``,
-and ``clk_reg`` and ``clk_out`` drift by up to 3% around 10 and 9 ns. Both
-sides stall at random unless ``+stall=0``.
+a reference model in the testbench (in the reduced configuration the model has
+no colour stage, and the statistics registers must read zero). The model
+computes each output pixel from the frame so far when its input pixel is
+taken. The same testbench serves both configurations: the define
+``IMGPIPE_REDUCED`` selects the reduced top and its parameters, and
+``IMGPIPE_DROP`` the drop revision's minimum. ``clk_pix`` runs at the period
+given by ``+period_ns``, and ``clk_reg`` and ``clk_out`` drift by up to 3%
+around 10 and 9 ns. Both sides stall at random unless ``+stall=0``.
 
 .. list-table::
    :header-rows: 1

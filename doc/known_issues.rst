@@ -99,10 +99,15 @@ Parts not yet built
    * - Decap cells for Activ density
      - Front-end fill goes only outside cells. Decap cells in place of filler
        cells are not implemented, because the kit's decap cells break M1.b.
-   * - Second test block
-     - The entropy coder of the second release is not written.
    * - Netlist drop
-     - The re-run after a netlist drop is not built.
+     - The drop on imgpipe is built, proved equal and routed
+       (``runs/imgpipe-drop-build.md``), but its start figures are not
+       recorded, the tool has not run on it, and its routing was started by a
+       scratch script, so the stage records hold no stamps for it. The patch
+       hangs two of the three new registers on a clock leaf that then drives
+       10 registers against the tree's cluster size of 8 (the fanout limit of
+       the kit's Liberty); the patch must pick a leaf with room, and the
+       block must be patched and routed again.
 
 Weaknesses found
 ================
@@ -146,6 +151,24 @@ Weaknesses found
   spacing would pass every check the judge runs; the tool writes only Activ
   and GatPoly fill to the GDS alone.
 
+* entropy's core period (11.33 ns) is the shortest of four periods tried
+  (11.0 to 12.02 ns) plus 3%, and every R0 of the sweep passed slow-corner
+  setup with 0.74 to 0.84 ns to spare (``runs/entropy-full-baseline.md``).
+  No shorter period was tried, so the block is not shown to be at its limit,
+  and its R0 keeps about 7% of the period as setup slack.
+* The reduced entropy block has 4,254 synthesized cells, about twice the 2,000
+  that the plan gives, because its range coder, counters, queue and FIFO do
+  not shrink with the parameters (``doc/entropy.rst``, Size).
+* entropy's output ports are budgeted against the output domain's clock
+  inside the block, and ``out_clk`` is a generated clock of its own port, so
+  no constraint bounds the skew between ``out_clk`` and ``out_data`` at the
+  pins, which a receiver that samples on ``out_clk`` depends on. The port
+  buffer of ``out_clk`` hangs on a leaf of the read side's tree, so the two
+  leave with about the same insertion delay, but that is not checked.
+* In entropy, a register reset during a commit handshake followed by a new
+  commit within a few cycles may lose the commit or copy a half-reset staged
+  value. The specification does not say what happens, and the testbench does
+  not test it. Commits with a stream open are not tested either.
 * Fill tiles are rectangles placed in bands, so some free area is lost, and
   distance to kept-out nets is measured on a 2 um grid.
 * A master whose LEF origin is not 0,0 stops the export with an error.

@@ -39,3 +39,9 @@ entropy-full-figures: entropy-full
 
 entropy-reduced-figures: entropy-reduced
 	$(FIGURES) entropy-reduced signoff/entropy_reduced.toml --top entropy_reduced
+
+# Netlist drop: the drop revision patched into imgpipe's clock tree database, then routed
+.PHONY: imgpipe-drop
+imgpipe-drop:
+	$(STAGE_RUNNER) imgpipe-full --stages platform,synth,floorplan,place,cts
+	$(STAGE_RUNNER) imgpipe-drop

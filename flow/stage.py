@@ -22,6 +22,8 @@ PDK_ROOT = Path(os.environ.get("PDK_ROOT", "/opt/pdk"))
 BLOCKS = {
     "imgpipe-full": {"config": "flow/imgpipe/config.mk", "cores": 8, "variant_cores": 4},
     "imgpipe-reduced": {"config": "flow/imgpipe_reduced/config.mk", "cores": None, "variant_cores": None},
+    "imgpipe-drop": {"config": "flow/imgpipe_drop/config.mk", "cores": 8, "variant_cores": 4,
+                     "parent": "imgpipe-full"},
 }
 
 # Repository files read by each stage, besides the block's config and flow/ihp/kit.mk
@@ -33,8 +35,15 @@ STAGE_FILES = {
     "place": ["flow/ihp/place.mk"],
     "cts": ["flow/ihp/cts.mk", "flow/ihp/post_cts.tcl"],
     "route": ["flow/ihp/route.mk", "flow/ihp/finish.mk", "flow/ihp/pre_global_route.tcl", "flow/extract.tcl"],
+    "patch": ["flow/ihp/synth.mk", "flow/drop/unit.mk", "flow/drop/unit.sdc", "flow/drop/netlist.py",
+              "flow/drop/patch.py", "flow/drop/apply.tcl", "flow/drop/write_verilog.tcl", "flow/drop/count_changes.py",
+              "flow/drop/equiv.py", "flow/drop/equiv.tcl"],
 }
 TRUNK = ["platform", "synth", "floorplan", "place", "cts"]
+# A netlist drop starts from its parent block's clock tree database.
+DROP_TRUNK = ["platform", "patch"]
+# Register masters of the kit that the drop's proof takes for one another, sizes of one register
+DROP_REGISTER_MASTERS = "sg13g2_dfrbpq_1 sg13g2_dfrbpq_2,sg13g2_dfrbp_1 sg13g2_dfrbp_2"
 VARIANTS = ["r0", "stock"]
 TOOLS = ["openroad", "yosys", "klayout"]
 
@@ -68,8 +77,10 @@ def tree_files(folder, pattern="*"):
 
 
 class Block:
-    def __init__(self, name, config, build, cores, variant_cores):
+    def __init__(self, name, config, build, cores, variant_cores, parent=None):
         self.name = name
+        self.parent = parent.resolve() if parent else None
+        self.trunk = DROP_TRUNK if parent else TRUNK
         self.config = (PROJECT_DIR / config).resolve()
         self.build = build.resolve()
         self.cores = cores or os.cpu_count()
@@ -123,11 +134,20 @@ class Block:
         into = hashlib.sha256((previous or "").encode())
         into.update(self.tools_digest().encode())
         # the runner itself: a changed stage runner rebuilds every stage
-        digest_files([RUNNER, self.config, FLOW_DIR / "ihp" / "kit.mk"], into)
+        digest_files([RUNNER, self.config, FLOW_DIR / "ihp" / "kit.mk", *self.hook_files()], into)
         digest_files([PROJECT_DIR / path for path in STAGE_FILES["route" if stage in VARIANTS else stage]], into)
         if stage == "platform":
             digest_files(tree_files(FLOW_HOME / "platforms" / "ihp-sg13g2"), into)
             digest_files(tree_files(PDK_ROOT / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram", "RM_IHPSG13_1P_*"), into)
+        if stage == "patch":
+            cts = self.parent_results() / "4_cts.odb"
+            recorded = self.parent / "stamps" / "cts.json"
+            if not (cts.is_file() and recorded.is_file()):
+                raise StageError(f"the parent build {self.parent} has no clock tree database")
+            into.update(json.loads(recorded.read_text())["stamp"].encode())
+            digest_files([cts, self.parent_results() / "4_cts.sdc"], into)
+            sdc, verilog = self.variables("SDC_FILE", "VERILOG_FILES")
+            digest_files(sdc.split() + verilog.split(), into)
         if stage == "synth":
             sdc, = self.variables("SDC_FILE")
             digest_files(sdc.split(), into)
@@ -168,10 +188,18 @@ class Block:
     def forget(self, stage):
         (self.stamps / f"{stage}.json").unlink(missing_ok=True)
 
+    def hook_files(self):
+        """Scripts that the block's own config names under flow/, such as its own hooks."""
+        names = re.findall(r"\$\(FLOW_DIR\)/([\w./-]+)", self.config.read_text())
+        return sorted({FLOW_DIR / name for name in names if (FLOW_DIR / name).is_file()})
+
     # Paths
     def results(self, variant):
         nickname, platform = self.variables("DESIGN_NICKNAME", "PLATFORM")
         return self.build / "results" / platform / nickname / variant
+
+    def parent_results(self):
+        return self.parent / self.results("base").relative_to(self.build)
 
     def run_stage(self, stage, log):
         if stage == "platform":
@@ -186,6 +214,8 @@ class Block:
             self.make(["synth"], log)
         elif stage in ("floorplan", "place", "cts"):
             self.make([f"do-{stage}"], log)
+        elif stage == "patch":
+            self.patch(log)
         else:
             self.route(stage, log)
 
@@ -204,6 +234,68 @@ class Block:
         self.make(["do-finish"], log, variant, cores)
         self.make(["do-gds"], log, variant, cores)
         self.export(variant, log)
+
+    # Netlist drop on the parent's clock tree database
+    def patch(self, log):
+        base, work = self.results("base"), self.build / "patch"
+        shutil.rmtree(work, ignore_errors=True)
+        work.mkdir(parents=True)
+        for old in [*base.glob("1_*"), *base.glob("4_*"), *base.glob("mem*.json"), base / "clock_period.txt"]:
+            old.unlink(missing_ok=True)
+        self.make(["synth"], log)
+        unit_config = PROJECT_DIR / "flow" / "drop" / "unit.mk"
+        shutil.rmtree(self.build / "results" / self.variables("PLATFORM")[0] / "drop_unit", ignore_errors=True)
+        self.make(["synth"], log, extra=[f"DESIGN_CONFIG={unit_config}", f"DROP_CONFIG={self.config}"])
+        shutil.copy2(self.parent_results() / "4_cts.odb", work / "4_cts_start.odb")
+        shutil.copy2(self.parent_results() / "4_cts.sdc", base / "4_cts.sdc")
+
+        unit, instance, registers, ports, srams = self.drop_variables()
+        platform = self.build / "platform"
+        std_lib = platform / "lib" / "sg13g2_stdcell_typ_1p20V_25C.lib"
+        macro_libs = [str(platform / "lib" / f"{sram}_typ_1p20V_25C.lib") for sram in srams]
+        self.command(["openroad", "-no_init", "-exit", str(FLOW_DIR / "drop" / "write_verilog.tcl")], log,
+                     ODB=str(work / "4_cts_start.odb"), VERILOG=str(work / "4_cts_start.v"))
+        self.command([sys.executable, str(FLOW_DIR / "drop" / "patch.py"), "--netlist", str(work / "4_cts_start.v"),
+                      "--unit", str(unit), "--instance", instance, "--registers", *registers, "--ports", *ports,
+                      "--liberty", str(std_lib), *macro_libs, "--patched", str(work / "patch.v"),
+                      "--tcl", str(work / "patch.tcl"), "--summary", str(work / "patch.json")], log)
+        self.make(["run"], log, extra=["RUN_SCRIPT=" + str(FLOW_DIR / "drop" / "apply.tcl"),
+                                       "RUN_LOG_NAME_STEM=4_2_drop", f"DROP_START={work / '4_cts_start.odb'}",
+                                       f"DROP_PATCH={work / 'patch.tcl'}", f"DROP_INSTANCE={instance}",
+                                       f"DROP_RESULT={base / '4_cts.odb'}"])
+        self.command(["openroad", "-no_init", "-exit", str(FLOW_DIR / "drop" / "write_verilog.tcl")], log,
+                     ODB=str(base / "4_cts.odb"), VERILOG=str(work / "4_cts_patched.v"))
+        self.command([sys.executable, str(FLOW_DIR / "drop" / "count_changes.py"), str(work / "4_cts_start.v"),
+                      str(work / "4_cts_patched.v"), "--json", str(work / "count.json")], log)
+
+        # The patched netlist must equal the synthesis of the changed RTL.
+        top, = self.variables("DESIGN_NAME")
+        self.command([sys.executable, str(FLOW_DIR / "drop" / "equiv.py"), "--gold", str(base / "1_2_yosys.v"),
+                      "--gate", str(work / "4_cts_patched.v"), "--top", top, "--std-lib", str(std_lib),
+                      "--macro-libs", *macro_libs, "--registers", DROP_REGISTER_MASTERS,
+                      "--work", str(work / "equiv")], log)
+
+    def drop_variables(self):
+        names = ["DROP_UNIT", "DROP_INSTANCE", "DROP_REGISTERS", "DROP_PORTS"]
+        command = ["make", "--no-print-directory", "-s", "-C", str(FLOW_HOME), f"DESIGN_CONFIG={self.config}",
+                   f"WORK_HOME={self.build}", *[f"print-{name}" for name in names + ["SRAMS"]]]
+        result = subprocess.run(command, capture_output=True, text=True)
+        values = dict(re.findall(r"^(\w+): ?(.*)$", result.stdout, re.M))
+        if result.returncode or "SRAMS" not in values or any(not values.get(name) for name in names):
+            raise StageError(f"the config {self.config} does not describe its drop ({', '.join(names)})")
+        platform, = self.variables("PLATFORM")
+        unit = self.build / "results" / platform / "drop_unit" / "base" / "1_2_yosys.v"
+        return (unit, values["DROP_INSTANCE"], values["DROP_REGISTERS"].split(), values["DROP_PORTS"].split(),
+                values["SRAMS"].split())
+
+    def command(self, command, log, **environment):
+        with open(log, "a") as out:
+            out.write("$ " + " ".join(command) + "\n")
+            out.flush()
+            status = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT,
+                                    env=dict(os.environ, **environment)).returncode
+        if status:
+            raise StageError(f"{Path(command[1] if command[0] == sys.executable else command[0]).name} failed; see {log}")
 
     def export(self, variant, log):
         results, target = self.results(variant), self.build / variant
@@ -240,13 +332,16 @@ def outputs_present(block, stage):
         return (block.build / "platform" / "config.mk").exists()
     if stage in VARIANTS:
         return all((block.build / stage / name).exists() for name in ("6_final.odb", "slow.spef", "fast.spef"))
+    if stage == "patch":
+        return all(path.exists() for path in (block.results("base") / "4_cts.odb", block.results("base") / "1_2_yosys.v",
+                                              block.build / "patch" / "equiv" / "equiv.json"))
     final = {"synth": "1_synth.odb", "floorplan": "2_floorplan.odb", "place": "3_place.odb", "cts": "4_cts.odb"}
     return (block.results("base") / final[stage]).exists()
 
 
 def run_trunk(block, wanted, force):
     previous, stale = None, None
-    for stage in TRUNK:
+    for stage in block.trunk:
         stamp = block.stamp(stage, previous)
         current = block.recorded(stage).get("stamp") == stamp and outputs_present(block, stage)
         if stage not in wanted:
@@ -285,8 +380,8 @@ def run_variants(block, cts_stamp, wanted, force, parallel):
         pending.append((variant, stamp))
     if not pending:
         return
-    if block.recorded("cts").get("stamp") != cts_stamp:
-        raise StageError("the clock tree database is out of date: run the cts stage first")
+    if block.recorded(block.trunk[-1]).get("stamp") != cts_stamp:
+        raise StageError(f"the clock tree database is out of date: run the {block.trunk[-1]} stage first")
     if not parallel or len(pending) == 1:
         for variant, stamp in pending:
             run_one(block, variant, stamp)
@@ -297,7 +392,8 @@ def run_variants(block, cts_stamp, wanted, force, parallel):
     for variant, _ in pending:
         command = [sys.executable, __file__, "--config", str(block.config), "--build", str(block.build),
                    "--name", block.name, "--cores", str(block.cores), "--variant-cores", str(block.variant_cores),
-                   "--stages", variant, "--serial"] + (["--force"] if force else [])
+                   "--stages", variant, "--serial"] + (["--force"] if force else []) \
+            + (["--parent-build", str(block.parent)] if block.parent else [])
         children.append((variant, subprocess.Popen(command)))
     failed = [variant for variant, child in children if child.wait()]
     if failed:
@@ -307,8 +403,8 @@ def run_variants(block, cts_stamp, wanted, force, parallel):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("block", nargs="?", choices=sorted(BLOCKS))
-    parser.add_argument("--stages", default=",".join(TRUNK + VARIANTS),
-                        help="comma-separated subset of " + ",".join(TRUNK + VARIANTS))
+    parser.add_argument("--stages", help="comma-separated subset of " + ",".join(TRUNK + VARIANTS)
+                        + ", or of " + ",".join(DROP_TRUNK + VARIANTS) + " for a drop")
     parser.add_argument("--force", action="store_true", help="rerun the chosen stages whatever their stamps")
     parser.add_argument("--serial", action="store_true", help="route the two variants one after the other")
     parser.add_argument("--config", help="another block's config.mk")
@@ -316,21 +412,26 @@ def main():
     parser.add_argument("--name")
     parser.add_argument("--cores", type=int)
     parser.add_argument("--variant-cores", type=int)
+    parser.add_argument("--parent-build", help="a drop's parent build, whose clock tree database it patches")
     arguments = parser.parse_args()
 
+    parent = Path(arguments.parent_build) if arguments.parent_build else None
     if arguments.block:
         settings = BLOCKS[arguments.block]
         config, build, name = settings["config"], PROJECT_DIR / "build" / arguments.block, arguments.block
         cores, variant_cores = settings["cores"], settings["variant_cores"]
+        if settings.get("parent") and parent is None:
+            parent = PROJECT_DIR / "build" / settings["parent"]
     elif arguments.config and arguments.build:
         config, build, name = arguments.config, Path(arguments.build), arguments.name or Path(arguments.build).name
         cores, variant_cores = None, None
     else:
         parser.error("name a block, or give --config and --build")
-    block = Block(name, config, Path(build), arguments.cores or cores, arguments.variant_cores or variant_cores)
+    block = Block(name, config, Path(build), arguments.cores or cores, arguments.variant_cores or variant_cores,
+                  parent)
 
-    wanted = arguments.stages.split(",")
-    unknown = [stage for stage in wanted if stage not in TRUNK + VARIANTS]
+    wanted = (arguments.stages or ",".join(block.trunk + VARIANTS)).split(",")
+    unknown = [stage for stage in wanted if stage not in block.trunk + VARIANTS]
     if unknown:
         parser.error(f"unknown stage {unknown[0]}")
     # One runner a block: a second one would copy the platform under a running flow.

@@ -9,6 +9,12 @@ module imgpipe_tb;
   localparam int WIDTH = 256, CHANNELS = 3, TAPS = 5, COEF_BITS = 7, COLOUR_BITS = 8, SEGMENTS = 16;
   localparam bit COLOUR_STAGE = 1, STATISTICS = 1;
 `endif
+  // The drop revision's minimum leaves out the first TAPS-1 lines and columns of a frame
+`ifdef IMGPIPE_DROP
+  localparam bit BORDER_MINIMUM = 1;
+`else
+  localparam bit BORDER_MINIMUM = 0;
+`endif
   localparam int HALF = (TAPS + 1) / 2;
   localparam int KNOTS = SEGMENTS + 1;
   localparam int PIXEL_BITS = CHANNELS * 8;
@@ -158,7 +164,8 @@ module imgpipe_tb;
     return result;
   endfunction
 
-  function automatic void model_stats(logic sof, logic eol, logic [PIXEL_BITS-1:0] value);
+  function automatic void model_stats(int x, int y, logic sof, logic eol, logic [PIXEL_BITS-1:0] value);
+    bit counted = !BORDER_MINIMUM || (x >= TAPS - 1 && y >= TAPS - 1);
     if (sof) begin
       frames_seen++;
       stats_lines = 0;
@@ -168,7 +175,7 @@ module imgpipe_tb;
     for (int channel = 0; channel < CHANNELS; channel++) begin
       int component = value[channel*8 +: 8];
       stats_sum[channel] += component;
-      if (component < stats_min[channel]) stats_min[channel] = component;
+      if (counted && component < stats_min[channel]) stats_min[channel] = component;
       if (component > stats_max[channel]) stats_max[channel] = component;
     end
   endfunction
@@ -262,7 +269,7 @@ module imgpipe_tb;
     begin
       logic [PIXEL_BITS-1:0] result = model_pixel(x, y);
       expected.push_back({pix_sof, pix_eol, result});
-      model_stats(pix_sof, pix_eol, result);
+      model_stats(x, y, pix_sof, pix_eol, result);
     end
   endtask
 
