@@ -1517,7 +1517,17 @@ def _worst_path_nets(misses, baseline, current):
     return nets
 
 
-def plan_path_undo(misses, baseline, current, edits):
+def _stub_gain(check, role, edit, net, model, corner):
+    """Sign of a stub's removal by the cost model: its cut speeds the net and its enclosure metal slows it."""
+    if model is None or role not in ROLE_GAIN[check]:
+        return 0
+    delay = model.delay(net, edit.caps.get(net, 0.0), edit.ohms.get(net, 0.0)).get(corner, 0.0)
+    if abs(delay) < 1e-7:
+        return 0
+    return ROLE_GAIN[check][role] * (1 if delay > 0 else -1)
+
+
+def plan_path_undo(misses, baseline, current, edits, model=None):
     """Edits on the worst timed paths of the failing endpoints whose removal helps their check.
 
     An edit is undone when taking it off helps a failing check (or may, on a
@@ -1546,6 +1556,9 @@ def plan_path_undo(misses, baseline, current, edits):
                     gain = removal_gain(check, role, edit.kind)
                     if gain is None:
                         continue
+                    # A stub goes the way the model says its net moved, where it can tell
+                    if gain == 0 and edit.kind == "stub":
+                        gain = _stub_gain(check, role, edit, net, model, baseline[miss.view].corner)
                     reason = {"view": miss.view, "check": check, "endpoint": end.pin, "net": net, "role": role}
                     (hurts if gain < 0 else helps).setdefault(edit.key, []).append(reason)
     undo = [edit for edit in edits if edit.key in helps and edit.key not in hurts]
@@ -1843,7 +1856,7 @@ def guard(context):
             entry["plan"] = details
         if not undo:
             path_round = number
-            undo, entry["worst_paths"] = plan_path_undo(misses, baseline, current, edits)
+            undo, entry["worst_paths"] = plan_path_undo(misses, baseline, current, edits, model)
             entry["undo_by"] = "worst paths"
         entry["undone"] = _edit_counts(undo)
         for kind, count in entry["undone"].items():

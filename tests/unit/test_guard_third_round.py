@@ -115,6 +115,36 @@ def test_hold_round_never_takes_fill_off_a_failing_data_path():
         [("ff_b/D", "hold"), ("ff_c/D", "setup")]
 
 
+class SignedModel:
+    """A picosecond per femtofarad and a picosecond per 10 ohm, so a stub's sign follows its figures."""
+
+    fallbacks = 0
+
+    def delay(self, net, added_cap_ff=0.0, series_ohm=0.0):
+        value = (added_cap_ff + series_ohm / 10.0) * PS
+        return {"slow": value, "fast": value}
+
+
+def test_hold_round_takes_a_stub_off_a_data_path_only_where_it_sped_the_net(monkeypatch):
+    """A stub whose cut outweighs its enclosure metal sped the data, so taking it off helps hold;
+    one whose metal outweighs its cut slowed the data, so taking it off would cost hold."""
+    monkeypatch.setattr(timing, "VIA_METAL_EXTRACTED", True)
+    hold_path = worst(["clk", "leaf_a"], ["q", "d"], ["clk", "leaf_b"])
+    base = make_view([("ff_b/D", 0.05, 4 * PS, {"hold": hold_path})], period=1.0, corner="fast", name="func-fast")
+    now = make_view([("ff_b/D", 0.05, 1 * PS, {"hold": hold_path})], period=1.0, corner="fast", name="func-fast")
+    baseline, current = timing.TimingViews({"func-fast": base}), timing.TimingViews({"func-fast": now})
+    edits = [timing.Edit("stub", 0, None, {"q": 0.2}, {"q": -10.0}),
+             timing.Edit("stub", 1, None, {"d": 2.0}, {"d": -10.0})]
+    misses = timing.view_misses(baseline, current)
+    undo, record = timing.plan_path_undo(misses, baseline, current, edits, SignedModel())
+    assert [edit.key for edit in undo] == [(0, None)]
+    assert record["left_in_place"] == [{"check": "hold", "role": "data", "kind": "stub", "edits": 1,
+                                        "reason": "taking it off would cost a failing check slack"}]
+    # without a model both count as either way and both come off
+    undo, _ = timing.plan_path_undo(misses, baseline, current, edits)
+    assert sorted(edit.key for edit in undo) == [(0, None), (1, None)]
+
+
 def test_round_without_recorded_paths_undoes_nothing_and_says_so():
     listed = {"hold": {"data": ["d"], "launch": ["clk"], "capture": ["clk"]}}
     base = make_view([("ff_b/D", 0.05, 4 * PS, listed)], corner="fast", name="func-fast")
