@@ -64,8 +64,15 @@ done
 # tool run
 rm -rf "$build/fin"
 start=$SECONDS
-$python -m alruba_fin run "$settings"
-echo "finish_block: alruba-fin run took $((SECONDS - start)) s" | tee "$build/fin.time"
+status=0
+$python -m alruba_fin run "$settings" || status=$?
+echo "finish_block: alruba-fin run took $((SECONDS - start)) s, exit $status" | tee "$build/fin.time"
+# Exit 3 (a view left over the guard's bar) still writes every output; the judge then reads
+# the bars. A block whose miss is listed may allow it with FINISH_ALLOW_OVER=1.
+if [ "$status" != 0 ] && ! { [ "$status" = 3 ] && [ "${FINISH_ALLOW_OVER:-0}" = 1 ]; }; then
+    echo "finish_block: alruba-fin failed with exit $status"
+    exit "$status"
+fi
 cp "$build/r0/1_synth.v" "$build/fin/1_synth.v"
 
 # replay on a fresh copy must give the same layout

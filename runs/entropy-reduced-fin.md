@@ -1,0 +1,55 @@
+# entropy, reduced: first tool runs, 22 of 29 bar rows
+
+The tool ran on the frozen reduced block (`runs/entropy-reduced-baseline.md`) with `tests/cases/entropy-reduced.toml`,
+which differs from imgpipe's settings only in its file names, modes and period. Both runs shared the machine
+with full-size jobs (load 15 to 30 on 15 cores).
+
+## Run 1, tool at 068a570 with the refill keep-away of 5926b72
+
+Exit 3. The guard ended over its bars in four hold views by 0.3 to 0.9 ps, and the worst-path round (round 3)
+took 160 stubs off hold-failing data paths, which left hold 0.2 ps worse than before the round. A stub counted
+as "either way" in that round, although on most of those nets its enclosure metal outweighs the lower
+resistance of its cut, so taking it off speeds the data. Fix (fcb8474): a stub goes the way the cost model
+says its net moved, with a unit test that takes off only the stub that sped its net and fails when the model
+is left out.
+
+## Run 2, tool at fcb8474
+
+Exit 3 again, with the same hold misses and setup inside its bar: the round now took off 25 stubs and left 45
+that slowed their nets. The judge (`bash tests/judge_block.sh entropy-reduced`, fresh processes):
+
+```
+vias                                   MISSED  21501 (+4.6% against the higher script count)  (bar: >= 1.05 x 20553 = 21581)
+antennas                               met     kit deck 0 nets, check_antennas 0 nets, 0 listed unfixable
+fill                                   MISSED  rule/M2.j  (bar: 0 density violations)
+hold div/fast_1p32V_m40C               MISSED  WNS 0.0987 -> 0.0980, TNS 0.0000 -> 0.0000 (spread 0.0000, 0.0000)
+hold div/slow_1p08V_125C               MISSED  WNS 0.3329 -> 0.3317
+hold func/fast_1p32V_m40C              MISSED  WNS 0.0885 -> 0.0880
+hold func/slow_1p08V_125C              MISSED  WNS 0.3049 -> 0.3045
+hold func/typ_1p20V_25C                MISSED  WNS 0.1683 -> 0.1679
+setup func/slow_1p08V_125C             met     WNS 0.6512 -> 0.6568
+setup func/slow_1p08V_125C, all metal  met     WNS 0.5166 -> 0.4420  (bar: WNS and TNS within 0.190 ns of R0)
+hold func/fast_1p32V_m40C, all metal   met     WNS 0.0898 -> 0.0941
+bars: 22 met, 7 missed
+```
+
+Every other row met: drc, routing, lvs and grid as R0, every setup row, the hold rows with all metal, area
+(+0.00%), placement, equiv and run time (7.5 min on the loaded machine).
+
+## Causes, as far as read
+
+- **Fill.** The fill step itself left Metal2 at 32.9% of the block against the 35% minimum, and its report
+  gives the cause: "clock net keep-outs, which are never narrowed". The block is smaller than one window, its
+  679 registers sit under clock leaves everywhere, and 2 um of Metal2 kept free around every clock net leaves
+  too little area. The stock start misses M2.j too (its own fill reaches less).
+- **Hold.** The losses are under 1.2 ps and show in signoff's plain extraction, while the all-metal view gains
+  hold in every view. The via step gave up 370 cuts for timing, 100 of them at hold, and the guard took off
+  69 stubs and 4,383 fill tiles over three rounds. What is left on the failing endpoints' worst paths would
+  cost hold if taken off (the round's report lists 45 stubs on data nets and 31 on capture clocks), so the
+  loss sits on edits the round does not see as its own, and was not traced further.
+- **Vias.** 370 cuts given up for timing (210 of them at slow setup on data nets) and 69 stubs undone by the
+  guard put the count 80 short of the bar.
+
+None of these has had its three attempts yet. The lane `entropy` of CI runs this block end to end and prints
+its bars, but does not fail on these listed misses (`FINISH_ALLOW_OVER=1`, and the judge without
+`--fail-on-miss`); a step that cannot run still fails it.
