@@ -40,7 +40,8 @@ limit (`tests/cases/imgpipe-full.toml` is an example). Bad or unsupported
 input, an unknown settings key among it, stops the tool with exit status 2
 before anything is written. A failed step exits 1 and writes no layout, and a
 run whose timing guard leaves a view over its bar writes its outputs and
-exits 3. `alruba-fin --version` prints the version (1.0.0).
+exits 3, or 4 where the guard's refill leaves a density window short.
+`alruba-fin --version` prints the version (1.0.0).
 
 ## Build and test
 
@@ -51,28 +52,32 @@ Python packages into `build/venv` and runs the test command:
 
     make ci
 
-It runs four lanes side by side and prints the time of each stage (logs in
+It runs five lanes side by side and prints the time of each stage (logs in
 `build/ci/`):
 
 | Lane | What it runs |
 |---|---|
 | block | the reduced imgpipe block through the stock flow, alruba-fin on it with its replay and a no-edit rerun, then signoff (lvs and grid among its checks), the timing with all the wafer's metal and the other judges on R0 and the finished block, two planted fill shorts that signoff must catch, and planted via patches on the worst path that the all-metal timing must catch |
-| entropy | the reduced entropy block the same way, without planted faults |
-| tests | the tests without OpenROAD, the smoke bench of both sizes and the planted faults (`tests/faults/table.csv`) |
+| entropy | the reduced entropy block the same way, without planted faults; it prints its bars, and fails on a step that cannot run but not on the bar misses listed in the known issues |
+| tests | the tests without OpenROAD, the smoke benches of both test blocks at both sizes and the planted faults (`tests/faults/table.csv`) |
 | dev | the development block (the flow's gcd example, routed like R0) and the tests that need OpenROAD |
 | antenna | the antenna test block (the reduced netlist spread over a tall core) from the stock flow's R0, whose antenna violations the tool must repair as check_antennas and the kit's deck judge it |
 
-The full-size run is one target, outside CI:
+The full-size runs are one target per block, outside CI, and `make full`
+runs both:
 
-    make full
+    make full-imgpipe
+    make full-entropy
 
-It builds full-size imgpipe R0 and the stock start (hours on first build;
-each stage reruns only when the content of its inputs changes), runs
-alruba-fin and the coordinate-order via script, and judges the result with
-signoff, the kit's KLayout decks and the via counter in fresh processes
-(`tests/finish_block.sh`, `tests/judge_block.sh`, `flow/scripts/bars.py`).
+Each builds the block's full-size R0 and stock start (hours on first build;
+each stage reruns only when the content of its inputs changes), runs the
+no-edit rerun, the coordinate-order via script and alruba-fin, and judges the
+result with signoff, the kit's KLayout decks and the via counter in fresh
+processes (`tests/finish_block.sh`, `tests/judge_block.sh`,
+`flow/scripts/bars.py`). `make imgpipe-drop` builds the netlist drop on
+imgpipe (`runs/imgpipe-drop-build.md`).
 
-## Test block
+## Test blocks
 
 imgpipe (`doc/imgpipe.rst`) is an image pipeline with a 5 x 5 window filter,
 colour and gamma, statistics, an asynchronous FIFO to a muxed output clock
@@ -84,6 +89,16 @@ and one SRAM (RM_IHPSG13_1P_256x32) at 6.2 ns: imgpipe's top, written by
 stage and the statistics. The sources and flow settings of each were frozen
 before the tool ran on it, and the start figures are in
 `runs/imgpipe-baseline.md` and `runs/imgpipe-reduced-baseline.md`.
+
+entropy (`doc/entropy.rst`) is an adaptive binary arithmetic coder of dense
+logic with no macro: lanes of binarizer, context models in flip-flops and a
+range coder with carry resolution, a shared byte packer, an asynchronous FIFO
+to an output domain on a clock mux (an external clock, or the core clock
+divided by two), and a register bank. The full configuration (4 lanes of
+6-bit symbols) synthesizes to 26,857 cells and is routed at 65% utilization
+and a core period of 11.33 ns, set by a period sweep
+(`runs/entropy-full-baseline.md`). The reduced one, for CI, has 4,254 cells
+(one lane of 3-bit symbols) at 9.5 ns (`runs/entropy-reduced-baseline.md`).
 
 ## Status
 

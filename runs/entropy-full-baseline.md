@@ -30,3 +30,51 @@ clocks and electrical checks failed on R0. `flow/entropy/pre_cts.tcl` and `post_
 off the net during the tree build and hang it on a leaf afterwards; on the reduced block signoff's clocks
 check then passed 18 of 18 items. The read side's tree does not touch the core clock's paths that set the
 period, so the sweep stands, and the frozen R0 was rebuilt with the fix.
+
+## The frozen R0 and the stock start
+
+Built from commit dac77b7 (period 11.33 ns, with the clock-tree hook) by the stage runner in a copy of the
+checkout, on 8 cores for the trunk and 5 for each routing variant, both variants routed side by side from one
+clock-tree database (R0 3,139 s, stock start 3,174 s of routing on the loaded machine). The tree builder
+found the output domain's net with its 33 registers, and the forwarded clock's port buffer went on a leaf
+with 5 of them. Figures from `flow/figures.py entropy-full signoff/entropy.toml --top entropy` (without the
+stricter copy of the antenna deck) and `FINISH_PART=start bash tests/finish_block.sh entropy-full`. The
+no-edit rerun, the script counts and R0's figures other than drc were complete before the tool's first run on
+the block. R0's drc and the stock start's figures finished while that run was in its first steps; nothing in
+the sources, settings or tool changed meanwhile.
+
+| Figure | R0 | Stock start |
+|---|---|---|
+| Placed cells, cell area, utilization | 34,495, 521,910 um2, 66.4% | 34,501, 521,943 um2, 66.5% |
+| Die | 923 um square | the same |
+| signoff layout checks | all but antenna pass (3 nets) | all 11 pass |
+| Antenna nets, check_antennas / kit deck | 3 / 0 | signoff antenna passes |
+| signoff drc (main deck, density deck, extra rules) | fails AFil.g, M1.j to M5.j, M2Fil.h to M5Fil.h, TM1.c, TM2.c | fails AFil.g, M1.j to M4.j, M2Fil.h to M4Fil.h |
+| Single vias on signal nets / clock nets | 184,263 / 14,453 | 184,340 / 14,452 |
+| Script's second cuts on signal vias (count_vias) | 136,360 | 136,653 |
+| Block density, Metal1 to Metal5 (%) | 29.0, 9.0, 9.7, 3.3, 1.2 | 29.0, 13.4, 15.4, 23.6, 36.5 |
+| Block density, TopMetal1 and TopMetal2 (%) | 7.8, 7.8 | 35.7, 35.8 |
+| Activ, GatPoly (%) | 34.3, 19.8 | 34.3, 19.8 |
+
+The three antenna nets of R0 are `_06995_` on Metal4 (ratio 220.9 against 200), `net11815` on Metal3 (419.6)
+and `net13077` on Metal4 (206.5). The via bar is therefore 1.05 x 136,653 = 143,486 second cuts. The stock
+flow's own fill leaves Metal1 to Metal4 under the kit's block minimum of 35%.
+
+## Timing (OpenSTA on signoff's parasitics, ns)
+
+| View | R0 setup WNS | R0 hold WNS | Stock setup WNS | Stock hold WNS |
+|---|---|---|---|---|
+| func, slow | +0.7975 | +0.2718 | +0.7947 | +0.2699 |
+| func, fast | +5.0610 | +0.0794 | +5.0584 | +0.0774 |
+| func, typical | +3.5546 | +0.1504 | +3.5576 | +0.1485 |
+| div, slow | +0.7975 | +0.3183 | +0.7947 | +0.3162 |
+| div, fast | +5.0610 | +0.0815 | +5.0584 | +0.0827 |
+
+TNS is 0 in every view of both. The no-edit rerun gives R0's figures in every view to the fourth decimal, so
+the rerun spread is 0.
+
+![placement](entropy-full-placement.png)
+
+The picture is the flow's own `final_placement.webp.png` of R0, trimmed and scaled by
+`convert -trim -resize 600x -colors 64`: the four lanes sit in the corners around the shared packer, FIFO and
+register bank.
