@@ -58,6 +58,23 @@ Missed targets and open bars
        and the run then ends with exit 3. The refill measures density on the
        snapshot, which still holds the metal of undone second cuts, so its
        figure is slightly high.
+   * - imgpipe run time with the all-metal guard
+     - The full-size run with the all-metal guard took 37.4 min
+       (``runs/imgpipe-full-metal.md``) on a machine loaded by other jobs,
+       against 16.4 and 20.1 min in the release runs on an idle machine. The
+       guard's first round alone took 355 s there, and R0's all-metal
+       baseline another 300 s, which now runs beside the reference timing.
+       The run time has not been measured on an idle machine since.
+   * - Reduced entropy block
+     - 22 of 29 bar rows (``runs/entropy-reduced-fin.md``). Vias +4.6%
+       against the 5% bar (370 cuts given up for timing, 69 stubs undone by
+       the guard). Fill: Metal2 ends at 32.9% of the block against 35%,
+       because the 2 um keep-outs around clock nets, which are never
+       narrowed, leave too little Metal2 on a block smaller than one window.
+       Hold: 0.4 to 1.2 ps worse than R0 in the five views of signoff's plain
+       extraction (the all-metal view gains hold), and the guard ends over
+       its hold bar (exit 3). None of the three has had its three attempts.
+       CI's entropy lane prints these bars without failing on them.
    * - Antenna step run time
      - The plan gives the antenna step 6 minutes at full size. It took 259 s
        in the release run (``runs/imgpipe-full-release.md``) and 266 s in
