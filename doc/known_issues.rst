@@ -94,15 +94,17 @@ Failing tests
      - Reason
    * - ``tests/spec/test_spec_run.py::test_via_bar_against_the_script_on_the_same_block``
      - On the development block (the flow's gcd, whose R0 fails setup at the
-       slow corner) the tool gives 2,182 signal vias a second cut against the
+       slow corner) the tool gave 2,182 signal vias a second cut against the
        script's 2,129, 2.5% more where the bar is 5% (2,236), in the run of
        ``runs/dev-gcd-vias.md`` at commit 77408d3 (1,263 before it). Of the 97
-       vias given up for timing, hold refuses 53, on data and launch nets of
-       endpoints at or within a picosecond of their view's worst hold slack,
-       which the hold bar does not let them lose, and capture-side clock nets
-       refuse 42 at setup. Both follow from the bars as the guard reads them.
-       The test is kept and marked as an expected failure (strict), so CI
-       reports it and would flag it once it passes.
+       vias given up for timing, hold refused 53 and capture-side clock nets
+       42. Since the cost model charges a second cut's enclosure metal off
+       the wires (commit 5926b72), the spec run gives 1,173 (count_vias on
+       its output at fcb8474): 991 cuts are given up for timing, 901 of them
+       at slow setup on data nets, because nearly every endpoint fails setup
+       and each cut's enclosure adds capacitance there. The test is kept and
+       marked as an expected failure (strict), so CI reports it and would
+       flag it once it passes.
 
 Parts not yet built
 ===================
