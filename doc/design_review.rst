@@ -207,7 +207,11 @@ as of the commit named in the README.
        judge builds its own copy (``flow/measure/via_metal.py``,
        ``metal_view.py``), and on the reduced block in CI planted via
        patches on the worst path (``flow/measure/via_stretch.py``) must miss
-       a row. Full-size figures are in ``runs/imgpipe-full-metal.md``.
+       a row. On full-size imgpipe the release's finished block misses slow
+       setup in the judge's all-metal view (TNS -0.2745 ns against a bar of
+       0.160), and the block finished with the charge meets every row but
+       run time, 28 of 29 (``runs/imgpipe-full-metal.md``). The entropy figures are in
+       ``runs/entropy-full-fin.md`` and ``runs/entropy-reduced-fin.md``.
    * - P14
      - A last resort that undoes the edits nearest the failing endpoint
        strips fill beside the last data net of a hold-failing path, so the
@@ -252,8 +256,12 @@ as of the commit named in the README.
      - CI prints each lane's time; a clean-checkout run near twenty
        minutes.
        Status: ``tests/ci_stages.sh`` runs the reduced entropy block as a fifth lane
-       beside the others and prints each stage's time. The reduced block has
-       4,254 cells, about twice the plan's 2,000, which is listed.
+       beside the others and prints each stage's time. A clean-checkout run
+       at 48cbbb3 passed in 37 min 58 s on a machine that a full-size judge
+       loaded at the same time, the entropy lane taking 2,257 s of it
+       (``runs/ci-reduced.md``, run 10); a run on an idle machine is still
+       to be timed. The reduced block has 4,254 cells, about twice the plan's
+       2,000, which is listed. Open.
    * - S1
      - If OpenRCX ignores fill shapes, the guard times fill as grounded metal
        but the judge extracts the finished block without it, so fill delay

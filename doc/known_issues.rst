@@ -65,6 +65,17 @@ Missed targets and open bars
        guard's first round alone took 355 s there, and R0's all-metal
        baseline another 300 s, which now runs beside the reference timing.
        The run time has not been measured on an idle machine since.
+   * - Full-size entropy block
+     - 22 of 29 bar rows in its first run (``runs/entropy-full-fin.md``, tool
+       at fcb8474). Vias +4.8% against the 5% bar, 298 short (629 cuts given
+       up for timing and 1,039 stubs undone by the guard, since every net
+       within 1.13 ns of the period is setup-critical and R0's slack is
+       0.8 ns). Fill: Metal2 at 32.2% of the block, behind the clock
+       keep-outs. Hold: 0.8 to 1.3 ps worse than R0 in four views of
+       signoff's plain extraction (better with all the metal). Run time 30.7
+       min, because each guard round takes 440 to 450 s at this size and the
+       time limit stopped the guard before its worst-path round was timed.
+       Every setup row is met. None of the four has had its three attempts.
    * - Reduced entropy block
      - 22 of 29 bar rows (``runs/entropy-reduced-fin.md``). Vias +4.6%
        against the 5% bar (370 cuts given up for timing, 69 stubs undone by

@@ -128,9 +128,29 @@ at commit b462b57 passed in 13 min 28 s with 29 of 29 rows met (10,719
 second cuts against the script's 10,085, +6.3%), and the antenna test block
 went from five antenna violations to none (`runs/ci-reduced.md`, run 8).
 
-On the development block, whose R0 fails setup, the tool gives 2,182 signal
-vias a second cut against the script's 2,129 (+2.5%), short of the 5% bar,
-because hold and capture-side clock nets refuse 95 of them
-(`runs/dev-gcd-vias.md`). This and every other open item, failing test and
-part not yet built are in `doc/known_issues.rst`. The second test block (an
-entropy coder) and the netlist-drop rerun are not built yet.
+### Since release 1.0
+
+The guard now times every round also in a copy that holds all the wafer's
+metal (fill as grounded metal, and the enclosure metal of vias off their
+wires as net metal, which the sign-off extractor leaves out), the cost model
+charges a second cut's enclosure metal by its area, and the guard's last
+round undoes edits on the failing endpoints' worst paths. The judge builds
+its own copy of the same kind and holds the timing bars in it too. The
+figures below name their runs; none of them is a clean-checkout release run.
+
+| Block | Tool commit | Bar rows met | Missed | Record |
+|---|---|---|---|---|
+| imgpipe, full | fb8e6cb | 28 of 29 | run time 37.4 min, on a machine loaded by other jobs | `runs/imgpipe-full-metal.md` |
+| entropy, full | fcb8474 | 22 of 29 | vias +4.8% (298 short), Metal2 fill at 32.2%, hold 0.8 to 1.3 ps in four views of the plain extraction, run time 30.7 min | `runs/entropy-full-fin.md` |
+| entropy, reduced (CI) | fcb8474 | 22 of 29 | vias +4.6%, Metal2 fill, hold 0.4 to 1.2 ps in five views | `runs/entropy-reduced-fin.md` |
+
+On imgpipe the all-metal setup rows, which the release's finished block
+misses in the new view (slow TNS -0.2745 ns against a bar of 0.160), are met
+(-0.0702), at a cost of 112 second cuts (166,108, +5.57%). On the development
+block, whose R0 fails setup on nearly every path, the enclosure charge brings
+the tool's count from 2,182 to 1,173 against the script's 2,129, and the
+guard ends over its setup TNS bar. The entropy misses have not yet had their
+three attempts each. The netlist drop on imgpipe is built and proved equal
+to its revision (`runs/imgpipe-drop-build.md`), but the tool has not run on
+it. Every open item, failing test and part not yet built is in
+`doc/known_issues.rst`.

@@ -97,3 +97,25 @@ antenna  antenna block, end to end      701 s  ok
 ```
 
 The landing CI of the same commit passed in 891 s.
+
+## Run 10: clean checkout of 48cbbb3, `bash .ci/run`, five lanes
+
+Passed in 37 min 58 s, beside the full-size entropy judge (load 20 to 45 on 15 cores), so the times are not
+those of an idle machine. The new entropy lane builds the reduced entropy block from scratch, runs the tool
+and judges it; it passed, with its bars printed (22 of 29 met, the misses of `runs/entropy-reduced-fin.md`).
+The reduced imgpipe block met 29 of 29 rows with the all-metal rows and the planted via patches caught.
+
+```
+block    reduced block, stock flow      676 s  ok
+block    reduced block, alruba-fin      323 s  ok
+block    reduced block, judges          391 s  ok
+entropy  reduced entropy, stock flow   1311 s  ok
+entropy  reduced entropy, alruba-fin    550 s  ok
+entropy  reduced entropy, judges        396 s  ok
+tests    tests without openroad         605 s  ok
+tests    smoke bench, both sizes        213 s  ok
+tests    planted faults                 142 s  ok
+dev      development block             1245 s  ok
+dev      tests with openroad            249 s  ok
+antenna  antenna block, end to end     1285 s  ok
+```

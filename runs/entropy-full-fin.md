@@ -1,0 +1,73 @@
+# entropy, full size: the first tool run
+
+The tool at commit fcb8474 ran once on the frozen full-size block (`runs/entropy-full-baseline.md`) with
+`tests/cases/entropy-full.toml`, through `FINISH_PART=tool FINISH_ALLOW_OVER=1 bash tests/finish_block.sh
+entropy-full`, on a machine that other jobs loaded lightly during the run (load 4 to 10 on 15 cores). It was
+judged by `bash tests/judge_block.sh entropy-full` in fresh processes.
+
+## The run
+
+Exit 3 after 30.4 min (snapshot 73 s, reference timing 289 s, antenna 84 s, vias 161 s, fill 48 s, guard
+920 s, write 89 s). The antenna step repaired R0's three nets with five records. The guard's first round found
+slow setup 200 ps worse than R0 in its all-metal view (0.7045 to 0.5050 ns, against a floor of 0.5912) and hold
+up to 1.2 ps worse in three views. It undid 11,414 fill tiles and 607 stubs by the cost model and refilled;
+the second round undid 2,360 tiles and 432 stubs. The time limit then stopped the guard before its third,
+worst-path round could be timed, so the second round's undo is in the written block untimed (it only takes
+edits off, and the refill puts tiles back away from the failing paths).
+
+| Guard round | Slow setup, all metal (floor 0.5912) | Fast hold, func (floor 0.0793) | Undone |
+|---|---|---|---|
+| 1 | 0.5050 | 0.0786 | 11,414 fill, 607 stubs |
+| 2 | 0.5467 | 0.0786 | 2,360 fill, 432 stubs |
+| 3 | not timed (time limit) | | |
+
+```
+tool   count_vias signal_single=184263 signal_doubled=143188 clock_single=14453 clock_doubled=9201
+script count_vias signal_single=184263 signal_doubled=136360 clock_single=14453 clock_doubled=9095
+stock  count_vias signal_single=184340 signal_doubled=136653 clock_single=14452 clock_doubled=9087
+```
+
+143,188 signal vias got a second cut against the bar of 143,486 (1.05 x 136,653): +4.8%, 298 short. The via
+step gave up 629 cuts for timing (359 at slow setup on data nets, 197 on capture clock nets) and the guard took
+1,039 stubs off. The fill step left Metal2 at 32.2% of the block against the 35% minimum, with the cause
+"clock net keep-outs, which are never narrowed", as on the reduced block.
+
+## Bars (flow/scripts/bars.py, judged in fresh processes)
+
+```
+vias                                   MISSED  143188 (+4.8% against the higher script count)  (bar: >= 1.05 x 136653 = 143486)
+antennas                               met     kit deck 0 nets, check_antennas 0 nets, 0 listed unfixable
+fill                                   MISSED  rule/M2.j  (bar: 0 density violations)
+drc                                    met     none new  (bar: no rule broken that R0 does not break)
+routing, lvs, grid                     met     R0 pass, finished pass
+setup func/slow_1p08V_125C             met     WNS 0.7975 -> 0.8121, TNS 0.0000 -> 0.0000  (bar: WNS and TNS within 0.227 ns of R0)
+hold div/fast_1p32V_m40C               met     WNS 0.0815 -> 0.0831
+hold div/slow_1p08V_125C               MISSED  WNS 0.3183 -> 0.3170, TNS 0.0000 -> 0.0000 (spread 0.0000, 0.0000)
+hold func/fast_1p32V_m40C              MISSED  WNS 0.0794 -> 0.0786
+hold func/slow_1p08V_125C              MISSED  WNS 0.2718 -> 0.2705
+hold func/typ_1p20V_25C                MISSED  WNS 0.1504 -> 0.1496
+setup func/slow_1p08V_125C, all metal  met     WNS 0.6222 -> 0.5297, TNS 0.0000 -> 0.0000  (bar: WNS and TNS within 0.227 ns of R0)
+hold func/fast_1p32V_m40C, all metal   met     WNS 0.0802 -> 0.0914
+area                                   met     521910 -> 521921 um2 (+0.00%)
+placement, equiv                       met     pass
+run time                               MISSED  30.7 min  (bar: 30 minutes (aim))
+bars: 22 met, 7 missed
+```
+
+Every setup row is met, in signoff's plain extraction (slow setup better than R0) and with all the metal (93 ps
+worse, within the bar of 227 ps). Hold with all the metal is better than R0 in every view, while signoff's plain
+extraction, which sees the second cuts' lower resistance but not their enclosure metal or the fill, has hold
+0.8 to 1.3 ps worse than R0 in four views, against a rerun spread of 0. The stricter copy of the antenna deck
+was run on the finished block too (`measure/fin-antenna-strict.lyrdb`); it is not a bar row.
+
+## Causes and what comes next
+
+- **Vias** and **setup** come from the same place. With the enclosure metal charged, a second cut on a net near
+  the block's setup band costs slack, the via step gives up 629 of them, and the guard takes off 1,039 stubs.
+  R0 has 0.8 ns of setup slack at the slow corner, but every net under 10% of the period (1.13 ns) counts as
+  setup-critical for fill, so the keep-outs cover much of the block and are narrowed where a window needs the
+  area. Fill beside critical nets then costs most of the 200 ps that the guard saw in its first round.
+- **Fill.** The clock keep-outs on Metal2, as on the reduced block.
+- **Run time** passes 30 minutes because each guard round at this size takes 440 to 450 s (two extractions and
+  eight timing views), and the guard needed more than one.
+- None of the missed bars has had its three attempts yet; they are listed in the known issues.
