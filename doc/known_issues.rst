@@ -199,6 +199,12 @@ Weaknesses found
   commit within a few cycles may lose the commit or copy a half-reset staged
   value. The specification does not say what happens, and the testbench does
   not test it. Commits with a stream open are not tested either.
+* The stage runner digests itself and, since the netlist drop and the
+  entropy hooks, the scripts that a block's config names, so the builds made
+  before those changes (imgpipe's among them) are out of date by their stamps
+  and rebuild once on the next ``make`` of their block. The entropy blocks'
+  full-size build of ``runs/entropy-full-baseline.md`` was made in a copy of
+  the checkout and is judged in place, and the drop's routing holds no stamps.
 * Fill tiles are rectangles placed in bands, so some free area is lost, and
   distance to kept-out nets is measured on a 2 um grid.
 * A master whose LEF origin is not 0,0 stops the export with an error.
