@@ -209,7 +209,28 @@ if { $moved_old } {
   error "the legalizer moved $moved_old cells of the old netlist"
 }
 
-# New registers hang on the clock net of the nearest register of their unit.
+# New registers hang on the clock net of the nearest register of their unit whose leaf has room:
+# a leaf takes no more sinks than the largest leaf that clock tree synthesis built, so the tree's
+# cluster size holds and the tree is not rebuilt.
+proc leaf_sinks { net } {
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      incr sinks
+    }
+  }
+  return $sinks
+}
+set leaf_limit 0
+foreach net [$block getNets] {
+  if { [string match "clknet_leaf_*" [$net getName]] } {
+    set leaf_limit [expr { max($leaf_limit, [leaf_sinks $net]) }]
+  }
+}
+if { $leaf_limit == 0 } {
+  error "the clock tree database has no leaf net clknet_leaf_*"
+}
+puts "clock: leaves take at most $leaf_limit sinks, the largest leaf of the tree"
 foreach register $drop_registers {
   lassign $register name clock_pin
   set inst [find_inst $name]
@@ -224,6 +245,10 @@ foreach register $drop_registers {
   set nearest ""
   set best -1
   foreach other $unit_registers {
+    set other_leaf [[$other findITerm $clock_pin] getNet]
+    if { [string match "clknet_leaf_*" [$other_leaf getName]] && [leaf_sinks $other_leaf] >= $leaf_limit } {
+      continue
+    }
     lassign [$other getLocation] other_x other_y
     set distance [expr { abs($x - $other_x) + abs($y - $other_y) }]
     if { $best < 0 || $distance < $best } {
@@ -232,14 +257,17 @@ foreach register $drop_registers {
     }
   }
   if { $nearest == "" } {
-    error "no register of $::env(DROP_INSTANCE) to take a clock from"
+    error "no register of $::env(DROP_INSTANCE) on a clock leaf with room for $name"
   }
   set iterm [$inst findITerm $clock_pin]
   set leaf [[$nearest findITerm $clock_pin] getNet]
   $iterm disconnect
   $iterm connect $leaf
-  puts [format "clock: %s on %s beside %s, %.1f um away, %d pins on the net" $name [$leaf getName] \
-    [$nearest getName] [expr { $best / double($dbu) }] [llength [$leaf getITerms]]]
+  puts [format "clock: %s on %s beside %s, %.1f um away, %d sinks on the leaf" $name [$leaf getName] \
+    [$nearest getName] [expr { $best / double($dbu) }] [leaf_sinks $leaf]]
+  if { [string match "clknet_leaf_*" [$leaf getName]] && [leaf_sinks $leaf] > $leaf_limit } {
+    error "leaf [$leaf getName] has [leaf_sinks $leaf] sinks, over the tree's $leaf_limit"
+  }
 }
 
 # Timing as the patch leaves it, before the routing stage's repairs

@@ -132,3 +132,18 @@ The drop's stock start has no hold violation, the same two slew violations and t
 - Signoff (timing, DRC, LVS, antenna and density checks, and its own equivalence check on the routed netlist) has not been run on the drop's blocks. `signoff/imgpipe_drop.toml` is there for it, with the drop synthesis as files.synth.
 - The routing ran in a scratch folder from the patch that `flow/stage.py` makes, started by a small script that calls the runner's own routing step, so its stamps were not recorded. The stage runner's patch stage was then run on its own twice, and wrote a patched netlist identical to the one routed, with the same count and proof.
 - alruba-fin has not been run on the drop's blocks.
+
+## Rebuild of the patch with clock leaves kept within the tree's size (tool commit after 0cf9e6e)
+
+`flow/drop/apply.tcl` now hangs each new register on the nearest register's clock leaf only if that leaf has fewer sinks than the largest leaf that clock tree synthesis built (8 here), and fails if a leaf ends over it. The patch stage (`python3 flow/stage.py imgpipe-drop --stages platform,patch`) was run in a clean clone at 0cf9e6e with the changed script, on an imgpipe clock tree database rebuilt from committed files on this machine. It took 95 s:
+
+```
+clock: leaves take at most 8 sinks, the largest leaf of the tree
+clock: u_stats.column\[0\]$_DFFE_PN0P_ on clknet_leaf_28_clk_pix_regs beside u_stats.sum\[31\]$_DFFE_PN0P_, 41.3 um away, 8 sinks on the leaf
+clock: u_stats.column\[1\]$_DFFE_PN0P_ on clknet_leaf_392_clk_pix_regs beside u_stats.sum\[41\]$_DFFE_PN0P_, 11.4 um away, 6 sinks on the leaf
+clock: u_stats.column\[2\]$_DFFE_PN0P_ on clknet_leaf_393_clk_pix_regs beside u_stats.sum\[10\]$_DFFE_PN0P_, 39.7 um away, 8 sinks on the leaf
+changed: 510 (208 removed, 302 added, 0 remastered)
+equiv: proved
+```
+
+The cell count, the legalizer's figures and the proof are the same as in the first build. The routing of R0 and the stock start from this patch was started but had not finished when the session ended, so the drop's routed blocks, their start records and the tool run on them are still missing.
