@@ -27,6 +27,10 @@ GRID = 5
 # and below they cover the wire with 1 um to spare.
 KEEP_OUT_UM = 2.0
 KEEP_OUT_ADJACENT_UM = 1.0
+# Where a layer is still short once every data keep-out is narrowed, the clock
+# keep-outs narrow in these steps (own layer, layers above and below), last of
+# all. Fill never lies over or under a clock wire.
+CLOCK_NARROWING_UM = ((1.0, 1.0), (0.5, 0.5))
 DISTANCE_CELL_UM = 2.0
 DISTANCE_STEPS = 16
 
@@ -296,6 +300,7 @@ class LayerPlan:
     zones: np.ndarray = None
     in_keep_out: np.ndarray = None
     domain: tuple = None
+    clock_narrowed_um: float = None
 
 
 class Filler:
@@ -308,13 +313,16 @@ class Filler:
     """
 
     def __init__(self, built, rules, tiles, nets=None, clocks=(), critical=(), cost=None,
-                 threads=4, log=None):
+                 threads=4, log=None, keep_away=()):
         self.built = built
         self.layout = built.layout
         self.rules = rules
         self.tile_rules = tiles
         self.nets = nets or {}
-        self.clocks = set(clocks) & set(self.nets)
+        # Nets kept away (those that lost fill to the guard) keep the full
+        # keep-out of a clock net, and theirs is never narrowed.
+        self.keep_away = set(keep_away) & set(self.nets)
+        self.clocks = (set(clocks) & set(self.nets)) | self.keep_away
         self.critical = (set(critical) - self.clocks) & set(self.nets)
         self.cost = cost
         self.threads = threads
@@ -435,14 +443,14 @@ class Filler:
         parts.append(_grow(_rects(fenced), rules.space_to_metal))
         return np.concatenate(parts)
 
-    def keep_outs(self, layer, names):
+    def keep_outs(self, layer, names, same_um=KEEP_OUT_UM, adjacent_um=KEEP_OUT_ADJACENT_UM):
         if layer not in METALS or not names:
             return np.zeros((0, 4), dtype=np.int64)
         index = METALS.index(layer)
-        parts = [_grow(self._net_rects(names, layer), int(KEEP_OUT_UM * 1000))]
+        parts = [_grow(self._net_rects(names, layer), int(same_um * 1000))]
         for other in METALS[max(index - 1, 0):index + 2]:
             if other != layer:
-                parts.append(_grow(self._net_rects(names, other), int(KEEP_OUT_ADJACENT_UM * 1000)))
+                parts.append(_grow(self._net_rects(names, other), int(adjacent_um * 1000)))
         return np.concatenate(parts)
 
     def near_rects(self, layer, names):
@@ -512,18 +520,36 @@ class Filler:
         if self.critical:
             spare = tile_layer(np.concatenate([zones, _grow(clock_zones, half), _grow(base, tile.space)]),
                                domain, tile)
-        tiles = np.concatenate([base, spare])
+        # Tiles of the narrowed clock keep-outs, one group per step, clear of
+        # every tile before them and of the data keep-outs.
+        clock_steps = []
+        narrowable = self.clocks - self.keep_away
+        if narrowable and layer in METALS:
+            earlier = np.concatenate([base, spare])
+            kept = self.keep_outs(layer, self.keep_away)
+            for same_um, adjacent_um in CLOCK_NARROWING_UM:
+                narrow = np.concatenate([self.keep_outs(layer, narrowable, same_um, adjacent_um), kept])
+                step = tile_layer(np.concatenate([zones, _grow(narrow, half), _grow(data_zones, half),
+                                                  _grow(earlier, tile.space)]), domain, tile)
+                clock_steps.append(step)
+                earlier = np.concatenate([earlier, step])
+        tiles = np.concatenate([base, spare] + clock_steps)
         in_keep_out = np.zeros(len(tiles), dtype=bool)
-        in_keep_out[len(base):] = True
+        in_keep_out[len(base):len(base) + len(spare)] = True
+        clock_step = np.full(len(tiles), -1, dtype=np.int64)
+        start = len(base) + len(spare)
+        for number, step in enumerate(clock_steps):
+            clock_step[start:start + len(step)] = number
+            start += len(step)
         distance = Distance(before.chip, self.near_rects(layer, guarded)).of(tiles)
         area = (tiles[:, 2] - tiles[:, 0]) * (tiles[:, 3] - tiles[:, 1])
         order = np.lexsort((_scatter(tiles), -area, -distance))
-        tiles, area, in_keep_out = tiles[order], area[order], in_keep_out[order]
+        tiles, area, in_keep_out, clock_step = tiles[order], area[order], in_keep_out[order], clock_step[order]
         bin_index = self._bin_of(tiles)
 
         block_cap = rule.block_max - MARGIN if rule.block_max is not None else None
         state = _Selection(layer, tiles, area, bin_index, before, target, window_target, cap, block_cap)
-        usable = ~in_keep_out
+        usable = ~in_keep_out & (clock_step < 0)
         state.fill_bins(usable)
         state.fill_block(usable)
         state.fill_windows(usable)
@@ -541,9 +567,19 @@ class Filler:
                 freed = owners.release(net)
                 if len(freed):
                     state.take_freed(freed)
+        # Clock keep-outs last, one step at a time. The guard times what they add.
+        clock_narrowed_um = None
+        for number, (same_um, _) in enumerate(CLOCK_NARROWING_UM):
+            if not state.short():
+                break
+            group = np.flatnonzero(clock_step == number)
+            if not len(group):
+                continue
+            clock_narrowed_um = same_um
+            state.take_freed(group)
         return LayerPlan(layer, target, window_target, cap, tiles, np.flatnonzero(state.taken),
                          np.flatnonzero(in_keep_out & ~state.taken), narrowed, state, zones,
-                         in_keep_out, domain)
+                         in_keep_out, domain, clock_narrowed_um)
 
     def _owners(self, layer, tiles, in_keep_out):
         """Critical nets whose keep-out each spare tile enters, and the capacitance it adds them."""
@@ -822,7 +858,8 @@ def _cause(filler, plan, window_box, shortfall):
                                     & (clock_only[:, 1] < window_box[3]) & (clock_only[:, 3] > window_box[1])]
         extra = ((clock_only[:, 2] - clock_only[:, 0]) * (clock_only[:, 3] - clock_only[:, 1])).sum()
         if extra >= shortfall:
-            return "clock net keep-outs, which are never narrowed"
+            return (f"clock net keep-outs, narrowed to {CLOCK_NARROWING_UM[-1][0]} um on the layer and "
+                    "never over or under a clock wire")
     return "no free area left beside metal, macros and blockages"
 
 
@@ -862,7 +899,7 @@ def summarize(filler, before, plans):
         entry.update({"after": round(state.block_density(), 5), "tiles": len(rects),
                       "fill_um2": round(fill_area * dbu * dbu, 1), "filled": True,
                       "keep_out_area_left_um2": round(spare_area * dbu * dbu, 1),
-                      "narrowed_nets": len(plan.narrowed)})
+                      "narrowed_nets": len(plan.narrowed), "clock_narrowed_um": plan.clock_narrowed_um})
         if plan.narrowed:
             entry["narrowed"] = plan.narrowed
         densities = state.window_densities()
@@ -900,7 +937,8 @@ def summarize(filler, before, plans):
         "margin": MARGIN,
         "windows": len(before.windows),
         "keep_outs": {"clock_nets": len(filler.clocks), "critical_nets": len(filler.critical),
-                      "same_layer_um": KEEP_OUT_UM, "adjacent_layer_um": KEEP_OUT_ADJACENT_UM},
+                      "same_layer_um": KEEP_OUT_UM, "adjacent_layer_um": KEEP_OUT_ADJACENT_UM,
+                      "clock_narrowing_um": [list(step) for step in CLOCK_NARROWING_UM]},
         "layers": layers,
         "short": short,
         "moved_out_of_keep_outs": f"{moved:.0f} um2 of free area inside keep-outs left unfilled",
@@ -936,7 +974,7 @@ def place_fill(context):
 
     Fill records already in the context count as existing fill. Nets named
     in ``context.fill_keep_away`` (as the guard may give after taking fill off
-    them) get the never-narrowed keep-out of clock nets.
+    them) get the full keep-out of clock nets, which is never narrowed for them.
     """
     started = time.monotonic()
     snapshot = context.snapshot
@@ -965,8 +1003,9 @@ def place_fill(context):
 
     nets = {name: net.shapes for name, net in snapshot.nets.items() if not net.special}
     clocks = {name for name, net in snapshot.nets.items() if net.type == "CLOCK" and not net.special}
-    # Nets that lost their fill to the guard are kept out like clock nets
-    clocks |= set(getattr(context, "fill_keep_away", None) or ()) & set(nets)
+    # Nets that lost their fill to the guard are kept out like clock nets, and
+    # their keep-outs are never narrowed
+    keep_away = set(getattr(context, "fill_keep_away", None) or ()) & set(nets)
     critical = set()
     cost = None
     if context.reference is not None:
@@ -976,7 +1015,7 @@ def place_fill(context):
     threads = max(1, min(workers, os.cpu_count() or 1))
 
     filler = Filler(built, rules, tiles, nets, clocks, critical, cost, threads,
-                    log=lambda message: print(message, flush=True))
+                    log=lambda message: print(message, flush=True), keep_away=keep_away)
     before, plans = filler.run()
     records, report = summarize(filler, before, plans)
     seconds = time.monotonic() - started

@@ -84,7 +84,11 @@ Missed targets and open bars
        narrowed, leave too little Metal2 on a block smaller than one window.
        Hold: 0.4 to 1.2 ps worse than R0 in the five views of signoff's plain
        extraction (the all-metal view gains hold), and the guard ends over
-       its hold bar (exit 3). None of the three has had its three attempts.
+       its hold bar (exit 3). Fill attempt 1 (clock keep-outs narrowed last,
+       to 0.5 um) meets the fill bar there (Metal2 36.0%, 23 of 29 rows,
+       ``runs/entropy-reduced-fin.md``); it has not yet run at full size on
+       entropy or imgpipe, and its unit tests were written with the code.
+       Vias and hold have not had their three attempts.
        CI's entropy lane prints these bars without failing on them.
    * - Antenna step run time
      - The plan gives the antenna step 6 minutes at full size. It took 259 s

@@ -49,8 +49,11 @@ How a block is finished
        is filled to its minimum plus one point, block-wide and in every
        800 um window. Fill keeps 2 um away on the same layer and 1 um on
        the layers next to it from clock nets and from nets whose setup
-       slack is under 10% of the period. Only the keep-outs of the latter
-       are narrowed, cheapest first, where a window needs the area.
+       slack is under 10% of the period. Where a window needs the area,
+       the keep-outs of the latter are narrowed first, cheapest first. If
+       the layer is still short, the clock keep-outs narrow last, to 1 um
+       and then 0.5 um on the same layer and on the layers next to it; fill
+       never lies over or under a clock wire.
    * - Timing guard
      - The edited block is extracted with OpenRCX and timed, once as
        extracted and once with all the wafer's metal (fill as grounded
@@ -507,6 +510,33 @@ and layer map. Without it, replay uses every LEF and GDS of
 macros. Every file that the settings name must exist, but the settings'
 output folder is not checked.
 
+After a netlist drop
+--------------------
+
+A netlist drop (a late change of the logic, patched into the block's
+database after clock tree synthesis and routed again by the flow) gives a
+new R0. Every cell and wire that the new routing touched is different, and
+the router has rerouted nets far from the change, so the old change list
+no longer describes the block.
+
+- Never replay the old change list on the new R0. ``replay`` refuses it:
+  the new database's fingerprint differs from the list's header, and the
+  replay stops with an error that names both fingerprints, and the database
+  is not changed.
+- Run the tool again on the new R0, with the same settings file save the
+  file names (the new ``6_final.odb``, its SDC and SPEF, and the new
+  synthesis netlist for the logic check).
+- Make a new no-edit rerun for the hold spread, and count the
+  coordinate-order script again on the new R0 and on the new stock start,
+  since the via bar is relative to those counts.
+- Compare the new run's report with the old one's: antenna nets repaired
+  and left, second cuts and vias given up for timing, fill per layer and the
+  guard's rounds. A large change in any of them, on a drop of a few hundred
+  cells, says that the routing changed more than the logic did, which is
+  worth knowing before sign-off.
+- Judge the finished block against the new R0, never against the old one,
+  in every row that the old run was judged in.
+
 Exit status and errors
 ----------------------
 
@@ -894,7 +924,9 @@ Fill
      - Per layer: block density before and after, the target, the block
        and window minimum, worst window before and after, tiles, fill area,
        ``keep out area left um2`` (free area inside keep-outs that stayed
-       empty) and nets whose keep-out was narrowed
+       empty), nets whose keep-out was narrowed, and ``clock narrowed um``,
+       the last step to which the clock keep-outs were narrowed (none when
+       they stayed whole)
    * - ``short``
      - Each window (or the whole block) still under its target: layer,
        window in microns, density, target, the rule's limit, ``violation``
@@ -902,8 +934,10 @@ Fill
    * - ``over maximum``
      - Windows over a maximum density in R0. Fill never adds to them.
    * - ``keep outs``
-     - Clock and setup-critical nets kept clear, and the distances (2 um
-       on the same layer, 1 um on the layers next to it)
+     - Clock and setup-critical nets kept clear, the distances (2 um
+       on the same layer, 1 um on the layers next to it), and the steps of
+       the clock keep-outs' narrowing (``clock narrowing um``, same layer
+       and next layers)
    * - ``moved out of keep outs``
      - Free area inside keep-outs left unfilled, summed over the layers
        (the sum of ``keep out area left um2``)
@@ -920,9 +954,10 @@ own minimum, so expect the kit's density deck to report it.
    * - ``no free area left beside metal, macros and blockages``
      - The window is full of R0's own shapes. Only the floorplan can help,
        by moving or shrinking a routing blockage or a macro's halo.
-   * - ``clock net keep-outs, which are never narrowed``
-     - Only the area next to clock nets is left. Leave the window as it is,
-       or route the clock on other layers.
+   * - ``clock net keep-outs, narrowed to 0.5 um on the layer and never
+       over or under a clock wire``
+     - Only the area within 0.5 um of clock wires is left. Leave the window
+       as it is, or route the clock on other layers.
    * - ``window maximum reached in the bins with free area``
      - The free area left lies where more fill would go over a maximum,
        so nothing more can be done by fill

@@ -47,23 +47,58 @@ def near(tiles, shapes, reach):
             & (tiles[:, None, 1] < rects[None, :, 3]) & (rects[None, :, 1] < tiles[:, None, 3])).any(axis=1)
 
 
-def test_clock_keep_out_is_never_narrowed(tmp_path):
+def test_clock_keep_out_narrows_last_and_never_over_a_clock_wire(tmp_path):
     filler, before, plan = run(tmp_path, (140000, 170000), clock_column=True)
     taken = plan.tiles[plan.taken]
     clock = filler.nets["clk"]
     on_metal5 = [shape for shape in clock if shape[0] == "Metal5"]
     on_metal4 = [shape for shape in clock if shape[0] == "Metal4"]
-    assert not near(taken, on_metal5, 2000).any()
-    assert not near(taken, on_metal4, 1000).any()
     assert "clk" not in plan.narrowed and "clk" not in filler.critical
+    # Both data keep-outs went first, and the layer was still short
     assert set(plan.narrowed) == {"d1", "d2"}
     assert near(taken, [shape for shape in filler.nets["d1"]], 1000).any()
+    # Then the clock keep-out, by its steps, to no less than the last step
+    last_same, last_adjacent = fill.CLOCK_NARROWING_UM[-1]
+    assert plan.clock_narrowed_um in [step[0] for step in fill.CLOCK_NARROWING_UM]
+    assert near(taken, on_metal5, 2000).any()
+    assert not near(taken, on_metal5, int(last_same * 1000)).any()
+    assert not near(taken, on_metal4, int(last_adjacent * 1000)).any()
+    records, report = fill.summarize(filler, before, {"Metal5": plan})
+    assert report["layers"]["Metal5"]["clock_narrowed_um"] == plan.clock_narrowed_um
+    assert report["keep_outs"]["clock_narrowing_um"] == [list(step) for step in fill.CLOCK_NARROWING_UM]
 
-    # Most of the die is clock: the layer stays short, and the report says why
+
+def test_clock_keep_out_stays_whole_when_data_narrowing_is_enough(tmp_path):
+    filler, _, plan = run(tmp_path, (20000, 170000))
+    taken = plan.tiles[plan.taken]
+    on_metal5 = [shape for shape in filler.nets["clk"] if shape[0] == "Metal5"]
+    assert plan.state.block_density() >= plan.target
+    assert plan.clock_narrowed_um is None
+    assert not near(taken, on_metal5, int(fill.KEEP_OUT_UM * 1000)).any()
+
+
+def test_nets_kept_away_after_the_guard_are_never_narrowed(tmp_path):
+    block = fill_layouts.Block("comb", 200, 200)
+    comb(block, "lost", 0, 140000)
+    comb(block, "clk", 140000, 200000, "CLOCK")
+    snapshot = block.snapshot()
+    gds = fill_layouts.write_cell_gds(tmp_path / "cells.gds")
+    built = density.SnapshotLayout(snapshot, [gds])
+    nets = {name: net.shapes for name, net in snapshot.nets.items()}
+    filler = fill.Filler(built, density.density_rules(KIT), fill.tile_rules(KIT, fill_layouts.DIRECTIONS),
+                         nets, clocks={"clk"}, threads=2, keep_away={"lost"})
+    before, plans = filler.run(["Metal5"])
+    plan = plans["Metal5"]
+    taken = plan.tiles[plan.taken]
+    lost = [shape for shape in nets["lost"] if shape[0] == "Metal5"]
+    clock = [shape for shape in nets["clk"] if shape[0] == "Metal5"]
+    # The layer is short, so the clock's keep-out narrows, the kept-away net's never
+    assert plan.clock_narrowed_um is not None
+    assert near(taken, clock, 2000).any()
+    assert not near(taken, lost, int(fill.KEEP_OUT_UM * 1000)).any()
     records, report = fill.summarize(filler, before, {"Metal5": plan})
     short = [entry for entry in report["short"] if entry["layer"] == "Metal5"]
-    assert short and short[0]["window"] == "block"
-    assert short[0]["cause"].startswith("clock net keep-outs")
+    assert short and short[0]["cause"].startswith("clock net keep-outs")
 
 
 def test_cheapest_net_is_narrowed_first_and_only_as_far_as_needed(tmp_path):
@@ -106,7 +141,8 @@ def test_step_orders_narrowing_by_the_cost_model(tmp_path, monkeypatch):
     assert set(asked) == {"d1", "d2"} and all(cap > 0 for cap in asked.values())
     assert metal5["narrowed"][0] == "d2" and metal5["after"] >= 0.36
     assert result.report["keep_outs"] == {"clock_nets": 1, "critical_nets": 2, "same_layer_um": 2.0,
-                                          "adjacent_layer_um": 1.0}
+                                          "adjacent_layer_um": 1.0,
+                                          "clock_narrowing_um": [[1.0, 1.0], [0.5, 0.5]]}
 
 
 def test_tiles_keep_their_space_across_a_narrow_keep_out(tmp_path):

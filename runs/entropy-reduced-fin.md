@@ -53,3 +53,19 @@ Every other row met: drc, routing, lvs and grid as R0, every setup row, the hold
 None of these has had its three attempts yet. The lane `entropy` of CI runs this block end to end and prints
 its bars, but does not fail on these listed misses (`FINISH_ALLOW_OVER=1`, and the judge without
 `--fail-on-miss`); a step that cannot run still fails it.
+
+## Fill attempt 1: clock keep-outs narrowed last
+
+Cause of the Metal2 miss: the 2 um keep-outs around clock nets were never narrowed, and on this block the area left outside them is short of 35%. Fix: once every data keep-out is narrowed and a layer is still short, the clock keep-outs narrow to 1 um and then 0.5 um (own layer and the layers next to it); fill never lies over or under a clock wire, and nets that the guard kept fill away from keep their whole keep-out. Unit tests in `tests/unit/test_fill_keepouts.py`.
+
+Run: the reduced block rebuilt from committed files on a new machine, then `FINISH_ALLOW_OVER=1 bash tests/finish_block.sh entropy-reduced` and `bash tests/judge_block.sh entropy-reduced` with the changed `alruba_fin/fill.py` on top of 0cf9e6e. Excerpt of the judge's bars:
+
+```
+fill                                   met     0  (bar: 0 density violations)
+vias                                   MISSED  21538 (+4.8% against the higher script count)  (bar: >= 1.05 x 20553 = 21581)
+hold func/fast_1p32V_m40C              MISSED  WNS 0.0885 -> 0.0880, TNS 0.0000 -> 0.0000 (spread 0.0000, 0.0000)
+run time                               met     2.7 min  (bar: 30 minutes (aim))
+bars: 23 met, 6 missed
+```
+
+Metal2 went from 9.8% to 36.0% (report: `clock_narrowed_um` 0.5 on Metal2). Every setup row and every all-metal hold row is met. The misses are the vias (+4.8%) and hold in the five plain-extraction views (0.4 to 1.2 ps), as before. This change has not yet run at full size on entropy or imgpipe.
