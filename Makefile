@@ -68,12 +68,25 @@ entropy-reduced-judge:
 entropy-full-judge:
 	bash tests/judge_block.sh entropy-full
 
+# Netlist drop on imgpipe, full size only
+.PHONY: imgpipe-drop-fin imgpipe-drop-judge
+imgpipe-drop-fin: imgpipe-drop
+	bash tests/finish_block.sh imgpipe-drop
+
+imgpipe-drop-judge:
+	bash tests/judge_block.sh imgpipe-drop
+
 # Full size, outside CI: each block built, finished and judged
-.PHONY: full-imgpipe full-entropy
-full: full-imgpipe full-entropy
+.PHONY: full-imgpipe full-entropy full-drop
+full: full-imgpipe full-entropy full-drop
 
 full-imgpipe: imgpipe-full-figures imgpipe-full-fin
 	$(MAKE) imgpipe-full-judge
 
 full-entropy: entropy-full-figures entropy-full-fin
 	$(MAKE) entropy-full-judge
+
+# imgpipe's own change list must be refused on the drop's R0, so full-imgpipe comes first.
+full-drop: imgpipe-drop-figures imgpipe-drop-fin
+	$(MAKE) imgpipe-drop-judge
+	bash tests/drop_replay_refusal.sh

@@ -41,7 +41,10 @@ entropy-reduced-figures: entropy-reduced
 	$(FIGURES) entropy-reduced signoff/entropy_reduced.toml --top entropy_reduced
 
 # Netlist drop: the drop revision patched into imgpipe's clock tree database, then routed
-.PHONY: imgpipe-drop
+.PHONY: imgpipe-drop imgpipe-drop-figures
 imgpipe-drop:
 	$(STAGE_RUNNER) imgpipe-full --stages platform,synth,floorplan,place,cts
 	$(STAGE_RUNNER) imgpipe-drop
+
+imgpipe-drop-figures: imgpipe-drop
+	$(FIGURES) imgpipe-drop signoff/imgpipe_drop.toml --top imgpipe --strict

@@ -7,6 +7,8 @@ cd "$root"
 build="build/$block"
 case "$block" in
     imgpipe-full) config=signoff/imgpipe.toml; top=imgpipe; strict=--strict; bars=; planted=; stretched= ;;
+    # The drop's config takes the drop revision's synthesis as the reference for equiv.
+    imgpipe-drop) config=signoff/imgpipe_drop.toml; top=imgpipe; strict=--strict; bars=; planted=; stretched= ;;
     # CI's block: a missed bar fails the judge, and so does a planted fill short or via patch that gets through
     imgpipe-reduced) config=signoff/imgpipe_reduced.toml; top=imgpipe_reduced; strict=; bars=--fail-on-miss
         planted="one:routing two:lvs"; stretched=fault-via-stretch ;;

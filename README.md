@@ -64,18 +64,28 @@ It runs five lanes side by side and prints the time of each stage (logs in
 | antenna | the antenna test block (the reduced netlist spread over a tall core) from the stock flow's R0, whose antenna violations the tool must repair as check_antennas and the kit's deck judge it |
 
 The full-size runs are one target per block, outside CI, and `make full`
-runs both:
+runs all three:
 
     make full-imgpipe
     make full-entropy
+    make full-drop
 
 Each builds the block's full-size R0 and stock start (hours on first build;
 each stage reruns only when the content of its inputs changes), runs the
 no-edit rerun, the coordinate-order via script and alruba-fin, and judges the
 result with signoff, the kit's KLayout decks and the via counter in fresh
 processes (`tests/finish_block.sh`, `tests/judge_block.sh`,
-`flow/scripts/bars.py`). `make imgpipe-drop` builds the netlist drop on
-imgpipe (`runs/imgpipe-drop-build.md`).
+`flow/scripts/bars.py`).
+
+`make full-drop` does the same on the netlist drop on imgpipe
+(`runs/imgpipe-drop-build.md`), whose R0 and stock start are routed from
+imgpipe's clock tree database with the changed cells patched in
+(`make imgpipe-drop` builds only those). The drop is judged against its own
+R0, and its logic against the synthesis of the drop revision. The target then
+replays the change list of imgpipe's own full-size run on the drop's R0 and
+passes only if the replay refuses it for its fingerprint and writes nothing
+(`tests/drop_replay_refusal.sh`), so `make full-imgpipe` must have run
+before it.
 
 ## Test blocks
 
