@@ -609,7 +609,12 @@ class Filler:
         names = sorted(owners.by_net)
         if self.cost is None:
             return sorted(names, key=lambda name: (owners.caps.get(name, 0.0), name))
-        return sorted(names, key=lambda name: (self.cost(name, owners.caps.get(name, 0.0)), name))
+        slack = getattr(self.cost, "setup_slack", None)
+        if slack is None:
+            return sorted(names, key=lambda name: (self.cost(name, owners.caps.get(name, 0.0)), name))
+        # A long path loses a little on each of its nets, so the nets that keep
+        # the most setup slack after the fill's delay give up their keep-outs first
+        return sorted(names, key=lambda name: (self.cost(name, owners.caps.get(name, 0.0)) - slack(name), name))
 
 
 class _Owners:
@@ -967,6 +972,14 @@ class _TimingCost:
             except (OSError, ValueError, AttributeError) as error:
                 raise StepError(f"fill: cannot build the timing cost model ({error})") from None
         return max(self.model.delay(net, cap_ff).values(), default=0.0)
+
+    def setup_slack(self, net):
+        """The net's worst setup slack in the reference views (ns)."""
+        net_slack = getattr(self.context.reference, "net_slack", None)
+        if net_slack is None:
+            return 0.0
+        setup, _ = net_slack(net)
+        return setup if math.isfinite(setup) else 1e9
 
 
 def place_fill(context):

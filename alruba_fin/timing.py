@@ -17,6 +17,7 @@ from .context import StepError, StepResult
 DERATE = 0.05
 SETUP_CRITICAL = 0.10
 GUARD_SHARE = 0.01
+CHARGED_SETUP_PART = 0.5
 HOLD_TOLERANCE_NS = 1e-4
 NOMINAL_SLEW_NS = 0.1
 
@@ -375,6 +376,9 @@ class View:
     endpoints: list
     setup_limit_ns: float = None
     hold_limit_ns: float = None
+    # Clocks whose port delays are given against their registers' mean
+    # arrival: each tree net's share of the sinks, and the port endpoints
+    mean_arrival: dict = None
 
     def __post_init__(self):
         if self.setup_limit_ns is None:
@@ -404,7 +408,7 @@ class View:
                    data.get("hold_wns_ns") or 0.0, data["hold_tns_ns"] or 0.0,
                    _slack(data["setup_worst_ns"]), _slack(data["hold_worst_ns"]),
                    data.get("band_ns", SETUP_CRITICAL * data["period_ns"]), data["nets"], endpoints,
-                   data.get("setup_limit_ns"), data.get("hold_limit_ns"))
+                   data.get("setup_limit_ns"), data.get("hold_limit_ns"), data.get("mean_arrival") or {})
 
     def endpoints_by_pin(self):
         return {end.pin: end for end in self.endpoints}
@@ -955,17 +959,49 @@ class Budget:
     def try_edit(self, net, added_cap_ff=0.0, series_ohm=0.0):
         return self.try_charge(net, self.cost(net, added_cap_ff, series_ohm))
 
+    def cost_both(self, net, metal_cap_ff=0.0, series_ohm=0.0, plain_cap_ff=0.0):
+        """Delay by view in both extractions: the plain one sees ``plain_cap_ff`` and the
+        series resistance, the all-metal one also the metal that the plain one leaves out."""
+        plain = self.cost(net, plain_cap_ff, series_ohm)
+        metal = self.cost(net, plain_cap_ff + metal_cap_ff, series_ohm)
+        return {name: Extractions(plain[name], metal[name]) for name in plain}
+
     def headroom(self, net):
         """Least remaining allowance (ns) for a slower and a faster net, by view."""
         return {name: budget.headroom(net) for name, budget in self.views.items()}
+
+
+class Extractions(tuple):
+    """Delay change of one edit as each extraction sees it: (plain, all metal), ns.
+
+    Sign-off's extractor (OpenRCX) gives a via master's metal no capacitance
+    and does not read fill, so in the plain extraction a second cut only
+    lowers its net's resistance, while the copy with all the wafer's metal
+    also sees its enclosure metal. The bars hold in both, so an edit is
+    charged the larger harm of the two.
+    """
+
+    def __new__(cls, plain, metal):
+        return super().__new__(cls, (plain, metal))
+
+    @property
+    def plain(self):
+        return self[0]
+
+    @property
+    def metal(self):
+        return self[1]
 
 
 def _harm(check, role, delay, gap=0.0):
     """Slack lost at an endpoint when a net of the given role gets slower by delay.
 
     A net off the endpoint's worst path costs only what exceeds its path's
-    lead (gap), and gains the endpoint nothing.
+    lead (gap), and gains the endpoint nothing. A delay given for both
+    extractions (``Extractions``) costs the larger harm of the two.
     """
+    if isinstance(delay, tuple):
+        return max(_harm(check, role, each, gap) for each in delay)
     if role == "common":
         return 0.0
     if role == "branch":
@@ -977,6 +1013,14 @@ def _harm(check, role, delay, gap=0.0):
     else:
         harm = -delay if role in ("data", "launch") else delay
     return max(harm - gap, 0.0) if gap > 0 else harm
+
+
+def _scaled(delay, weight):
+    if weight == 1.0:
+        return delay
+    if isinstance(delay, Extractions):
+        return Extractions(delay.plain * weight, delay.metal * weight)
+    return delay * weight
 
 
 class _ViewBudget:
@@ -991,9 +1035,15 @@ class _ViewBudget:
         hold_floor = max(view.hold_worst_ns, 0.0) if math.isfinite(view.hold_worst_ns) else 0.0
         in_band = [end for end in view.endpoints if end.setup < band]
         each = bar / len(in_band) if in_band else 0.0
+        # Above a positive floor no endpoint can fail, so setup TNS cannot move
+        # and each endpoint may spend part of the share. The rest is left for
+        # fill, which is placed after the charged edits and is not charged.
+        if setup_floor >= 0:
+            each = CHARGED_SETUP_PART * bar
         self.left = []
         self.owners = []
         self.roles = {}
+        by_owner = {}
         for end in view.endpoints:
             for check in ("setup", "hold"):
                 slack = end.setup if check == "setup" else end.hold
@@ -1006,9 +1056,10 @@ class _ViewBudget:
                 number = len(self.left)
                 self.left.append(max(allowance, 0.0))
                 self.owners.append((check, end.pin))
+                by_owner[(check, end.pin)] = number
                 gaps = end.gaps(check)
                 for net, role in end.nets(check).items():
-                    self.roles.setdefault(net, []).append((number, check, role, gaps.get(net, 0.0)))
+                    self.roles.setdefault(net, []).append((number, check, role, gaps.get(net, 0.0), 1.0))
         for net, entry in view.nets.items():
             if net in self.roles:
                 continue
@@ -1018,11 +1069,27 @@ class _ViewBudget:
                     number = len(self.left)
                     self.left.append(max(slack - floor, 0.0))
                     self.owners.append((check, f"net {net}"))
-                    self.roles.setdefault(net, []).append((number, check, "data", 0.0))
+                    self.roles.setdefault(net, []).append((number, check, "data", 0.0, 1.0))
+        # Ports timed against a clock's mean register arrival launch from that
+        # mean, which a tree net moves by its share of the sinks. The port
+        # endpoints of a clock share one entry, as much as the tightest has left.
+        for clock, entry in sorted((view.mean_arrival or {}).items()):
+            weights = entry.get("weights") or {}
+            for check, pins in sorted((entry.get("ports") or {}).items()):
+                numbers = [by_owner[(check, pin)] for pin in pins if (check, pin) in by_owner]
+                if not numbers or not weights:
+                    continue
+                number = len(self.left)
+                self.left.append(min(self.left[other] for other in numbers))
+                self.owners.append((check, f"ports of {clock}"))
+                # A net above every sink moves the captures as much as the mean
+                for net, weight in weights.items():
+                    if 0 < weight < 0.999:
+                        self.roles.setdefault(net, []).append((number, check, "launch", 0.0, weight))
 
     def _costs(self, net, delay):
-        for number, check, role, gap in self.roles.get(net, ()):
-            harm = _harm(check, role, delay, gap)
+        for number, check, role, gap, weight in self.roles.get(net, ()):
+            harm = _harm(check, role, _scaled(delay, weight), gap)
             if harm > 0:
                 yield number, harm
 
@@ -1032,8 +1099,8 @@ class _ViewBudget:
     def refusals(self, net, delay):
         """The budget entries that a delay change on a net would overdraw, most overdrawn first."""
         found = []
-        for number, check, role, gap in self.roles.get(net, ()):
-            harm = _harm(check, role, delay, gap)
+        for number, check, role, gap, weight in self.roles.get(net, ()):
+            harm = _harm(check, role, _scaled(delay, weight), gap)
             if harm > 0 and harm > self.left[number]:
                 found.append({"check": check, "endpoint": self.owners[number][1], "role": role,
                               "harm_ns": harm, "left_ns": self.left[number]})
@@ -1045,11 +1112,11 @@ class _ViewBudget:
 
     def headroom(self, net):
         slower = faster = math.inf
-        for number, check, role, gap in self.roles.get(net, ()):
+        for number, check, role, gap, weight in self.roles.get(net, ()):
             if _harm(check, role, 1.0) > 0:
-                slower = min(slower, self.left[number] + gap)
+                slower = min(slower, (self.left[number] + gap) / weight)
             if _harm(check, role, -1.0) > 0:
-                faster = min(faster, self.left[number] + gap)
+                faster = min(faster, (self.left[number] + gap) / weight)
         return slower, faster
 
 
@@ -1294,7 +1361,8 @@ def merge_views(variants):
                             min(view.hold_wns_ns for view in views), min(view.hold_tns_ns for view in views),
                             min(view.setup_worst_ns for view in views), min(view.hold_worst_ns for view in views),
                             first.band_ns, nets, [ends[pin] for pin in sorted(ends)],
-                            min(view.setup_limit_ns for view in views), min(view.hold_limit_ns for view in views))
+                            min(view.setup_limit_ns for view in views), min(view.hold_limit_ns for view in views),
+                            first.mean_arrival)
     return TimingViews(merged)
 
 
@@ -1517,9 +1585,17 @@ def _worst_path_nets(misses, baseline, current):
     return nets
 
 
-def _stub_gain(check, role, edit, net, model, corner):
-    """Sign of a stub's removal by the cost model: its cut speeds the net and its enclosure metal slows it."""
-    if model is None or role not in ROLE_GAIN[check]:
+def _stub_gain(check, role, edit, net, model, corner, plain=False):
+    """Sign of a stub's removal by the cost model: its cut speeds the net and its enclosure metal slows it.
+
+    Where the endpoint fails in the plain extraction, which sees no enclosure
+    metal, the stub is only its cut, which speeds its net.
+    """
+    if role not in ROLE_GAIN[check]:
+        return 0
+    if plain:
+        return -ROLE_GAIN[check][role]
+    if model is None:
         return 0
     delay = model.delay(net, edit.caps.get(net, 0.0), edit.ohms.get(net, 0.0)).get(corner, 0.0)
     if abs(delay) < 1e-7:
@@ -1527,14 +1603,37 @@ def _stub_gain(check, role, edit, net, model, corner):
     return ROLE_GAIN[check][role] * (1 if delay > 0 else -1)
 
 
-def plan_path_undo(misses, baseline, current, edits, model=None):
+def _fails_plain(variants, baseline, view, check, pin):
+    """Whether an endpoint is at least as bad in the plain extraction as in the all-metal copy,
+    measured as slack lost against R0 in each."""
+    if not variants or "extracted" not in variants or len(variants) < 2:
+        return False
+    losses = {}
+    for name, views in variants.items():
+        if view not in views.views:
+            continue
+        now = {end.pin: _check_slack(end, check) for end in views[view].endpoints}.get(pin)
+        base = baseline.get(name) if isinstance(baseline, dict) else None
+        before = None
+        if base is not None and view in base.views:
+            before = {end.pin: _check_slack(end, check) for end in base[view].endpoints}.get(pin)
+        if now is not None:
+            losses[name] = now - (before if before is not None else 0.0)
+    plain = losses.get("extracted")
+    return plain is not None and all(plain <= other for other in losses.values())
+
+
+def plan_path_undo(misses, baseline, current, edits, model=None, variants=None, baselines=None):
     """Edits on the worst timed paths of the failing endpoints whose removal helps their check.
 
     An edit is undone when taking it off helps a failing check (or may, on a
     branch net) and hurts none. A hold miss thus never takes fill off its
-    data path, and never a second cut off its capture clock. Returns the
-    edits and the round's record: the endpoints with their path nets, each
-    undone edit with its reason, and the edits left on the paths.
+    data path, and never a second cut off its capture clock. ``variants``
+    and ``baselines`` hold the round's and R0's timing in each extraction; a
+    stub on an endpoint that loses most in the plain extraction counts as its
+    cut alone. Returns the edits and the round's record: the endpoints with
+    their path nets, each undone edit with its reason, and the edits left on
+    the paths.
     """
     by_net = {}
     for edit in edits:
@@ -1551,6 +1650,7 @@ def plan_path_undo(misses, baseline, current, edits, model=None):
             endpoints.append({"view": miss.view, "check": check, "endpoint": end.pin,
                               "slack_ns": round(slack, 6), "baseline_ns": _finite(before),
                               "path": [list(pair) for pair in path] if path is not None else "not recorded"})
+            plain = _fails_plain(variants, baselines, miss.view, check, end.pin)
             for net, role in path or ():
                 for edit in by_net.get(net, ()):
                     gain = removal_gain(check, role, edit.kind)
@@ -1558,7 +1658,7 @@ def plan_path_undo(misses, baseline, current, edits, model=None):
                         continue
                     # A stub goes the way the model says its net moved, where it can tell
                     if gain == 0 and edit.kind == "stub":
-                        gain = _stub_gain(check, role, edit, net, model, baseline[miss.view].corner)
+                        gain = _stub_gain(check, role, edit, net, model, baseline[miss.view].corner, plain)
                     reason = {"view": miss.view, "check": check, "endpoint": end.pin, "net": net, "role": role}
                     (hurts if gain < 0 else helps).setdefault(edit.key, []).append(reason)
     undo = [edit for edit in edits if edit.key in helps and edit.key not in hurts]
@@ -1743,17 +1843,18 @@ def _baseline(context, corners, modes, cut_ohms, database, workers):
     folder = _timing_folder(context) / "r0"
     fills = bool(_get(context.snapshot, "fills"))
     if folder.is_dir() and any(folder.glob("*.json")):
-        variants = [TimingViews.load(folder)]
+        variants = {"extracted": TimingViews.load(folder)}
         if _metal_view_needed(fills):
             metal = folder.with_name("r0-metal")
-            variants.append(TimingViews.load(metal) if metal.is_dir() and any(metal.glob("*.json")) else
-                            time_database(database, corners, modes, metal, pathlib.Path(context.workdir) / "r0-metal",
-                                          _root(context.settings, modes), None, cut_ohms, VIEWS[ALL_METAL], workers,
-                                          _timeout(context)))
-        return merge_views(variants)
+            variants[ALL_METAL] = (TimingViews.load(metal) if metal.is_dir() and any(metal.glob("*.json")) else
+                                   time_database(database, corners, modes, metal,
+                                                 pathlib.Path(context.workdir) / "r0-metal",
+                                                 _root(context.settings, modes), None, cut_ohms, VIEWS[ALL_METAL],
+                                                 workers, _timeout(context)))
+        return merge_views(variants.values()), variants
     variants = _time_round(database, corners, modes, folder, pathlib.Path(context.workdir) / "r0",
                            _root(context.settings, modes), cut_ohms, fills, workers, _timeout(context))
-    return merge_views(variants.values())
+    return merge_views(variants.values()), variants
 
 
 def _metal_view_needed(fills):
@@ -1812,7 +1913,7 @@ def guard(context):
     folder = _timing_folder(context)
     work = pathlib.Path(context.workdir)
     root = _root(context.settings, modes)
-    baseline = _baseline(context, corners, modes, cut_ohms, database, workers)
+    baseline, baselines = _baseline(context, corners, modes, cut_ohms, database, workers)
     reference = context.reference if isinstance(context.reference, TimingViews) else baseline
     model = CostModel({corner.name: corner.liberty for corner in corners}, context.snapshot, reference)
     records = list(context.records)
@@ -1856,7 +1957,8 @@ def guard(context):
             entry["plan"] = details
         if not undo:
             path_round = number
-            undo, entry["worst_paths"] = plan_path_undo(misses, baseline, current, edits, model)
+            undo, entry["worst_paths"] = plan_path_undo(misses, baseline, current, edits, model, variants,
+                                                        baselines)
             entry["undo_by"] = "worst paths"
         entry["undone"] = _edit_counts(undo)
         for kind, count in entry["undone"].items():

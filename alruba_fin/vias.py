@@ -341,7 +341,9 @@ class TimingCost:
     def delays(self, candidate):
         areas = {layer: area / self.dbu / self.dbu for layer, area in candidate.stub.items()}
         ohm = self.cut_ohm * (0.5 - 1.0)
-        return self.budget.cost(candidate.via.net, self.enclosure_cap_ff(areas), ohm)
+        # Sign-off's plain extraction sees only the lower resistance, the
+        # all-metal view also the enclosure metal off the wires: both are charged
+        return self.budget.cost_both(candidate.via.net, self.enclosure_cap_ff(areas), ohm)
 
     def fits(self, candidate):
         return self.budget.fits(candidate.via.net, self.delays(candidate))
@@ -355,7 +357,8 @@ class TimingCost:
         left = self.budget.headroom(candidate.via.net)
         refused = [{key: round(value, 6) if isinstance(value, float) else value for key, value in entry.items()}
                    for entry in self.budget.refusals(candidate.via.net, delays)]
-        return {"delay_ns": {view: round(value, 6) for view, value in sorted(delays.items())},
+        return {"delay_ns": {view: [round(each, 6) for each in value] if isinstance(value, tuple) else round(value, 6)
+                             for view, value in sorted(delays.items())},
                 "left_ns": {view: [round(side, 6) if side != math.inf else None for side in sides]
                             for view, sides in sorted(left.items())},
                 "refused_by": refused[:3]}

@@ -8,9 +8,10 @@ or illegal result, with the fix that went into the plan and the test or run
 that covers it. A row is closed only when that test or run exists and passes.
 Rows P1 to P11 come from the first review of the plan, rows P12 to P16 from
 its review when the second release was added, rows S1 to S5 from a second
-one, rows R1 and R2 from judged runs of the tool, and rows R3 to R9
+one, rows R1 and R2 from judged runs of the tool, rows R3 to R9
 from reading what had landed before the first release and from writing and
-trying the user guide. Status is given
+trying the user guide, and rows R10 to R14 from the judged runs on the
+entropy block. Status is given
 as of the commit named in the README.
 
 .. list-table::
@@ -457,3 +458,76 @@ as of the commit named in the README.
        ``runs/imgpipe-antenna-baseline.md`` and ``runs/imgpipe-antenna-fin.md``:
        five jumpers, 0 violations left by either judge. Diodes, moved nets
        and unfixable nets are not exercised there, which is listed. Closed.
+   * - R10
+     - On a block smaller than one density window whose registers sit under
+       clock leaves everywhere (the reduced entropy block), the 2 um
+       keep-outs around clock nets, never narrowed, leave Metal2 at 32.9%
+       against a minimum of 35%.
+     - high
+     - Once every data keep-out is narrowed and a layer is still short, the
+       clock keep-outs narrow to 1 um and then to 0.5 um on the layer and on
+       the layers next to it. Fill never lies over or under a clock wire,
+       and nets that the guard kept fill away from keep their whole
+       keep-out.
+     - ``tests/unit/test_fill_keepouts.py``, written with the code.
+       ``runs/entropy-reduced-fin.md``, fill attempt 1: Metal2 at 36.0% and
+       0 density markers. Closed on the reduced block, full size in the
+       release run.
+   * - R11
+     - A second cut whose enclosure metal outweighs its lower resistance
+       slows its net in the cost model, so it is not charged to hold on a
+       data net. Sign-off's plain extraction sees only the lower resistance,
+       and there the hold slack of the entropy blocks fell 0.4 to 1.3 ps
+       below R0 in four and five views.
+     - high
+     - Each cut is charged as both extractions see it and the larger harm
+       counts. In the guard's worst-path round a stub counts by the
+       extraction in which its endpoint lost more slack.
+     - ``tests/unit/test_vias_timing.py`` (a cut refused at the worst hold
+       endpoint although its enclosure slows the net, seen to fail on the
+       earlier charge), ``tests/unit/test_guard_third_round.py`` (plain
+       against all-metal loss), ``tests/spec/test_spec_extractions.py``
+       (19 tests from the specification). ``runs/entropy-reduced-fin.md``,
+       runs 3 to 6.
+   * - R12
+     - Port delays given against a register's clock arrival (signoff's
+       ``at_mean_arrival``) launch the port paths from the register nearest
+       the clock's mean arrival, which no recorded path shows. Clock cuts
+       anywhere in the tree move that mean, and the reduced entropy block
+       lost 1.1 ps of hold at ``commit_request`` (div, slow) and 4 ps at
+       ``buffer_last`` (div, fast) that way.
+     - high
+     - The timing script records the reference register's clock path as
+       the launch side of port paths, and each clock net's share of its
+       clock's sinks. The port endpoints of a clock share one budget entry,
+       and every clock cut below the root is charged its share there.
+     - ``tests/unit/test_timing_budget.py`` (a leaf cut refused where a port
+       has the view's worst hold, taken where it has room, the root free).
+       ``runs/entropy-reduced-fin.md``, runs 4 to 6. The timing script's
+       part is exercised only by the block runs.
+   * - R13
+     - Keep-outs of setup-critical nets were narrowed by the fill's own
+       delay alone, so fill went beside the worst paths as readily as
+       beside nets with slack to spare. On the reduced entropy block the
+       guard's first round found slow setup 152 ps below R0 in the
+       all-metal view.
+     - medium
+     - The net that keeps the most setup slack after the fill's delay gives
+       up its keep-out first.
+     - ``tests/unit/test_fill_keepouts.py``
+       (``test_narrowing_starts_with_the_net_that_keeps_the_most_setup_slack``,
+       failing on the earlier order). ``runs/entropy-reduced-fin.md``, run
+       4: the first round's loss fell from 152 to 120 ps.
+   * - R14
+     - In a view whose worst setup slack lies in the band, the share of 1%
+       of the period was split over every endpoint in the band, which on
+       entropy left the worst endpoints about 0.3 ps each. Where the worst
+       less the share is positive, no endpoint can fail and setup TNS cannot
+       move, so the split protected nothing and cost second cuts.
+     - medium
+     - Above a positive floor each endpoint may spend half of the share,
+       and the other half is left for fill, which is not charged.
+     - ``tests/unit/test_timing_budget.py``
+       (``test_above_a_positive_floor_each_endpoint_may_spend_half_the_share``).
+       ``runs/entropy-reduced-fin.md``, run 6: 53 more second cuts with the
+       guard's rounds unchanged.

@@ -44,9 +44,20 @@ Normal operation
    master's metal no capacitance, but that metal is on the wafer, and the
    guard times it (step 6). A cut whose enclosures lie on the wires speeds
    its net, which helps setup on data and launch nets and is charged to hold
-   there, and to setup on the capture side.
+   there, and to setup on the capture side. Each cut is charged as both
+   extractions see it, and the larger harm counts: with its enclosure metal,
+   and as the plain extraction sees it, where it only speeds its net. A cut
+   whose enclosure metal slows its net is thus still charged to hold on data
+   and launch nets. Where the SDC gives port delays against a register's
+   clock arrival (the register nearest the clock's mean arrival), the ports
+   launch from that register, and a cut on a clock net moves their launch
+   by the net's share of the clock's sinks. The ports of a clock share one
+   budget entry with as much slack as the tightest of them has left, and
+   every cut on that clock's tree below its root is charged its share there.
 5. Fill. Every layer that the density deck measures and R0 leaves short is
-   filled to its target.
+   filled to its target. Where a window needs the area inside the keep-outs
+   of setup-critical nets, the net that keeps the most setup slack after
+   the fill's delay gives up its keep-out first.
 6. Timing guard. The edited block is extracted and timed in the four views,
    once as extracted and once in a copy that holds all the wafer's metal:
    fill as grounded metal, and the enclosure metal of every via that lies off
@@ -58,7 +69,12 @@ Normal operation
    whose removal moves the failing check the right way. For hold these are
    second cuts on data and launch nets and metal on capture clock branches,
    never fill on a data path. For setup they are fill and enclosure metal on
-   data and launch nets and second cuts on capture clock branches. Windows
+   data and launch nets and second cuts on capture clock branches. For
+   either check, a second cut whose enclosure metal slows its net counts by
+   the extraction in which the endpoint lost more slack against R0 (the
+   plain one on a tie). In the plain one it is a cut, which speeds its net,
+   and in the all-metal copy it goes the way the cost model says its net
+   moved. Windows
    that lose fill in any round are filled again, away from the nets that
    lost fill and from the failing paths, before the next timing. The block
    is timed once more after the last round. An edit step

@@ -50,7 +50,8 @@ How a block is finished
        800 um window. Fill keeps 2 um away on the same layer and 1 um on
        the layers next to it from clock nets and from nets whose setup
        slack is under 10% of the period. Where a window needs the area,
-       the keep-outs of the latter are narrowed first, cheapest first. If
+       the keep-outs of the latter are narrowed first, starting with the
+       net that keeps the most setup slack after the fill's delay. If
        the layer is still short, the clock keep-outs narrow last, to 1 um
        and then 0.5 um on the same layer and on the layers next to it; fill
        never lies over or under a clock wire.
@@ -847,13 +848,25 @@ timing. The reasons by direction were mostly ``M1.b`` (2,132) and ``Mn.b``
    * - ``none``
      - Nothing blocked the candidate, but the solver did not choose it
 
-A second cut halves the via's resistance, and OpenRCX gives the new cut's
-metal no capacitance. The cut therefore speeds its net up, and
-``delay_ns`` is negative. A faster data or launch net costs its endpoints
-hold slack, and a faster clock net on the capture side costs them setup
-slack. A clock net where the
-launch and capture paths part (role ``branch``) is charged either way, and a
-clock net common to both is not charged.
+A second cut halves the via's resistance, and its enclosure metal that lies
+off the net's wires adds capacitance. OpenRCX, which sign-off extracts with,
+gives that metal no capacitance, so in sign-off's plain extraction the cut
+only speeds its net up, while the copy with all the wafer's metal also sees
+the enclosure. ``delay_ns`` therefore holds two figures per view, plain and
+all metal, and the cut is charged the larger harm of the two. A faster data
+or launch net costs its endpoints hold slack, and a faster clock net on the
+capture side costs them setup slack. A clock net where the launch and
+capture paths part (role ``branch``) is charged either way, and a clock net
+common to both is not charged.
+
+Ports whose delays are given against a register's clock arrival (signoff's
+``at_mean_arrival``, which picks the register nearest the clock's mean
+arrival) launch from that arrival. A cut on a clock net moves the mean by
+the net's share of the clock's sinks, and so the launch of every such port.
+These ports of a clock share one budget entry, ``ports of CLOCK``, with as
+much as the tightest of them has left, and each clock cut is charged its
+share there. Where one of those ports has its view's worst hold slack, no
+cut goes on that clock's tree below its root.
 
 Each endpoint gets a budget in each view from R0's reference timing, and
 every second cut that the solver chooses is charged against it.
@@ -868,10 +881,13 @@ every second cut that the solver chooses is charged against it.
      - In a view whose worst setup slack is under a tenth of the period
        (the band), the setup slack it has above the view's worst setup slack
        (above zero where the worst is negative), plus a share of 1% of the
-       period. The share is that 1% divided by the number of endpoints in
-       the band. In a view with no endpoint in the band, such as a fast
-       corner, its own setup slack. No endpoint may end up more than 1% of
-       the period below the view's worst setup slack.
+       period. Where the worst less that 1% is still positive, no endpoint
+       can fail and TNS cannot move, so the share is half of the 1% for
+       every endpoint, and the other half is left for fill. Otherwise the
+       share is the 1% divided by the number of endpoints in the band. In a
+       view with no endpoint in the band, such as a fast corner, its own
+       setup slack. No endpoint may end up more than 1% of the period below
+       the view's worst setup slack.
    * - hold
      - The hold slack it has above the view's worst hold slack (above zero
        where the worst is negative), and no share. An endpoint at the

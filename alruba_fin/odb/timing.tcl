@@ -281,6 +281,105 @@ proc ordered_nets {pins clock_role other_role} {
     return $found
 }
 
+# Port delays given against a register's clock arrival (signoff's
+# at_mean_arrival) launch input paths at that register's clock pin, which
+# the path itself does not show. Its clock nets are the launch side there.
+proc clock_path_to {pin} {
+    global clock_nets driver_of
+    set found {}
+    set net [$pin net]
+    while {$net ne "NULL"} {
+        set name [net_name $net]
+        if {$name in $found} break
+        set found [linsert $found 0 $name]
+        if {![dict exists $driver_of $name]} break
+        set driver [dict get $driver_of $name]
+        if {[$driver is_top_level_port]} break
+        set net NULL
+        foreach input [get_pins -of_objects [$driver instance] -filter "direction == input"] {
+            set other [$input net]
+            if {$other ne "NULL" && [dict exists $clock_nets [net_name $other]]} {
+                set net $other
+                break
+            }
+        }
+    }
+    return $found
+}
+set reference_nets [dict create]
+if {[array exists ::clock_arrival::chosen]} {
+    foreach key [lsort [array names ::clock_arrival::chosen]] {
+        set clock [lindex [split $key ,] 0]
+        if {![dict exists $reference_nets $clock]} {
+            dict set reference_nets $clock [clock_path_to $::clock_arrival::chosen($key)]
+        }
+    }
+}
+proc reference_launch {path launch} {
+    global reference_nets
+    # A register's path runs back to its clock port, so only a path without
+    # clock nets of its own starts at a data port
+    if {[llength $launch]} { return {} }
+    set start [lindex [$path pins] end]
+    if {![$start is_top_level_port]} { return {} }
+    set clock [lindex [$path tag] 3]
+    if {![dict exists $reference_nets $clock]} { return {} }
+    return [dict get $reference_nets $clock]
+}
+
+# Such a reference is the register nearest the clock's mean arrival, so an
+# edit anywhere in the tree moves it by the share of the sinks below the net
+set sinks [dict create]
+proc sinks_below {name} {
+    global sinks clock_nets pins_of
+    if {[dict exists $sinks $name]} { return [dict get $sinks $name] }
+    dict set sinks $name 0
+    set count 0
+    foreach pin [dict get $pins_of $name] {
+        if {[$pin is_top_level_port]} continue
+        set inner 0
+        set below 0
+        foreach out [get_pins -of_objects [$pin instance] -filter "direction == output"] {
+            set net [$out net]
+            if {$net eq "NULL"} continue
+            set out_name [net_name $net]
+            if {[dict exists $clock_nets $out_name] && $out_name ne $name} {
+                set inner 1
+                incr below [sinks_below $out_name]
+            }
+        }
+        incr count [expr {$inner ? $below : 1}]
+    }
+    dict set sinks $name $count
+    return $count
+}
+proc tree_nets {name} {
+    global clock_nets pins_of
+    set found [list $name]
+    for {set index 0} {$index < [llength $found]} {incr index} {
+        foreach pin [dict get $pins_of [lindex $found $index]] {
+            if {[$pin is_top_level_port]} continue
+            foreach out [get_pins -of_objects [$pin instance] -filter "direction == output"] {
+                set net [$out net]
+                if {$net eq "NULL"} continue
+                set out_name [net_name $net]
+                if {[dict exists $clock_nets $out_name] && $out_name ni $found} { lappend found $out_name }
+            }
+        }
+    }
+    return $found
+}
+set mean_weights [dict create]
+dict for {clock names} $reference_nets {
+    set root [lindex $names 0]
+    set total [sinks_below $root]
+    if {$total == 0} continue
+    foreach name [tree_nets $root] {
+        dict set mean_weights $clock $name [expr {double([sinks_below $name]) / $total}]
+    }
+}
+set port_ends [dict create]
+
 # The band reaches from zero, or from the worst slack where that is positive.
 set band [expr {[arg band_fraction] * $period}]
 set limits [dict create]
@@ -300,6 +399,16 @@ foreach {check min_max} {setup max hold min} {
         set pin [pin_name [$end pin]]
         set slack [expr {[$end slack] * 1e9}]
         lassign [path_nets [[$end path] pins]] data launch
+        set referenced [reference_launch [$end path] $launch]
+        if {[llength $referenced]} {
+            set clock [lindex [[$end path] tag] 3]
+            set pins {}
+            if {[dict exists $port_ends $clock $check]} { set pins [dict get $port_ends $clock $check] }
+            if {$pin ni $pins} { dict set port_ends $clock $check [linsert $pins end $pin] }
+        }
+        foreach name [lreverse $referenced] {
+            if {$name ni $launch} { lappend launch $name }
+        }
         set target [$end target_clk_path]
         set capture_nets {}
         if {$target ne "NULL" && $target ne ""} {
@@ -315,7 +424,8 @@ foreach {check min_max} {setup max hold min} {
 
         # The guard's last round undoes edits on the worst path alone
         if {![dict exists $entry worst] || $slack < [dict get $entry worst_slack]} {
-            set path_order [ordered_nets [[$end path] pins] launch data]
+            set path_order [lmap name $referenced { list $name launch }]
+            lappend path_order {*}[ordered_nets [[$end path] pins] launch data]
             if {$target ne "NULL" && $target ne ""} {
                 lappend path_order {*}[ordered_nets [$target pins] capture capture]
             }
@@ -376,6 +486,18 @@ puts $handle "\"period_ns\": [format %.6f $period],"
 puts $handle "\"setup_wns_ns\": [seconds_ns [expr {min($setup_worst, 0.0)}]], \"setup_tns_ns\": [seconds_ns $setup_tns],"
 puts $handle "\"hold_wns_ns\": [seconds_ns [expr {min($hold_worst, 0.0)}]], \"hold_tns_ns\": [seconds_ns $hold_tns],"
 puts $handle "\"setup_worst_ns\": [seconds_ns $setup_worst], \"hold_worst_ns\": [seconds_ns $hold_worst],"
+set mean_lines {}
+dict for {clock weights} $mean_weights {
+    set pairs [lmap {name weight} $weights { format {%s: %.6g} [json_string $name] $weight }]
+    set ends {}
+    foreach check {setup hold} {
+        set pins {}
+        if {[dict exists $port_ends $clock $check]} { set pins [dict get $port_ends $clock $check] }
+        lappend ends "[json_string $check]: [json_list $pins]"
+    }
+    lappend mean_lines "[json_string $clock]: {\"weights\": {[join $pairs ", "]}, \"ports\": {[join $ends ", "]}}"
+}
+puts $handle "\"mean_arrival\": {[join $mean_lines ",\n"]},"
 puts $handle "\"nets\": {"
 puts $handle [join $net_lines ",\n"]
 puts $handle "},"

@@ -1,6 +1,7 @@
 """Keep-outs of clock and setup-critical nets, and their narrowing."""
 
 import json
+import math
 import pathlib
 import sys
 import types
@@ -143,6 +144,34 @@ def test_step_orders_narrowing_by_the_cost_model(tmp_path, monkeypatch):
     assert result.report["keep_outs"] == {"clock_nets": 1, "critical_nets": 2, "same_layer_um": 2.0,
                                           "adjacent_layer_um": 1.0,
                                           "clock_narrowing_um": [[1.0, 1.0], [0.5, 0.5]]}
+
+
+def test_narrowing_starts_with_the_net_that_keeps_the_most_setup_slack(tmp_path, monkeypatch):
+    """d2's fill costs it less delay than d1's, as in the test above, but d2 sits on a path with
+    0.1 ns of setup slack and d1 on one with 20 ns: d1 gives up its keep-out first."""
+    from alruba_fin import timing
+
+    class Model:
+        def __init__(self, libraries, snapshot, views):
+            pass
+
+        def delay(self, net, added_cap_ff=0.0, series_ohm=0.0):
+            return {"slow": added_cap_ff * (0.005 if net == "d1" else 0.001)}
+
+    monkeypatch.setattr(timing, "CostModel", Model)
+    slacks = {"d1": 20.0, "d2": 0.1}
+    reference = types.SimpleNamespace(setup_critical=lambda: {"d1", "d2", "clk"},
+                                      net_slack=lambda net: (slacks.get(net, math.inf), math.inf))
+    block = fill_layouts.Block("comb", 200, 200)
+    comb(block, "clk", 0, 20000, "CLOCK")
+    comb(block, "d1", 20000, 170000)
+    comb(block, "d2", 170000, 200000)
+    gds = fill_layouts.write_cell_gds(tmp_path / "cells.gds")
+    settings = types.SimpleNamespace(cell_gds=[gds], workers=2,
+                                     corners=[types.SimpleNamespace(name="slow", liberty=["slow.lib"])])
+    context = types.SimpleNamespace(snapshot=block.snapshot(), kit=KIT, reference=reference, settings=settings)
+    metal5 = fill.place_fill(context).report["layers"]["Metal5"]
+    assert metal5["narrowed"][0] == "d1"
 
 
 def test_tiles_keep_their_space_across_a_narrow_keep_out(tmp_path):

@@ -145,6 +145,35 @@ def test_hold_round_takes_a_stub_off_a_data_path_only_where_it_sped_the_net(monk
     assert sorted(edit.key for edit in undo) == [(0, None), (1, None)]
 
 
+def test_hold_miss_in_the_plain_extraction_takes_off_a_stub_that_the_metal_view_sees_slow(monkeypatch):
+    """Stub 1 slows d with its enclosure metal, so the model keeps it for hold. But the endpoint
+    loses its hold slack in the plain extraction, which sees only the cut, and there taking the
+    stub off slows the data back: it comes off. Where the endpoint loses more in the all-metal
+    copy, the model's direction stands and it stays."""
+    monkeypatch.setattr(timing, "VIA_METAL_EXTRACTED", True)
+    hold_path = worst(["clk", "leaf_a"], ["q", "d"], ["clk", "leaf_b"])
+
+    def views(hold):
+        return timing.TimingViews({"func-fast": make_view([("ff_b/D", 0.05, hold, {"hold": hold_path})], period=1.0,
+                                                          corner="fast", name="func-fast")})
+
+    edits = [timing.Edit("stub", 1, None, {"d": 2.0}, {"d": -10.0})]
+    baselines = {"extracted": views(4 * PS), timing.ALL_METAL: views(5 * PS)}
+    baseline = timing.merge_views(baselines.values())
+    plain_fails = {"extracted": views(1 * PS), timing.ALL_METAL: views(6 * PS)}
+    current = timing.merge_views(plain_fails.values())
+    misses = timing.view_misses(baseline, current)
+    assert [miss.check for miss in misses] == ["hold"]
+    undo, _ = timing.plan_path_undo(misses, baseline, current, edits, SignedModel(), plain_fails, baselines)
+    assert [edit.key for edit in undo] == [(1, None)]
+    metal_fails = {"extracted": views(4 * PS), timing.ALL_METAL: views(1 * PS)}
+    current = timing.merge_views(metal_fails.values())
+    misses = timing.view_misses(baseline, current)
+    undo, record = timing.plan_path_undo(misses, baseline, current, edits, SignedModel(), metal_fails, baselines)
+    assert undo == []
+    assert record["left_in_place"][0]["kind"] == "stub"
+
+
 def test_round_without_recorded_paths_undoes_nothing_and_says_so():
     listed = {"hold": {"data": ["d"], "launch": ["clk"], "capture": ["clk"]}}
     base = make_view([("ff_b/D", 0.05, 4 * PS, listed)], corner="fast", name="func-fast")

@@ -214,10 +214,13 @@ def test_enclosure_off_the_wire_costs_more_than_one_on_it():
     cost = TimingCost(timing.Budget([view], LinearModel()), {"Metal2": 200, "Metal3": 200}, 1000, timing.CUT_OHM)
     inside = cost.delays(candidate({"Metal2": 0, "Metal3": 0}))["func-slow"]
     outside = cost.delays(candidate({"Metal2": 480 * 290, "Metal3": 480 * 200}))["func-slow"]
-    assert inside < 0, "a cut on the wire only halves the via resistance"
+    assert inside.metal < 0, "a cut on the wire only halves the via resistance"
+    assert inside.plain == pytest.approx(inside.metal)
     charged = timing.enclosure_cap_ff({"Metal2": 0.48 * 0.29, "Metal3": 0.48 * 0.2})
     assert charged > 0
-    assert outside == pytest.approx(inside + 20.0 * charged / 1000.0)
+    assert outside.metal == pytest.approx(inside.metal + 20.0 * charged / 1000.0)
+    # The plain extraction sees no enclosure metal: there the cut only speeds its net
+    assert outside.plain == pytest.approx(inside.plain)
 
 
 def test_second_cut_delay_charges_the_enclosure_area(tmp_path):

@@ -1,6 +1,7 @@
 """Second cuts against the endpoint budget on a block that fails setup."""
 
 import math
+import types
 
 import pytest
 
@@ -82,3 +83,41 @@ def test_cut_metal_charged_as_wire_would_refuse_it(kit, monkeypatch):
     assert not choice.chosen
     assert report["given_up_for_timing_by"] == {"func-slow setup data": 1}
     assert math.isclose(sum(report["given_up_for_timing_by"].values()), report["given_up_for_timing"])
+
+
+def passing_view(hold_of_a):
+    """Setup passes everywhere with 2 ns to spare; r0/D has net a on its data path and the given hold slack."""
+    endpoints = []
+    for number in range(60):
+        data = ["a"] if number == 0 else [f"n{number}"]
+        paths = {"setup": {"data": data, "launch": ["clk"], "capture": ["clk"]},
+                 "hold": {"data": data, "launch": ["clk"], "capture": ["clk"]}}
+        hold = hold_of_a if number == 0 else 0.05
+        endpoints.append(timing.Endpoint(f"r{number}/D", 2.0 + number * 0.004, hold, paths))
+    setups = [end.setup for end in endpoints]
+    holds = [end.hold for end in endpoints]
+    return timing.View("func-slow", "func", "slow", 5.0, min(setups), 0.0, min(min(holds), 0.0), 0.0,
+                       min(setups), min(holds), 0.5, {}, endpoints)
+
+
+def test_a_cut_that_only_the_plain_extraction_sees_speed_up_is_charged_to_hold(kit, monkeypatch):
+    """With its enclosure metal the cut slows net a, but sign-off's plain extraction sees only the
+    lower resistance, which speeds a up on the worst hold endpoint's data path: refused at hold."""
+    monkeypatch.setattr(timing, "VIA_METAL_EXTRACTED", True)
+    cost = TimingCost(timing.Budget([passing_view(0.01)], LinearModel()), {"Metal2": 200, "Metal3": 200}, 1000,
+                      timing.CUT_OHM)
+    # the enclosure of a 0.48 um pad off the wire outweighs the halved cut in the all-metal view
+    delays = cost.delays(types.SimpleNamespace(stub={"Metal2": 480 * 290, "Metal3": 480 * 200},
+                                               via=types.SimpleNamespace(net="a")))["func-slow"]
+    assert delays.metal > 0 > delays.plain
+    choice = choose(kit, passing_view(0.01))
+    report = choice.report()
+    if choice.chosen:
+        pytest.fail("a cut that speeds the worst hold endpoint's data in the plain extraction was taken")
+    assert report["given_up_for_timing_by"] == {"func-slow hold data": 1}
+
+
+def test_the_same_cut_is_taken_where_hold_has_room(kit, monkeypatch):
+    monkeypatch.setattr(timing, "VIA_METAL_EXTRACTED", True)
+    choice = choose(kit, passing_view(0.2))
+    assert len(choice.chosen) == 1

@@ -69,3 +69,52 @@ bars: 23 met, 6 missed
 ```
 
 Metal2 went from 9.8% to 36.0% (report: `clock_narrowed_um` 0.5 on Metal2). Every setup row and every all-metal hold row is met. The misses are the vias (+4.8%) and hold in the five plain-extraction views (0.4 to 1.2 ps), as before. This change has not yet run at full size on entropy or imgpipe.
+
+## Runs 3 to 6: hold in the plain extraction, ports on the mean clock arrival, vias
+
+The reduced block was rebuilt from committed files on a new machine (R0's DEF sha256 begins `bf50523340040066`, as
+before). Each run is `FINISH_PART=tool FINISH_ALLOW_OVER=1 bash tests/finish_block.sh entropy-reduced` and then
+`bash tests/judge_block.sh entropy-reduced`, with the tool as it stood in the working tree on top of e1ceba8, while
+three full-size routing jobs loaded the machine.
+
+| Run | Change | Exit | Signal vias (bar 21,581) | Plain-extraction hold | Bar rows met |
+|---|---|---|---|---|---|
+| 3 | cuts charged in both extractions; the worst-path round decides a stub by the extraction that lost more | 3 | 21,470 | div/slow 0.3329 -> 0.3317 | 27 of 29 |
+| 4 | the port paths' launch from the reference register; fill keep-outs narrowed by slack left | 3 | 21,488 | div/fast 0.0987 -> 0.0958 | 27 of 29 |
+| 5 | clock cuts charged to the ports of their clock by their share of the sinks | 0 | 21,513 | every view met | 28 of 29 |
+| 6 | half of the guard's setup share for each endpoint above a positive floor | 0 | 21,566 | every view met | 28 of 29 |
+
+**Run 3.** The worst hold endpoints of the plain views now lost nothing to second cuts on their data nets, but
+`commit_request/D` in mode div at the slow corner still lost 1.1 ps, with no edit on its path. An OpenSTA session
+with signoff's SDC on R0 and on the finished block showed the cause. Its start is the port `reg_addr[1]`, whose
+delay is given against the clock arrival of the register nearest `clk_reg`'s mean arrival (`at_mean_arrival`).
+That register changed from `counter_copy[12]` to `reg_rdata[13]`, and the launch moved 2.3 ps earlier against 1.1
+ps for the capture. Our timing script did not record that launch path at all.
+
+**Run 4.** The script now records the reference register's clock path as the port paths' launch. That put the
+`clk_reg` leaf under the hold budget, but `buffer_last/D` (port `sym_last`, mode div, fast corner) then lost 4 ps.
+The 1,190 cuts on `clk_core`'s tree had moved its mean arrival, and with it the launch of every port, although
+none of them lay on that path. The fill change of this run (R13) lifted the guard's first all-metal figure from
+0.4246 to 0.4569 ns.
+
+**Run 5.** Each clock net's share of its clock's sinks is now recorded, and a cut is charged to the ports of its
+clock by that share. Since `buffer_last/D` has its view's worst hold slack, no cut went on `clk_core`'s tree below
+the root, and only 19 clock vias were doubled (1,322 in run 3). Every timing row was met and the guard passed after
+one round of undo. Only the vias were short, by 68.
+
+**Run 6.** Above a positive setup floor the share of the guard's setup bar is no longer split over the endpoints of
+the band, 10 in mode func at the slow corner, or 9.5 ps each, but each gets half of it, 47.5 ps (R14). 53 more cuts were taken, and the guard's rounds were the same as in run 5 (first
+all-metal slow setup 0.4537 ns against a floor of 0.4821, 656 fill tiles and 4 stubs undone, then passed).
+
+```
+vias                                   MISSED  21566 (+4.9% against the higher script count)  (bar: >= 1.05 x 20553 = 21581)
+hold div/fast_1p32V_m40C               met     WNS 0.0987 -> 0.0987, TNS 0.0000 -> 0.0000 (spread 0.0000, 0.0000)
+hold div/slow_1p08V_125C               met     WNS 0.3329 -> 0.3330, TNS 0.0000 -> 0.0000 (spread 0.0000, 0.0000)
+setup div/slow_1p08V_125C, all metal   met     WNS 0.5166 -> 0.4540, TNS 0.0000 -> 0.0000  (bar: WNS and TNS within 0.190 ns of R0)
+run time                               met     2.0 min  (bar: 30 minutes (aim))
+bars: 28 met, 1 missed
+```
+
+The vias are 15 short. Of the 1,677 vias given up for timing, 139 were refused at slow setup on data nets and 1,325
+at hold on clock nets (`launch`), which are not counted by the bar. The clock vias left single are listed in the
+report with the port entry that refused them.
