@@ -520,8 +520,9 @@ as of the commit named in the README.
        4: the first round's loss fell from 152 to 120 ps.
    * - R14
      - In a view whose worst setup slack lies in the band, the share of 1%
-       of the period was split over every endpoint in the band, which on
-       entropy left the worst endpoints about 0.3 ps each. Where the worst
+       of the period was split over every endpoint in the band (10 on the
+       reduced entropy block, 9.5 ps each, where 191 second cuts were then
+       refused for setup on data nets). Where the worst
        less the share is positive, no endpoint can fail and setup TNS cannot
        move, so the split protected nothing and cost second cuts.
      - medium
