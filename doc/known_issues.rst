@@ -51,11 +51,13 @@ Missed targets and open bars
    * - Guard's worst-path round
      - The round does not check the opposite bar, so taking a cut off a
        hold-failing data path can cost setup, which only the next timing
-       shows. A stub counts as either way on every path, since its
-       resistance and its enclosure metal pull opposite ways. A loss from
-       cuts that were not placed (as in fin5 of
-       ``runs/imgpipe-full-via-model.md``) has no edit on the path to undo,
-       and the run then ends with exit 3. The refill measures density on the
+       shows. A stub counts by the extraction in which its endpoint lost
+       more, as a cut in the plain one and by the cost model's direction in
+       the all-metal copy, so a stub on an endpoint that fails in both ways
+       may be left. A loss from edits off the path, such as clock cuts that
+       move the mean arrival a port is timed against, or from cuts that were
+       not placed (as in fin5 of ``runs/imgpipe-full-via-model.md``), has no
+       edit on the path to undo, and the run then ends with exit 3. The refill measures density on the
        snapshot, which still holds the metal of undone second cuts, so its
        figure is slightly high.
    * - imgpipe run time with the all-metal guard
@@ -77,19 +79,15 @@ Missed targets and open bars
        time limit stopped the guard before its worst-path round was timed.
        Every setup row is met. None of the four has had its three attempts.
    * - Reduced entropy block
-     - 22 of 29 bar rows (``runs/entropy-reduced-fin.md``). Vias +4.6%
-       against the 5% bar (370 cuts given up for timing, 69 stubs undone by
-       the guard). Fill: Metal2 ends at 32.9% of the block against 35%,
-       because the 2 um keep-outs around clock nets, which are never
-       narrowed, leave too little Metal2 on a block smaller than one window.
-       Hold: 0.4 to 1.2 ps worse than R0 in the five views of signoff's plain
-       extraction (the all-metal view gains hold), and the guard ends over
-       its hold bar (exit 3). Fill attempt 1 (clock keep-outs narrowed last,
-       to 0.5 um) meets the fill bar there (Metal2 36.0%, 23 of 29 rows,
-       ``runs/entropy-reduced-fin.md``); it has not yet run at full size on
-       entropy or imgpipe, and its unit tests were written with the code.
-       Vias and hold have not had their three attempts.
-       CI's entropy lane prints these bars without failing on them.
+     - 28 of 29 bar rows in run 6 of ``runs/entropy-reduced-fin.md`` (tool at
+       69d3bce, exit 0, 2.0 min). The vias are 15 short: 21,566 against a bar
+       of 21,581 (+4.9%). 139 vias were given up at slow setup on data nets,
+       whose endpoints had spent half of the guard's setup share, and 61 at
+       hold on data nets of the views' worst hold endpoints. The clock cuts,
+       which the bar does not count, are almost all refused (19 of 2,239
+       clock vias doubled), because a port timed against its clock's mean
+       arrival has the worst hold slack of its view. CI's entropy lane prints
+       these bars without failing on them.
    * - Antenna step run time
      - The plan gives the antenna step 6 minutes at full size. It took 259 s
        in the release run (``runs/imgpipe-full-release.md``) and 266 s in
