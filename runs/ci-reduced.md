@@ -119,3 +119,24 @@ dev      development block             1245 s  ok
 dev      tests with openroad            249 s  ok
 antenna  antenna block, end to end     1285 s  ok
 ```
+
+## Run 11: clean checkout of 69d3bce, `bash .ci/run`, five lanes
+
+Passed in 18 min 51 s (install 14 s, lanes 1,117 s), beside six full-size routing jobs (load 30 to 37 on 15
+cores). The reduced imgpipe block met 29 of 29 rows. The reduced entropy block met 28 of 29, with the same 21,566
+second cuts as run 6 of `runs/entropy-reduced-fin.md`, so the tool gave the same count on a second machine state.
+
+```
+block    reduced block, stock flow      564 s  ok
+block    reduced block, alruba-fin      139 s  ok
+block    reduced block, judges          127 s  ok
+entropy  reduced entropy, stock flow    818 s  ok
+entropy  reduced entropy, alruba-fin    165 s  ok
+entropy  reduced entropy, judges        134 s  ok
+tests    tests without openroad         520 s  ok
+tests    smoke bench, both sizes        101 s  ok
+tests    planted faults                  58 s  ok
+dev      development block              747 s  ok
+dev      tests with openroad            125 s  ok
+antenna  antenna block, end to end      768 s  ok
+```
