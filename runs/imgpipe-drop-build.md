@@ -147,3 +147,44 @@ equiv: proved
 ```
 
 The cell count, the legalizer's figures and the proof are the same as in the first build. The routing of R0 and the stock start from this patch was started but had not finished when the session ended, so the drop's routed blocks, their start records and the tool run on them are still missing.
+
+## Routed by `make imgpipe-drop`, and the start record
+
+The whole drop was rebuilt from committed files in a fresh clone of 264b5b2 whose `build/` was an empty folder:
+imgpipe's trunk to `4_cts.odb`, the patch (93 s) and the two routed blocks, side by side on four threads each
+(R0 1,760 s, stock start 2,492 s) while imgpipe and entropy were routed beside them. The patch gave the same 510
+changed cells, placement and clock leaves as the section above, and the proof passed again. The frozen imgpipe
+R0 rebuilt in the same clone is byte-identical to the release's (`runs/imgpipe-full-release.md`), so the drop
+starts from the same clock tree database.
+
+Counted apart from the patch by `flow/drop/count_changes.py`, the routing stage's repairs added or resized 344
+cells of the drop's R0 (308 added, 36 remastered: 96 `dlygate4sd3_1`, 61 `buf_4`, 61 `buf_8`, 47 `buf_1` and 43
+`buf_2` among the added), against 292 on the frozen block. The stock start has the same 344.
+
+![placement](imgpipe-drop-placement.png)
+
+The picture is drawn by `flow/measure/placement_picture.py` from the drop's R0 with `--mark` on the patch's count
+and `--removed-from` the frozen `4_cts.odb`. The 302 added cells are red, and the 208 removed cells are blue at
+their old places. Fillers are left out. The change sits in the statistics unit, in the lower cell region.
+
+Figures by `make imgpipe-drop-figures` (signoff with `signoff/imgpipe_drop.toml`, the antenna decks, density and
+the single vias) and `FINISH_PART=start bash tests/finish_block.sh imgpipe-drop` (the no-edit rerun and the
+coordinate-order script), all before the tool ran on the drop. The frozen R0's column is from the same clone.
+
+| Figure | Drop R0 | Drop stock start | Frozen R0 |
+|---|---|---|---|
+| signoff layout checks failing | antenna (121 nets), electrical, slack | electrical | antenna (109 nets), clocks |
+| Antenna: check_antennas nets, kit deck markers (nets) | 121, 306 (30) | signoff antenna passes | 109, 306 (30) |
+| signoff drc rules broken | AFil.g, M1.j to M5.j, M2Fil.h to M5Fil.h, TM1.c, TM2.c | AFil.g, M1.j to M5.j, M2Fil.h, M3Fil.h | as drop R0 |
+| Single vias on signal nets / clock nets | 217,767 / 12,109 | 217,942 / 12,081 | 215,813 / 12,107 |
+| Script's second cuts on signal vias | 158,207 | 158,393 | 156,941 |
+| Block density, Metal1 to Metal5 (%) | 27.5, 13.7, 16.2, 13.6, 10.1 | 32.8, 18.0, 21.2, 26.8, 28.2 | 27.5, 13.6, 16.2, 13.5, 9.9 |
+| Setup WNS slow, func and pixout (ns) | +0.1246 | +0.2110 | +0.0628 |
+| Hold WNS fast, func and pixout (ns) | -0.0181 (TNS -0.0181) | +0.0127 | +0.0006 |
+| Hold WNS slow / typical (ns) | +0.0957 / +0.0148 | +0.1249 / +0.0446 | +0.0714 / +0.0199 |
+
+The via bar on the drop is therefore 1.05 x 158,393 = 166,313 second cuts. R0's one hold violation is at the fast
+corner on the data input of the line-buffer SRAM `u_linebuf.g_ram[1]` from `u_linebuf.p0_data[12]`, far from the
+change, and the hold bar allows the finished block no more than that. The electrical failures of both blocks are
+the slew of `_52593_/Y` into `u_filter.total[0][10]` (2.83 ns at the slow corner against 2.51), also outside the
+change. The frozen R0's clocks failure is one clock pin at 156.7 ps of slew against 150 at the typical corner.
