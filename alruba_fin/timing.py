@@ -1434,7 +1434,8 @@ def plan_undo(misses, baseline, current, edits, model, margin=0.2, recovery=1.0)
     """Edits to undo so that every missed view meets its bars again, by the cost model's estimate.
 
     Edits are ranked by their summed harm over the failing endpoints of the
-    view. A setup miss undoes fill first, then stubs, then second cuts. A hold
+    view. A setup miss undoes fill first, then stubs, then second cuts, and
+    fill alone where the view's worst setup slack less the share is positive. A hold
     miss first undoes edits on the capture clock path of a failing endpoint and
     on the net where its launch and capture clock paths part, and never fill
     next to one of their data paths, which would speed the data up.
@@ -1478,8 +1479,14 @@ def plan_undo(misses, baseline, current, edits, model, margin=0.2, recovery=1.0)
                       if role in ("capture", "branch")}
         data_side = {net for end in failing_ends for net, role in end.nets(check).items()
                      if role in ("data", "launch")}
+        # Above a positive floor the via step kept its cuts within half of the
+        # share, while fill is not charged and a short window takes it back. A
+        # setup miss there undoes fill only, and leaves cuts to the worst paths.
+        fill_only = check == "setup" and base.setup_worst_ns - bar >= 0
         ranked = []
         for edit in candidates:
+            if fill_only and edit.kind != "fill":
+                continue
             edit_harms = harms.by_edit.get(edit.key)
             if not edit_harms:
                 continue

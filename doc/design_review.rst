@@ -259,10 +259,10 @@ as of the commit named in the README.
        Status: ``tests/ci_stages.sh`` runs the reduced entropy block as a fifth lane
        beside the others and prints each stage's time. A clean-checkout run
        at 48cbbb3 passed in 37 min 58 s on a machine that a full-size judge
-       loaded at the same time, the entropy lane taking 2,257 s of it
-       (``runs/ci-reduced.md``, run 10); a run on an idle machine is still
-       to be timed. The reduced block has 4,254 cells, about twice the plan's
-       2,000, which is listed. Open.
+       loaded at the same time (``runs/ci-reduced.md``, run 10), and one at
+       69d3bce in 18 min 51 s beside six full-size routing jobs, the entropy
+       lane taking 1,117 s (run 11). The reduced block has 4,254 cells, about
+       twice the plan's 2,000, which is listed. Closed.
    * - S1
      - If OpenRCX ignores fill shapes, the guard times fill as grounded metal
        but the judge extracts the finished block without it, so fill delay

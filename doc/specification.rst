@@ -63,7 +63,10 @@ Normal operation
    fill as grounded metal, and the enclosure metal of every via that lies off
    its net's wires drawn as wiring of that net. R0 is timed the same two
    ways, and the guard's bars must hold in both. The first two rounds undo
-   edits in the order given by their summed cost. The third round, or an
+   edits in the order given by their summed cost. Where a view's worst setup
+   slack in R0 less the guard's share is positive, a setup miss there undoes
+   fill only in these rounds, since the via step kept its cuts within half of
+   the share and fill is not charged. The third round, or an
    earlier one in which the cost model finds nothing to undo, takes the
    failing endpoints' worst timed paths and undoes only the edits on them
    whose removal moves the failing check the right way. For hold these are

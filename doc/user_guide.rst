@@ -61,7 +61,9 @@ How a block is finished
        metal, and the enclosure metal of vias off their wires as net
        metal). Second cuts and fill are undone, costliest first, and in the
        last round by the failing endpoints' worst paths, until both timings
-       pass the guard's bars, in at most three rounds.
+       pass the guard's bars, in at most three rounds. Where R0 keeps more
+       setup slack than the guard's share, a setup miss takes off fill only
+       until the last round.
    * - Write
      - The final change list is replayed on a fresh copy of R0, which is
        written out as ``6_final.odb``, ``6_final.def`` and ``6_final.gds``.

@@ -252,3 +252,22 @@ def test_tns_change_is_shared_by_kind():
     assert result["measured_ns"] == pytest.approx(-0.002)
     assert result["fill"] == pytest.approx(-0.003)
     assert result["cut"] == pytest.approx(0.001)
+
+
+def test_setup_miss_above_a_positive_floor_undoes_fill_only():
+    """R0 has 0.5 ns of setup slack, so the via step kept its stubs within its half of the share.
+    A setup miss there takes fill off but leaves the stub on the path to the worst-path round;
+    with R0 failing setup the model round takes the stub as well."""
+    def case(r0_setup):
+        paths = {"setup": path(["a"], ["clk"], ["clk"])}
+        base = make_view([("r/D", r0_setup, 0.2, paths)], period=1.0)
+        now = make_view([("r/D", r0_setup - 0.02, 0.2, paths)], period=1.0)
+        baseline, current = timing.TimingViews({"func-slow": base}), timing.TimingViews({"func-slow": now})
+        edits = [timing.Edit("fill", 0, 0, {"a": 5.0}), timing.Edit("stub", 1, None, {"a": 15.0}, {"a": -10.0})]
+        misses = timing.view_misses(baseline, current)
+        assert [miss.check for miss in misses] == ["setup"]
+        undo, _ = timing.plan_undo(misses, baseline, current, edits, FlatModel())
+        return sorted(edit.kind for edit in undo)
+
+    assert case(0.5) == ["fill"]
+    assert case(0.0) == ["fill", "stub"]
