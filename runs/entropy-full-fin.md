@@ -71,3 +71,43 @@ was run on the finished block too (`measure/fin-antenna-strict.lyrdb`); it is no
 - **Run time** passes 30 minutes because each guard round at this size takes 440 to 450 s (two extractions and
   eight timing views), and the guard needed more than one.
 - None of the missed bars has had its three attempts yet; they are listed in the known issues.
+
+## Attempt run at 12dbff1: 28 of 29 rows
+
+The block was rebuilt from committed files in a fresh clone (`runs/imgpipe-drop-build.md` describes the clone),
+and the no-edit rerun and the script counts came out as in `runs/entropy-full-baseline.md` (136,360 on R0 and
+136,653 on the stock start, single vias 184,263 and 184,340). The tool at 12dbff1 carries the fill change of the
+reduced block's fill attempt 1 (clock keep-outs narrowed last) and the timing changes of its runs 3 to 6 (cuts
+charged in both extractions, ports on the mean clock arrival, fill keep-outs narrowed by slack, half the setup
+share per endpoint above a positive floor). It ran with `FINISH_PART=tool FINISH_ALLOW_OVER=1 bash
+tests/finish_block.sh entropy-full` on a machine that niced start jobs shared for its first 10 minutes, and the
+judge ran afterwards in fresh processes.
+
+Exit 3 after 24.5 min (snapshot 40 s, reference timing 152 s, antenna 38 s, vias 150 s, fill 39 s, guard 902 s,
+write 43 s). The via step doubled 144,371 signal vias, above the bar, but the guard took 990 stubs off again:
+
+| Guard round | Slow setup, all metal (floor 0.5912) | Undone |
+|---|---|---|
+| 1 | 0.5486 | 17,730 fill, 483 stubs (cost model) |
+| 2 | 0.5404 | 6,991 fill, 421 stubs (cost model) |
+| 3 | 0.5813 | 2,041 fill, 86 stubs (worst paths) |
+| 4 | 0.5891 | still over, exit 3 |
+
+The first refill had to put 2,540 tiles back beside the nets that had lost fill, because windows fell under their
+minimum, so the second round was worse than the first. The loss is fill's: 66 endpoints of the lanes' range
+coders fail, on long paths whose every net gains a few percent of capacitance.
+
+```
+vias                                   MISSED  143361 (+4.9% against the higher script count)  (bar: >= 1.05 x 136653 = 143486)
+fill                                   met     0  (bar: 0 density violations)
+hold func/fast_1p32V_m40C              met     WNS 0.0794 -> 0.0796, TNS 0.0000 -> 0.0000 (spread 0.0000, 0.0000)
+setup func/slow_1p08V_125C, all metal  met     WNS 0.6222 -> 0.5395, TNS 0.0000 -> 0.0000  (bar: WNS and TNS within 0.227 ns of R0)
+run time                               met     24.5 min  (bar: 30 minutes (aim))
+bars: 28 met, 1 missed
+```
+
+Every timing row is met, the plain-extraction hold rows among them (all five views at or above R0), and so are
+fill (Metal2 no longer short), run time, antennas, drc, routing, lvs, grid, area, placement and equiv. Only the
+vias miss, by 125. Fix for the next attempt (d1d1b78): above a positive setup floor the model rounds of a setup
+miss take off fill only, because the via step kept its cuts within its half of the share, fill is not charged,
+and the refill puts fill back.
