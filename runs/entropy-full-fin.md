@@ -111,3 +111,43 @@ fill (Metal2 no longer short), run time, antennas, drc, routing, lvs, grid, area
 vias miss, by 125. Fix for the next attempt (d1d1b78): above a positive setup floor the model rounds of a setup
 miss take off fill only, because the via step kept its cuts within its half of the share, fill is not charged,
 and the refill puts fill back.
+
+## Release run at e9c0e09: 29 of 29 rows
+
+The same rebuilt block, with the tool at e9c0e09 (version 2.0.0, the guard change of d1d1b78), run and judged the
+same way. The judge of imgpipe ran beside it at the lowest priority.
+
+Exit 3 after 26.6 min (snapshot 42 s, reference timing 161 s, antenna 46 s, vias 146 s, fill 43 s, guard 996 s,
+write 51 s). The guard's model rounds took off fill only, and its worst-path round 86 stubs:
+
+| Guard round | Slow setup, all metal (floor 0.5912) | Undone |
+|---|---|---|
+| 1 | 0.5486 | 17,730 fill (cost model) |
+| 2 | 0.5273 | 9,793 fill (cost model) |
+| 3 | 0.5807 | 2,037 fill, 86 stubs (worst paths) |
+| 4 | 0.5898 | still over the guard's own floor, exit 3 |
+
+```
+vias                                   met     144262 (+5.6% against the higher script count)  (bar: >= 1.05 x 136653 = 143486)
+fill                                   met     0  (bar: 0 density violations)
+hold func/fast_1p32V_m40C              met     WNS 0.0794 -> 0.0796, TNS 0.0000 -> 0.0000 (spread 0.0000, 0.0000)
+setup func/slow_1p08V_125C             met     WNS 0.7975 -> 0.8033, TNS 0.0000 -> 0.0000  (bar: WNS and TNS within 0.227 ns of R0)
+setup func/slow_1p08V_125C, all metal  met     WNS 0.6222 -> 0.5351, TNS 0.0000 -> 0.0000  (bar: WNS and TNS within 0.227 ns of R0)
+area                                   met     521910 -> 521921 um2 (+0.00%)  (bar: added cell area under 2%)
+run time                               met     26.6 min  (bar: 30 minutes (aim))
+bars: 29 met, 0 missed
+```
+
+Every bar row is met. The guard itself ends 1.4 ps under its own floor in the all-metal view, which keeps half of
+the 2% bar for the difference between its extraction and sign-off's; the judge's all-metal view puts the loss
+at 87 ps against a bar of 227 ps. The second model round again lost ground after the refill, and the run time
+(996 s of guard in four timings) is within 3.4 minutes of the limit; both are listed.
+
+| Row | First run (fcb8474) | 12dbff1 | e9c0e09 |
+|---|---|---|---|
+| Vias (bar 143,486) | 143,188 | 143,361 | 144,262 |
+| Metal2 fill | 32.2%, missed | met | met |
+| Worst plain hold loss against R0 | 1.3 ps, four views missed | none | none |
+| All-metal slow setup (R0 0.6222) | 0.5297 | 0.5395 | 0.5351 |
+| Run time | 30.7 min | 24.5 min | 26.6 min |
+| Bar rows met | 22 of 29 | 28 of 29 | 29 of 29 |
