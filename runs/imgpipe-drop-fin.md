@@ -1,0 +1,32 @@
+# imgpipe drop: the tool on the drop's R0
+
+The drop's R0 and stock start are those of `runs/imgpipe-drop-build.md` (section "Routed by `make imgpipe-drop`"),
+with their start figures recorded there before the tool first ran. The tool ran with `tests/cases/imgpipe-drop.toml`,
+imgpipe's settings with the drop's file names, through `tests/finish_block.sh imgpipe-drop` in the release clone,
+and was judged by `tests/judge_block.sh imgpipe-drop` in fresh processes. The via bar is 1.05 x 158,393 = 166,313
+(the stock start's script count).
+
+## Run 1, tool at e9c0e09: slow hold at an SRAM input
+
+Exit 3 after 23.1 min (snapshot 53 s, reference timing 130 s, antenna 102 s, vias 132 s, fill 47 s, guard 749 s,
+write 47 s). The guard's first round found slow setup in the all-metal view under its floor (-0.0452 ns against
+-0.0065) and slow hold in the plain extraction 8.3 ps under R0 (0.0874 against 0.0957) at the SRAM input
+`u_linebuf.g_ram[1]` `A_DIN[4]`, the endpoint with R0's worst slow hold. Three rounds met the setup floor but left
+the hold as it was. The replay gave the same DEF, and the tool's count was 167,477 second cuts (+5.7%, met).
+
+The judge was stopped after its timing part, to free the block for the next run. OpenSTA on signoff's parasitics:
+
+| View | R0 | Finished |
+|---|---|---|
+| func, slow: setup WNS / hold WNS (ns) | +0.1246 / +0.0957 | +0.1231 / +0.0874 |
+| func, fast: setup WNS / hold WNS (ns) | +4.3431 / -0.0181 | +4.3672 / +0.0032 |
+
+So signoff sees the same 8.3 ps, and the hold row misses. The path runs from `clknet_leaf_420_clk_pix_regs`
+through `g_ram[10].write_data[4]` and three hold buffers into the SRAM, and the only edits on it were 102 second
+cuts on its capture clock (`clk_pix` through the `delaynet` chain to `clknet_leaf_3_clk_pix`). A faster capture
+clock should help hold, but the SRAM's setup rose 20 ps as its hold fell 8 ps: its setup and hold times are tables
+over its clock's slew, and the sharper edge moved them more than it moved the arrival. The cost model and the
+worst-path round took those cuts as helping hold, so nothing undid them.
+
+Fix (883bd0a, review row R15): the timing script marks endpoints at a macro, and their capture clock nets count as
+`branch`, charged either way by the budget and taken off either way in the worst-path round.
