@@ -352,10 +352,6 @@ class Endpoint:
         branch = next((name for name in launch_order if name in capture), None)
         if branch is not None:
             roles[branch] = "branch"
-        # At a macro the check follows the clock's slew, so its capture side moves either way
-        if path.get("clock_slew"):
-            for name in capture - launch:
-                roles[name] = "branch"
         return roles
 
     def gaps(self, check):
@@ -1545,13 +1541,10 @@ def worst_path(end, check):
     capture = {name for name, role in listed if role == "capture"}
     shared = [name for name in launch if name in capture]
     branch = shared[-1] if shared else None
-    slew = bool((end.paths.get(check) or {}).get("clock_slew"))
     found = []
     for name, role in listed:
         if name in capture and name in launch:
             role = "branch" if name == branch else "common"
-        elif slew and role == "capture":
-            role = "branch"
         if (name, role) not in found:
             found.append((name, role))
     return found

@@ -10,8 +10,8 @@ Rows P1 to P11 come from the first review of the plan, rows P12 to P16 from
 its review when the second release was added, rows S1 to S5 from a second
 one, rows R1 and R2 from judged runs of the tool, rows R3 to R9
 from reading what had landed before the first release and from writing and
-trying the user guide, and rows R10 to R15 from the judged runs on the
-entropy block and the netlist drop. Status is given
+trying the user guide, and rows R10 to R14 from the judged runs on the
+entropy block. Status is given
 as of the commit named in the README.
 
 .. list-table::
@@ -532,17 +532,3 @@ as of the commit named in the README.
        (``test_above_a_positive_floor_each_endpoint_may_spend_half_the_share``).
        ``runs/entropy-reduced-fin.md``, run 6: 53 more second cuts with the
        guard's rounds unchanged.
-   * - R15
-     - On the drop's R0 the guard found the slow-corner hold slack of the
-       SRAM input ``u_linebuf.g_ram[1]`` ``A_DIN[4]`` 8.3 ps below R0 while
-       its setup slack rose 20 ps, with second cuts only on its capture
-       clock. A faster capture clock should help hold there, but the SRAM's
-       hold and setup times are tables over its clock's slew, and the
-       sharper edge moved them more than the arrival.
-     - high
-     - The timing script marks endpoints at a macro, and their capture clock
-       nets count as ``branch``, charged either way by the budget and taken
-       off either way in the worst-path round.
-     - ``tests/unit/test_timing_budget.py``
-       (``test_a_cut_on_the_clock_of_a_macro_is_charged_either_way``, failing
-       on the earlier roles). ``runs/imgpipe-drop-fin.md``.

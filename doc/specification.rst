@@ -54,9 +54,6 @@ Normal operation
    by the net's share of the clock's sinks. The ports of a clock share one
    budget entry with as much slack as the tightest of them has left, and
    every cut on that clock's tree below its root is charged its share there.
-   At a macro's pin the setup and hold times follow the slew of its clock, so
-   a cut on the macro's capture clock is charged either way, as on the
-   branch net.
 5. Fill. Every layer that the density deck measures and R0 leaves short is
    filled to its target. Where a window needs the area inside the keep-outs
    of setup-critical nets, the net that keeps the most setup slack after

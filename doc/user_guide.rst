@@ -859,9 +859,7 @@ all metal, and the cut is charged the larger harm of the two. A faster data
 or launch net costs its endpoints hold slack, and a faster clock net on the
 capture side costs them setup slack. A clock net where the launch and
 capture paths part (role ``branch``) is charged either way, and a clock net
-common to both is not charged. The capture clock of a macro (an SRAM) counts
-as ``branch`` too, because the macro's setup and hold times follow the slew
-of its clock, so a faster edge there can cost slack either way.
+common to both is not charged.
 
 Ports whose delays are given against a register's clock arrival (signoff's
 ``at_mean_arrival``, which picks the register nearest the clock's mean

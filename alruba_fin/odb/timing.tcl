@@ -452,18 +452,10 @@ proc json_list {names} {
 stage paths
 
 set end_lines {}
-# A macro's setup and hold times follow the slew of its clock, so a faster
-# capture clock there can cost slack either way
-proc at_macro {pin} {
-    if {[$pin is_top_level_port]} { return 0 }
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    return [expr {$inst ne "NULL" && [[$inst getMaster] isBlock]}]
-}
 foreach pin [lsort [dict keys $objects]] {
     lassign [pin_slacks [dict get $objects $pin]] setup hold
     set setup [ns $setup]
     set hold [ns $hold]
-    set macro [expr {[at_macro [dict get $objects $pin]] ? "true" : "false"}]
     set paths {}
     foreach check {setup hold} {
         set key [list $pin $check]
@@ -480,7 +472,7 @@ foreach pin [lsort [dict keys $objects]] {
         }]
         lappend paths "[json_string $check]: {\"data\": [json_list [dict get $entry data]],\
  \"launch\": [json_list [dict get $entry launch]], \"capture\": [json_list [dict get $entry capture]],\
- \"gap\": {[join $gaps ", "]}, \"worst\": \[[join $worst_nets ", "]\], \"clock_slew\": $macro}"
+ \"gap\": {[join $gaps ", "]}, \"worst\": \[[join $worst_nets ", "]\]}"
     }
     lappend end_lines "\[[json_string $pin], $setup, $hold, {[join $paths ", "]}\]"
 }

@@ -214,20 +214,3 @@ def test_above_a_positive_floor_each_endpoint_may_spend_half_the_share():
                  for number in range(300)]
     budget = timing.Budget([make_view(endpoints)])
     assert not budget.try_charge("n0", {"slow": 0.03})
-
-
-def test_a_cut_on_the_clock_of_a_macro_is_charged_either_way():
-    """An SRAM's hold time follows its clock's slew, so a faster capture clock there can cost hold:
-    at the view's worst hold endpoint a cut on its capture net is refused, at a register it is not."""
-    def view(clock_slew):
-        hold = dict(path(["d"], ["leaf_a", "root"], ["leaf_m", "root"]), clock_slew=clock_slew)
-        return make_view([("ram/A_DIN[0]", 1.0, 0.05, {"hold": hold}),
-                          ("r1/D", 1.0, 0.2, {"hold": path(["q"], ["leaf_a", "root"], ["leaf_a", "root"])})],
-                         corner="fast", name="func-fast")
-
-    assert not timing.Budget([view(True)]).try_charge("leaf_m", {"fast": -1 * PS})
-    assert timing.Budget([view(False)]).try_charge("leaf_m", {"fast": -1 * PS})
-    end = view(True).endpoints[0]
-    end.paths["hold"]["worst"] = [["root", "launch"], ["leaf_a", "launch"], ["d", "data"], ["root", "capture"],
-                                  ["leaf_m", "capture"]]
-    assert timing.worst_path(end, "hold")[-1] == ("leaf_m", "branch")
