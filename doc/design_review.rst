@@ -10,8 +10,8 @@ Rows P1 to P11 come from the first review of the plan, rows P12 to P16 from
 its review when the second release was added, rows S1 to S5 from a second
 one, rows R1 and R2 from judged runs of the tool, rows R3 to R9
 from reading what had landed before the first release and from writing and
-trying the user guide, and rows R10 to R14 from the judged runs on the
-entropy block. Status is given
+trying the user guide, and rows R10 to R15 from the judged runs on the
+entropy block and the netlist drop. Status is given
 as of the commit named in the README.
 
 .. list-table::
@@ -532,3 +532,20 @@ as of the commit named in the README.
        (``test_above_a_positive_floor_each_endpoint_may_spend_half_the_share``).
        ``runs/entropy-reduced-fin.md``, run 6: 53 more second cuts with the
        guard's rounds unchanged.
+   * - R15
+     - On the drop's R0 the tool left the slow-corner hold slack of the SRAM
+       input ``u_linebuf.g_ram[1]`` ``A_DIN[4]`` 8.3 ps below R0 (signoff
+       agrees), while its setup slack rose 20 ps. The only edits on the path
+       were 102 second cuts on its capture clock, which the cost model takes
+       as helping hold. An SRAM's hold and setup times are tables over its
+       clock's slew, so a sharper clock edge can move them more than the
+       arrival.
+     - high
+     - Tried in 883bd0a and withdrawn in 69a0b55: capture clock nets of
+       endpoints at a macro counted as ``branch``, charged either way. The
+       run with it left no edit on the path, yet the same endpoint fell 49
+       ps (slow) and 16 ps (fast), while the plain extraction gave its last
+       data net 11 fF less and its clock leaf 10 fF less than R0. Edits off
+       the path (the antenna step's jumpers among them) had changed those
+       nets, which the row's fix does not reach. Not fixed.
+     - ``runs/imgpipe-drop-fin.md``, runs 1 and 2. Open.
