@@ -545,7 +545,7 @@ as of the commit named in the README.
        endpoints at a macro counted as ``branch``, charged either way. The
        run with it left no edit on the path, yet the same endpoint fell 49
        ps (slow) and 16 ps (fast), while the plain extraction gave its last
-       data net 11 fF less and its clock leaf 10 fF less than R0. Edits off
-       the path (the antenna step's jumpers among them) had changed those
-       nets, which the row's fix does not reach. Not fixed.
+       data net 11 fF less and its clock leaf 10 fF less than R0, although
+       no record of the change list names either net. That cause was not
+       traced. Not fixed.
      - ``runs/imgpipe-drop-fin.md``, runs 1 and 2. Open.

@@ -110,57 +110,38 @@ and a core period of 11.33 ns, set by a period sweep
 (`runs/entropy-full-baseline.md`). The reduced one, for CI, has 4,254 cells
 (one lane of 3-bit symbols) at 9.5 ns (`runs/entropy-reduced-baseline.md`).
 
+The netlist drop is a late change to imgpipe's statistics unit (the minimum
+now leaves out the frame's first four lines and columns, `doc/imgpipe.rst`).
+Only the changed logic is synthesized and patched into imgpipe's frozen
+clock tree database, 510 cells removed or added, proved equal to the drop
+revision's synthesis, placed by the legalizer among the unchanged cells and
+routed again with imgpipe's settings (`runs/imgpipe-drop-build.md`).
+
 ## Status
 
-Release 1.0 (version 1.0.0) meets every bar on imgpipe at full size. The
-figures below come from `make full` at commit b462b57 in a clean checkout
-with an empty build folder, which rebuilt R0 and the stock start from
-committed files (the rebuilt R0 is byte-identical to the one of
-`runs/imgpipe-baseline.md`). The tool ran and was judged by signoff,
-OpenSTA on signoff's parasitics, the via counter and the kit's KLayout decks
-in fresh processes. The record is `runs/imgpipe-full-release.md`.
+Release 2.0 (version 2.0.0) is judged on three full-size blocks: imgpipe,
+entropy and the netlist drop on imgpipe. Each block's R0 and stock start were
+rebuilt from committed files in a fresh clone with an empty build folder
+(imgpipe's R0 byte-identical to release 1.0's), and the tool ran and was
+judged by signoff, OpenSTA on signoff's parasitics (plain and with all the
+wafer's metal), the via counter and the kit's KLayout decks in fresh
+processes. The record of the run is `runs/release-2.0.md`.
 
-| Bar | Figure | Status |
-|---|---|---|
-| Vias: 5% more second cuts on R0's single signal vias than the coordinate-order script | 166,220 against 157,344 (the higher of the script's counts on R0, 156,941, and on the stock start), +5.64% | met |
-| Antennas: zero, apart from a few listed unfixable | R0 has 109 nets; the finished block passes signoff's antenna check, check_antennas finds 0 nets and the kit's KLayout antenna deck 0 markers; 0 left unfixable | met |
-| Fill: zero density violations | signoff's density rules: 0 markers on the finished block (R0 breaks M1.j to M5.j, M2Fil.h to M5Fil.h, AFil.g, TM1.c, TM2.c); every layer at 35.6% or more block-wide (TopMetal 26.3%) | met |
-| No new DRC, opens or shorts | signoff routing passes as on R0; signoff drc without `--release` (main deck, density deck and all six extra-rule runs) passes; signoff lvs and grid pass on R0 and on the finished block | met |
-| Setup WNS and TNS within 2% of the period, both modes, both corners | every view better than R0 (slow +0.0628 to +0.0967 ns), TNS 0 | met |
-| Hold no worse than R0 beyond the rerun spread | every view better (fast +0.0006 to +0.0129 ns, slow +0.0714 to +0.0784 ns), TNS 0 | met |
-| The same two bars with fill as grounded metal (signoff's extraction leaves fill out; `flow/measure/grounded_fill.py` grounds the finished GDS's fill with its own script and times it in signoff's sessions) | setup slow +0.0628 to +0.0685 ns, setup fast pixout 3.8369 to 3.8029 ns (bar 0.160), hold fast +0.0006 to +0.0526 ns, TNS 0 | met |
-| Added cell area under 2%, legal placement, logic equal | +0.04%; signoff placement and equiv pass | met |
-| 30 minutes a block | 16.4 to 20.1 min wall (16.4 in the release run at b462b57; 20.1 in a clean-checkout rerun of `make full` at e09c626, with vias 207 s and guard 171 s) | met |
+RELEASE_TABLE
 
-The reduced block runs end to end in CI, and `flow/scripts/bars.py` judges
-it there and fails CI on a missed bar. A clean-checkout run of `bash .ci/run`
-at commit b462b57 passed in 13 min 28 s with 29 of 29 rows met (10,719
-second cuts against the script's 10,085, +6.3%), and the antenna test block
-went from five antenna violations to none (`runs/ci-reduced.md`, run 8).
+Every figure is the judge's (`flow/scripts/bars.py`), against the block's own
+R0 and script count. The timing rows hold in every view of both modes and
+corners, once in signoff's plain extraction and once in the judge's copy with
+all the wafer's metal; the table gives the tightest view.
 
-### Since release 1.0
+The reduced blocks run end to end in CI, which fails on a missed bar of the
+reduced imgpipe block. A clean-checkout run at 69d3bce passed in 18 min 51 s
+on a loaded machine, with 29 of 29 rows on the reduced imgpipe block and 28 of
+29 on the reduced entropy block, whose via count is 15 short
+(`runs/ci-reduced.md`, run 11). Every open item, failing test and part not
+yet built is in `doc/known_issues.rst`.
 
-The guard now times every round also in a copy that holds all the wafer's
-metal (fill as grounded metal, and the enclosure metal of vias off their
-wires as net metal, which the sign-off extractor leaves out), the cost model
-charges a second cut's enclosure metal by its area, and the guard's last
-round undoes edits on the failing endpoints' worst paths. The judge builds
-its own copy of the same kind and holds the timing bars in it too. The
-figures below name their runs; none of them is a clean-checkout release run.
-
-| Block | Tool commit | Bar rows met | Missed | Record |
-|---|---|---|---|---|
-| imgpipe, full | fb8e6cb | 28 of 29 | run time 37.4 min, on a machine loaded by other jobs | `runs/imgpipe-full-metal.md` |
-| entropy, full | fcb8474 | 22 of 29 | vias +4.8% (298 short), Metal2 fill at 32.2%, hold 0.8 to 1.3 ps in four views of the plain extraction, run time 30.7 min | `runs/entropy-full-fin.md` |
-| entropy, reduced (CI) | fcb8474 | 22 of 29 | vias +4.6%, Metal2 fill, hold 0.4 to 1.2 ps in five views | `runs/entropy-reduced-fin.md` |
-
-On imgpipe the all-metal setup rows, which the release's finished block
-misses in the new view (slow TNS -0.2745 ns against a bar of 0.160), are met
-(-0.0702), at a cost of 112 second cuts (166,108, +5.57%). On the development
-block, whose R0 fails setup on nearly every path, the enclosure charge brings
-the tool's count from 2,182 to 1,173 against the script's 2,129, and the
-guard ends over its setup TNS bar. The entropy misses have not yet had their
-three attempts each. The netlist drop on imgpipe is built and proved equal
-to its revision (`runs/imgpipe-drop-build.md`), but the tool has not run on
-it. Every open item, failing test and part not yet built is in
-`doc/known_issues.rst`.
+Release 1.0 (version 1.0.0, commit b462b57) met every bar on imgpipe with
+166,220 second cuts (+5.64%) in 16.4 to 20.1 min
+(`runs/imgpipe-full-release.md`). Its finished block misses the all-metal
+setup rows that came later (slow TNS -0.2745 ns against a bar of 0.160).
