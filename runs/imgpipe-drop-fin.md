@@ -30,3 +30,15 @@ worst-path round took those cuts as helping hold, so nothing undid them.
 
 Fix (883bd0a, review row R15): the timing script marks endpoints at a macro, and their capture clock nets count as
 `branch`, charged either way by the budget and taken off either way in the worst-path round.
+
+## Run 2, tool at 883bd0a: worse, and the change withdrawn
+
+Exit 3 after 24.7 min (guard 846 s). The via step left the SRAM's capture clock single, and no record of the
+change list names a net of the failing path. Yet the guard's first round found the same endpoint at slow hold
+0.0464 ns (R0 0.0957) and fast hold -0.0344 ns (R0 -0.0181), and no round moved it. In the plain extraction of that
+round its last data net `net9547` has 33.2 fF against 44.2 fF on R0, `net10670` 101.9 against 94.2, and the
+SRAM's clock leaf `clknet_leaf_3_clk_pix` 173.5 against 183.2, although none of them was edited. Why those nets
+changed was not traced. Signal vias were 167,476. The run was not judged.
+
+The change was reverted (69a0b55), so the release's tool is that of run 1, and run 1's finished block was judged
+in full from a copy of its outputs kept aside (below). Review row R15 stays open.
