@@ -60,24 +60,17 @@ Missed targets and open bars
        edit on the path to undo, and the run then ends with exit 3. The refill measures density on the
        snapshot, which still holds the metal of undone second cuts, so its
        figure is slightly high.
-   * - imgpipe run time with the all-metal guard
-     - The full-size run with the all-metal guard took 37.4 min
-       (``runs/imgpipe-full-metal.md``) on a machine loaded by other jobs,
-       against 16.4 and 20.1 min in the release runs on an idle machine. The
-       guard's first round alone took 355 s there, and R0's all-metal
-       baseline another 300 s, which now runs beside the reference timing.
-       The run time has not been measured on an idle machine since.
    * - Full-size entropy block
-     - 22 of 29 bar rows in its first run (``runs/entropy-full-fin.md``, tool
-       at fcb8474). Vias +4.8% against the 5% bar, 298 short (629 cuts given
-       up for timing and 1,039 stubs undone by the guard, since every net
-       within 1.13 ns of the period is setup-critical and R0's slack is
-       0.8 ns). Fill: Metal2 at 32.2% of the block, behind the clock
-       keep-outs. Hold: 0.8 to 1.3 ps worse than R0 in four views of
-       signoff's plain extraction (better with all the metal). Run time 30.7
-       min, because each guard round takes 440 to 450 s at this size and the
-       time limit stopped the guard before its worst-path round was timed.
-       Every setup row is met. None of the four has had its three attempts.
+     - Every bar row is met at e9c0e09 (``runs/entropy-full-fin.md``), but the
+       guard ends 1.4 ps under its own all-metal setup floor, which keeps half
+       of the 2% bar for the difference between its extraction and sign-off's,
+       and the run exits with status 3 (the judge's all-metal view gives a
+       loss of 87 ps against a bar of 227 ps). ``make full-entropy`` allows
+       that exit. Fill costs the setup loss: the density minimum needs tiles
+       beside the lanes' long range-coder paths, and a refill after an undo
+       has to put some back beside the nets that lost them, so the second
+       model round ended worse than the first. The run took 26.6 min, 3.4 min
+       inside the limit, of which the guard's four timings took 996 s.
    * - Reduced entropy block
      - 28 of 29 bar rows in run 6 of ``runs/entropy-reduced-fin.md`` (tool at
        69d3bce, exit 0, 2.0 min). The vias are 15 short: 21,566 against a bar
@@ -88,6 +81,16 @@ Missed targets and open bars
        clock vias doubled), because a port timed against its clock's mean
        arrival has the worst hold slack of its view. CI's entropy lane prints
        these bars without failing on them.
+   * - Hold on the netlist drop
+     - On the drop's R0 the tool leaves the slow-corner hold slack of the
+       SRAM input ``u_linebuf.g_ram[1]`` ``A_DIN[4]`` 8.3 ps below R0
+       (``runs/imgpipe-drop-fin.md``, run 1), and the guard exits with status
+       3. The only edits on the path are second cuts on the SRAM's capture
+       clock, which the cost model takes as helping hold, while the SRAM's
+       hold time follows its clock's slew. A change that charged those cuts
+       either way (run 2) made the loss larger without any edit on the path,
+       for a reason not traced, and was withdrawn. The drop's other rows are
+       in the run record.
    * - Antenna step run time
      - The plan gives the antenna step 6 minutes at full size. It took 259 s
        in the release run (``runs/imgpipe-full-release.md``) and 266 s in
@@ -131,19 +134,32 @@ Parts not yet built
    * - Decap cells for Activ density
      - Front-end fill goes only outside cells. Decap cells in place of filler
        cells are not implemented, because the kit's decap cells break M1.b.
-   * - Netlist drop
-     - The drop on imgpipe is built, proved equal and routed
-       (``runs/imgpipe-drop-build.md``), but its start figures are not
-       recorded, the tool has not run on it, and its routing was started by a
-       scratch script, so the stage records hold no stamps for it. The patch
-       hangs two of the three new registers on a clock leaf that then drives
-       10 registers against the tree's cluster size of 8 (the fanout limit of
-       the kit's Liberty); the patch must pick a leaf with room, and the
-       block must be patched and routed again.
 
 Weaknesses found
 ================
 
+* The timing script's record of a port path's launch register and of each
+  clock net's share of its clock's sinks relies on signoff's
+  ``at_mean_arrival`` helper, which names the register it chose. An SDC that
+  gives port delays against a register's clock pin in another way is timed
+  without that launch. The part is exercised by the block runs only, with no
+  unit test of its own, and the register nearest the mean can change with
+  the edits, which no charge models.
+* The imgpipe figures of release 2.0 come from the tool at 12dbff1
+  (``runs/release-2.0.md``). The release's tool differs from it only in the
+  version string and in the guard's fill-only rule for setup misses, and that
+  run's guard met its bars in its first timing, so the rule was not reached.
+  imgpipe was not run again at the release commit.
+* The peak memory of the tool run was sampled from the process table every 3
+  s from the sixth minute of the drop's run 1 on, not measured from its
+  start, and not on imgpipe or entropy.
+* Most clock vias stay single on the entropy blocks (407 of 14,453 at full
+  size), because a port timed against its clock's mean arrival has its
+  view's worst hold slack there, and every clock cut moves that mean. The bar
+  counts signal vias only.
+* The earlier full-size entropy R0 has no recorded digest. The rebuilt one
+  gives the same script counts, single vias and start figures
+  (``runs/release-2.0.md``).
 * The flow's own window-density script (``flow/measure/density.py``) finds
   all seven windows of the stock start's Metal2 and Metal3 under 25%, where
   the kit's deck marks three; its window placement differs from the deck's
