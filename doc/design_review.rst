@@ -178,13 +178,14 @@ as of the commit named in the README.
        is proved equal to the changed RTL, and the routing stage's own
        repairs are counted apart.
      - The drop's run record.
-       Status: open. ``runs/imgpipe-drop-build.md``: the committed count gives 510
-       changed cells (208 removed, 302 added), the patched netlist is proved
-       equal to the drop revision's synthesis (and a patch with one gate
-       changed is found different), no old cell moved and the 302 new ones
-       moved 16.1 um on average, and the routing stage's own repairs (340
-       cells) are counted apart. A clock leaf is left over its fanout limit,
-       which is listed; the tool has not run on the drop.
+       Status: ``runs/imgpipe-drop-build.md``: ``make imgpipe-drop`` rebuilt
+       the drop in a clean clone, the committed count gives 510 changed
+       cells (208 removed, 302 added), the patched netlist is proved equal to
+       the drop revision's synthesis (and a patch with one gate changed is
+       found different), no old cell moved, every clock leaf stays within
+       the tree's 8 sinks, and the routing stage's own repairs (344 cells)
+       are counted apart. The tool's run on it is in
+       ``runs/imgpipe-drop-fin.md``, with its hold miss listed (R15). Closed.
    * - P13
      - The judge's view with second-cut metal was one that the guard never
        timed, and no view held fill and that metal together. An extension
@@ -211,8 +212,10 @@ as of the commit named in the README.
        a row. On full-size imgpipe the release's finished block misses slow
        setup in the judge's all-metal view (TNS -0.2745 ns against a bar of
        0.160), and the block finished with the charge meets every row but
-       run time, 28 of 29 (``runs/imgpipe-full-metal.md``). The entropy figures are in
-       ``runs/entropy-full-fin.md`` and ``runs/entropy-reduced-fin.md``.
+       run time, 28 of 29 (``runs/imgpipe-full-metal.md``), and 29 of 29 in
+       ``runs/release-2.0.md``. Entropy at full size meets every row in both
+       views (``runs/entropy-full-fin.md``), the reduced blocks in CI
+       (``runs/ci-reduced.md``, run 11). Closed.
    * - P14
      - A last resort that undoes the edits nearest the failing endpoint
        strips fill beside the last data net of a hold-failing path, so the
