@@ -140,3 +140,24 @@ dev      development block              747 s  ok
 dev      tests with openroad            125 s  ok
 antenna  antenna block, end to end      768 s  ok
 ```
+
+## Run 12: clean checkout of 07a68f2, `bash .ci/run`, five lanes
+
+Passed in 18 min 59 s (install 11 s, lanes 1,125 s), beside the drop's judge (load about 15 to 25 on 15 cores).
+The tool's code is that of the release (e9c0e09 in `alruba_fin/`). The reduced imgpipe block met 29 of 29 rows
+(10,697 second cuts against 10,085, +6.1%), the reduced entropy block 28 of 29 (21,566, 15 short, as in run 11).
+
+```
+block    reduced block, stock flow      522 s  ok
+block    reduced block, alruba-fin      153 s  ok
+block    reduced block, judges          139 s  ok
+entropy  reduced entropy, stock flow    802 s  ok
+entropy  reduced entropy, alruba-fin    187 s  ok
+entropy  reduced entropy, judges        136 s  ok
+tests    tests without openroad         508 s  ok
+tests    smoke bench, both sizes         80 s  ok
+tests    planted faults                  67 s  ok
+dev      development block              746 s  ok
+dev      tests with openroad            125 s  ok
+antenna  antenna block, end to end      758 s  ok
+```

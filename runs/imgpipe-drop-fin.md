@@ -42,3 +42,31 @@ changed was not traced. Signal vias were 167,476. The run was not judged.
 
 The change was reverted (69a0b55), so the release's tool is that of run 1, and run 1's finished block was judged
 in full from a copy of its outputs kept aside (below). Review row R15 stays open.
+
+## Run 1 judged in full
+
+`bash tests/judge_block.sh imgpipe-drop` on run 1's outputs (restored from the copy taken after its replay check,
+with its via counts and run time), in fresh processes on an otherwise quiet machine apart from a CI run:
+
+```
+vias                                     met     167477 (+5.7% against the higher script count)  (bar: >= 1.05 x 158393 = 166313)
+antennas                                 met     kit deck 0 nets, check_antennas 0 nets, 0 listed unfixable
+fill                                     met     0  (bar: 0 density violations)
+hold func/fast_1p32V_m40C                met     WNS -0.0181 -> 0.0032, TNS -0.0181 -> 0.0000 (spread 0.0000, 0.0000)
+hold func/slow_1p08V_125C                MISSED  WNS 0.0957 -> 0.0874, TNS 0.0000 -> 0.0000 (spread 0.0000, 0.0000)
+hold pixout/slow_1p08V_125C              MISSED  WNS 0.0957 -> 0.0874, TNS 0.0000 -> 0.0000 (spread 0.0000, 0.0000)
+setup func/slow_1p08V_125C, all metal    met     WNS 0.0273 -> -0.0199, TNS 0.0000 -> -0.0309  (bar: WNS and TNS within 0.160 ns of R0)
+area                                     met     534497 -> 534704 um2 (+0.04%)  (bar: added cell area under 2%)
+run time                                 met     23.3 min  (bar: 30 minutes (aim))
+bars: 27 met, 2 missed
+```
+
+27 of 29 rows are met: vias +5.7%, all 121 antenna nets repaired, 0 density markers, no new drc, routing, lvs and
+grid as R0, every setup row in both views, the fast and typical hold rows (R0's one fast hold violation is gone),
+area, placement, equiv and run time. The two misses are one endpoint, the SRAM input above, in modes func and
+pixout at the slow corner. The misses have had two attempts (run 2 above, and the guard's own worst-path round,
+which found nothing on the path to undo); a third was not made before the release.
+
+Replay refusal: `bash tests/drop_replay_refusal.sh` was not run on the release build, because imgpipe's own
+`fin/changes.jsonl` there came from 12dbff1 and was later overwritten by a killed rerun; it is part of
+`make full-drop`.
