@@ -127,7 +127,24 @@ judged by signoff, OpenSTA on signoff's parasitics (plain and with all the
 wafer's metal), the via counter and the kit's KLayout decks in fresh
 processes. The record of the run is `runs/release-2.0.md`.
 
-RELEASE_TABLE
+| Bar | imgpipe | entropy | netlist drop |
+|---|---|---|---|
+| Vias: second cuts on R0's single signal vias, 5% over the higher count of the coordinate-order script on R0 and on the stock start | 166,096 against 157,344, +5.6%, met | 144,262 against 136,653, +5.6%, met | 167,477 against 158,393, +5.7%, met |
+| Antennas: zero, apart from a few listed unfixable | R0 109 nets; 0 by check_antennas and the kit's deck, none listed, met | R0 3 nets; 0, met | R0 121 nets; 0, met |
+| Fill: zero density violations | 0, met | 0, met | 0, met |
+| No new DRC; routing, lvs and grid as R0 | met | met | met |
+| Setup WNS and TNS within 2% of the period, plain and all metal | worst all-metal slow TNS -0.0463 to -0.0700 ns (bar 0.160), met | worst all-metal slow WNS 0.6222 to 0.5351 ns (bar 0.227), met | worst all-metal slow TNS 0 to -0.0309 ns (bar 0.160), met |
+| Hold no worse than R0 (rerun spread 0), plain and all metal | every view at or above R0, met | every view at or above R0, met | slow corner, func and pixout, 0.0957 to 0.0874 ns at one SRAM input, **missed**; fast corner -0.0181 to +0.0032 ns |
+| Added cell area under 2%, legal placement, logic equal | +0.04%, met | +0.00%, met | +0.04%, met |
+| Run time, 30 minutes a block | 14.6 min, and 13.4 min at the release commit, met | 26.6 min, met | 23.3 min, met |
+| Rows met | 29 of 29 | 29 of 29 | 27 of 29 |
+| Tool commit, record | judged at 12dbff1, rerun at 8316a3a with the same count, `runs/release-2.0.md` | e9c0e09, `runs/entropy-full-fin.md` | e9c0e09, `runs/imgpipe-drop-fin.md` |
+
+The drop misses hold at the slow corner by 8.3 ps at the SRAM input
+`u_linebuf.g_ram[1]` `A_DIN[4]`, whose only edits are second cuts on its
+capture clock; the SRAM's hold time follows its clock's slew, which the cost
+model does not see (`doc/known_issues.rst`). On entropy the guard ends 1.4 ps
+under its own all-metal floor and exits with status 3, inside every bar.
 
 Every figure is the judge's (`flow/scripts/bars.py`), against the block's own
 R0 and script count. The timing rows hold in every view of both modes and

@@ -67,6 +67,6 @@ area, placement, equiv and run time. The two misses are one endpoint, the SRAM i
 pixout at the slow corner. The misses have had two attempts (run 2 above, and the guard's own worst-path round,
 which found nothing on the path to undo); a third was not made before the release.
 
-Replay refusal: `bash tests/drop_replay_refusal.sh` was not run on the release build, because imgpipe's own
-`fin/changes.jsonl` there came from 12dbff1 and was later overwritten by a killed rerun; it is part of
-`make full-drop`.
+Replay refusal: `bash tests/drop_replay_refusal.sh` refused the change list of imgpipe's release run on the drop's
+R0 with exit 2 and the fingerprint error, wrote nothing and left the database's digest unchanged
+(`runs/release-2.0.md`).

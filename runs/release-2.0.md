@@ -1,0 +1,84 @@
+# Release 2.0: imgpipe, entropy and the netlist drop at full size
+
+## How the run was made
+
+A fresh clone of 264b5b2 with `build/` linked to an empty folder (`/var/cache/alruba-fin/rel`) built the three
+blocks from committed files with `make entropy-full-figures`, `make imgpipe-full-figures` and `make imgpipe-drop`
+(then `make imgpipe-drop-figures`), all started at once on the 15-core machine. The clone was then moved forward to
+each tool commit with `git pull`, and every stage was reused through its content stamp, since no flow file changed
+after 264b5b2 apart from the make targets. Each block then went through `FINISH_PART=start` of
+`tests/finish_block.sh` (the no-edit rerun and the coordinate-order script on R0 and on the stock start), the tool
+run with its replay check (`FINISH_PART=tool`), and `tests/judge_block.sh` in fresh processes. The tool runs were
+made one at a time, with at most one judge beside them at the lowest priority. The tool of the release commit is
+that of e9c0e09 (version 2.0.0), identical in `alruba_fin/` to the release commit.
+
+## Stage wall times (s)
+
+| Stage | imgpipe | entropy | drop |
+|---|---|---|---|
+| synth, floorplan, place, cts | 36, 35, 319, 74 | 33, 27, 274, 74 | imgpipe's |
+| patch (synthesis, splice, legalize, proof) | | | 93 |
+| R0 routing, finishing and extraction | 1,241 | 1,114 | 1,760 |
+| stock start, the same | 1,546 | 1,123 | 2,492 |
+| start figures (signoff, decks, density), about | 840 | 1,140 | 780 |
+| tool run | 875 (12dbff1), 806 (release) | 1,593 | 1,396 |
+
+The six routing stages ran side by side, four threads each, with the reduced entropy runs and a CI run beside
+them (load up to 37 on 15 cores), so their times are those of a loaded machine. The figures times are read from
+the files' dates. The largest single process of a tool run held 6.9 GiB in imgpipe's release run (resident, sampled every 3 s
+from its start) and 7.0 GiB in the drop's run 1 (sampled from its sixth minute). The sum over the run's processes
+was not measured, since the forked workers share most of their pages. Entropy's run was not sampled.
+
+## Rebuilt R0s
+
+| Block | R0 `6_final.def` SHA-256 | Same as before |
+|---|---|---|
+| imgpipe | `c9cdca400adc48d0b72291dd29a61aa21720132a6e2f6794309b66bda46306a3` | yes, and the ODB `9fe2b7ac803d4045784f4ed40bd32ce56fd601322e5570605fb4967a9b5ba8ae` and the stock start's DEF `cfd17bd6aea69193709195de0029b4f1f2b7b0e2e3a66d4103b5919afd519fed` too (`runs/imgpipe-full-release.md`) |
+| entropy | `a869939db0c855d8cbc0fff9eac0170712ee1657dfb89fef459911b712d4680e` | no earlier digest was recorded; the script counts (136,360 and 136,653), single vias (184,263 and 184,340) and signoff timing of R0 are those of `runs/entropy-full-baseline.md` |
+| drop | `721eb05057032f1ef956c0f64311c65a60aecea91b3d099a646ca42dd2f76ca4` | first build with stamps; its stock start's DEF is `6551e553c495e6afccd941dcf977e9e518c2dc79801d5c0c8dfe4cb33f8d1ba2` |
+
+## Results against the earlier runs
+
+| Row | imgpipe, release 1.0 | imgpipe, 12dbff1 | entropy, fcb8474 | entropy, e9c0e09 | drop, e9c0e09 |
+|---|---|---|---|---|---|
+| Second cuts (bar) | 166,220 (165,211) | 166,096 (165,211) | 143,188 (143,486) | 144,262 (143,486) | 167,477 (166,313) |
+| Antennas, fill, drc, routing, lvs, grid | met | met | fill missed | met | met |
+| Setup, plain and all metal | all-metal TNS missed | met | met | met | met |
+| Hold, plain and all metal | met | met | plain missed in four views | met | slow hold missed at one SRAM input (func, pixout) |
+| Area, placement, equiv | met | met | met | met | met |
+| Run time (min) | 16.4 | 14.6 | 30.7 | 26.6 | 23.3 |
+| Rows met | 29 of 29 (before the all-metal rows) | 29 of 29 | 22 of 29 | 29 of 29 | 27 of 29 |
+
+imgpipe's run at 12dbff1 was made in the same clone before the last two tool commits, whose only effect on it
+would be the guard's fill-only rule for a setup miss (its guard met its bars in its first timing) and the version
+string. It was run again with the release's tool at 8316a3a
+(`FINISH_PART=tool`, on an idle machine apart from the sampler): exit 0 in 13.4 min (806 s: snapshot 46 s, reference
+timing 140 s, antenna 139 s, vias 116 s, fill 45 s, guard 168 s, write 37 s), the guard's first timing within its
+bars, and the same 166,096 second cuts. Its largest process held 6.9 GiB (sampled every 3 s from the run's start).
+Its change list then served the drop's refusal test (below). Its judge is below.
+
+The judge of the release rerun was still running when this record was written; the judged imgpipe figures in the
+README are those of the run at 12dbff1, which gave the same count.
+
+## The drop
+
+The drop's start record is in `runs/imgpipe-drop-build.md` and its runs in `runs/imgpipe-drop-fin.md`. The
+release's tool leaves one SRAM input 8.3 ps under R0's slow hold slack in both modes, so 27 of its 29 rows are met.
+A second attempt (883bd0a) made that loss larger and was withdrawn.
+
+## Replay refusal on the drop
+
+`bash tests/drop_replay_refusal.sh` replayed the change list of imgpipe's release run on the drop's R0:
+
+```
+alruba-fin: error: changes.jsonl: made on a database with fingerprint sha256:390f3047801a18a61f802da869744f2ec52a750d8d920e82963b22de302909b7, 6_final.odb has sha256:b1c7658f5c44a10685d2203ff3f145e14bf0211b19d41479c8222c86cc6d3b81
+drop_replay_refusal: pass: exit 2, ...
+drop_replay_refusal: pass: nothing written to .../imgpipe-drop/refusal/out, 6_final.odb sha256 b1962504c06aa6b48889e387fc7f4e359bdbad1b0e9ce7cbdd886eb5ef2d91b8 unchanged
+```
+
+## What was not run or not checked
+
+- The judge of the drop's run 1 ran from a copy of its outputs, since run 2 had overwritten the build's; the copy
+  was taken after run 1's replay check.
+- Signoff's crossings, macros, power and ir checks were not run, as before.
+- The peak memory figure is partial (above).
