@@ -145,14 +145,15 @@ Weaknesses found
   without that launch. The part is exercised by the block runs only, with no
   unit test of its own, and the register nearest the mean can change with
   the edits, which no charge models.
-* The imgpipe figures of release 2.0 come from the tool at 12dbff1
+* The judged imgpipe figures of release 2.0 come from the tool at 12dbff1
   (``runs/release-2.0.md``). The release's tool differs from it only in the
-  version string and in the guard's fill-only rule for setup misses, and that
-  run's guard met its bars in its first timing, so the rule was not reached.
-  imgpipe was not run again at the release commit.
-* The peak memory of the tool run was sampled from the process table every 3
-  s from the sixth minute of the drop's run 1 on, not measured from its
-  start, and not on imgpipe or entropy.
+  version string and in the guard's fill-only rule for setup misses, which
+  that run's guard did not reach. A rerun with the release's tool gave the
+  same 166,096 second cuts, exit 0, in 13.4 min; its judge had not finished
+  when the record was written.
+* The peak memory of a tool run was sampled from the process table every 3
+  s (6.9 GiB in one process on imgpipe, 7.0 GiB on the drop from the run's
+  sixth minute), not measured by the operating system, and not on entropy.
 * Most clock vias stay single on the entropy blocks (407 of 14,453 at full
   size), because a port timed against its clock's mean arrival has its
   view's worst hold slack there, and every clock cut moves that mean. The bar
