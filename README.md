@@ -140,11 +140,13 @@ processes. The record of the run is `runs/release-2.0.md`.
 | Rows met | 29 of 29 | 29 of 29 | 27 of 29 |
 | Tool commit, record | judged at 12dbff1, rerun at 8316a3a with the same count, `runs/release-2.0.md` | e9c0e09, `runs/entropy-full-fin.md` | e9c0e09, `runs/imgpipe-drop-fin.md` |
 
-The drop misses hold at the slow corner by 8.3 ps at the SRAM input
-`u_linebuf.g_ram[1]` `A_DIN[4]`, whose only edits are second cuts on its
-capture clock; the SRAM's hold time follows its clock's slew, which the cost
-model does not see (`doc/known_issues.rst`). On entropy the guard ends 1.4 ps
-under its own all-metal floor and exits with status 3, inside every bar.
+Release 2.0 thus meets every bar on imgpipe and entropy, and 27 of 29 on the
+drop. The drop misses hold at the slow corner by 8.3 ps at the SRAM input
+`u_linebuf.g_ram[1]` `A_DIN[4]`. The only edits on that path are second cuts
+on the SRAM's capture clock, whose slew its hold time follows, but a change
+that kept those cuts off made the loss larger, so the cause is not settled
+(`doc/known_issues.rst`). On entropy the guard ends 1.4 ps under its own
+all-metal floor and exits with status 3, inside every bar.
 
 Every figure is the judge's (`flow/scripts/bars.py`), against the block's own
 R0 and script count. The timing rows hold in every view of both modes and
