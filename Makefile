@@ -54,8 +54,8 @@ antenna-block:
 
 # entropy, the second test block
 .PHONY: entropy-reduced-fin entropy-full-fin entropy-reduced-judge entropy-full-judge
-# The reduced entropy block's guard ends over its hold bar (listed in the known
-# issues), so its lane reports the bars without failing on that miss.
+# entropy's guard can end just under its own all-metal setup floor at full size
+# (listed in the known issues), so the judge still runs on the written outputs.
 entropy-reduced-fin: entropy-reduced
 	FINISH_ALLOW_OVER=1 bash tests/finish_block.sh entropy-reduced
 
