@@ -145,12 +145,6 @@ Weaknesses found
   without that launch. The part is exercised by the block runs only, with no
   unit test of its own, and the register nearest the mean can change with
   the edits, which no charge models.
-* The judged imgpipe figures of release 2.0 come from the tool at 12dbff1
-  (``runs/release-2.0.md``). The release's tool differs from it only in the
-  version string and in the guard's fill-only rule for setup misses, which
-  that run's guard did not reach. A rerun with the release's tool gave the
-  same 166,096 second cuts, exit 0, in 13.4 min; its judge had not finished
-  when the record was written.
 * The peak memory of a tool run was sampled from the process table every 3
   s (6.9 GiB in one process on imgpipe, 7.0 GiB on the drop from the run's
   sixth minute), not measured by the operating system, and not on entropy.

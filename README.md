@@ -136,9 +136,9 @@ processes. The record of the run is `runs/release-2.0.md`.
 | Setup WNS and TNS within 2% of the period, plain and all metal | worst all-metal slow TNS -0.0463 to -0.0700 ns (bar 0.160), met | worst all-metal slow WNS 0.6222 to 0.5351 ns (bar 0.227), met | worst all-metal slow TNS 0 to -0.0309 ns (bar 0.160), met |
 | Hold no worse than R0 (rerun spread 0), plain and all metal | every view at or above R0, met | every view at or above R0, met | slow corner, func and pixout, 0.0957 to 0.0874 ns at one SRAM input, **missed**; fast corner -0.0181 to +0.0032 ns |
 | Added cell area under 2%, legal placement, logic equal | +0.04%, met | +0.00%, met | +0.04%, met |
-| Run time, 30 minutes a block | 14.6 min, and 13.4 min at the release commit, met | 26.6 min, met | 23.3 min, met |
+| Run time, 30 minutes a block | 13.4 min, met | 26.6 min, met | 23.3 min, met |
 | Rows met | 29 of 29 | 29 of 29 | 27 of 29 |
-| Tool commit, record | judged at 12dbff1, rerun at 8316a3a with the same count, `runs/release-2.0.md` | e9c0e09, `runs/entropy-full-fin.md` | e9c0e09, `runs/imgpipe-drop-fin.md` |
+| Tool commit, record | 8316a3a (12dbff1 gave the same figures in 14.6 min), `runs/release-2.0.md` | e9c0e09, `runs/entropy-full-fin.md` | e9c0e09, `runs/imgpipe-drop-fin.md` |
 
 Release 2.0 thus meets every bar on imgpipe and entropy, and 27 of 29 on the
 drop. The drop misses hold at the slow corner by 8.3 ps at the SRAM input

@@ -39,14 +39,14 @@ was not measured, since the forked workers share most of their pages. Entropy's 
 
 ## Results against the earlier runs
 
-| Row | imgpipe, release 1.0 | imgpipe, 12dbff1 | entropy, fcb8474 | entropy, e9c0e09 | drop, e9c0e09 |
+| Row | imgpipe, release 1.0 | imgpipe, 12dbff1 and release | entropy, fcb8474 | entropy, e9c0e09 | drop, e9c0e09 |
 |---|---|---|---|---|---|
 | Second cuts (bar) | 166,220 (165,211) | 166,096 (165,211) | 143,188 (143,486) | 144,262 (143,486) | 167,477 (166,313) |
 | Antennas, fill, drc, routing, lvs, grid | met | met | fill missed | met | met |
 | Setup, plain and all metal | all-metal TNS missed | met | met | met | met |
 | Hold, plain and all metal | met | met | plain missed in four views | met | slow hold missed at one SRAM input (func, pixout) |
 | Area, placement, equiv | met | met | met | met | met |
-| Run time (min) | 16.4 | 14.6 | 30.7 | 26.6 | 23.3 |
+| Run time (min) | 16.4 | 14.6, 13.4 | 30.7 | 26.6 | 23.3 |
 | Rows met | 29 of 29 (before the all-metal rows) | 29 of 29 | 22 of 29 | 29 of 29 | 27 of 29 |
 
 imgpipe's run at 12dbff1 was made in the same clone before the last two tool commits, whose only effect on it
@@ -57,8 +57,16 @@ timing 140 s, antenna 139 s, vias 116 s, fill 45 s, guard 168 s, write 37 s), th
 bars, and the same 166,096 second cuts. Its largest process held 6.9 GiB (sampled every 3 s from the run's start).
 Its change list then served the drop's refusal test (below). Its judge is below.
 
-The judge of the release rerun was still running when this record was written; the judged imgpipe figures in the
-README are those of the run at 12dbff1, which gave the same count.
+The judge of the release rerun (`bash tests/judge_block.sh imgpipe-full`, fresh processes) gave 29 of 29 rows,
+every figure identical to the run at 12dbff1 but the run time:
+
+```
+vias                                     met     166096 (+5.6% against the higher script count)  (bar: >= 1.05 x 157344 = 165211)
+setup func/slow_1p08V_125C, all metal    met     WNS -0.0463 -> -0.0608, TNS -0.0463 -> -0.0700  (bar: WNS and TNS within 0.160 ns of R0)
+hold func/fast_1p32V_m40C                met     WNS 0.0006 -> 0.0129, TNS 0.0000 -> 0.0000 (spread 0.0000, 0.0000)
+run time                                 met     13.4 min  (bar: 30 minutes (aim))
+bars: 29 met, 0 missed
+```
 
 ## The drop
 
