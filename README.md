@@ -138,7 +138,7 @@ processes. The record of the run is `runs/release-2.0.md`.
 | Added cell area under 2%, legal placement, logic equal | +0.04%, met | +0.00%, met | +0.04%, met |
 | Run time, 30 minutes a block | 13.4 min, met | 26.6 min, met | 23.3 min, met |
 | Rows met | 29 of 29 | 29 of 29 | 27 of 29 |
-| Tool commit, record | 8316a3a (12dbff1 gave the same figures in 14.6 min), `runs/release-2.0.md` | e9c0e09, `runs/entropy-full-fin.md` | e9c0e09, `runs/imgpipe-drop-fin.md` |
+| Tool commit, record | 8316a3a, whose tool is e9c0e09's (12dbff1 gave the same figures in 14.6 min), `runs/release-2.0.md` | e9c0e09, `runs/entropy-full-fin.md` | e9c0e09, `runs/imgpipe-drop-fin.md` |
 
 Release 2.0 thus meets every bar on imgpipe and entropy, and 27 of 29 on the
 drop. The drop misses hold at the slow corner by 8.3 ps at the SRAM input
