@@ -750,6 +750,9 @@ class Repair:
     diodes: list = dataclasses.field(default_factory=list)
     cost_ns: dict = dataclasses.field(default_factory=dict)
     over_budget: bool = False
+    # A diode net is routed along its own former path ("own") or from a fresh
+    # global route ("free"); a jumper's wire is imposed as planned.
+    path: str = "own"
     after: dict = dataclasses.field(default_factory=dict)
     remaining: list = dataclasses.field(default_factory=list)
 
@@ -1304,6 +1307,8 @@ class Session:
             "iterations": ROUTER_ITERATIONS,
             "targets": sorted(repair.net for repair in repairs),
             "reroute": sorted(repair.net for repair in repairs if repair.method == "diode"),
+            "keep_path": sorted(repair.net for repair in repairs
+                                if repair.method == "diode" and repair.path == "own"),
             "wires": {repair.net: repair.wire for repair in repairs if repair.method == "jumper"},
             "diodes": [record for repair in repairs for record in repair.diodes],
             "settled_wires": {repair.net: repair.wire for repair in settled},
@@ -1370,10 +1375,15 @@ def repair_antennas(context):
             cause = check_repair(model, snapshot, sites, repair, result, wire_geometry.shapes)
             (failed if cause else done).append((repair, cause, 1))
 
-    # Second session for what failed: a diode first, then another site
+    # Second session for what failed: a diode on its own path that the router
+    # could not make is routed from a fresh global route with the same diodes;
+    # any other failure gets a diode, or one more diode for each gate.
     retry = []
     for repair, cause, _ in failed:
-        again = replan(repair, snapshot, sites, costs, model.rules)
+        if repair.method == "diode" and repair.path == "own" and not repair.remaining:
+            again = dataclasses.replace(repair, path="free", wire=None, after={}, remaining=[])
+        else:
+            again = replan(repair, snapshot, sites, costs, model.rules)
         if again is None:
             report["unfixable"] += [dict(v.as_dict(), cause=f"{repair.method} failed ({cause}), "
                                     f"no free filler sites within {DIODE_FAR_UM} um")
@@ -1414,7 +1424,8 @@ def repair_antennas(context):
                 "layer_after": worst.layer if worst else None,
                 "ratio_after": round(worst.value, 3) if worst else 0.0,
                 "limit_after": round(worst.limit, 3) if worst else None,
-                "session": number, "cost_ns": {k: round(v, 6) for k, v in repair.cost_ns.items()},
+                "session": number, "path": repair.path if repair.method == "diode" else "planned",
+                "cost_ns": {k: round(v, 6) for k, v in repair.cost_ns.items()},
                 "over_budget": repair.over_budget})
     report["jumpers_on_via_sites"] = _via_sites_taken(engine, kit, [r for r, _, _ in done])
     report["moved_nets"] = sorted(set(report["moved_nets"]))
@@ -1506,7 +1517,7 @@ def replan(repair, snapshot, sites, costs, rules):
     diodes = place_diodes(repair.net, gates, snapshot, sites, pin)
     if not diodes:
         return None
-    again = Repair(repair.net, "diode", repair.violations)
+    again = Repair(repair.net, "diode", repair.violations, path="free")
     again.diodes = (repair.diodes if repair.method == "diode" else []) + diodes
     again.cost_ns = costs.diode(repair.net, rules.diode_cell, pin, len(again.diodes))
     again.over_budget = not costs.charge(repair.net, again.cost_ns)
@@ -1578,6 +1589,7 @@ def _session_report(number, repairs, result):
             "jumpers": sum(1 for r in repairs if r.method == "jumper"),
             "diodes": sum(len(r.diodes) for r in repairs),
             "jumpers_kept_as_planned": len(result["kept"]), "targets_changed": len(result["changed"]),
+            "diode_nets_on_own_path": len(result.get("own_path", [])),
             "router_markers": len(result["markers"]), "held_nets": result["held"],
             "moved_nets": len(result["moved"]), "seconds": result["seconds"]}
 

@@ -104,10 +104,52 @@ def guide(net, geometry, tech):
     # The global router gives a net that keeps its wire no guides, and the
     # detailed router stops when no net has any and repairs an unguided wire
     # far from where it was, so a kept wire is guided along its own shapes.
-    for name, x1, y1, x2, y2 in geometry.shapes(dbio.decode_wire(net.getWire())):
+    guide_shapes(net, geometry.shapes(dbio.decode_wire(net.getWire())), tech)
+
+
+def guide_shapes(net, shapes, tech):
+    for name, x1, y1, x2, y2 in shapes:
         layer = tech.findLayer(name)
         if layer.getType() == "ROUTING":
             odb.dbGuide.create(net, layer, layer, odb.Rect(x1, y1, x2, y2), False)
+
+
+def routing_layers(tech):
+    return [layer for layer in tech.getLayers() if layer.getType() == "ROUTING"]
+
+
+def guide_own_path(net, shapes, diodes, tech, margin):
+    """Guides along a rerouted net's former shapes, and from each diode pin to the nearest of them.
+
+    A diode net routed from a fresh global route can leave its former tracks
+    for another path, which changes the coupling of every net that ran beside
+    it. Guided along its own shapes it keeps its tracks and only gains the
+    short connection to each diode.
+    """
+    net.clearGuides()
+    guide_shapes(net, shapes, tech)
+    stack = routing_layers(tech)
+    order = {layer.getName(): index for index, layer in enumerate(stack)}
+    routed = [shape for shape in shapes if shape[0] in order]
+    if not routed:
+        raise RuntimeError(f"{net.getName()}: no former routing shapes to guide along")
+    for iterm in net.getITerms():
+        if iterm.getInst().getName() not in diodes:
+            continue
+        box = iterm.getBBox()
+
+        def gap(shape):
+            _, x1, y1, x2, y2 = shape
+            return (max(x1 - box.xMax(), box.xMin() - x2, 0) + max(y1 - box.yMax(), box.yMin() - y2, 0),
+                    order[shape[0]])
+
+        name, x1, y1, x2, y2 = min(routed, key=gap)
+        x = min(max(box.xCenter(), x1), x2)
+        y = min(max(box.yCenter(), y1), y2)
+        rect = odb.Rect(min(box.xMin(), x) - margin, min(box.yMin(), y) - margin,
+                        max(box.xMax(), x) + margin, max(box.yMax(), y) + margin)
+        for layer in stack[:order[name] + 1]:
+            odb.dbGuide.create(net, layer, layer, rect, False)
 
 
 # Diodes
@@ -231,9 +273,13 @@ def route(job_path):
         writer.check(operations)
         writer.write(block.findNet(name), operations)
         imposed[name] = signature(operations)
+    own_path = {}
+    shape_geometry = geometry_of(block, db_tech)
     for name in job.get("reroute", []):
         wire = block.findNet(name).getWire()
         if wire is not None:
+            if name in job.get("keep_path", []):
+                own_path[name] = shape_geometry.shapes(dbio.decode_wire(wire))
             odb.dbWire.destroy(wire)
 
     # Hold every other net
@@ -254,6 +300,10 @@ def route(job_path):
     tcl(design, "global_route -allow_congestion")
     for name in sorted(targets - set(job.get("reroute", []))):
         guide(block.findNet(name), geometry, db_tech)
+    diode_insts = {record["inst"] for record in job.get("diodes", [])}
+    margin = int(job.get("diode_guide_margin", dbu // 2))
+    for name, shapes in sorted(own_path.items()):
+        guide_own_path(block.findNet(name), shapes, diode_insts, db_tech, margin)
     seconds["global_route"] = time.monotonic() - mark
     mark = time.monotonic()
     drc = folder / "route_session_drc.rpt"
@@ -279,6 +329,7 @@ def route(job_path):
         "unrouted": unrouted,
         "moved": moved,
         "held": len(held),
+        "own_path": sorted(own_path),
         "markers": read_markers(drc, dbu),
         "seconds": {key: round(value, 2) for key, value in seconds.items()},
     }
