@@ -1553,6 +1553,9 @@ def _diode_pin(snapshot, rules):
 
 def check_repair(model, snapshot, sites, repair, result, shapes_of):
     """Why a routed repair does not hold (empty when it does); sets its wire and ratios."""
+    if repair.method == "diode":
+        # What the router did, not what was planned
+        repair.path = "own" if repair.net in result.get("own_path", []) else "free"
     if repair.net in result["unrouted"] or repair.net not in result["wires"]:
         return "the router left the net unrouted"
     markers = [m for m in result["markers"] if repair.net in m["sources"]]

@@ -27,11 +27,23 @@ Normal operation
    timed on R0 with its own SPEF. This is the reference for the guard.
 3. Antenna repair. Violations found by our calculator are repaired with a
    jumper or a diode. All repairs route in one scratch routing session in
-   which every other net is held as special wiring. After the session every
+   which every other net is held as special wiring. A jumper's wire is
+   imposed as planned. A diode net is routed along its own former path: its
+   wire is taken off, and the router is guided by the net's former routing
+   shapes and, from each new diode's pin to the nearest of those shapes, by
+   one box on every routing layer from the lowest up to that shape's layer,
+   0.5 um beyond both. The router's guides are whole routing cells, so the
+   net stays in its former cells and layers rather than on its exact
+   tracks; there it mostly takes its former tracks again, and the nets
+   beside it keep their coupling. After the session every
    net's wiring is compared with its state before, every target net and every
    net that moved without being a target is checked again, and target nets
-   that still fail get one more small session (diode first) before the via
-   step. Nothing routes after this step.
+   that still fail get one more small session before the via step: a diode
+   net that the router could not route along its own path (unrouted, a
+   router marker or an unconnected pin) is routed there from a fresh global
+   route with the same diodes; any other failure gets a diode, or one more
+   diode for each gate, also from a fresh global route. Nothing routes after
+   this step.
 4. Via doubling. Single vias on signal and clock nets that are neither
    dont-touch nor fixed get a second cut where the joint choice allows it.
    Each second cut is charged, by the cost model, to the endpoints whose

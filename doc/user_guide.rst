@@ -36,9 +36,12 @@ How a block is finished
        A jumper breaks the wire on the violating layer and hops over the
        break on the layer above, within 20 um along the wire. A diode
        (``sg13g2_antennanp``) takes the sites of filler cells within 15 um
-       of the gate, or 40 um where nothing is nearer. All repairs are routed
-       in one scratch session, and the ones that fail get a second session
-       with a diode.
+       of the gate, or 40 um where nothing is nearer, and its net is routed
+       again along its own former path (its former routing cells and
+       layers), so that it mostly keeps its tracks and its neighbours'
+       coupling. All repairs are routed in one scratch session,
+       and the ones that fail get a second session from a fresh global
+       route, with a diode.
    * - Via doubling
      - Single vias on signal and clock nets get a second cut, 0.41 um from
        the first, where the cut, metal, ``ADJACENTCUTS``, array and antenna
@@ -720,14 +723,16 @@ Antenna repair
        ratio and limit. ``after`` is what the repaired wires give.
    * - ``repairs``
      - Per gate: method (``jumper`` or ``diode``), layer and ratio before
-       and after, the routing session, the delay added at each corner
+       and after, the routing session, ``path`` (``planned`` for a jumper;
+       ``own`` for a diode net that the router routed along its former path, ``free`` for
+       one routed from a fresh global route), the delay added at each corner
        (``cost_ns``) and ``over_budget`` when that delay exceeds the
        endpoints' share (the repair is made anyway)
    * - ``unfixable``
      - Each violation left alone, with its cause
    * - ``sessions``
-     - Each routing session: targets, jumpers, diodes, router markers and
-       the nets the router moved
+     - Each routing session: targets, jumpers, diodes, diode nets routed
+       along their own path, router markers and the nets the router moved
    * - ``moved nets``, ``moved recheck``
      - Nets that the scratch router moved without being targets. Only the
        targets' new wiring is written, so these nets keep R0's wiring.
