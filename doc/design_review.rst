@@ -184,8 +184,10 @@ as of the commit named in the README.
        the drop revision's synthesis (and a patch with one gate changed is
        found different), no old cell moved, every clock leaf stays within
        the tree's 8 sinks, and the routing stage's own repairs (344 cells)
-       are counted apart. The tool's run on it is in
-       ``runs/imgpipe-drop-fin.md``, with its hold miss listed (R15). Closed.
+       are counted apart. The tool's runs on it are in
+       ``runs/imgpipe-drop-fin.md``: the first release run missed slow hold
+       at one SRAM input (R15), and the release's second run at ab34cb2
+       meets 29 of 29 rows (``runs/release-2.0.md``). Closed.
    * - P13
      - The judge's view with second-cut metal was one that the guard never
        timed, and no view held fill and that metal together. An extension
@@ -538,17 +540,21 @@ as of the commit named in the README.
    * - R15
      - On the drop's R0 the tool left the slow-corner hold slack of the SRAM
        input ``u_linebuf.g_ram[1]`` ``A_DIN[4]`` 8.3 ps below R0 (signoff
-       agrees), while its setup slack rose 20 ps. The only edits on the path
-       were 102 second cuts on its capture clock, which the cost model takes
-       as helping hold. An SRAM's hold and setup times are tables over its
-       clock's slew, so a sharper clock edge can move them more than the
-       arrival.
+       agrees). No edit on the path lost it: a diode repair of the
+       neighbouring net ``net9520`` routed it again from a fresh global
+       route, which took its Metal3 off the track beside the path's last
+       data net. That net lost a quarter of its capacitance, and the sharper
+       data slew raised the SRAM's hold time by 34 ps. The second cuts on
+       the SRAM's clock made up most of it, so the miss was 8.3 ps.
      - high
-     - Tried in 883bd0a and withdrawn in 69a0b55: capture clock nets of
-       endpoints at a macro counted as ``branch``, charged either way. The
-       run with it left no edit on the path, yet the same endpoint fell 49
-       ps (slow) and 16 ps (fast), while the plain extraction gave its last
-       data net 11 fF less and its clock leaf 10 fF less than R0, although
-       no record of the change list names either net. That cause was not
-       traced. Not fixed.
-     - ``runs/imgpipe-drop-fin.md``, runs 1 and 2. Open.
+     - First tried in 883bd0a on a wrong cause (capture clocks at macros
+       charged either way), which lost the clock's help too and was
+       withdrawn in 69a0b55. Fixed in 837d791: a diode net is routed along
+       its own former path, guided by its former shapes and a box from each
+       diode to the nearest of them; a net that cannot be routed there gets
+       a free reroute with the same diodes in the second session.
+     - ``tests/unit/test_antenna_own_path.py`` (own path in the session job
+       and result, the diode connected, the replay, and the free retry after
+       an unrouted net, a marker or an open pin). ``runs/imgpipe-drop-fin.md``
+       (the trace, and run 3: slow hold 0.1358 ns in the guard's view
+       against R0's 0.0957) and ``runs/release-2.0.md``. Closed.

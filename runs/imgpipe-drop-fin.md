@@ -65,8 +65,63 @@ bars: 27 met, 2 missed
 grid as R0, every setup row in both views, the fast and typical hold rows (R0's one fast hold violation is gone),
 area, placement, equiv and run time. The two misses are one endpoint, the SRAM input above, in modes func and
 pixout at the slow corner. The misses have had two attempts (run 2 above, and the guard's own worst-path round,
-which found nothing on the path to undo); a third was not made before the release.
+which found nothing on the path to undo); the third is run 3 below.
 
 Replay refusal: `bash tests/drop_replay_refusal.sh` refused the change list of imgpipe's release run on the drop's
 R0 with exit 2 and the fingerprint error, wrote nothing and left the database's digest unchanged
 (`runs/release-2.0.md`).
+
+## Cause of the miss, traced
+
+We compared R0, run 1 and run 2 net by net. The finished DEFs were read into per-net wiring and second-cut via
+names were folded back to their single-cut names. The wiring of 123 nets still differed from R0 in run 1: the 121
+antenna targets and the two supply nets (diodes and their fillers). Of those, only one had a segment on the same
+layer within 0.6 um of a segment of the failing path's last net: `net9520`, an antenna target repaired with two
+diodes. In R0 its 191 um of Metal3 at
+y = 658.98 um lies on the track next to `net9547`'s 154 um of Metal3 at y = 659.40 um, the last data net into
+`A_DIN[4]`. The diode repair destroyed `net9520`'s wire and routed it again from a fresh global route, which took
+it to Metal4 at x = 830 um, far from `net9547`. The jumper planner had found no legal jumper for it
+("no legal jumper for place9519/A on Metal4 within 20.0 um"), so a diode was the only repair.
+
+The path was then timed in OpenROAD at the slow corner, func mode, on an OpenRCX extraction of each finished
+database made with signoff's rule file and cut resistances (no corner scaling, so the figures sit below signoff's
+but compare among themselves). Rising data at `A_DIN[4]`:
+
+| Block | `net9547` total cap (fF) | `A_DIN[4]` slew (ns) | data arrival (ns) | `A_CLK` arrival (ns) | SRAM hold time (ns) | slack (ns) |
+|---|---|---|---|---|---|---|
+| R0 | 39.8 | 0.1858 | 2.5277 | 1.8298 | 0.5840 | 0.0640 |
+| run 1 | 29.9 | 0.1461 | 2.5130 | 1.7915 | 0.6180 | 0.0535 |
+| run 2 | 29.9 | 0.1461 | 2.5130 | 1.8288 | 0.6193 | 0.0149 |
+
+`net9547` lost a quarter of its capacitance with its neighbour. Its data arrived 15 ps earlier, and the sharper
+slew raised the SRAM's hold time by 34 ps, since its hold table rises steeply as the data edge sharpens. In run 1
+the 102 second cuts on the SRAM's clock brought `A_CLK` 38 ps earlier, which made up most of that: those cuts
+helped hold, as the cost model said. Run 2 left that clock single and lost the whole 49 ps, which is why the change
+of run 2 (capture clocks at macros counted as `branch`) was the wrong fix. The earlier note in run 1 (the sharper
+clock edge moving the SRAM's hold time) does not stand: the clock slew at `A_CLK` moved by 10 ps and the hold time
+followed the data slew.
+
+Neither the cost model nor the guard's worst-path round could see the cause, since the edit lay on another net.
+The guard found the loss but had no edit on the path to undo.
+
+## Run 3, tool at 837d791: met
+
+Fix (837d791, review row R15): a diode net is routed along its own former path. Its wire is still taken off, but
+the router's guides are its former routing shapes and one box from each diode's pin to the nearest of them, in
+place of a fresh global route; a net that the router cannot route there gets a free reroute with the same diodes in
+the second session. Before the run, a scratch session on the drop's R0 with `net9520` alone gave back its Metal3 at
+y = 658.98 um from x = 580.80 to 771.84 um and short Metal2 stubs to the two diodes, where the free reroute left
+that track.
+
+`FINISH_PART=tool FINISH_ALLOW_OVER=1 bash tests/finish_block.sh imgpipe-drop` in the release clone, on an idle
+machine: exit 0 after 929 s (snapshot 44 s, reference timing 129 s, antenna 85 s, vias 116 s, fill 40 s, guard
+370 s, write 38 s). All 121 antenna nets were repaired in one session, 35 of them with diodes on their own path and
+no router marker. The guard's first round found the all-metal slow setup under its floor (-0.0245 ns against
+-0.0065) and undid 398 fill tiles, after which every view met. Slow hold in the guard's extracted view is 0.1358 ns
+against R0's 0.0957, and fast hold 0.0199 against -0.0181. The replay gave the same DEF, and the tool's count was
+167,950 second cuts (+6.0%, bar 166,313). Timed as above, `net9547` has its R0 capacitance again (39.8 fF) and
+its R0 data arrival (2.5277 ns), `A_CLK` is 38 ps earlier as in run 1, and the slack is 0.1029 ns against R0's
+0.0640.
+
+Run 3 was not judged by itself: the release was run again with the tool of ab34cb2, whose `alruba_fin/` differs from
+837d791 only in the report's `path` field of diode repairs, and its judged figures are in `runs/release-2.0.md`.
