@@ -61,16 +61,17 @@ Missed targets and open bars
        snapshot, which still holds the metal of undone second cuts, so its
        figure is slightly high.
    * - Full-size entropy block
-     - Every bar row is met at e9c0e09 (``runs/entropy-full-fin.md``), but the
-       guard ends 1.4 ps under its own all-metal setup floor, which keeps half
+     - Every bar row is met at ab34cb2 (``runs/release-2.0.md``, second
+       run), but the guard ends 2.3 ps under its own all-metal setup floor
+       (1.4 ps at e9c0e09, ``runs/entropy-full-fin.md``), which keeps half
        of the 2% bar for the difference between its extraction and sign-off's,
        and the run exits with status 3 (the judge's all-metal view gives a
-       loss of 87 ps against a bar of 227 ps). ``make full-entropy`` allows
+       loss of 88 ps against a bar of 227 ps). ``make full-entropy`` allows
        that exit. Fill costs the setup loss: the density minimum needs tiles
        beside the lanes' long range-coder paths, and a refill after an undo
        has to put some back beside the nets that lost them, so the second
-       model round ended worse than the first. The run took 26.6 min, 3.4 min
-       inside the limit, of which the guard's four timings took 996 s.
+       model round ended worse than the first. The run took 26.5 min, 3.5 min
+       inside the limit, of which the guard's four timings took 969 s.
    * - Reduced entropy block
      - 28 of 29 bar rows in run 6 of ``runs/entropy-reduced-fin.md`` (tool at
        69d3bce, exit 0, 2.0 min). The vias are 15 short: 21,566 against a bar
@@ -81,23 +82,17 @@ Missed targets and open bars
        clock vias doubled), because a port timed against its clock's mean
        arrival has the worst hold slack of its view. CI's entropy lane prints
        these bars without failing on them.
-   * - Hold on the netlist drop
-     - On the drop's R0 the tool leaves the slow-corner hold slack of the
-       SRAM input ``u_linebuf.g_ram[1]`` ``A_DIN[4]`` 8.3 ps below R0
-       (``runs/imgpipe-drop-fin.md``, run 1), and the guard exits with status
-       3. The only edits on the path are second cuts on the SRAM's capture
-       clock, which the cost model takes as helping hold, while the SRAM's
-       hold time follows its clock's slew. A change that charged those cuts
-       either way (run 2) made the loss larger without any edit on the path,
-       for a reason not traced, and was withdrawn. The drop's other rows are
-       in the run record.
    * - Antenna step run time
-     - The plan gives the antenna step 6 minutes at full size. It took 259 s
-       in the release run (``runs/imgpipe-full-release.md``) and 266 s in
-       another run, but 405 to 533 s on the machine loaded by other jobs
-       (``runs/imgpipe-full-via-model.md``). Routing time grows with the
-       number of target nets, and diodes reroute their whole net because the
-       detailed router does not add a new pin to a routed net.
+     - The plan gives the antenna step 6 minutes at full size. Since diode
+       nets are routed along their own path (837d791) it took 76 s on
+       imgpipe, 34 s on entropy and 85 s on the drop in the second release
+       run (``runs/release-2.0.md``), on an idle machine. Before that change
+       it took 259 s in release 1.0's run (``runs/imgpipe-full-release.md``)
+       but 405 to 533 s on the machine loaded by other jobs
+       (``runs/imgpipe-full-via-model.md``), and the step has not been timed
+       on a loaded machine since. Routing time grows with the number of
+       target nets, and a diode net is still routed again as a whole,
+       because the detailed router does not add a new pin to a routed net.
 
 Failing tests
 =============
@@ -137,6 +132,29 @@ Parts not yet built
 
 Weaknesses found
 ================
+
+* The guard's worst-path round undoes only edits on the failing path's own
+  nets. A loss that an edit on a neighbouring net causes through coupling
+  is found but left as it is; the drop's SRAM hold miss was such a case
+  (``runs/imgpipe-drop-fin.md``, the trace), caused by a diode net routed
+  away from a data net's side. Diode nets now keep their former routing
+  cells and layers, but the router's guides are whole routing cells, so a
+  diode net may still change tracks within them, and a jumper's hop moves
+  a short piece of wire to the layer above.
+* On imgpipe the judge's all-metal slow setup loss grew from 0.024 ns of TNS
+  (first release run) to 0.086 ns (second run, ab34cb2), inside the 0.160 ns
+  bar, while the guard's own all-metal view gave -0.039 ns in its first
+  timing and undid nothing. The only tool change between the runs is that
+  diode nets keep their former path. Which endpoints and edits make the
+  difference, and why the guard's view and the judge's differ by that much,
+  was not traced.
+* The unit tests of own-path routing run on the tiny block, whose routing
+  cells cover most of it, so they show the session's guides and the diode's
+  connection but not that a net keeps its tracks. That was seen only on the
+  drop (``net9520``, ``runs/imgpipe-drop-fin.md``, run 3). CI's block lanes
+  route no diode either: the antenna block's five nets all take jumpers
+  (``runs/ci-reduced.md``, run 13), so own-path sessions at block scale run
+  only in the full-size runs.
 
 * The timing script's record of a port path's launch register and of each
   clock net's share of its clock's sinks relies on signoff's

@@ -125,28 +125,33 @@ rebuilt from committed files in a fresh clone with an empty build folder
 (imgpipe's R0 byte-identical to release 1.0's), and the tool ran and was
 judged by signoff, OpenSTA on signoff's parasitics (plain and with all the
 wafer's metal), the via counter and the kit's KLayout decks in fresh
-processes. The record of the run is `runs/release-2.0.md`.
+processes. The figures below are those of the release's second run, with the
+tool of ab34cb2, whose `alruba_fin/` is the release commit's
+(`runs/release-2.0.md`, section "Second run, tool at ab34cb2").
 
 | Bar | imgpipe | entropy | netlist drop |
 |---|---|---|---|
-| Vias: second cuts on R0's single signal vias, 5% over the higher count of the coordinate-order script on R0 and on the stock start | 166,096 against 157,344, +5.6%, met | 144,262 against 136,653, +5.6%, met | 167,477 against 158,393, +5.7%, met |
+| Vias: second cuts on R0's single signal vias, 5% over the higher count of the coordinate-order script on R0 and on the stock start | 166,497 against 157,344, +5.8%, met | 144,283 against 136,653, +5.6%, met | 167,950 against 158,393, +6.0%, met |
 | Antennas: zero, apart from a few listed unfixable | R0 109 nets; 0 by check_antennas and the kit's deck, none listed, met | R0 3 nets; 0, met | R0 121 nets; 0, met |
 | Fill: zero density violations | 0, met | 0, met | 0, met |
 | No new DRC; routing, lvs and grid as R0 | met | met | met |
-| Setup WNS and TNS within 2% of the period, plain and all metal | worst all-metal slow TNS -0.0463 to -0.0700 ns (bar 0.160), met | worst all-metal slow WNS 0.6222 to 0.5351 ns (bar 0.227), met | worst all-metal slow TNS 0 to -0.0309 ns (bar 0.160), met |
-| Hold no worse than R0 (rerun spread 0), plain and all metal | every view at or above R0, met | every view at or above R0, met | slow corner, func and pixout, 0.0957 to 0.0874 ns at one SRAM input, **missed**; fast corner -0.0181 to +0.0032 ns |
-| Added cell area under 2%, legal placement, logic equal | +0.04%, met | +0.00%, met | +0.04%, met |
-| Run time, 30 minutes a block | 13.4 min, met | 26.6 min, met | 23.3 min, met |
-| Rows met | 29 of 29 | 29 of 29 | 27 of 29 |
-| Tool commit, record | 8316a3a, whose tool is e9c0e09's (12dbff1 gave the same figures in 14.6 min), `runs/release-2.0.md` | e9c0e09, `runs/entropy-full-fin.md` | e9c0e09, `runs/imgpipe-drop-fin.md` |
+| Setup WNS and TNS within 2% of the period, plain and all metal | worst all-metal slow TNS -0.0463 to -0.1327 ns (bar 0.160), met | worst all-metal slow WNS 0.6222 to 0.5343 ns (bar 0.227), met | worst all-metal slow TNS 0 to -0.0294 ns (bar 0.160), met |
+| Hold no worse than R0 (rerun spread 0), plain and all metal | every view at or above R0, met | every view at or above R0, met | every view at or above R0 (slow 0.0957 to 0.1358 ns, fast -0.0181 to +0.0199 ns), met |
+| Added cell area under 2%, legal placement, logic equal | +0.03%, met | +0.00%, met | +0.04%, met |
+| Run time, 30 minutes a block | 12.2 min (second release run); 13.4 and 14.6 min with the first run's tool (first release run, 12dbff1), met | 26.5 min (second release run); 26.6 min with the first run's tool, met | 17.0 min (second release run, loaded machine); 15.5 min (run 3 at 837d791, idle), met |
+| Rows met | 29 of 29 | 29 of 29 | 29 of 29 |
+| Tool commit, record | ab34cb2, `runs/release-2.0.md` | ab34cb2, `runs/release-2.0.md` and `runs/entropy-full-fin.md` | ab34cb2, `runs/release-2.0.md` and `runs/imgpipe-drop-fin.md` |
 
-Release 2.0 thus meets every bar on imgpipe and entropy, and 27 of 29 on the
-drop. The drop misses hold at the slow corner by 8.3 ps at the SRAM input
-`u_linebuf.g_ram[1]` `A_DIN[4]`. The only edits on that path are second cuts
-on the SRAM's capture clock, whose slew its hold time follows, but a change
-that kept those cuts off made the loss larger, so the cause is not settled
-(`doc/known_issues.rst`). On entropy the guard ends 1.4 ps under its own
-all-metal floor and exits with status 3, inside every bar.
+Release 2.0 thus meets every bar on all three blocks. Its first run, with
+the tool of e9c0e09, missed hold on the drop by 8.3 ps at the SRAM input
+`u_linebuf.g_ram[1]` `A_DIN[4]`: a diode repair had routed a neighbouring
+net away from the SRAM's data net, whose capacitance fell by a quarter, and
+the sharper data edge raised the SRAM's hold time. Diode nets are now routed
+along their own former path (`runs/imgpipe-drop-fin.md`, run 3). On entropy
+the guard ends 2.3 ps under its own all-metal setup floor and exits with
+status 3, inside every bar. On imgpipe the all-metal setup loss grew from
+0.024 to 0.086 ns of its 0.160 ns bar with that change, for a reason not
+traced (`doc/known_issues.rst`).
 
 Every figure is the judge's (`flow/scripts/bars.py`), against the block's own
 R0 and script count. The timing rows hold in every view of both modes and
@@ -154,10 +159,10 @@ corners, once in signoff's plain extraction and once in the judge's copy with
 all the wafer's metal; the table gives the tightest view.
 
 The reduced blocks run end to end in CI, which fails on a missed bar of the
-reduced imgpipe block. A clean-checkout run at 69d3bce passed in 18 min 51 s
+reduced imgpipe block. A clean-checkout run at ab34cb2 passed in 18 min 48 s
 on a loaded machine, with 29 of 29 rows on the reduced imgpipe block and 28 of
 29 on the reduced entropy block, whose via count is 15 short
-(`runs/ci-reduced.md`, run 11). Every open item, failing test and part not
+(`runs/ci-reduced.md`, run 13). Every open item, failing test and part not
 yet built is in `doc/known_issues.rst`.
 
 Release 1.0 (version 1.0.0, commit b462b57) met every bar on imgpipe with

@@ -161,3 +161,27 @@ dev      development block              746 s  ok
 dev      tests with openroad            125 s  ok
 antenna  antenna block, end to end      758 s  ok
 ```
+
+## Run 13: clean checkout of ab34cb2, `bash .ci/run`, five lanes
+
+Passed in 18 min 48 s (install 10 s, lanes 1,118 s) with an empty HOME, beside the second release run's drop tool
+run and entropy judge (load up to 48 on 15 cores, CI at nice 10). This is the first CI run with diode nets routed
+along their own path. The reduced imgpipe block met 29 of 29 rows (10,697 second cuts against a bar of 10,589), the
+reduced entropy block 28 of 29 (21,566, 15 short, as in runs 11 and 12), and the antenna block's 5 nets were
+repaired with jumpers, so no diode was routed in CI's block lanes; the own-path sessions run in CI only in
+`tests/unit/test_antenna_own_path.py` on the tiny block.
+
+```
+block    reduced block, stock flow      463 s  ok
+block    reduced block, alruba-fin      164 s  ok
+block    reduced block, judges          188 s  ok
+entropy  reduced entropy, stock flow    806 s  ok
+entropy  reduced entropy, alruba-fin    182 s  ok
+entropy  reduced entropy, judges        130 s  ok
+tests    tests without openroad         436 s  ok
+tests    smoke bench, both sizes         90 s  ok
+tests    planted faults                  75 s  ok
+dev      development block              739 s  ok
+dev      tests with openroad            129 s  ok
+antenna  antenna block, end to end      752 s  ok
+```

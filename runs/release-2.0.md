@@ -1,6 +1,11 @@
 # Release 2.0: imgpipe, entropy and the netlist drop at full size
 
-## How the run was made
+Release 2.0 was run twice from the same builds. The first run, with the tool of e9c0e09, met every bar row on
+imgpipe and entropy and 27 of 29 on the drop. The drop's miss was traced to a diode repair and fixed in 837d791,
+and the second run, with the tool of ab34cb2, met 29 of 29 rows on each of the three blocks. The second run is the
+release's (section "Second run, tool at ab34cb2").
+
+## How the first run was made
 
 A fresh clone of 264b5b2 with `build/` linked to an empty folder (`/var/cache/alruba-fin/rel`) built the three
 blocks from committed files with `make entropy-full-figures`, `make imgpipe-full-figures` and `make imgpipe-drop`
@@ -9,8 +14,8 @@ each tool commit with `git pull`, and every stage was reused through its content
 after 264b5b2 apart from the make targets. Each block then went through `FINISH_PART=start` of
 `tests/finish_block.sh` (the no-edit rerun and the coordinate-order script on R0 and on the stock start), the tool
 run with its replay check (`FINISH_PART=tool`), and `tests/judge_block.sh` in fresh processes. The tool runs were
-made one at a time, with at most one judge beside them at the lowest priority. The tool of the release commit is
-that of e9c0e09 (version 2.0.0), identical in `alruba_fin/` to the release commit.
+made one at a time, with at most one judge beside them at the lowest priority. The tool of that run was e9c0e09's
+(version 2.0.0).
 
 ## Stage wall times (s)
 
@@ -37,7 +42,7 @@ was not measured, since the forked workers share most of their pages. Entropy's 
 | entropy | `a869939db0c855d8cbc0fff9eac0170712ee1657dfb89fef459911b712d4680e` | no earlier digest was recorded; the script counts (136,360 and 136,653), single vias (184,263 and 184,340) and signoff timing of R0 are those of `runs/entropy-full-baseline.md` |
 | drop | `721eb05057032f1ef956c0f64311c65a60aecea91b3d099a646ca42dd2f76ca4` | first build with stamps; its stock start's DEF is `6551e553c495e6afccd941dcf977e9e518c2dc79801d5c0c8dfe4cb33f8d1ba2` |
 
-## Results against the earlier runs
+## Results of the first run against the earlier runs
 
 | Row | imgpipe, release 1.0 | imgpipe, 12dbff1 and release | entropy, fcb8474 | entropy, e9c0e09 | drop, e9c0e09 |
 |---|---|---|---|---|---|
@@ -68,13 +73,13 @@ run time                                 met     13.4 min  (bar: 30 minutes (aim
 bars: 29 met, 0 missed
 ```
 
-## The drop
+## The drop in the first run
 
-The drop's start record is in `runs/imgpipe-drop-build.md` and its runs in `runs/imgpipe-drop-fin.md`. The
-release's tool leaves one SRAM input 8.3 ps under R0's slow hold slack in both modes, so 27 of its 29 rows are met.
-A second attempt (883bd0a) made that loss larger and was withdrawn.
+The drop's start record is in `runs/imgpipe-drop-build.md` and its runs in `runs/imgpipe-drop-fin.md`. The first
+run's tool left one SRAM input 8.3 ps under R0's slow hold slack in both modes, so 27 of its 29 rows were met.
+A second attempt (883bd0a) made that loss larger and was withdrawn; the third (837d791) is in the second run.
 
-## Replay refusal on the drop
+## Replay refusal on the drop, first run
 
 `bash tests/drop_replay_refusal.sh` replayed the change list of imgpipe's release run on the drop's R0:
 
@@ -84,9 +89,86 @@ drop_replay_refusal: pass: exit 2, ...
 drop_replay_refusal: pass: nothing written to .../imgpipe-drop/refusal/out, 6_final.odb sha256 b1962504c06aa6b48889e387fc7f4e359bdbad1b0e9ce7cbdd886eb5ef2d91b8 unchanged
 ```
 
+## Second run, tool at ab34cb2
+
+The release clone was moved forward to ab34cb2 with `git pull` (a clean tree), and `/var/cache/alruba-fin/rel/drive2.sh`
+(outside the repository) ran, in this order: `make imgpipe-full-figures`, `FINISH_PART=tool bash
+tests/finish_block.sh imgpipe-full`, then imgpipe's judge at nice 19 beside `make entropy-full-figures` and
+entropy's tool run (`FINISH_ALLOW_OVER=1`), then entropy's judge at nice 19 beside `make imgpipe-drop-figures` and
+the drop's tool run, then the drop's judge and `tests/drop_replay_refusal.sh`. Every build and figures stage was
+reused through its content stamp ("figures up to date ... not rerun"), since no flow file changed, and the
+no-edit reruns and script counts of the first run stood, since the tool change touches only antenna repair. The
+tool's code at ab34cb2 is that of the release commit. CI run 13 (`runs/ci-reduced.md`) ran beside the drop's tool
+run and entropy's judge, so the drop's run time is that of a loaded machine (load up to 48 on 15 cores, the tool
+at normal priority and the rest at nice 10 and 19).
+
+| Stage | imgpipe | entropy | drop |
+|---|---|---|---|
+| tool run (s) | 734 | 1,591 | 1,020 |
+| of it: snapshot, reference timing, antenna, vias, fill, guard, write | 43, 124, 76, 116, 42, 172, 44 | 53, 185, 34, 145, 44, 969, 49 | 48, 141, 99, 139, 42, 393, 40 |
+| exit | 0 | 3 (allowed by `make full-entropy`) | 0 |
+| diode nets on their own path, jumpers | 30 of 30, 79 | 1 of 1, 2 | 35 of 35, 86 |
+| judge, wall time (min) | 19 | 29 | 17 |
+| largest process, resident (GiB), sampled every 3 s | 6.9, from the run's third minute | 6.6, from its 23rd minute | 7.0, from its start |
+
+The R0s are the first run's builds, with the same digests: imgpipe `c9cdca400adc48d0b72291dd29a61aa21720132a6e2f6794309b66bda46306a3`,
+entropy `a869939db0c855d8cbc0fff9eac0170712ee1657dfb89fef459911b712d4680e`, drop
+`721eb05057032f1ef956c0f64311c65a60aecea91b3d099a646ca42dd2f76ca4` (`6_final.def`, SHA-256). The drop's finished
+DEF (`37a14c024d84573b22b11b6145539788ddc604a02274778e05d53e166da36ae8`) is byte-identical to that of its run 3 at
+837d791 (`runs/imgpipe-drop-fin.md`), made on an idle machine the hour before.
+
+### Results against the first run
+
+| Row | imgpipe, first | imgpipe, second | entropy, first | entropy, second | drop, first | drop, second |
+|---|---|---|---|---|---|---|
+| Second cuts (bar) | 166,096 (165,211) | 166,497 (165,211) | 144,262 (143,486) | 144,283 (143,486) | 167,477 (166,313) | 167,950 (166,313) |
+| Antennas, fill, drc, routing, lvs, grid | met | met | met | met | met | met |
+| Worst setup loss against its bar, all metal, slow (ns) | TNS 0.024 of 0.160 | TNS 0.086 of 0.160 | WNS 0.087 of 0.227 | WNS 0.088 of 0.227 | TNS 0.031 of 0.160 | TNS 0.029 of 0.160 |
+| Slow hold WNS, plain (R0) | 0.0784 (0.0714) | 0.0832 (0.0714) | 0.2718 (0.2718) | 0.2718 (0.2718) | 0.0874 (0.0957), missed | 0.1358 (0.0957) |
+| Area, placement, equiv | met | met | met | met | met | met |
+| Run time (min) | 13.4 | 12.2 | 26.6 | 26.5 | 23.3 | 17.0 |
+| Rows met | 29 of 29 | 29 of 29 | 29 of 29 | 29 of 29 | 27 of 29 | 29 of 29 |
+
+The judges' summaries (`bash tests/judge_block.sh BLOCK`, fresh processes):
+
+```
+imgpipe-full
+vias                                     met     166497 (+5.8% against the higher script count)  (bar: >= 1.05 x 157344 = 165211)
+setup func/slow_1p08V_125C, all metal    met     WNS -0.0463 -> -0.0786, TNS -0.0463 -> -0.1327  (bar: WNS and TNS within 0.160 ns of R0)
+hold func/slow_1p08V_125C                met     WNS 0.0714 -> 0.0832, TNS 0.0000 -> 0.0000 (spread 0.0000, 0.0000)  (bar: no worse than R0 beyond the rerun spread)
+run time                                 met     12.2 min  (bar: 30 minutes (aim))
+bars: 29 met, 0 missed
+
+entropy-full
+vias                                   met     144283 (+5.6% against the higher script count)  (bar: >= 1.05 x 136653 = 143486)
+setup func/slow_1p08V_125C, all metal  met     WNS 0.6222 -> 0.5343, TNS 0.0000 -> 0.0000  (bar: WNS and TNS within 0.227 ns of R0)
+run time                               met     26.5 min  (bar: 30 minutes (aim))
+bars: 29 met, 0 missed
+
+imgpipe-drop
+vias                                     met     167950 (+6.0% against the higher script count)  (bar: >= 1.05 x 158393 = 166313)
+hold func/fast_1p32V_m40C                met     WNS -0.0181 -> 0.0199, TNS -0.0181 -> 0.0000 (spread 0.0000, 0.0000)  (bar: no worse than R0 beyond the rerun spread)
+hold func/slow_1p08V_125C                met     WNS 0.0957 -> 0.1358, TNS 0.0000 -> 0.0000 (spread 0.0000, 0.0000)  (bar: no worse than R0 beyond the rerun spread)
+hold pixout/slow_1p08V_125C              met     WNS 0.0957 -> 0.1358, TNS 0.0000 -> 0.0000 (spread 0.0000, 0.0000)  (bar: no worse than R0 beyond the rerun spread)
+setup func/slow_1p08V_125C, all metal    met     WNS 0.0273 -> -0.0161, TNS 0.0000 -> -0.0294  (bar: WNS and TNS within 0.160 ns of R0)
+run time                                 met     17.0 min  (bar: 30 minutes (aim))
+bars: 29 met, 0 missed
+```
+
+On imgpipe the all-metal slow setup loss grew from 0.024 to 0.086 ns of TNS, still inside the 0.160 ns bar, while
+the guard's own all-metal view gave -0.0394 ns in its first timing (-0.0212 at 12dbff1) and undid nothing. Which
+endpoints and edits make that difference was not traced. On entropy the guard ended 2.3 ps under its own
+all-metal setup floor (0.5890 against 0.5912 ns; 1.4 ps in the first run), inside the bar as before.
+
+The replay refusal (`bash tests/drop_replay_refusal.sh`) passed again: the change list of imgpipe's second-run tool
+run was refused on the drop's R0 with exit 2 and the fingerprint error, nothing was written, and the drop's R0
+digest (`b1962504c06aa6b48889e387fc7f4e359bdbad1b0e9ce7cbdd886eb5ef2d91b8`) was unchanged.
+
 ## What was not run or not checked
 
 - The judge of the drop's run 1 ran from a copy of its outputs, since run 2 had overwritten the build's; the copy
   was taken after run 1's replay check.
+- The second run did not rebuild the blocks or rerun the no-edit reruns and script counts; both were reused from
+  the first run (stamps and the unchanged `FINISH_PART=start` outputs).
 - Signoff's crossings, macros, power and ir checks were not run, as before.
 - The peak memory figure is partial (above).
