@@ -145,9 +145,14 @@ Weaknesses found
   (first release run) to 0.086 ns (second run, ab34cb2), inside the 0.160 ns
   bar, while the guard's own all-metal view gave -0.039 ns in its first
   timing and undid nothing. The only tool change between the runs is that
-  diode nets keep their former path. Which endpoints and edits make the
-  difference, and why the guard's view and the judge's differ by that much,
-  was not traced.
+  diode nets keep their former path, and the second run has 401 more second
+  cuts. An OpenSTA session on the judge's all-metal SPEFs of R0 and the
+  finished block shows the worst endpoint, ``u_filter.row_sum[0][19]``,
+  losing 32 ps, most of it in the two buffers that drive the high-fanout
+  nets ``net9961`` and ``net9959`` (output slews of 0.78 and 1.22 ns), which
+  are no antenna targets and carry 27 and 13 second cuts. The first run's
+  finished block was not kept, so how those nets fared there, and why the
+  guard's view and the judge's differ by 0.04 ns, was not traced.
 * The unit tests of own-path routing run on the tiny block, whose routing
   cells cover most of it, so they show the session's guides and the diode's
   connection but not that a net keeps its tracks. That was seen only on the
