@@ -109,9 +109,11 @@ The guard found the loss but had no edit on the path to undo.
 Fix (837d791, review row R15): a diode net is routed along its own former path. Its wire is still taken off, but
 the router's guides are its former routing shapes and one box from each diode's pin to the nearest of them, in
 place of a fresh global route; a net that the router cannot route there gets a free reroute with the same diodes in
-the second session. Before the run, a scratch session on the drop's R0 with `net9520` alone gave back its Metal3 at
-y = 658.98 um from x = 580.80 to 771.84 um and short Metal2 stubs to the two diodes, where the free reroute left
-that track.
+the second session. Before the change was written, a trial copy of the session script (guides along the former shapes, and a box
+from each diode to the nearest shape on Metal1 to Metal3 only) routed `net9520` alone with its two diodes on the
+drop's R0. It gave back its Metal3 at y = 658.98 um from x = 580.80 to 771.84 um, with short Metal2 stubs to the
+diodes, where the free reroute of the same session left that track. In run 3 itself the session's result shows the
+same Metal3 segment on `net9520`.
 
 `FINISH_PART=tool FINISH_ALLOW_OVER=1 bash tests/finish_block.sh imgpipe-drop` in the release clone, on an idle
 machine: exit 0 after 929 s (snapshot 44 s, reference timing 129 s, antenna 85 s, vias 116 s, fill 40 s, guard
