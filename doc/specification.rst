@@ -30,9 +30,11 @@ Normal operation
    which every other net is held as special wiring. A jumper's wire is
    imposed as planned. A diode net is routed along its own former path: its
    wire is taken off, and the router is guided by the net's former routing
-   shapes and, from each new diode's pin to the nearest of those shapes, by
-   one box on every routing layer from the lowest up to that shape's layer,
-   0.5 um beyond both. The router's guides are whole routing cells, so the
+   shapes and, from each new diode's pin to the nearest of those shapes (the
+   least sum of the horizontal and vertical gaps between the pin's box and
+   the shape, the lower layer on a tie), by one box on every routing layer
+   from the lowest up to that shape's layer, 0.5 um beyond both. A net with
+   no former routing shape stops the session. The router's guides are whole routing cells, so the
    net stays in its former cells and layers rather than on its exact
    tracks; there it mostly takes its former tracks again, and the nets
    beside it keep their coupling. After the session every
