@@ -555,6 +555,8 @@ as of the commit named in the README.
        a free reroute with the same diodes in the second session.
      - ``tests/unit/test_antenna_own_path.py`` (own path in the session job
        and result, the diode connected, the replay, and the free retry after
-       an unrouted net, a marker or an open pin). ``runs/imgpipe-drop-fin.md``
+       an unrouted net, a marker or an open pin) and
+       ``tests/unit/test_route_session_guides.py`` (the guides' layers and
+       boxes). ``runs/imgpipe-drop-fin.md``
        (the trace, and run 3: slow hold 0.1358 ns in the guard's view
        against R0's 0.0957) and ``runs/release-2.0.md``. Closed.
