@@ -153,6 +153,9 @@ Weaknesses found
   are no antenna targets and carry 27 and 13 second cuts. The first run's
   finished block was not kept, so how those nets fared there, and why the
   guard's view and the judge's differ by 0.04 ns, was not traced.
+* A diode net whose former wire holds no routing shape, only cuts, stops
+  the routing session and with it the run, where a free reroute would do.
+  No diode net of the three full-size blocks is of that kind.
 * The unit tests of own-path routing run on the tiny block, whose routing
   cells cover most of it, so they show the session's guides and the diode's
   connection but not that a net keeps its tracks. That was seen only on the
