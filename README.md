@@ -138,7 +138,7 @@ tool of ab34cb2, whose `alruba_fin/` is the release commit's
 | Setup WNS and TNS within 2% of the period, plain and all metal | worst all-metal slow TNS -0.0463 to -0.1327 ns (bar 0.160), met | worst all-metal slow WNS 0.6222 to 0.5343 ns (bar 0.227), met | worst all-metal slow TNS 0 to -0.0294 ns (bar 0.160), met |
 | Hold no worse than R0 (rerun spread 0), plain and all metal | every view at or above R0, met | every view at or above R0, met | every view at or above R0 (slow 0.0957 to 0.1358 ns, fast -0.0181 to +0.0199 ns), met |
 | Added cell area under 2%, legal placement, logic equal | +0.03%, met | +0.00%, met | +0.04%, met |
-| Run time, 30 minutes a block | 12.2 min (second release run); 13.4 and 14.6 min with the first run's tool (first release run, 12dbff1), met | 26.5 min (second release run); 26.6 min with the first run's tool, met | 17.0 min (second release run, loaded machine); 15.5 min (run 3 at 837d791, idle), met |
+| Run time, 30 minutes a block | 12.2 min (second release run); with the first run's tool 13.4 min (first release run) and 14.6 min (12dbff1), met | 26.5 min (second release run); 26.6 min with the first run's tool, met | 17.0 min (second release run, loaded machine); 15.5 min (run 3 at 837d791, idle), met |
 | Rows met | 29 of 29 | 29 of 29 | 29 of 29 |
 | Tool commit, record | ab34cb2, `runs/release-2.0.md` | ab34cb2, `runs/release-2.0.md` and `runs/entropy-full-fin.md` | ab34cb2, `runs/release-2.0.md` and `runs/imgpipe-drop-fin.md` |
 
