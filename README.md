@@ -159,10 +159,10 @@ corners, once in signoff's plain extraction and once in the judge's copy with
 all the wafer's metal; the table gives the tightest view.
 
 The reduced blocks run end to end in CI, which fails on a missed bar of the
-reduced imgpipe block. A clean-checkout run at ab34cb2 passed in 18 min 48 s
-on a loaded machine, with 29 of 29 rows on the reduced imgpipe block and 28 of
-29 on the reduced entropy block, whose via count is 15 short
-(`runs/ci-reduced.md`, run 13). Every open item, failing test and part not
+reduced imgpipe block. A clean-checkout run at 55f1582 passed in 13 min 53 s
+on an idle machine (18 min 48 s at ab34cb2 on a loaded one), with 29 of 29
+rows on the reduced imgpipe block and 28 of 29 on the reduced entropy block,
+whose via count is 15 short (`runs/ci-reduced.md`, runs 13 and 14). Every open item, failing test and part not
 yet built is in `doc/known_issues.rst`.
 
 Release 1.0 (version 1.0.0, commit b462b57) met every bar on imgpipe with

@@ -185,3 +185,24 @@ dev      development block              739 s  ok
 dev      tests with openroad            129 s  ok
 antenna  antenna block, end to end      752 s  ok
 ```
+
+## Run 14: clean checkout of 55f1582, `bash .ci/run`, five lanes
+
+Passed in 13 min 53 s (833 s) with an empty HOME on an otherwise idle machine, with the guide geometry tests in the
+tests lane. Same bar figures as run 13: the reduced imgpipe block 29 of 29, the reduced entropy block 28 of 29
+(21,566 second cuts, 15 short).
+
+```
+block    reduced block, stock flow      279 s  ok
+block    reduced block, alruba-fin      129 s  ok
+block    reduced block, judges          134 s  ok
+entropy  reduced entropy, stock flow    521 s  ok
+entropy  reduced entropy, alruba-fin    164 s  ok
+entropy  reduced entropy, judges        138 s  ok
+tests    tests without openroad         295 s  ok
+tests    smoke bench, both sizes         79 s  ok
+tests    planted faults                  87 s  ok
+dev      development block              486 s  ok
+dev      tests with openroad            113 s  ok
+antenna  antenna block, end to end      484 s  ok
+```
