@@ -47,13 +47,19 @@ set_input_delay {*}$reg_side -min 0.0 $reg_inputs
 set_output_delay {*}$reg_side -max [expr {$port_share * $reg_period}] $reg_outputs
 set_output_delay {*}$reg_side -min 0.0 $reg_outputs
 
-# Byte output (clk_div through the mux)
+# Byte output and ready (clk_div through the mux)
 set out_side [at_mean_arrival clk_div]
-set out_outputs [get_ports {out_valid out_data*}]
 set_input_delay {*}$out_side -max [expr {$port_share * $out_period}] [get_ports out_ready]
 set_input_delay {*}$out_side -min 0.0 [get_ports out_ready]
-set_output_delay {*}$out_side -max [expr {$port_share * $out_period}] $out_outputs
-set_output_delay {*}$out_side -min 0.0 $out_outputs
+
+# A receiver samples the byte port on the rising edge of out_clk, so the port is timed against the forwarded
+# clock as it leaves the block. The receiver's window is assumed: setup for the port share of the period,
+# hold for 0.1 ns after the edge.
+set receiver_setup [expr {$port_share * $out_period}]
+set receiver_hold 0.1
+set out_outputs [get_ports {out_valid out_data*}]
+set_output_delay -clock out_clk_forwarded -max $receiver_setup $out_outputs
+set_output_delay -clock out_clk_forwarded -min [expr {-$receiver_hold}] $out_outputs
 
 # Reset inputs
 # Each reset port reaches only the asynchronous pins of reset synchronizers (rst_core_n and rst_out_n also through the FIFO clear's gate).
@@ -85,10 +91,10 @@ set core_reg_bound [expr {min($core_period, $reg_period)}]
 set_max_delay -ignore_clock_latency $core_reg_bound -from [get_clocks clk_reg] -to [get_cells *u_request_sync.sync_meta*]
 # No hold check on an asynchronous crossing: the synchronizer absorbs any arrival.
 set_false_path -hold -from [get_clocks clk_reg] -to [get_cells *u_request_sync.sync_meta*]
-# Staged settings into the active copy: held unchanged from the commit request until its acknowledge returns.
-set_max_delay -ignore_clock_latency $core_reg_bound -from [get_clocks clk_reg] -to [get_cells *config_active*]
+# Staged settings into the core's copy: held unchanged from the commit request until its acknowledge returns, and a copy that a register reset cut across is never used.
+set_max_delay -ignore_clock_latency $core_reg_bound -from [get_clocks clk_reg] -to [get_cells *config_taken*]
 # No hold check: the settings are quiet while they are copied.
-set_false_path -hold -from [get_clocks clk_reg] -to [get_cells *config_active*]
+set_false_path -hold -from [get_clocks clk_reg] -to [get_cells *config_taken*]
 
 # Crossings clk_core to clk_reg
 # Commit and counter acknowledges into their first synchronizer stages.

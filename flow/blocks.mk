@@ -48,3 +48,14 @@ imgpipe-drop:
 
 imgpipe-drop-figures: imgpipe-drop
 	$(FIGURES) imgpipe-drop signoff/imgpipe_drop.toml --top imgpipe --strict
+
+# Core period sweeps of entropy: R0 routed at each period side by side, each timed by signoff
+.PHONY: entropy-full-sweep entropy-reduced-sweep
+ENTROPY_FULL_PERIODS ?= 10.67,10.35,10.04,9.74,9.45
+ENTROPY_REDUCED_PERIODS ?= 9.5,9.22,8.94,8.67,8.41
+
+entropy-full-sweep:
+	python3 flow/sweep.py entropy-full --periods $(ENTROPY_FULL_PERIODS) --cores 3
+
+entropy-reduced-sweep:
+	python3 flow/sweep.py entropy-reduced --periods $(ENTROPY_REDUCED_PERIODS) --cores 2

@@ -4,12 +4,13 @@ design = "designs/entropy.json"
 
 [vars]
 stage = "r0"
+build = "build/entropy-full"
 core_period = "11.33"
 
 [files]
-synth = "build/entropy-full/$stage/1_synth.v"
-odb = "build/entropy-full/$stage/6_final.odb"
-gds = "build/entropy-full/$stage/6_final.gds"
+synth = "$build/$stage/1_synth.v"
+odb = "$build/$stage/6_final.odb"
+gds = "$build/$stage/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -4,12 +4,13 @@ design = "designs/entropy_reduced.json"
 
 [vars]
 stage = "r0"
+build = "build/entropy-reduced"
 core_period = "9.5"
 
 [files]
-synth = "build/entropy-reduced/$stage/1_synth.v"
-odb = "build/entropy-reduced/$stage/6_final.odb"
-gds = "build/entropy-reduced/$stage/6_final.gds"
+synth = "$build/$stage/1_synth.v"
+odb = "$build/$stage/6_final.odb"
+gds = "$build/$stage/6_final.gds"
 
 [[mode]]
 name = "func"

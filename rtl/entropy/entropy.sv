@@ -91,16 +91,31 @@ module entropy #(
     .source({commit_request, counter_request}), .synced({commit_request_synced, counter_request_synced})
   );
 
+  // The staged settings are taken when the request is first seen and put in use three clocks later, only if
+  // the request is still there. A register reset withdraws the request at the moment it clears the staged
+  // settings, so a copy that such a reset cut across is never used.
+  logic [CONFIG_BITS-1:0] config_taken;
+  logic [1:0]             commit_wait;
+
   always_ff @(posedge clk_core or negedge core_reset_n)
     if (!core_reset_n) begin
       commit_acknowledge <= 1'b0;
+      commit_wait <= '0;
       config_active <= CONFIG_DEFAULT;
-    end else if (commit_request_synced && !commit_acknowledge) begin
-      commit_acknowledge <= 1'b1;
-      config_active <= config_staged;
     end else if (!commit_request_synced) begin
       commit_acknowledge <= 1'b0;
+      commit_wait <= '0;
+    end else if (!commit_acknowledge) begin
+      if (commit_wait == 2'd3) begin
+        commit_acknowledge <= 1'b1;
+        config_active <= config_taken;
+      end else begin
+        commit_wait <= commit_wait + 2'd1;
+      end
     end
+
+  always_ff @(posedge clk_core)
+    if (commit_request_synced && !commit_acknowledge && commit_wait == '0) config_taken <= config_staged;
 
   // Lanes
   logic             fifo_open;

@@ -41,6 +41,21 @@ module entropy_lane #(
   always_ff @(posedge clock)
     if (sym_valid && sym_ready) {buffer_last, buffer_data} <= {sym_last, sym_data};
 
+  // Settings of the open stream
+  // A stream keeps the settings that were active when its first symbol was loaded, so a commit made
+  // while it is open applies from the lane's next stream.
+  logic       stream_open;
+  logic [2:0] stream_rate;
+  logic [7:0] stream_init_prob;
+
+  always_ff @(posedge clock or negedge reset_n)
+    if (!reset_n) stream_open <= 1'b0;
+    else if (stream_end) stream_open <= 1'b0;
+    else if (load) stream_open <= 1'b1;
+
+  always_ff @(posedge clock)
+    if (load && !stream_open) {stream_rate, stream_init_prob} <= {rate, init_prob};
+
   // Coder state
   logic                   work_valid, work_last;
   logic [SYMBOL_BITS-1:0] work_data, node;
@@ -72,7 +87,7 @@ module entropy_lane #(
 
   always_comb
     if (model[9]) {mps, prob} = model[8:0];
-    else {mps, prob} = {1'b0, init_prob == 8'd0 ? 8'd1 : init_prob};
+    else {mps, prob} = {1'b0, stream_init_prob == 8'd0 ? 8'd1 : stream_init_prob};
 
   // Bin coding
   logic [2:0]  shift;
@@ -84,7 +99,7 @@ module entropy_lane #(
   logic [7:0]  prob_next;
   logic        mps_next;
 
-  assign shift = rate == 3'd0 ? 3'd1 : rate;
+  assign shift = stream_rate == 3'd0 ? 3'd1 : stream_rate;
   assign bin = work_data[SYMBOL_BITS-1];
   assign lps = range[23:8] * prob;
   assign rest = range - lps;

@@ -46,9 +46,9 @@ module entropy_regs #(
   logic commit_busy;
   logic [COUNTER_BITS-1:0] counter_copy;
 
-  // The counter acknowledge starts high after a reset, so that no request is raised before the
-  // core side is seen to have dropped the acknowledge of a hand-over that the reset cut short.
-  entropy_sync #(.BITS(2), .RESET_VALUE(2'b01)) u_acknowledge_sync (
+  // Both acknowledges start high after a reset, so that no request is raised before the core side
+  // is seen to have dropped the acknowledge of a handshake that the reset cut short.
+  entropy_sync #(.BITS(2), .RESET_VALUE(2'b11)) u_acknowledge_sync (
     .clock(clock), .reset_n(reset_n),
     .source({commit_acknowledge, counter_acknowledge}),
     .synced({commit_acknowledge_synced, counter_acknowledge_synced})
