@@ -21,5 +21,4 @@ include $(FLOW_DIR)/ihp/kit.mk
 # The forwarded clock's port buffer is kept off the output domain's clock net
 # while the tree is built.
 export PRE_CTS_TCL = $(FLOW_DIR)/entropy/pre_cts.tcl
-export IHP_POST_CTS_TCL := $(POST_CTS_TCL)
 export POST_CTS_TCL = $(FLOW_DIR)/entropy/post_cts.tcl

@@ -50,4 +50,45 @@ foreach iterm [$::out_clk_buffer getITerms] {
 }
 puts "post_cts: [$::out_clk_buffer getName] hung on [$best getName] ($most registers)"
 
-source $::env(IHP_POST_CTS_TCL)
+# The kit's post-tree steps, with the byte port's hold left out of the repair.
+# The flow repairs with both corners in one session, where the forwarded clock
+# out_clk takes the slow corner's latency at the fast one, so the repair saw
+# hold misses of several nanoseconds at the port that signoff, one corner at a
+# time, does not see, and strung nine delay cells on each byte output. The port
+# gets one delay cell each by hand instead, ahead of its output buffer.
+set ::clock_tree_built 1
+uplevel #0 [list source $::env(BLOCK_SDC)]
+set_propagated_clock [all_clocks]
+set byte_port [get_ports {out_valid out_data*}]
+set_false_path -hold -to $byte_port
+estimate_parasitics -placement
+
+repair_timing_helper
+
+set padded 0
+foreach name {out_valid out_data*} {
+  foreach port [$block getBTerms] {
+    if { ![string match $name [$port getName]] || [$port getIoType] ne "OUTPUT" } { continue }
+    set buffer NULL
+    foreach iterm [[$port getNet] getITerms] {
+      if { [$iterm isOutputSignal] } { set buffer [$iterm getInst] }
+    }
+    if { $buffer eq "NULL" } {
+      error "post_cts: [$port getName] is not driven by a port buffer"
+    }
+    foreach iterm [$buffer getITerms] {
+      if { [$iterm isInputSignal] } {
+        insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [[$iterm getNet] getName] \
+          -load_pins [list "[$buffer getName]/[[$iterm getMTerm] getName]"]
+        incr padded
+      }
+    }
+  }
+}
+puts "post_cts: $padded byte port outputs padded with one delay cell"
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min

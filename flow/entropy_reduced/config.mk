@@ -18,5 +18,4 @@ include $(FLOW_DIR)/ihp/kit.mk
 # The forwarded clock's port buffer is kept off the output domain's clock net
 # while the tree is built (see flow/entropy/pre_cts.tcl).
 export PRE_CTS_TCL = $(FLOW_DIR)/entropy/pre_cts.tcl
-export IHP_POST_CTS_TCL := $(POST_CTS_TCL)
 export POST_CTS_TCL = $(FLOW_DIR)/entropy/post_cts.tcl
