@@ -66,26 +66,34 @@ estimate_parasitics -placement
 repair_timing_helper
 
 set padded 0
-foreach name {out_valid out_data*} {
-  foreach port [$block getBTerms] {
-    if { ![string match $name [$port getName]] || [$port getIoType] ne "OUTPUT" } { continue }
-    set buffer NULL
-    foreach iterm [[$port getNet] getITerms] {
-      if { [$iterm isOutputSignal] } { set buffer [$iterm getInst] }
-    }
-    if { $buffer eq "NULL" } {
-      error "post_cts: [$port getName] is not driven by a port buffer"
-    }
-    foreach iterm [$buffer getITerms] {
-      if { [$iterm isInputSignal] } {
-        insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [[$iterm getNet] getName] \
-          -load_pins [list "[$buffer getName]/[[$iterm getMTerm] getName]"]
-        incr padded
-      }
-    }
+set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+foreach port [$block getBTerms] {
+  if { ![string match {out_valid} [$port getName]] && ![string match {out_data*} [$port getName]] } { continue }
+  set buffer NULL
+  foreach iterm [[$port getNet] getITerms] {
+    if { [$iterm isOutputSignal] } { set buffer [$iterm getInst] }
+  }
+  if { $buffer eq "NULL" } {
+    error "post_cts: [$port getName] is not driven by a port buffer"
+  }
+  foreach iterm [$buffer getITerms] {
+    if { ![$iterm isInputSignal] } { continue }
+    set source [$iterm getNet]
+    set name "[$buffer getName]_hold"
+    set delay [odb::dbInst_create $block $delay_master $name]
+    set padded_net [odb::dbNet_create $block "${name}_net"]
+    lassign [$buffer getLocation] x y
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    $iterm disconnect
+    $iterm connect $padded_net
+    [$delay findITerm A] connect $source
+    [$delay findITerm X] connect $padded_net
+    incr padded
   }
 }
 puts "post_cts: $padded byte port outputs padded with one delay cell"
+global_connect
 
 detailed_placement
 check_placement -verbose
