@@ -16,6 +16,7 @@ from .snapshot import load_snapshot
 # Outputs written, but the guard left a view over its bar
 TIMING_OVER = 3
 DENSITY_OVER = 4
+INSIDE_MARGIN = 5
 
 STEP_FUNCTIONS = {"antenna": ("alruba_fin.antenna", "repair_antennas"),
                   "vias": ("alruba_fin.vias", "choose_vias"),
@@ -253,10 +254,12 @@ def run(config_path):
     shutil.rmtree(work, ignore_errors=True)
     timings.append({"step": "total", "seconds": round(time.monotonic() - started, 1)})
     over = (report.get("timing") or {}).get("still_over") or []
+    inside = (report.get("timing") or {}).get("inside_margin") or []
     # The guard's refill may leave a window short where the undone nets block it
     short = (report.get("timing") or {}).get("density_after_refill")
     short = short if isinstance(short, list) else []
-    report["status"] = "timing over" if over else "density over" if short else "finished"
+    report["status"] = ("timing over" if over else "inside margin" if inside else "density over" if short
+                        else "finished")
     reports.write_report(output, report)
     log(f"finished {snapshot.block} in {timings[-1]['seconds']} s: "
         f"{len(context.records)} change records, outputs in {output}")
@@ -264,6 +267,11 @@ def run(config_path):
         views = ", ".join(sorted({f"{entry.get('check')} {entry.get('view')}" for entry in over}))
         log(f"the guard left {views} over the bar after undoing what it could; see the report's timing section")
         return TIMING_OVER
+    if inside:
+        views = ", ".join(sorted({f"{entry.get('check')} {entry.get('view')}" for entry in inside}))
+        log(f"the guard ended {views} inside its margin of the bar, where the judge may go either way; "
+            f"see the report's timing section")
+        return INSIDE_MARGIN
     if short:
         log(f"{len(short)} density windows are under their minimum after the guard's refill; "
             f"see the report's timing section")

@@ -19,6 +19,15 @@ SETUP_CRITICAL = 0.10
 GUARD_SHARE = 0.01
 CHARGED_SETUP_PART = 0.5
 HOLD_TOLERANCE_NS = 1e-4
+
+# The bars that the block is judged by: setup WNS and TNS within 2% of the
+# period, hold no worse than R0. The guard's copies and the judge's agree on
+# the change from R0 to within a tenth of the setup bar and 0.5 ps of hold
+# (the figures measured on the test blocks lie below these), so a view that
+# ends within a margin of its bar could be judged either way.
+BAR_SHARE = 0.02
+SETUP_MARGIN_PART = 0.1
+HOLD_MARGIN_NS = 5e-4
 NOMINAL_SLEW_NS = 0.1
 
 # An endpoint's worst path changes as soon as edits on it are undone, so each
@@ -1032,7 +1041,9 @@ class _ViewBudget:
         # Only a view whose worst setup slack lies in the band has a margin to keep
         critical = math.isfinite(view.setup_worst_ns) and view.setup_worst_ns < band
         setup_base = max(view.setup_worst_ns, 0.0) if critical else 0.0
-        hold_floor = max(view.hold_worst_ns, 0.0) if math.isfinite(view.hold_worst_ns) else 0.0
+        # An endpoint within the hold margin of the view's worst hold slack, or
+        # failing hold in R0, gets no hold budget.
+        hold_floor = (max(view.hold_worst_ns, 0.0) if math.isfinite(view.hold_worst_ns) else 0.0) + HOLD_MARGIN_NS
         in_band = [end for end in view.endpoints if end.setup < band]
         each = bar / len(in_band) if in_band else 0.0
         # Above a positive floor no endpoint can fail, so setup TNS cannot move
@@ -1295,34 +1306,82 @@ MAX_ROUNDS = 3
 
 @dataclasses.dataclass
 class Miss:
+    """A view under the guard's target: for setup its bar less the margin, for hold R0 itself.
+
+    ``verdict`` is set at the end of the guard: ``over`` where the judge would fail the view
+    whatever the copies' difference, ``inside`` where it could go either way.
+    """
     view: str
     check: str
     worst_ns: float
     worst_floor_ns: float
     tns_ns: float
     tns_floor_ns: float
+    margin_ns: float = 0.0
+    verdict: str = "miss"
 
     def report(self):
         return {"view": self.view, "check": self.check, "worst_ns": _finite(self.worst_ns),
                 "worst_floor_ns": _finite(self.worst_floor_ns), "tns_ns": round(self.tns_ns, 6),
-                "tns_floor_ns": round(self.tns_floor_ns, 6)}
+                "tns_floor_ns": round(self.tns_floor_ns, 6), "margin_ns": round(self.margin_ns, 6),
+                "verdict": self.verdict}
 
 
-def view_misses(baseline, current, share=GUARD_SHARE):
-    """Views where the current block is past the guard's bars against the baseline."""
-    misses = []
+def view_margins(base, share=BAR_SHARE):
+    """The bar and the margin of each check of a view, ns."""
+    bar = share * base.period_ns
+    return {"setup": (bar, SETUP_MARGIN_PART * bar), "hold": (HOLD_TOLERANCE_NS, HOLD_MARGIN_NS)}
+
+
+def _view_checks(baseline, current, share):
     for name, base in sorted(baseline.views.items()):
         if name not in current.views:
             raise StepError(f"view {name} was not timed")
         now = current.views[name]
-        bar = share * base.period_ns
-        for check, worst, floor, tns, tns_floor in (
-                ("setup", now.setup_worst_ns, base.setup_worst_ns - bar, now.setup_tns_ns, base.setup_tns_ns - bar),
-                ("hold", now.hold_worst_ns, base.hold_worst_ns - HOLD_TOLERANCE_NS, now.hold_tns_ns,
-                 base.hold_tns_ns - HOLD_TOLERANCE_NS)):
-            if worst < floor or tns < tns_floor:
-                misses.append(Miss(name, check, worst, floor, tns, tns_floor))
+        margins = view_margins(base, share)
+        yield name, "setup", now.setup_worst_ns, base.setup_worst_ns, now.setup_tns_ns, base.setup_tns_ns, \
+            margins["setup"]
+        yield name, "hold", now.hold_worst_ns, base.hold_worst_ns, now.hold_tns_ns, base.hold_tns_ns, \
+            margins["hold"]
+
+
+def view_misses(baseline, current, share=BAR_SHARE):
+    """Views under the guard's targets against the baseline.
+
+    Setup aims at its bar less the margin by which the guard's copy and the
+    judge's may differ. Hold aims at R0 itself, since an undo cannot make a
+    view's worst hold endpoint better than it was.
+    """
+    misses = []
+    for name, check, worst, before, tns, tns_before, (bar, margin) in _view_checks(baseline, current, share):
+        aim = margin if check == "setup" else 0.0
+        # TNS is never above zero, so its target is not either.
+        floor, tns_floor = before - bar + aim, min(tns_before - bar + aim, 0.0)
+        if worst < floor or tns < tns_floor:
+            misses.append(Miss(name, check, worst, floor, tns, tns_floor, margin))
     return misses
+
+
+def final_misses(baseline, current, share=BAR_SHARE):
+    """Views that the judge would fail (``over``) or could fail (``inside`` the margin).
+
+    The judge fails setup past its bar and hold on any loss against R0. The
+    guard's copy may differ from the judge's by the margin, so a view passes
+    only where it clears the judge's bar by the margin, and is over only where
+    it misses it by more.
+    """
+    found = []
+    for name, check, worst, before, tns, tns_before, (bar, margin) in _view_checks(baseline, current, share):
+        allowed = bar if check == "setup" else 0.0
+        clear = worst >= before - allowed + margin and tns >= min(tns_before - allowed + margin, 0.0)
+        if clear:
+            continue
+        if check == "hold":
+            allowed = bar
+        over = worst < before - allowed - margin or tns < tns_before - allowed - margin
+        found.append(Miss(name, check, worst, before - allowed, tns, min(tns_before - allowed, 0.0), margin,
+                          "over" if over else "inside"))
+    return found
 
 
 def merge_views(variants):
@@ -1446,8 +1505,9 @@ def plan_undo(misses, baseline, current, edits, model, margin=0.2, recovery=1.0)
         base, now = baseline[miss.view], current[miss.view]
         check = miss.check
         bar = GUARD_SHARE * base.period_ns
-        goal_worst = miss.worst_floor_ns + (margin * bar if check == "setup" else 1e-3)
-        goal_tns = min(miss.tns_floor_ns + (margin * bar if check == "setup" else 1e-3), 0.0)
+        beyond = margin * bar if check == "setup" else 1e-3
+        goal_worst = miss.worst_floor_ns + beyond
+        goal_tns = min(miss.tns_floor_ns + beyond, 0.0)
         ends = [end for end in now.endpoints if not math.isinf(_check_slack(end, check))]
         failing = [number for number, end in enumerate(ends)
                    if _check_slack(end, check) < max(0.0, goal_worst)]
@@ -1988,7 +2048,12 @@ def guard(context):
     if current is not None:
         final_edits = record_edits(records, context.snapshot, model, _interesting_nets(current))
         report["tns_change_by_kind"] = tns_by_kind(baseline, current, final_edits, model)
-        report["still_over"] = [miss.report() for miss in view_misses(baseline, current)]
+        final = final_misses(baseline, current)
+        report["still_over"] = [miss.report() for miss in final if miss.verdict == "over"]
+        report["inside_margin"] = [miss.report() for miss in final if miss.verdict == "inside"]
+        report["margins"] = {name: {check: {"bar_ns": round(bar, 6), "margin_ns": round(margin, 6)}
+                                    for check, (bar, margin) in view_margins(baseline[name]).items()}
+                             for name in sorted(baseline.views)}
         for name in sorted(baseline.views):
             report["views"][name] = {"reference": reference[name].summary() if name in reference.views else None,
                                      "baseline": baseline[name].summary(), "final": current[name].summary()}

@@ -74,9 +74,16 @@ Normal operation
    the fill's delay gives up its keep-out first.
 6. Timing guard. The edited block is extracted and timed in the four views,
    once as extracted and once in a copy that holds all the wafer's metal:
-   fill as grounded metal, and the enclosure metal of every via that lies off
-   its net's wires drawn as wiring of that net. R0 is timed the same two
-   ways, and the guard's bars must hold in both. The first two rounds undo
+   fill as grounded metal, and the enclosure metal of every via and the
+   router's patches, where they lie off their net's wires and pins, drawn
+   as wiring of that net. Touching pieces of such metal form an island. A
+   piece under half a square of its layer's width gives its area to the
+   largest piece of its island (an island of such pieces alone becomes one
+   piece over their bounds), and each piece is drawn as strips of the
+   layer's width along its longer side, as many as fit across it, each as
+   long as keeps the piece's area and starting at the end that touches the
+   net. R0 is timed the same two ways, and the guard's targets must hold in
+   both. The first two rounds undo
    edits in the order given by their summed cost. Where a view's worst setup
    slack in R0 less the guard's share is positive, a setup miss there undoes
    fill only in these rounds, since the via step kept its cuts within half of
@@ -468,6 +475,10 @@ A crash or a time-out inside a step stops the run with exit status 1 and
 writes no layout. The work folder and its logs stay in the output folder for
 diagnosis. A run whose guard ends with a view still over its bar writes its
 outputs, sets the report's status to ``timing over`` and exits with status 3.
+A run whose guard ends with a view inside the margin of its bar, where the
+judge could go either way, writes its outputs, sets the status to ``inside
+margin``, lists the views under ``inside_margin`` in the report's timing
+section and exits with status 5.
 A run whose timing passes but whose guard could not fill again every density
 window that lost fill writes its outputs, sets the status to ``density over``
 and exits with status 4.
@@ -506,5 +517,17 @@ finished block, in fresh processes.
      - 30 minutes a block (aim)
      - wall time of ``alruba-fin run``
 
-The guard aims at half of the timing bar (1% of the period) and keeps the
-other half for the difference between its own extraction and sign-off's.
+The guard's copies and the judge's are measured against each other on the
+change from R0 in every view (``flow/measure/agreement.py``, run by the
+judge). The setup changes must agree within a tenth of the setup bar (0.2%
+of the period) and the hold changes within 0.5 ps. The guard keeps these
+figures as its margins. Its setup target in each view is the bar less the
+margin (WNS and TNS within 1.8% of the period of R0), and its hold target is
+R0 itself. A view that clears the judge's bar by its margin passes. A view
+that misses the bar by more than the margin is ``over`` (status 3). Any
+other view is ``inside`` the margin (status 5). Hold has no width, so a
+view whose worst hold slack gains less than 0.5 ps is inside its margin
+even where it lost nothing. An endpoint within the hold margin of its
+view's worst hold slack in R0, or failing hold in R0, gets no hold budget in
+the via step. The via step plans its cuts within a budget of 1% of the
+period and leaves the rest of the bar for fill.

@@ -61,10 +61,11 @@ How a block is finished
    * - Timing guard
      - The edited block is extracted with OpenRCX and timed, once as
        extracted and once with all the wafer's metal (fill as grounded
-       metal, and the enclosure metal of vias off their wires as net
-       metal). Second cuts and fill are undone, costliest first, and in the
-       last round by the failing endpoints' worst paths, until both timings
-       pass the guard's bars, in at most three rounds. Where R0 keeps more
+       metal, and the enclosure metal of vias and the router's patches off
+       their wires as net metal). Second cuts and fill are undone,
+       costliest first, and in the last round by the failing endpoints'
+       worst paths, until both timings meet the guard's targets, in at
+       most three rounds. Where R0 keeps more
        setup slack than the guard's share, a setup miss takes off fill only
        until the last round.
    * - Write
@@ -76,12 +77,19 @@ takes the sites of filler cells, and the sites left over get new fillers.
 The order of the steps is fixed, and the report gives the run's own figures
 that support it.
 
-The guard's bars are tighter than the sign-off bars. Against R0 as the tool
-extracts it, the worst setup slack and the setup TNS of every view may drop
-by at most 1% of the period of the mode's first clock, and the worst hold
-slack and the hold TNS by at most 0.1 ps. The other 1% of the period is kept
-for the difference between the tool's extraction and sign-off's. Antenna
-repairs are never undone.
+The guard's targets sit inside the sign-off bars by a margin. The guard's
+all-metal copy and the judge's agree on the change from R0 within a tenth of
+the setup bar and within 0.5 ps of hold, and the guard keeps these figures as
+its margins. Against R0 as the tool extracts it, the worst setup slack and
+the setup TNS of every view may drop by at most 1.8% of the period of the
+mode's first clock (the 2% bar less a tenth of it), and the worst hold slack
+and the hold TNS may not drop. At the end the guard sorts each view three
+ways. It passes where it clears the sign-off bar by the margin. It is over
+where it misses the bar by more than the margin, and the run exits with 3.
+Otherwise it is inside the margin, where the judge could go either way, and
+the run exits with 5. Since hold has no width, a view whose worst hold slack
+gains less than 0.5 ps is inside its margin even where it lost nothing.
+Antenna repairs are never undone.
 
 What it needs
 =============
@@ -578,6 +586,12 @@ Exit status and errors
      - Bad or unsupported input. The line names the file and the fault.
        The checks of the settings, the database and the SPEF come before
        anything is written.
+   * - 5
+     - ``the guard ended ... inside its margin of the bar ...``
+     - The outputs are written. A view ended within the margin of its
+       sign-off bar, where the guard's copy cannot tell whether sign-off
+       passes it. The report's ``timing`` section lists the views under
+       ``inside_margin``. Judge the layout with sign-off before using it.
    * - 3
      - ``the guard left ... over the bar ...``
      - The outputs are written, but the guard could not bring every view
@@ -897,7 +911,9 @@ every second cut that the solver chooses is charged against it.
        the view's worst setup slack.
    * - hold
      - The hold slack it has above the view's worst hold slack (above zero
-       where the worst is negative), and no share. An endpoint at the
+       where the worst is negative) less the 0.5 ps hold margin, and no
+       share. An endpoint within the margin of the view's worst hold slack
+       gets nothing. An endpoint at the
        view's worst hold slack can lose none.
 
 A near-critical net that lies on no endpoint's listed path is held to its

@@ -67,9 +67,12 @@ start=$SECONDS
 status=0
 $python -m alruba_fin run "$settings" || status=$?
 echo "finish_block: alruba-fin run took $((SECONDS - start)) s, exit $status" | tee "$build/fin.time"
-# Exit 3 (a view left over the guard's bar) still writes every output; the judge then reads
-# the bars. A block whose miss is listed may allow it with FINISH_ALLOW_OVER=1.
-if [ "$status" != 0 ] && ! { [ "$status" = 3 ] && [ "${FINISH_ALLOW_OVER:-0}" = 1 ]; }; then
+# Exits 3 (a view left over the guard's bar) and 5 (a view inside the margin of its bar, where
+# the judge may go either way) still write every output, and the judge then reads the bars.
+# A block whose miss is listed may allow exit 3 with FINISH_ALLOW_OVER=1.
+if [ "$status" = 5 ]; then
+    echo "finish_block: the guard ended inside its margin of a bar; the judge decides"
+elif [ "$status" != 0 ] && ! { [ "$status" = 3 ] && [ "${FINISH_ALLOW_OVER:-0}" = 1 ]; }; then
     echo "finish_block: alruba-fin failed with exit $status"
     exit "$status"
 fi

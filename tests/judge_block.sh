@@ -138,3 +138,7 @@ PY
 fi
 
 $python flow/scripts/bars.py "$block" $bars | tee "$build/bars.txt"
+
+# The guard's change from R0 against the judge's in every view, and the tool's exit status
+# against the judge's timing rows
+$python flow/measure/agreement.py "$build" | tee "$build/agreement.txt"

@@ -68,9 +68,88 @@ proc subtract {pieces covers} {
     return $pieces
 }
 
+proc island_root {parent i} {
+    while {[lindex $parent $i] != $i} { set i [lindex $parent $i] }
+    return $i
+}
+
+# Pieces that touch form one island of bare metal. A piece of less than half a
+# square of the layer's width gives its area to the largest piece of its island,
+# and an island of such pieces alone is drawn as one piece over their bounds,
+# since the extractor charges a very short path as if it were about half the
+# width long. Gives {rect area} pairs.
+proc merge_slivers {rects width} {
+    set count [llength $rects]
+    set parent {}
+    for {set i 0} {$i < $count} {incr i} { lappend parent $i }
+    for {set i 0} {$i < $count} {incr i} {
+        lassign [lindex $rects $i] ax1 ay1 ax2 ay2
+        for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+            lassign [lindex $rects $j] bx1 by1 bx2 by2
+            if {$ax1 <= $bx2 && $bx1 <= $ax2 && $ay1 <= $by2 && $by1 <= $ay2} {
+                set a [island_root $parent $i]
+                set b [island_root $parent $j]
+                if {$a != $b} { lset parent $b $a }
+            }
+        }
+    }
+    set islands [dict create]
+    for {set i 0} {$i < $count} {incr i} { dict lappend islands [island_root $parent $i] [lindex $rects $i] }
+    set drawn {}
+    set small [expr {$width * $width / 2.0}]
+    dict for {key members} $islands {
+        set large {}
+        set total 0.0
+        lassign [lindex $members 0] bx1 by1 bx2 by2
+        foreach rect $members {
+            lassign $rect x1 y1 x2 y2
+            set rect_area [expr {double($x2 - $x1) * ($y2 - $y1)}]
+            set total [expr {$total + $rect_area}]
+            if {$rect_area >= $small} { lappend large [list $rect $rect_area] }
+            set bx1 [expr {min($bx1, $x1)}]
+            set by1 [expr {min($by1, $y1)}]
+            set bx2 [expr {max($bx2, $x2)}]
+            set by2 [expr {max($by2, $y2)}]
+        }
+        if {![llength $large]} {
+            lappend drawn [list $bx1 $by1 $bx2 $by2] $total
+            continue
+        }
+        set large [lsort -real -decreasing -index 1 $large]
+        set kept 0.0
+        foreach item $large { set kept [expr {$kept + [lindex $item 1]}] }
+        lset large 0 1 [expr {[lindex $large 0 1] + $total - $kept}]
+        foreach item $large { lappend drawn {*}$item }
+    }
+    return $drawn
+}
+
+# Where a strip of a piece starts: at the end of the piece's longer side that touches the net's
+# own metal, so that the strip joins the net, or in the middle when neither end does
+proc piece_start {metal piece horizontal along1 along2 length covers} {
+    lassign $piece x1 y1 x2 y2
+    if {$horizontal} {
+        set ends [list start [list $x1 $y1 [expr {$x1 + 1}] $y2] end [list [expr {$x2 - 1}] $y1 $x2 $y2]]
+    } else {
+        set ends [list start [list $x1 $y1 $x2 [expr {$y1 + 1}]] end [list $x1 [expr {$y2 - 1}] $x2 $y2]]
+    }
+    if {[dict exists $covers $metal]} {
+        foreach {side box} $ends {
+            lassign $box bx1 by1 bx2 by2
+            foreach cover [dict get $covers $metal] {
+                lassign $cover cx1 cy1 cx2 cy2
+                if {$cx1 <= $bx2 && $cx2 >= $bx1 && $cy1 <= $by2 && $cy2 >= $by1} {
+                    return [expr {$side eq "start" ? $along1 : $along2 - $length}]
+                }
+            }
+        }
+    }
+    return [expr {($along1 + $along2 - $length) / 2}]
+}
+
 # OpenRCX gives a via master's metal no capacitance and skips RECT patches, so
-# the enclosure metal that lies off a net's own wires is drawn as extra paths
-# of that net. A path that touches the net's shapes joins its RC network.
+# the enclosure metal and the router's patches that lie off a net's own wires
+# are drawn as extra paths of that net. A path that touches the net's shapes joins its RC network.
 # Paths have the layer's width, so a piece is drawn along the axis whose cross
 # size is nearest that width, with as many side-by-side paths as fit best.
 if {$view eq "metal"} {
@@ -83,6 +162,7 @@ if {$view eq "metal"} {
         if {[$layer getType] eq "ROUTING"} { dict set widths [$layer getName] [$layer getWidth] }
     }
     set via_count 0
+    set patch_count 0
     set piece_count 0
     set area [dict create]
     foreach net [$block getNets] {
@@ -93,6 +173,7 @@ if {$view eq "metal"} {
         # Segments and vias of the wire
         set covers [dict create]
         set placed {}
+        set patches {}
         set layer ""
         set last ""
         $decoder begin $wire
@@ -156,6 +237,17 @@ if {$view eq "metal"} {
                     set width [dict get $widths $layer]
                     set last [list [lindex $last 0] [lindex $last 1] [expr {$width / 2}]]
                 }
+                8 {
+                    # A patch's corners are offsets from the last point, stored after the opcode.
+                    if {$last eq ""} { error "a patch of net [$net getName] has no location" }
+                    set index [$decoder getJunctionId]
+                    lassign [lrange $last 0 1] x y
+                    set offsets {}
+                    foreach step {0 1 2 3} { lappend offsets [$wire getData [expr {$index + $step}]] }
+                    lassign $offsets dx1 dy1 dx2 dy2
+                    lappend patches [list [[$decoder getLayer] getName] [expr {$x + min($dx1, $dx2)}] \
+                        [expr {$y + min($dy1, $dy2)}] [expr {$x + max($dx1, $dx2)}] [expr {$y + max($dy1, $dy2)}]]
+                }
                 11 {
                     set width [[$decoder getRule] getWidth]
                 }
@@ -163,7 +255,7 @@ if {$view eq "metal"} {
         }
 
         # Pin metal is in the cells' Liberty capacitance already
-        if {![llength $placed]} { continue }
+        if {![llength $placed] && ![llength $patches]} { continue }
         foreach iterm [$net getITerms] {
             foreach pair [$iterm getGeometries] {
                 lassign $pair pin_layer rect
@@ -171,29 +263,33 @@ if {$view eq "metal"} {
             }
         }
 
-        # Enclosures off the wire, each area counted once
-        set pieces [dict create]
+        # Enclosures and patches off the wire, each area counted once
+        set shapes $patches
+        incr patch_count [llength $patches]
         foreach item $placed {
             lassign $item name x y
             incr via_count
             foreach shape [dict get $enclosures $name] {
                 lassign $shape metal x1 y1 x2 y2
-                set rect [list [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
-                lassign $rect x1 y1 x2 y2
-                set near {}
-                foreach source [list $covers $pieces] {
-                    if {![dict exists $source $metal]} { continue }
-                    foreach cover [dict get $source $metal] {
-                        lassign $cover cx1 cy1 cx2 cy2
-                        if {$cx1 < $x2 && $cx2 > $x1 && $cy1 < $y2 && $cy2 > $y1} { lappend near $cover }
-                    }
+                lappend shapes [list $metal [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+            }
+        }
+        set pieces [dict create]
+        foreach shape $shapes {
+            lassign $shape metal x1 y1 x2 y2
+            set near {}
+            foreach source [list $covers $pieces] {
+                if {![dict exists $source $metal]} { continue }
+                foreach cover [dict get $source $metal] {
+                    lassign $cover cx1 cy1 cx2 cy2
+                    if {$cx1 < $x2 && $cx2 > $x1 && $cy1 < $y2 && $cy2 > $y1} { lappend near $cover }
                 }
-                set sliver [expr {[dict get $widths $metal] / 10}]
-                foreach piece [subtract [list $rect] $near] {
-                    lassign $piece px1 py1 px2 py2
-                    if {min($px2 - $px1, $py2 - $py1) < $sliver} { continue }
-                    dict lappend pieces $metal $piece
-                }
+            }
+            # Slivers of a nanometre come from odd widths.
+            foreach piece [subtract [list [list $x1 $y1 $x2 $y2]] $near] {
+                lassign $piece px1 py1 px2 py2
+                if {min($px2 - $px1, $py2 - $py1) < 2} { continue }
+                dict lappend pieces $metal $piece
             }
         }
         if {![dict size $pieces]} { continue }
@@ -203,28 +299,33 @@ if {$view eq "metal"} {
         dict for {metal rects} $pieces {
             set width [dict get $widths $metal]
             set layer [$tech findLayer $metal]
-            foreach piece $rects {
+            foreach {piece piece_area} [merge_slivers $rects $width] {
                 lassign $piece x1 y1 x2 y2
-                set across_x [expr {abs(($y2 - $y1) - $width) <= abs(($x2 - $x1) - $width)}]
-                set cross [expr {$across_x ? $y2 - $y1 : $x2 - $x1}]
-                set count [expr {max(1, round(double($cross) / $width))}]
+                # Strips of the layer's width along the piece's longer side, as many as fit across it,
+                # each as long as keeps the piece's area. The extractor charges a wire by its length at
+                # the layer's one width, so a wider, narrower or very short path would misstate the metal.
+                set horizontal [expr {$x2 - $x1 >= $y2 - $y1}]
+                if {$horizontal} {
+                    lassign [list $x1 $x2 $y1 $y2] along1 along2 across1 across2
+                } else {
+                    lassign [list $y1 $y2 $x1 $x2] along1 along2 across1 across2
+                }
+                set count [expr {max(1, round(double($across2 - $across1) / $width))}]
+                set length [expr {min($along2 - $along1, max(2, round($piece_area / ($count * $width))))}]
+                set start [piece_start $metal $piece $horizontal $along1 $along2 $length $covers]
                 for {set i 0} {$i < $count} {incr i} {
-                    if {$count == 1} {
-                        set offset [expr {$cross / 2}]
-                    } else {
-                        set offset [expr {$width / 2 + $i * ($cross - $width) / ($count - 1)}]
-                    }
+                    set middle [expr {$across1 + (2 * $i + 1) * ($across2 - $across1) / (2 * $count)}]
                     $encoder newPath $layer ROUTED
-                    if {$across_x} {
-                        $encoder addPoint $x1 [expr {$y1 + $offset}] 0
-                        $encoder addPoint $x2 [expr {$y1 + $offset}] 0
+                    if {$horizontal} {
+                        $encoder addPoint $start $middle 0
+                        $encoder addPoint [expr {$start + $length}] $middle 0
                     } else {
-                        $encoder addPoint [expr {$x1 + $offset}] $y1 0
-                        $encoder addPoint [expr {$x1 + $offset}] $y2 0
+                        $encoder addPoint $middle $start 0
+                        $encoder addPoint $middle [expr {$start + $length}] 0
                     }
                 }
                 incr piece_count
-                dict incr area $metal [expr {($x2 - $x1) * ($y2 - $y1)}]
+                dict incr area $metal [expr {round($piece_area)}]
             }
         }
         $encoder end
@@ -233,6 +334,7 @@ if {$view eq "metal"} {
     set by_layer {}
     dict for {metal value} $area { lappend by_layer "$metal [format %.3f [expr {double($value) / $dbu / $dbu}]]" }
     puts "via metal: $via_count vias, $piece_count pieces off the wires, um2 by layer: [join $by_layer {, }]"
+    puts "patch metal: $patch_count patches"
     puts "via metal: [expr {([clock milliseconds] - $started) / 1000.0}] s"
 }
 

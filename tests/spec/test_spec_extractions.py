@@ -92,7 +92,8 @@ def test_slowing_cut_is_taken_where_the_endpoint_has_hold_room(role, net):
     delays = budget.cost_both(net, metal_cap_ff=10.0, series_ohm=CUT)
     slower, faster = budget.headroom(net)[VIEW]
     assert slower == pytest.approx(0.310)
-    assert faster == pytest.approx(0.040)
+    # 40 ps of room less the 0.5 ps hold margin
+    assert faster == pytest.approx(0.0395)
     assert budget.fits(net, delays)
     assert budget.try_charge(net, delays)
 
@@ -119,7 +120,7 @@ def test_via_choice_cost_charges_a_slowing_stub_to_hold(role, net):
     roomy = TimingCost(budget, {"Metal2": 200, "Metal3": 200}, 1000, timing.CUT_OHM)
     assert roomy.fits(stub)
     roomy.charge(stub)
-    assert budget.headroom(net)[VIEW] == pytest.approx((0.310 - both.metal, 0.040 + both.plain))
+    assert budget.headroom(net)[VIEW] == pytest.approx((0.310 - both.metal, 0.0395 + both.plain))
 
 
 # A cut on a capture clock net
@@ -159,7 +160,7 @@ def test_capture_cut_with_room_pays_the_plain_harm_to_setup_and_the_metal_harm_t
     budget = timing.Budget([two_endpoints(0.500, 0.200, 0.200, 0.010)], CAPTURE_MODEL)
     delays = budget.cost_both("leaf_b", metal_cap_ff=30.0, series_ohm=CUT)
     slower, faster = budget.headroom("leaf_b")[VIEW]
-    assert slower == pytest.approx(0.190)
+    assert slower == pytest.approx(0.1895)
     assert faster == pytest.approx(0.310)
     assert budget.try_charge("leaf_b", delays)
     slower_after, faster_after = budget.headroom("leaf_b")[VIEW]

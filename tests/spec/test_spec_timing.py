@@ -7,7 +7,7 @@ import pytest
 from views import LinearModel, endpoint, view, write_views
 
 PERIOD = 7.0
-BAR = 0.01 * PERIOD  # the guard's half of the timing bar
+BAR = (0.02 - 0.1 * 0.02) * PERIOD  # the guard's target: the 2% bar less its margin of a tenth
 CORNERS = ["slow", "fast"]
 MODES = ["func", "pixout"]
 
@@ -42,7 +42,7 @@ def check_setup_bar(before, after):
 
 def test_setup_bar_check_fails_on_a_miss():
     with pytest.raises(AssertionError):
-        check_setup_bar([0.0] * 300, [-0.0003] * 300)
+        check_setup_bar([0.0] * 300, [-0.0005] * 300)
     with pytest.raises(AssertionError):
         check_setup_bar([0.1], [0.1 - BAR - 0.001])
 

@@ -193,7 +193,7 @@ def test_a_clock_cut_moves_the_ports_launch_by_its_share_of_the_sinks():
     budget = timing.Budget([mean_arrival_view(0.1)])
     assert budget.try_charge("leaf_a", {"fast": -2 * PS})
     left = budget.views["func-fast"].left[budget.views["func-fast"].owners.index(("hold", "ports of clk"))]
-    assert left == pytest.approx(0.05 - 1 * PS)
+    assert left == pytest.approx(0.05 - 1 * PS - timing.HOLD_MARGIN_NS)
 
 
 def test_the_clock_root_moves_the_mean_and_every_capture_alike():

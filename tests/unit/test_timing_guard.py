@@ -107,9 +107,10 @@ def near_zero_case(count=300, seed=3):
     slacks = [generator.uniform(0.0, 0.1 * PS) for _ in range(count)]
 
     def view(present):
+        # The period puts the guard's setup target at 70 ps
         return make_view([(f"r{number}/D", slack - (0.5 * PS if number in present else 0.0), 0.2,
                            {"setup": path([f"n{number}"], ["clk"], ["clk"])})
-                          for number, slack in enumerate(slacks)])
+                          for number, slack in enumerate(slacks)], period=0.07 / 0.018)
 
     edits = [timing.Edit("fill", 0, number, {f"n{number}": 0.5}) for number in range(count)]
     return view, edits
@@ -126,14 +127,15 @@ def test_many_near_zero_endpoints_are_recovered_by_shares_not_the_worst_path():
     assert details[0]["estimate_met"]
     assert len(undo) > 150
     after = view(set(range(300)) - {edit.part for edit in undo})
-    assert after.setup_tns_ns >= baseline["func-slow"].setup_tns_ns - 0.01 * after.period_ns
+    bar, margin = timing.view_margins(after)["setup"]
+    assert after.setup_tns_ns >= baseline["func-slow"].setup_tns_ns - bar + margin
 
 
 def test_setup_miss_takes_fill_before_stubs_before_cuts():
     """Second cuts on the capture branch speed the capture clock up and cost setup."""
     paths = {"setup": path(["c"], ["clk"], ["k1", "k2", "clk"])}
     base = make_view([("r/D", 0.0, 0.2, paths)], period=1.0)
-    now = make_view([("r/D", -0.015, 0.2, paths)], period=1.0)
+    now = make_view([("r/D", -0.023, 0.2, paths)], period=1.0)
     edits = [timing.Edit("cut", 0, None, {}, {"k1": -60.0}),
              timing.Edit("stub", 1, None, {"k2": 1.0}, {"k2": -50.0}),
              timing.Edit("fill", 2, 0, {"c": 4.0})]
@@ -160,9 +162,9 @@ def test_apply_undo_drops_records_and_single_fill_rectangles():
 def test_views_within_the_bars_are_no_miss():
     paths = {"setup": path(["a"])}
     base = make_view([("r/D", -0.1, 0.01, paths)], period=2.0)
-    now = make_view([("r/D", -0.119, 0.01, paths)], period=2.0)
+    now = make_view([("r/D", -0.135, 0.01, paths)], period=2.0)
     assert timing.view_misses(timing.TimingViews({"v": base}), timing.TimingViews({"v": now})) == []
-    worse = make_view([("r/D", -0.121, 0.01, paths)], period=2.0)
+    worse = make_view([("r/D", -0.137, 0.01, paths)], period=2.0)
     assert len(timing.view_misses(timing.TimingViews({"v": base}), timing.TimingViews({"v": worse}))) == 1
     hold = make_view([("r/D", -0.1, 0.0098, paths)], period=2.0)
     assert [m.check for m in timing.view_misses(timing.TimingViews({"v": base}), timing.TimingViews({"v": hold}))] \
@@ -227,7 +229,8 @@ def test_guard_undoes_fill_until_the_view_passes(tmp_path, monkeypatch):
     assert result.report["still_over"] == []
     assert 50 < len(result.records[0]["rects"]) < 150
     assert ("round1-metal", "metal") in timed
-    assert result.report["tns_change_by_kind"]["func-slow"]["measured_ns"] > -0.07
+    bar, margin = timing.view_margins(view(set()))["setup"]
+    assert result.report["tns_change_by_kind"]["func-slow"]["measured_ns"] >= -(bar - margin)
 
 
 def test_guard_needs_a_database_writer(tmp_path):
@@ -261,7 +264,7 @@ def test_setup_miss_above_a_positive_floor_undoes_fill_only():
     def case(r0_setup):
         paths = {"setup": path(["a"], ["clk"], ["clk"])}
         base = make_view([("r/D", r0_setup, 0.2, paths)], period=1.0)
-        now = make_view([("r/D", r0_setup - 0.02, 0.2, paths)], period=1.0)
+        now = make_view([("r/D", r0_setup - 0.028, 0.2, paths)], period=1.0)
         baseline, current = timing.TimingViews({"func-slow": base}), timing.TimingViews({"func-slow": now})
         edits = [timing.Edit("fill", 0, 0, {"a": 5.0}), timing.Edit("stub", 1, None, {"a": 15.0}, {"a": -10.0})]
         misses = timing.view_misses(baseline, current)
