@@ -4,11 +4,11 @@ kit = "ihp-sg13g2"
 cells = 4300
 
 [timing]
-max_delay_ns = 9.5
+max_delay_ns = 8.67
 
 [[timing.clock]]
 name = "clk_core"
-period_ns = 9.5
+period_ns = 8.67
 [[timing.clock]]
 name = "clk_reg"
 period_ns = 10.0

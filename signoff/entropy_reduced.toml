@@ -5,7 +5,7 @@ design = "designs/entropy_reduced.json"
 [vars]
 stage = "r0"
 build = "build/entropy-reduced"
-core_period = "9.5"
+core_period = "8.67"
 
 [files]
 synth = "$build/$stage/1_synth.v"

@@ -6,7 +6,7 @@ FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 export VERILOG_FILES = $(sort $(wildcard $(FLOW_DIR)/../rtl/entropy/*.sv))
 export SDC_FILE = $(FLOW_DIR)/../constraints/entropy_div.sdc
 
-export CORE_PERIOD_NS = 9.5
+export CORE_PERIOD_NS = 8.67
 export ABC_CLOCK_PERIOD_IN_PS = $(shell awk "BEGIN { print $(CORE_PERIOD_NS) * 1000 }")
 
 export CORE_UTILIZATION = 65
