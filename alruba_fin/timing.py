@@ -1366,20 +1366,21 @@ def final_misses(baseline, current, share=BAR_SHARE):
     """Views that the judge would fail (``over``) or could fail (``inside`` the margin).
 
     The judge fails setup past its bar and hold on any loss against R0. The
-    guard's copy may differ from the judge's by the margin, so a view passes
-    only where it clears the judge's bar by the margin, and is over only where
-    it misses it by more.
+    guard's copy may differ from the judge's by the margin, so a setup view
+    passes only where it clears the bar by the margin. A hold view passes
+    where it lost nothing. Either is over where it misses the bar by more than
+    the margin.
     """
     found = []
     for name, check, worst, before, tns, tns_before, (bar, margin) in _view_checks(baseline, current, share):
-        allowed = bar if check == "setup" else 0.0
-        clear = worst >= before - allowed + margin and tns >= min(tns_before - allowed + margin, 0.0)
+        # A hold view that lost nothing passes: where the worst hold endpoint did not move in the guard's
+        # copy, the judge's copy holds the same metal around it.
+        clearance = margin if check == "setup" else 0.0
+        clear = worst >= before - bar + clearance and tns >= min(tns_before - bar + clearance, 0.0)
         if clear:
             continue
-        if check == "hold":
-            allowed = bar
-        over = worst < before - allowed - margin or tns < tns_before - allowed - margin
-        found.append(Miss(name, check, worst, before - allowed, tns, min(tns_before - allowed, 0.0), margin,
+        over = worst < before - bar - margin or tns < tns_before - bar - margin
+        found.append(Miss(name, check, worst, before - bar, tns, min(tns_before - bar, 0.0), margin,
                           "over" if over else "inside"))
     return found
 

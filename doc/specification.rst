@@ -523,11 +523,16 @@ judge). The setup changes must agree within a tenth of the setup bar (0.2%
 of the period) and the hold changes within 0.5 ps. The guard keeps these
 figures as its margins. Its setup target in each view is the bar less the
 margin (WNS and TNS within 1.8% of the period of R0), and its hold target is
-R0 itself. A view that clears the judge's bar by its margin passes. A view
-that misses the bar by more than the margin is ``over`` (status 3). Any
-other view is ``inside`` the margin (status 5). Hold has no width, so a
-view whose worst hold slack gains less than 0.5 ps is inside its margin
-even where it lost nothing. An endpoint within the hold margin of its
+R0 itself. A setup view that clears the judge's bar by its margin passes,
+and so does a hold view that lost nothing against R0. A view that misses
+its bar by more than the margin is ``over`` (status 3). Any other view,
+a setup view within the margin either side of its bar or a hold view that
+lost less than 0.5 ps, is ``inside`` the margin (status 5). A hold view
+that gained less than the margin could in principle read a loss in the
+judge's copy. The copies differ only in how they draw the via and patch
+metal, and on the test blocks their hold changes agreed within 0.25 ps at
+every endpoint near the worst, so such a view is taken as passed. An
+endpoint within the hold margin of its
 view's worst hold slack in R0, or failing hold in R0, gets no hold budget in
 the via step. The via step plans its cuts within a budget of 1% of the
 period and leaves the rest of the bar for fill.

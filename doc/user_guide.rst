@@ -87,9 +87,9 @@ and the hold TNS may not drop. At the end the guard sorts each view three
 ways. It passes where it clears the sign-off bar by the margin. It is over
 where it misses the bar by more than the margin, and the run exits with 3.
 Otherwise it is inside the margin, where the judge could go either way, and
-the run exits with 5. Since hold has no width, a view whose worst hold slack
-gains less than 0.5 ps is inside its margin even where it lost nothing.
-Antenna repairs are never undone.
+the run exits with 5. A hold view passes where it lost nothing, and is
+inside its margin where it lost less than 0.5 ps. Antenna repairs are never
+undone.
 
 What it needs
 =============

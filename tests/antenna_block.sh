@@ -49,8 +49,12 @@ r0_judge=$!
 # tool run
 rm -rf "$build/fin"
 start=$SECONDS
-$python -m alruba_fin run "$settings"
-echo "antenna_block: alruba-fin run took $((SECONDS - start)) s" | tee "$build/fin.time"
+# Exit 5, a view inside the guard's margin of its timing bar, still writes every output, and this
+# lane judges antennas only.
+status=0
+$python -m alruba_fin run "$settings" || status=$?
+echo "antenna_block: alruba-fin run took $((SECONDS - start)) s, exit $status" | tee "$build/fin.time"
+[ "$status" = 0 ] || [ "$status" = 5 ] || { echo "antenna_block: alruba-fin failed with exit $status"; exit "$status"; }
 
 # replay on a fresh copy must give the same layout
 rm -rf "$build/replay"
@@ -155,3 +159,11 @@ for failure in failures:
 print("antenna_block: " + ("failed" if failures else "passed"))
 sys.exit(1 if failures else 0)
 PY
+
+# Diode case, then the planted faults whose check it is
+start=$SECONDS
+DIODE_CASE="$build-diode" bash tests/antenna_diode_case.sh
+echo "antenna_block: diode case took $((SECONDS - start)) s"
+start=$SECONDS
+ANTENNA_BUILD="$build" $python tests/faults/run.py --lane antenna
+echo "antenna_block: planted faults of the lane took $((SECONDS - start)) s"

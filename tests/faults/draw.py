@@ -30,6 +30,15 @@ NAMED = {
                    "check": "tests/faults/test_via_array.py"},
 }
 
+# Lines of the diode path, whose faults show only on a routed block: the
+# placer, the join of the diode and the guide along the net's own path. Their
+# check is the antenna lane's diode case, which the runner hands to that lane.
+DIODE_PATH = {
+    "alruba_fin/antenna.py": ("FillerSites.nearest", "FillerSites.take", "place_diodes"),
+    "alruba_fin/odb/route_session.py": ("place_diodes", "guide_own_path"),
+}
+DIODE_CHECK = "lane antenna: bash tests/antenna_diode_case.sh"
+
 # Every line of alruba_fin is traced in the unit tests, in this process and in
 # every Python and openroad -python process that they start.
 TRACER = '''
@@ -100,6 +109,42 @@ def python_population(taken):
         for number, sites in sorted(operators.python_sites(source).items()):
             text = lines[number - 1].strip()
             if text not in unique or (name, text) in taken:
+                continue
+            building = [site for site in sites if builds(lines, number, site)]
+            if building:
+                population.append((name, number, text, building))
+    return population
+
+
+def function_lines(source, names):
+    """Line numbers of the bodies of the named functions and methods (Class.method)."""
+    found = {}
+
+    def visit(node, prefix):
+        for child in ast.iter_child_nodes(node):
+            if isinstance(child, ast.ClassDef):
+                visit(child, f"{prefix}{child.name}.")
+            elif isinstance(child, (ast.FunctionDef, ast.AsyncFunctionDef)) and prefix + child.name in names:
+                found[prefix + child.name] = range(child.body[0].lineno, child.end_lineno + 1)
+
+    visit(ast.parse(source), "")
+    return found
+
+
+def diode_population(taken):
+    population = []
+    for name, functions in sorted(DIODE_PATH.items()):
+        source = (ROOT / name).read_text()
+        bodies = function_lines(source, functions)
+        missing = sorted(set(functions) - set(bodies))
+        if missing:
+            sys.exit(f"{name} has no {', '.join(missing)}: update DIODE_PATH")
+        numbers = {number for body in bodies.values() for number in body}
+        lines = source.splitlines()
+        unique = unique_lines(lines)
+        for number, sites in sorted(operators.python_sites(source).items()):
+            text = lines[number - 1].strip()
+            if number not in numbers or text not in unique or (name, text) in taken:
                 continue
             building = [site for site in sites if builds(lines, number, site)]
             if building:
@@ -225,6 +270,8 @@ def main():
     parser.add_argument("--python", type=int, default=0, help="rows to draw from alruba_fin")
     parser.add_argument("--settings", type=int, default=0,
                         help="rows to draw from constraints and flow settings")
+    parser.add_argument("--diode", type=int, default=0,
+                        help="rows to draw from the diode path, checked by the antenna lane")
     parser.add_argument("--named", action="append", default=[], choices=sorted(NAMED))
     parser.add_argument("--table", type=pathlib.Path, default=TABLE)
     parser.add_argument("--jobs", type=int, default=int(os.environ.get("NUM_CORES", os.cpu_count())))
@@ -239,11 +286,14 @@ def main():
     generator = random.Random(f"{SEED}/{draw}")
     python = pick(generator, python_population(taken), arguments.python) if arguments.python else []
     settings = pick(generator, settings_population(taken), arguments.settings) if arguments.settings else []
+    diode = pick(generator, diode_population(taken), arguments.diode) if arguments.diode else []
 
     traces = trace_tests(arguments.jobs) if python else []
     new = []
-    for name, number, text, operator, mutated in python + settings:
-        if name.endswith(".py"):
+    for name, number, text, operator, mutated in python + settings + diode:
+        if (name, number, text, operator, mutated) in diode:
+            check, reason = DIODE_CHECK, "diode path"
+        elif name.endswith(".py"):
             check, reason = choose_check(name, number, traces)
         else:
             check, reason = SETTINGS_CHECK, "settings"

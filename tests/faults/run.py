@@ -5,6 +5,7 @@ import concurrent.futures
 import csv
 import os
 import pathlib
+import re
 import shlex
 import shutil
 import subprocess
@@ -18,6 +19,14 @@ COLUMNS = ["id", "draw", "file", "line", "operator", "mutated", "check", "status
 # pytest exits with 1 when a test failed; 2 to 5 mean it was interrupted, broke
 # down, was misused or collected nothing, and none of these is a catch.
 TEST_FAILED = 1
+
+# A check written "lane NAME: COMMAND" needs a block that only that CI lane
+# builds. The tests lane plants the row to see that its line is still there,
+# then hands it over; the lane's script runs it with --lane NAME, where the
+# command gets the same exit codes as pytest (1 when the fault shows).
+LANE_CHECK = re.compile(r"^lane (\w+): (.+)$")
+LANES = {"antenna": "tests/antenna_block.sh"}
+LANE_TIMEOUT = 900.0
 
 
 class RowError(Exception):
@@ -92,9 +101,30 @@ def imports_from(copy):
         raise RowError(f"alruba_fin is imported from {found} instead of the copy {copy}")
 
 
+def lane_of(row):
+    match = LANE_CHECK.match(row["check"])
+    return match[1] if match else None
+
+
+def lane_runner(lane):
+    """Why no CI lane runs a lane's rows, or an empty string when one does."""
+    script = LANES.get(lane)
+    if script is None:
+        return f"no CI lane is named {lane}"
+    call = f"tests/faults/run.py --lane {lane}"
+    if not (ROOT / script).is_file() or call not in (ROOT / script).read_text():
+        return f"{script} does not run {call}"
+    return ""
+
+
 def run_check(copy, check, timeout):
-    command = [sys.executable, "-m", "pytest", "-x", "-q", "-p", "no:cacheprovider",
-               f"--basetemp={copy / '.pytest'}", *shlex.split(check)]
+    lane = LANE_CHECK.match(check)
+    if lane:
+        command = ["bash", "-c", lane[2]]
+        timeout = max(timeout, LANE_TIMEOUT)
+    else:
+        command = [sys.executable, "-m", "pytest", "-x", "-q", "-p", "no:cacheprovider",
+                   f"--basetemp={copy / '.pytest'}", *shlex.split(check)]
     start = time.monotonic()
     try:
         done = subprocess.run(command, cwd=copy, env=environment(copy), capture_output=True, text=True,
@@ -123,6 +153,7 @@ def main():
     parser.add_argument("--timeout", type=float, default=150.0, help="seconds for one check")
     parser.add_argument("--keep", action="store_true", help="keep the copies and check logs")
     parser.add_argument("--record", action="store_true", help="write each row's result into its status")
+    parser.add_argument("--lane", help="run the rows that this CI lane runs, and only those")
     arguments = parser.parse_args()
 
     start = time.monotonic()
@@ -130,6 +161,13 @@ def main():
     chosen = [row for row in rows if not arguments.only or row["id"] in arguments.only]
     if arguments.only and len(chosen) != len(set(arguments.only)):
         raise SystemExit(f"unknown row ids in {arguments.only}")
+    if arguments.lane:
+        if arguments.lane not in LANES:
+            raise SystemExit(f"no CI lane is named {arguments.lane}")
+        chosen = [row for row in chosen if lane_of(row) == arguments.lane]
+        if not chosen:
+            raise SystemExit(f"no rows for lane {arguments.lane}")
+    handing = {row["id"] for row in chosen if lane_of(row) and not arguments.lane}
     files = repository_files()
     base = pathlib.Path(tempfile.mkdtemp(prefix="alruba-fin-faults-"))
     if ROOT.resolve() in base.resolve().parents:
@@ -151,6 +189,11 @@ def main():
             number = plant(copy, row)
             if row["status"].startswith("equivalent"):
                 return row, "equivalent", number, 0.0, row["status"]
+            if row["id"] in handing:
+                cause = lane_runner(lane_of(row))
+                if cause:
+                    return row, "error", number, 0.0, f"not handed over: {cause}"
+                return row, "handed", number, 0.0, f"to lane {lane_of(row)}, run by {LANES[lane_of(row)]}"
             imports_from(copy)
             status, seconds, output = run_check(copy, row["check"], arguments.timeout)
         except RowError as error:
@@ -164,13 +207,14 @@ def main():
         return row, "missed", number, seconds, f"not caught: the check broke down (exit {status}): " \
             + last_lines(output)
 
-    checks = sorted({row["check"] for row in chosen if not row["status"].startswith("equivalent")})
+    checks = sorted({row["check"] for row in chosen
+                     if not row["status"].startswith("equivalent") and row["id"] not in handing})
     with concurrent.futures.ThreadPoolExecutor(max(1, arguments.jobs)) as pool:
         clean = pool.map(baseline, enumerate(checks))
         results = list(pool.map(planted, chosen))
         clean = dict(clean)
 
-    caught = missed = errors = equivalent = 0
+    caught = missed = errors = equivalent = handed = 0
     verdicts = {}
     for row, verdict, number, seconds, detail in results:
         status, _, output = clean.get(row["check"], (0, 0, ""))
@@ -184,6 +228,7 @@ def main():
         missed += verdict == "missed"
         errors += verdict == "error"
         equivalent += verdict == "equivalent"
+        handed += verdict == "handed"
         if verdict in ("caught", "missed"):
             verdicts[row["id"]] = "caught" if verdict == "caught" else detail
     for check, (status, seconds, output) in sorted(clean.items()):
@@ -205,9 +250,10 @@ def main():
         print(f"copies kept in {base}")
     else:
         shutil.rmtree(base, ignore_errors=True)
-    print(f"faults: {len(chosen)} rows, {caught} caught, {missed} not caught, {errors} errors, "
-          f"{equivalent} equivalent, {time.monotonic() - start:.0f} s")
-    sys.exit(0 if caught + equivalent == len(chosen) else 1)
+    lane = f" in lane {arguments.lane}" if arguments.lane else ""
+    print(f"faults{lane}: {len(chosen)} rows, {caught} caught, {missed} not caught, {errors} errors, "
+          f"{equivalent} equivalent, {handed} handed to a lane, {time.monotonic() - start:.0f} s")
+    sys.exit(0 if caught + equivalent + handed == len(chosen) else 1)
 
 
 if __name__ == "__main__":
