@@ -715,7 +715,8 @@ below use.
      - Records by kind, the fingerprint of the finished block, and the cuts
        of each cut layer in the written database
    * - ``status``
-     - ``finished``, ``timing over`` (exit status 3) or ``failed``
+     - ``finished``, ``timing over`` (exit status 3), ``density over`` (4),
+       ``inside margin`` (5) or ``failed``
 
 First check that ``status`` is ``finished``, that no step is ``skipped``,
 and that ``timing`` shows ``still over`` as ``none``. Then look at what each
