@@ -117,20 +117,33 @@ Output
 ------
 
 Each byte leaves the FIFO on ``out_valid`` and ``out_data`` and is held until
-``out_ready``. ``out_clk`` carries the output domain's clock, which the port
-is timed to in both modes, so a receiver samples ``out_data`` on the rising
-edge of ``out_clk``.
+``out_ready``. ``out_clk`` carries the output domain's clock, and a receiver
+samples ``out_valid`` and ``out_data`` on its rising edge. In both modes the
+byte port is timed against ``out_clk`` as it leaves the block, for a receiver
+with an assumed setup time of 30% of the output clock's period and an assumed
+hold time of 0.1 ns. The data therefore change no earlier than 0.1 ns after
+the ``out_clk`` edge that launched them, and settle at the pins at least 30%
+of a period before the next rising edge. ``out_ready`` is timed against the
+output domain's clock inside the block, like the other ports.
 
 Settings
 --------
 
 Settings are written to staged registers on ``clk_reg``. Writing 1 to bit 0
 of CONTROL commits them: a four-phase handshake copies all staged settings at
-once into the active copy on ``clk_core``. STATUS bit 0 is high from the
-commit until the handshake has returned, and a commit written while it is
-high is ignored. The staged settings must not be written while STATUS bit 0
-is high, and a commit must be made while no lane has an open stream, because
-a stream in flight would see the new settings from its next bin on.
+once into the active copy on ``clk_core``. The core side takes the staged
+settings at the first core edge at which it sees the request, and puts them
+in use and acknowledges three core edges later, only if the request is still
+there then. STATUS bit 0 is high from the commit until the handshake has
+returned, and a commit written while it is high is ignored. The staged
+settings must not be written while STATUS bit 0 is high.
+
+A commit may be made while streams are open. Each lane codes a stream with
+the settings that were active when the stream's first symbol entered its
+coder, so new settings apply from each lane's next stream. A stream whose
+first symbol the lane takes after STATUS bit 0 has fallen again uses the new
+settings, and a stream whose first symbol entered the coder before the commit
+was written keeps the old ones to its end.
 
 The counters count on ``clk_core``. The register bank asks for a copy of them
 over the same kind of handshake, again and again, so a read returns the
@@ -239,7 +252,8 @@ aligned, and unused bits read 0.
    * - 0x02
      - STATUS
      - R
-     - Bit 0: commit busy
+     - Bit 0: commit busy; 1 from a register reset until the core side's
+       acknowledge is seen low
    * - 0x03
      - RATE
      - RW
@@ -366,15 +380,23 @@ has seen the write side alive.
    * - core
      - Abandons every open stream, clears the FIFO, returns the active
        settings to their reset values and the counters to 0. In mode div it
-       also stops the output clock.
+       also stops the output clock. A commit whose request is still up at
+       the release completes after it with the staged settings, because the
+       register side holds them until the acknowledge returns.
    * - output
      - Drops the byte on the output port, clears the FIFO and abandons every
        open stream. The settings and counters are kept.
    * - register
      - Returns the staged settings and the register copy of the counters to
-       their reset values. The lanes go on with the active settings, and the
-       copy is refreshed by the next handshake. A handshake in progress
-       completes, because its data is held by the other side.
+       their reset values and withdraws a commit request. The lanes go on
+       with the active settings, and the copy is refreshed by the next
+       counter handshake. A commit that the reset cuts short has either been
+       put in use by the core side with the settings staged before the
+       reset, or is dropped and leaves the active settings as they were,
+       never a mix of the two. STATUS bit 0 reads 1 from the reset until the
+       register side sees the core side's acknowledge low, which is two
+       ``clk_reg`` edges after the release when the core side holds no
+       acknowledge. A commit written after that is taken as usual.
 
 After a reset of either FIFO side, the output therefore resumes with the
 first frame of new streams, and no byte of an abandoned stream comes out
@@ -492,17 +514,18 @@ Verification
 ``tb/entropy_tb.sv`` drives the design through its ports and checks the byte
 stream against a reference model in the testbench. The model codes every
 symbol by the rules above at the clock edge on which its lane takes it, with
-the active settings of that moment, and keeps for each lane the bytes that its
-coder has sent and the output has not yet shown. The testbench parses the
-output into frames. A header must name an existing lane and a length of 1 to
-``FRAME_BYTES``, and bit 7 must be set on exactly those frames whose last
-payload byte is the last byte of a stream. Each payload byte must equal the
-next expected byte of its lane. A decoder, written apart from the model from
-the same rules, decodes every stream that the model ends and must return the
-symbols that were taken, using every byte of the stream. The counters are
-read over the register bus once the lanes have been idle for 80 ``clk_reg``
-cycles. The same testbench serves both configurations: the define
-``ENTROPY_REDUCED`` selects the reduced top and its parameters.
+the settings in force when the first symbol of its stream was taken, and keeps
+for each lane the bytes that its coder has sent and the output has not yet
+shown. The testbench parses the output into frames. A header must name an
+existing lane and a length of 1 to ``FRAME_BYTES``, and bit 7 must be set on
+exactly those frames whose last payload byte is the last byte of a stream.
+Each payload byte must equal the next expected byte of its lane. A decoder,
+written apart from the model from the same rules, decodes every stream that
+the model ends and must return the symbols that were taken, using every byte
+of the stream. The counters are read over the register bus once the lanes have
+been idle for 80 ``clk_reg`` cycles. The same testbench serves both
+configurations: the define ``ENTROPY_REDUCED`` selects the reduced top and its
+parameters.
 
 ``clk_core`` runs at the period given by ``+period_ns``, and ``clk_reg`` and
 ``clk_out`` drift by up to 3% around 10 and 9 ns (``+reg_ns`` and ``+out_ns``
@@ -561,11 +584,68 @@ core cycles fails a run that hangs.
      - An output reset with the same traffic and ``out_ready`` high
        throughout. The settings are kept and SYMBOLS stays exact. A second
        output reset follows with the lanes idle.
+   * - commit_open
+     - Streams of 30 to 80 symbols on every lane. Once every lane's stream
+       has taken two symbols and has at least eight to go, new random
+       settings are committed, four times, and every stream open at the
+       commit must end with the old settings. Then come commits whose
+       handshake meets the first symbol of a stream. In round *r*, lane *l*
+       is asked for a stream *r* x ``LANES`` + *l* core cycles after the
+       CONTROL write, for 12 offsets in all. Each such stream may show
+       either setting whole, and at least one must tell the two apart.
+   * - reset_commit
+     - A register reset at three points of a commit: in the ``clk_reg``
+       cycle in which the CONTROL write is taken, three cycles later, and
+       once six core periods have passed while STATUS still reads 1. Each
+       point runs twice, once with a STATUS read and once with a commit
+       offered from the first cycle after the release, and a register reset
+       without a commit follows. The offered commit must be ignored. STATUS
+       must read 1 on a read taken up to the fourth ``clk_reg`` edge after
+       ``rst_reg_n`` rises (two edges for the release and two for the
+       acknowledge's synchronizer) and 0 from the fifth. The bound holds
+       because the reset is held for more than four core periods, and the
+       core side drops its acknowledge within three core edges of the
+       request falling. RATE and INIT_PROB read their reset values, the next
+       streams show the settings that the rule below allows, and a commit
+       written after STATUS falls applies to the streams after it. Last
+       comes a core reset while a commit's request is up. STATUS reads 1
+       during it, and the streams after the release show the staged
+       settings.
    * - div
      - The workload with ``+mode=div``
 
-The three reset tests also run with ``+mode=div``. After each reset they run
-more streams, commit new settings and check the counters again.
+The three reset tests and the two commit tests also run with ``+mode=div``.
+After each reset the reset tests run more streams, commit new settings and
+check the counters again. The signoff bench holds at most twelve runs, so the
+``div`` test and the workload with ``+stall=0`` are left out of it, and
+commit_open runs with ``+stall=0`` in mode func instead.
+
+The model follows a commit from the ``clk_reg`` edge at which the port takes
+the CONTROL write until a STATUS read returns 0. A commit written in between,
+or after a register reset before STATUS has read 0, must be ignored. The
+testbench cannot see when a symbol enters a coder. A stream whose first
+symbol is taken while a commit is in flight is therefore coded twice, with
+the old settings and with the committed ones, and so is a stream whose first
+symbol is the last one its lane took before the write. The output of such a
+stream must follow one of the two codings from its first byte to its last,
+and the testbench prints which one it saw. A stream whose first symbol is
+taken after the STATUS read that returned 0 must show the new settings, and a
+lane never goes back to the old settings after a stream that showed the new
+ones in the same commit. The testbench assumes that a lane holds at most one
+symbol that has not yet entered its coder, which the specification does not
+state.
+
+A register reset in the middle of a commit is judged by the time from the
+CONTROL write to the reset. The core side puts a commit in use three core
+edges after it first sees the request through its two-flop synchronizer, and
+only if the request is still there. A commit withdrawn less than three core
+periods after the write is therefore never used, and the model keeps the old
+settings. One withdrawn more than four core periods after the write is always
+used, and the model takes the new settings. In between, the next streams may
+show either, but all of them must show the same. A core reset less than five
+core periods after the write comes before the core side can have acknowledged,
+so the request is still up at the release and the model expects the commit to
+complete with the staged settings.
 
 A core or output reset clears the model when its pin falls. Every open
 stream is closed, every lane's expected bytes are dropped, and the frame
@@ -573,8 +653,8 @@ parser waits for a header. The next symbol that a lane takes starts a new
 stream, so the output after the release must begin with a header and the
 first byte of a new stream, and a byte of an older stream fails the run. A
 core reset also sets the model's active settings to RATE 4 and INIT_PROB 255
-and its counts to 0. A register reset sets only the model's staged settings
-to their reset values.
+and its counts to 0. A register reset sets the model's staged settings to
+their reset values and ends a commit in flight by the rule above.
 
 SYMBOLS must always read exactly. STREAMS and BYTES must read exactly unless
 an output reset has come since the last core reset. STREAMS must then lie
@@ -612,6 +692,7 @@ were counted and then cleared.
 The testbench does not check the order of frames of different lanes or the
 length of a frame below ``FRAME_BYTES``, which the specification leaves
 free. During traffic it bounds SYMBOLS only from above and checks no
-other counter. It does not reset the register domain during a commit,
-nor commit while a stream is open. Apart from the two built streams of the
+other counter. For a stream whose first symbol is taken during a commit it
+accepts either setting, although the specification fixes the choice by the
+time the symbol enters the coder. Apart from the two built streams of the
 workload, random streams seldom hold more than a few bytes in a row.

@@ -9,8 +9,9 @@ module entropy_tb;
 `endif
   localparam int NODES = 1 << SYMBOL_BITS;
   localparam int SCRATCH = LANES;
-  localparam int SLOTS = LANES + 1;
-  localparam int RING = 4096;
+  localparam int SLOTS = 2 * LANES + 1;
+  localparam int QUEUED = 32;
+  localparam int QUESTIONS = 1024;
   localparam int STREAM_MAX = 2048;
   localparam int PLAN_MAX = 1024;
   localparam longint CARRY_POINT = 1 << 24;
@@ -142,7 +143,35 @@ module entropy_tb;
   int staged_rate = RESET_RATE, staged_init = RESET_INIT_PROB;
   int active_rate = RESET_RATE, active_init = RESET_INIT_PROB;
 
-  // Reference model: one coder and its context models per slot, the lanes and one scratch slot
+  // The commit in flight, from the CONTROL write that the design takes until a STATUS read returns 0
+  bit      commit_pending = 0, status_refusing = 1, commit_core_reset = 0, commit_late = 0;
+  int      commit_rate, commit_init, commit_window = 0;
+  realtime commit_written_at;
+  int      commits_taken = 0, commits_ignored = 0, open_at_commit = 0;
+
+  // A commit that a register reset cut short in the middle of its handshake may or may not be in use.
+  // The next streams tell, and every one of them must show the same settings.
+  bit settings_unsure = 0;
+  int unsure_rate, unsure_init, unsure_question;
+
+  // Questions that the output answers: -1 open, 0 old settings, 1 new settings
+  int answer [QUESTIONS];
+  int questions = 0;
+  int shown_old = 0, shown_new = 0, shown_either = 0;
+
+  function automatic int new_question();
+    if (questions == QUESTIONS) fail("bench: too many streams with two codings");
+    answer[questions] = -1;
+    return questions++;
+  endfunction
+
+  function automatic bit same_settings(int rate_a, int init_a, int rate_b, int init_b);
+    return (rate_a == 0 ? 1 : rate_a) == (rate_b == 0 ? 1 : rate_b) &&
+           (init_a == 0 ? 1 : init_a) == (init_b == 0 ? 1 : init_b);
+  endfunction
+
+  // Reference model: one coder and its context models per slot. Slot l codes lane l's stream with its
+  // first choice of settings, slot LANES is scratch, and slot LANES + 1 + l codes the second choice.
   longint coder_low [SLOTS];
   longint coder_range [SLOTS];
   int     coder_cache [SLOTS], coder_pending [SLOTS], coder_rate [SLOTS];
@@ -156,10 +185,68 @@ module entropy_tb;
   int     carries [SLOTS], held_bytes [SLOTS], carries_over_held [SLOTS];
   int     total_carries = 0, total_held = 0, total_carries_over_held = 0, streams_decoded = 0, longest_held = 0;
 
-  // Bytes each lane's coder has sent and the output has not yet shown
-  int ring_byte [LANES][RING];
-  bit ring_end [LANES][RING];
-  int ring_head [LANES], ring_tail [LANES];
+  function automatic int second_slot(int lane);
+    return SCRATCH + 1 + lane;
+  endfunction
+
+  // Bytes that each lane's coder has sent and the output has not yet shown, stream by stream. A stream
+  // that a commit leaves open has a second coding with the commit's settings, and the output must follow
+  // one of the two from its first byte to its last.
+  int      expect_byte [LANES][QUEUED][2][STREAM_MAX];
+  int      expect_length [LANES][QUEUED][2];
+  bit      expect_alive [LANES][QUEUED][2];
+  int      expect_rate [LANES][QUEUED][2], expect_init [LANES][QUEUED][2];
+  int      expect_choices [LANES][QUEUED], expect_question [LANES][QUEUED], expect_window [LANES][QUEUED];
+  bit      expect_closed [LANES][QUEUED], expect_told [LANES][QUEUED];
+  string   expect_why [LANES][QUEUED][2];
+  realtime expect_start [LANES][QUEUED];
+  int      expect_head [LANES], expect_tail [LANES], expect_position [LANES];
+  int      seen_byte [LANES][STREAM_MAX];
+  bit      lane_first [LANES];
+  int      behind [$];
+  int      lane_symbols [LANES][STREAM_MAX];
+  int      lane_symbol_count [LANES];
+  int      window_new [LANES];
+
+  function automatic void expect_push(int lane, int choice, int value);
+    int entry = (expect_tail[lane] - 1) % QUEUED;
+    int index = expect_length[lane][entry][choice];
+    if (index == STREAM_MAX) fail("bench: stream longer than its buffer");
+    expect_byte[lane][entry][choice][index] = value;
+    expect_length[lane][entry][choice]++;
+  endfunction
+
+  // A stream with two codings has shown which one it follows
+  function automatic void narrowed(int lane, int entry);
+    int choice = expect_alive[lane][entry][1];
+    int question = expect_question[lane][entry];
+    if (expect_choices[lane][entry] < 2 || expect_told[lane][entry]) return;
+    if (expect_alive[lane][entry][0] == expect_alive[lane][entry][1]) return;
+    expect_told[lane][entry] = 1;
+    if (choice) shown_new++;
+    else shown_old++;
+    $display("lane %0d stream started at %0t ps is coded with the %s settings (RATE %0d, INIT_PROB %0d)", lane,
+             expect_start[lane][entry], choice ? "new" : "old", expect_rate[lane][entry][choice],
+             expect_init[lane][entry][choice]);
+    if (answer[question] >= 0 && answer[question] != choice)
+      fail($sformatf("lane %0d shows the %s settings where another stream showed the %s", lane,
+                     choice ? "new" : "old", choice ? "old" : "new"));
+    answer[question] = choice;
+    if (!choice && expect_window[lane][entry] >= 0 && window_new[lane] == expect_window[lane][entry])
+      fail($sformatf("lane %0d goes back to the old settings after a stream with the new", lane));
+    if (choice) window_new[lane] = expect_window[lane][entry];
+  endfunction
+
+  // The model rules out one coding of a stream, which the output must not have followed
+  function automatic void force_choice(int lane, int entry, int keep, string reason);
+    if (expect_choices[lane][entry] < 2) return;
+    if (!expect_alive[lane][entry][keep])
+      fail($sformatf("lane %0d stream started at %0t ps showed the %s settings, though %s", lane,
+                     expect_start[lane][entry], keep ? "old" : "new", reason));
+    expect_alive[lane][entry][!keep] = 0;
+    expect_why[lane][entry][!keep] = reason;
+    narrowed(lane, entry);
+  endfunction
 
   function automatic void coder_start(int slot, int rate, int init);
     coder_low[slot] = 0;
@@ -183,12 +270,7 @@ module entropy_tb;
     if (stream_byte_count[slot] == STREAM_MAX) fail("bench: stream longer than its buffer");
     stream_bytes[slot][stream_byte_count[slot]] = value;
     stream_byte_count[slot]++;
-    if (slot < LANES) begin
-      if (ring_tail[slot] - ring_head[slot] == RING) fail("bench: expected bytes overflow");
-      ring_byte[slot][ring_tail[slot] % RING] = value;
-      ring_end[slot][ring_tail[slot] % RING] = 0;
-      ring_tail[slot]++;
-    end
+    if (slot != SCRATCH) expect_push(slot < LANES ? slot : slot - SCRATCH - 1, slot > SCRATCH, value);
   endfunction
 
   function automatic void shift_low(int slot);
@@ -306,7 +388,6 @@ module entropy_tb;
   function automatic void coder_flush(int slot, int init);
     repeat (4) shift_low(slot);
     coder_open[slot] = 0;
-    if (slot < LANES) ring_end[slot][(ring_tail[slot] - 1) % RING] = 1;
     decoder_init = init;
     decode_check(slot);
     if (slot < LANES) begin
@@ -318,23 +399,177 @@ module entropy_tb;
 
   // Counts since the last core reset
   int symbols_taken [LANES], streams_ended [LANES], streams_out [LANES];
-  int stream_init [LANES];
+  int symbols_seen [LANES];
   int bytes_out = 0;
   int output_resets = 0;
 
-  // A symbol taken on a lane
-  function automatic void model_symbol(int lane, int symbol, bit last);
-    if (!coder_open[lane]) begin
-      coder_start(lane, active_rate, active_init);
-      stream_init[lane] = active_init;
+  function automatic void unsure_answered();
+    if (answer[unsure_question] == 1) begin
+      active_rate = unsure_rate;
+      active_init = unsure_init;
     end
-    coder_rate[lane] = active_rate;
-    code_symbol(lane, symbol);
+    settings_unsure = 0;
+  endfunction
+
+  // The lane's latest stream gets a second coding, from its first symbol on
+  function automatic void second_choice(int lane, int rate, int init, int question, int window);
+    int entry = (expect_tail[lane] - 1) % QUEUED;
+    int slot = second_slot(lane);
+    if (same_settings(rate, init, expect_rate[lane][entry][0], expect_init[lane][entry][0])) return;
+    if (expect_choices[lane][entry] == 2) fail("bench: a stream with a third choice of settings");
+    expect_choices[lane][entry] = 2;
+    expect_alive[lane][entry][1] = 1;
+    expect_rate[lane][entry][1] = rate;
+    expect_init[lane][entry][1] = init;
+    expect_question[lane][entry] = question;
+    expect_window[lane][entry] = window;
+    coder_start(slot, rate, init);
+  endfunction
+
+  // Brings each coding of the lane's latest stream up to the symbols taken, and flushes it once the stream
+  // has ended. The coders run only from here, and the lanes that need it are taken from a queue, since the
+  // simulator copies a function into every call and unrolls loops of known length, which made the bench
+  // several times slower to build.
+  function automatic void catch_up(int lane);
+    int entry = (expect_tail[lane] - 1) % QUEUED;
+    for (int choice = 0; choice < expect_choices[lane][entry]; choice++) begin
+      int slot = choice == 0 ? lane : second_slot(lane);
+      while (coder_open[slot] && stream_symbol_count[slot] < lane_symbol_count[lane])
+        code_symbol(slot, lane_symbols[lane][stream_symbol_count[slot]]);
+      if (coder_open[slot] && expect_closed[lane][entry]) coder_flush(slot, expect_init[lane][entry][choice]);
+    end
+
+    // A coding added after some of the stream came out must agree with what came out
+    if (expect_choices[lane][entry] == 2 && expect_alive[lane][entry][1] && expect_tail[lane] - 1 == expect_head[lane])
+      for (int index = 0; index < expect_position[lane] && expect_alive[lane][entry][1]; index++)
+        if (index >= expect_length[lane][entry][1] || expect_byte[lane][entry][1][index] != seen_byte[lane][index]) begin
+          expect_alive[lane][entry][1] = 0;
+          expect_why[lane][entry][1] = $sformatf("lane %0d byte %0d of its stream came out as %h, not in this coding",
+                                                 lane, index, seen_byte[lane][index]);
+          narrowed(lane, entry);
+        end
+  endfunction
+
+  // A stream is coded with the settings active when its first symbol enters the coder. While a commit
+  // is in flight, that can be before or after the core side puts the commit in use.
+  function automatic void stream_begin(int lane);
+    int entry = expect_tail[lane] % QUEUED;
+    if (settings_unsure && answer[unsure_question] >= 0) unsure_answered();
+    if (expect_tail[lane] - expect_head[lane] == QUEUED) fail("bench: too many streams on their way out");
+    expect_tail[lane]++;
+    expect_length[lane][entry][0] = 0;
+    expect_length[lane][entry][1] = 0;
+    expect_alive[lane][entry][0] = 1;
+    expect_alive[lane][entry][1] = 0;
+    expect_rate[lane][entry][0] = active_rate;
+    expect_init[lane][entry][0] = active_init;
+    expect_choices[lane][entry] = 1;
+    expect_question[lane][entry] = -1;
+    expect_window[lane][entry] = -1;
+    expect_closed[lane][entry] = 0;
+    expect_told[lane][entry] = 0;
+    expect_start[lane][entry] = $realtime;
+    lane_symbol_count[lane] = 0;
+    coder_start(lane, active_rate, active_init);
+    if (commit_pending) second_choice(lane, commit_rate, commit_init, new_question(), commit_window);
+    else if (settings_unsure) second_choice(lane, unsure_rate, unsure_init, unsure_question, -1);
+  endfunction
+
+  // A symbol taken on a lane
+  function automatic void model_taken(int lane);
+    int entry;
+    int symbol = int'(sym_data[lane*SYMBOL_BITS +: SYMBOL_BITS]);
+    bit last = sym_last[lane];
+    symbols_seen[lane]++;
+    if (!coder_open[lane]) stream_begin(lane);
+    entry = (expect_tail[lane] - 1) % QUEUED;
+    lane_first[lane] = lane_symbol_count[lane] == 0;
+    if (lane_symbol_count[lane] == STREAM_MAX) fail("bench: stream has too many symbols");
+    lane_symbols[lane][lane_symbol_count[lane]] = symbol;
+    lane_symbol_count[lane]++;
     symbols_taken[lane]++;
     if (last) begin
-      coder_flush(lane, stream_init[lane]);
+      expect_closed[lane][entry] = 1;
       streams_ended[lane]++;
     end
+    catch_up(lane);
+  endfunction
+
+  // A CONTROL write with bit 0 set, taken by the register port. We assume that a lane holds at most one
+  // symbol ahead of its coder, so only a stream whose first symbol is the lane's latest can still take the
+  // new settings.
+  function automatic void commit_written();
+    if (commit_pending || status_refusing) begin
+      commits_ignored++;
+      $display("commit at %0t ps is ignored while STATUS is busy", $time);
+      return;
+    end
+    if (settings_unsure && answer[unsure_question] >= 0) unsure_answered();
+    if (settings_unsure) fail("bench: a commit before the streams showed which settings are active");
+    commit_pending = 1;
+    commit_core_reset = 0;
+    commit_late = 0;
+    commit_rate = staged_rate;
+    commit_init = staged_init;
+    commit_written_at = $realtime;
+    commit_window++;
+    commits_taken++;
+    open_at_commit = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      if (lane_first[lane] && expect_tail[lane] != expect_head[lane]) begin
+        second_choice(lane, commit_rate, commit_init, new_question(), commit_window);
+        behind.push_back(lane);
+      end else if (coder_open[lane]) open_at_commit++;
+    while (behind.size() > 0) catch_up(behind.pop_front());
+  endfunction
+
+  function automatic void settings_in_doubt(string when);
+    settings_unsure = 1;
+    unsure_rate = commit_rate;
+    unsure_init = commit_init;
+    unsure_question = new_question();
+    $display("%s: the next streams may show RATE %0d and INIT_PROB %0d or stay with RATE %0d and INIT_PROB %0d",
+             when, commit_rate, commit_init, active_rate, active_init);
+  endfunction
+
+  // A STATUS read that returns 0 ends the commit. Its settings are in use from then on, so a stream whose
+  // first symbol came after the read was taken must show them.
+  function automatic void status_seen(bit busy, realtime taken_at);
+    if (busy) return;
+    status_refusing = 0;
+    if (!commit_pending) return;
+    commit_pending = 0;
+    if (commit_late) begin
+      settings_in_doubt("a core reset came late in the commit");
+      return;
+    end
+    active_rate = commit_rate;
+    active_init = commit_init;
+    for (int lane = 0; lane < LANES; lane++)
+      for (int stream = expect_head[lane]; stream < expect_tail[lane]; stream++)
+        if (expect_window[lane][stream % QUEUED] == commit_window && expect_start[lane][stream % QUEUED] > taken_at)
+          force_choice(lane, stream % QUEUED, 1, "its first symbol was taken after STATUS fell");
+  endfunction
+
+  // A register reset withdraws the commit request. The core side uses a commit three core edges after it
+  // first sees the request through its two-flop synchronizer, and only if the request is still there.
+  // A request withdrawn within three core periods is therefore never used, and one held for more than
+  // four always is.
+  function automatic void commit_cut();
+    realtime held = $realtime - commit_written_at;
+    commit_pending = 0;
+    if (commit_core_reset || commit_late) settings_in_doubt("a register reset cut a commit that a core reset had met");
+    else if (held < 3 * core_period - 0.05) begin
+      $display("register reset %.2f ns after the commit was written, before the core side can use it", held);
+      for (int lane = 0; lane < LANES; lane++)
+        for (int stream = expect_head[lane]; stream < expect_tail[lane]; stream++)
+          if (expect_window[lane][stream % QUEUED] == commit_window)
+            force_choice(lane, stream % QUEUED, 0, "the commit was withdrawn before the core side could use it");
+    end else if (held > 4 * core_period + 0.05) begin
+      $display("register reset %.2f ns after the commit was written, when the core side has it in use", held);
+      active_rate = commit_rate;
+      active_init = commit_init;
+    end else settings_in_doubt($sformatf("register reset %.2f ns after the commit was written", held));
   endfunction
 
   // A FIFO-side reset abandons every open stream and every byte not yet out
@@ -343,21 +578,36 @@ module entropy_tb;
 
   int abandoned_streams = 0, dropped_bytes = 0;
 
+  function automatic int bytes_waiting(int lane);
+    int total = -expect_position[lane];
+    for (int stream = expect_head[lane]; stream < expect_tail[lane]; stream++)
+      total += expect_length[lane][stream % QUEUED][expect_alive[lane][stream % QUEUED][0] ? 0 : 1];
+    return total;
+  endfunction
+
   function automatic void model_clear();
     for (int lane = 0; lane < LANES; lane++) begin
       abandoned_streams += coder_open[lane];
-      dropped_bytes += ring_tail[lane] - ring_head[lane];
+      dropped_bytes += bytes_waiting(lane);
       coder_open[lane] = 0;
-      ring_head[lane] = ring_tail[lane];
+      coder_open[second_slot(lane)] = 0;
+      expect_head[lane] = expect_tail[lane];
+      expect_position[lane] = 0;
+      lane_first[lane] = 0;
     end
     parse_left = 0;
   endfunction
 
+  // A core reset that meets a commit before the core side can have acknowledged it leaves the request up,
+  // and the commit completes after the release.
   always @(negedge rst_core_n or negedge rst_out_n) if (armed) begin
     model_clear();
     if (!rst_core_n) begin
       active_rate = RESET_RATE;
       active_init = RESET_INIT_PROB;
+      settings_unsure = 0;
+      if (commit_pending && $realtime - commit_written_at < 5 * core_period - 0.05) commit_core_reset = 1;
+      else if (commit_pending) commit_late = 1;
       foreach (symbols_taken[lane]) begin
         symbols_taken[lane] = 0;
         streams_ended[lane] = 0;
@@ -369,19 +619,42 @@ module entropy_tb;
   end
 
   // Symbols, taken on the edge as the design takes them
-  int symbols_seen [LANES];
+  int taken_lanes [$];
 
-  always @(posedge clk_core) if (armed)
-    for (int lane = 0; lane < LANES; lane++)
-      if (sym_valid[lane] && sym_ready[lane] === 1) begin
-        model_symbol(lane, int'(sym_data[lane*SYMBOL_BITS +: SYMBOL_BITS]), sym_last[lane]);
-        symbols_seen[lane]++;
-      end
+  always @(posedge clk_core) if (armed) begin
+    for (int lane = 0; lane < LANES; lane++) if (sym_valid[lane] && sym_ready[lane] === 1) taken_lanes.push_back(lane);
+    while (taken_lanes.size() > 0) model_taken(taken_lanes.pop_front());
+  end
+
+  // Register port: commits, STATUS reads and register resets
+  bit      status_read_pending = 0;
+  realtime status_read_at;
+  int      reg_edges = 0, accepted_edge = 0;
+
+  always @(posedge clk_reg) begin
+    reg_edges++;
+    if (rst_reg_n && reg_valid && reg_ready === 1) accepted_edge = reg_edges;
+    if (armed && status_read_pending && reg_rvalid === 1) status_seen(reg_rdata[0], status_read_at);
+    status_read_pending = armed && rst_reg_n && reg_valid && reg_ready === 1 && !reg_write && reg_addr == ADDRESS_STATUS;
+    status_read_at = $realtime;
+    if (armed && rst_reg_n && reg_valid && reg_ready === 1 && reg_write && reg_addr == ADDRESS_CONTROL && reg_wdata[0])
+      commit_written();
+  end
+
+  always @(negedge rst_reg_n) if (armed) begin
+    staged_rate = RESET_RATE;
+    staged_init = RESET_INIT_PROB;
+    status_refusing = 1;
+    status_read_pending = 0;
+    if (commit_pending) commit_cut();
+  end
 
   // Output bytes, parsed into frames and checked against each lane's expected bytes
   int  received = 0, frames = 0;
 
   function automatic void receive_byte(int value);
+    int lane, entry, position;
+    bit ends;
     received++;
     bytes_out++;
     if (parse_left == 0) begin
@@ -393,18 +666,48 @@ module entropy_tb;
       if (parse_left > FRAME_BYTES) fail($sformatf("frame header %h gives %0d bytes", value, parse_left));
       return;
     end
-    if (ring_head[parse_lane] == ring_tail[parse_lane])
-      fail($sformatf("lane %0d sends byte %h that its coder never sent", parse_lane, value));
-    if (ring_byte[parse_lane][ring_head[parse_lane] % RING] != value)
-      fail($sformatf("lane %0d byte %0d is %h, expected %h", parse_lane, ring_head[parse_lane], value,
-                     ring_byte[parse_lane][ring_head[parse_lane] % RING]));
-    if (ring_end[parse_lane][ring_head[parse_lane] % RING]) begin
-      if (parse_left != 1) fail($sformatf("lane %0d frame runs on past the end of its stream", parse_lane));
-      if (!parse_last) fail($sformatf("lane %0d frame ends its stream without the last flag", parse_lane));
-      streams_out[parse_lane]++;
-    end else if (parse_left == 1 && parse_last)
-      fail($sformatf("lane %0d frame has the last flag before the end of its stream", parse_lane));
-    ring_head[parse_lane]++;
+    lane = parse_lane;
+    if (expect_head[lane] == expect_tail[lane])
+      fail($sformatf("lane %0d sends byte %h that its coder never sent", lane, value));
+    entry = expect_head[lane] % QUEUED;
+    position = expect_position[lane];
+    ends = parse_left == 1 && parse_last;
+
+    // Each coding that the stream may follow
+    for (int choice = 0; choice < 2; choice++) if (expect_alive[lane][entry][choice]) begin
+      int    length = expect_length[lane][entry][choice];
+      bit    last = expect_closed[lane][entry] && position == length - 1;
+      string why = "";
+      if (position >= length) why = $sformatf("lane %0d sends byte %h that its coder never sent", lane, value);
+      else if (expect_byte[lane][entry][choice][position] != value)
+        why = $sformatf("lane %0d byte %0d of its stream is %h, expected %h", lane, position, value,
+                        expect_byte[lane][entry][choice][position]);
+      else if (last && parse_left != 1) why = $sformatf("lane %0d frame runs on past the end of its stream", lane);
+      else if (last && !parse_last) why = $sformatf("lane %0d frame ends its stream without the last flag", lane);
+      else if (!last && ends) why = $sformatf("lane %0d frame has the last flag before the end of its stream", lane);
+      if (why != "") begin
+        expect_alive[lane][entry][choice] = 0;
+        expect_why[lane][entry][choice] = why;
+      end
+    end
+    if (!expect_alive[lane][entry][0] && !expect_alive[lane][entry][1])
+      fail(expect_choices[lane][entry] == 1 ? expect_why[lane][entry][0] :
+           $sformatf("lane %0d stream started at %0t ps follows neither the old settings (%s) nor the new (%s)", lane,
+                     expect_start[lane][entry], expect_why[lane][entry][0], expect_why[lane][entry][1]));
+    narrowed(lane, entry);
+
+    seen_byte[lane][position] = value;
+    expect_position[lane]++;
+    if (ends) begin
+      if (expect_choices[lane][entry] == 2 && !expect_told[lane][entry]) begin
+        shown_either++;
+        $display("lane %0d stream started at %0t ps has the same bytes with either settings", lane,
+                 expect_start[lane][entry]);
+      end
+      streams_out[lane]++;
+      expect_head[lane]++;
+      expect_position[lane] = 0;
+    end
     parse_left--;
   endfunction
 
@@ -426,6 +729,7 @@ module entropy_tb;
   int   special [2][PLAN_MAX];
   int   special_length [2];
   int   longest_run = 60;
+  int   shortest_stream = 1;
 
   task automatic core_at_edge();
     @(posedge clk_core);
@@ -436,6 +740,7 @@ module entropy_tb;
   function automatic void make_stream(int lane);
     int length = 0;
     int wanted = $urandom_range(99) < 15 ? 1 : $urandom_range(2, 80);
+    if (shortest_stream > 1) wanted = $urandom_range(shortest_stream, 80);
     if (plan_special[lane] > 0) begin
       int which = 2 - plan_special[lane];
       plan_special[lane]--;
@@ -496,7 +801,7 @@ module entropy_tb;
   function automatic bit model_waiting();
     if (parse_left != 0) return 1;
     for (int lane = 0; lane < LANES; lane++)
-      if (ring_head[lane] != ring_tail[lane] || coder_open[lane]) return 1;
+      if (expect_head[lane] != expect_tail[lane] || coder_open[lane]) return 1;
     return 0;
   endfunction
 
@@ -629,17 +934,20 @@ module entropy_tb;
     write_settings(rate, init);
   endtask
 
-  // Commits only between streams, as the settings must be
-  task automatic commit();
+  task automatic status_idle();
     logic [31:0] status;
     int polls = 0;
-    reg_write32(ADDRESS_CONTROL, 1);
     do begin
       reg_read32(ADDRESS_STATUS, status);
       if (++polls > 200) fail("commit stays busy");
     end while (status !== 0);
-    active_rate = staged_rate;
-    active_init = staged_init;
+  endtask
+
+  // A commit written while STATUS is busy is ignored, so one that may meet it waits for STATUS to read 0
+  task automatic commit();
+    if (status_refusing || commit_pending) status_idle();
+    reg_write32(ADDRESS_CONTROL, 1);
+    status_idle();
   endtask
 
   // Counters, read once the lanes have been idle for longer than the 64 clk_reg cycles that a copy takes
@@ -745,13 +1053,11 @@ module entropy_tb;
     repeat ($urandom_range(3, 20)) @(posedge clk_reg);
     #($urandom_range(100, 900) / 1000.0 * reg_period) rst_reg_n = 1;
     reg_expect(ADDRESS_ID, ID_VALUE, "first read after the register reset");
-    staged_rate = RESET_RATE;
-    staged_init = RESET_INIT_PROB;
   endtask
 
   function automatic int bytes_in_flight();
     int total = 0;
-    for (int lane = 0; lane < LANES; lane++) total += ring_tail[lane] - ring_head[lane];
+    for (int lane = 0; lane < LANES; lane++) total += bytes_waiting(lane);
     return total;
   endfunction
 
@@ -882,16 +1188,9 @@ module entropy_tb;
     reg_write32(ADDRESS_CONTROL, 1);
     reg_read32(ADDRESS_STATUS, data);
     if (data !== 1) fail($sformatf("STATUS reads %h right after two commits", data));
-    begin
-      int polls = 0;
-      do begin
-        reg_read32(ADDRESS_STATUS, data);
-        if (++polls > 200) fail("commit stays busy");
-      end while (data !== 0);
-    end
+    status_idle();
     repeat (8) reg_expect(ADDRESS_STATUS, 0, "STATUS after the ignored commit");
-    active_rate = staged_rate;
-    active_init = staged_init;
+    if (commits_ignored != 1) fail($sformatf("bench: %0d commits ignored, expected 1", commits_ignored));
     reg_expect(ADDRESS_CONTROL, 0, "CONTROL after a commit");
 
     // A RATE and an INIT_PROB of 0 act as 1, then every rate with random probabilities
@@ -936,6 +1235,192 @@ module entropy_tb;
     check_counters();
   endtask
 
+  // Settings that differ from the active ones and from the reset values in both fields, so that a stream
+  // coded with a mix of any two of them is told apart
+  task automatic distinct_settings();
+    int rate, init;
+    do begin
+      rate = $urandom_range(99) < 20 ? 0 : $urandom_range(1, 7);
+      init = $urandom_range(99) < 20 ? $urandom_range(0, 3) : $urandom_range(1, 255);
+    end while (same_settings(rate, 1, active_rate, 1) || same_settings(rate, 1, RESET_RATE, 1) ||
+               same_settings(1, init, 1, active_init) || same_settings(1, init, 1, RESET_INIT_PROB));
+    write_settings(rate, init);
+  endtask
+
+  // Every lane in a stream that has entered its coder and has at least 8 symbols to go, which takes
+  // longer than a commit's handshake
+  task automatic wait_streams_open();
+    int  waited = 0;
+    bit  ready;
+    do begin
+      core_at_edge();
+      if (++waited > 20000) fail("bench: the lanes never had streams open together");
+      ready = 1;
+      for (int lane = 0; lane < LANES; lane++)
+        if (!coder_open[lane] || stream_symbol_count[lane] < 2 || plan_length[lane] - stream_symbol_count[lane] < 8)
+          ready = 0;
+    end while (!ready);
+  endtask
+
+  task automatic run_commit_open();
+    int rounds = (12 + LANES - 1) / LANES;
+    int open_streams = 0, told;
+    distinct_settings();
+    commit();
+
+    // Commits in the middle of a stream on every lane
+    shortest_stream = 30;
+    for (int round = 0; round < 4; round++) begin
+      distinct_settings();
+      for (int lane = 0; lane < LANES; lane++) stream_requests[lane] += 3;
+      wait_streams_open();
+      reg_write32(ADDRESS_CONTROL, 1);
+      if (open_at_commit != LANES)
+        fail($sformatf("bench: %0d of %0d lanes had a stream open at the commit", open_at_commit, LANES));
+      open_streams += open_at_commit;
+      status_idle();
+      drain();
+    end
+    $display("%0d streams open at a commit kept the old settings to their end", open_streams);
+
+    // Commits whose handshake meets the first symbol of a stream. Lane l of round r is asked for its
+    // stream r x LANES + l core cycles after the CONTROL write is taken.
+    shortest_stream = 10;
+    told = shown_old + shown_new;
+    for (int round = 0; round < rounds; round++) begin
+      distinct_settings();
+      fork
+        begin
+          reg_write32(ADDRESS_CONTROL, 1);
+          status_idle();
+        end
+        begin
+          wait (commit_pending);
+          repeat (round * LANES) @(posedge clk_core);
+          for (int lane = 0; lane < LANES; lane++) begin
+            lane_eager[lane] = 1;
+            stream_requests[lane]++;
+            @(posedge clk_core);
+          end
+        end
+      join
+      drain();
+      for (int lane = 0; lane < LANES; lane++) lane_eager[lane] = 0;
+    end
+    if (shown_old + shown_new == told) fail("bench: no stream that met a commit told the two settings apart");
+    streams(2);
+    check_counters();
+  endtask
+
+  // STATUS after a register reset. The core side drops its acknowledge within three core edges of the
+  // reset withdrawing the request, and the reset is held for longer than four core periods, so the
+  // acknowledge is low at the release. STATUS must then read 1 up to the fourth clk_reg edge after the pin
+  // rises (two for the release, two for the acknowledge's synchronizer) and 0 from the fifth.
+  int reset_released_edge = 0, status_busy_seen = 0;
+
+  function automatic void status_after_release(logic [31:0] status, bit refused);
+    int    edge_number = accepted_edge - reset_released_edge;
+    string after = refused ? ", after a commit in the first cycle that it had to refuse" : "";
+    if (edge_number <= 4 && status !== 1)
+      fail($sformatf("STATUS reads %h on a read taken %0d clk_reg edges after the register reset's pin rose, %s",
+                     status, edge_number, "before the acknowledge can be seen low"));
+    if (edge_number >= 5 && status !== 0)
+      fail($sformatf("STATUS reads %h on a read taken %0d clk_reg edges after the register reset's pin rose%s", status,
+                     edge_number, after));
+    if (status === 1) status_busy_seen++;
+  endfunction
+
+  // A register reset at a point of a commit's handshake: 0 in the cycle in which the CONTROL write is
+  // taken, 1 three cycles later, before the core side can have acknowledged, 2 once it must have
+  // acknowledged and while STATUS still reads 1, and -1 with no commit. From before the release a STATUS
+  // read or a commit is offered, so that the port takes it in the first cycle after the release.
+  task automatic register_reset_commit(int point, bit write_first);
+    logic [31:0] data;
+    int hold = $rtoi(4 * core_period / reg_period) + 2;
+    if (point >= 0) begin
+      distinct_settings();
+      reg_write32(ADDRESS_CONTROL, 1);
+      if (!commit_pending) fail("bench: the commit was not taken");
+    end
+    if (point == 1) repeat (3) reg_at_edge();
+    if (point == 2) begin
+      do reg_read32(ADDRESS_STATUS, data);
+      while (data === 1 && $realtime - commit_written_at < 6 * core_period);
+      if (data !== 1)
+        fail($sformatf("STATUS reads %h %.2f ns after the commit, before the handshake can have returned", data,
+                       $realtime - commit_written_at));
+    end
+
+    #($urandom_range(100, 900) / 1000.0 * reg_period - 0.01) rst_reg_n = 0;
+    reg_valid = 1;
+    reg_write = write_first;
+    reg_addr = write_first ? ADDRESS_CONTROL : ADDRESS_STATUS;
+    reg_wdata = 1;
+    $display("register reset at %0t ps, %s", $time, point < 0 ? "no commit in flight" :
+             $sformatf("%.2f ns after the commit", $realtime - commit_written_at));
+    repeat (hold + $urandom_range(0, 6)) @(posedge clk_reg);
+    #($urandom_range(100, 900) / 1000.0 * reg_period) rst_reg_n = 1;
+    reset_released_edge = reg_edges;
+
+    if (write_first) reg_write32(ADDRESS_CONTROL, 1);
+    else begin
+      reg_read32(ADDRESS_STATUS, data);
+      status_after_release(data, 0);
+    end
+    repeat (4) begin
+      reg_read32(ADDRESS_STATUS, data);
+      status_after_release(data, write_first);
+    end
+    reg_expect(ADDRESS_RATE, RESET_RATE, "RATE after the register reset");
+    reg_expect(ADDRESS_INIT_PROB, RESET_INIT_PROB, "INIT_PROB after the register reset");
+
+    // The next streams show the active settings, and a commit now takes effect
+    streams(2);
+    for (int tries = 0; settings_unsure && answer[unsure_question] < 0; tries++) begin
+      if (tries == 4) fail("bench: the streams never told the two settings apart");
+      streams(1);
+    end
+    if (settings_unsure) unsure_answered();
+    $display("the active settings are RATE %0d and INIT_PROB %0d", active_rate, active_init);
+    distinct_settings();
+    commit();
+    streams(1);
+  endtask
+
+  // A core reset while a commit's request is up, before the core side can have acknowledged it
+  task automatic core_reset_commit();
+    logic [31:0] data;
+    distinct_settings();
+    reg_write32(ADDRESS_CONTROL, 1);
+    if (!commit_pending) fail("bench: the commit was not taken");
+    repeat ($urandom_range(0, 1)) reg_at_edge();
+    @(posedge clk_core);
+    #($urandom_range(100, 900) / 1000.0 * core_period) rst_core_n = 0;
+    $display("core reset at %0t ps, %.2f ns after the commit", $time, $realtime - commit_written_at);
+    reg_read32(ADDRESS_STATUS, data);
+    if (!commit_core_reset) fail("bench: the core reset came too late in the commit");
+    if (data !== 1) fail($sformatf("STATUS reads %h during a core reset with the commit's request up", data));
+    repeat ($urandom_range(3, 20)) @(posedge clk_core);
+    #($urandom_range(100, 900) / 1000.0 * core_period) rst_core_n = 1;
+    status_idle();
+    reg_expect(ADDRESS_RATE, staged_rate, "RATE after the core reset");
+    reg_expect(ADDRESS_INIT_PROB, staged_init, "INIT_PROB after the core reset");
+    streams(2);
+  endtask
+
+  task automatic run_reset_commit();
+    shortest_stream = 10;
+    distinct_settings();
+    commit();
+    streams(1);
+    for (int round = 0; round < 2; round++)
+      for (int point = 0; point < 3; point++) register_reset_commit(point, (point + round) % 2 == 1);
+    register_reset_commit(-1, 1);
+    if (status_busy_seen == 0) fail("bench: no read after a register reset found STATUS busy");
+    core_reset_commit();
+    check_counters();
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("mode=%s", mode));
@@ -954,8 +1439,11 @@ module entropy_tb;
       streams_ended[lane] = 0;
       streams_out[lane] = 0;
       symbols_seen[lane] = 0;
-      ring_head[lane] = 0;
-      ring_tail[lane] = 0;
+      expect_head[lane] = 0;
+      expect_tail[lane] = 0;
+      expect_position[lane] = 0;
+      lane_first[lane] = 0;
+      window_new[lane] = -1;
     end
     foreach (coder_open[slot]) coder_open[slot] = 0;
     if (test == "div") mode = "div";
@@ -968,10 +1456,15 @@ module entropy_tb;
     else if (test == "reset_core") run_reset("core");
     else if (test == "reset_reg") run_reset("register");
     else if (test == "reset_out") run_reset("output");
+    else if (test == "commit_open") run_commit_open();
+    else if (test == "reset_commit") run_reset_commit();
     else fail({"no test named ", test});
     $display("%0d bytes in %0d frames, %0d streams decoded, %0d carries, %0d held bytes (at most %0d in a row), %0d carries over held bytes",
              received, frames, streams_decoded, total_carries, total_held, longest_held, total_carries_over_held);
     $display("%0d open streams abandoned and %0d expected bytes dropped by resets", abandoned_streams, dropped_bytes);
+    $display("%0d commits taken and %0d ignored", commits_taken, commits_ignored);
+    $display("streams that a commit left open: %0d showed the old settings, %0d the new, %0d the same bytes with either",
+             shown_old, shown_new, shown_either);
     if (errors == 0) $display("BENCH PASS");
     $finish;
   end
