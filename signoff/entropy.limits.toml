@@ -4,11 +4,11 @@ kit = "ihp-sg13g2"
 cells = 27000
 
 [timing]
-max_delay_ns = 11.33
+max_delay_ns = 9.45
 
 [[timing.clock]]
 name = "clk_core"
-period_ns = 11.33
+period_ns = 9.45
 [[timing.clock]]
 name = "clk_reg"
 period_ns = 10.0

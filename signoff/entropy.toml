@@ -5,7 +5,7 @@ design = "designs/entropy.json"
 [vars]
 stage = "r0"
 build = "build/entropy-full"
-core_period = "11.33"
+core_period = "9.45"
 
 [files]
 synth = "$build/$stage/1_synth.v"

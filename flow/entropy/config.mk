@@ -9,7 +9,7 @@ export VERILOG_FILES = $(sort $(wildcard $(FLOW_DIR)/../rtl/entropy/*.sv))
 export SDC_FILE = $(FLOW_DIR)/../constraints/entropy_div.sdc
 
 # Core clock at its limit on the slow corner
-export CORE_PERIOD_NS = 11.33
+export CORE_PERIOD_NS = 9.45
 export ABC_CLOCK_PERIOD_IN_PS = $(shell awk "BEGIN { print $(CORE_PERIOD_NS) * 1000 }")
 
 export CORE_UTILIZATION = 65

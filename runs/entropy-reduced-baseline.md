@@ -53,3 +53,31 @@ Its figures equal R0's in every view to the fourth decimal, so the spread is 0.
 
 The picture is the flow's own `final_placement.webp.png` of R0, trimmed and scaled by
 `convert -trim -resize 500x -colors 64`. The pins are the marks on the left and bottom edges.
+
+## Third release: fixed constraints and RTL, period sweep
+
+Before the sweep the sources and constraints took their final form (commits f613109 to 23cde3e): the byte port
+is timed against the forwarded clock at `out_clk` in both modes, for a receiver with an assumed setup time of 30%
+of the output clock's period and a hold time of 0.1 ns; a commit that a register reset cuts short is never used
+half; a commit made while a stream is open applies from each lane's next stream; and the flow leaves the byte
+port's hold out of its repair and pads each byte output with one delay cell. The first sweep of the full block
+showed why: the flow repairs with both corners in one session, where the forwarded clock takes the slow corner's
+latency at the fast one, so it strung nine hold delay cells (6.6 ns) on every byte output, and at 10.04 ns that
+failed func setup at the port by 0.73 ns.
+
+R0 was then routed at five core periods side by side by `flow/sweep.py entropy-reduced` (checkout 23cde3e, 2
+cores each on a loaded machine) and timed by `signoff run signoff/entropy_reduced.toml --only
+slack,corners,parasitics,placement,routing`; TNS from `flow/measure/tns.tcl` on signoff's sessions.
+
+| Core period (ns) | Flow's setup slack after the tree | Router violations | Utilization (signoff) | R0 slow setup WNS / TNS, func and div (ns) | R0 fast hold WNS (ns) | Flow time |
+|---|---|---|---|---|---|---|
+| 9.50 | +0.03 | 0 | 78.1% | +0.740 / 0 | +0.085 | 7 min |
+| 8.67 | -0.01 | 0 | 80.5% | +0.150 / 0 | +0.080 | 8 min |
+| 8.58 | -0.13 | 0 | 80.5% | -0.076 / -0.129 | +0.082 | 9 min |
+| 8.50 | -0.05 | 0 | 81.4% | -0.078 / -0.200 | +0.087 | 8 min |
+| 8.41 | -0.09 | 0 | 81.4% | -0.105 / -0.493 | +0.087 | 9 min |
+
+Every period routes clean. The shortest at which R0 passes slow setup is 8.67 ns, with a WNS of +0.150 ns, 1.7%
+of the period, and the reduced block is frozen there with no margin added (commit 9e350b2). The utilization
+column is signoff's placement figure of the routed block. The flow places at 65%, and the clock tree, the timing
+repairs and the port buffers come on top, which weigh more on this small block than on the full one.
