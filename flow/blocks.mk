@@ -25,11 +25,14 @@ imgpipe-antenna:
 
 # entropy: no macro, dense logic; routed by the same flow
 .PHONY: entropy-full entropy-reduced entropy-full-figures entropy-reduced-figures
-ENTROPY_CORES ?= 8
+# The frozen R0 was routed with 3 cores, as in the period sweep; the detailed
+# router's result depends on its thread count.
+ENTROPY_CORES ?= 3
+ENTROPY_VARIANT_CORES ?= 3
 
 entropy-full:
 	$(STAGE_RUNNER) --config flow/entropy/config.mk --build build/entropy-full --name entropy-full \
-		--cores $(ENTROPY_CORES) --variant-cores 4
+		--cores $(ENTROPY_CORES) --variant-cores $(ENTROPY_VARIANT_CORES)
 
 entropy-reduced:
 	$(STAGE_RUNNER) --config flow/entropy_reduced/config.mk --build build/entropy-reduced --name entropy-reduced
