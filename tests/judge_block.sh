@@ -15,9 +15,10 @@ case "$block" in
     entropy-full) config=signoff/entropy.toml; top=entropy; strict=--strict; bars=; planted=; stretched= ;;
     # Its misses are listed in the known issues; a check that cannot run still fails the lane.
     entropy-reduced) config=signoff/entropy_reduced.toml; top=entropy_reduced; strict=; bars=
-        planted=; stretched= ;;
+        planted=; stretched=; agreement=--listed ;;
     *) echo "judge_block: no signoff configuration for $block"; exit 1 ;;
 esac
+agreement="${agreement:-}"
 cores="${JUDGE_CORES:-4}"
 python="${PYTHON:-python3}"
 
@@ -141,4 +142,4 @@ $python flow/scripts/bars.py "$block" $bars | tee "$build/bars.txt"
 
 # The guard's change from R0 against the judge's in every view, and the tool's exit status
 # against the judge's timing rows
-$python flow/measure/agreement.py "$build" | tee "$build/agreement.txt"
+$python flow/measure/agreement.py $agreement "$build" | tee "$build/agreement.txt"

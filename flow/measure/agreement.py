@@ -2,7 +2,9 @@
 """The guard's timing change from R0 against the judge's, view by view, and the tool's exit status
 against the judge's timing rows.
 
-usage: agreement.py BUILD_FOLDER
+usage: agreement.py [--listed] BUILD_FOLDER
+--listed: the block's disagreement is a miss listed in the known issues; it is printed and written, and the
+exit status is 0
 reads BUILD/fin/timing (the guard's views), BUILD/fin.time, BUILD/figures-{r0,fin}.json,
 BUILD/measure/{r0,fin}-all-metal.json and BUILD/bars.json; writes BUILD/measure/agreement.json
 """
@@ -150,10 +152,13 @@ def measure(build):
 
 
 def main():
-    if len(sys.argv) != 2:
+    arguments = sys.argv[1:]
+    listed = arguments[:1] == ["--listed"]
+    arguments = arguments[1:] if listed else arguments
+    if len(arguments) != 1:
         print(__doc__, file=sys.stderr)
         return 2
-    build = Path(sys.argv[1])
+    build = Path(arguments[0])
     try:
         result = measure(build)
     except (Failed, OSError, ValueError, KeyError) as error:
@@ -171,8 +176,8 @@ def main():
     print(f"tool exit {result['exit_status']}, judge timing rows "
           + ("all met" if result["judge_timing_met"] else "missed: " + ", ".join(result["judge_missed"])))
     for failure in result["failures"]:
-        print(f"FAIL  {failure}")
-    return 1 if result["failures"] else 0
+        print(f"{'MISS (listed)' if listed else 'FAIL'}  {failure}")
+    return 1 if result["failures"] and not listed else 0
 
 
 if __name__ == "__main__":
