@@ -26,21 +26,32 @@ Missed targets and open bars
        cause. The full-size count is in the run record.
    * - Via metal and fill in timing
      - OpenRCX, which signoff also extracts with, gives a via master's metal
-       no capacitance and does not read fill. The guard therefore times every
-       round also in a copy that holds all the wafer's metal (fill grounded,
-       enclosure metal off the wires drawn as paths of the net), and the
-       judge builds its own copy of the same kind. The copy draws each piece
-       of enclosure as paths of the layer's width, so a 0.29 um wide piece is
-       drawn as one 0.2 um path (about 69% of its area), a piece narrower than
-       the width is drawn full width and can overlap the wire, and pieces
-       under a tenth of the width are dropped. Enclosure metal under a
-       router's patch rectangle is drawn although the patch covers it, block
-       pins are not subtracted, and special nets are skipped. The cost
+       no capacitance, skips the router's patches and does not read fill.
+       The guard therefore times every round also in a copy that holds all
+       the wafer's metal, and the judge builds its own copy of the same kind
+       with its own scripts. Since 1481b17 the guard draws patches too and
+       keeps each piece's area (``runs/guard-judge-agreement.md``); before,
+       it left out the patches and read 51 ps less slow setup loss than the
+       judge on imgpipe's R0. The two copies still cut the bare metal into
+       pieces differently (the guard subtracts each enclosure from the wires
+       and the pieces before it, the judge merges the bare metal and cuts
+       each island into rectangles), and anchor a piece that touches only
+       via metal differently, so they differ by up to 3 ps on an endpoint's
+       change from R0. Block pins are not subtracted by the guard, special
+       nets are skipped by both, neither view times the typical corner, and
+       fill dropped altogether is caught by the density bar only. The cost
        model's charge per area (Metal1 0.638, Metal2 0.649, Metal3 0.783,
-       Metal4 0.449 fF/um2, Metal4's figure above) was measured one layer at
-       a time on the full-size imgpipe and is block-wide. Neither view times
-       the typical corner, and fill dropped altogether is caught by the
-       density bar only.
+       Metal4 0.449 fF/um2) was measured before patches were drawn and was
+       not measured again.
+   * - Agreement of the guard and the judge on reduced entropy
+     - On the reduced entropy block at 8.67 ns the guard's slow setup TNS
+       change reads 17.6 ps more loss than the judge's, against the
+       tolerance of a tenth of the bar (17.3 ps): four lane endpoints
+       (``low[21]`` to ``low[24]``) fail in both copies, and the guard reads
+       each 2 to 3 ps worse on the change and 2 ps better on R0. The guard
+       errs on the side of undoing. ``flow/measure/agreement.py`` runs with
+       ``--listed`` on this block, so CI's entropy lane prints the miss
+       without failing on it (``runs/guard-judge-agreement.md``).
    * - Guard on a block that fails setup
      - On the development block, whose R0 fails setup on nearly every path,
        the fill costs about 0.1 ns of slow-corner setup TNS in the all-metal
@@ -61,27 +72,24 @@ Missed targets and open bars
        snapshot, which still holds the metal of undone second cuts, so its
        figure is slightly high.
    * - Full-size entropy block
-     - Every bar row is met at ab34cb2 (``runs/release-2.0.md``, second
-       run), but the guard ends 2.3 ps under its own all-metal setup floor
-       (1.4 ps at e9c0e09, ``runs/entropy-full-fin.md``), which keeps half
-       of the 2% bar for the difference between its extraction and sign-off's,
-       and the run exits with status 3 (the judge's all-metal view gives a
-       loss of 88 ps against a bar of 227 ps). ``make full-entropy`` allows
-       that exit. Fill costs the setup loss: the density minimum needs tiles
-       beside the lanes' long range-coder paths, and a refill after an undo
-       has to put some back beside the nets that lost them, so the second
-       model round ended worse than the first. The run took 26.5 min, 3.5 min
-       inside the limit, of which the guard's four timings took 969 s.
+     - Release 2.0's block at 11.33 ns was not at its clock limit: its R0
+       kept about 7% of the period as slow setup slack and TNS 0 in every
+       view, so its timing rows showed little. Its records stay as release
+       2.0's (``runs/entropy-full-baseline.md``, ``runs/release-2.0.md``),
+       where every bar row was met and the guard exited 3, 2.3 ps under the
+       floor it kept then. The block was frozen again at 9.45 ns after a
+       second sweep (``runs/entropy-full-sweep.md``). The tool has not yet
+       been run on the new block, so none of its bar rows is judged yet.
    * - Reduced entropy block
-     - 28 of 29 bar rows in run 6 of ``runs/entropy-reduced-fin.md`` (tool at
-       69d3bce, exit 0, 2.0 min). The vias are 15 short: 21,566 against a bar
-       of 21,581 (+4.9%). 139 vias were given up at slow setup on data nets,
-       whose endpoints had spent half of the guard's setup share, and 61 at
-       hold on data nets of the views' worst hold endpoints. The clock cuts,
-       which the bar does not count, are almost all refused (19 of 2,239
-       clock vias doubled), because a port timed against its clock's mean
-       arrival has the worst hold slack of its view. CI's entropy lane prints
-       these bars without failing on them.
+     - Frozen again at 8.67 ns, where R0 keeps 0.150 ns of slow setup
+       slack. In a clean-checkout run of 9e350b2 (tool 1481b17,
+       ``runs/guard-judge-agreement.md``) 28 of 29 bar rows were met. The
+       vias are 270 short: 21,948 against a bar of 22,218 (+3.7% over the
+       script). The guard undid second cuts in three rounds, from a slow
+       setup TNS change of -361 ps to -143 ps in its all-metal copy, since
+       the lanes' range-coder endpoints now sit near zero slack. Most clock
+       vias stay single (see the clock vias item below). CI's entropy lane
+       prints these bars without failing on them.
    * - Antenna step run time
      - The plan gives the antenna step 6 minutes at full size. Since diode
        nets are routed along their own path (837d791) it took 76 s on
@@ -129,6 +137,21 @@ Parts not yet built
    * - Decap cells for Activ density
      - Front-end fill goes only outside cells. Decap cells in place of filler
        cells are not implemented, because the kit's decap cells break M1.b.
+   * - Clock cuts charged by each check's clock pins
+     - The plan charges a clock net's second cut by what it does to each
+       check's launch, capture and reference arrivals, from the net's RC
+       tree. The timing script does not yet record those pins, and the
+       budget still charges clock cuts by their share of the sinks
+       (``runs/clock-vias-trace.md``).
+   * - Release 3.0 run
+     - ``make full`` from a clean checkout on the new entropy block, with the
+       tool and judge on all three blocks, has not been run.
+   * - Diode case's own-path check
+     - The report's ``path`` of a diode repair is set from the session's
+       job, not from what the router did, so the tool would report "own"
+       for a net that the router took off its guides. The antenna lane's
+       diode case catches that through its own geometry check (95% of the
+       former wiring kept), a threshold chosen for the case.
 
 Weaknesses found
 ================
@@ -143,16 +166,14 @@ Weaknesses found
   a short piece of wire to the layer above.
 * On imgpipe the judge's all-metal slow setup loss grew from 0.024 ns of TNS
   (first release run) to 0.086 ns (second run, ab34cb2), inside the 0.160 ns
-  bar, while the guard's own all-metal view gave -0.039 ns in its first
-  timing and undid nothing. The only tool change between the runs is that
-  diode nets keep their former path, and the second run has 401 more second
-  cuts. An OpenSTA session on the judge's all-metal SPEFs of R0 and the
-  finished block shows the worst endpoint, ``u_filter.row_sum[0][19]``,
-  losing 32 ps, most of it in the two buffers that drive the high-fanout
-  nets ``net9961`` and ``net9959`` (output slews of 0.78 and 1.22 ns), which
+  bar. The only tool change between the runs is that diode nets keep their
+  former path, and the second run has 401 more second cuts. The worst
+  endpoint, ``u_filter.row_sum[0][19]``, loses 32 ps, most of it in the two
+  buffers that drive the high-fanout nets ``net9961`` and ``net9959``, which
   are no antenna targets and carry 27 and 13 second cuts. The first run's
-  finished block was not kept, so how those nets fared there, and why the
-  guard's view and the judge's differ by 0.04 ns, was not traced.
+  finished block was not kept, so how those nets fared there was not traced.
+  Why the guard's view missed most of this loss was traced: its all-metal
+  copy left out the router's patches (``runs/guard-judge-agreement.md``).
 * A diode net whose former wire holds no routing shape, only cuts, stops
   the routing session and with it the run, where a free reroute would do.
   No diode net of the three full-size blocks is of that kind.
@@ -175,9 +196,16 @@ Weaknesses found
   s (6.9 GiB in one process on imgpipe, 7.0 GiB on the drop from the run's
   sixth minute), not measured by the operating system, and not on entropy.
 * Most clock vias stay single on the entropy blocks (407 of 14,453 at full
-  size), because a port timed against its clock's mean arrival has its
-  view's worst hold slack there, and every clock cut moves that mean. The bar
-  counts signal vias only.
+  size in release 2.0). The cause is traced (``runs/clock-vias-trace.md``):
+  since 50b8bd7 each clock has a budget entry for its ports, whose hold
+  allowance is zero where a port has its view's worst hold slack, as on
+  entropy's div-fast view, and every clock cut below the root is charged to
+  it by its share of the sinks. Measured with the cuts that the earlier tool
+  placed, the ports' hold moves by only 0.03 ps on average, since a port's
+  reference register and its capture register mostly move together. The
+  charge by each check's own clock pins from the net's RC tree is not built
+  yet, so the project's target of at least the script's clock count is not
+  met on entropy. The bar counts signal vias only.
 * The earlier full-size entropy R0 has no recorded digest. The rebuilt one
   gives the same script counts, single vias and start figures
   (``runs/release-2.0.md``).
@@ -220,24 +248,25 @@ Weaknesses found
   spacing would pass every check the judge runs; the tool writes only Activ
   and GatPoly fill to the GDS alone.
 
-* entropy's core period (11.33 ns) is the shortest of four periods tried
-  (11.0 to 12.02 ns) plus 3%, and every R0 of the sweep passed slow-corner
-  setup with 0.74 to 0.84 ns to spare (``runs/entropy-full-baseline.md``).
-  No shorter period was tried, so the block is not shown to be at its limit,
-  and its R0 keeps about 7% of the period as setup slack.
+* entropy's frozen period (9.45 ns) is the shortest of the second sweep at
+  which R0 passed slow setup, but the sweep is not monotonic: 9.55 ns failed
+  by 17 ps between 9.64 ns (+58 ps) and 9.45 ns (+19 ps), and in the first
+  sweep, before the byte port's hold padding was fixed, 9.45 ns failed by
+  46 ps. A period found this way moves with the flow's noise by about 1%.
 * The reduced entropy block has 4,254 synthesized cells, about twice the 2,000
   that the plan gives, because its range coder, counters, queue and FIFO do
   not shrink with the parameters (``doc/entropy.rst``, Size).
-* entropy's output ports are budgeted against the output domain's clock
-  inside the block, and ``out_clk`` is a generated clock of its own port, so
-  no constraint bounds the skew between ``out_clk`` and ``out_data`` at the
-  pins, which a receiver that samples on ``out_clk`` depends on. The port
-  buffer of ``out_clk`` hangs on a leaf of the read side's tree, so the two
-  leave with about the same insertion delay, but that is not checked.
-* In entropy, a register reset during a commit handshake followed by a new
-  commit within a few cycles may lose the commit or copy a half-reset staged
-  value. The specification does not say what happens, and the testbench does
-  not test it. Commits with a stream open are not tested either.
+* entropy's smoke test holds twelve runs, signoff's limit, so four runs
+  (the div workload, the stall-free workload and two second-seed resets)
+  left the list for the commit and register-reset tests. The div test is
+  still in the bench. The bench takes a lane to hold at most one symbol
+  ahead of its coder, which the specification does not say, and it cannot
+  see when a symbol enters the coder, so a stream whose first symbol is
+  taken while a commit is in flight may show either setting. A core reset
+  late in a commit is modelled but not exercised.
+* The byte port's hold is left out of the flow's own repair, because the
+  flow times the forwarded clock with both corners in one session, and is
+  padded by one delay cell an output instead. Signoff judges that hold.
 * The stage runner digests itself and, since the netlist drop and the
   entropy hooks, the scripts that a block's config names, so the builds made
   before those changes (imgpipe's among them) are out of date by their stamps
