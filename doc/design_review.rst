@@ -7,7 +7,8 @@ it. Each row below is a case on which the plan, as first written, gave a wrong
 or illegal result, with the fix that went into the plan and the test or run
 that covers it. A row is closed only when that test or run exists and passes.
 Rows P1 to P11 come from the first review of the plan, rows P12 to P16 from
-its review when the second release was added, rows S1 to S5 from a second
+its review when the second release was added, rows P17 to P21 from its review
+when the third was added, rows S1 to S5 from a second
 one, rows R1 and R2 from judged runs of the tool, rows R3 to R9
 from reading what had landed before the first release and from writing and
 trying the user guide, and rows R10 to R15 from the judged runs on the
@@ -268,6 +269,95 @@ as of the commit named in the README.
        69d3bce in 18 min 51 s beside six full-size routing jobs, the entropy
        lane taking 1,117 s (run 11). The reduced block has 4,254 cells, about
        twice the plan's 2,000, which is listed. Closed.
+   * - P17
+     - A sweep down in 3% steps that freezes the shortest passing period plus
+       3% picks the step above the shortest, as release 2.0 did (11.0 to
+       11.33 ns). The flow closes on estimated wires about 0.8 ns slow, so R0
+       then keeps about 8% of the period, every endpoint stays positive
+       under a 2% WNS bar, and the TNS bar cannot fail. Constraints changed
+       after the sweep would set the period under constraints that are then
+       replaced.
+     - high
+     - The constraints and RTL fixes come first. The sweep records
+       routability and R0's signoff slow setup WNS and TNS at each period,
+       with 1% steps near the end, and freezes the shortest period at which
+       R0 routes clean and passes, with no margin added.
+     - ``flow/sweep.py`` (``make entropy-full-sweep``,
+       ``entropy-reduced-sweep``). ``runs/entropy-full-sweep.md`` and
+       ``runs/entropy-reduced-baseline.md``: the byte port against the
+       forwarded clock and the reset and commit fixes went in first
+       (f613109 to 23cde3e), and the first full sweep showed the flow's
+       hold padding of the byte port, fixed before the second. Reduced
+       block frozen at 8.67 ns (R0 WNS +0.150 ns, 1.7%), full block at 9.45
+       ns (+0.019 ns, 0.2%). The full block's start records and its judged
+       tool run are not made yet. Open.
+   * - P18
+     - The hold bar is R0 itself, so agreement within a tenth of the bar
+       gives hold no width, or, read as a tenth of the setup bar, lets hold
+       get about 20 ps worse. Clock cuts on the capture branch of the worst
+       hold check that read 0 ps in the guard's copy and +1 ps in the
+       judge's fail the judge while the tool exits 0.
+     - high
+     - Hold agreement is stated in picoseconds (0.5 ps), the guard keeps a
+       hold margin of that size, and an endpoint within it of its view's
+       worst hold slack, or failing hold in R0, gets no hold budget.
+     - ``tests/unit/test_guard_margins.py`` (the capture-branch cut at the
+       worst hold endpoint refused within the margin, and the endpoints
+       near it, failing in R0 and with room). Per-view hold change in both
+       copies by ``flow/measure/agreement.py`` at every judged run:
+       imgpipe's release block 0.25 ps at most, the reduced imgpipe
+       0.15 ps, the reduced entropy 0.16 ps
+       (``runs/guard-judge-agreement.md``). The new entropy block and the
+       drop are not measured yet. Open.
+   * - P19
+     - Agreement on final absolute figures says nothing of the changes that
+       the bars judge, and a guard margin leaves a band in which the tool
+       exits 3 while the judge passes, as entropy's run did (2.3 ps past the
+       guard's floor, 88 of 227 ps by the judge). A margin fitted on the
+       blocks where agreement is then claimed is never tried elsewhere.
+     - medium
+     - The guard's all-metal copy left out the router's patches and drew
+       pieces by their shapes, not their area; fixed in 1481b17. Agreement
+       is measured on the change from R0 per view and round, margins are a
+       tenth of the setup bar and 0.5 ps of hold, set above the largest
+       difference measured, and a run ending inside a margin exits 5.
+     - ``runs/guard-judge-agreement.md`` (the trace on imgpipe's release
+       block: R0's slow setup 51 ps apart before, 1.6 ps after; change of
+       slow setup TNS 5.8 ps apart against 16 ps).
+       ``flow/measure/agreement.py``, seen to fail on the release run's own
+       guard views. The reduced entropy block misses by 0.3 ps (17.6
+       against 17.3 ps), listed. The margins were set on imgpipe and the
+       reduced blocks; the new entropy block and the drop are not measured
+       yet. Open.
+   * - P20
+     - A cut moves not only the sinks behind it: its enclosure metal loads
+       the driver and delays every sink of the net. Fifteen cuts away from
+       the worst hold flop's path on its 20-sink leaf net add about 0.9 ps
+       to its capture and are charged nothing. On entropy the output checks
+       are referenced to the ``out_clk`` pin, behind which no register lies,
+       so a cut there moves the reference of every output check unseen.
+     - medium
+     - A clock cut's effect on every sink of its net and the subtrees behind
+       them comes from the net's RC tree, and each check records its
+       launch, capture and reference pins as the timer applies the SDC.
+     - ``runs/clock-vias-trace.md`` traces the fall of the clock cuts to
+       50b8bd7's ports entries. The RC tree charge is not built yet (listed
+       under parts not yet built). Open.
+   * - P21
+     - A CI diode case passes if a broken diode placer lists the net as
+       unfixable, or if a change of the jumper search slips past the
+       obstruction and takes a sixth jumper.
+     - medium
+     - The case requires exactly one diode on its net, routed on its own
+       path and clean under the kit's deck and check_antennas, with no
+       jumper and no unfixable entry; its script checks that a free filler
+       site lies within reach; a planted fault in the diode path must fail
+       it.
+     - ``tests/cases/antenna_diode_case.py``, ``tests/antenna_diode_case.sh``
+       in the antenna lane, and fault F10 (the own-path guide dropped),
+       which the lane catches. A placer that finds no site and a jumper
+       search that ignores the obstruction were each seen to fail the case.
+       Closed.
    * - S1
      - If OpenRCX ignores fill shapes, the guard times fill as grounded metal
        but the judge extracts the finished block without it, so fill delay

@@ -484,14 +484,20 @@ bit 24 of *low*. The reduced configuration's takes 7.62 ns. With about 25%
 added for wires, clock skew and uncertainty, the first estimates of the core
 period were 12.5 ns (full) and 9.5 ns (reduced).
 
-The full configuration's period was then set by routing R0 at four periods,
-3% apart, with the same sources and settings, and timing each R0 with
-signoff (``runs/entropy-full-baseline.md``). All four passed setup at the
-slow corner with 0.74 to 0.84 ns to spare, since the flow's repair works on
-estimated wires and the extracted layout is faster. The shortest period
-tried, 11.0 ns, plus 3% gives the frozen 11.33 ns. No shorter period was
-tried, so the block is not shown to be at its limit. The reduced
-configuration keeps 9.5 ns, at which its R0 has 0.64 ns of setup slack.
+Release 2.0 froze the full configuration at 11.33 ns, the shortest of four
+periods 3% apart (11.0 to 12.02 ns) plus 3%. Every R0 of that sweep passed
+setup at the slow corner with 0.74 to 0.84 ns to spare, since the flow's
+repair works on estimated wires and the extracted layout is faster, so that
+block was not at its clock limit.
+
+For the third release the byte port, the reset and commit behaviour and the
+flow's handling of the byte port took their final form first, and R0 was
+routed again at periods from 10.67 ns down, in 3% steps and then 1% steps
+(``runs/entropy-full-sweep.md``, ``runs/entropy-reduced-baseline.md``). Each
+configuration is frozen at the shortest period at which R0 routes clean and
+passes setup at the slow corner in signoff, with no margin added: 9.45 ns for
+the full configuration (R0 WNS +0.019 ns) and 8.67 ns for the reduced one
+(+0.150 ns).
 
 Flow
 ====

@@ -105,10 +105,14 @@ logic with no macro: lanes of binarizer, context models in flip-flops and a
 range coder with carry resolution, a shared byte packer, an asynchronous FIFO
 to an output domain on a clock mux (an external clock, or the core clock
 divided by two), and a register bank. The full configuration (4 lanes of
-6-bit symbols) synthesizes to 26,857 cells and is routed at 65% utilization
-and a core period of 11.33 ns, set by a period sweep
-(`runs/entropy-full-baseline.md`). The reduced one, for CI, has 4,254 cells
-(one lane of 3-bit symbols) at 9.5 ns (`runs/entropy-reduced-baseline.md`).
+6-bit symbols) synthesizes to about 27,000 cells and is routed at 65%
+utilization. Its core period is 9.45 ns, the shortest at which R0 routed
+clean and passed slow setup in a sweep of the final sources and flow
+(`runs/entropy-full-sweep.md`). The reduced one, for CI, has about 4,300
+cells (one lane of 3-bit symbols) at 8.67 ns, set the same way
+(`runs/entropy-reduced-baseline.md`). Release 2.0's entropy block, at
+11.33 ns, was not at its clock limit: its R0 kept about 7% of the period as
+slow setup slack, so its timing rows showed little.
 
 The netlist drop is a late change to imgpipe's statistics unit (the minimum
 now leaves out the frame's first four lines and columns, `doc/imgpipe.rst`).

@@ -78,3 +78,49 @@ the rerun spread is 0.
 The picture is the flow's own `final_placement.webp.png` of R0, trimmed and scaled by
 `convert -trim -resize 600x -colors 64`: the four lanes sit in the corners around the shared packer, FIFO and
 register bank.
+
+## Third release: frozen at 9.45 ns
+
+The records above are release 2.0's, of the block at 11.33 ns, which was not at its clock limit. The block was
+frozen again at 9.45 ns after the sweep of `runs/entropy-full-sweep.md`, with the final sources, constraints and
+flow (commit 7a40b69; synthesis gives 35,904 cells, 27,471 without the 8,433 buffers that the floorplan removes,
+and 4,574 flip-flops). R0 and the stock start were built by `make entropy-full` in a clone of 3a0711b with an
+empty build folder, 3 cores a stage, while other jobs loaded the machine (routing 2,481 s for the stock start).
+R0's DEF (sha256 `8ea26a59...a2b9a6`) is byte-identical to the sweep's R0 at 9.45 ns, and the stock start's is
+`2142cadf...f0256b`. Every figure below was taken before the tool's first run on the block, by
+`flow/figures.py entropy-full signoff/entropy.toml --top entropy --strict` and
+`FINISH_PART=start bash tests/finish_block.sh entropy-full` (the first try of the latter was killed for memory
+while the coordinate-order script ran; it was run again and finished before the tool started).
+
+| Figure | R0 | Stock start |
+|---|---|---|
+| Placed cells, cell area, utilization (signoff) | 37,616, 558,882 um2, 69.9% | 37,622, 558,915 um2, 69.9% |
+| Die | 932 um square | the same |
+| signoff layout checks | all but antenna pass (7 nets) | all but slack pass (slow setup -0.0193 ns, 4 endpoints) |
+| Antenna nets, check_antennas / kit deck / the stricter deck | 7 / 0 / 7 nets, 62 markers | signoff antenna passes |
+| signoff drc (main deck, density deck, extra rules) | fails AFil.g, M1.j to M5.j, M2Fil.h to M5Fil.h, TM1.c, TM2.c | fails AFil.g, M1.j to M4.j, M2Fil.h to M4Fil.h |
+| Single vias on signal nets / clock nets | 194,757 / 14,955 | 194,910 / 14,943 |
+| Script's second cuts, signal / clock (count_vias) | 143,054 / 9,489 | 143,181 / 9,481 |
+| Block density, Metal1 to Metal5 (%) | 30.0, 9.2, 9.7, 3.6, 1.3 | 30.0, 13.3, 15.3, 23.4, 35.7 |
+| Block density, TopMetal1 and TopMetal2 (%) | 7.7, 7.8 | 35.5, 35.6 |
+| Activ, GatPoly (%) | 34.9, 19.2 | 34.9, 19.2 |
+
+R0's antenna nets under check_antennas are `_00337_` (Metal4, ratio 279.4 against 200), `_00338_` (Metal4, 382.7),
+`_04901_` (Metal3, 307.8), `_30608_`, `core_clear_n`, `net15175` and `net16556`; the kit's deck passes them all,
+and the stricter copy of the deck flags the same seven. The via bar is 1.05 x 143,181 = 150,340 second cuts on
+signal nets, and the project's clock target is 9,489 second cuts on clock nets.
+
+| View | R0 setup WNS / TNS (ns) | WNS as a share of the period | R0 hold WNS / TNS (ns) | Stock setup WNS / TNS (ns) | Stock hold WNS (ns) |
+|---|---|---|---|---|---|
+| func, slow | +0.0189 / 0 | 0.2% | +0.3332 / 0 | -0.0193 / -0.0270 | +0.3334 |
+| func, fast | +4.1647 / 0 | 44% | +0.1025 / 0 | +4.1550 / 0 | +0.0962 |
+| func, typical | +2.9150 / 0 | 31% | +0.1862 / 0 | +2.8984 / 0 | +0.1862 |
+| div, slow | +0.0189 / 0 | 0.2% | +0.3332 / 0 | -0.0193 / -0.0270 | +0.3334 |
+| div, fast | +4.1647 / 0 | 44% | +0.1025 / 0 | +4.1550 / 0 | +0.0962 |
+
+The no-edit rerun (the tool with every step off) wrote a DEF byte-identical to R0's, so the rerun spread is 0.
+
+![placement](entropy-full-9p45-placement.png)
+
+The picture is the flow's own `final_placement.webp.png` of the new R0, trimmed and scaled by
+`convert -trim -resize 600x -colors 64`.
