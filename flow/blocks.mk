@@ -54,11 +54,12 @@ imgpipe-drop-figures: imgpipe-drop
 
 # Core period sweeps of entropy: R0 routed at each period side by side, each timed by signoff
 .PHONY: entropy-full-sweep entropy-reduced-sweep
-ENTROPY_FULL_PERIODS ?= 10.67,10.35,10.04,9.74,9.45
-ENTROPY_REDUCED_PERIODS ?= 9.5,9.22,8.94,8.67,8.41
+# The periods of the records: 3% steps from 10.67 ns, then 1% steps about the limit
+ENTROPY_FULL_PERIODS ?= 10.67,10.35,10.04,9.74,9.64,9.55,9.45,9.36,9.26,9.17
+ENTROPY_REDUCED_PERIODS ?= 9.5,9.22,8.94,8.67,8.58,8.5,8.41
 
 entropy-full-sweep:
-	python3 flow/sweep.py entropy-full --periods $(ENTROPY_FULL_PERIODS) --cores 3
+	python3 flow/sweep.py entropy-full --periods $(ENTROPY_FULL_PERIODS) --cores 3 --jobs 5
 
 entropy-reduced-sweep:
 	python3 flow/sweep.py entropy-reduced --periods $(ENTROPY_REDUCED_PERIODS) --cores 2

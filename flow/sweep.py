@@ -75,6 +75,7 @@ def main():
     parser.add_argument("--periods", required=True, help="comma-separated core periods in ns")
     parser.add_argument("--build", default=None, help="sweep folder under build/")
     parser.add_argument("--cores", type=int, default=3, help="cores of each period's flow")
+    parser.add_argument("--jobs", type=int, default=0, help="periods routed at once (all of them by default)")
     arguments = parser.parse_args()
 
     periods = arguments.periods.split(",")
@@ -94,7 +95,7 @@ def main():
                                                             "route_violations")}), flush=True)
         return entry
 
-    with ThreadPoolExecutor(len(periods)) as pool:
+    with ThreadPoolExecutor(arguments.jobs or len(periods)) as pool:
         entries = list(pool.map(one, periods))
     (root / "sweep.json").write_text(json.dumps(entries, indent=1) + "\n")
     return 0 if all(entry["flow_status"] == 0 for entry in entries) else 1

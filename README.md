@@ -61,7 +61,7 @@ It runs five lanes side by side and prints the time of each stage (logs in
 | entropy | the reduced entropy block the same way, without planted faults; it prints its bars, and fails on a step that cannot run but not on the bar misses listed in the known issues |
 | tests | the tests without OpenROAD, the smoke benches of both test blocks at both sizes and the planted faults (`tests/faults/table.csv`) |
 | dev | the development block (the flow's gcd example, routed like R0) and the tests that need OpenROAD |
-| antenna | the antenna test block (the reduced netlist spread over a tall core) from the stock flow's R0, whose antenna violations the tool must repair as check_antennas and the kit's deck judge it |
+| antenna | the antenna test block (the reduced netlist spread over a tall core) from the stock flow's R0, whose antenna violations the tool must repair as check_antennas and the kit's deck judge it; then a case made from that R0 with one net's jumper obstructed, which must take exactly one diode on its own path, and the planted fault in the diode path that must fail that case |
 
 The full-size runs are one target per block, outside CI, and `make full`
 runs all three:
@@ -75,7 +75,15 @@ each stage reruns only when the content of its inputs changes), runs the
 no-edit rerun, the coordinate-order via script and alruba-fin, and judges the
 result with signoff, the kit's KLayout decks and the via counter in fresh
 processes (`tests/finish_block.sh`, `tests/judge_block.sh`,
-`flow/scripts/bars.py`).
+`flow/scripts/bars.py`). The judge also compares the guard's change from R0
+with its own in every view and checks the tool's exit status against its
+timing rows (`flow/measure/agreement.py`).
+
+The period of each entropy configuration was set by a sweep that routes R0
+at several core periods side by side and times each with signoff:
+
+    make entropy-full-sweep
+    make entropy-reduced-sweep
 
 `make full-drop` does the same on the netlist drop on imgpipe
 (`runs/imgpipe-drop-build.md`), whose R0 and stock start are routed from
@@ -123,6 +131,25 @@ routed again with imgpipe's settings (`runs/imgpipe-drop-build.md`).
 
 ## Status
 
+Work on release 3.0 has landed in part; the release run from a clean checkout has not been made.
+
+* The guard's all-metal copy now draws the router's patches and keeps each piece's area. Before, it read 51 ps
+  less slow setup loss than the judge on imgpipe's R0. The guard and the judge are compared on the change from
+  R0 in every view at the end of each judged run (`flow/measure/agreement.py`, `runs/guard-judge-agreement.md`).
+  The guard's setup target is the 2% bar less a tenth of it, its hold target R0, and a run that ends inside a
+  margin exits 5.
+* With the tool of 3a0711b imgpipe and the drop, on release 2.0's R0s, meet 29 of 29 rows each (166,496 and
+  167,951 second cuts, exit 0, 17.3 and 15.9 min on a loaded machine), with the two copies' changes within
+  0.35 and 0.53 of the setup tolerance and 0.35 and 0.17 of the hold tolerance.
+* entropy is frozen again at 9.45 ns, the shortest period at which R0 routes clean and passes slow setup, where
+  R0's slow setup WNS is +0.019 ns, 0.2% of the period (`runs/entropy-full-sweep.md`,
+  `runs/entropy-full-baseline.md`). ENTROPY_RESULT
+* The reduced entropy block is frozen at 8.67 ns. CI's antenna lane now repairs one net by a diode on its own
+  path and catches a planted fault in that path.
+* Open: clock cuts are still charged by their share of the sinks, so entropy keeps most clock vias single
+  (`runs/clock-vias-trace.md`); the reduced entropy block misses its via bar and, by 0.3 ps, the agreement
+  tolerance; release 3.0's clean-checkout run. All are in `doc/known_issues.rst`.
+
 Release 2.0 (version 2.0.0) is judged on three full-size blocks: imgpipe,
 entropy and the netlist drop on imgpipe. Each block's R0 and stock start were
 rebuilt from committed files in a fresh clone with an empty build folder
@@ -146,7 +173,8 @@ tool of ab34cb2, whose `alruba_fin/` is the release commit's
 | Rows met | 29 of 29 | 29 of 29 | 29 of 29 |
 | Tool commit, record | ab34cb2, `runs/release-2.0.md` | ab34cb2, `runs/release-2.0.md` and `runs/entropy-full-fin.md` | ab34cb2, `runs/release-2.0.md` and `runs/imgpipe-drop-fin.md` |
 
-Release 2.0 thus meets every bar on all three blocks. Its first run, with
+Release 2.0 thus meets every bar on all three blocks, but its entropy block, at 11.33 ns, was not at its clock
+limit: its R0 kept about 7% of the period as slow setup slack. Its first run, with
 the tool of e9c0e09, missed hold on the drop by 8.3 ps at the SRAM input
 `u_linebuf.g_ram[1]` `A_DIN[4]`: a diode repair had routed a neighbouring
 net away from the SRAM's data net, whose capacitance fell by a quarter, and

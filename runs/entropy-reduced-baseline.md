@@ -77,6 +77,9 @@ slack,corners,parasitics,placement,routing`; TNS from `flow/measure/tns.tcl` on 
 | 8.50 | -0.05 | 0 | 81.4% | -0.078 / -0.200 | +0.087 | 8 min |
 | 8.41 | -0.09 | 0 | 81.4% | -0.105 / -0.493 | +0.087 | 9 min |
 
+A first sweep with the flow before the byte port's fix (f613109, 1 core each) gave R0 slow setup WNS of +0.732,
++0.555, +0.380, +0.142 and -0.110 ns at 9.50, 9.22, 8.94, 8.67 and 8.41 ns, every period routed clean.
+
 Every period routes clean. The shortest at which R0 passes slow setup is 8.67 ns, with a WNS of +0.150 ns, 1.7%
 of the period, and the reduced block is frozen there with no margin added (commit 9e350b2). The utilization
 column is signoff's placement figure of the routed block. The flow places at 65%, and the clock tree, the timing

@@ -55,6 +55,21 @@ These figures were taken by hand on the kept layouts (scripts not committed); th
 by `flow/measure/agreement.py`, which the judge runs at the end of every judged block. Run on the release run's
 own guard views (tool ab34cb2) it fails, with the slow setup TNS change at -39.4 ps against the judge's -86.4 ps.
 
+## Full-size blocks, tool 3a0711b
+
+imgpipe and the drop were run again on their kept R0s (release 2.0's builds, whose stamps held) with the tool of
+3a0711b, which has the new copy and the margins, and judged in fresh processes (`tests/finish_block.sh` tool part,
+then `tests/judge_block.sh`), on a machine loaded by a period sweep and another block's build. The drop's margins
+were not set on it; it is the check of the margins.
+
+| Block | Tool exit | Guard rounds | Largest setup difference (part of a tenth of the bar) | Largest hold difference (part of 0.5 ps) | Judge | Run time |
+|---|---|---|---|---|---|---|
+| imgpipe | 0 | 1, nothing undone | 0.353 (slow setup TNS change -92.6 against -87.0 ps) | 0.346 | 29 of 29, vias 166,496 | 17.3 min |
+| drop | 0 | 1, nothing undone | 0.525 (slow setup TNS change -99.1 against -90.7 ps) | 0.170 | 29 of 29, vias 167,951 | 15.9 min |
+
+On both the guard's all-metal slow setup change is the more pessimistic one, by 6 and 8 ps of TNS. The new
+entropy block is in `runs/entropy-full-fin.md`.
+
 ## Reduced blocks
 
 | Block, run | Tool exit | Largest setup difference (part of a tenth of the bar) | Largest hold difference (ps) | Judge |
