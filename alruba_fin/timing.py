@@ -367,6 +367,18 @@ class Endpoint:
         """Net name to the lead (ns) of its best listed path over the worst, where it is not on the worst."""
         return (self.paths.get(check) or {}).get("gap", {})
 
+    def clock_pins(self, check):
+        """(launch pins with their paths' lead in ns, capture pin, reference pin) of a check, or None
+        where the view does not record them.
+
+        A port check's reference is the clock pin its port delay is given
+        against: the launch of an input port, the capture of an output port.
+        """
+        path = self.paths.get(check)
+        if not path or "launch_pins" not in path:
+            return None
+        return dict(path["launch_pins"]), path.get("capture_pin"), path.get("reference_pin")
+
 
 @dataclasses.dataclass
 class View:
@@ -385,9 +397,12 @@ class View:
     endpoints: list
     setup_limit_ns: float = None
     hold_limit_ns: float = None
-    # Clocks whose port delays are given against their registers' mean
-    # arrival: each tree net's share of the sinks, and the port endpoints
-    mean_arrival: dict = None
+    # Loads from the clock source to each recorded clock pin, as
+    # [net, instance, pin] ([net, "PIN", port] at a port), by pin
+    clock_pins: dict = None
+    # Registers picked by at_mean_arrival, by pin: their clock, offset from
+    # the mean (ns), and each tree load's share of the clock's registers
+    mean_references: dict = None
 
     def __post_init__(self):
         if self.setup_limit_ns is None:
@@ -417,7 +432,8 @@ class View:
                    data.get("hold_wns_ns") or 0.0, data["hold_tns_ns"] or 0.0,
                    _slack(data["setup_worst_ns"]), _slack(data["hold_worst_ns"]),
                    data.get("band_ns", SETUP_CRITICAL * data["period_ns"]), data["nets"], endpoints,
-                   data.get("setup_limit_ns"), data.get("hold_limit_ns"), data.get("mean_arrival") or {})
+                   data.get("setup_limit_ns"), data.get("hold_limit_ns"), data.get("clock_pins") or {},
+                   data.get("mean_references") or {})
 
     def endpoints_by_pin(self):
         return {end.pin: end for end in self.endpoints}
@@ -613,18 +629,24 @@ class CostModel:
     resistance and G the largest slope of the loads' delays over input slew.
     A series resistance dR (a second cut takes 20 ohm to 10) gives
     dt = dR C / 2, with C the net's load. Both get the late derate.
+    For an edit at a via of a clock net, ``pin_delays`` gives the change at
+    each load pin from the net's RC tree instead.
     """
 
-    def __init__(self, libraries, snapshot=None, views=None, derate=DERATE, slew_ns=NOMINAL_SLEW_NS):
+    def __init__(self, libraries, snapshot=None, views=None, derate=DERATE, slew_ns=NOMINAL_SLEW_NS, cut_ohms=None):
         self.libraries = {corner: load_library(paths) for corner, paths in libraries.items()}
         self.snapshot = snapshot
         self.views = views
         self.derate = derate
         self.slew_ns = slew_ns
+        self.cut_ohms = cut_ohms or {}
         self.insts = _by_name(_get(snapshot, "insts")) if snapshot is not None else {}
         self.nets = _by_name(_get(snapshot, "nets")) if snapshot is not None else {}
         self.fallbacks = 0
+        self.tree_counts = {"nets": 0, "pins_off_tree": 0, "vias_off_tree": 0}
         self._drive = {}
+        self._trees = {}
+        self._node_ff = {}
 
     def _view_entry(self, net, corner):
         if self.views is None:
@@ -699,6 +721,99 @@ class CostModel:
             result[corner] = change * (1 + self.derate)
         return result
 
+    def _term(self, term):
+        """Shapes of a net's term and whether it drives the net."""
+        if term[0] == "PIN":
+            port = (_get(self.snapshot, "bterms") or {}).get(term[1])
+            return (_get(port, "shapes") or [] if port else []), bool(port) and _get(port, "direction") == "INPUT"
+        inst = self.insts.get(term[0])
+        if inst is None:
+            return [], False
+        master = (_get(self.snapshot, "masters") or {}).get(_get(inst, "master")) or {}
+        direction = ((master.get("pins") or {}).get(term[1]) or {}).get("direction")
+        return (_get(inst, "pins") or {}).get(term[1]) or [], direction == "OUTPUT"
+
+    def tree(self, net):
+        """The net's RC tree from the snapshot, or None where it has no wire or no driver on it."""
+        if net in self._trees:
+            return self._trees[net]
+        record = self.nets.get(net)
+        tree = None
+        if record is not None and _get(record, "wire"):
+            tree = NetTree(record, self.snapshot, self.cut_ohms)
+            for term in _get(record, "terms") or ():
+                shapes, drives = self._term(term)
+                node = tree.attach(tuple(term), shapes) if shapes else None
+                if drives and node is not None and tree.driver is None:
+                    tree.driver = tuple(term)
+            if tree.driver is None:
+                tree = None
+            else:
+                tree.grow(tree.pin_nodes.pop(tree.driver))
+                self.tree_counts["nets"] += 1
+                self.tree_counts["pins_off_tree"] += len(tree.unplaced) + sum(
+                    1 for node in tree.pin_nodes.values() if node not in tree.parent)
+        self._trees[net] = tree
+        return tree
+
+    def node_ff(self, net, tree, corner):
+        """Capacitance of each tree node at a corner (fF): its wire, scaled to the view's load of the
+        net less the pins, and the pins that hang there."""
+        key = (net, corner)
+        if key not in self._node_ff:
+            library = self.libraries[corner]
+            pins = {}
+            for term, node in tree.pin_nodes.items():
+                master = self._master(term[0]) if term[0] != "PIN" else None
+                found = library.pin(master, term[1]) if master else None
+                if found is not None:
+                    pins[node] = pins.get(node, 0.0) + found.capacitance * 1000.0
+            wire = sum(tree.wire_ff.values())
+            entry = self._view_entry(net, corner)
+            scale = 1.0
+            if entry and entry[2] and wire > 0:
+                scale = max(entry[2] - sum(pins.values()), 0.0) / wire
+            caps = {node: cap * scale + pins.get(node, 0.0) for node, cap in tree.wire_ff.items()}
+            self._node_ff[key] = tree.downstream_ff(caps)
+        return self._node_ff[key]
+
+    def pin_delays(self, net, via, added_cap_ff=0.0, series_ohm=0.0):
+        """Delay change (ns) at each load pin of a net at every corner for an edit at one of its vias.
+
+        The via's resistance changes by series_ohm, which moves the loads
+        below it by that times the capacitance below it (Elmore). The added
+        capacitance sits at the via's lower end and moves every load by the
+        driver's resistance and the wire resistance that its path shares with
+        the via's, plus the driver's slew term. None where the via is not on
+        the net's tree, which leaves the edit to the lumped model.
+        """
+        tree = self.tree(net)
+        ends = tree.via_nodes(via) if tree is not None else None
+        if ends is None:
+            if tree is not None:
+                self.tree_counts["vias_off_tree"] += 1
+            return None
+        lower = ends[1]
+        shared = tree.shared.get(lower)
+        if shared is None:
+            shared = {term: tree.shared_ohm(lower, node) / 1000.0 for term, node in tree.pin_nodes.items()
+                      if node in tree.parent}
+            tree.shared[lower] = shared
+        lumped = self.delay(net, added_cap_ff, series_ohm)
+        cap = added_cap_ff / 1000.0
+        result = {}
+        for corner in self.libraries:
+            driver, slew, gain, _, _ = self.drive(net, corner)
+            below_pf = self.node_ff(net, tree, corner).get(lower, 0.0) / 1000.0
+            delays = {}
+            for term, ohm in shared.items():
+                change = (driver + ohm) * cap + gain * slew * cap
+                if tree.below(lower, tree.pin_nodes[term]):
+                    change += series_ohm / 1000.0 * below_pf
+                delays[term] = change * (1 + self.derate)
+            result[corner] = PinDelays(delays, lumped[corner])
+        return result
+
     def second_cut_delay(self, net, stub_um=None, stub_um2=None):
         """A second cut: half the cut resistance, and the metal it adds off the net's wires.
 
@@ -727,6 +842,209 @@ class CostModel:
         caps = [library.pin(master, pin).capacitance for library in self.libraries.values()
                 if library.pin(master, pin) is not None]
         return max(caps, default=0.0) * 1000.0
+
+
+class PinDelays(dict):
+    """Delay change (ns) at each load pin of one net, keyed by (instance, pin) or ("PIN", port).
+
+    A load that the net's RC tree does not reach takes ``default``, the
+    net's delay change as the lumped model gives it.
+    """
+
+    def __init__(self, delays, default):
+        super().__init__(delays)
+        self.default = default
+
+
+class NetTree:
+    """RC tree of one routed net from its wire, rooted at its driver.
+
+    Nodes are wire points by layer. Each wire segment is split at the points
+    of the same layer that lie on it, so that a branch that starts in the
+    middle of a segment joins it there. Vias join their two layers through
+    their cut resistance. The tree is the least-resistance path from the
+    driver to every node, and each load pin hangs at a node inside its own
+    shapes, or at the nearest node of its layers where none lies inside.
+    """
+
+    def __init__(self, record, snapshot, cut_ohms=None):
+        meta = _get(snapshot, "meta", {}) or {}
+        self.dbu = _get(meta, "dbu_per_micron", 1000) or 1000
+        widths = {_get(layer, "name"): _get(layer, "width") for layer in _get(meta, "layers", []) or []}
+        rules = _get(meta, "rules", {}) or {}
+        vias = _get(snapshot, "vias") or {}
+        cut_ohms = cut_ohms or {}
+        self.wire_ff = {}
+        self.via_edges = {}
+        self.pin_nodes = {}
+        self.unplaced = []
+        edges = {}
+        segments = []
+        layer = rule = previous = None
+        for index, operation in enumerate(_get(record, "wire") or ()):
+            kind = operation[0]
+            if kind in ("PATH", "SHORT", "VWIRE", "JUNCTION"):
+                layer = operation[1] if kind == "PATH" else operation[2]
+                previous = None
+            elif kind == "RULE":
+                rule = operation[1]
+            elif kind in ("POINT", "POINT_EXT"):
+                point = (operation[1], operation[2])
+                self.wire_ff.setdefault((layer, *point), 0.0)
+                if previous is not None and point != previous:
+                    width = (rules.get(rule) or {}).get(layer) or widths.get(layer) or 200
+                    segments.append((layer, previous, point, width))
+                previous = point
+            elif kind in ("VIA", "TECH_VIA") and previous is not None:
+                definition = vias.get(operation[1])
+                if definition is None:
+                    continue
+                bottom, top = _get(definition, "bottom"), _get(definition, "top")
+                other = top if layer == bottom else bottom
+                cut_layer = _get(definition, "cut_layer")
+                ohm = cut_ohms.get(cut_layer, CUT_OHM) / max(_get(definition, "cuts", 1) or 1, 1)
+                ends = ((layer, *previous), (other, *previous))
+                self.wire_ff.setdefault(ends[1], 0.0)
+                self._join(edges, ends[0], ends[1], ohm)
+                self.via_edges[index] = (ends, cut_layer)
+                layer = other
+
+        # Segments split at the points on them
+        along = {}
+        for layer, x, y in self.wire_ff:
+            along.setdefault((layer, "y", y), []).append(x)
+            along.setdefault((layer, "x", x), []).append(y)
+        for values in along.values():
+            values.sort()
+        for layer, start, end, width in segments:
+            (x1, y1), (x2, y2) = sorted([start, end])
+            if y1 == y2:
+                values, fixed, low, high = along[(layer, "y", y1)], y1, x1, x2
+                make = lambda value, fixed=fixed, layer=layer: (layer, value, fixed)
+            else:
+                values, fixed, low, high = along[(layer, "x", x1)], x1, y1, y2
+                make = lambda value, fixed=fixed, layer=layer: (layer, fixed, value)
+            stops = values[bisect.bisect_left(values, low):bisect.bisect_right(values, high)]
+            ohm_per_um = WIRE_OHM_PER_UM.get(layer, 1.0) * (widths.get(layer) or width) / width
+            for a, b in zip(stops, stops[1:]):
+                length = (b - a) / self.dbu
+                self._join(edges, make(a), make(b), length * ohm_per_um)
+                cap = wire_cap_ff(layer, length) / 2
+                self.wire_ff[make(a)] += cap
+                self.wire_ff[make(b)] += cap
+        self.edges = edges
+        self.driver = None
+        self.root = None
+        self.parent = {}
+        self.ohm = {}
+        self.shared = {}
+
+    @staticmethod
+    def _join(edges, a, b, ohm):
+        for one, other in ((a, b), (b, a)):
+            links = edges.setdefault(one, {})
+            links[other] = min(ohm, links.get(other, math.inf))
+
+    def attach(self, term, shapes):
+        """Hang a pin at a node inside its shapes, else at the nearest node of its layers (any layer last)."""
+        best = None
+        inside = []
+        for layer, x1, y1, x2, y2 in shapes:
+            for node in self.wire_ff:
+                if node[0] != layer:
+                    continue
+                dx = max(x1 - node[1], 0, node[1] - x2)
+                dy = max(y1 - node[2], 0, node[2] - y2)
+                if dx + dy == 0:
+                    inside.append(node)
+                if best is None or dx + dy < best[0]:
+                    best = (dx + dy, node)
+        # The router may reach one pin at several points, which its own metal joins
+        for node in inside[1:]:
+            self._join(self.edges, inside[0], node, 0.0)
+        if best is None and self.wire_ff and shapes:
+            x, y = shapes[0][1], shapes[0][2]
+            best = min((abs(node[1] - x) + abs(node[2] - y), node) for node in self.wire_ff)
+        if best is None:
+            self.unplaced.append(term)
+            return None
+        self.pin_nodes[term] = best[1]
+        return best[1]
+
+    def grow(self, root):
+        """Least-resistance tree from the driver's node, with each node's resistance to it (ohm)."""
+        self.root = root
+        self.ohm = {root: 0.0}
+        self.parent = {root: None}
+        queue = [(0.0, root)]
+        done = set()
+        while queue:
+            ohm, node = heapq.heappop(queue)
+            if node in done:
+                continue
+            done.add(node)
+            for other, step in self.edges.get(node, {}).items():
+                if other not in done and ohm + step < self.ohm.get(other, math.inf):
+                    self.ohm[other] = ohm + step
+                    self.parent[other] = node
+                    heapq.heappush(queue, (ohm + step, other))
+        children = {}
+        for node, parent in self.parent.items():
+            if parent is not None:
+                children.setdefault(parent, []).append(node)
+        # Entry and exit order, for the subtree test
+        self.enter, self.leave = {}, {}
+        order = []
+        stack = [(root, False)]
+        count = 0
+        while stack:
+            node, finished = stack.pop()
+            if finished:
+                self.leave[node] = count
+                order.append(node)
+                continue
+            self.enter[node] = count
+            count += 1
+            stack.append((node, True))
+            stack.extend((child, False) for child in children.get(node, ()))
+        self.post_order = order
+
+    def below(self, node, other):
+        """Whether other lies in the subtree of node."""
+        return node in self.enter and other in self.enter and \
+            self.enter[node] <= self.enter[other] and self.leave[other] <= self.leave[node]
+
+    def downstream_ff(self, node_ff):
+        """Capacitance at and below every node (fF) for the given node capacitances."""
+        total = dict(node_ff)
+        for node in self.post_order:
+            parent = self.parent.get(node)
+            if parent is not None:
+                total[parent] = total.get(parent, 0.0) + total.get(node, 0.0)
+        return total
+
+    def shared_ohm(self, node, other):
+        """Resistance common to the driver's paths to two nodes (ohm)."""
+        while other is not None and not self.below(other, node):
+            other = self.parent.get(other)
+        return self.ohm.get(other, 0.0) if other is not None else 0.0
+
+    def via_nodes(self, via):
+        """(upper end, lower end) of a via of the wire, the lower end being away from the driver, or None."""
+        op = _get(via, "op")
+        found = self.via_edges.get(op)
+        if found is None:
+            x, y, cut_layer = _get(via, "x"), _get(via, "y"), _get(via, "cut_layer")
+            found = next((entry for entry in self.via_edges.values()
+                          if entry[1] == cut_layer and entry[0][0][1:] == (x, y)), None)
+        if found is None:
+            return None
+        a, b = found[0]
+        if self.parent.get(b) == a:
+            return a, b
+        if self.parent.get(a) == b:
+            return b, a
+        return None
 
 
 def wire_cap_ff(layer, length_um):
@@ -912,14 +1230,26 @@ class Budget:
     only the slack it has above the reference's worst hold slack (or above
     zero where that is negative). A net that is near critical but on no
     endpoint's recorded path is held to its own slack, as a data net.
+
+    An edit on a clock net is charged at each check's own clock pins: the
+    change of the launch arrival less the capture arrival, which costs hold
+    where it is negative and setup where it is positive. A port check whose
+    delay is given against another clock pin takes that pin for its launch
+    (input) or capture (output), and a register picked by at_mean_arrival
+    counts as its clock's mean arrival.
     """
 
     def __init__(self, views, model=None, share=GUARD_SHARE, derate=DERATE):
         self.model = model
         self.derate = derate
+        views = list(views)
+        # Clock nets that some check's clock pins sit behind, in any view
+        self.clock_nets = {link[0] for view in views for chain in (view.clock_pins or {}).values() for link in chain}
+        self.clock_nets |= {load[0] for view in views for entry in (view.mean_references or {}).values()
+                            for load in entry.get("loads", ())}
         self.views = {}
         for view in views:
-            self.views[view.name] = _ViewBudget(view, share)
+            self.views[view.name] = _ViewBudget(view, share, self.clock_nets)
         self.refused = 0
         self.charged = 0
 
@@ -968,9 +1298,19 @@ class Budget:
     def try_edit(self, net, added_cap_ff=0.0, series_ohm=0.0):
         return self.try_charge(net, self.cost(net, added_cap_ff, series_ohm))
 
-    def cost_both(self, net, metal_cap_ff=0.0, series_ohm=0.0, plain_cap_ff=0.0):
+    def cost_both(self, net, metal_cap_ff=0.0, series_ohm=0.0, plain_cap_ff=0.0, via=None):
         """Delay by view in both extractions: the plain one sees ``plain_cap_ff`` and the
-        series resistance, the all-metal one also the metal that the plain one leaves out."""
+        series resistance, the all-metal one also the metal that the plain one leaves out.
+
+        An edit at a via of a clock net that some check's clock pins sit
+        behind is given per load pin, from the net's RC tree.
+        """
+        if via is not None and net in self.clock_nets and self.model is not None:
+            plain = self.model.pin_delays(net, via, plain_cap_ff, series_ohm)
+            metal = self.model.pin_delays(net, via, plain_cap_ff + metal_cap_ff, series_ohm)
+            if plain is not None:
+                plain, metal = self.delays_by_view(plain), self.delays_by_view(metal)
+                return {name: Extractions(plain[name], metal[name]) for name in plain}
         plain = self.cost(net, plain_cap_ff, series_ohm)
         metal = self.cost(net, plain_cap_ff + metal_cap_ff, series_ohm)
         return {name: Extractions(plain[name], metal[name]) for name in plain}
@@ -1011,6 +1351,9 @@ def _harm(check, role, delay, gap=0.0):
     """
     if isinstance(delay, tuple):
         return max(_harm(check, role, each, gap) for each in delay)
+    if isinstance(delay, PinDelays):
+        values = [delay.default, *delay.values()]
+        return max(_harm(check, role, min(values), gap), _harm(check, role, max(values), gap))
     if role == "common":
         return 0.0
     if role == "branch":
@@ -1024,16 +1367,48 @@ def _harm(check, role, delay, gap=0.0):
     return max(harm - gap, 0.0) if gap > 0 else harm
 
 
-def _scaled(delay, weight):
-    if weight == 1.0:
-        return delay
-    if isinstance(delay, Extractions):
-        return Extractions(delay.plain * weight, delay.metal * weight)
-    return delay * weight
+def _pin_shift(delay, loads):
+    """Shift of one side of a check: its loads on the net, each with its weight."""
+    if not loads:
+        return 0.0
+    if isinstance(delay, PinDelays):
+        return sum(weight * delay.get(load, delay.default) for load, weight in loads)
+    return sum(weight for _, weight in loads) * delay
+
+
+def _loads_label(loads):
+    if not loads:
+        return None
+    if len(loads) == 1 and loads[0][1] == 1.0:
+        return "/".join(loads[0][0])
+    return f"mean arrival ({len(loads)} loads)"
+
+
+def _clock_harm(check, terms, delay):
+    """Slack a check loses when its clock pins move, with the term that loses most.
+
+    Each term is (launch loads, capture loads, lead) of one of the check's
+    listed paths: the net's load pins that its launch and capture clock pins
+    sit behind, each with its weight (None where the net is not on that
+    side). A mean arrival weighs each load by its share of the clock's
+    registers. A scalar delay moves every load of the net alike.
+    """
+    if isinstance(delay, tuple):
+        return max((_clock_harm(check, terms, each) for each in delay), key=lambda found: found[0])
+    sign = 1.0 if check == "setup" else -1.0
+    worst = (-math.inf, None)
+    for term in terms:
+        launch, capture, gap = term
+        harm = sign * (_pin_shift(delay, launch) - _pin_shift(delay, capture))
+        if gap > 0:
+            harm = max(harm - gap, 0.0)
+        if harm > worst[0]:
+            worst = (harm, term)
+    return worst
 
 
 class _ViewBudget:
-    def __init__(self, view, share):
+    def __init__(self, view, share, clock_nets=frozenset()):
         self.corner = view.corner
         bar = share * view.period_ns
         band = view.band_ns
@@ -1054,7 +1429,16 @@ class _ViewBudget:
         self.left = []
         self.owners = []
         self.roles = {}
-        by_owner = {}
+        self.clock_terms = {}
+        # The loads that each clock pin sits behind, net by net, with their weight
+        chains = {pin: {link[0]: (((link[1], link[2]), 1.0),) for link in reversed(chain)}
+                  for pin, chain in (view.clock_pins or {}).items()}
+        means = {}
+        for pin, entry in (view.mean_references or {}).items():
+            loads = {}
+            for net, inst, term, share in entry.get("loads", ()):
+                loads.setdefault(net, []).append(((inst, term), share))
+            means[pin] = (entry.get("offset_ns", 0.0), {net: tuple(found) for net, found in loads.items()})
         for end in view.endpoints:
             for check in ("setup", "hold"):
                 slack = end.setup if check == "setup" else end.hold
@@ -1067,12 +1451,15 @@ class _ViewBudget:
                 number = len(self.left)
                 self.left.append(max(allowance, 0.0))
                 self.owners.append((check, end.pin))
-                by_owner[(check, end.pin)] = number
+                on_pins = self._clock(number, check, end.clock_pins(check), chains, means)
                 gaps = end.gaps(check)
                 for net, role in end.nets(check).items():
-                    self.roles.setdefault(net, []).append((number, check, role, gaps.get(net, 0.0), 1.0))
+                    if role != "data" and net in on_pins:
+                        continue
+                    self.roles.setdefault(net, []).append((number, check, role, gaps.get(net, 0.0)))
+        # A clock net that the checks' clock pins sit behind is charged there alone
         for net, entry in view.nets.items():
-            if net in self.roles:
+            if net in self.roles or net in clock_nets:
                 continue
             setup, hold = _slack(entry[0]), _slack(entry[1])
             for check, slack, floor in (("setup", setup, max(setup_floor, 0.0)), ("hold", hold, hold_floor)):
@@ -1080,27 +1467,53 @@ class _ViewBudget:
                     number = len(self.left)
                     self.left.append(max(slack - floor, 0.0))
                     self.owners.append((check, f"net {net}"))
-                    self.roles.setdefault(net, []).append((number, check, "data", 0.0, 1.0))
-        # Ports timed against a clock's mean register arrival launch from that
-        # mean, which a tree net moves by its share of the sinks. The port
-        # endpoints of a clock share one entry, as much as the tightest has left.
-        for clock, entry in sorted((view.mean_arrival or {}).items()):
-            weights = entry.get("weights") or {}
-            for check, pins in sorted((entry.get("ports") or {}).items()):
-                numbers = [by_owner[(check, pin)] for pin in pins if (check, pin) in by_owner]
-                if not numbers or not weights:
-                    continue
-                number = len(self.left)
-                self.left.append(min(self.left[other] for other in numbers))
-                self.owners.append((check, f"ports of {clock}"))
-                # A net above every sink moves the captures as much as the mean
-                for net, weight in weights.items():
-                    if 0 < weight < 0.999:
-                        self.roles.setdefault(net, []).append((number, check, "launch", 0.0, weight))
+                    self.roles.setdefault(net, []).append((number, check, "data", 0.0))
+
+    def _clock(self, number, check, pins, chains, means):
+        """Charge a check's clock nets at its clock pins; the nets so charged.
+
+        A reference picked by at_mean_arrival counts as the clock's mean
+        arrival. Sign-off may pick another register near the mean on the
+        edited block, at most as far from the mean on the other side, so the
+        check's allowance loses twice the offset where such a step would
+        cost it slack.
+        """
+        if pins is None or not chains:
+            return set()
+        launch_pins, capture, reference = pins
+
+        def side(pin):
+            if pin and pin == reference and pin in means:
+                return means[pin][1]
+            return chains.get(pin, {}) if pin else {}
+
+        if reference in means:
+            offset = means[reference][0]
+            later = reference == capture
+            step = 2 * max(offset if (check == "hold") != later else -offset, 0.0)
+            self.left[number] = max(self.left[number] - step, 0.0)
+        capture_loads = side(capture)
+        covered = set(capture_loads)
+        terms = {}
+        for launch, gap in (launch_pins or {None: 0.0}).items():
+            launch_loads = side(launch)
+            covered |= set(launch_loads)
+            for net in set(launch_loads) | set(capture_loads):
+                first, second = launch_loads.get(net), capture_loads.get(net)
+                # A net common to both sides up to the same load moves both alike
+                if first != second:
+                    terms.setdefault(net, []).append((first, second, gap))
+        for net, found in terms.items():
+            self.clock_terms.setdefault(net, []).append((number, check, tuple(found)))
+        return covered
 
     def _costs(self, net, delay):
-        for number, check, role, gap, weight in self.roles.get(net, ()):
-            harm = _harm(check, role, _scaled(delay, weight), gap)
+        for number, check, role, gap in self.roles.get(net, ()):
+            harm = _harm(check, role, delay, gap)
+            if harm > 0:
+                yield number, harm
+        for number, check, terms in self.clock_terms.get(net, ()):
+            harm = _clock_harm(check, terms, delay)[0]
             if harm > 0:
                 yield number, harm
 
@@ -1110,10 +1523,20 @@ class _ViewBudget:
     def refusals(self, net, delay):
         """The budget entries that a delay change on a net would overdraw, most overdrawn first."""
         found = []
-        for number, check, role, gap, weight in self.roles.get(net, ()):
-            harm = _harm(check, role, _scaled(delay, weight), gap)
+        for number, check, role, gap in self.roles.get(net, ()):
+            harm = _harm(check, role, delay, gap)
             if harm > 0 and harm > self.left[number]:
                 found.append({"check": check, "endpoint": self.owners[number][1], "role": role,
+                              "harm_ns": harm, "left_ns": self.left[number]})
+        for number, check, terms in self.clock_terms.get(net, ()):
+            harm, term = _clock_harm(check, terms, delay)
+            if harm > 0 and harm > self.left[number]:
+                launch, capture, _ = term
+                shifts = delay if isinstance(delay, tuple) else (delay,)
+                found.append({"check": check, "endpoint": self.owners[number][1], "role": "clock pins",
+                              "launch_load": _loads_label(launch), "capture_load": _loads_label(capture),
+                              "launch_shift_ns": [_pin_shift(each, launch) for each in shifts],
+                              "capture_shift_ns": [_pin_shift(each, capture) for each in shifts],
                               "harm_ns": harm, "left_ns": self.left[number]})
         return sorted(found, key=lambda entry: entry["left_ns"] - entry["harm_ns"])
 
@@ -1123,11 +1546,19 @@ class _ViewBudget:
 
     def headroom(self, net):
         slower = faster = math.inf
-        for number, check, role, gap, weight in self.roles.get(net, ()):
+        for number, check, role, gap in self.roles.get(net, ()):
             if _harm(check, role, 1.0) > 0:
-                slower = min(slower, (self.left[number] + gap) / weight)
+                slower = min(slower, self.left[number] + gap)
             if _harm(check, role, -1.0) > 0:
-                faster = min(faster, (self.left[number] + gap) / weight)
+                faster = min(faster, self.left[number] + gap)
+        # A clock net moving all its loads alike
+        for number, check, terms in self.clock_terms.get(net, ()):
+            for launch, capture, gap in terms:
+                sign = (1.0 if check == "setup" else -1.0) * (_pin_shift(1.0, launch) - _pin_shift(1.0, capture))
+                if sign > 0:
+                    slower = min(slower, self.left[number] + gap)
+                elif sign < 0:
+                    faster = min(faster, self.left[number] + gap)
         return slower, faster
 
 
@@ -1422,7 +1853,8 @@ def merge_views(variants):
                             min(view.setup_worst_ns for view in views), min(view.hold_worst_ns for view in views),
                             first.band_ns, nets, [ends[pin] for pin in sorted(ends)],
                             min(view.setup_limit_ns for view in views), min(view.hold_limit_ns for view in views),
-                            first.mean_arrival)
+                            {pin: chain for view in views for pin, chain in (view.clock_pins or {}).items()},
+                            first.mean_references)
     return TimingViews(merged)
 
 

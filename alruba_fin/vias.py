@@ -329,21 +329,22 @@ def restyled(candidate, kit, layer):
 class TimingCost:
     """Per-candidate delay cost against the endpoint budget of the timing model."""
 
-    def __init__(self, budget, widths, dbu, cut_ohm):
+    def __init__(self, budget, widths, dbu, cut_ohm, cut_ohms=None):
         from . import timing
 
         self.budget = budget
         self.widths = widths
         self.dbu = dbu
         self.cut_ohm = cut_ohm
+        self.cut_ohms = cut_ohms or {}
         self.enclosure_cap_ff = timing.enclosure_cap_ff
 
     def delays(self, candidate):
         areas = {layer: area / self.dbu / self.dbu for layer, area in candidate.stub.items()}
-        ohm = self.cut_ohm * (0.5 - 1.0)
+        ohm = self.cut_ohms.get(getattr(candidate.via, "cut_layer", None), self.cut_ohm) * (0.5 - 1.0)
         # Sign-off's plain extraction sees only the lower resistance, the
         # all-metal view also the enclosure metal off the wires: both are charged
-        return self.budget.cost_both(candidate.via.net, self.enclosure_cap_ff(areas), ohm)
+        return self.budget.cost_both(candidate.via.net, self.enclosure_cap_ff(areas), ohm, via=candidate.via)
 
     def fits(self, candidate):
         return self.budget.fits(candidate.via.net, self.delays(candidate))
@@ -355,13 +356,26 @@ class TimingCost:
         """The candidate's delay change and what the net's endpoints have left, by view (ns)."""
         delays = self.budget.delays_by_view(self.delays(candidate))
         left = self.budget.headroom(candidate.via.net)
-        refused = [{key: round(value, 6) if isinstance(value, float) else value for key, value in entry.items()}
+        refused = [{key: _rounded(value) for key, value in entry.items()}
                    for entry in self.budget.refusals(candidate.via.net, delays)]
-        return {"delay_ns": {view: [round(each, 6) for each in value] if isinstance(value, tuple) else round(value, 6)
-                             for view, value in sorted(delays.items())},
+        return {"delay_ns": {view: _rounded(value) for view, value in sorted(delays.items())},
                 "left_ns": {view: [round(side, 6) if side != math.inf else None for side in sides]
                             for view, sides in sorted(left.items())},
                 "refused_by": refused[:3]}
+
+
+def _rounded(value):
+    """A delay for the report: a clock cut's shifts per load as their least and largest (ns)."""
+    if isinstance(value, float):
+        return round(value, 6)
+    if isinstance(value, dict):
+        if hasattr(value, "default"):
+            shifts = list(value.values()) or [value.default]
+            return [round(min(shifts), 6), round(max(shifts), 6)]
+        return {key: _rounded(item) for key, item in value.items()}
+    if isinstance(value, (list, tuple)):
+        return [_rounded(item) for item in value]
+    return value
 
 
 class AntennaCost:
@@ -384,11 +398,14 @@ def _timing_from_context(context, snapshot):
     if not isinstance(reference, timing.TimingViews):
         return None
     corners = timing.corners_of(context.settings)
-    model = timing.CostModel({corner.name: corner.liberty for corner in corners}, snapshot, reference)
+    tech_lef = setting(context.settings, "tech_lef", None)
+    cut_ohms = timing.cut_resistances(tech_lef) if tech_lef else {}
+    model = timing.CostModel({corner.name: corner.liberty for corner in corners}, snapshot, reference,
+                             cut_ohms=cut_ohms)
     budget = timing.Budget(reference, model)
     meta = _get(snapshot, "meta") or {}
     widths = {_get(layer, "name"): _get(layer, "width") for layer in _get(meta, "layers") or ()}
-    return TimingCost(budget, widths, int(_get(meta, "dbu_per_micron", 1000)), timing.CUT_OHM)
+    return TimingCost(budget, widths, int(_get(meta, "dbu_per_micron", 1000)), timing.CUT_OHM, cut_ohms)
 
 
 # Set rules as constraints
@@ -1278,6 +1295,7 @@ class ViaChoice:
         left_alone = []
         timing_vias, antenna_vias = 0, 0
         timing_by = {}
+        clock_by = {}
         for via in self.vias:
             if via.number in doubled_vias:
                 continue
@@ -1298,6 +1316,10 @@ class ViaChoice:
                               if entry.get("rule") == "timing" and entry.get("refused_by")), None)
                 key = f"{first['view']} {first['check']} {first['role']}" if first else "no entry overdrawn"
                 timing_by[key] = timing_by.get(key, 0) + 1
+                # Clock cuts by the check that stopped them
+                if via.net_type == "CLOCK":
+                    key = f"{first['view']} {first['check']} {first['endpoint']}" if first else "no entry overdrawn"
+                    clock_by[key] = clock_by.get(key, 0) + 1
             elif "antenna headroom" in rules:
                 antenna_vias += 1
             left_alone.append(dict(via.label(), reasons=reasons))
@@ -1334,6 +1356,7 @@ class ViaChoice:
             "doubled_clock": sum(1 for n in chosen if table[n].via.net_type == "CLOCK"),
             "given_up_for_timing": timing_vias,
             "given_up_for_timing_by": dict(sorted(timing_by.items(), key=lambda item: -item[1])),
+            "clock_given_up_for_timing_by": dict(sorted(clock_by.items(), key=lambda item: (-item[1], item[0]))),
             "given_up_for_antenna_headroom": antenna_vias,
             "conflict_edges": len(self.edge_rules),
             "adjacent_cut_rules": len(self.adjacent_rules),
@@ -1371,4 +1394,7 @@ def choose_vias(context, timing=None, antenna=None):
         report = choice.report()
         records = choice.records()
     report["timing_model"] = "used" if timing is not None else "not used: no reference timing views"
+    model = getattr(getattr(timing, "budget", None), "model", None)
+    if model is not None:
+        report["clock_trees"] = dict(model.tree_counts)
     return StepResult(records=records, report=report, seconds=time.monotonic() - started)

@@ -62,12 +62,8 @@ Normal operation
    extractions see it, and the larger harm counts: with its enclosure metal,
    and as the plain extraction sees it, where it only speeds its net. A cut
    whose enclosure metal slows its net is thus still charged to hold on data
-   and launch nets. Where the SDC gives port delays against a register's
-   clock arrival (the register nearest the clock's mean arrival), the ports
-   launch from that register, and a cut on a clock net moves their launch
-   by the net's share of the clock's sinks. The ports of a clock share one
-   budget entry with as much slack as the tightest of them has left, and
-   every cut on that clock's tree below its root is charged its share there.
+   and launch nets. A cut on a clock net is charged at each check's own
+   clock pins instead (see `Clock cuts`_).
 5. Fill. Every layer that the density deck measures and R0 leaves short is
    filled to its target. Where a window needs the area inside the keep-outs
    of setup-critical nets, the net that keeps the most setup slack after
@@ -110,6 +106,71 @@ Normal operation
 The order is justified in the report with the run's own figures (vias given up
 for antenna headroom, jumpers that took a via site, fill moved out of
 keep-outs).
+
+Clock cuts
+----------
+
+A second cut on a clock net does not move all of the net's sinks alike. The
+via step therefore charges it from the net's RC tree, which is built from
+R0's snapshot: a node at every wire point of each layer, wire segments split
+where another path of the same layer joins them, at the resistance per um of
+each layer's minimum width, and vias at the kit's cut resistance. The tree
+is the least-resistance path from the driver's pin to every node, and each
+load pin hangs at a node inside its own shapes. All nodes inside one pin are
+joined, since the router may reach a pin at several points. The wire
+capacitance is scaled so that the net's load equals the view's, less the
+pins' Liberty capacitance.
+
+For a cut at a via with downstream capacitance C below it, the loads behind
+the via arrive earlier by R/2 times C, R being the via's cut resistance. The
+enclosure metal off the wires adds capacitance at the via's lower end, and
+it delays every load of the net by the driver's resistance plus the wire
+resistance that the load's path shares with the via's, times that
+capacitance, plus the driver's slew term of the lumped model. Both get the
+late derate. A load that the tree cannot reach takes the lumped model's
+figure, and a cut whose via is not on the tree is charged by the lumped
+model alone.
+
+Every recorded check carries its launch clock pin, its capture clock pin
+and, for every such pin, the loads from the clock source to it as net and
+load pin pairs. A load pin of a clock net is a buffer input or a register
+clock pin, so a register moves by the change at the load pin of each net on
+its chain. A check loses hold slack where the launch arrival falls against
+the capture arrival, and setup slack where it rises. A net on both chains up
+to the same load pin moves both alike and costs nothing, and a net on one
+side only or reaching the two sides through different load pins is charged
+the difference. Each of a check's listed paths counts with its own launch
+pin, and a path other than the worst costs only what exceeds its lead.
+
+A port check whose delay is given against another pin takes that pin as its
+reference. An input delay with a reference pin launches at that pin, which
+the timed path does not show, so the timer records the pin of each port and
+clock while the SDC is applied. An output delay with a reference pin is
+captured at that pin, as the timer's capture clock path shows. An output
+timed against a clock generated at a port (a forwarded clock) has no capture
+clock path, and is captured at that port. Its chain is the clock path to the
+cell that drives the port, and the port's own net. A generated clock defined
+at a cell's output, such as a divided clock, takes the chain of the clock
+pin that feeds it, through the divider register's clock pin where its input
+comes from a register.
+
+Signoff's ``at_mean_arrival`` names the register nearest the clock's mean
+arrival, and sign-off picks that register again on the finished block. Once
+the edits move the mean, another register is picked, so a reference picked
+this way follows the clock's mean arrival rather than R0's register. On the
+reduced entropy block, a run that charged R0's register lost 1.6 ps of hold
+at the fast corner at a port register, because the new pick arrived 2.1 ps
+earlier than R0's register did after the edits. Such a reference is charged
+the change of the mean, for which each load of the clock's tree weighs its
+change by the share of the clock's registers behind it. The new pick may lie
+on the other side of the mean, as far from it as R0's pick at most, so a
+check gives up twice R0's offset from its allowance where that step would
+cost it slack (an input port's hold where R0's pick is later than the mean,
+for example).
+
+The charge is made as both extractions see the cut, and the larger harm
+counts. An edit on a clock net given as one delay for the whole net, such as
+an antenna repair, moves every load of the net alike.
 
 ``alruba-fin replay CHANGES DB --out FOLDER`` applies a change list to a fresh
 copy of the block it was made on and writes the same three layout files. It
@@ -323,7 +384,20 @@ from the SPEF given (R0) or from OpenRCX with the corner's rules and RC
        launch and capture nets of the endpoint's five worst paths and each
        net's ``gap`` (its lead over the worst path), and ``worst``, the nets
        of the single worst path in order with their roles (``launch``,
-       ``data``, ``capture``), which the guard's worst-path round reads
+       ``data``, ``capture``), which the guard's worst-path round reads.
+       ``launch_pins`` maps the launch clock pin of each listed path to its
+       path's lead over the worst (ns), ``capture_pin`` is the worst path's
+       capture clock pin, and ``reference_pin`` the pin a port delay is given
+       against (``null`` for other checks)
+   * - ``clock_pins``
+     - Clock pin to its chain from the clock source, ``[net, instance,
+       pin]`` for each load on the way (``[net, "PIN", port]`` at a port),
+       for every pin that a check names
+   * - ``mean_references``
+     - Register clock pin picked by ``at_mean_arrival`` to its ``clock``,
+       its ``offset_ns`` from the clock's mean arrival, and ``loads``,
+       ``[net, instance, pin, share]`` for every load of the clock's tree
+       with the share of the clock's registers behind it
 
 Kit rule file
 =============
@@ -437,14 +511,18 @@ Report
    * - ``vias``
      - Single vias on editable signal and clock nets, candidates, doubled
        vias, vias given up for timing (counted by the view, check and role
-       of the first budget entry that refused them) and for antenna
-       headroom, CP-SAT
+       of the first budget entry that refused them, and the clock vias by
+       view, check and endpoint) and for antenna headroom, the clock nets
+       charged from their RC tree, CP-SAT
        components (count, largest, timed out with gap), and each single via
        left alone with its reason for each direction (the rule and the other
        shape, the via that won the site, the headroom or slack, the
        dont-touch flag). A timing refusal names up to three budget entries
        that the cut would overdraw, each with its view, check, endpoint,
        the net's role on that endpoint's path, the harm and what was left.
+       A clock cut's entry has the role ``clock pins`` and names the net's
+       load pins behind which the check's launch and capture clock pins sit,
+       with the shift of each.
    * - ``fill``
      - For each layer the block density before and after, its target, and
        each window still short with the cause

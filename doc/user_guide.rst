@@ -813,6 +813,13 @@ Via doubling
        (``func-slow setup capture``). ``no entry overdrawn`` counts vias
        whose only timing refusal is among a direction's ``variants``, which
        name no endpoint.
+   * - ``clock given up for timing by``
+     - The clock vias among them, counted by the view, check and endpoint
+       pin that refused them first
+   * - ``clock trees``
+     - Clock nets charged from their RC tree, load pins that their wire
+       does not reach, and cuts whose via lay off the tree (both charged by
+       the lumped model)
    * - ``given up for antenna headroom``
      - The other vias with a direction refused because a second cut would
        push a gate over its ratio
@@ -876,19 +883,29 @@ gives that metal no capacitance, so in sign-off's plain extraction the cut
 only speeds its net up, while the copy with all the wafer's metal also sees
 the enclosure. ``delay_ns`` therefore holds two figures per view, plain and
 all metal, and the cut is charged the larger harm of the two. A faster data
-or launch net costs its endpoints hold slack, and a faster clock net on the
-capture side costs them setup slack. A clock net where the launch and
-capture paths part (role ``branch``) is charged either way, and a clock net
-common to both is not charged.
+net costs its endpoints hold slack. For a cut on a clock net each figure is
+a pair, the least and the largest shift over the net's loads.
 
-Ports whose delays are given against a register's clock arrival (signoff's
-``at_mean_arrival``, which picks the register nearest the clock's mean
-arrival) launch from that arrival. A cut on a clock net moves the mean by
-the net's share of the clock's sinks, and so the launch of every such port.
-These ports of a clock share one budget entry, ``ports of CLOCK``, with as
-much as the tightest of them has left, and each clock cut is charged its
-share there. Where one of those ports has its view's worst hold slack, no
-cut goes on that clock's tree below its root.
+A cut on a clock net is charged at the clock pins of each check, from the
+net's RC tree. The halved cut speeds up only the loads behind the via, by
+half the cut resistance times the capacitance below it, so a cut next to one
+register's clock pin moves that register alone and by very little. The
+enclosure metal slows every load of the net a little, most where its path
+shares the most wire with the via's. Each check records its launch and
+capture clock pins and the loads from the clock source to each. The check
+pays for an earlier launch or a later capture in hold slack, and for the
+opposite in setup slack. A net that both sides reach through the same load
+moves both alike and costs nothing.
+
+A port whose delay the SDC gives against a register's clock pin is launched
+(input) or captured (output) at that pin. Where the SDC picks the register
+with signoff's ``at_mean_arrival``, sign-off picks it again on the finished
+block, so the cut is charged what it does to the clock's mean arrival, and
+the port keeps twice R0's pick's offset from the mean in reserve. An output
+timed against a forwarded clock, a clock generated at an output port, is
+captured at that port, so a cut on the port's clock path moves every such
+output. The section Clock cuts of the specification gives the model in
+full.
 
 Each endpoint gets a budget in each view from R0's reference timing, and
 every second cut that the solver chooses is charged against it.
@@ -924,11 +941,16 @@ Each entry of ``refused_by`` (at most three, most overdrawn first) gives the
 view, the check, the endpoint, the net's role on its path (``data``,
 ``launch``, ``capture`` or ``branch``), ``harm_ns`` (the slack the cut would
 take) and ``left_ns`` (what that endpoint has left once the chosen cuts are
-charged). The ``left_ns`` of the candidate itself holds two figures per
-view: the least that any of the net's endpoints has left for the net getting
-slower, and for it getting faster. A figure is ``null`` where no endpoint
-loses slack that way. A second cut only makes a net faster, so the second
-figure is what it can spend.
+charged). A clock cut has the role ``clock pins``. Its entry also names the
+net's loads that the check's launch and capture clock pins sit behind
+(``launch_load``, ``capture_load``, ``null`` where the net is not on that
+side, ``mean arrival`` with the count of loads for a reference that follows
+its clock's mean) and how far each moves (``launch_shift_ns``, ``capture_shift_ns``,
+plain and all metal). The ``left_ns`` of the candidate itself holds two
+figures per view: the least that any of the net's endpoints has left for
+the net getting slower, and for it getting faster. A figure is ``null``
+where no endpoint loses slack that way. A second cut only makes a net
+faster, so the second figure is what it can spend.
 
 On gcd, 53 of the 97 vias given up for timing were refused for hold, 33 of
 them at an endpoint with its view's worst hold slack and 20 at one with only

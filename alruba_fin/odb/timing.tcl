@@ -47,6 +47,18 @@ proc ::sta::set_clock_latency_cmd {clock pin args} {
     if {$pin eq "NULL"} { ::sta::sdc_clock_latency_cmd $clock $pin {*}$args }
 }
 
+# An input delay given against a register's clock pin (signoff's
+# at_mean_arrival) launches at that pin, which the timed path does not show.
+# We note the pin of each port and clock as the SDC sets it.
+set ::input_references [dict create]
+rename ::sta::set_input_delay_cmd ::sta::sdc_input_delay_cmd
+proc ::sta::set_input_delay_cmd {pin edge clock clock_edge reference args} {
+    if {$reference ne "NULL" && $clock ne "NULL"} {
+        dict set ::input_references [get_full_name $pin] [sta::get_name $clock] $reference
+    }
+    ::sta::sdc_input_delay_cmd $pin $edge $clock $clock_edge $reference {*}$args
+}
+
 # Mode
 dict for {name value} [arg vars] {
     set ::$name $value
@@ -281,104 +293,140 @@ proc ordered_nets {pins clock_role other_role} {
     return $found
 }
 
-# Port delays given against a register's clock arrival (signoff's
-# at_mean_arrival) launch input paths at that register's clock pin, which
-# the path itself does not show. Its clock nets are the launch side there.
-proc clock_path_to {pin} {
-    global clock_nets driver_of
-    set found {}
+# Clock pins of the checks. Each clock pin keeps its chain of loads from the
+# clock source, as net and pin pairs, so that an edit on a clock net can be
+# charged at the load pin that each clock pin sits behind.
+proc pin_net_name {pin} {
     set net [$pin net]
-    while {$net ne "NULL"} {
-        set name [net_name $net]
-        if {$name in $found} break
-        set found [linsert $found 0 $name]
-        if {![dict exists $driver_of $name]} break
-        set driver [dict get $driver_of $name]
-        if {[$driver is_top_level_port]} break
-        set net NULL
-        foreach input [get_pins -of_objects [$driver instance] -filter "direction == input"] {
-            set other [$input net]
-            if {$other ne "NULL" && [dict exists $clock_nets [net_name $other]]} {
-                set net $other
-                break
-            }
-        }
-    }
-    return $found
-}
-set reference_nets [dict create]
-if {[array exists ::clock_arrival::chosen]} {
-    foreach key [lsort [array names ::clock_arrival::chosen]] {
-        set clock [lindex [split $key ,] 0]
-        if {![dict exists $reference_nets $clock]} {
-            dict set reference_nets $clock [clock_path_to $::clock_arrival::chosen($key)]
-        }
-    }
-}
-proc reference_launch {path launch} {
-    global reference_nets
-    # A register's path runs back to its clock port, so only a path without
-    # clock nets of its own starts at a data port
-    if {[llength $launch]} { return {} }
-    set start [lindex [$path pins] end]
-    if {![$start is_top_level_port]} { return {} }
-    set clock [lindex [$path tag] 3]
-    if {![dict exists $reference_nets $clock]} { return {} }
-    return [dict get $reference_nets $clock]
+    if {$net ne "NULL"} { return [net_name $net] }
+    if {![$pin is_top_level_port]} { return "" }
+    set bterm [[ord::get_db_block] findBTerm [get_full_name $pin]]
+    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} { return [[$bterm getNet] getName] }
+    return [get_full_name $pin]
 }
 
-# Such a reference is the register nearest the clock's mean arrival, so an
-# edit anywhere in the tree moves it by the share of the sinks below the net
-set sinks [dict create]
-proc sinks_below {name} {
-    global sinks clock_nets pins_of
-    if {[dict exists $sinks $name]} { return [dict get $sinks $name] }
-    dict set sinks $name 0
-    set count 0
-    foreach pin [dict get $pins_of $name] {
-        if {[$pin is_top_level_port]} continue
-        set inner 0
-        set below 0
-        foreach out [get_pins -of_objects [$pin instance] -filter "direction == output"] {
-            set net [$out net]
-            if {$net eq "NULL"} continue
-            set out_name [net_name $net]
-            if {[dict exists $clock_nets $out_name] && $out_name ne $name} {
-                set inner 1
-                incr below [sinks_below $out_name]
+proc pin_term {pin} {
+    if {[$pin is_top_level_port]} { return [list PIN [get_full_name $pin]] }
+    set iterm [sta::sta_to_db_pin $pin]
+    list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+}
+
+set chains [dict create]
+
+# Loads of a clock path given from its source on. A clock that starts inside
+# the block (a generated clock at a divider or at a port) takes the chain of
+# the clock that feeds its source first, since its latency comes from there.
+proc chain_from {pins} {
+    set chain [upstream_chain [lindex $pins 0]]
+    foreach pin $pins {
+        if {![$pin is_driver]} { lappend chain [list [pin_net_name $pin] {*}[pin_term $pin]] }
+    }
+    return $chain
+}
+
+proc upstream_chain {pin} {
+    global clock_nets driver_of
+    if {[$pin is_top_level_port] && [$pin is_driver]} { return {} }
+    if {[$pin is_driver]} {
+        set inputs [get_pins -of_objects [$pin instance] -filter "direction == input"]
+        foreach input $inputs {
+            if {[dict exists $clock_nets [pin_net_name $input]]} { return [clock_chain $input] }
+        }
+        # A divided clock comes from a register's output: through that
+        # register's clock pin
+        foreach input $inputs {
+            set name [pin_net_name $input]
+            if {![dict exists $driver_of $name]} continue
+            set driver [dict get $driver_of $name]
+            if {[$driver is_top_level_port]} continue
+            foreach other [get_pins -of_objects [$driver instance] -filter "direction == input"] {
+                if {[dict exists $clock_nets [pin_net_name $other]]} {
+                    return [concat [clock_chain $other] [list [list $name {*}[pin_term $input]]]]
+                }
             }
         }
-        incr count [expr {$inner ? $below : 1}]
+        return {}
     }
-    dict set sinks $name $count
-    return $count
+    set name [pin_net_name $pin]
+    if {![dict exists $driver_of $name]} { return {} }
+    return [clock_chain [dict get $driver_of $name]]
 }
-proc tree_nets {name} {
-    global clock_nets pins_of
-    set found [list $name]
-    for {set index 0} {$index < [llength $found]} {incr index} {
-        foreach pin [dict get $pins_of [lindex $found $index]] {
-            if {[$pin is_top_level_port]} continue
-            foreach out [get_pins -of_objects [$pin instance] -filter "direction == output"] {
-                set net [$out net]
-                if {$net eq "NULL"} continue
-                set out_name [net_name $net]
-                if {[dict exists $clock_nets $out_name] && $out_name ni $found} { lappend found $out_name }
+
+# Chain of a clock pin from the timer's clock path to it, the path of the
+# named clock where there are several
+proc clock_chain {pin {clock ""}} {
+    global chains
+    set label [pin_name $pin]
+    if {[dict exists $chains $label]} { return [dict get $chains $label] }
+    dict set chains $label {}
+    set found {}
+    foreach vertex [$pin vertices] {
+        foreach edge {rise fall} {
+            set paths [$vertex path_iterator $edge max]
+            while {[$paths has_next]} {
+                set path [$paths next]
+                set tag [$path tag]
+                if {![string match "*(clock prop)*" $tag]} continue
+                if {![llength $found] || [lindex $tag 3] eq $clock} { set found [lreverse [$path pins]] }
             }
+            $paths finish
         }
     }
-    return $found
+    set chain {}
+    if {[llength $found]} { set chain [chain_from $found] }
+    dict set chains $label $chain
+    return $chain
 }
-set mean_weights [dict create]
-dict for {clock names} $reference_nets {
-    set root [lindex $names 0]
-    set total [sinks_below $root]
-    if {$total == 0} continue
-    foreach name [tree_nets $root] {
-        dict set mean_weights $clock $name [expr {double([sinks_below $name]) / $total}]
+
+# The leading clock part of a path's pins, from the source to the launch
+# clock pin, and that pin's label
+proc launch_clock {pins} {
+    global chains clock_nets
+    set part {}
+    foreach pin [lreverse $pins] {
+        if {![dict exists $clock_nets [pin_net_name $pin]]} break
+        lappend part $pin
     }
+    set last ""
+    foreach pin $part {
+        if {![$pin is_driver]} { set last $pin }
+    }
+    if {$last eq ""} { return "" }
+    set label [pin_name $last]
+    if {![dict exists $chains $label]} { dict set chains $label [chain_from $part] }
+    return $label
 }
-set port_ends [dict create]
+
+proc capture_clock {pins} {
+    global chains
+    if {![llength $pins]} { return "" }
+    set label [pin_name [lindex $pins 0]]
+    if {![dict exists $chains $label]} { dict set chains $label [chain_from [lreverse $pins]] }
+    return $label
+}
+
+proc chain_nets {label} {
+    global chains
+    set names {}
+    foreach link [dict get $chains $label] {
+        if {[lindex $link 0] ni $names} { lappend names [lindex $link 0] }
+    }
+    return $names
+}
+
+# A check against a generated clock defined at a port (a forwarded clock)
+# has no clock path: its capture edge is the clock's arrival at that port.
+proc generated_port {end} {
+    set clock [$end target_clk]
+    if {$clock eq "NULL" || ![$clock is_generated]} { return "" }
+    foreach pin [$clock sources] {
+        if {[$pin is_top_level_port]} {
+            clock_chain $pin
+            return [pin_name $pin]
+        }
+    }
+    return ""
+}
 
 # The band reaches from zero, or from the worst slack where that is positive.
 set band [expr {[arg band_fraction] * $period}]
@@ -398,29 +446,52 @@ foreach {check min_max} {setup max hold min} {
                      -slack_max [dict get $limits $check]] {
         set pin [pin_name [$end pin]]
         set slack [expr {[$end slack] * 1e9}]
-        lassign [path_nets [[$end path] pins]] data launch
-        set referenced [reference_launch [$end path] $launch]
-        if {[llength $referenced]} {
+        set path_pins [[$end path] pins]
+        lassign [path_nets $path_pins] data launch
+        set launch_pin [launch_clock $path_pins]
+        set reference ""
+        set referenced {}
+        if {$launch_pin eq "" && [[lindex $path_pins end] is_top_level_port]} {
+            set start [get_full_name [lindex $path_pins end]]
             set clock [lindex [[$end path] tag] 3]
-            set pins {}
-            if {[dict exists $port_ends $clock $check]} { set pins [dict get $port_ends $clock $check] }
-            if {$pin ni $pins} { dict set port_ends $clock $check [linsert $pins end $pin] }
+            if {[dict exists $::input_references $start $clock]} {
+                set reference_pin [dict get $::input_references $start $clock]
+                clock_chain $reference_pin $clock
+                set launch_pin [pin_name $reference_pin]
+                set reference $launch_pin
+                set referenced [chain_nets $launch_pin]
+            }
         }
         foreach name [lreverse $referenced] {
             if {$name ni $launch} { lappend launch $name }
         }
         set target [$end target_clk_path]
         set capture_nets {}
+        set capture_pin ""
         if {$target ne "NULL" && $target ne ""} {
             lassign [path_nets [$target pins]] other capture_nets
             set capture_nets [concat $other $capture_nets]
+            set capture_pin [capture_clock [$target pins]]
+        } else {
+            set capture_pin [generated_port $end]
+            if {$capture_pin ne ""} { set capture_nets [chain_nets $capture_pin] }
         }
+        # An output port timed against a register's clock pin or a forwarded
+        # clock is captured at that pin
+        if {[[$end pin] is_top_level_port] && $capture_pin ne ""} { set reference $capture_pin }
         set key [list $pin $check]
         if {![dict exists $ends $key]} {
-            dict set ends $key [dict create slack $slack data {} launch {} capture {} best {}]
+            dict set ends $key [dict create slack $slack data {} launch {} capture {} best {} launch_pins {} \
+                                    capture_pin "" reference_pin ""]
         }
         set entry [dict get $ends $key]
         dict set entry slack [expr {min($slack, [dict get $entry slack])}]
+        if {$launch_pin ne ""} {
+            set pins [dict get $entry launch_pins]
+            if {![dict exists $pins $launch_pin] || $slack < [dict get $pins $launch_pin]} {
+                dict set entry launch_pins $launch_pin $slack
+            }
+        }
 
         # The guard's last round undoes edits on the worst path alone
         if {![dict exists $entry worst] || $slack < [dict get $entry worst_slack]} {
@@ -431,6 +502,8 @@ foreach {check min_max} {setup max hold min} {
             }
             dict set entry worst $path_order
             dict set entry worst_slack $slack
+            dict set entry capture_pin $capture_pin
+            dict set entry reference_pin $reference
         }
         foreach role {data launch capture} names [list $data $launch $capture_nets] {
             foreach name $names {
@@ -451,6 +524,40 @@ proc json_list {names} {
 
 stage paths
 
+# Sign-off picks the register nearest the clock's mean arrival again on the
+# edited block, so a port delay given against it follows the mean, not the
+# register picked here. Each load of the clock's tree gets the share of the
+# clock's registers behind it, and the picked register its offset from the
+# mean, which bounds the step when another register is picked.
+set mean_lines {}
+if {[array exists ::clock_arrival::chosen]} {
+    set measured {}
+    foreach key [lsort [array names ::clock_arrival::chosen]] {
+        set clock [lindex [split $key ,] 0]
+        if {$clock in $measured} continue
+        lappend measured $clock
+        lassign [::clock_arrival::measure $clock] name registers means
+        set chosen $::clock_arrival::chosen($key)
+        if {![dict size $means] || ![dict exists $registers $chosen]} continue
+        set corner [lindex [dict keys $means] 0]
+        set mean [dict get $means $corner]
+        set share [expr {1.0 / [dict size $registers]}]
+        set loads [dict create]
+        dict for {pin corners} $registers {
+            foreach link [clock_chain $pin $clock] {
+                dict set loads $link [expr {([dict exists $loads $link] ? [dict get $loads $link] : 0.0) + $share}]
+            }
+        }
+        set load_lines [lmap {link weight} $loads {
+            format {[%s, %s, %s, %.6g]} {*}[lmap item $link { json_string $item }] $weight
+        }]
+        set offset [expr {([dict get $registers $chosen $corner] - $mean) * 1e9}]
+        lappend mean_lines "[json_string [pin_name $chosen]]: {\"clock\": [json_string $name],\
+ \"offset_ns\": [format %.6f $offset], \"loads\": \[[join $load_lines ", "]\]}"
+    }
+}
+stage means
+
 set end_lines {}
 foreach pin [lsort [dict keys $objects]] {
     lassign [pin_slacks [dict get $objects $pin]] setup hold
@@ -470,9 +577,18 @@ foreach pin [lsort [dict keys $objects]] {
         set worst_nets [lmap pair [dict get $entry worst] {
             format {[%s, %s]} [json_string [lindex $pair 0]] [json_string [lindex $pair 1]]
         }]
+        set launch_pins [lmap {name best} [dict get $entry launch_pins] {
+            format {%s: %.6f} [json_string $name] [expr {max($best - $worst, 0.0)}]
+        }]
+        set clock_pins {}
+        foreach role {capture_pin reference_pin} {
+            set name [dict get $entry $role]
+            lappend clock_pins "[json_string $role]: [expr {$name eq "" ? "null" : [json_string $name]}]"
+        }
         lappend paths "[json_string $check]: {\"data\": [json_list [dict get $entry data]],\
  \"launch\": [json_list [dict get $entry launch]], \"capture\": [json_list [dict get $entry capture]],\
- \"gap\": {[join $gaps ", "]}, \"worst\": \[[join $worst_nets ", "]\]}"
+ \"gap\": {[join $gaps ", "]}, \"worst\": \[[join $worst_nets ", "]\],\
+ \"launch_pins\": {[join $launch_pins ", "]}, [join $clock_pins ", "]}"
     }
     lappend end_lines "\[[json_string $pin], $setup, $hold, {[join $paths ", "]}\]"
 }
@@ -486,18 +602,21 @@ puts $handle "\"period_ns\": [format %.6f $period],"
 puts $handle "\"setup_wns_ns\": [seconds_ns [expr {min($setup_worst, 0.0)}]], \"setup_tns_ns\": [seconds_ns $setup_tns],"
 puts $handle "\"hold_wns_ns\": [seconds_ns [expr {min($hold_worst, 0.0)}]], \"hold_tns_ns\": [seconds_ns $hold_tns],"
 puts $handle "\"setup_worst_ns\": [seconds_ns $setup_worst], \"hold_worst_ns\": [seconds_ns $hold_worst],"
-set mean_lines {}
-dict for {clock weights} $mean_weights {
-    set pairs [lmap {name weight} $weights { format {%s: %.6g} [json_string $name] $weight }]
-    set ends {}
-    foreach check {setup hold} {
-        set pins {}
-        if {[dict exists $port_ends $clock $check]} { set pins [dict get $port_ends $clock $check] }
-        lappend ends "[json_string $check]: [json_list $pins]"
+# The chains of the clock pins that a check names
+set named [dict create]
+dict for {key entry} $ends {
+    foreach name [list {*}[dict keys [dict get $entry launch_pins]] [dict get $entry capture_pin]] {
+        if {$name ne ""} { dict set named $name 1 }
     }
-    lappend mean_lines "[json_string $clock]: {\"weights\": {[join $pairs ", "]}, \"ports\": {[join $ends ", "]}}"
 }
-puts $handle "\"mean_arrival\": {[join $mean_lines ",\n"]},"
+set chain_lines {}
+dict for {name chain} $chains {
+    if {![dict exists $named $name]} continue
+    set links [lmap link $chain { format {[%s, %s, %s]} {*}[lmap item $link { json_string $item }] }]
+    lappend chain_lines [format {%s: [%s]} [json_string $name] [join $links ", "]]
+}
+puts $handle "\"clock_pins\": {[join $chain_lines ",\n"]},"
+puts $handle "\"mean_references\": {[join $mean_lines ",\n"]},"
 puts $handle "\"nets\": {"
 puts $handle [join $net_lines ",\n"]
 puts $handle "},"

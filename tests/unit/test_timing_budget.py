@@ -172,35 +172,6 @@ def test_net_off_the_worst_path_is_charged_beyond_its_lead():
     assert budget.try_charge("a", {"func-slow": 0.5 * PS})
 
 
-def mean_arrival_view(port_hold):
-    """Port p is timed against the mean arrival of clk's two leaves; r2/D has the view's worst hold slack."""
-    view = make_view([("p/D", 1.0, port_hold, {"hold": path(["in"], [], ["leaf_b", "root"])}),
-                      ("r1/D", 1.0, 0.2, {"hold": path(["q"], ["leaf_a", "root"], ["leaf_b", "root"])}),
-                      ("r2/D", 1.0, 0.05, {"hold": path(["z"], ["leaf_b", "root"], ["leaf_b", "root"])})],
-                     corner="fast", name="func-fast")
-    view.mean_arrival = {"clk": {"weights": {"root": 1.0, "leaf_a": 0.5, "leaf_b": 0.5},
-                                 "ports": {"hold": ["p/D"], "setup": []}}}
-    return view
-
-
-def test_a_clock_cut_moves_the_ports_launch_by_its_share_of_the_sinks():
-    """A cut that speeds leaf_a by 2 ps moves clk's mean arrival, and with it the launch of port p,
-    1 ps earlier: refused where p has the view's worst hold slack, taken where it has room."""
-    budget = timing.Budget([mean_arrival_view(0.05)])
-    assert not budget.try_charge("leaf_a", {"fast": -2 * PS})
-    refused = budget.refusals("leaf_a", {"fast": -2 * PS})
-    assert refused[0]["endpoint"] == "ports of clk" and refused[0]["harm_ns"] == pytest.approx(1 * PS)
-    budget = timing.Budget([mean_arrival_view(0.1)])
-    assert budget.try_charge("leaf_a", {"fast": -2 * PS})
-    left = budget.views["func-fast"].left[budget.views["func-fast"].owners.index(("hold", "ports of clk"))]
-    assert left == pytest.approx(0.05 - 1 * PS - timing.HOLD_MARGIN_NS)
-
-
-def test_the_clock_root_moves_the_mean_and_every_capture_alike():
-    budget = timing.Budget([mean_arrival_view(0.05)])
-    assert budget.try_charge("root", {"fast": -2 * PS})
-
-
 def test_above_a_positive_floor_each_endpoint_may_spend_half_the_share():
     """With 0.5 ns of setup slack at worst, no endpoint can fail within the guard's 0.07 ns, so the
     worst one gets half of that share rather than a split over the band's 300 endpoints."""
