@@ -341,8 +341,16 @@ as of the commit named in the README.
        them comes from the net's RC tree, and each check records its
        launch, capture and reference pins as the timer applies the SDC.
      - ``runs/clock-vias-trace.md`` traces the fall of the clock cuts to
-       50b8bd7's ports entries. The RC tree charge is not built yet (listed
-       under parts not yet built). Open.
+       50b8bd7's ports entries. Built in c026a15: the reduced imgpipe block
+       gets 847 clock cuts against the script's 838, the reduced entropy
+       block 1,195 against 1,592, every timing row held (listed).
+       ``tests/unit/test_clock_pin_charge.py``: a cut off the worst hold
+       flop's path on its 20-sink leaf net charged for its enclosure load
+       on every sink and refused there, a cut on the clock path of a port's
+       reference (a register picked by ``at_mean_arrival``, charged as the
+       clock's mean), and a cut on the forwarded clock's branch charged to
+       every output check referenced to ``out_clk``. The full-size blocks
+       were not run with it. Open.
    * - P21
      - A CI diode case passes if a broken diode placer lists the net as
        unfixable, or if a change of the jumper search slips past the

@@ -78,8 +78,17 @@ Missed targets and open bars
        2.0's (``runs/entropy-full-baseline.md``, ``runs/release-2.0.md``),
        where every bar row was met and the guard exited 3, 2.3 ps under the
        floor it kept then. The block was frozen again at 9.45 ns after a
-       second sweep (``runs/entropy-full-sweep.md``). The tool has not yet
-       been run on the new block, so none of its bar rows is judged yet.
+       second sweep (``runs/entropy-full-sweep.md``). The first run on it,
+       with the tool of 3a0711b, met 25 of 29 rows and exited 3
+       (``runs/entropy-full-fin.md``). R0 fails slow setup in the all-metal
+       view (TNS -0.797 ns) although its plain extraction passes, fill
+       beside the failing lane paths took the TNS to -1.818 ns against a
+       bar of 0.189 ns, the guard's undo of fill and stubs took the vias
+       1,301 under their bar and Metal2 under its block minimum, and the
+       time limit cut the guard's third round, so its last undo was not
+       timed and its change could not be compared with the judge's. Two of
+       the three attempts that the missed rows get are still to come, and
+       the clock-pin charge of c026a15 has not been run at full size.
    * - Reduced entropy block
      - Frozen again at 8.67 ns, where R0 keeps 0.150 ns of slow setup
        slack. In a clean-checkout run of 9e350b2 (tool 1481b17,
@@ -137,12 +146,6 @@ Parts not yet built
    * - Decap cells for Activ density
      - Front-end fill goes only outside cells. Decap cells in place of filler
        cells are not implemented, because the kit's decap cells break M1.b.
-   * - Clock cuts charged by each check's clock pins
-     - The plan charges a clock net's second cut by what it does to each
-       check's launch, capture and reference arrivals, from the net's RC
-       tree. The timing script does not yet record those pins, and the
-       budget still charges clock cuts by their share of the sinks
-       (``runs/clock-vias-trace.md``).
    * - Release 3.0 run
      - ``make full`` from a clean checkout on the new entropy block, with the
        tool and judge on all three blocks, has not been run.
@@ -185,27 +188,31 @@ Weaknesses found
   (``runs/ci-reduced.md``, run 13), so own-path sessions at block scale run
   only in the full-size runs.
 
-* The timing script's record of a port path's launch register and of each
-  clock net's share of its clock's sinks relies on signoff's
-  ``at_mean_arrival`` helper, which names the register it chose. An SDC that
-  gives port delays against a register's clock pin in another way is timed
-  without that launch. The part is exercised by the block runs only, with no
-  unit test of its own, and the register nearest the mean can change with
-  the edits, which no charge models.
+* The timing script's record of a port check's reference pin relies on
+  signoff's ``at_mean_arrival`` helper, which names the register it chose,
+  or on a generated clock at a port. An SDC that gives port delays against a
+  register's clock pin in another way is timed without that reference.
 * The peak memory of a tool run was sampled from the process table every 3
   s (6.9 GiB in one process on imgpipe, 7.0 GiB on the drop from the run's
   sixth minute), not measured by the operating system, and not on entropy.
-* Most clock vias stay single on the entropy blocks (407 of 14,453 at full
-  size in release 2.0). The cause is traced (``runs/clock-vias-trace.md``):
-  since 50b8bd7 each clock has a budget entry for its ports, whose hold
-  allowance is zero where a port has its view's worst hold slack, as on
-  entropy's div-fast view, and every clock cut below the root is charged to
-  it by its share of the sinks. Measured with the cuts that the earlier tool
-  placed, the ports' hold moves by only 0.03 ps on average, since a port's
-  reference register and its capture register mostly move together. The
-  charge by each check's own clock pins from the net's RC tree is not built
-  yet, so the project's target of at least the script's clock count is not
-  met on entropy. The bar counts signal vias only.
+* Clock vias on entropy. Release 2.0's tool doubled 407 of 14,453 clock vias
+  at full size, because of the ports-of-clock budget entries of 50b8bd7
+  (``runs/clock-vias-trace.md``). Since c026a15 a clock cut is charged at
+  each check's own clock pins from the net's RC tree. On the reduced blocks
+  that gives 847 clock cuts on imgpipe (the script's count is 838) and 1,195
+  on entropy against the script's 1,592, with every timing row held. On
+  entropy 289 cuts are refused at the div-slow hold check of
+  ``config_staged[3]/D``, the view's worst hold endpoint, since almost any
+  ``clk_reg`` cut moves the clock's mean arrival, which that port's check is
+  charged at, earlier than the capture register. The budget never credits a
+  cut that helps a check, so a capture-side speed-up cannot pay for a
+  launch-side one. The full-size blocks were not run with this charge. A
+  reference picked by ``at_mean_arrival`` is charged as its clock's mean and
+  gives up twice the pick's offset from the mean, on the assumption that a
+  new pick lies no farther from the mean than R0's, which was not checked.
+  The RC tree takes each wire's resistance at minimum width scaled by its
+  width and scales the wire capacitance to the view's load. The bar counts
+  signal vias only.
 * The earlier full-size entropy R0 has no recorded digest. The rebuilt one
   gives the same script counts, single vias and start figures
   (``runs/release-2.0.md``).

@@ -137,6 +137,13 @@ def measure(build):
                                         f"{tolerance * 1000:.2f} ps")
                 entries.append(row)
 
+    # An undo that the time limit left untimed means the guard never timed the layout the judge reads.
+    report = read_json(build / "fin" / "report.json")
+    stops = [entry.get("stopped", "") for entry in (report.get("timing") or {}).get("rounds", [])]
+    if any("not timed" in stop for stop in stops):
+        failures.append(f"the guard's last undo was not timed ({'; '.join(stop for stop in stops if stop)}), so its "
+                        f"final round {last} is not the layout that the judge timed")
+
     status = exit_status(build)
     passed, missed = judged_timing(build)
     if status == PASSED and not passed:

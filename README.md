@@ -143,12 +143,18 @@ Work on release 3.0 has landed in part; the release run from a clean checkout ha
   0.35 and 0.53 of the setup tolerance and 0.35 and 0.17 of the hold tolerance.
 * entropy is frozen again at 9.45 ns, the shortest period at which R0 routes clean and passes slow setup, where
   R0's slow setup WNS is +0.019 ns, 0.2% of the period (`runs/entropy-full-sweep.md`,
-  `runs/entropy-full-baseline.md`). ENTROPY_RESULT
+  `runs/entropy-full-baseline.md`). The tool of 3a0711b, its first run on the block, met 25 of 29 rows and
+  exited 3 in 24.2 min: the all-metal slow setup rows (TNS -0.797 to -1.818 ns against a bar of 0.189), the
+  via bar (149,039 against 150,340) and the Metal2 block density missed (`runs/entropy-full-fin.md`).
 * The reduced entropy block is frozen at 8.67 ns. CI's antenna lane now repairs one net by a diode on its own
   path and catches a planted fault in that path.
-* Open: clock cuts are still charged by their share of the sinks, so entropy keeps most clock vias single
-  (`runs/clock-vias-trace.md`); the reduced entropy block misses its via bar and, by 0.3 ps, the agreement
-  tolerance; release 3.0's clean-checkout run. All are in `doc/known_issues.rst`.
+* Clock cuts are charged at each check's own launch, capture and reference pins from the clock net's RC tree
+  (c026a15), in place of the ports-of-clock entries whose zero hold allowance had kept most of entropy's clock
+  vias single (`runs/clock-vias-trace.md`). On the reduced blocks this gives 847 clock cuts on imgpipe against
+  the script's 838 and 1,195 on entropy against 1,592. The full-size blocks were not run with it; the figures
+  above for imgpipe and the drop are the tool of 3a0711b, before this change.
+* Open: the new entropy block's bars, the clock target on entropy, the reduced entropy block's via bar and,
+  by 0.3 ps, its agreement tolerance, and release 3.0's clean-checkout run. All are in `doc/known_issues.rst`.
 
 Release 2.0 (version 2.0.0) is judged on three full-size blocks: imgpipe,
 entropy and the netlist drop on imgpipe. Each block's R0 and stock start were

@@ -151,3 +151,41 @@ at 87 ps against a bar of 227 ps. The second model round again lost ground after
 | All-metal slow setup (R0 0.6222) | 0.5297 | 0.5395 | 0.5351 |
 | Run time | 30.7 min | 24.5 min | 26.6 min |
 | Bar rows met | 22 of 29 | 28 of 29 | 29 of 29 |
+
+## Third release: first run on the block at 9.45 ns
+
+The tool of 3a0711b (the new all-metal copy and margins, before the clock-pin charge of c026a15) ran on the new
+R0 after its start records were made (`runs/entropy-full-baseline.md`), in a clone with the block's own build,
+then the judge in fresh processes (`FINISH_PART=tool FINISH_ALLOW_OVER=1 bash tests/finish_block.sh
+entropy-full`, `bash tests/judge_block.sh entropy-full`), on a machine loaded by a period sweep and two other
+blocks' judges. Exit 3 in 24.2 min (snapshot 54 s, reference timing 207 s, antenna 49 s, vias 158 s, fill 66 s,
+guard 741 s). The replay gave the same DEF.
+
+| Bar | Figure | Met |
+|---|---|---|
+| Vias | 149,039 against 1.05 x 143,181 = 150,340 (+4.1% over the script) | missed |
+| Clock second cuts (the project's target, the script's 9,489) | 267 | missed |
+| Antennas | R0 7 nets by check_antennas; 0 after, by both judges | met |
+| Fill | Metal2 block density 34.1% against 35% (M2.j) after the guard's refill | missed |
+| Plain setup, slow (R0 +0.0189) | +0.0297, TNS 0 | met |
+| All-metal setup, slow, func and div | WNS -0.1373 to -0.2031, TNS -0.7973 to -1.8183 (bar 0.189) | missed |
+| Hold, every view, plain and all metal | at or above R0 | met |
+| The other rows (DRC, routing, lvs, grid, area, placement, logic, run time) | as R0, +0.00% area | met |
+| Rows met | 25 of 29 | |
+
+The cause of the timing miss: R0 itself fails slow setup in the all-metal view (WNS -0.137 ns, TNS -0.797 ns),
+where its plain extraction passes with +0.019 ns: 11 of the lanes' endpoints sit under zero there (23 in the
+guard's second timing, about 0.1 ns each), and fill beside their paths adds to TNS. The via step planned 151,514 second cuts and gave up 10,207 for
+timing. The guard's first timing read an all-metal slow setup TNS of -3.69 ns and put the change at -1.50 ns of
+fill in its second. It undid 11,782 and then 9,948 fill pieces and 2,193 stubs with their cuts, which took the
+vias under their bar, and its refill could not put Metal2 back over the block minimum. Its third round was cut
+by the time limit, so its last undo was not timed.
+
+The guard's and the judge's changes cannot be compared on this run, since no round of the guard timed the
+layout that was written. `flow/measure/agreement.py` now says so and fails. Round 2, timed before the last
+undo, reads -1.50 ns of TNS change against the judge's -1.02 ns on the written layout; how much of that is the
+untimed undo and how much the copies' difference was not separated.
+
+This is the first of the three attempts that a missed bar gets. The next must bring the block's all-metal
+view and the fill together: R0's own all-metal slack is negative here, so the fill must keep away from the
+endpoints that fail in that view, and the guard must time its last undo within the run's limit.
