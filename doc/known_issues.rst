@@ -44,14 +44,16 @@ Missed targets and open bars
        Metal4 0.449 fF/um2) was measured before patches were drawn and was
        not measured again.
    * - Agreement of the guard and the judge on reduced entropy
-     - On the reduced entropy block at 8.67 ns the guard's slow setup TNS
-       change reads 17.6 ps more loss than the judge's, against the
-       tolerance of a tenth of the bar (17.3 ps): four lane endpoints
-       (``low[21]`` to ``low[24]``) fail in both copies, and the guard reads
-       each 2 to 3 ps worse on the change and 2 ps better on R0. The guard
-       errs on the side of undoing. ``flow/measure/agreement.py`` runs with
-       ``--listed`` on this block, so CI's entropy lane prints the miss
-       without failing on it (``runs/guard-judge-agreement.md``).
+     - On the reduced entropy block at 8.67 ns, with the tool of 1481b17,
+       the guard's slow setup TNS change read 17.6 ps more loss than the
+       judge's, against the tolerance of a tenth of the bar (17.3 ps): four
+       lane endpoints (``low[21]`` to ``low[24]``) fail in both copies, and
+       the guard read each 2 to 3 ps worse on the change and 2 ps better on
+       R0 (CI run 15). With the tool of c026a15 the same check gave 0.41 of
+       the tolerance (CI run 16), so the miss depends on which endpoints end
+       under zero. ``flow/measure/agreement.py`` runs with ``--listed`` on
+       this block, so CI's entropy lane prints a miss without failing on it
+       (``runs/guard-judge-agreement.md``, ``runs/ci-reduced.md``).
    * - Guard on a block that fails setup
      - On the development block, whose R0 fails setup on nearly every path,
        the fill costs about 0.1 ns of slow-corner setup TNS in the all-metal
@@ -91,10 +93,11 @@ Missed targets and open bars
        the clock-pin charge of c026a15 has not been run at full size.
    * - Reduced entropy block
      - Frozen again at 8.67 ns, where R0 keeps 0.150 ns of slow setup
-       slack. In a clean-checkout run of 9e350b2 (tool 1481b17,
-       ``runs/guard-judge-agreement.md``) 28 of 29 bar rows were met. The
-       vias are 270 short: 21,948 against a bar of 22,218 (+3.7% over the
-       script). The guard undid second cuts in three rounds, from a slow
+       slack. In CI run 16 (c026a15, ``runs/ci-reduced.md``) 28 of 29 bar
+       rows were met and the tool exited 5, a view inside its margin, with
+       every timing row met by the judge. The vias are 168 short: 22,050
+       against a bar of 22,218 (+4.2% over the script); in run 15 (tool
+       1481b17) they were 270 short. The guard undid second cuts in three rounds, from a slow
        setup TNS change of -361 ps to -143 ps in its all-metal copy, since
        the lanes' range-coder endpoints now sit near zero slack. Most clock
        vias stay single (see the clock vias item below). CI's entropy lane

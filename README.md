@@ -151,10 +151,10 @@ Work on release 3.0 has landed in part; the release run from a clean checkout ha
 * Clock cuts are charged at each check's own launch, capture and reference pins from the clock net's RC tree
   (c026a15), in place of the ports-of-clock entries whose zero hold allowance had kept most of entropy's clock
   vias single (`runs/clock-vias-trace.md`). On the reduced blocks this gives 847 clock cuts on imgpipe against
-  the script's 838 and 1,195 on entropy against 1,592. The full-size blocks were not run with it; the figures
+  the script's 838 and 1,195 on entropy against 1,592 (`runs/ci-reduced.md`, run 16). The full-size blocks were not run with it; the figures
   above for imgpipe and the drop are the tool of 3a0711b, before this change.
-* Open: the new entropy block's bars, the clock target on entropy, the reduced entropy block's via bar and,
-  by 0.3 ps, its agreement tolerance, and release 3.0's clean-checkout run. All are in `doc/known_issues.rst`.
+* Open: the new entropy block's bars, the clock target on entropy, the reduced entropy block's via bar (and its
+  agreement, missed by 0.3 ps in one CI run), and release 3.0's clean-checkout run. All are in `doc/known_issues.rst`.
 
 Release 2.0 (version 2.0.0) is judged on three full-size blocks: imgpipe,
 entropy and the netlist drop on imgpipe. Each block's R0 and stock start were
@@ -197,10 +197,10 @@ corners, once in signoff's plain extraction and once in the judge's copy with
 all the wafer's metal; the table gives the tightest view.
 
 The reduced blocks run end to end in CI, which fails on a missed bar of the
-reduced imgpipe block. A clean-checkout run at 55f1582 passed in 13 min 53 s
-on an idle machine (18 min 48 s at ab34cb2 on a loaded one), with 29 of 29
-rows on the reduced imgpipe block and 28 of 29 on the reduced entropy block,
-whose via count is 15 short (`runs/ci-reduced.md`, runs 13 and 14). Every open item, failing test and part not
+reduced imgpipe block. A clean-checkout run at 03dfe6c passed in 23 min 5 s on
+a machine loaded by a full-size run, with 29 of 29 rows on the reduced imgpipe
+block and 28 of 29 on the reduced entropy block at its new period, whose via
+count is 270 short (`runs/ci-reduced.md`, run 15). A run at c026a15, with the clock-pin charge, passed in 18 min 51 s on a less loaded machine (run 16): 29 of 29 on the reduced imgpipe block, 28 of 29 on the reduced entropy block (168 vias short). Every open item, failing test and part not
 yet built is in `doc/known_issues.rst`.
 
 Release 1.0 (version 1.0.0, commit b462b57) met every bar on imgpipe with

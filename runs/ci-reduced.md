@@ -206,3 +206,52 @@ dev      development block              486 s  ok
 dev      tests with openroad            113 s  ok
 antenna  antenna block, end to end      484 s  ok
 ```
+
+## Run 15: clean checkout of 03dfe6c, `bash .ci/run`, five lanes
+
+Passed in 23 min 5 s with an empty HOME, on a machine that the full-size entropy run and its judge loaded at the
+same time. First run with the new RTL and constraints of entropy, the reduced entropy block at 8.67 ns, the
+guard's new all-metal copy and margins, the agreement check and the antenna lane's diode case. The reduced
+imgpipe block met 29 of 29 rows, the reduced entropy block 28 of 29 (21,948 second cuts, 270 under its bar of
+22,218) with its agreement miss printed as listed (slow setup TNS change -143.4 against -125.8 ps, 17.3 ps
+allowed). The diode case repaired `reg_wdata[6]` by one diode on its own path, and the planted fault F10 was
+caught in the lane (the net kept 85.1% of its former wiring).
+
+```
+block    reduced block, stock flow      414 s  ok
+block    reduced block, alruba-fin      175 s  ok
+block    reduced block, judges          202 s  ok
+entropy  reduced entropy, stock flow    793 s  ok
+entropy  reduced entropy, alruba-fin    321 s  ok
+entropy  reduced entropy, judges        260 s  ok
+tests    tests without openroad         401 s  ok
+tests    smoke bench, both sizes        107 s  ok
+tests    planted faults                 110 s  ok
+dev      development block              705 s  ok
+dev      tests with openroad            149 s  ok
+antenna  antenna block, end to end     1034 s  ok
+```
+
+## Run 16: clean checkout of c026a15, `bash .ci/run`, five lanes
+
+Passed in 18 min 51 s with an empty HOME, with the clock cuts charged at each check's clock pins; the machine
+still ran other jobs part of the time. The reduced imgpipe block met 29 of 29 rows with 10,719 signal and 847
+clock second cuts (the script's 10,085 and 838), exit 0, and the copies' changes within 0.012 of the setup
+tolerance and 0.26 of the hold one. The reduced entropy block met 28 of 29 with 22,050 signal second cuts (168
+under its bar) and 1,195 clock cuts (the script's 1,592); the tool exited 5 (a view inside its margin) where the
+judge met every timing row, and the copies' changes came within 0.41 and 0.40 of the tolerances.
+
+```
+block    reduced block, stock flow      340 s  ok
+block    reduced block, alruba-fin      167 s  ok
+block    reduced block, judges          160 s  ok
+entropy  reduced entropy, stock flow    640 s  ok
+entropy  reduced entropy, alruba-fin    322 s  ok
+entropy  reduced entropy, judges        159 s  ok
+tests    tests without openroad         342 s  ok
+tests    smoke bench, both sizes        103 s  ok
+tests    planted faults                  96 s  ok
+dev      development block              578 s  ok
+dev      tests with openroad            139 s  ok
+antenna  antenna block, end to end      916 s  ok
+```
