@@ -307,8 +307,8 @@ as of the commit named in the README.
        copies by ``flow/measure/agreement.py`` at every judged run:
        imgpipe's release block 0.25 ps at most, the reduced imgpipe
        0.15 ps, the reduced entropy 0.16 ps
-       (``runs/guard-judge-agreement.md``). The new entropy block and the
-       drop are not measured yet. Open.
+       (``runs/guard-judge-agreement.md``), the drop 0.085 ps. The new
+       entropy block is not measured yet. Open.
    * - P19
      - Agreement on final absolute figures says nothing of the changes that
        the bars judge, and a guard margin leaves a band in which the tool
@@ -325,10 +325,13 @@ as of the commit named in the README.
        block: R0's slow setup 51 ps apart before, 1.6 ps after; change of
        slow setup TNS 5.8 ps apart against 16 ps).
        ``flow/measure/agreement.py``, seen to fail on the release run's own
-       guard views. The reduced entropy block misses by 0.3 ps (17.6
-       against 17.3 ps), listed. The margins were set on imgpipe and the
-       reduced blocks; the new entropy block and the drop are not measured
-       yet. Open.
+       guard views. The reduced entropy block missed by 0.3 ps (17.6
+       against 17.3 ps) in CI run 15 and came within 0.41 of the tolerance
+       in run 16; it is listed. The full-size drop, on which the margins
+       were not set, came within 0.53 (setup) and 0.17 (hold). The new
+       entropy block's run could not be compared, since the guard's last
+       undo was not timed. The margins were set on imgpipe and the
+       reduced blocks. Open.
    * - P20
      - A cut moves not only the sinks behind it: its enclosure metal loads
        the driver and delays every sink of the net. Fifteen cuts away from

@@ -75,6 +75,9 @@ entropy block is in `runs/entropy-full-fin.md`.
 | Block, run | Tool exit | Largest setup difference (part of a tenth of the bar) | Largest hold difference (ps) | Judge |
 |---|---|---|---|---|
 | imgpipe reduced, clean checkout of 9e350b2 (tool 1481b17) | 5 | 0.007 | 0.15 | 29 of 29 |
+| entropy reduced, the same run | 5 | 1.013 (slow setup TNS change -143.4 against -125.8 ps), missed | 0.16 | 28 of 29 |
+| imgpipe reduced, CI run 16 (c026a15) | 0 | 0.012 | 0.13 | 29 of 29 |
+| entropy reduced, CI run 16 (c026a15) | 5 | 0.414 | 0.20 | 28 of 29 |
 
 The exit 5 of this run came from the guard's first rule for hold, which counted a hold gain under 0.5 ps as
 inside the margin (the worst fast hold slack gained 0.47 ps). From commit fff666f a hold view that lost nothing
