@@ -1207,7 +1207,7 @@ class Costs:
             self.model = timing.CostModel.from_context(context)
             self.kind = "timing"
             if isinstance(context.reference, timing.TimingViews):
-                self.budget = timing.Budget(context.reference, self.model)
+                self.budget = timing.run_budget(context, self.model)
 
     def diode(self, net, master, pin, count=1):
         if self.model is not None:

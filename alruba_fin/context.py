@@ -80,6 +80,11 @@ class Context:
     # copy of R0: scratch_database(records, folder, gds=False) -> database path
     timing_folder: pathlib.Path = None
     scratch_database: object = None
+    # R0's views as the steps plan against them: the reference with the guard's
+    # all-metal timing of R0 merged in, endpoint by endpoint; and the one
+    # endpoint budget that every step charges in turn
+    planning: object = None
+    budget: object = None
 
     def seconds_left(self):
         return self.deadline - time.monotonic()

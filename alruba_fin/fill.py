@@ -313,7 +313,7 @@ class Filler:
     """
 
     def __init__(self, built, rules, tiles, nets=None, clocks=(), critical=(), cost=None,
-                 threads=4, log=None, keep_away=()):
+                 threads=4, log=None, keep_away=(), charge=None):
         self.built = built
         self.layout = built.layout
         self.rules = rules
@@ -325,6 +325,11 @@ class Filler:
         self.clocks = (set(clocks) & set(self.nets)) | self.keep_away
         self.critical = (set(critical) - self.clocks) & set(self.nets)
         self.cost = cost
+        # charge(net, cap_ff) -> bool: whether the run's endpoint budget takes the
+        # fill that a narrowed keep-out lets beside the net. A net it refuses
+        # keeps its keep-out.
+        self.charge = charge
+        self.refused = {}
         self.threads = threads
         self.log = log or (lambda message: None)
         self._cell_rects = {}
@@ -563,6 +568,9 @@ class Filler:
             for net in self._narrowing_order(layer, owners):
                 if not state.short():
                     break
+                if self.charge is not None and not self.charge(net, owners.caps.get(net, 0.0)):
+                    self.refused[layer] = self.refused.get(layer, 0) + 1
+                    continue
                 narrowed.append(net)
                 freed = owners.release(net)
                 if len(freed):
@@ -955,13 +963,19 @@ class _TimingCost:
     """Delay that fill adds to a net, from the cost model of the reference views.
 
     The model reads Liberty, so it is built when a keep-out is first narrowed.
+    Where the run has an endpoint budget, the fill that a narrowed keep-out
+    lets beside a net is charged to it (all the keep-out's spare tiles, of
+    which fewer may be taken), in the all-metal view alone: sign-off's
+    extractor does not read fill.
     """
 
     def __init__(self, context):
         self.context = context
         self.model = None
+        self.refused = 0
+        self.charged = 0
 
-    def __call__(self, net, cap_ff):
+    def _model(self):
         if self.model is None:
             from . import timing
 
@@ -971,11 +985,32 @@ class _TimingCost:
                 self.model = timing.CostModel(libraries, self.context.snapshot, self.context.reference)
             except (OSError, ValueError, AttributeError) as error:
                 raise StepError(f"fill: cannot build the timing cost model ({error})") from None
-        return max(self.model.delay(net, cap_ff).values(), default=0.0)
+        return self.model
+
+    def charge(self, net, cap_ff):
+        from . import timing
+
+        budget = getattr(self.context, "budget", None)
+        if budget is None:
+            return True
+        model = self._model()
+        budget.model = model
+        plain = budget.delays_by_view(model.delay(net, 0.0))
+        metal = budget.delays_by_view(model.delay(net, cap_ff))
+        delays = {name: timing.Extractions(plain[name], metal[name]) for name in plain}
+        if budget.try_charge(net, delays):
+            self.charged += 1
+            return True
+        self.refused += 1
+        return False
+
+    def __call__(self, net, cap_ff):
+        return max(self._model().delay(net, cap_ff).values(), default=0.0)
 
     def setup_slack(self, net):
-        """The net's worst setup slack in the reference views (ns)."""
-        net_slack = getattr(self.context.reference, "net_slack", None)
+        """The net's worst setup slack in the planning views (ns)."""
+        views = getattr(self.context, "planning", None) or self.context.reference
+        net_slack = getattr(views, "net_slack", None)
         if net_slack is None:
             return 0.0
         setup, _ = net_slack(net)
@@ -1021,16 +1056,19 @@ def place_fill(context):
     keep_away = set(getattr(context, "fill_keep_away", None) or ()) & set(nets)
     critical = set()
     cost = None
-    if context.reference is not None:
-        critical = set(context.reference.setup_critical())
+    views = getattr(context, "planning", None) or context.reference
+    if views is not None:
+        critical = set(views.setup_critical())
         cost = _TimingCost(context)
+    charge = cost.charge if cost is not None and getattr(context, "budget", None) is not None else None
     workers = int(getattr(settings, "workers", 4) or 4)
     threads = max(1, min(workers, os.cpu_count() or 1))
 
     filler = Filler(built, rules, tiles, nets, clocks, critical, cost, threads,
-                    log=lambda message: print(message, flush=True), keep_away=keep_away)
+                    log=lambda message: print(message, flush=True), keep_away=keep_away, charge=charge)
     before, plans = filler.run()
     records, report = summarize(filler, before, plans)
+    report["keep_outs_refused_by_budget"] = dict(sorted(filler.refused.items()))
     seconds = time.monotonic() - started
     report["seconds"] = round(seconds, 1)
     return StepResult(records=records, report=report, seconds=seconds)
@@ -1048,7 +1086,8 @@ def refill(context, records, avoid, removed):
     started = time.monotonic()
     again = types.SimpleNamespace(settings=context.settings, kit=context.kit, snapshot=context.snapshot,
                                   reference=getattr(context, "reference", None), records=list(records),
-                                  fill_keep_away=set(avoid))
+                                  planning=getattr(context, "planning", None),
+                                  budget=getattr(context, "budget", None), fill_keep_away=set(avoid))
     added = place_fill(again).records
     refilled = list(records) + added
     check = _lost_windows(context, records, refilled, removed)

@@ -287,6 +287,7 @@ def run_steps(context, settings, writer, report, timings):
         step_started = time.monotonic()
         timing = importlib.import_module("alruba_fin.timing")
         context.reference = timing.time_reference(context)
+        context.planning = timing.planning_views(context)
         summary = getattr(context.reference, "summary", None)
         report["timing"] = {"reference": summary() if callable(summary) else None}
         timings.append({"step": "reference timing",

@@ -1255,10 +1255,10 @@ class Budget:
 
     @classmethod
     def from_context(cls, context):
-        """The budget of a run on its reference views, with a cost model on its snapshot."""
+        """The run's budget (see ``run_budget``), with a cost model on the context's snapshot."""
         if not isinstance(context.reference, TimingViews):
             raise StepError("the run has no reference timing for the budget")
-        return cls(context.reference, CostModel.from_context(context))
+        return run_budget(context, CostModel.from_context(context))
 
     def delays_by_view(self, delays):
         """Expand {corner: ns} to {view: ns}; a dict keyed by view passes through."""
@@ -1733,6 +1733,9 @@ def time_database(database, corners, modes, folder, work, root, spefs=None, cut_
 # Undo rounds. The last one, or the first in which the cost model finds
 # nothing to undo, takes the edits off the timer's worst paths instead.
 MAX_ROUNDS = 3
+# A round whose timing took T seconds, with less than this many T left in the
+# run, makes its undo the last one, so that the next timing is the final one.
+LAST_TIMING_ROUNDS = 2.2
 
 
 @dataclasses.dataclass
@@ -2327,6 +2330,44 @@ def time_reference(context):
     return timed[0]
 
 
+def planning_views(context):
+    """R0's views as the steps plan against them: the reference, with R0 in the all-metal view merged in.
+
+    The bars hold in the plain extraction and in the all-metal view alike,
+    and R0 may fail setup in the all-metal view where its plain extraction
+    passes. An endpoint that fails there adds every picosecond it loses to
+    TNS, so the budget must know it, whatever its plain slack. The all-metal
+    timing of R0 is the guard's baseline, timed beside the reference.
+    """
+    reference = context.reference
+    if not isinstance(reference, TimingViews):
+        return reference
+    folder = _timing_folder(context) / "r0-metal"
+    if not (folder.is_dir() and any(folder.glob("*.json"))):
+        return reference
+    return merge_views([reference, TimingViews.load(folder)])
+
+
+def run_budget(context, model):
+    """The run's one endpoint budget, on the planning views, charged by each step in turn.
+
+    Each step brings its own cost model, built on its snapshot; what the
+    earlier steps charged stays charged.
+    """
+    budget = getattr(context, "budget", None)
+    if budget is None:
+        views = getattr(context, "planning", None) or context.reference
+        if not isinstance(views, TimingViews):
+            raise StepError("the run has no reference timing for the budget")
+        budget = Budget(views, model)
+        try:
+            context.budget = budget
+        except AttributeError:
+            pass
+    budget.model = model
+    return budget
+
+
 # A timing process that starts after the run's limit must still finish, since
 # the guard always times the edits. At full size on a loaded machine one
 # extraction and timing took about 6 minutes.
@@ -2426,9 +2467,8 @@ def guard(context):
     last = None
     for number in range(1, MAX_ROUNDS + 2):
         round_started = time.monotonic()
-        if last is not None and context.seconds_left() < 1.2 * last:
-            rounds.append({"round": number, "stopped": "time limit, the last undo is not timed"})
-            break
+        # Every undo is timed, past the run's limit if need be: the guard writes
+        # no layout that it has not timed.
         name = f"round{number}"
         database_now = writer(records, work / name)
         fills = any(record.get("record") == "fill" for record in records) or bool(_get(context.snapshot, "fills"))
@@ -2448,6 +2488,9 @@ def guard(context):
         interesting = _interesting_nets(current, misses) | _worst_path_nets(misses, baseline, current)
         edits = record_edits(records, context.snapshot, model, interesting)
         undo = []
+        # Where the run's limit leaves time for one more timing only, this
+        # round's undo is the last: the cost model's plan and the worst paths' together.
+        final = number < MAX_ROUNDS and context.seconds_left() < LAST_TIMING_ROUNDS * last
         if number < MAX_ROUNDS:
             # An undo recovers less than the model claims for it, since the
             # endpoints' next paths take over, so we plan for three quarters.
@@ -2455,11 +2498,14 @@ def guard(context):
                                       recovery=0.75)
             entry["undo_by"] = "cost model"
             entry["plan"] = details
-        if not undo:
+        if not undo or final:
             path_round = number
-            undo, entry["worst_paths"] = plan_path_undo(misses, baseline, current, edits, model, variants,
-                                                        baselines)
-            entry["undo_by"] = "worst paths"
+            by_paths, entry["worst_paths"] = plan_path_undo(misses, baseline, current, edits, model, variants,
+                                                            baselines)
+            chosen = {edit.key for edit in undo}
+            undo = undo + [edit for edit in by_paths if edit.key not in chosen]
+            entry["undo_by"] = ("cost model and worst paths, as the run's limit leaves one more timing" if final
+                                else "worst paths")
         entry["undone"] = _edit_counts(undo)
         for kind, count in entry["undone"].items():
             undone_total[kind] = undone_total.get(kind, 0) + count

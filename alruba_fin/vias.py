@@ -402,7 +402,7 @@ def _timing_from_context(context, snapshot):
     cut_ohms = timing.cut_resistances(tech_lef) if tech_lef else {}
     model = timing.CostModel({corner.name: corner.liberty for corner in corners}, snapshot, reference,
                              cut_ohms=cut_ohms)
-    budget = timing.Budget(reference, model)
+    budget = timing.run_budget(context, model)
     meta = _get(snapshot, "meta") or {}
     widths = {_get(layer, "name"): _get(layer, "width") for layer in _get(meta, "layers") or ()}
     return TimingCost(budget, widths, int(_get(meta, "dbu_per_micron", 1000)), timing.CUT_OHM, cut_ohms)
