@@ -54,13 +54,11 @@ antenna-block:
 
 # entropy, the second test block
 .PHONY: entropy-reduced-fin entropy-full-fin entropy-reduced-judge entropy-full-judge
-# entropy's guard can end just under its own all-metal setup floor at full size
-# (listed in the known issues), so the judge still runs on the written outputs.
 entropy-reduced-fin: entropy-reduced
-	FINISH_ALLOW_OVER=1 bash tests/finish_block.sh entropy-reduced
+	bash tests/finish_block.sh entropy-reduced
 
 entropy-full-fin: entropy-full
-	FINISH_ALLOW_OVER=1 bash tests/finish_block.sh entropy-full
+	bash tests/finish_block.sh entropy-full
 
 entropy-reduced-judge:
 	bash tests/judge_block.sh entropy-reduced
@@ -70,10 +68,8 @@ entropy-full-judge:
 
 # Netlist drop on imgpipe, full size only
 .PHONY: imgpipe-drop-fin imgpipe-drop-judge
-# The drop's guard ends over its slow hold bar at one SRAM input (listed in the
-# known issues), so the judge still runs on its written outputs.
 imgpipe-drop-fin: imgpipe-drop
-	FINISH_ALLOW_OVER=1 bash tests/finish_block.sh imgpipe-drop
+	bash tests/finish_block.sh imgpipe-drop
 
 imgpipe-drop-judge:
 	bash tests/judge_block.sh imgpipe-drop

@@ -25,6 +25,15 @@ Normal operation
    fingerprint is taken. Every input is checked first (see `Errors`_).
 2. Reference timing. The four views (two modes, slow and fast corner) are
    timed on R0 with its own SPEF. This is the reference for the guard.
+   Beside it R0 is timed with the guard's own extraction, plain and in the
+   all-metal copy (step 6). The steps plan against the planning views: the
+   reference with R0's all-metal timing merged in, endpoint by endpoint and
+   net by net, the worse slack of the two. R0 can fail setup in the
+   all-metal view where its plain extraction passes, and an endpoint under
+   zero there adds every picosecond it loses to the view's TNS, whatever its
+   plain slack. The run keeps one endpoint budget on the planning views
+   (see `Budget`_), and antenna repair, via doubling and fill charge it in
+   turn, so that no step spends what an earlier one has spent.
 3. Antenna repair. Violations found by our calculator are repaired with a
    jumper or a diode. All repairs route in one scratch routing session in
    which every other net is held as special wiring. A jumper's wire is
@@ -65,9 +74,18 @@ Normal operation
    and launch nets. A cut on a clock net is charged at each check's own
    clock pins instead (see `Clock cuts`_).
 5. Fill. Every layer that the density deck measures and R0 leaves short is
-   filled to its target. Where a window needs the area inside the keep-outs
-   of setup-critical nets, the net that keeps the most setup slack after
-   the fill's delay gives up its keep-out first.
+   filled to its target. Setup-critical nets (setup slack in the planning
+   views under a tenth of the period) keep fill 2 um away on their own layer
+   and 1 um on the layers above and below. Where a window needs the area
+   inside those keep-outs, the net that keeps the most setup slack after
+   the fill's delay gives up its keep-out first, and only if the run's
+   budget takes the delay of all the fill that its keep-out could then hold
+   (the coupling capacitance of every spare tile in it), in the all-metal
+   view alone, since the sign-off extractor does not read fill. A net that
+   the budget refuses keeps its keep-out, and the next net is tried. The
+   report's ``fill`` section counts the refusals by layer
+   (``keep_outs_refused_by_budget``). A layer left short is reported with
+   its cause and fails the density bar.
 6. Timing guard. The edited block is extracted and timed in the four views,
    once as extracted and once in a copy that holds all the wafer's metal:
    fill as grounded metal, and the enclosure metal of every via and the
@@ -97,7 +115,12 @@ Normal operation
    moved. Windows
    that lose fill in any round are filled again, away from the nets that
    lost fill and from the failing paths, before the next timing. The block
-   is timed once more after the last round. An edit step
+   is timed once more after the last round. Every undo is timed, past the
+   run's time limit if need be, so the guard never writes a layout that it
+   has not timed. Where the time left after a round's timing is under 2.2
+   times that timing, the round's undo is its last: it takes the cost
+   model's edits and the worst paths' together, and the next timing is the
+   final one. An edit step
    reached after the time limit is skipped, but the guard always runs, so no
    edit is written untimed.
 7. Write. The final change list is replayed on a fresh copy of R0, and that
@@ -106,6 +129,27 @@ Normal operation
 The order is justified in the report with the run's own figures (vias given up
 for antenna headroom, jumpers that took a via site, fill moved out of
 keep-outs).
+
+Budget
+------
+
+The budget is kept in each planning view for every endpoint within the band
+(setup or hold slack under a tenth of the period) and for each check. Setup:
+the share is 1% of the period, half the bar. Each endpoint may spend its
+slack above the view's worst slack (above zero where the worst is negative
+or lies above the band) plus the share split evenly over the band's
+endpoints, and never beyond the worst slack less the share. Where the worst
+slack less the share is positive no endpoint can fail, and each may spend
+half the share in place of its part. An endpoint under zero in the planning
+views thus gets its part of the share alone, which bounds what the edits can
+add to TNS by the share. A net near critical that is on no listed path is
+held to its own slack. Hold:
+an endpoint may spend its slack above the view's worst hold slack (above
+zero where that is negative) less the hold margin, so one within the margin
+of the worst, or failing, gets none. An edit is charged on each endpoint
+whose listed paths run through its net, by its role there, and refused if
+any entry would be overdrawn. What a step charged stays charged for the
+steps after it; an edit that the guard later undoes is not given back.
 
 Clock cuts
 ----------

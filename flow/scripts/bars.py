@@ -111,6 +111,14 @@ def judge(build):
     row("vias", f">= 1.05 x {baseline} = {1.05 * baseline:.0f}",
         f"{tool} ({tool / baseline - 1:+.1%} against the higher script count)" if baseline else str(tool),
         tool >= 1.05 * baseline)
+    # clock nets: the project's own target beside the bars, counted apart from them
+    for name in ("tool", "script", "stock"):
+        if "clock_doubled" not in vias[name]:
+            raise Missing(f"clock_doubled of '{name}' in {build / 'vias.txt'}")
+    clock_script = max(vias["script"]["clock_doubled"], vias["stock"]["clock_doubled"])
+    clock_tool = vias["tool"]["clock_doubled"]
+    rows.append({"bar": "clock vias", "target": f">= the higher script count {clock_script} (project target)",
+                 "figure": f"{clock_tool} of R0's {vias['tool']['clock_single']} single clock vias doubled", "met": clock_tool >= clock_script, "kind": "target"})
 
     # antennas
     unfixable = {entry["net"] for entry in report.get("antenna", {}).get("unfixable", [])
@@ -194,9 +202,14 @@ def main(argv=None):
     width = max(len(entry["bar"]) for entry in rows)
     for entry in rows:
         state = "met" if entry["met"] else "MISSED"
-        print(f"{entry['bar']:<{width}}  {state:<6}  {entry['figure']}  (bar: {entry['target']})")
-    missed = sum(not entry["met"] for entry in rows)
-    print(f"bars: {sum(entry['met'] for entry in rows)} met, {missed} missed")
+        label = "target" if entry.get("kind") == "target" else "bar"
+        print(f"{entry['bar']:<{width}}  {state:<6}  {entry['figure']}  ({label}: {entry['target']})")
+    bars = [entry for entry in rows if entry.get("kind") != "target"]
+    targets = [entry for entry in rows if entry.get("kind") == "target"]
+    missed = sum(not entry["met"] for entry in bars)
+    print(f"bars: {sum(entry['met'] for entry in bars)} met, {missed} missed")
+    print(f"project targets: {sum(entry['met'] for entry in targets)} met, "
+          f"{sum(not entry['met'] for entry in targets)} missed")
     return 1 if missed and arguments.fail_on_miss else 0
 
 

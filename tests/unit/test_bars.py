@@ -28,14 +28,14 @@ def stage(tns=VIEW, drc=(), antenna_nets=(), area=1000.0, lvs=(), grid=()):
     }
 
 
-def block(tmp_path, tool=1100, script=1000, stock=1000, fin=None, r0=None, metal=None):
+def block(tmp_path, tool=1100, script=1000, stock=1000, fin=None, r0=None, metal=None, clock=(0, 0, 0)):
     (tmp_path / "fin").mkdir()
     (tmp_path / "fin" / "report.json").write_text(json.dumps({"antenna": {"unfixable": []}}))
     (tmp_path / "fin.time").write_text("finish_block: alruba-fin run took 1200 s\n")
     (tmp_path / "vias.txt").write_text(
-        f"tool   count_vias signal_single=2000 signal_doubled={tool} clock_single=0 clock_doubled=0\n"
-        f"script count_vias signal_single=2000 signal_doubled={script} clock_single=0 clock_doubled=0\n"
-        f"stock  count_vias signal_single=2000 signal_doubled={stock} clock_single=0 clock_doubled=0\n")
+        f"tool   count_vias signal_single=2000 signal_doubled={tool} clock_single=90 clock_doubled={clock[0]}\n"
+        f"script count_vias signal_single=2000 signal_doubled={script} clock_single=90 clock_doubled={clock[1]}\n"
+        f"stock  count_vias signal_single=2000 signal_doubled={stock} clock_single=90 clock_doubled={clock[2]}\n")
     for name, found in (("r0", r0 or stage(drc=["rule/M2.j"])), ("fin", fin or stage()), ("noedit", stage())):
         (tmp_path / f"figures-{name}.json").write_text(json.dumps(found))
     (tmp_path / "measure").mkdir()
@@ -54,6 +54,34 @@ def test_all_bars_met(tmp_path):
 
 def test_via_bar_uses_the_higher_script_count(tmp_path):
     assert not met(bars.judge(block(tmp_path, tool=1100, script=1000, stock=1060)))["vias"]
+
+
+def test_clock_target_uses_the_higher_script_count(tmp_path):
+    rows = bars.judge(block(tmp_path, clock=(60, 50, 61)))
+    clock = [row for row in rows if row["bar"] == "clock vias"]
+    assert len(clock) == 1 and not clock[0]["met"] and clock[0]["kind"] == "target"
+    assert "61" in clock[0]["target"]
+
+
+def test_clock_target_met_and_kept_apart_from_the_bars(tmp_path, capsys):
+    build = block(tmp_path, clock=(61, 50, 61))
+    assert met(bars.judge(build))["clock vias"]
+    (tmp_path / "short").mkdir()
+    build = block(tmp_path / "short", clock=(10, 50, 61))
+    # a missed target is printed, and does not fail the bars
+    assert bars.main(["x", "--folder", str(build), "--fail-on-miss"]) == 0
+    lines = capsys.readouterr().out.splitlines()
+    assert lines[-2].startswith("bars: ") and lines[-2].endswith(", 0 missed")
+    assert lines[-1] == "project targets: 0 met, 1 missed"
+    assert any(line.startswith("clock vias") and "MISSED" in line and "(target: " in line for line in lines)
+
+
+def test_missing_clock_count_is_refused(tmp_path):
+    build = block(tmp_path)
+    text = (build / "vias.txt").read_text().replace(" clock_doubled=0", "")
+    (build / "vias.txt").write_text(text)
+    with pytest.raises(bars.Missing):
+        bars.judge(build)
 
 
 def test_density_and_new_drc_are_missed(tmp_path):

@@ -41,7 +41,7 @@ input, an unknown settings key among it, stops the tool with exit status 2
 before anything is written. A failed step exits 1 and writes no layout, and a
 run whose timing guard leaves a view over its bar writes its outputs and
 exits 3, or 4 where the guard's refill leaves a density window short.
-`alruba-fin --version` prints the version (2.0.0).
+`alruba-fin --version` prints the version (3.0.0).
 
 ## Build and test
 
