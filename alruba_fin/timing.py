@@ -1419,8 +1419,11 @@ class _ViewBudget:
         # An endpoint within the hold margin of the view's worst hold slack, or
         # failing hold in R0, gets no hold budget.
         hold_floor = (max(view.hold_worst_ns, 0.0) if math.isfinite(view.hold_worst_ns) else 0.0) + HOLD_MARGIN_NS
-        in_band = [end for end in view.endpoints if end.setup < band]
-        each = bar / len(in_band) if in_band else 0.0
+        # The share is split over the endpoints that could end under the base
+        # by spending it: those within the share of the base. One further up
+        # may spend down to the base, which moves neither WNS nor TNS.
+        near = [end for end in view.endpoints if end.setup < band and end.setup - setup_base < bar]
+        each = bar / len(near) if near else 0.0
         # Above a positive floor no endpoint can fail, so setup TNS cannot move
         # and each endpoint may spend part of the share. The rest is left for
         # fill, which is placed after the charged edits and is not charged.
@@ -1445,7 +1448,8 @@ class _ViewBudget:
                 if math.isinf(slack):
                     continue
                 if check == "setup":
-                    allowance = min(max(slack - setup_base, 0.0) + each, slack - setup_floor)
+                    part = each if slack - setup_base < bar or setup_floor >= 0 else 0.0
+                    allowance = min(max(slack - setup_base, 0.0) + part, slack - setup_floor)
                 else:
                     allowance = slack - hold_floor
                 number = len(self.left)

@@ -136,13 +136,15 @@ Budget
 The budget is kept in each planning view for every endpoint within the band
 (setup or hold slack under a tenth of the period) and for each check. Setup:
 the share is 1% of the period, half the bar. Each endpoint may spend its
-slack above the view's worst slack (above zero where the worst is negative
-or lies above the band) plus the share split evenly over the band's
-endpoints, and never beyond the worst slack less the share. Where the worst
-slack less the share is positive no endpoint can fail, and each may spend
-half the share in place of its part. An endpoint under zero in the planning
-views thus gets its part of the share alone, which bounds what the edits can
-add to TNS by the share. A net near critical that is on no listed path is
+slack above a base, the view's worst slack (zero where the worst is
+negative or lies above the band), and never beyond the worst slack less the
+share. The endpoints within the share of the base may spend a part of the
+share as well, split evenly over them. One further up gets no part: it
+spends down to the base at most, which moves neither WNS nor TNS. Where the
+worst slack less the share is positive no endpoint can fail, and each may
+spend half the share in place of its part. An endpoint under zero in the
+planning views thus gets its part of the share alone, and the edits can add
+no more than the share to TNS. A net near critical that is on no listed path is
 held to its own slack. Hold:
 an endpoint may spend its slack above the view's worst hold slack (above
 zero where that is negative) less the hold margin, so one within the margin

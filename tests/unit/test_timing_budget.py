@@ -64,18 +64,42 @@ def test_shared_net_is_charged_to_every_endpoint_below_it():
 
 
 def test_the_worst_setup_endpoint_spends_only_its_share():
-    """Slack above the view's worst may be spent, so a loss on the worst endpoint stays within its share."""
+    """Slack above the view's worst may be spent, so a loss on the worst endpoint stays within its share.
+
+    The share is split over the endpoints within the share of the worst (w and x), not over the
+    hundred in the band: the 98 others may spend down to the worst, which moves neither WNS nor TNS.
+    """
     view = make_view([("w/D", 60 * PS, 0.2, {"setup": path(["n"], ["clk_a"], ["clk_w"])}),
                       ("x/D", 80 * PS, 0.2, {"setup": path(["m"], ["clk_a"], ["clk_x"])})] +
                      [(f"r{number}/D", 0.5, 0.2, {"setup": path([f"o{number}"])}) for number in range(98)],
                      period=7.0)
     budget = timing.Budget([view])
-    # a faster capture clock costs setup; all hundred endpoints lie in the band
-    share = 0.01 * 7.0 / 100
+    # a faster capture clock costs setup
+    share = 0.01 * 7.0 / 2
     assert not budget.try_charge("clk_w", {"func-slow": -1.5 * share})
     assert budget.try_charge("clk_w", {"func-slow": -0.5 * share})
     assert not budget.try_charge("clk_x", {"func-slow": -(20 * PS + 1.5 * share)})
     assert budget.try_charge("clk_x", {"func-slow": -(20 * PS + 0.5 * share)})
+    # an endpoint beyond the share of the worst gets no part of it
+    assert not budget.try_charge("o0", {"func-slow": 0.5 - 60 * PS + 0.1 * PS})
+    assert budget.try_charge("o1", {"func-slow": 0.5 - 60 * PS - 0.1 * PS})
+
+
+def test_the_share_bounds_the_tns_that_endpoints_under_zero_can_lose():
+    """Five endpoints under zero and 200 far above: the five share the whole share between them."""
+    failing = [(f"f{number}/D", -10 * PS, 0.2, {"setup": path([f"f{number}"])}) for number in range(5)]
+    passing = [(f"p{number}/D", 0.3, 0.2, {"setup": path([f"p{number}"])}) for number in range(200)]
+    budget = timing.Budget([make_view(failing + passing)])
+    part = 0.01 * 7.0 / 5
+    lost = 0.0
+    for number in range(5):
+        assert not budget.try_charge(f"f{number}", {"slow": 1.01 * part})
+        assert budget.try_charge(f"f{number}", {"slow": 0.99 * part})
+        lost += 0.99 * part
+    assert lost <= 0.01 * 7.0
+    # the passing endpoints may spend down to zero only
+    assert budget.try_charge("p0", {"slow": 0.3 - 0.1 * PS})
+    assert not budget.try_charge("p1", {"slow": 0.3 + 0.1 * PS})
 
 
 def test_a_view_with_no_endpoint_in_the_band_keeps_a_share_of_the_period():
