@@ -31,6 +31,12 @@ KEEP_OUT_ADJACENT_UM = 1.0
 # keep-outs narrow in these steps (own layer, layers above and below), last of
 # all. Fill never lies over or under a clock wire.
 CLOCK_NARROWING_UM = ((1.0, 1.0), (0.5, 0.5))
+# Data nets on the paths of endpoints that R0 leaves within the setup share of
+# zero in the planning views. Every femtofarad there adds to TNS, and on a
+# path of forty slow-corner stages fill beyond the 2 um keep-out still cost
+# such endpoints about 0.1 ns, so their keep-outs are wider and never narrow.
+TIGHT_KEEP_OUT_UM = 4.0
+TIGHT_KEEP_OUT_ADJACENT_UM = 2.0
 DISTANCE_CELL_UM = 2.0
 DISTANCE_STEPS = 16
 
@@ -313,7 +319,7 @@ class Filler:
     """
 
     def __init__(self, built, rules, tiles, nets=None, clocks=(), critical=(), cost=None,
-                 threads=4, log=None, keep_away=(), charge=None):
+                 threads=4, log=None, keep_away=(), charge=None, tight=()):
         self.built = built
         self.layout = built.layout
         self.rules = rules
@@ -321,7 +327,8 @@ class Filler:
         self.nets = nets or {}
         # Nets kept away (those that lost fill to the guard) keep the full
         # keep-out of a clock net, and theirs is never narrowed.
-        self.keep_away = set(keep_away) & set(self.nets)
+        self.tight = set(tight) & set(self.nets)
+        self.keep_away = (set(keep_away) & set(self.nets)) | self.tight
         self.clocks = (set(clocks) & set(self.nets)) | self.keep_away
         self.critical = (set(critical) - self.clocks) & set(self.nets)
         self.cost = cost
@@ -330,6 +337,7 @@ class Filler:
         # keeps its keep-out.
         self.charge = charge
         self.refused = {}
+        self.past_budget = {}
         self.threads = threads
         self.log = log or (lambda message: None)
         self._cell_rects = {}
@@ -458,6 +466,9 @@ class Filler:
                 parts.append(_grow(self._net_rects(names, other), int(adjacent_um * 1000)))
         return np.concatenate(parts)
 
+    def _tight_zones(self, layer):
+        return self.keep_outs(layer, self.tight, TIGHT_KEEP_OUT_UM, TIGHT_KEEP_OUT_ADJACENT_UM)
+
     def near_rects(self, layer, names):
         if layer not in METALS:
             return np.zeros((0, 4), dtype=np.int64)
@@ -511,7 +522,8 @@ class Filler:
         cap = (highest - MARGIN) if highest is not None else 1.0
         zones = self.zones(layer)
         guarded = sorted(self.clocks | self.critical)
-        clock_zones = self.keep_outs(layer, self.clocks)
+        clock_zones = np.concatenate([self.keep_outs(layer, self.clocks),
+                                      self._tight_zones(layer)])
         data_zones = self.keep_outs(layer, self.critical)
 
         # Candidates clear of every keep-out, then those inside data keep-outs.
@@ -531,7 +543,7 @@ class Filler:
         narrowable = self.clocks - self.keep_away
         if narrowable and layer in METALS:
             earlier = np.concatenate([base, spare])
-            kept = self.keep_outs(layer, self.keep_away)
+            kept = np.concatenate([self.keep_outs(layer, self.keep_away), self._tight_zones(layer)])
             for same_um, adjacent_um in CLOCK_NARROWING_UM:
                 narrow = np.concatenate([self.keep_outs(layer, narrowable, same_um, adjacent_um), kept])
                 step = tile_layer(np.concatenate([zones, _grow(narrow, half), _grow(data_zones, half),
@@ -565,13 +577,26 @@ class Filler:
         if state.short() and in_keep_out.any():
             owners = self._owners(layer, tiles, in_keep_out)
             state.take_freed(np.asarray(owners.free, dtype=np.int64))
+            refused = []
             for net in self._narrowing_order(layer, owners):
                 if not state.short():
                     break
                 if self.charge is not None and not self.charge(net, owners.caps.get(net, 0.0)):
                     self.refused[layer] = self.refused.get(layer, 0) + 1
+                    refused.append(net)
                     continue
                 narrowed.append(net)
+                freed = owners.release(net)
+                if len(freed):
+                    state.take_freed(freed)
+            # A short layer breaks a foundry rule, so the keep-outs that the budget
+            # refused narrow too, in the same order, and the guard times what they
+            # add. The tight keep-outs are not among them.
+            for net in refused:
+                if not state.short():
+                    break
+                narrowed.append(net)
+                self.past_budget[layer] = self.past_budget.get(layer, 0) + 1
                 freed = owners.release(net)
                 if len(freed):
                     state.take_freed(freed)
@@ -1061,17 +1086,37 @@ def place_fill(context):
         critical = set(views.setup_critical())
         cost = _TimingCost(context)
     charge = cost.charge if cost is not None and getattr(context, "budget", None) is not None else None
+    tight = tight_nets(views, clocks) & set(nets) if views is not None else set()
     workers = int(getattr(settings, "workers", 4) or 4)
     threads = max(1, min(workers, os.cpu_count() or 1))
 
     filler = Filler(built, rules, tiles, nets, clocks, critical, cost, threads,
-                    log=lambda message: print(message, flush=True), keep_away=keep_away, charge=charge)
+                    log=lambda message: print(message, flush=True), keep_away=keep_away, charge=charge,
+                    tight=tight)
     before, plans = filler.run()
     records, report = summarize(filler, before, plans)
     report["keep_outs_refused_by_budget"] = dict(sorted(filler.refused.items()))
+    report["keep_outs_narrowed_past_budget"] = dict(sorted(filler.past_budget.items()))
+    report["tight_keep_outs"] = {"nets": len(filler.tight), "same_layer_um": TIGHT_KEEP_OUT_UM,
+                                 "adjacent_layer_um": TIGHT_KEEP_OUT_ADJACENT_UM}
     seconds = time.monotonic() - started
     report["seconds"] = round(seconds, 1)
     return StepResult(records=records, report=report, seconds=seconds)
+
+
+def tight_nets(views, clocks=()):
+    """Data nets on the listed setup paths of endpoints within the setup share of zero in some view."""
+    from . import timing
+
+    found = set()
+    if not isinstance(views, timing.TimingViews):
+        return found
+    for view in views:
+        share = timing.GUARD_SHARE * view.period_ns
+        for end in view.endpoints:
+            if end.setup < share:
+                found.update(net for net, role in end.nets("setup").items() if role == "data")
+    return found - set(clocks)
 
 
 # Refill after the guard

@@ -18,6 +18,8 @@ DERATE = 0.05
 SETUP_CRITICAL = 0.10
 GUARD_SHARE = 0.01
 CHARGED_SETUP_PART = 0.5
+# Part of a made edit's gain at an endpoint that the budget gives back to it
+CREDIT_PART = 0.5
 HOLD_TOLERANCE_NS = 1e-4
 
 # The bars that the block is judged by: setup WNS and TNS within 2% of the
@@ -1521,6 +1523,17 @@ class _ViewBudget:
             if harm > 0:
                 yield number, harm
 
+    def _gains(self, net, delay):
+        """Entries that an edit helps on their worst path, as both extractions see it, with the gain."""
+        for number, check, role, gap in self.roles.get(net, ()):
+            harm = _harm(check, role, delay, gap)
+            if harm < 0:
+                yield number, -harm
+        for number, check, terms in self.clock_terms.get(net, ()):
+            harm = _clock_harm(check, terms, delay)[0]
+            if harm < 0:
+                yield number, -harm
+
     def fits(self, net, delay):
         return all(self.left[number] >= harm for number, harm in self._costs(net, delay))
 
@@ -1547,6 +1560,12 @@ class _ViewBudget:
     def charge(self, net, delay):
         for number, harm in self._costs(net, delay):
             self.left[number] -= harm
+        # A made edit that helps an entry gives part of its gain back to it, so
+        # that the cuts which slow the worst hold endpoint's clock pins a little
+        # can pair with those which help it. Only the worst path's gain counts,
+        # in the extraction that sees less of it.
+        for number, gain in self._gains(net, delay):
+            self.left[number] += CREDIT_PART * gain
 
     def headroom(self, net):
         slower = faster = math.inf
@@ -2349,7 +2368,11 @@ def planning_views(context):
     folder = _timing_folder(context) / "r0-metal"
     if not (folder.is_dir() and any(folder.glob("*.json"))):
         return reference
-    return merge_views([reference, TimingViews.load(folder)])
+    metal = TimingViews.load(folder)
+    if set(metal.views) != set(reference.views):
+        raise StepError(f"{folder}: R0's all-metal timing has views {sorted(metal.views)}, "
+                        f"the reference {sorted(reference.views)}")
+    return merge_views([reference, metal])
 
 
 def run_budget(context, model):

@@ -25,10 +25,13 @@ Normal operation
    fingerprint is taken. Every input is checked first (see `Errors`_).
 2. Reference timing. The four views (two modes, slow and fast corner) are
    timed on R0 with its own SPEF. This is the reference for the guard.
-   Beside it R0 is timed with the guard's own extraction, plain and in the
-   all-metal copy (step 6). The steps plan against the planning views: the
+   Beside it R0 is timed with the guard's own extraction, plain and, where
+   the guard is among the steps, in the all-metal copy (step 6). The steps
+   plan against the planning views: the
    reference with R0's all-metal timing merged in, endpoint by endpoint and
-   net by net, the worse slack of the two. R0 can fail setup in the
+   net by net, the worse slack of the two (the reference alone where R0 was
+   not timed in the all-metal copy; an all-metal timing that lacks a view of
+   the reference stops the run). R0 can fail setup in the
    all-metal view where its plain extraction passes, and an endpoint under
    zero there adds every picosecond it loses to the view's TNS, whatever its
    plain slack. The run keeps one endpoint budget on the planning views
@@ -76,16 +79,27 @@ Normal operation
 5. Fill. Every layer that the density deck measures and R0 leaves short is
    filled to its target. Setup-critical nets (setup slack in the planning
    views under a tenth of the period) keep fill 2 um away on their own layer
-   and 1 um on the layers above and below. Where a window needs the area
+   and 1 um on the layers above and below. Data nets on the listed setup
+   paths of endpoints whose slack in some planning view is under the setup
+   share (1% of the period) keep it 4 um away on their own layer and 2 um
+   above and below, and their keep-outs never narrow: every femtofarad on
+   such a path adds to TNS once the endpoint fails (the report's
+   ``tight_keep_outs``). Where a window needs the area
    inside those keep-outs, the net that keeps the most setup slack after
    the fill's delay gives up its keep-out first, and only if the run's
    budget takes the delay of all the fill that its keep-out could then hold
-   (the coupling capacitance of every spare tile in it), in the all-metal
+   (the coupling capacitance of every spare tile in the keep-out to the
+   net's wires within the keep-out's reach of it), in the all-metal
    view alone, since the sign-off extractor does not read fill. A net that
-   the budget refuses keeps its keep-out, and the next net is tried. The
-   report's ``fill`` section counts the refusals by layer
-   (``keep_outs_refused_by_budget``). A layer left short is reported with
-   its cause and fails the density bar.
+   the budget refuses keeps its keep-out for now, and the next net is tried.
+   A layer still short once every keep-out has been tried breaks a foundry
+   rule, so the refused keep-outs then narrow as well, in the same order,
+   uncharged, and the guard times what they add. The tight keep-outs never
+   narrow. The report's ``fill`` section counts the refusals and the
+   keep-outs narrowed past the budget by layer
+   (``keep_outs_refused_by_budget``, ``keep_outs_narrowed_past_budget``).
+   A layer left short is reported with its cause and fails the density
+   bar.
 6. Timing guard. The edited block is extracted and timed in the four views,
    once as extracted and once in a copy that holds all the wafer's metal:
    fill as grounded metal, and the enclosure metal of every via and the
@@ -117,10 +131,12 @@ Normal operation
    lost fill and from the failing paths, before the next timing. The block
    is timed once more after the last round. Every undo is timed, past the
    run's time limit if need be, so the guard never writes a layout that it
-   has not timed. Where the time left after a round's timing is under 2.2
-   times that timing, the round's undo is its last: it takes the cost
-   model's edits and the worst paths' together, and the next timing is the
-   final one. An edit step
+   has not timed. Where, in one of the first two rounds, the time left once
+   the round's misses and edits are worked out is under 2.2 times the
+   round's time so far (its scratch database and its timing), the round's
+   undo is its last: it takes the cost model's edits and the worst paths'
+   together, and the next timing is the final one. The third round's undo
+   is always the worst paths' and always the last. An edit step
    reached after the time limit is skipped, but the guard always runs, so no
    edit is written untimed.
 7. Write. The final change list is replayed on a fresh copy of R0, and that
@@ -150,8 +166,14 @@ an endpoint may spend its slack above the view's worst hold slack (above
 zero where that is negative) less the hold margin, so one within the margin
 of the worst, or failing, gets none. An edit is charged on each endpoint
 whose listed paths run through its net, by its role there, and refused if
-any entry would be overdrawn. What a step charged stays charged for the
-steps after it; an edit that the guard later undoes is not given back.
+any entry would be overdrawn. An edit that is made and that helps an entry
+on its worst path, as both extractions see it (the smaller gain of the two),
+gives half of that gain back to the entry's allowance. The worst hold
+endpoint of a view has no hold allowance of its own, and a clock cut on the
+tree above it moves its launch and capture pins by slightly different
+amounts, so without the credit every such cut would be refused, however
+many cuts helped it. What a step charged stays charged for the steps after
+it; an edit that the guard later undoes is not given back.
 
 Clock cuts
 ----------

@@ -187,8 +187,13 @@ def test_fill_is_seen_by_the_all_metal_extraction_only():
     ((0.050, 0.2, 0.5, 0.010), "d", False),       # 15 ps of slower data overdraws a 10 ps setup share
     ((0.5, 0.050, 0.2, 0.010), "leaf_b", True),
 ])
-def test_fill_is_charged_as_its_metal_alone(ends, net, fits):
-    """Fill costs in both extractions what its added capacitance costs alone."""
+def test_fill_is_charged_as_its_metal_alone(ends, net, fits, monkeypatch):
+    """Fill costs in both extractions what its added capacitance costs alone.
+
+    The credit for a made edit's gain is left out here: the plain extraction sees no gain from fill,
+    so the two forms differ there by design.
+    """
+    monkeypatch.setattr(timing, "CREDIT_PART", 0.0)
     old = timing.Budget([two_endpoints(*ends)], FILL_MODEL)
     new = timing.Budget([two_endpoints(*ends)], FILL_MODEL)
     single = old.cost(net, added_cap_ff=15.0)

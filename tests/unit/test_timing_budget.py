@@ -133,6 +133,8 @@ def test_leaf_clock_net_of_a_hold_limited_flop():
     assert not budget.try_charge("leaf_b", {"fast": 1 * PS})
     assert budget.try_charge("d", {"fast": 3 * PS})
     assert budget.try_charge("root", {"fast": 50 * PS})
+    # the 3 ps of slower data gave half of its hold gain back to ff_b, 1.5 ps
+    assert budget.try_charge("d", {"fast": -1 * PS})
     assert not budget.try_charge("d", {"fast": -1 * PS})
     assert budget.try_charge("leaf_a", {"fast": 2 * PS})
 
