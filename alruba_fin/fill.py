@@ -34,7 +34,8 @@ CLOCK_NARROWING_UM = ((1.0, 1.0), (0.5, 0.5))
 # Data nets on the paths of endpoints that R0 leaves within the setup share of
 # zero in the planning views. Every femtofarad there adds to TNS, and on a
 # path of forty slow-corner stages fill beyond the 2 um keep-out still cost
-# such endpoints about 0.1 ns, so their keep-outs are wider and never narrow.
+# such endpoints about 0.1 ns, so their keep-outs are wider, and they narrow
+# only where a layer would otherwise stay short.
 TIGHT_KEEP_OUT_UM = 4.0
 TIGHT_KEEP_OUT_ADJACENT_UM = 2.0
 DISTANCE_CELL_UM = 2.0
@@ -327,10 +328,10 @@ class Filler:
         self.nets = nets or {}
         # Nets kept away (those that lost fill to the guard) keep the full
         # keep-out of a clock net, and theirs is never narrowed.
-        self.tight = set(tight) & set(self.nets)
-        self.keep_away = (set(keep_away) & set(self.nets)) | self.tight
+        self.keep_away = set(keep_away) & set(self.nets)
         self.clocks = (set(clocks) & set(self.nets)) | self.keep_away
-        self.critical = (set(critical) - self.clocks) & set(self.nets)
+        self.tight = (set(tight) - self.clocks) & set(self.nets)
+        self.critical = ((set(critical) | self.tight) - self.clocks) & set(self.nets)
         self.cost = cost
         # charge(net, cap_ff) -> bool: whether the run's endpoint budget takes the
         # fill that a narrowed keep-out lets beside the net. A net it refuses
@@ -338,6 +339,7 @@ class Filler:
         self.charge = charge
         self.refused = {}
         self.past_budget = {}
+        self.ring_taken = {}
         self.threads = threads
         self.log = log or (lambda message: None)
         self._cell_rects = {}
@@ -522,39 +524,46 @@ class Filler:
         cap = (highest - MARGIN) if highest is not None else 1.0
         zones = self.zones(layer)
         guarded = sorted(self.clocks | self.critical)
-        clock_zones = np.concatenate([self.keep_outs(layer, self.clocks),
-                                      self._tight_zones(layer)])
+        clock_zones = self.keep_outs(layer, self.clocks)
         data_zones = self.keep_outs(layer, self.critical)
+        ring_zones = self._tight_zones(layer)
 
         # Candidates clear of every keep-out, then those inside data keep-outs.
         # A keep-out can be narrower than the tile space (2.2 um across a
         # Metal5 wire on TopMetal1, against 3 um), so tiles on its two sides
         # would stand too close: it is grown by half the space first.
         half = (tile.space + 1) // 2
-        base = tile_layer(np.concatenate([zones, _grow(clock_zones, half), _grow(data_zones, half)]),
-                          domain, tile)
+        base = tile_layer(np.concatenate([zones, _grow(clock_zones, half), _grow(data_zones, half),
+                                          _grow(ring_zones, half)]), domain, tile)
+        # The ring between the tight keep-outs and the usual 2 um ones
+        ring = np.zeros((0, 4), dtype=np.int64)
+        if self.tight:
+            ring = tile_layer(np.concatenate([zones, _grow(clock_zones, half), _grow(data_zones, half),
+                                              _grow(base, tile.space)]), domain, tile)
         spare = np.zeros((0, 4), dtype=np.int64)
         if self.critical:
-            spare = tile_layer(np.concatenate([zones, _grow(clock_zones, half), _grow(base, tile.space)]),
-                               domain, tile)
+            spare = tile_layer(np.concatenate([zones, _grow(clock_zones, half),
+                                               _grow(np.concatenate([base, ring]), tile.space)]), domain, tile)
         # Tiles of the narrowed clock keep-outs, one group per step, clear of
         # every tile before them and of the data keep-outs.
         clock_steps = []
         narrowable = self.clocks - self.keep_away
         if narrowable and layer in METALS:
-            earlier = np.concatenate([base, spare])
-            kept = np.concatenate([self.keep_outs(layer, self.keep_away), self._tight_zones(layer)])
+            earlier = np.concatenate([base, ring, spare])
+            kept = self.keep_outs(layer, self.keep_away)
             for same_um, adjacent_um in CLOCK_NARROWING_UM:
                 narrow = np.concatenate([self.keep_outs(layer, narrowable, same_um, adjacent_um), kept])
                 step = tile_layer(np.concatenate([zones, _grow(narrow, half), _grow(data_zones, half),
                                                   _grow(earlier, tile.space)]), domain, tile)
                 clock_steps.append(step)
                 earlier = np.concatenate([earlier, step])
-        tiles = np.concatenate([base, spare] + clock_steps)
+        tiles = np.concatenate([base, ring, spare] + clock_steps)
+        in_ring = np.zeros(len(tiles), dtype=bool)
+        in_ring[len(base):len(base) + len(ring)] = True
         in_keep_out = np.zeros(len(tiles), dtype=bool)
-        in_keep_out[len(base):len(base) + len(spare)] = True
+        in_keep_out[len(base) + len(ring):len(base) + len(ring) + len(spare)] = True
         clock_step = np.full(len(tiles), -1, dtype=np.int64)
-        start = len(base) + len(spare)
+        start = len(base) + len(ring) + len(spare)
         for number, step in enumerate(clock_steps):
             clock_step[start:start + len(step)] = number
             start += len(step)
@@ -562,11 +571,12 @@ class Filler:
         area = (tiles[:, 2] - tiles[:, 0]) * (tiles[:, 3] - tiles[:, 1])
         order = np.lexsort((_scatter(tiles), -area, -distance))
         tiles, area, in_keep_out, clock_step = tiles[order], area[order], in_keep_out[order], clock_step[order]
+        in_ring = in_ring[order]
         bin_index = self._bin_of(tiles)
 
         block_cap = rule.block_max - MARGIN if rule.block_max is not None else None
         state = _Selection(layer, tiles, area, bin_index, before, target, window_target, cap, block_cap)
-        usable = ~in_keep_out & (clock_step < 0)
+        usable = ~in_keep_out & ~in_ring & (clock_step < 0)
         state.fill_bins(usable)
         state.fill_block(usable)
         state.fill_windows(usable)
@@ -574,6 +584,7 @@ class Filler:
         # Narrowing of data keep-outs, cheapest net first. Timing is judged
         # afterwards by the guard, which takes fill off nets that miss.
         narrowed = []
+        owners = None
         if state.short() and in_keep_out.any():
             owners = self._owners(layer, tiles, in_keep_out)
             state.take_freed(np.asarray(owners.free, dtype=np.int64))
@@ -581,6 +592,8 @@ class Filler:
             for net in self._narrowing_order(layer, owners):
                 if not state.short():
                     break
+                if net in self.tight:
+                    continue
                 if self.charge is not None and not self.charge(net, owners.caps.get(net, 0.0)):
                     self.refused[layer] = self.refused.get(layer, 0) + 1
                     refused.append(net)
@@ -589,10 +602,15 @@ class Filler:
                 freed = owners.release(net)
                 if len(freed):
                     state.take_freed(freed)
-            # A short layer breaks a foundry rule, so the keep-outs that the budget
-            # refused narrow too, in the same order, and the guard times what they
-            # add. The tight keep-outs are not among them.
-            for net in refused:
+        # A short layer breaks a foundry rule, so the tight keep-outs narrow to
+        # 2 um next, then the keep-outs that the budget refused, and the tight
+        # ones last, each in the same order. The guard times what they add.
+        if state.short() and in_ring.any():
+            self.ring_taken[layer] = True
+            state.take_freed(np.flatnonzero(in_ring))
+        if owners is not None:
+            tight = [net for net in self._narrowing_order(layer, owners) if net in self.tight]
+            for net in refused + tight:
                 if not state.short():
                     break
                 narrowed.append(net)
@@ -1098,7 +1116,8 @@ def place_fill(context):
     report["keep_outs_refused_by_budget"] = dict(sorted(filler.refused.items()))
     report["keep_outs_narrowed_past_budget"] = dict(sorted(filler.past_budget.items()))
     report["tight_keep_outs"] = {"nets": len(filler.tight), "same_layer_um": TIGHT_KEEP_OUT_UM,
-                                 "adjacent_layer_um": TIGHT_KEEP_OUT_ADJACENT_UM}
+                                 "adjacent_layer_um": TIGHT_KEEP_OUT_ADJACENT_UM,
+                                 "narrowed_to_the_usual_on": sorted(filler.ring_taken)}
     seconds = time.monotonic() - started
     report["seconds"] = round(seconds, 1)
     return StepResult(records=records, report=report, seconds=seconds)

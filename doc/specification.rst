@@ -82,9 +82,8 @@ Normal operation
    and 1 um on the layers above and below. Data nets on the listed setup
    paths of endpoints whose slack in some planning view is under the setup
    share (1% of the period) keep it 4 um away on their own layer and 2 um
-   above and below, and their keep-outs never narrow: every femtofarad on
-   such a path adds to TNS once the endpoint fails (the report's
-   ``tight_keep_outs``). Where a window needs the area
+   above and below, since every femtofarad on such a path adds to TNS once
+   the endpoint fails (the report's ``tight_keep_outs``). Where a window needs the area
    inside those keep-outs, the net that keeps the most setup slack after
    the fill's delay gives up its keep-out first, and only if the run's
    budget takes the delay of all the fill that its keep-out could then hold
@@ -92,10 +91,12 @@ Normal operation
    net's wires within the keep-out's reach of it), in the all-metal
    view alone, since the sign-off extractor does not read fill. A net that
    the budget refuses keeps its keep-out for now, and the next net is tried.
-   A layer still short once every keep-out has been tried breaks a foundry
-   rule, so the refused keep-outs then narrow as well, in the same order,
-   uncharged, and the guard times what they add. The tight keep-outs never
-   narrow. The report's ``fill`` section counts the refusals and the
+   Tight keep-outs are not tried. A layer still short once every keep-out
+   has been tried breaks a foundry rule, so, uncharged and in this order
+   until it is filled, the tight keep-outs narrow to the usual 2 um and
+   1 um, the refused keep-outs narrow, and the tight ones narrow too, each
+   in the same order, and the guard times what they add. The report's
+   ``fill`` section counts the refusals and the
    keep-outs narrowed past the budget by layer
    (``keep_outs_refused_by_budget``, ``keep_outs_narrowed_past_budget``).
    A layer left short is reported with its cause and fails the density
