@@ -1409,6 +1409,22 @@ def _clock_harm(check, terms, delay):
     return worst
 
 
+def _clock_gain(check, terms, delay):
+    """Slack a check gains on its worst path when its clock pins move, where no listed path loses."""
+    if isinstance(delay, tuple):
+        return min(_clock_gain(check, terms, each) for each in delay)
+    sign = 1.0 if check == "setup" else -1.0
+    gain = 0.0
+    for launch, capture, gap in terms:
+        harm = sign * (_pin_shift(delay, launch) - _pin_shift(delay, capture))
+        if gap > 0:
+            if harm > gap:
+                return 0.0
+        else:
+            gain = max(gain, -harm)
+    return gain
+
+
 class _ViewBudget:
     def __init__(self, view, share, clock_nets=frozenset()):
         self.corner = view.corner
@@ -1530,9 +1546,9 @@ class _ViewBudget:
             if harm < 0:
                 yield number, -harm
         for number, check, terms in self.clock_terms.get(net, ()):
-            harm = _clock_harm(check, terms, delay)[0]
-            if harm < 0:
-                yield number, -harm
+            gain = _clock_gain(check, terms, delay)
+            if gain > 0:
+                yield number, gain
 
     def fits(self, net, delay):
         return all(self.left[number] >= harm for number, harm in self._costs(net, delay))
