@@ -1235,6 +1235,23 @@ class ViaChoice:
                         chosen.add(other)
                         break
                     self.charge_refused.add(other)
+            # The cuts charged after a refusal may have given gains back to the
+            # entries that refused it, so each via still single is offered once more.
+            doubled = {self.table[n].via.number for n in chosen}
+            self.retried = 0
+            for via in sorted(by_via):
+                if via in doubled:
+                    continue
+                for other in sorted(by_via[via], key=lambda n: (self.table[n].stub_units, _preference(self.table[n]), n)):
+                    if any(o in chosen for o in self.edges.get(other, ())):
+                        continue
+                    trial = With(chosen, other)
+                    if not all(rule.holds(trial) for rule in rules_of.get(other, ())):
+                        continue
+                    if self.timing.charge(self.table[other]):
+                        chosen.add(other)
+                        self.retried += 1
+                        break
         self.chosen = chosen
         self._clock("charge", now)
 
@@ -1355,6 +1372,7 @@ class ViaChoice:
             "doubled_signal": sum(1 for n in chosen if table[n].via.net_type == "SIGNAL"),
             "doubled_clock": sum(1 for n in chosen if table[n].via.net_type == "CLOCK"),
             "given_up_for_timing": timing_vias,
+            "doubled_when_offered_again": getattr(self, "retried", 0),
             "given_up_for_timing_by": dict(sorted(timing_by.items(), key=lambda item: -item[1])),
             "clock_given_up_for_timing_by": dict(sorted(clock_by.items(), key=lambda item: (-item[1], item[0]))),
             "given_up_for_antenna_headroom": antenna_vias,

@@ -75,7 +75,12 @@ Normal operation
    and as the plain extraction sees it, where it only speeds its net. A cut
    whose enclosure metal slows its net is thus still charged to hold on data
    and launch nets. A cut on a clock net is charged at each check's own
-   clock pins instead (see `Clock cuts`_).
+   clock pins instead (see `Clock cuts`_). The chosen cuts are charged in a
+   fixed order, and a refused one falls back to another legal candidate of
+   its via. Since a made cut can give gains back (see `Budget`_), every via
+   still single is then offered once more, in the same order, with each
+   candidate that conflicts with no chosen cut and keeps every rule; the
+   report counts these (``doubled_when_offered_again``).
 5. Fill. Every layer that the density deck measures and R0 leaves short is
    filled to its target. Setup-critical nets (setup slack in the planning
    views under a tenth of the period) keep fill 2 um away on their own layer

@@ -189,3 +189,59 @@ untimed undo and how much the copies' difference was not separated.
 This is the first of the three attempts that a missed bar gets. The next must bring the block's all-metal
 view and the fill together: R0's own all-metal slack is negative here, so the fill must keep away from the
 endpoints that fail in that view, and the guard must time its last undo within the run's limit.
+
+## Third release: second attempt (tool of bbc4589)
+
+Cause taken from the first attempt: the via step and fill planned against R0's plain timing, where the lanes'
+range-coder endpoints keep 0.13 to 0.35 ns, while in the all-metal view 11 of them fail. Fill beside their paths
+took about 0.2 ns from each (the worst path of `g_lane[0].u_lane.low[24]` had 1,000 fill tiles within 2 um of its
+nets on their own layers, from keep-outs narrowed with no charge), and antenna repair and via doubling each
+built a budget of their own.
+
+Fix (bbc4589): the steps plan against R0's reference timing with the guard's all-metal timing of R0 merged in,
+endpoint by endpoint; the run keeps one budget that every step charges in turn; a narrowed fill keep-out is
+charged to it; the guard times every undo, and its last undo is the one that the run's limit leaves time to
+time. The tool ran with `FINISH_PART=tool FINISH_ALLOW_OVER=1` in the same clone and build as the first attempt,
+then the judge, on a machine loaded by the release rebuild (load about 30 on 15 cores).
+
+Exit 3 in 30.9 min (snapshot 55 s, reference timing 213 s, antenna 62 s, vias 274 s, fill 80 s, guard 1,003 s,
+write 44 s). The via step placed 146,495 second cuts (145,785 on signal nets) and gave up 15,400 for timing:
+5,918 at slow setup on data nets and 8,270 clock cuts at one fast hold endpoint. Fill ended Metal2 at 32.1%
+after the budget refused 1,757 of its keep-outs there. The guard timed three rounds:
+
+| Guard round | All-metal slow setup TNS (R0 -0.820, floor -0.990) | Undone |
+|---|---|---|
+| 1 | -1.904 | 8,124 fill, 354 stubs (cost model) |
+| 2 | -1.505 | 8,174 fill, 762 stubs (cost model and worst paths, as the limit left one more timing) |
+| 3 | -1.306 | still over, exit 3 |
+
+The judge (`bash tests/judge_block.sh entropy-full`) met 24 of 29 rows:
+
+```
+vias                                   MISSED  144672 (+1.0% against the higher script count)  (bar: >= 1.05 x 143181 = 150340)
+fill                                   MISSED  rule/M2.j  (bar: 0 density violations)
+setup func/slow_1p08V_125C             met     WNS 0.0189 -> 0.0315, TNS 0.0000 -> 0.0000  (bar: WNS and TNS within 0.189 ns of R0)
+setup func/slow_1p08V_125C, all metal  MISSED  WNS -0.1373 -> -0.1635, TNS -0.7973 -> -1.2664  (bar: WNS and TNS within 0.189 ns of R0)
+hold func/fast_1p32V_m40C, all metal   met     WNS 0.1039 -> 0.1105, TNS 0.0000 -> 0.0000  (bar: no worse than R0 beyond the rerun spread)
+run time                               MISSED  30.9 min  (bar: 30 minutes (aim))
+bars: 24 met, 5 missed
+```
+
+(the div-mode all-metal slow setup row gives the same figures). The guard's and the judge's changes agreed within
+0.864 of the setup tolerance and 0.184 of the hold tolerance, and the exit status agreed with the judge's
+timing rows (`flow/measure/agreement.py`). The all-metal TNS loss fell from 1.02 to 0.47 ns against the first
+attempt, but the vias and Metal2 were worse. What the records showed:
+
+- The model charged only the fill that a narrowed keep-out let in. Tiles beyond the 2 um keep-outs of the lanes'
+  nets were never charged, and the guard put the final TNS change at 0.42 ns from fill and 0.07 ns from stubs.
+- The setup share was split over all 4,660 endpoints in the band, 20 fs each, so an endpoint that fails in the
+  all-metal view could take almost no second cut.
+- The budget refused each narrowed keep-out whose endpoints had no allowance left, and nothing else filled
+  Metal2.
+- The worst fast hold endpoint, `g_lane[3].u_lane.buffer_data[2]`, has no hold allowance, and 8,141 clock cuts
+  moved its launch and capture pins by a few femtoseconds apart.
+
+These went into the third attempt: the share split over the endpoints within the share of the base (ae8d691),
+tight keep-outs of 4 um around the data nets of endpoints within the share of zero, keep-outs narrowed past the
+budget where a layer would otherwise stay short (2392d90, f421359), and half of a made edit's gain given back to
+the entry it helps (2392d90, 99d91b5).

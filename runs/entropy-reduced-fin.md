@@ -118,3 +118,22 @@ bars: 28 met, 1 missed
 The vias are 15 short. Of the 1,677 vias given up for timing, 139 were refused at slow setup on data nets and 1,325
 at hold on clock nets (`launch`), which are not counted by the bar. The clock vias left single are listed in the
 report with the port entry that refused them.
+
+## Third release: the block at 8.67 ns with the tools of the full-size attempts
+
+Each run is `FINISH_PART=tool bash tests/finish_block.sh entropy-reduced` and `make entropy-reduced-judge` in a
+clone of its commit, on the block's stages rebuilt from committed files (the R0 of CI runs 15 and 16), on a
+loaded machine.
+
+| Tool | Exit | Second cuts (bar 22,218) | Clock cuts (script 1,592) | Guard's rounds | Judge |
+|---|---|---|---|---|---|
+| 60b19b4 (the tool of bbc4589, version 3.0.0) | 0 | 21,923 | 1,181 | passed after undo | 28 of 29, vias missed; agreement 0.419 setup, 0.34 hold |
+| 2392d90 | 4 | 22,241 planned, fewer after the guard | 1,238 | 3 rounds, timing passed at the fourth timing | 26 of 29: vias, Metal2 (34.6% after the first fill, under its 35% minimum) and equiv, which could not run because `finish_block.sh` stopped at exit 4 before it copied the netlist |
+| f421359 | 0 | 21,962 | 1,195 | 3 rounds (2,376, 1,944 and 1,392 fill, 322 stubs), passed at the fourth timing | 28 of 29, vias missed; agreement 0.375 setup, 0.344 hold |
+
+With 2392d90 the 4 um keep-outs of the 185 tight nets never narrowed, so Metal2 stayed short; f421359 lets them
+narrow to the usual 2 um first where a layer would otherwise stay short, and Metal2 then reached 35.9%. In every
+run the via step planned more second cuts than the bar (22,241 with the last two tools), and the guard's
+worst-path round took 306 to 328 stubs off the failing lane paths, which left the vias 256 to 295 short. The
+clock cuts stay under the script's count: 28 of the 33 clock cuts refused at div-mode slow hold were refused at
+`u_entropy.config_active[9]`, the view's worst hold endpoint.
