@@ -1252,6 +1252,7 @@ class ViaChoice:
                         chosen.add(other)
                         self.retried += 1
                         break
+                    self.charge_refused.add(other)
         self.chosen = chosen
         self._clock("charge", now)
 

@@ -78,9 +78,12 @@ Normal operation
    clock pins instead (see `Clock cuts`_). The chosen cuts are charged in a
    fixed order, and a refused one falls back to another legal candidate of
    its via. Since a made cut can give gains back (see `Budget`_), every via
-   still single is then offered once more, in the same order, with each
-   candidate that conflicts with no chosen cut and keeps every rule; the
-   report counts these (``doubled_when_offered_again``).
+   still single is then offered once more, in the same order, with each of
+   its candidates that fitted the untouched budget alone (only those enter
+   the solver and have their conflicts worked out), conflicts with no chosen
+   cut and keeps every rule. A candidate the budget refuses there counts as
+   refused for timing. The report counts the vias doubled so
+   (``doubled_when_offered_again``).
 5. Fill. Every layer that the density deck measures and R0 leaves short is
    filled to its target. Setup-critical nets (setup slack in the planning
    views under a tenth of the period) keep fill 2 um away on their own layer

@@ -46,16 +46,21 @@ How a block is finished
      - Single vias on signal and clock nets get a second cut, 0.41 um from
        the first, where the cut, metal, ``ADJACENTCUTS``, array and antenna
        rules all hold together and the endpoints of the net have slack to
-       spare.
+       spare. Every via still single after the charging is offered once
+       more, since the cuts charged after it may have given slack back.
    * - Fill
      - Each layer that the kit's density deck measures and R0 leaves short
        is filled to its minimum plus one point, block-wide and in every
        800 um window. Fill keeps 2 um away on the same layer and 1 um on
        the layers next to it from clock nets and from nets whose setup
-       slack is under 10% of the period. Where a window needs the area,
-       the keep-outs of the latter are narrowed first, starting with the
-       net that keeps the most setup slack after the fill's delay. If
-       the layer is still short, the clock keep-outs narrow last, to 1 um
+       slack is under 10% of the period, and 4 um and 2 um from the data
+       nets on the paths of endpoints within 1% of the period of failing
+       (the tight keep-outs). Where a window needs the area, the keep-outs
+       of the critical nets are narrowed first, starting with the net that
+       keeps the most setup slack after the fill's delay, each only if the
+       endpoint budget takes that delay. If the layer is still short, the
+       tight keep-outs narrow to 2 um, then the keep-outs the budget
+       refused, then the tight ones, and the clock keep-outs last, to 1 um
        and then 0.5 um on the same layer and on the layers next to it; fill
        never lies over or under a clock wire.
    * - Timing guard
@@ -65,7 +70,9 @@ How a block is finished
        their wires as net metal). Second cuts and fill are undone,
        costliest first, and in the last round by the failing endpoints'
        worst paths, until both timings meet the guard's targets, in at
-       most three rounds. Where R0 keeps more
+       most three rounds. Every undo is timed, past the run's time limit if
+       need be; where the limit leaves time for one more timing only, that
+       round's undo takes both plans and is the last. Where R0 keeps more
        setup slack than the guard's share, a setup miss takes off fill only
        until the last round.
    * - Write
@@ -907,8 +914,14 @@ captured at that port, so a cut on the port's clock path moves every such
 output. The section Clock cuts of the specification gives the model in
 full.
 
-Each endpoint gets a budget in each view from R0's reference timing, and
-every second cut that the solver chooses is charged against it.
+Each endpoint gets a budget in each view from R0's planning views: the
+reference timing with R0's all-metal timing merged in, the worse slack of
+the two for each endpoint, since a block near its clock limit can fail
+setup in the all-metal view where its plain extraction passes. The run
+keeps one budget, and antenna repair, every second cut that the solver
+chooses and every narrowed fill keep-out are charged against it in turn.
+A made edit that helps an endpoint's worst path in both extractions gives
+half of the smaller gain back to that endpoint.
 
 .. list-table::
    :header-rows: 1
@@ -919,11 +932,12 @@ every second cut that the solver chooses is charged against it.
    * - setup
      - In a view whose worst setup slack is under a tenth of the period
        (the band), the setup slack it has above the view's worst setup slack
-       (above zero where the worst is negative), plus a share of 1% of the
-       period. Where the worst less that 1% is still positive, no endpoint
-       can fail and TNS cannot move, so the share is half of the 1% for
-       every endpoint, and the other half is left for fill. Otherwise the
-       share is the 1% divided by the number of endpoints in the band. In a
+       (above zero where the worst is negative). Where the worst less 1% of
+       the period is still positive, no endpoint can fail and TNS cannot
+       move, so every endpoint may spend half of the 1% on top, and the
+       other half is left for fill. Otherwise the endpoints within 1% of
+       that base share the 1% evenly on top, and those further up get no
+       share, so the edits can add at most 1% of the period to TNS. In a
        view with no endpoint in the band, such as a fast corner, its own
        setup slack. No endpoint may end up more than 1% of the period below
        the view's worst setup slack.
