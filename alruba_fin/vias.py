@@ -851,11 +851,10 @@ class ViaChoice:
             self.reach[candidate.via.number] = max(self.reach.get(candidate.via.number, 0), step)
         now = self._clock("screen", now)
 
+        # Timing is not screened here: a cut that overdraws its entries alone on
+        # R0's budget may fit once the cuts charged before it have given gains
+        # back, so every legal candidate enters the solver and the charge decides.
         self.timing_refused = set()
-        if self.timing is not None:
-            for candidate in self.legal:
-                if not self.timing.fits(candidate):
-                    self.timing_refused.add(candidate.number)
         self.antenna_refused = {}
         self.antenna_rules = []
         survivors = [c for c in self.legal if c.number not in self.timing_refused]
