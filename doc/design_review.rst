@@ -11,8 +11,9 @@ its review when the second release was added, rows P17 to P21 from its review
 when the third was added, rows S1 to S5 from a second
 one, rows R1 and R2 from judged runs of the tool, rows R3 to R9
 from reading what had landed before the first release and from writing and
-trying the user guide, and rows R10 to R15 from the judged runs on the
-entropy block and the netlist drop. Status is given
+trying the user guide, rows R10 to R15 from the judged runs on the
+entropy block and the netlist drop, and rows R16 to R21 from the judged runs
+on the entropy block at its clock limit. Status is given
 as of the commit named in the README.
 
 .. list-table::
@@ -661,3 +662,88 @@ as of the commit named in the README.
        boxes). ``runs/imgpipe-drop-fin.md``
        (the trace, and run 3: slow hold 0.1358 ns in the guard's view
        against R0's 0.0957) and ``runs/release-2.0.md``. Closed.
+   * - R16
+     - On the entropy block at 9.45 ns R0 passes slow setup in sign-off's
+       plain extraction (+0.019 ns) but fails it in the all-metal view
+       (11 endpoints, TNS -0.797 ns). The via step and fill planned against
+       the plain timing, so the lanes' range-coder endpoints spent plain
+       slack that the all-metal view does not have, and antenna repair and
+       via doubling each built a budget of their own.
+     - high
+     - The steps plan against the planning views, the reference with R0's
+       all-metal timing merged in endpoint by endpoint, and the run keeps
+       one budget that every step charges in turn; a narrowed fill keep-out
+       is charged to it (bbc4589).
+     - ``tests/unit/test_planning_budget.py`` (merged views, an endpoint
+       failing only in the all-metal copy, one budget over three steps, the
+       fill charge), seen to fail on planted faults. Full size:
+       ``runs/entropy-full-fin.md``, second attempt. Open: the block still
+       misses its all-metal TNS bar (see the known issues).
+   * - R17
+     - The guard stopped at the time limit with its last undo untimed, so
+       the layout written had never been timed and its agreement with the
+       judge could not be measured.
+     - high
+     - Every undo is timed, past the limit if need be, and a round that
+       leaves time for one more timing only makes its undo the last, with
+       the cost model's edits and the worst paths' together (bbc4589).
+     - ``tests/unit/test_planning_budget.py`` (the guard with a stubbed
+       timer: usual rounds, a last undo made early, an undo past the limit
+       timed). Full size: the second and third attempts timed every undo,
+       and agreement was measured on both. Closed.
+   * - R18
+     - The setup share of 1% of the period was split over every endpoint in
+       the band, 4,660 on entropy, 20 fs each, so an endpoint that fails in
+       the all-metal view could take almost no second cut, although only
+       endpoints that can end under zero add to TNS.
+     - medium
+     - The share is split over the endpoints within the share of the base;
+       those further up spend down to the base only (ae8d691).
+     - ``tests/unit/test_timing_budget.py`` and
+       ``tests/unit/test_budget_credit_tight.py`` (the split with a negative
+       worst and with a positive worst in the band). Closed.
+   * - R19
+     - Fill beyond the 2 um keep-outs of the lanes' nets was never charged,
+       and on paths of about forty slow-corner stages it cost the failing
+       endpoints about 0.1 ns each; where the budget refused every
+       remaining keep-out, Metal2 stayed under its 35% block minimum.
+     - high
+     - Data nets on the paths of endpoints within the share of zero get
+       4 um keep-outs (2 um above and below); a layer that would stay short
+       narrows them to the usual 2 um first, then the keep-outs the budget
+       refused, then the tight ones (2392d90, f421359).
+     - ``tests/unit/test_budget_credit_tight.py`` (tight nets chosen by the
+       share, 4 um kept until the layer would stay short) and
+       ``tests/unit/test_planning_budget.py`` (a refused keep-out narrowed
+       past the budget). Reduced entropy: Metal2 34.6% with keep-outs that
+       never narrowed, 35.9% after f421359 (``runs/entropy-reduced-fin.md``).
+       Full size, third attempt: Metal2 still 33.9%, and the TNS loss grew
+       (``runs/entropy-full-fin.md``). Open.
+   * - R20
+     - The worst fast hold endpoint of the entropy block has no hold
+       allowance, and 8,141 clock cuts on the tree above it moved its launch
+       and capture pins a few femtoseconds apart, so all were refused
+       however many cuts helped it.
+     - medium
+     - Half of a made edit's gain on an entry's worst path, as both
+       extractions see it, is given back to that entry (2392d90); a clock
+       cut's gain counts where no listed path loses beyond its lead
+       (99d91b5).
+     - ``tests/unit/test_budget_credit_tight.py`` (credit in both
+       extractions only, on the worst path only, for clock pin shifts, with
+       a second launch pin listed). Full size, third attempt: 783 clock cuts
+       (710 before), 8,947 of the refusals with no entry overdrawn at the
+       end (see R21). Open.
+   * - R21
+     - Candidates that overdrew their entries alone on R0's budget were
+       screened out before the solve, so a cut that would fit once the cuts
+       charged before it had given gains back was never offered again.
+     - medium
+     - Every legal candidate enters the solver and the charge after it
+       decides; every via still single is offered once more (83462c8,
+       85715b7).
+     - ``tests/unit/test_vias_second_offer.py`` (a refused cut doubled on
+       the second offer after a credit, none without credit, none against a
+       chosen cut, the adjacent-cut rule or the antenna headroom). Reduced
+       entropy: 1,420 clock cuts (1,228 before). Full size: the release run
+       (README). Open.

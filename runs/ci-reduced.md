@@ -255,3 +255,33 @@ dev      development block              578 s  ok
 dev      tests with openroad            139 s  ok
 antenna  antenna block, end to end      916 s  ok
 ```
+
+## Run 17: clean checkout of 99d91b5, `bash .ci/run`, five lanes
+
+Passed in 38 min 26 s (2,306 s) with an empty HOME, on a machine loaded by the release rebuild of three
+full-size blocks, a full-size tool run and its judge (load 30 to 42 on 15 cores), so the time says little about
+an idle machine; every stage took 1.3 to 2 times its time in run 16. The tool was that of the planning views, the
+run's one budget, the charged and tight fill keep-outs and the credit. The reduced imgpipe block met 29 of 29 rows
+(10,719 second cuts against a bar of 10,589; 847 clock cuts against the script's 838). The reduced entropy block
+met 28 of 29, the vias 254 short (21,964 against 22,218; 1,213 clock cuts against 1,592), exit 0, and the copies'
+changes agreed. `make entropy-reduced-fin` no longer allows exit 3.
+
+```
+block    reduced block, stock flow      696 s  ok
+block    reduced block, alruba-fin      362 s  ok
+block    reduced block, judges          425 s  ok
+entropy  reduced entropy, stock flow   1480 s  ok
+entropy  reduced entropy, alruba-fin    384 s  ok
+entropy  reduced entropy, judges        434 s  ok
+tests    tests without openroad         671 s  ok
+tests    smoke bench, both sizes        237 s  ok
+tests    planted faults                 170 s  ok
+dev      development block             1325 s  ok
+dev      tests with openroad            229 s  ok
+antenna  antenna block, end to end     1801 s  ok
+```
+
+The tool of 85715b7 (timing no longer screened before the solve) was run on both reduced blocks outside CI, in a
+clone with their stages rebuilt from committed files: imgpipe 29 of 29 (10,725 second cuts, 858 clock cuts,
+1.4 min), entropy 28 of 29 (21,984, 234 short; 1,420 clock cuts; 5.6 min on the loaded machine), both exit 0 with
+every judged timing row met.
