@@ -43,7 +43,7 @@ Missed targets and open bars
        model's charge per area (Metal1 0.638, Metal2 0.649, Metal3 0.783,
        Metal4 0.449 fF/um2) was measured before patches were drawn and was
        not measured again.
-   * - Agreement of the guard and the judge on reduced entropy
+   * - Agreement of the guard and the judge on entropy
      - On the reduced entropy block at 8.67 ns, with the tool of 1481b17,
        the guard's slow setup TNS change read 17.6 ps more loss than the
        judge's, against the tolerance of a tenth of the bar (17.3 ps): four
@@ -53,7 +53,12 @@ Missed targets and open bars
        the tolerance (CI run 16), so the miss depends on which endpoints end
        under zero. ``flow/measure/agreement.py`` runs with ``--listed`` on
        this block, so CI's entropy lane prints a miss without failing on it
-       (``runs/guard-judge-agreement.md``, ``runs/ci-reduced.md``).
+       (``runs/guard-judge-agreement.md``, ``runs/ci-reduced.md``). The
+       later reduced runs came within 0.38 to 0.42. On the full-size
+       entropy block's third attempt the copies' slow setup TNS changes
+       were 29.5 ps apart against 18.9 ps (1.56 of the tolerance), with 27
+       endpoints under zero, each about a picosecond apart; the second
+       attempt came within 0.86.
    * - Guard on a block that fails setup
      - On the development block, whose R0 fails setup on nearly every path,
        the fill costs about 0.1 ns of slow-corner setup TNS in the all-metal
@@ -77,31 +82,32 @@ Missed targets and open bars
      - Release 2.0's block at 11.33 ns was not at its clock limit: its R0
        kept about 7% of the period as slow setup slack and TNS 0 in every
        view, so its timing rows showed little. Its records stay as release
-       2.0's (``runs/entropy-full-baseline.md``, ``runs/release-2.0.md``),
-       where every bar row was met and the guard exited 3, 2.3 ps under the
-       floor it kept then. The block was frozen again at 9.45 ns after a
-       second sweep (``runs/entropy-full-sweep.md``). The first run on it,
-       with the tool of 3a0711b, met 25 of 29 rows and exited 3
-       (``runs/entropy-full-fin.md``). R0 fails slow setup in the all-metal
-       view (TNS -0.797 ns) although its plain extraction passes, fill
-       beside the failing lane paths took the TNS to -1.818 ns against a
-       bar of 0.189 ns, the guard's undo of fill and stubs took the vias
-       1,301 under their bar and Metal2 under its block minimum, and the
-       time limit cut the guard's third round, so its last undo was not
-       timed and its change could not be compared with the judge's. Two of
-       the three attempts that the missed rows get are still to come, and
-       the clock-pin charge of c026a15 has not been run at full size.
+       2.0's (``runs/entropy-full-baseline.md``, ``runs/release-2.0.md``).
+       The block was frozen again at 9.45 ns after a second sweep
+       (``runs/entropy-full-sweep.md``). Three attempts on it, with the
+       tools of 3a0711b, bbc4589 and f421359, met 25, 24 and 24 of 29 rows
+       and exited 3 (``runs/entropy-full-fin.md``). Missed in all three:
+       the vias (best 149,039 against 150,340, in the first), Metal2's 35%
+       block minimum (best 34.1%, first) and the all-metal slow setup TNS
+       (best -1.2664 ns from R0's -0.7973 ns against a bar of 0.189 ns,
+       second); the run time went over 30 minutes in the last two (30.9 and
+       30.1 min, loaded machine). R0 fails slow setup in the all-metal view
+       on the lanes' range-coder paths, about forty slow-corner stages long,
+       so fill and stub metal beside them add to TNS, while Metal2 must go
+       from 10% to 35% over the whole die and the vias 5% over the script.
+       Keeping fill off the lanes left Metal2 short; filling it cost TNS;
+       the guard's undo of stubs on the failing paths took the vias under
+       their bar. The release run's figures are in the README.
    * - Reduced entropy block
      - Frozen again at 8.67 ns, where R0 keeps 0.150 ns of slow setup
-       slack. In CI run 16 (c026a15, ``runs/ci-reduced.md``) 28 of 29 bar
-       rows were met and the tool exited 5, a view inside its margin, with
-       every timing row met by the judge. The vias are 168 short: 22,050
-       against a bar of 22,218 (+4.2% over the script); in run 15 (tool
-       1481b17) they were 270 short. The guard undid second cuts in three rounds, from a slow
-       setup TNS change of -361 ps to -143 ps in its all-metal copy, since
-       the lanes' range-coder endpoints now sit near zero slack. Most clock
-       vias stay single (see the clock vias item below). CI's entropy lane
-       prints these bars without failing on them.
+       slack. Every tool of the third release met 28 of 29 rows on it with
+       the vias short: 256 with f421359, 234 with 85715b7 (21,984 against
+       22,218), 254 in CI run 17 (``runs/entropy-reduced-fin.md``,
+       ``runs/ci-reduced.md``). The via step plans more than the bar, and
+       the guard's worst-path round takes about 300 stubs off the lanes'
+       failing paths in the all-metal view. The clock cuts stay under the
+       script's 1,592 (1,420 with 85715b7). CI's entropy lane prints these
+       bars without failing on them; it fails on exit 3 or 4.
    * - Antenna step run time
      - The plan gives the antenna step 6 minutes at full size. Since diode
        nets are routed along their own path (837d791) it took 76 s on
@@ -149,9 +155,6 @@ Parts not yet built
    * - Decap cells for Activ density
      - Front-end fill goes only outside cells. Decap cells in place of filler
        cells are not implemented, because the kit's decap cells break M1.b.
-   * - Release 3.0 run
-     - ``make full`` from a clean checkout on the new entropy block, with the
-       tool and judge on all three blocks, has not been run.
    * - Diode case's own-path check
      - The report's ``path`` of a diode repair is set from the session's
        job, not from what the router did, so the tool would report "own"
@@ -200,22 +203,32 @@ Weaknesses found
   sixth minute), not measured by the operating system, and not on entropy.
 * Clock vias on entropy. Release 2.0's tool doubled 407 of 14,453 clock vias
   at full size, because of the ports-of-clock budget entries of 50b8bd7
-  (``runs/clock-vias-trace.md``). Since c026a15 a clock cut is charged at
-  each check's own clock pins from the net's RC tree. On the reduced blocks
-  that gives 847 clock cuts on imgpipe (the script's count is 838) and 1,195
-  on entropy against the script's 1,592, with every timing row held. On
-  entropy 289 cuts are refused at the div-slow hold check of
-  ``config_staged[3]/D``, the view's worst hold endpoint, since almost any
-  ``clk_reg`` cut moves the clock's mean arrival, which that port's check is
-  charged at, earlier than the capture register. The budget never credits a
-  cut that helps a check, so a capture-side speed-up cannot pay for a
-  launch-side one. The full-size blocks were not run with this charge. A
-  reference picked by ``at_mean_arrival`` is charged as its clock's mean and
-  gives up twice the pick's offset from the mean, on the assumption that a
-  new pick lies no farther from the mean than R0's, which was not checked.
-  The RC tree takes each wire's resistance at minimum width scaled by its
-  width and scales the wire capacitance to the view's load. The bar counts
-  signal vias only.
+  (``runs/clock-vias-trace.md``). Three attempts followed: the charge at
+  each check's own clock pins from the net's RC tree (c026a15; 710 clock
+  cuts at full size with the tool of bbc4589), the credit of half a made
+  cut's gain (2392d90 and 99d91b5; 783 with f421359), and the end of the
+  timing screen before the solve with a second offer after the charging
+  (83462c8, 85715b7; the release run's figure is in the README), against
+  the script's 9,489. In the second attempt 8,141 cuts were refused at the
+  worst fast hold endpoint ``g_lane[3].u_lane.buffer_data[2]``, which has
+  no hold allowance and whose launch and capture pins each cut on the tree
+  above moved a few femtoseconds apart; in the third 8,947 had been
+  screened out on R0's budget before the credits. On the reduced block the
+  third gives 1,420 against the script's 1,592. A reference picked by
+  ``at_mean_arrival`` is charged as its clock's mean and gives up twice the
+  pick's offset from the mean, on the assumption that a new pick lies no
+  farther from the mean than R0's, which was not checked. The RC tree
+  takes each wire's resistance at minimum width scaled by its width and
+  scales the wire capacitance to the view's load. The bar counts signal
+  vias only.
+* The credit gives back half of a made edit's gain as the cost model sees
+  it; the half is a guess at the model's error, not measured. A credited
+  endpoint can lose real slack where the model overstates a gain, which
+  only the guard's timing then shows.
+* Fill keep-outs narrowed past the budget, and tight keep-outs narrowed
+  where a layer would stay short, are not charged at all; the guard times
+  what they add. The charge of a narrowed keep-out counts every spare tile
+  in it, of which fewer may be taken, so it is high.
 * The earlier full-size entropy R0 has no recorded digest. The rebuilt one
   gives the same script counts, single vias and start figures
   (``runs/release-2.0.md``).

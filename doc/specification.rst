@@ -589,7 +589,8 @@ Report
      - Single vias on editable signal and clock nets, candidates, doubled
        vias, vias given up for timing (counted by the view, check and role
        of the first budget entry that refused them, and the clock vias by
-       view, check and endpoint) and for antenna headroom, the clock nets
+       view, check and endpoint), the vias doubled on the second offer,
+       the vias given up for antenna headroom, the clock nets
        charged from their RC tree, CP-SAT
        components (count, largest, timed out with gap), and each single via
        left alone with its reason for each direction (the rule and the other
@@ -602,7 +603,9 @@ Report
        with the shift of each.
    * - ``fill``
      - For each layer the block density before and after, its target, and
-       each window still short with the cause
+       each window still short with the cause; the keep-outs (clock,
+       critical and tight nets), the keep-outs that the budget refused and
+       those narrowed past it, by layer
    * - ``timing``
      - For each view, setup and hold WNS and TNS of R0 and of the finished
        block, the guard's rounds and what each undid, and the TNS change by

@@ -245,3 +245,66 @@ These went into the third attempt: the share split over the endpoints within the
 tight keep-outs of 4 um around the data nets of endpoints within the share of zero, keep-outs narrowed past the
 budget where a layer would otherwise stay short (2392d90, f421359), and half of a made edit's gain given back to
 the entry it helps (2392d90, 99d91b5).
+
+## Third release: third attempt (tool of f421359)
+
+Fixes from the second attempt's records: the setup share split over the endpoints within the share of the base
+(ae8d691); 4 um fill keep-outs (2 um above and below) around the data nets on the paths of endpoints within the
+share of zero in the planning views, 579 nets here; keep-outs that the budget refused, and then the tight ones,
+narrowed where a layer would otherwise stay short (2392d90, f421359); half of a made edit's gain given back to the
+entry it helps (2392d90). A first start with the tool of 2392d90, whose tight keep-outs never narrowed, was
+stopped in its antenna step once the reduced block had shown Metal2 stopping under its minimum with it
+(`runs/entropy-reduced-fin.md`); it gave no figures. The tool of f421359 then ran in a clone of its own with a
+copy of the block's build (`FINISH_PART=tool`, so exit 3 stopped `finish_block.sh` before the replay; the replay,
+its DEF comparison and the via counts were then run by hand with the script's own commands, and the replay gave
+the same DEF), on a machine loaded by the release rebuild and CI.
+
+Exit 3 in 29.7 min by the tool's own clock (1,783 s: snapshot 45 s, reference timing 229 s, antenna 68 s, vias
+241 s, fill 80 s, guard 974 s, write 37 s). The via step placed 146,713 cuts (145,930 on signal nets, 783 on
+clock nets) and gave up 15,162 for timing, 8,947 of them with no budget entry overdrawn at the end of the step:
+they had been screened out on R0's budget before the credits. Fill narrowed 1,910 refused keep-outs on Metal2 and
+1,743 on Metal3 past the budget and the tight keep-outs to 2 um on both, and Metal2 still ended at 33.9%.
+
+| Guard round | All-metal slow setup TNS (R0 -0.820, floor -0.990) | Undone |
+|---|---|---|
+| 1 | -2.797 | 10,265 fill, 385 stubs (cost model) |
+| 2 | -2.337 | 9,384 fill, 788 stubs (cost model and worst paths) |
+| 3 | -1.783 | still over, exit 3 |
+
+The judge met 24 of 29 rows:
+
+```
+vias                                   MISSED  144760 (+1.1% against the higher script count)  (bar: >= 1.05 x 143181 = 150340)
+clock vias                             MISSED  765 of R0's 14955 single clock vias doubled  (target: >= the higher script count 9489 (project target))
+fill                                   MISSED  rule/M2.j  (bar: 0 density violations)
+setup func/slow_1p08V_125C, all metal  MISSED  WNS -0.1373 -> -0.1941, TNS -0.7973 -> -1.7301  (bar: WNS and TNS within 0.189 ns of R0)
+hold func/fast_1p32V_m40C              met     WNS 0.1025 -> 0.1068, TNS 0.0000 -> 0.0000 (spread 0.0000, 0.0000)  (bar: no worse than R0 beyond the rerun spread)
+run time                               MISSED  30.1 min  (bar: 30 minutes (aim))
+bars: 24 met, 5 missed
+```
+
+The exit status agreed with the judge's timing rows, but the copies' changes did not: the guard read a slow
+setup TNS change of -962.3 ps in its all-metal copy, the judge -932.8 ps, 29.5 ps apart against a tolerance of
+18.9 ps (1.56 of it; hold 0.06). With 27 endpoints under zero, differences of about a picosecond an endpoint add
+up in TNS. Narrowing past the budget met Metal2 on the reduced block but not here, and the fill it let in beside
+the lanes' nets more than doubled the guard's first TNS loss; the second attempt remains the best of the three on
+timing (-1.266 ns).
+
+## Where the block stands after three attempts
+
+| Row | First (3a0711b) | Second (bbc4589) | Third (f421359) |
+|---|---|---|---|
+| Vias (bar 150,340) | 149,039 | 144,672 | 144,760 |
+| Metal2 block density (35%) | 34.1% | 32.0% | 33.9% |
+| All-metal slow setup TNS (R0 -0.7973, bar 0.189) | -1.8183 | -1.2664 | -1.7301 |
+| Run time (min) | 24.2 | 30.9 | 30.1 |
+| Guard and judge agreement | not measurable | 0.86 setup, 0.18 hold | 1.56 setup (missed), 0.06 hold |
+| Rows met | 25 of 29 | 24 of 29 | 24 of 29 |
+
+The three rows conflict on this block. R0 fails slow setup in the all-metal view on the lanes' range-coder paths,
+about forty slow-corner stages long, so every femtofarad of fill or stub metal beside them adds to TNS, while
+Metal2 must go from 10% to 35% over the whole die, the lanes included, and the vias must be 5% over the script,
+which doubles cuts on those same nets without regard to timing. Each fix that kept fill off the lanes left Metal2
+short, and each that filled Metal2 cost TNS; the guard's undo of stubs on the failing paths takes the vias under
+their bar. These rows are listed with the best figures above. The release run with the tool of 85715b7 is in
+`runs/release-3.0.md`.
