@@ -290,8 +290,13 @@ as of the commit named in the README.
        (f613109 to 23cde3e), and the first full sweep showed the flow's
        hold padding of the byte port, fixed before the second. Reduced
        block frozen at 8.67 ns (R0 WNS +0.150 ns, 1.7%), full block at 9.45
-       ns (+0.019 ns, 0.2%). The full block's start records and its judged
-       tool run are not made yet. Open.
+       ns (+0.019 ns, 0.2%). Start records in
+       ``runs/entropy-full-baseline.md``; three judged attempts
+       (``runs/entropy-full-fin.md``) and the release run
+       (``runs/release-3.0.md``) meet 24 or 25 of 29 rows, the vias, Metal2
+       and the all-metal slow setup rows missed and listed with their best
+       figures and cause. The sweep and freeze are closed; the block's bars
+       are open.
    * - P18
      - The hold bar is R0 itself, so agreement within a tenth of the bar
        gives hold no width, or, read as a tenth of the setup bar, lets hold
@@ -308,8 +313,10 @@ as of the commit named in the README.
        copies by ``flow/measure/agreement.py`` at every judged run:
        imgpipe's release block 0.25 ps at most, the reduced imgpipe
        0.15 ps, the reduced entropy 0.16 ps
-       (``runs/guard-judge-agreement.md``), the drop 0.085 ps. The new
-       entropy block is not measured yet. Open.
+       (``runs/guard-judge-agreement.md``), the drop 0.085 ps. On the new
+       entropy block 0.06 to 0.18 of the hold tolerance in its three
+       measured runs (``runs/entropy-full-fin.md``,
+       ``runs/release-3.0.md``). Closed.
    * - P19
      - Agreement on final absolute figures says nothing of the changes that
        the bars judge, and a guard margin leaves a band in which the tool
@@ -329,10 +336,13 @@ as of the commit named in the README.
        guard views. The reduced entropy block missed by 0.3 ps (17.6
        against 17.3 ps) in CI run 15 and came within 0.41 of the tolerance
        in run 16; it is listed. The full-size drop, on which the margins
-       were not set, came within 0.53 (setup) and 0.17 (hold). The new
-       entropy block's run could not be compared, since the guard's last
-       undo was not timed. The margins were set on imgpipe and the
-       reduced blocks. Open.
+       were not set, came within 0.53 (setup) and 0.17 (hold). On the new
+       entropy block the first run could not be compared (its last undo was
+       untimed, fixed by R17); the second attempt and the release run came
+       within 0.86 of the setup tolerance, the third missed it at 1.56 with
+       27 endpoints under zero (listed). The exit status agreed with the
+       judge on every block and run since. The margins were set on imgpipe
+       and the reduced blocks. Open for entropy's setup agreement.
    * - P20
      - A cut moves not only the sinks behind it: its enclosure metal loads
        the driver and delays every sink of the net. Fifteen cuts away from
@@ -353,8 +363,10 @@ as of the commit named in the README.
        on every sink and refused there, a cut on the clock path of a port's
        reference (a register picked by ``at_mean_arrival``, charged as the
        clock's mean), and a cut on the forwarded clock's branch charged to
-       every output check referenced to ``out_clk``. The full-size blocks
-       were not run with it. Open.
+       every output check referenced to ``out_clk``. Full size, release run
+       (``runs/release-3.0.md``): imgpipe 8,145 clock cuts against the
+       script's 7,948, entropy 5,207 against 9,489 after three attempts
+       (R20, R21; listed), the drop in the README. Open for entropy.
    * - P21
      - A CI diode case passes if a broken diode placer lists the net as
        unfixable, or if a change of the jumper search slips past the

@@ -50,7 +50,10 @@ Modules
    * - ``timing``
      - ``TimingViews`` (loads ``timing/ROUND/*.json``), ``CostModel``
        (delay change of an edit at each corner), ``Budget`` (endpoint
-       shares), ``guard(context) -> StepResult``
+       shares), ``planning_views(context)`` (the reference with R0's
+       all-metal timing merged in), ``run_budget(context, model)`` (the
+       run's one budget, kept on the context), ``guard(context) ->
+       StepResult``
    * - ``report``
      - ``write_report(folder, report)`` (JSON and text)
    * - ``config``

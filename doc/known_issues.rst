@@ -102,7 +102,7 @@ Missed targets and open bars
      - Frozen again at 8.67 ns, where R0 keeps 0.150 ns of slow setup
        slack. Every tool of the third release met 28 of 29 rows on it with
        the vias short: 256 with f421359, 234 with 85715b7 (21,984 against
-       22,218), 254 in CI run 17 (``runs/entropy-reduced-fin.md``,
+       22,218, also in CI run 18), 254 in CI run 17 (``runs/entropy-reduced-fin.md``,
        ``runs/ci-reduced.md``). The via step plans more than the bar, and
        the guard's worst-path round takes about 300 stubs off the lanes'
        failing paths in the all-metal view. The clock cuts stay under the

@@ -18,11 +18,11 @@ open item in `doc/known_issues.rst`.
 | Step | What it does |
 |---|---|
 | Snapshot | Exports the routed database (OpenDB, in its own `openroad` process) to a byte-stable snapshot with a fingerprint |
-| Reference timing | Times R0 in four views (two modes, slow corner with maximum RC, fast corner with minimum RC, 5% derates, propagated clocks), one view per process |
+| Reference timing | Times R0 in four views (two modes, slow corner with maximum RC, fast corner with minimum RC, 5% derates, propagated clocks), one view per process, and beside it in the guard's own copy with all the wafer's metal; the steps plan against the worse of the two at each endpoint, and charge one endpoint budget in turn |
 | Antenna repair | Our calculator (it agrees with `check_antennas` figure for figure) finds the violations; each gets a jumper or a diode, all routed in one scratch session with every other net held as special wiring; every target and every moved net is checked again, and failures get one more session |
-| Via doubling | Candidates for a second cut are screened against the layout, joined by pair conflicts, `ADJACENTCUTS` neighbourhoods, the array rule and each net's antenna headroom, and chosen per component by CP-SAT (one worker, fixed seed, deterministic limit, greedy hint); each cut is charged to its endpoints' timing budget as sign-off's plain extraction and the all-metal copy see it, and clock cuts also to the ports timed against their clock's mean arrival |
-| Fill | Density is measured the deck's way over its windows; each layer is filled to the larger of its window and block minimum plus one point with the kit's tile rules, farthest from clock and critical nets first; where a window needs more, the keep-outs of the nets with most setup slack narrow first, and clock keep-outs last |
-| Timing guard | The edited block is extracted and timed as extracted and in a copy with all the wafer's metal (fill grounded, via enclosures off the wires as net metal, since OpenRCX ignores both); edits are undone by their summed cost, and in the last round by the failing endpoints' worst paths, until the guard's bars hold, in at most three rounds |
+| Via doubling | Candidates for a second cut are screened against the layout, joined by pair conflicts, `ADJACENTCUTS` neighbourhoods, the array rule and each net's antenna headroom, and chosen per component by CP-SAT (one worker, fixed seed, deterministic limit, greedy hint); each cut is charged to its endpoints' timing budget as sign-off's plain extraction and the all-metal copy see it, a clock cut at each check's own clock pins from the net's RC tree; a made cut that helps an endpoint gives half its gain back, and every via still single is offered once more |
+| Fill | Density is measured the deck's way over its windows; each layer is filled to the larger of its window and block minimum plus one point with the kit's tile rules, farthest from clock and critical nets first, with wider keep-outs around the paths of endpoints near failing; where a window needs more, the keep-outs of the nets with most setup slack narrow first, each charged to the budget, then the rest, and clock keep-outs last |
+| Timing guard | The edited block is extracted and timed as extracted and in a copy with all the wafer's metal (fill grounded, via enclosures off the wires as net metal, since OpenRCX ignores both); edits are undone by their summed cost, and in the last round by the failing endpoints' worst paths, until the guard's bars hold, in at most three rounds; every undo is timed |
 | Write | The final change list is replayed on a fresh copy of R0, which is written as ODB, DEF and GDS |
 
 The order of the steps, and the figures that support it, are in each run's
@@ -40,7 +40,9 @@ limit (`tests/cases/imgpipe-full.toml` is an example). Bad or unsupported
 input, an unknown settings key among it, stops the tool with exit status 2
 before anything is written. A failed step exits 1 and writes no layout, and a
 run whose timing guard leaves a view over its bar writes its outputs and
-exits 3, or 4 where the guard's refill leaves a density window short.
+exits 3, or 5 where a view ends inside the guard's margin of its bar (the
+judge could go either way), or 4 where the guard's refill leaves a density
+window short.
 `alruba-fin --version` prints the version (3.0.0).
 
 ## Build and test
@@ -131,30 +133,44 @@ routed again with imgpipe's settings (`runs/imgpipe-drop-build.md`).
 
 ## Status
 
-Work on release 3.0 has landed in part; the release run from a clean checkout has not been made.
+Release 3.0 (version 3.0.0) was judged on imgpipe, entropy at its clock limit (9.45 ns) and the netlist drop,
+with the tool of 85715b7, whose `alruba_fin/` is the same as this commit's. Every R0 and stock start was
+rebuilt from committed files in a fresh clone with an empty build folder, byte-identical to the earlier builds
+(release 2.0's for imgpipe and the drop, the frozen block's for entropy), and the tool and the judge ran in fresh
+processes (`runs/release-3.0.md`, which says which steps of `make full` were run by hand and why). The figures
+are the judge's; the times are those of a loaded machine.
 
-* The guard's all-metal copy now draws the router's patches and keeps each piece's area. Before, it read 51 ps
-  less slow setup loss than the judge on imgpipe's R0. The guard and the judge are compared on the change from
-  R0 in every view at the end of each judged run (`flow/measure/agreement.py`, `runs/guard-judge-agreement.md`).
-  The guard's setup target is the 2% bar less a tenth of it, its hold target R0, and a run that ends inside a
-  margin exits 5.
-* With the tool of 3a0711b imgpipe and the drop, on release 2.0's R0s, meet 29 of 29 rows each (166,496 and
-  167,951 second cuts, exit 0, 17.3 and 15.9 min on a loaded machine), with the two copies' changes within
-  0.35 and 0.53 of the setup tolerance and 0.35 and 0.17 of the hold tolerance.
-* entropy is frozen again at 9.45 ns, the shortest period at which R0 routes clean and passes slow setup, where
-  R0's slow setup WNS is +0.019 ns, 0.2% of the period (`runs/entropy-full-sweep.md`,
-  `runs/entropy-full-baseline.md`). The tool of 3a0711b, its first run on the block, met 25 of 29 rows and
-  exited 3 in 24.2 min: the all-metal slow setup rows (TNS -0.797 to -1.818 ns against a bar of 0.189), the
-  via bar (149,039 against 150,340) and the Metal2 block density missed (`runs/entropy-full-fin.md`).
-* The reduced entropy block is frozen at 8.67 ns. CI's antenna lane now repairs one net by a diode on its own
-  path and catches a planted fault in that path.
-* Clock cuts are charged at each check's own launch, capture and reference pins from the clock net's RC tree
-  (c026a15), in place of the ports-of-clock entries whose zero hold allowance had kept most of entropy's clock
-  vias single (`runs/clock-vias-trace.md`). On the reduced blocks this gives 847 clock cuts on imgpipe against
-  the script's 838 and 1,195 on entropy against 1,592 (`runs/ci-reduced.md`, run 16). The full-size blocks were not run with it; the figures
-  above for imgpipe and the drop are the tool of 3a0711b, before this change.
-* Open: the new entropy block's bars, the clock target on entropy, the reduced entropy block's via bar (and its
-  agreement, missed by 0.3 ps in one CI run), and release 3.0's clean-checkout run. All are in `doc/known_issues.rst`.
+| Row | imgpipe | entropy (9.45 ns) | netlist drop |
+|---|---|---|---|
+| Vias: second cuts on R0's single signal vias, 5% over the higher script count | 166,553 against 157,344 (+5.9%), met | 144,866 against 143,181 (+1.2%), missed | DROP_VIAS |
+| Clock vias (the project's target: at least the higher script count) | 8,145 against 7,948, met | 5,207 against 9,489, missed | DROP_CLOCK |
+| Antennas | 0 by both judges, met | R0's 7 nets to 0, met | DROP_ANT |
+| Fill: zero density violations | met | Metal2 33.9% against its 35% block minimum (M2.j), missed | DROP_FILL |
+| No new DRC; routing, lvs and grid as R0 | met | met | DROP_DRC |
+| Setup within 2% of the period, plain and all metal | worst: all-metal slow TNS -0.0463 to -0.1503 ns (bar 0.160), met | plain met; all-metal slow TNS -0.7973 to -1.6313 ns (bar 0.189), missed | DROP_SETUP |
+| Hold no worse than R0 (rerun spread 0), plain and all metal | met | met | DROP_HOLD |
+| Area under 2%, legal placement, logic equal | +0.03%, met | +0.00%, met | DROP_AREA |
+| Run time, 30 minutes a block (aim) | 15.9 min, met | 32.0 min, missed | DROP_TIME |
+| Rows met | 29 of 29 | 24 of 29 | DROP_ROWS |
+| Tool exit status and agreement of the guard with the judge | 0; 0.36 of the setup tolerance, 0.12 of hold | 3 (agrees with the judge); 0.86 and 0.12 | DROP_AGREE |
+
+entropy misses its via, Metal2 and all-metal setup rows, as in each of the three attempts that each missed row
+got (`runs/entropy-full-fin.md`; best figures 149,039 vias, 34.1% Metal2 and -1.2664 ns TNS, each in a different
+attempt). Its R0 already fails slow setup in the all-metal view on the lanes' range-coder paths, so fill and via
+metal beside them add to TNS, while Metal2 must go from 10% to 35% over the whole die and the vias 5% over the
+script. The clock target is met on imgpipe DROP_CLOCK_NOTE and missed on entropy, where the worst fast hold
+endpoint still refuses 3,891 clock cuts. Release 2.0's entropy block, at 11.33 ns, was not at its clock limit:
+its R0 kept about 7% of the period as slow setup slack, so its timing rows showed little. Every open item is in
+`doc/known_issues.rst`.
+
+The reduced blocks run end to end in CI, which fails on a missed bar of the reduced imgpipe block and on an exit 3
+or 4 of the reduced entropy block. CI run 17, a clean checkout of 99d91b5, passed in 38 min 26 s on a machine
+loaded by the release run (load 30 to 42). With the release's tool the reduced imgpipe block meets 29 of 29 rows
+(858 clock cuts against 838), and the reduced entropy block 28
+of 29, its vias 234 short. CI run 18, a clean checkout of ddce775 with the release's tool, passed in 18 min 40 s
+with those figures (`runs/ci-reduced.md`, `runs/entropy-reduced-fin.md`).
+
+### Release 2.0
 
 Release 2.0 (version 2.0.0) is judged on three full-size blocks: imgpipe,
 entropy and the netlist drop on imgpipe. Each block's R0 and stock start were
@@ -196,12 +212,9 @@ R0 and script count. The timing rows hold in every view of both modes and
 corners, once in signoff's plain extraction and once in the judge's copy with
 all the wafer's metal; the table gives the tightest view.
 
-The reduced blocks run end to end in CI, which fails on a missed bar of the
-reduced imgpipe block. A clean-checkout run at 03dfe6c passed in 23 min 5 s on
-a machine loaded by a full-size run, with 29 of 29 rows on the reduced imgpipe
-block and 28 of 29 on the reduced entropy block at its new period, whose via
-count is 270 short (`runs/ci-reduced.md`, run 15). A run at c026a15, with the clock-pin charge, passed in 18 min 51 s on a less loaded machine (run 16): 29 of 29 on the reduced imgpipe block, 28 of 29 on the reduced entropy block (168 vias short). Every open item, failing test and part not
-yet built is in `doc/known_issues.rst`.
+Earlier clean-checkout CI runs of this release passed at 03dfe6c in 23 min 5 s (run 15) and at c026a15 in
+18 min 51 s (run 16), with 29 of 29 rows on the reduced imgpipe block and 28 of 29 on the reduced entropy block
+(vias 270 and 168 short; `runs/ci-reduced.md`).
 
 Release 1.0 (version 1.0.0, commit b462b57) met every bar on imgpipe with
 166,220 second cuts (+5.64%) in 16.4 to 20.1 min

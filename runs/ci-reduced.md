@@ -285,3 +285,26 @@ The tool of 85715b7 (timing no longer screened before the solve) was run on both
 clone with their stages rebuilt from committed files: imgpipe 29 of 29 (10,725 second cuts, 858 clock cuts,
 1.4 min), entropy 28 of 29 (21,984, 234 short; 1,420 clock cuts; 5.6 min on the loaded machine), both exit 0 with
 every judged timing row met.
+
+## Run 18: clean checkout of ddce775, `bash .ci/run`, five lanes
+
+Passed in 18 min 40 s (1,120 s) with an empty HOME, with the release's tool (`alruba_fin/` as at 85715b7), while
+the drop's full-size tool run and then its judge shared the machine. The reduced imgpipe block met 29 of 29 rows
+(10,725 second cuts against 10,589; 858 clock cuts against the script's 838; the copies' changes within 0.03 of
+the setup tolerance and 0.08 of hold). The reduced entropy block met 28 of 29, the vias 234 short (21,984
+against 22,218; 1,420 clock cuts against 1,592), exit 0 in 3.3 min, the copies within 0.38 and 0.28.
+
+```
+block    reduced block, stock flow      439 s  ok
+block    reduced block, alruba-fin      141 s  ok
+block    reduced block, judges          138 s  ok
+entropy  reduced entropy, stock flow    697 s  ok
+entropy  reduced entropy, alruba-fin    255 s  ok
+entropy  reduced entropy, judges        159 s  ok
+tests    tests without openroad         436 s  ok
+tests    smoke bench, both sizes         92 s  ok
+tests    planted faults                  82 s  ok
+dev      development block              637 s  ok
+dev      tests with openroad            111 s  ok
+antenna  antenna block, end to end      907 s  ok
+```
