@@ -142,23 +142,23 @@ are the judge's; the times are those of a loaded machine.
 
 | Row | imgpipe | entropy (9.45 ns) | netlist drop |
 |---|---|---|---|
-| Vias: second cuts on R0's single signal vias, 5% over the higher script count | 166,553 against 157,344 (+5.9%), met | 144,866 against 143,181 (+1.2%), missed | DROP_VIAS |
-| Clock vias (the project's target: at least the higher script count) | 8,145 against 7,948, met | 5,207 against 9,489, missed | DROP_CLOCK |
-| Antennas | 0 by both judges, met | R0's 7 nets to 0, met | DROP_ANT |
-| Fill: zero density violations | met | Metal2 33.9% against its 35% block minimum (M2.j), missed | DROP_FILL |
-| No new DRC; routing, lvs and grid as R0 | met | met | DROP_DRC |
-| Setup within 2% of the period, plain and all metal | worst: all-metal slow TNS -0.0463 to -0.1503 ns (bar 0.160), met | plain met; all-metal slow TNS -0.7973 to -1.6313 ns (bar 0.189), missed | DROP_SETUP |
-| Hold no worse than R0 (rerun spread 0), plain and all metal | met | met | DROP_HOLD |
-| Area under 2%, legal placement, logic equal | +0.03%, met | +0.00%, met | DROP_AREA |
-| Run time, 30 minutes a block (aim) | 15.9 min, met | 32.0 min, missed | DROP_TIME |
-| Rows met | 29 of 29 | 24 of 29 | DROP_ROWS |
-| Tool exit status and agreement of the guard with the judge | 0; 0.36 of the setup tolerance, 0.12 of hold | 3 (agrees with the judge); 0.86 and 0.12 | DROP_AGREE |
+| Vias: second cuts on R0's single signal vias, 5% over the higher script count | 166,553 against 157,344 (+5.9%), met | 144,866 against 143,181 (+1.2%), missed | 167,962 against 158,393 (+6.0%), met |
+| Clock vias (the project's target: at least the higher script count) | 8,145 against 7,948, met | 5,207 against 9,489, missed | 8,179 against 7,933, met |
+| Antennas | 0 by both judges, met | R0's 7 nets to 0, met | 0 by both judges, met |
+| Fill: zero density violations | met | Metal2 33.9% against its 35% block minimum (M2.j), missed | met |
+| No new DRC; routing, lvs and grid as R0 | met | met | met |
+| Setup within 2% of the period, plain and all metal | worst: all-metal slow TNS -0.0463 to -0.1503 ns (bar 0.160), met | plain met; all-metal slow TNS -0.7973 to -1.6313 ns (bar 0.189), missed | worst: all-metal slow TNS 0 to -0.0687 ns (bar 0.160), met |
+| Hold no worse than R0 (rerun spread 0), plain and all metal | met | met | met (fast hold -0.0181 to +0.0059 ns) |
+| Area under 2%, legal placement, logic equal | +0.03%, met | +0.00%, met | +0.04%, met |
+| Run time, 30 minutes a block (aim) | 15.9 min, met | 32.0 min, missed | 15.9 min, met |
+| Rows met | 29 of 29 | 24 of 29 | 29 of 29 |
+| Tool exit status and agreement of the guard with the judge | 0; 0.36 of the setup tolerance, 0.12 of hold | 3 (agrees with the judge); 0.86 and 0.12 | 0; 0.40 and 0.54; its R0 refuses imgpipe's change list |
 
 entropy misses its via, Metal2 and all-metal setup rows, as in each of the three attempts that each missed row
 got (`runs/entropy-full-fin.md`; best figures 149,039 vias, 34.1% Metal2 and -1.2664 ns TNS, each in a different
 attempt). Its R0 already fails slow setup in the all-metal view on the lanes' range-coder paths, so fill and via
 metal beside them add to TNS, while Metal2 must go from 10% to 35% over the whole die and the vias 5% over the
-script. The clock target is met on imgpipe DROP_CLOCK_NOTE and missed on entropy, where the worst fast hold
+script. The clock target is met on imgpipe and the drop and missed on entropy, where the worst fast hold
 endpoint still refuses 3,891 clock cuts. Release 2.0's entropy block, at 11.33 ns, was not at its clock limit:
 its R0 kept about 7% of the period as slow setup slack, so its timing rows showed little. Every open item is in
 `doc/known_issues.rst`.

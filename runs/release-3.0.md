@@ -44,9 +44,9 @@ The script counts on R0 and the stock start are those of the start records: imgp
 | patch | | | 341 |
 | R0 routing, finishing and extraction | 1,670 | 3,100 (3 cores) | 1,159 (second routing) |
 | stock start, the same | 1,964 | 3,580 (3 cores) | 1,668 (second routing) |
-| start figures (signoff, decks, density), from the log times, about | 1,660 | 2,350 | DROP_FIG |
-| no-edit rerun and the script on R0 and the stock start | 375 | 363 | DROP_START |
-| tool run (`finish_block.sh`'s figure) | 956 | 1,918 | DROP_TOOL |
+| start figures (signoff, decks, density), from the log times, about | 1,660 | 2,350 | 850 |
+| no-edit rerun and the script on R0 and the stock start | 375 | 363 | 389 |
+| tool run (`finish_block.sh`'s figure) | 956 | 1,918 | 954 |
 
 ## imgpipe
 
@@ -108,3 +108,31 @@ routing, lvs, grid, placement and equiv were met. The guard's and the judge's ch
 setup tolerance and 0.118 of the hold tolerance, and exit 3 agreed with the judge's missed timing rows. These are
 the misses of the three attempts (`runs/entropy-full-fin.md`), with the clock cuts up from 783 to 5,207 by count
 on R0's single vias.
+
+## The drop
+
+Exit 0 in 15.9 min (944 s: snapshot 48 s, reference timing 230 s, antenna 132 s, vias 153 s, fill 46 s, guard
+185 s, write 39 s). The guard's first timing met its targets, and 58 vias were doubled on the second offer. The
+replay gave the same DEF. The judge met 29 of 29 rows and the clock target:
+
+```
+vias                                     met     167962 (+6.0% against the higher script count)  (bar: >= 1.05 x 158393 = 166313)
+clock vias                               met     8179 of R0's 12109 single clock vias doubled  (target: >= the higher script count 7933 (project target))
+setup func/slow_1p08V_125C               met     WNS 0.1246 -> 0.1391, TNS 0.0000 -> 0.0000  (bar: WNS and TNS within 0.160 ns of R0)
+hold func/fast_1p32V_m40C                met     WNS -0.0181 -> 0.0059, TNS -0.0181 -> 0.0000 (spread 0.0000, 0.0000)  (bar: no worse than R0 beyond the rerun spread)
+setup func/slow_1p08V_125C, all metal    met     WNS 0.0273 -> -0.0500, TNS 0.0000 -> -0.0687  (bar: WNS and TNS within 0.160 ns of R0)
+hold func/slow_1p08V_125C, all metal     met     WNS 0.1008 -> 0.1920, TNS 0.0000 -> 0.0000  (bar: no worse than R0 beyond the rerun spread)
+area                                     met     534497 -> 534704 um2 (+0.04%)  (bar: added cell area under 2%)
+run time                                 met     15.9 min  (bar: 30 minutes (aim))
+bars: 29 met, 0 missed
+project targets: 1 met, 0 missed
+```
+
+The copies' changes agreed within 0.40 of the setup tolerance and 0.54 of the hold tolerance, and exit 0 agreed
+with the judge. `tests/drop_replay_refusal.sh` then replayed imgpipe's release change list on the drop's R0: the
+tool refused it for its fingerprint with exit 2 and wrote nothing.
+
+## Not run
+
+`make full` as one command was not run; its steps were, as above. Peak memory was not sampled in this run. The
+typical corner is judged on the plain extraction only, as before.
