@@ -366,7 +366,8 @@ as of the commit named in the README.
        every output check referenced to ``out_clk``. Full size, release run
        (``runs/release-3.0.md``): imgpipe 8,145 clock cuts against the
        script's 7,948, entropy 5,207 against 9,489 after three attempts
-       (R20, R21; listed), the drop in the README. Open for entropy.
+       (R20, R21; listed), the drop 8,179 against 7,933. Open for
+       entropy.
    * - P21
      - A CI diode case passes if a broken diode placer lists the net as
        unfixable, or if a change of the jumper search slips past the
@@ -757,5 +758,8 @@ as of the commit named in the README.
      - ``tests/unit/test_vias_second_offer.py`` (a refused cut doubled on
        the second offer after a credit, none without credit, none against a
        chosen cut, the adjacent-cut rule or the antenna headroom). Reduced
-       entropy: 1,420 clock cuts (1,228 before). Full size: the release run
-       (README). Open.
+       entropy: 1,420 clock cuts (1,228 before). Full size, release run
+       (``runs/release-3.0.md``): entropy 5,207 clock cuts (765 in the third
+       attempt), still under the script's 9,489, with 3,891 refused at the
+       worst fast hold endpoint; imgpipe and the drop meet their targets.
+       Open for entropy.

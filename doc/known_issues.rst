@@ -97,7 +97,9 @@ Missed targets and open bars
        from 10% to 35% over the whole die and the vias 5% over the script.
        Keeping fill off the lanes left Metal2 short; filling it cost TNS;
        the guard's undo of stubs on the failing paths took the vias under
-       their bar. The release run's figures are in the README.
+       their bar. The release run (tool of 85715b7, ``runs/release-3.0.md``)
+       met 24 of 29 rows the same way: 144,866 vias, Metal2 33.9%, all-metal
+       slow setup TNS -1.6313 ns, and 32.0 min on a loaded machine.
    * - Reduced entropy block
      - Frozen again at 8.67 ns, where R0 keeps 0.150 ns of slow setup
        slack. Every tool of the third release met 28 of 29 rows on it with
