@@ -168,7 +168,7 @@ or 4 of the reduced entropy block. CI run 17, a clean checkout of 99d91b5, passe
 loaded by the release run (load 30 to 42). With the release's tool the reduced imgpipe block meets 29 of 29 rows
 (858 clock cuts against 838), and the reduced entropy block 28
 of 29, its vias 234 short. CI run 18, a clean checkout of ddce775 with the release's tool, passed in 18 min 40 s
-with those figures (`runs/ci-reduced.md`, `runs/entropy-reduced-fin.md`).
+with those figures, and run 19, at 4726aa3 on an idle machine, in 13 min 33 s (`runs/ci-reduced.md`, `runs/entropy-reduced-fin.md`).
 
 ### Release 2.0
 

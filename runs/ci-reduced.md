@@ -308,3 +308,8 @@ dev      development block              637 s  ok
 dev      tests with openroad            111 s  ok
 antenna  antenna block, end to end      907 s  ok
 ```
+
+## Run 19: clean checkout of 4726aa3, `bash .ci/run`, five lanes
+
+Passed in 13 min 33 s (813 s) with an empty HOME on an idle machine, with the release's tool; the reduced blocks'
+figures were those of run 18.
