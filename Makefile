@@ -40,12 +40,27 @@ imgpipe-reduced-fin: imgpipe-reduced
 imgpipe-full-fin: imgpipe-full
 	bash tests/finish_block.sh imgpipe-full
 
-# Judged by other tools in fresh processes
+# Judged by other tools in fresh processes, then failed with the tool's exit status that
+# finish_block.sh kept. Exits 3, 4 and 5 come with every output written, so the judge still
+# prints all its rows first. The second argument is a status left to the judge alone.
+define judge_finished
+	@tool=$$(cat build/$(1)/fin.status 2>/dev/null) || { echo "$(1): build/$(1)/fin.status is missing"; exit 1; }; \
+	judge=0; bash tests/judge_block.sh $(1) || judge=$$?; \
+	case "$$tool" in \
+	0$(if $(2),|$(2))) exit $$judge ;; \
+	3|4|5) if [ $$judge = 0 ]; then echo "$(1): the judge passed, but alruba-fin exited $$tool"; \
+		else echo "$(1): alruba-fin exited $$tool, and the judge failed with $$judge"; fi; \
+		exit $$tool ;; \
+	*) echo "$(1): build/$(1)/fin.status holds '$$tool', which no finished run exits with"; exit 1 ;; \
+	esac
+endef
+
+# CI's reduced blocks leave exit 5 (a view inside the guard's margin) to the judge
 imgpipe-reduced-judge:
-	bash tests/judge_block.sh imgpipe-reduced
+	$(call judge_finished,imgpipe-reduced,5)
 
 imgpipe-full-judge:
-	bash tests/judge_block.sh imgpipe-full
+	$(call judge_finished,imgpipe-full)
 
 # Antenna test block end to end: its R0 must break antenna rules, the finished block none
 .PHONY: antenna-block
@@ -61,10 +76,10 @@ entropy-full-fin: entropy-full
 	bash tests/finish_block.sh entropy-full
 
 entropy-reduced-judge:
-	bash tests/judge_block.sh entropy-reduced
+	$(call judge_finished,entropy-reduced,5)
 
 entropy-full-judge:
-	bash tests/judge_block.sh entropy-full
+	$(call judge_finished,entropy-full)
 
 # Netlist drop on imgpipe, full size only
 .PHONY: imgpipe-drop-fin imgpipe-drop-judge
@@ -72,19 +87,20 @@ imgpipe-drop-fin: imgpipe-drop
 	bash tests/finish_block.sh imgpipe-drop
 
 imgpipe-drop-judge:
-	bash tests/judge_block.sh imgpipe-drop
+	$(call judge_finished,imgpipe-drop)
 
 # Full size, outside CI: each block built, finished and judged
 .PHONY: full-imgpipe full-entropy full-drop
 full: full-imgpipe full-entropy full-drop
 
 full-imgpipe: imgpipe-full-figures imgpipe-full-fin
-	$(MAKE) imgpipe-full-judge
+	$(call judge_finished,imgpipe-full)
 
 full-entropy: entropy-full-figures entropy-full-fin
-	$(MAKE) entropy-full-judge
+	$(call judge_finished,entropy-full)
 
 # imgpipe's own change list must be refused on the drop's R0, so full-imgpipe comes first.
+# The refusal goes before the judge, which may end the target with the tool's status.
 full-drop: imgpipe-drop-figures imgpipe-drop-fin
-	$(MAKE) imgpipe-drop-judge
 	bash tests/drop_replay_refusal.sh
+	$(call judge_finished,imgpipe-drop)

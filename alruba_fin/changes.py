@@ -11,8 +11,8 @@ VERSION = 1
 KIT = "ihp-sg13g2"
 TOOL = f"alruba-fin {__version__}"
 DIRECTIONS = ("E", "W", "N", "S")
-REASONS = ("jumper", "diode")
-RECORD_KINDS = ("diode", "wiring", "via", "fill", "gds_fill")
+REASONS = ("jumper", "diode", "swap")
+RECORD_KINDS = ("diode", "swap", "wiring", "via", "fill", "gds_fill")
 
 
 class ChangeError(ValueError):
@@ -41,6 +41,13 @@ def wiring_record(net, reason, wire):
 def diode_record(inst, master, origin, orient, net, pin, replaces, fillers):
     return {"record": "diode", "inst": inst, "master": master, "origin": list(origin),
             "orient": orient, "net": net, "pin": pin, "replaces": list(replaces),
+            "fillers": [dict(filler, origin=list(filler["origin"])) for filler in fillers]}
+
+
+def swap_record(inst, old_master, master, old_origin, origin, orient, replaces, fillers):
+    return {"record": "swap", "inst": inst, "old_master": old_master, "master": master,
+            "old_origin": list(old_origin), "origin": list(origin), "orient": orient,
+            "replaces": list(replaces),
             "fillers": [dict(filler, origin=list(filler["origin"])) for filler in fillers]}
 
 
@@ -85,6 +92,25 @@ def _shape(value, key):
 def _orient(value, key):
     if value not in ORIENTATIONS:
         raise ChangeError(f"{key} {value!r} is not an orientation")
+
+
+def _cell_list(record, allow_empty):
+    replaces = record.get("replaces")
+    if not isinstance(replaces, list) or not (replaces or allow_empty) or not all(
+            isinstance(name, str) and name for name in replaces):
+        raise ChangeError("replaces must list the filler cells removed")
+    if len(set(replaces)) != len(replaces):
+        raise ChangeError("replaces names a filler twice")
+    fillers = record.get("fillers")
+    if not isinstance(fillers, list):
+        raise ChangeError("fillers must be a list")
+    for filler in fillers:
+        if not isinstance(filler, dict):
+            raise ChangeError("a filler must be an object")
+        _name(filler, "inst")
+        _name(filler, "master")
+        _point(filler.get("origin"), "filler origin")
+        _orient(filler.get("orient"), "filler orient")
 
 
 OPERATION_ARGUMENTS = {
@@ -150,7 +176,8 @@ def check_record(record):
     elif kind == "wiring":
         _name(record, "net")
         if record.get("reason") not in REASONS:
-            raise ChangeError(f"reason {record.get('reason')!r} is not jumper or diode")
+            raise ChangeError(f"reason {record.get('reason')!r} is not one of "
+                              f"{', '.join(REASONS)}")
         check_wire(record.get("wire"))
 
     elif kind == "diode":
@@ -158,20 +185,18 @@ def check_record(record):
             _name(record, key)
         _point(record.get("origin"), "origin")
         _orient(record.get("orient"), "orient")
-        replaces = record.get("replaces")
-        if not isinstance(replaces, list) or not replaces or not all(
-                isinstance(name, str) and name for name in replaces):
-            raise ChangeError("replaces must list the filler cells removed")
-        fillers = record.get("fillers")
-        if not isinstance(fillers, list):
-            raise ChangeError("fillers must be a list")
-        for filler in fillers:
-            if not isinstance(filler, dict):
-                raise ChangeError("a filler must be an object")
-            _name(filler, "inst")
-            _name(filler, "master")
-            _point(filler.get("origin"), "filler origin")
-            _orient(filler.get("orient"), "filler orient")
+        _cell_list(record, allow_empty=False)
+
+    elif kind == "swap":
+        for key in ("inst", "old_master", "master"):
+            _name(record, key)
+        if record["old_master"] == record["master"]:
+            raise ChangeError(f"swap of {record['inst']} keeps master {record['master']}")
+        _point(record.get("old_origin"), "old_origin")
+        _point(record.get("origin"), "origin")
+        _orient(record.get("orient"), "orient")
+        # An empty replaces list is judged at replay, where the widths are known
+        _cell_list(record, allow_empty=True)
 
     else:
         _name(record, "layer")

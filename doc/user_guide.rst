@@ -606,6 +606,28 @@ Exit status and errors
        ``still over``. Do not use the layout as it is: undo edits by hand
        from the change list, or rerun with the steps that cost the most
        left out.
+   * - 4
+     - ``N density windows are under their minimum after the guard's refill ...``
+     - The outputs are written, and no view is over its bar or inside its
+       margin, but windows that lost fill to the guard's undo could not be filled
+       again. The report's ``timing`` section lists them under ``density
+       after refill``. The layout fails the density rules as it is.
+
+A run that ends over a bar exits with 3 even where it also leaves a view
+inside its margin or a window short, and a view inside its margin takes
+5 before a short window's 4.
+
+Our own test blocks are finished and judged by make targets (``make
+full-imgpipe``, ``make full-entropy`` and ``make full-drop`` at full size).
+A run that ends with 3, 4 or 5 has written its outputs, so the target still
+replays the change list on a fresh copy of R0, counts the vias and runs the
+judge, which prints all its rows. The target then fails with the tool's
+status (make ends with ``Error 3`` for a 3), even where the judge met every
+bar. When the judge fails as well,
+the tool's status is the one reported, and the last line before make's
+own names both. Any other status, or a 3, 4 or 5 without every output,
+stops the target at once with that status, before the judge. The reduced
+blocks in CI differ only in status 5, which they leave to the judge.
 
 These messages come from runs on gcd with one fault each (folders
 shortened):

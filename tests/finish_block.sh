@@ -62,20 +62,28 @@ for folder in noedit script-r0 script-stock; do
 done
 
 # tool run
-rm -rf "$build/fin"
+rm -rf "$build/fin" "$build/fin.status"
 start=$SECONDS
 status=0
 $python -m alruba_fin run "$settings" || status=$?
 echo "finish_block: alruba-fin run took $((SECONDS - start)) s, exit $status" | tee "$build/fin.time"
-# Exits 3 (a view left over the guard's bar) and 5 (a view inside the margin of its bar, where
-# the judge may go either way) still write every output, and the judge then reads the bars.
-# A block whose miss is listed may allow exit 3 with FINISH_ALLOW_OVER=1.
-if [ "$status" = 5 ]; then
-    echo "finish_block: the guard ended inside its margin of a bar; the judge decides"
-elif [ "$status" != 0 ] && ! { [ "$status" = 3 ] && [ "${FINISH_ALLOW_OVER:-0}" = 1 ]; }; then
-    echo "finish_block: alruba-fin failed with exit $status"
-    exit "$status"
-fi
+echo "$status" > "$build/fin.status"
+
+# Exits 3 (a view over the guard's bar), 4 (density windows under their minimum) and 5 (a view
+# inside the guard's margin) come after every output is written. We still replay, count and judge
+# such a run, and the make target fails with the tool's status after the judge (fin.status).
+case "$status" in
+    0) ;;
+    3|4|5)
+        for name in 6_final.odb 6_final.def 6_final.gds changes.jsonl report.json; do
+            [ -f "$build/fin/$name" ] ||
+                { echo "finish_block: alruba-fin exited $status without writing $build/fin/$name"; exit "$status"; }
+        done
+        echo "finish_block: alruba-fin exited $status with its outputs written; replayed and counted for the judge" ;;
+    *)
+        echo "finish_block: alruba-fin failed with exit $status"
+        exit "$status" ;;
+esac
 cp "$build/r0/1_synth.v" "$build/fin/1_synth.v"
 
 # replay on a fresh copy must give the same layout
@@ -91,3 +99,6 @@ echo "finish_block: replay gives the same DEF"
     count_scripts
 } | tee "$build/vias.txt"
 [ "$(grep -c 'signal_doubled=' "$build/vias.txt")" = 3 ] || { echo "finish_block: a via count is missing"; exit 1; }
+if [ "$status" != 0 ]; then
+    echo "finish_block: alruba-fin's exit $status is kept in $build/fin.status for the judge target"
+fi

@@ -9,6 +9,7 @@ Otherwise FOLDER gets 6_final.odb and 6_final.def.
 
 import json
 import pathlib
+import re
 import sys
 import time
 
@@ -22,6 +23,9 @@ from alruba_fin.odb import layout  # noqa: E402
 
 MIRROR_Y = {"R0": "MY", "MY": "R0", "MX": "R180", "R180": "MX"}
 LOCKED_WIRE_TYPES = ("FIXED", "COVER")
+PINNED_STATUSES = ("FIXED", "LOCKED", "FIRM", "COVER")
+SUPPLY_TYPES = ("POWER", "GROUND")
+DRIVE_SUFFIX = re.compile(r"(.+)_([0-9]+)")
 
 
 class Plan:
@@ -38,7 +42,8 @@ class Plan:
         self.removed = set()
         self.added = {}
         self.added_cells = {}
-        self.diodes = []
+        self.cell_edits = []
+        self.swapped = set()
         self.fills = []
         self.gds_fills = 0
 
@@ -160,15 +165,78 @@ class Plan:
         if net.isSpecial():
             raise dbio.InputError(f"net {record['net']} is a special net")
 
-        # A filler may be one that an earlier diode record of the list left behind
+        replaced = self.replaced_fillers(f"diode {name}", record["replaces"])
+        cells = [(name, master, record["origin"], record["orient"])]
+        cells += self.new_fillers(f"diode {name}", record)
+        boxes = self.tile(f"diode {name}", cells, replaced,
+                          f"the fillers that diode {name} replaces")
+        self.take_sites(replaced, cells, boxes)
+        self.cell_edits.append(("diode", record, [item[0] for item in replaced], cells))
+
+    def swap(self, record):
+        name = record["inst"]
+        inst = self.block.findInst(name)
+        if inst is None or name in self.removed:
+            raise dbio.InputError(f"cell {name} is not in the database")
+        if name in self.swapped:
+            raise dbio.InputError(f"cell {name} is swapped a second time in one list")
+        if inst.isDoNotTouch():
+            raise dbio.InputError(f"cell {name} is dont-touch")
+        status = inst.getPlacementStatus()
+        if status in PINNED_STATUSES:
+            raise dbio.InputError(f"cell {name} is {status}")
+        old_master = inst.getMaster()
+        if old_master.getName() != record["old_master"]:
+            raise dbio.InputError(f"cell {name} is a {old_master.getName()}, not a "
+                                  f"{record['old_master']}")
+        origin = list(inst.getOrigin())
+        if origin != record["old_origin"]:
+            raise dbio.InputError(f"cell {name} is at {origin}, not at {record['old_origin']}")
+        if inst.getOrient() != record["orient"]:
+            raise dbio.InputError(f"cell {name} has orientation {inst.getOrient()}, not "
+                                  f"{record['orient']}")
+
+        master = self.database.findMaster(record["master"])
+        if master is None:
+            raise dbio.InputError(f"master {record['master']} is not in the libraries")
+        if master.isFiller():
+            raise dbio.InputError(f"master {record['master']} is a filler")
+        family = drive_family(old_master.getName())
+        if family is None or drive_family(master.getName()) != family:
+            raise dbio.InputError(f"{master.getName()} is not another drive of "
+                                  f"{old_master.getName()}")
+        old_terminals = signal_terminals(old_master)
+        new_terminals = signal_terminals(master)
+        if new_terminals != old_terminals:
+            raise dbio.InputError(f"{master.getName()} has signal pins "
+                                  f"{pin_list(new_terminals)}, {old_master.getName()} has "
+                                  f"{pin_list(old_terminals)}")
+        if not record["replaces"] and (master.getWidth() != old_master.getWidth()
+                                       or record["origin"] != origin):
+            raise dbio.InputError(f"swap {name} replaces no filler, which only a swap to a "
+                                  f"master of the same width in place allows")
+
+        replaced = self.replaced_fillers(f"swap {name}", record["replaces"])
+        cells = [(name, master, record["origin"], record["orient"])]
+        cells += self.new_fillers(f"swap {name}", record)
+        own = (name, dbio.box_rect(inst.getBBox()), inst.getOrient())
+        boxes = self.tile(f"swap {name}", cells, [own] + replaced,
+                          f"the sites of {name} and the fillers it replaces")
+        self.take_sites(replaced, cells[1:], boxes[1:])
+        self.swapped.add(name)
+        self.cell_edits.append(("swap", record, [item[0] for item in replaced], cells))
+
+    # Cells of diode and swap records
+    def replaced_fillers(self, owner, names):
+        """Name, box and orientation of each filler; it may be one an earlier record left behind."""
         replaced = []
-        for filler_name in record["replaces"]:
+        for filler_name in names:
             if filler_name in self.removed:
                 raise dbio.InputError(f"filler {filler_name} is not in the database")
             if filler_name in self.added_cells:
                 filler_master, box, orient = self.added_cells[filler_name]
                 if not filler_master.isFiller():
-                    raise dbio.InputError(f"diode {name} replaces {filler_name}, which is a "
+                    raise dbio.InputError(f"{owner} replaces {filler_name}, which is a "
                                           f"{filler_master.getName()} and not a filler")
                 replaced.append((filler_name, box, orient))
                 continue
@@ -176,14 +244,15 @@ class Plan:
             if inst is None:
                 raise dbio.InputError(f"filler {filler_name} is not in the database")
             if not inst.getMaster().isFiller():
-                raise dbio.InputError(f"diode {name} replaces {filler_name}, which is a "
+                raise dbio.InputError(f"{owner} replaces {filler_name}, which is a "
                                       f"{inst.getMaster().getName()} and not a filler")
-            if inst.getPlacementStatus() in ("FIXED", "LOCKED", "COVER", "FIRM"):
+            if inst.getPlacementStatus() in PINNED_STATUSES:
                 raise dbio.InputError(f"filler {filler_name} is {inst.getPlacementStatus()}")
             replaced.append((filler_name, dbio.box_rect(inst.getBBox()), inst.getOrient()))
-        orients = {orient for _, _, orient in replaced}
+        return replaced
 
-        cells = [(name, master, record["origin"], record["orient"])]
+    def new_fillers(self, owner, record):
+        cells = []
         for filler in record["fillers"]:
             filler_master = self.database.findMaster(filler["master"])
             if filler_master is None or not filler_master.isFiller():
@@ -193,11 +262,15 @@ class Plan:
                     filler["inst"] in self.added and filler["inst"] not in record["replaces"]):
                 raise dbio.InputError(f"cell {filler['inst']} already exists")
             cells.append((filler["inst"], filler_master, filler["origin"], filler["orient"]))
-        if len({cell[0] for cell in cells}) != len(cells):
-            raise dbio.InputError(f"diode {name} adds two cells of one name")
+        names = [record["inst"]] + [filler["inst"] for filler in record["fillers"]]
+        if len(set(names)) != len(names):
+            raise dbio.InputError(f"{owner} adds two cells of one name")
+        return cells
 
-        # Legal placement: the new cells tile exactly the sites of the fillers they replace
-        free = [box for _, box, _ in replaced]
+    def tile(self, owner, cells, freed, region):
+        """Boxes of the new cells, which must cover the freed sites exactly once."""
+        orients = {orient for _, _, orient in freed}
+        free = [box for _, box, _ in freed]
         boxes = []
         for cell_name, cell_master, origin, orient in cells:
             if orient not in orients and orient not in {MIRROR_Y.get(item) for item in orients}:
@@ -206,16 +279,16 @@ class Plan:
                                         [0, 0, cell_master.getWidth(), cell_master.getHeight()])
             covered = sum(overlap_area(box, item) for item in free)
             if covered != area(box):
-                raise dbio.InputError(f"{cell_name} at {origin} lies outside the fillers "
-                                      f"that diode {name} replaces")
+                raise dbio.InputError(f"{cell_name} at {origin} lies outside {region}")
             for other in boxes:
                 if overlap_area(box, other):
-                    raise dbio.InputError(f"{cell_name} overlaps another new cell of diode {name}")
+                    raise dbio.InputError(f"{cell_name} overlaps another new cell of {owner}")
             boxes.append(box)
         if sum(map(area, boxes)) != sum(map(area, free)):
-            raise dbio.InputError(f"diode {name} and its fillers leave sites of the replaced "
-                                  f"fillers empty")
+            raise dbio.InputError(f"the cells of {owner} leave part of {region} empty")
+        return boxes
 
+    def take_sites(self, replaced, cells, boxes):
         for filler_name, _, _ in replaced:
             self.removed.add(filler_name)
             self.added_cells.pop(filler_name, None)
@@ -223,7 +296,6 @@ class Plan:
             self.added[cell_name] = cell_master
             self.removed.discard(cell_name)
             self.added_cells[cell_name] = (cell_master, box, orient)
-        self.diodes.append((record, [filler_name for filler_name, _, _ in replaced], cells))
 
     def fill(self, record):
         layer = self.layer(record["layer"], "ROUTING")
@@ -236,8 +308,10 @@ class Plan:
             for layer, x1, y1, x2, y2 in definition["shapes"]:
                 odb.dbBox.create(via, self.tech.findLayer(layer), x1, y1, x2, y2)
 
+        # Diodes and swaps go in list order, because a later record may replace
+        # a filler that an earlier one created
         unconnected_supplies = False
-        for record, replaced_names, cells in self.diodes:
+        for kind, record, replaced_names, cells in self.cell_edits:
             replaced = [self.block.findInst(filler_name) for filler_name in replaced_names]
             supplies = {}
             for inst in replaced:
@@ -246,6 +320,16 @@ class Plan:
                         supplies[iterm.getMTerm().getName()] = iterm.getNet()
             for inst in replaced:
                 odb.dbInst.destroy(inst)
+
+            if kind == "swap":
+                swapped = self.block.findInst(record["inst"])
+                if not swapped.swapMaster(self.database.findMaster(record["master"])):
+                    raise dbio.InputError(f"OpenDB refused to swap {record['inst']} to "
+                                          f"{record['master']}")
+                swapped.setOrigin(*record["origin"])
+                swapped.setPlacementStatus("PLACED")
+                cells = cells[1:]
+
             for cell_name, master, origin, orient in cells:
                 inst = odb.dbInst.create(self.block, master, cell_name)
                 inst.setOrient(orient)
@@ -255,10 +339,11 @@ class Plan:
                     supply = supplies.get(iterm.getMTerm().getName())
                     if supply is not None:
                         iterm.connect(supply)
-                    elif iterm.getSigType() in ("POWER", "GROUND"):
+                    elif iterm.getSigType() in SUPPLY_TYPES:
                         unconnected_supplies = True
-            diode = self.block.findInst(record["inst"])
-            diode.findITerm(record["pin"]).connect(self.net(record["net"]))
+            if kind == "diode":
+                diode = self.block.findInst(record["inst"])
+                diode.findITerm(record["pin"]).connect(self.net(record["net"]))
 
         # Supply pins that no replaced filler showed a net for follow the
         # block's own global connection rules
@@ -271,6 +356,21 @@ class Plan:
         for layer, rects in self.fills:
             for x1, y1, x2, y2 in rects:
                 odb.dbFill.create(self.block, False, 0, layer, x1, y1, x2, y2)
+
+
+def drive_family(master_name):
+    """sg13g2_nand2 for sg13g2_nand2_1 and sg13g2_nand2_2, None for a name with no drive."""
+    match = DRIVE_SUFFIX.fullmatch(master_name)
+    return match.group(1) if match else None
+
+
+def signal_terminals(master):
+    return {mterm.getName(): mterm.getIoType() for mterm in master.getMTerms()
+            if mterm.getSigType() not in SUPPLY_TYPES}
+
+
+def pin_list(terminals):
+    return ", ".join(f"{name} {direction}" for name, direction in sorted(terminals.items()))
 
 
 def area(rect):

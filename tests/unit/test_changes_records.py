@@ -25,6 +25,9 @@ def sample_records():
                            "Metal3", DOUBLE_VIA2),
         changes.fill_record("Metal5", [[0, 0, 5000, 5000]]),
         changes.gds_fill_record("Activ", [[0, 0, 4000, 4000]]),
+        changes.swap_record("U1", "sg13g2_nand2_1", "sg13g2_nand2_2", (3360, 0), (3360, 0), "R0",
+                            ["FILLER_12"], [{"inst": "FILLER_T1", "master": "sg13g2_fill_1",
+                                             "origin": (5280, 0), "orient": "R0"}]),
     ]
 
 
@@ -35,8 +38,8 @@ def test_records_round_trip(tmp_path):
     read_head, records = changes.read_changes(path)
     assert read_head == head
     assert records == json.loads(json.dumps(sample_records()))
-    assert changes.count_by_kind(records) == {"diode": 1, "wiring": 1, "via": 1, "fill": 1,
-                                              "gds_fill": 1}
+    assert changes.count_by_kind(records) == {"diode": 1, "swap": 1, "wiring": 1, "via": 1,
+                                              "fill": 1, "gds_fill": 1}
 
 
 def test_written_text_is_canonical(tmp_path):
@@ -75,6 +78,49 @@ def test_malformed_records_are_refused(index, change, fault):
 def test_good_records_pass_the_check():
     for record in sample_records():
         changes.check_record(copy.deepcopy(record))
+
+
+def test_swap_record_form():
+    record = sample_records()[5]
+    assert record == {"record": "swap", "inst": "U1", "old_master": "sg13g2_nand2_1",
+                      "master": "sg13g2_nand2_2", "old_origin": [3360, 0], "origin": [3360, 0],
+                      "orient": "R0", "replaces": ["FILLER_12"],
+                      "fillers": [{"inst": "FILLER_T1", "master": "sg13g2_fill_1",
+                                   "origin": [5280, 0], "orient": "R0"}]}
+    assert json.loads(changes.dumps(record)) == record
+
+
+def test_same_width_swap_and_swap_wiring_pass():
+    changes.check_record(changes.swap_record("U1", "sg13g2_nand2_1", "sg13g2_nor2_1", (0, 0),
+                                             (0, 0), "MY", [], []))
+    changes.check_record(changes.wiring_record("n1", "swap", sample_records()[1]["wire"]))
+
+
+def swap_without(key):
+    return {name: value for name, value in sample_records()[5].items() if name != key}
+
+
+@pytest.mark.parametrize("record, fault", [
+    (swap_without("inst"), "inst must be a name"),
+    (swap_without("old_master"), "old_master must be a name"),
+    (swap_without("master"), "master must be a name"),
+    (swap_without("old_origin"), "old_origin must be"),
+    (swap_without("origin"), "origin must be"),
+    (swap_without("orient"), "orientation"),
+    (swap_without("replaces"), "replaces"),
+    (swap_without("fillers"), "fillers must be a list"),
+    (dict(sample_records()[5], orient="N"), "orientation"),
+    (dict(sample_records()[5], old_origin=[3360.0, 0]), "old_origin"),
+    (dict(sample_records()[5], master="sg13g2_nand2_1"), "keeps master sg13g2_nand2_1"),
+    (dict(sample_records()[5], replaces=["FILLER_12", ""]), "replaces"),
+    (dict(sample_records()[5], replaces=["FILLER_12", "FILLER_12"]), "filler twice"),
+    (dict(sample_records()[5], fillers=[{"inst": "FILLER_T1", "master": "sg13g2_fill_1",
+                                         "origin": [5280, 0], "orient": "S"}]), "filler orient"),
+    (dict(sample_records()[0], replaces=["FILLER_5", "FILLER_5"]), "filler twice"),
+])
+def test_malformed_swaps_are_refused(record, fault):
+    with pytest.raises(changes.ChangeError, match=fault):
+        changes.check_record(record)
 
 
 def test_read_names_file_and_line(tmp_path):

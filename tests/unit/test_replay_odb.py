@@ -194,3 +194,277 @@ def test_gds_check_catches_vias_lost_to_unfound_lefs(tiny, tmp_path):
     gds.stream(tmp_path / "6_final.def", "tiny", [CELL_GDS], good, tmp_path / "good.gds",
                tmp_path / "good.log", LAYER_MAP)
     assert gds.routed_cuts(tmp_path / "good.gds", LAYER_MAP, sorted(expected)) == expected
+
+
+# Cell swaps
+ALTER = """
+import json
+import sys
+
+import odb
+
+sys.path.insert(0, {root!r})
+from alruba_fin.odb import database as dbio
+
+source, target, kind, fingerprint_path = sys.argv[1:5]
+database = odb.read_db(odb.dbDatabase.create(), source)
+block = database.getChip().getBlock()
+tech = database.getTech()
+site = database.findMaster("sg13g2_fill_1").getSite()
+
+
+def place(name, master_name, index):
+    inst = odb.dbInst.create(block, database.findMaster(master_name), name)
+    inst.setOrigin(2400 + index * site.getWidth(), 2400)
+    inst.setPlacementStatus("PLACED")
+    for pin in ("VDD", "VSS"):
+        inst.findITerm(pin).connect(block.findNet(pin))
+
+
+def made_up(library, name, width, pins):
+    master = odb.dbMaster.create(library, name)
+    master.setType("CORE")
+    master.setWidth(width)
+    master.setHeight(site.getHeight())
+    master.setSite(site)
+    for pin, direction, kind in pins:
+        odb.dbMTerm.create(master, pin, direction, kind)
+    master.setFrozen()
+
+
+if kind == "pinned":
+    # OpenDB holds a DEF FIXED cell as FIRM
+    block.findInst("u1").setPlacementStatus("FIRM")
+    block.findInst("u2").setDoNotTouch(True)
+    block.findInst("FILLER_19").setPlacementStatus("FIRM")
+else:
+    for name in ("FILLER_12", "FILLER_14", "FILLER_19", "FILLER_20", "FILLER_22"):
+        odb.dbInst.destroy(block.findInst(name))
+    place("u4", "sg13g2_nand2_1", 12)
+    place("u5", "sg13g2_buf_2", 19)
+
+    # Made-up drives of the inverter that the kit lacks: one with a bidirectional
+    # output, one with an extra supply pin and one that matches sg13g2_inv_1
+    library = odb.dbLib.create(database, "made_up", tech, "/")
+    supplies = [("VDD", "INOUT", "POWER"), ("VSS", "INOUT", "GROUND")]
+    made_up(library, "sg13g2_inv_3", 4 * site.getWidth(),
+            [("A", "INPUT", "SIGNAL"), ("Y", "INOUT", "SIGNAL")] + supplies)
+    made_up(library, "sg13g2_inv_5", 4 * site.getWidth(),
+            [("A", "INPUT", "SIGNAL"), ("Y", "OUTPUT", "SIGNAL"), ("VNW", "INOUT", "POWER")]
+            + supplies)
+    made_up(library, "sg13g2_inv_6", 3 * site.getWidth(),
+            [("A", "INPUT", "SIGNAL"), ("Y", "OUTPUT", "SIGNAL")] + supplies)
+
+odb.write_db(database, target)
+with open(fingerprint_path, "w") as handle:
+    json.dump(dbio.block_fingerprint(block), handle)
+"""
+
+CELLS = """
+import json
+import sys
+
+import odb
+
+database = odb.read_db(odb.dbDatabase.create(), sys.argv[1])
+cells = {}
+for inst in database.getChip().getBlock().getInsts():
+    cells[inst.getName()] = {
+        "master": inst.getMaster().getName(), "origin": list(inst.getOrigin()),
+        "orient": inst.getOrient(), "status": inst.getPlacementStatus(),
+        "pins": {iterm.getMTerm().getName(): iterm.getNet().getName() if iterm.getNet() else None
+                 for iterm in inst.getITerms()}}
+with open(sys.argv[2], "w") as handle:
+    json.dump(cells, handle, sort_keys=True)
+"""
+
+
+@pytest.fixture(scope="module")
+def scripts(tmp_path_factory):
+    folder = tmp_path_factory.mktemp("scripts")
+    root = str(pathlib.Path(__file__).resolve().parents[2])
+    (folder / "alter.py").write_text(ALTER.format(root=root))
+    (folder / "cells.py").write_text(CELLS)
+    return folder
+
+
+def cells_of(scripts, database, folder):
+    openroad(scripts / "cells.py", database, folder / "cells.json")
+    return json.loads((folder / "cells.json").read_text())
+
+
+@pytest.fixture(scope="module")
+def copies(tiny, scripts, tmp_path_factory):
+    """The tiny block and two altered copies, each with the fingerprint a header needs."""
+    database, snapshot = tiny
+    folder = tmp_path_factory.mktemp("copies")
+    found = {"tiny": (database, snapshot.fingerprint)}
+    for kind in ("pinned", "mixed"):
+        target = folder / f"tiny_{kind}.odb"
+        openroad(scripts / "alter.py", database, target, kind, folder / f"{kind}.json")
+        found[kind] = (target, json.loads((folder / f"{kind}.json").read_text()))
+    return found
+
+
+def site(index):
+    return [2400 + 480 * index, 2400]
+
+
+def swap(inst, old_master, master, at, replaces, fillers=(), old_at=None, orient="R0"):
+    """A swap on the tiny row, with the cell and filler origins given as site numbers."""
+    old_site = {"u1": 2, "u2": 9, "u3": 16, "u4": 12, "u5": 19}.get(inst, 2)
+    return changes.swap_record(inst, old_master, master, site(old_at or old_site), site(at),
+                               orient, list(replaces),
+                               [{"inst": name, "master": filler_master, "origin": site(index),
+                                 "orient": filler_orient}
+                                for name, filler_master, index, filler_orient in fillers])
+
+
+def joined_wire_at_u1(snapshot):
+    wire = [list(operation) for operation in snapshot.nets["joined"].wire]
+    return wire[:2] + [["ITERM", "u1", "Y"]] + wire[2:]
+
+
+def test_swap_replays_onto_the_fillers_beside_the_cell(tiny, scripts, tmp_path):
+    database, snapshot = tiny
+    records = [swap("u1", "sg13g2_inv_1", "sg13g2_inv_4", 1, ["FILLER_0", "FILLER_5"],
+                    [("FILLER_SWAP_0", "sg13g2_fill_1", 0, "R0")]),
+               changes.wiring_record("joined", "swap", joined_wire_at_u1(snapshot))]
+    path = write_list(tmp_path / "changes.jsonl", snapshot, records)
+    for name in ("first", "second"):
+        done = tool("replay", path, database, "--out", tmp_path / name)
+        assert done.returncode == 0, done.stdout + done.stderr
+    first = (tmp_path / "first" / "6_final.def").read_text()
+    assert first == (tmp_path / "second" / "6_final.def").read_text()
+
+    before = cells_of(scripts, database, tmp_path)
+    after = cells_of(scripts, tmp_path / "first" / "6_final.odb", tmp_path)
+    assert after["u1"] == dict(before["u1"], master="sg13g2_inv_4", origin=site(1))
+    assert after["u1"]["pins"] == {"A": None, "Y": "joined", "VDD": "VDD", "VSS": "VSS"}
+    assert "FILLER_0" not in after and "FILLER_5" not in after
+    assert after["FILLER_SWAP_0"] == {"master": "sg13g2_fill_1", "origin": site(0),
+                                      "orient": "R0", "status": "PLACED",
+                                      "pins": {"VDD": "VDD", "VSS": "VSS"}}
+    assert {name: cell for name, cell in after.items() if name not in ("u1", "FILLER_SWAP_0")} \
+        == {name: cell for name, cell in before.items()
+            if name not in ("u1", "FILLER_0", "FILLER_5")}
+
+    summary = tmp_path / "summary.json"
+    openroad(ODB / "apply.py", path, database, tmp_path / "again", "--summary", summary)
+    assert json.loads(summary.read_text())["records"]["swap"] == 1
+
+
+def test_diode_replays_on_a_filler_left_by_an_earlier_swap(tiny, scripts, tmp_path):
+    database, snapshot = tiny
+    records = [swap("u1", "sg13g2_inv_1", "sg13g2_inv_2", 2, ["FILLER_5"],
+                    [("FILLER_SWAP_0", "sg13g2_fill_1", 6, "R0")]),
+               changes.diode_record("ANTENNA_0", "sg13g2_antennanp", site(6), "R0", "joined",
+                                    "A", ["FILLER_SWAP_0", "FILLER_7"], [])]
+    path = write_list(tmp_path / "changes.jsonl", snapshot, records)
+    openroad(ODB / "apply.py", path, database, tmp_path / "out")
+    after = cells_of(scripts, tmp_path / "out" / "6_final.odb", tmp_path)
+    assert after["u1"]["master"] == "sg13g2_inv_2" and after["u1"]["origin"] == site(2)
+    assert after["ANTENNA_0"]["origin"] == site(6) and after["ANTENNA_0"]["pins"]["A"] == "joined"
+    assert not {"FILLER_5", "FILLER_7", "FILLER_SWAP_0"} & set(after)
+
+
+def test_same_width_swap_in_place_needs_no_filler(copies, scripts, tmp_path):
+    database, fingerprint = copies["mixed"]
+    records = [swap("u1", "sg13g2_inv_1", "sg13g2_inv_6", 2, [])]
+    path = write_list(tmp_path / "changes.jsonl", None, records, fingerprint=fingerprint,
+                      block="tiny")
+    openroad(ODB / "apply.py", path, database, tmp_path / "out", "--no-def")
+    after = cells_of(scripts, tmp_path / "out" / "6_final.odb", tmp_path)
+    assert after["u1"]["master"] == "sg13g2_inv_6" and after["u1"]["origin"] == site(2)
+    assert after["u1"]["pins"]["Y"] == "joined"
+
+
+SWAP_REFUSALS = {
+    "cell not in the block": ("tiny", [swap("u9", "sg13g2_inv_1", "sg13g2_inv_2", 2,
+                                            ["FILLER_5"], [("F0", "sg13g2_fill_1", 6, "R0")])],
+                              "cell u9 is not in the database"),
+    "second swap of a cell": ("tiny", 2 * [swap("u1", "sg13g2_inv_1", "sg13g2_inv_2", 2,
+                                                 ["FILLER_5"], [("F0", "sg13g2_fill_1", 6, "R0")])],
+                              "swapped a second time"),
+    "dont-touch cell": ("pinned", [swap("u2", "sg13g2_inv_1", "sg13g2_inv_2", 8, ["FILLER_7"],
+                                        [("F0", "sg13g2_fill_1", 7, "R0")])],
+                        "cell u2 is dont-touch"),
+    "fixed cell": ("pinned", [swap("u1", "sg13g2_inv_1", "sg13g2_inv_2", 2, ["FILLER_5"],
+                                   [("F0", "sg13g2_fill_1", 6, "R0")])], "cell u1 is FIRM"),
+    "wrong old master": ("tiny", [swap("u1", "sg13g2_inv_2", "sg13g2_inv_4", 2, ["FILLER_5"],
+                                       [("F0", "sg13g2_fill_1", 6, "R0")])],
+                         "is a sg13g2_inv_1, not a sg13g2_inv_2"),
+    "wrong old origin": ("tiny", [swap("u1", "sg13g2_inv_1", "sg13g2_inv_2", 2, ["FILLER_5"],
+                                       [("F0", "sg13g2_fill_1", 6, "R0")], old_at=3)],
+                         "cell u1 is at"),
+    # Mirrored cells have their origin at the right edge, so this one fits its sites
+    "wrong orientation": ("tiny", [swap("u1", "sg13g2_inv_1", "sg13g2_inv_2", 6, ["FILLER_5"],
+                                        [("F0", "sg13g2_fill_1", 7, "MY")], old_at=2,
+                                        orient="MY")],
+                          "cell u1 has orientation R0, not MY"),
+    "master not in the libraries": ("tiny", [swap("u1", "sg13g2_inv_1", "sg13g2_inv_3", 2,
+                                                  ["FILLER_5"],
+                                                  [("F0", "sg13g2_fill_1", 6, "R0")])],
+                                    "not in the libraries"),
+    "filler master": ("tiny", [swap("u1", "sg13g2_inv_1", "sg13g2_fill_2", 2, ["FILLER_5"],
+                                    [("F0", "sg13g2_fill_1", 6, "R0")])],
+                      "sg13g2_fill_2 is a filler"),
+    "nor2_2 for a nand2_1": ("mixed", [swap("u4", "sg13g2_nand2_1", "sg13g2_nor2_2", 12, [])],
+                             "sg13g2_nor2_2 is not another drive of sg13g2_nand2_1"),
+    "nor2_1 for a nand2_1 in place": ("mixed", [swap("u4", "sg13g2_nand2_1", "sg13g2_nor2_1",
+                                                     12, [])],
+                                      "not another drive"),
+    "master without a drive": ("tiny", [swap("u1", "sg13g2_inv_1", "sg13g2_antennanp", 2, [])],
+                               "not another drive"),
+    "pin of another direction": ("mixed", [swap("u1", "sg13g2_inv_1", "sg13g2_inv_3", 2,
+                                                ["FILLER_5"],
+                                                [("F0", "sg13g2_fill_1", 6, "R0")])],
+                                 "has signal pins A INPUT, Y INOUT, sg13g2_inv_1 has "
+                                 "A INPUT, Y OUTPUT"),
+    "supply pin OpenDB refuses": ("mixed", [swap("u1", "sg13g2_inv_1", "sg13g2_inv_5", 2,
+                                                 ["FILLER_5"],
+                                                 [("F0", "sg13g2_fill_1", 6, "R0")])],
+                                  "OpenDB refused to swap u1"),
+    "narrower in place without fillers": ("mixed", [swap("u5", "sg13g2_buf_2", "sg13g2_buf_1",
+                                                         19, [],
+                                                         [("F0", "sg13g2_fill_1", 23, "R0")])],
+                                          "replaces no filler"),
+    "fixed filler": ("pinned", [swap("u3", "sg13g2_inv_1", "sg13g2_inv_2", 16, ["FILLER_19"])],
+                     "filler FILLER_19 is FIRM"),
+    "replaces a non-filler": ("tiny", [swap("u1", "sg13g2_inv_1", "sg13g2_inv_8", 2,
+                                            ["FILLER_5", "FILLER_7", "u2"])],
+                              "replaces u2, which is a sg13g2_inv_1 and not a filler"),
+    "overlaps a non-filler": ("tiny", [swap("u1", "sg13g2_inv_1", "sg13g2_inv_8", 2,
+                                            ["FILLER_5", "FILLER_7"])],
+                              "u1 at [3360, 2400] lies outside the sites of u1"),
+    "leaves a site empty": ("tiny", [swap("u1", "sg13g2_inv_1", "sg13g2_inv_2", 2, ["FILLER_5"])],
+                            "leave part of the sites of u1 and the fillers it replaces empty"),
+    "new filler overlaps the cell": ("tiny", [swap("u1", "sg13g2_inv_1", "sg13g2_inv_2", 2,
+                                                   ["FILLER_5"],
+                                                   [("F0", "sg13g2_fill_2", 5, "R0")])],
+                                     "F0 overlaps another new cell of swap u1"),
+    "new filler name taken": ("tiny", [swap("u1", "sg13g2_inv_1", "sg13g2_inv_2", 2, ["FILLER_5"],
+                                            [("FILLER_7", "sg13g2_fill_1", 6, "R0")])],
+                              "cell FILLER_7 already exists"),
+    "new filler not a filler": ("tiny", [swap("u1", "sg13g2_inv_1", "sg13g2_inv_2", 2,
+                                              ["FILLER_5"],
+                                              [("F0", "sg13g2_inv_1", 6, "R0")])],
+                                "filler master sg13g2_inv_1 is not a filler"),
+    "new filler turned": ("tiny", [swap("u1", "sg13g2_inv_1", "sg13g2_inv_2", 2, ["FILLER_5"],
+                                        [("F0", "sg13g2_fill_1", 6, "MX")])],
+                          "F0 has orientation MX"),
+}
+
+
+@pytest.mark.parametrize("case", sorted(SWAP_REFUSALS))
+def test_replay_refuses_a_swap_and_writes_nothing(copies, tmp_path, case):
+    copy, records, fault = SWAP_REFUSALS[case]
+    database, fingerprint = copies[copy]
+    records = [changes.fill_record("Metal5", [[3000, 3000, 6000, 6000]])] + records
+    path = write_list(tmp_path / "changes.jsonl", None, records, fingerprint=fingerprint,
+                      block="tiny")
+    before = tree(tmp_path)
+    done = tool("replay", path, database, "--out", tmp_path / "out")
+    assert done.returncode == 2, done.stdout + done.stderr
+    assert fault in one_line(done)
+    assert tree(tmp_path) == before
