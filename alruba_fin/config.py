@@ -9,7 +9,7 @@ import tomllib
 from .context import InputError
 
 KIT = "ihp-sg13g2"
-STEPS = ("antenna", "vias", "fill", "guard")
+STEPS = ("recovery", "antenna", "vias", "fill", "guard")
 ROLES = {"slow": "max", "fast": "min"}
 DEFAULT_RULES = pathlib.Path(__file__).resolve().parents[1] / "kit" / "ihp-sg13g2.toml"
 

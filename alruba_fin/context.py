@@ -85,6 +85,11 @@ class Context:
     # endpoint budget that every step charges in turn
     planning: object = None
     budget: object = None
+    # After recovery: R0's planning views, which keep the budget's floors
+    # while the steps plan against R1, and the swaps that recovery made
+    floors: object = None
+    recovery_swaps: list = dataclasses.field(default_factory=list)
+    recovery_prediction: dict = dataclasses.field(default_factory=dict)
 
     def seconds_left(self):
         return self.deadline - time.monotonic()

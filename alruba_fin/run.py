@@ -1,5 +1,6 @@
 """The run and replay commands."""
 
+import hashlib
 import importlib
 import json
 import pathlib
@@ -18,11 +19,12 @@ TIMING_OVER = 3
 DENSITY_OVER = 4
 INSIDE_MARGIN = 5
 
-STEP_FUNCTIONS = {"antenna": ("alruba_fin.antenna", "repair_antennas"),
+STEP_FUNCTIONS = {"recovery": ("alruba_fin.recovery", "recover"),
+                  "antenna": ("alruba_fin.antenna", "repair_antennas"),
                   "vias": ("alruba_fin.vias", "choose_vias"),
                   "fill": ("alruba_fin.fill", "place_fill"),
                   "guard": ("alruba_fin.timing", "guard")}
-SECTIONS = {"antenna": "antenna", "vias": "vias", "fill": "fill", "guard": "timing"}
+SECTIONS = {"recovery": "recovery", "antenna": "antenna", "vias": "vias", "fill": "fill", "guard": "timing"}
 EXPORT_TIMEOUT = 1200
 APPLY_TIMEOUT = 1200
 STREAM_TIMEOUT = 1800
@@ -65,6 +67,7 @@ class LayoutWriter:
         self.scratch = pathlib.Path(scratch)
         self.header = header
         self.count = 0
+        self.replayed = {}
 
     def apply(self, changes_path, folder, with_def=True):
         self.count += 1
@@ -103,12 +106,20 @@ class LayoutWriter:
                                 f"and supply vias, the database {cuts[layer]}")
 
     def scratch_database(self, records, folder, gds=False):
-        """Replays records on a scratch copy of R0; returns the database path."""
+        """Replays records on a scratch copy of R0; returns the database path.
+
+        The same records replayed before give the database of that replay.
+        """
+        key = hashlib.sha256("\n".join(map(changes.dumps, records)).encode()).hexdigest()
+        known = self.replayed.get(key)
+        if not gds and known is not None and known.is_file():
+            return known
         folder = pathlib.Path(folder)
         folder.mkdir(parents=True, exist_ok=True)
         path = folder / "changes.jsonl"
         changes.write_changes(path, self.header, records)
         self.write(path, folder, with_gds=gds)
+        self.replayed[key] = folder / "6_final.odb"
         return folder / "6_final.odb"
 
 
@@ -294,7 +305,12 @@ def run_steps(context, settings, writer, report, timings):
                         "seconds": round(time.monotonic() - step_started, 1)})
         log(f"reference timing: {timings[-1]['seconds']} s")
 
+    if "recovery" in settings.steps and context.reference is not None:
+        recover_timing(context, settings, writer, report, timings)
+
     for step in settings.steps:
+        if step == "recovery":
+            continue
         section = SECTIONS[step]
         # The guard runs whatever the time, so that no edit is written untimed
         if context.seconds_left() <= 0 and step != "guard":
@@ -326,6 +342,74 @@ def run_steps(context, settings, writer, report, timings):
         if step in ("antenna", "vias") and result.records and _later(settings.steps, step):
             context.snapshot = reexport(context, writer, step, result.records)
     report["order"].update(order_figures(report))
+
+
+def recover_timing(context, settings, writer, report, timings):
+    """Recovery, then R1 as the base that the steps plan against, with any take-back."""
+    timing = importlib.import_module("alruba_fin.timing")
+    recovery = step_function("recovery")
+    step_started = time.monotonic()
+    folder = context.workdir / "recovery"
+    folder.mkdir(parents=True, exist_ok=True)
+    context.workdir = folder
+    try:
+        result = recovery(context)
+    finally:
+        context.workdir = folder.parent
+    section = dict(result.report)
+    report["recovery"] = section
+    timings.append({"step": "recovery", "seconds": round(time.monotonic() - step_started, 1),
+                    "records": len(result.records)})
+    log(f"recovery: {len(result.records)} swaps, {timings[-1]['seconds']} s")
+    if not result.records:
+        timings.append({"step": "R1 timing", "seconds": 0.0, "skipped": True})
+        return
+
+    # R1: the block with the swaps, extracted and timed in every view
+    step_started = time.monotonic()
+    r0_snapshot = context.snapshot
+    context.records = context.records + list(result.records)
+    context.snapshot = reexport(context, writer, "recovery", result.records)
+    corners, modes = timing.corners_of(settings), timing.modes_of(settings)
+    _, _, cut_ohms, _, workers = timing._inputs(context)
+    root = timing._root(settings, modes)
+    r0_variants = {"extracted": timing.TimingViews.load(context.timing_folder / "r0"),
+                   timing.ALL_METAL: timing.TimingViews.load(context.timing_folder / "r0-metal")}
+    r0_ours = timing.merge_views(r0_variants.values())
+
+    def time_r1(name):
+        database = writer.scratch_database(context.records, context.workdir / "after_recovery")
+        variants = timing._time_round(database, corners, modes, context.timing_folder / name,
+                                      context.workdir / name, root, cut_ohms, False, workers,
+                                      timing._timeout(context))
+        return timing.merge_views(variants.values())
+
+    r1 = time_r1("r1")
+    swaps = list(context.recovery_swaps)
+    group, causes = importlib.import_module("alruba_fin.recovery").take_back(
+        swaps, r0_ours, r1, context.recovery_prediction)
+    section["taken_back"] = sorted(group)
+    section["take_back_causes"] = causes[:50]
+    if group:
+        kept = [record for record in result.records if record["inst"] not in group]
+        context.records = [record for record in context.records
+                           if record.get("record") != "swap" or record["inst"] not in group]
+        context.recovery_swaps = [swap for swap in swaps if swap.inst not in group]
+        if kept:
+            context.snapshot = reexport(context, writer, "recovery", kept)
+            r1 = time_r1("r1-again")
+        else:
+            # Nothing left: the steps plan against R0 as without recovery
+            context.snapshot = r0_snapshot
+            r1 = None
+    if r1 is not None:
+        context.floors = context.planning
+        context.planning = r1
+        context.budget = None
+        section["r1"] = {name: view.summary() for name, view in sorted(r1.views.items())}
+    section["swaps_kept"] = len(context.recovery_swaps)
+    timings.append({"step": "R1 timing", "seconds": round(time.monotonic() - step_started, 1)})
+    log(f"R1 timing: {timings[-1]['seconds']} s, {len(group)} swaps taken back")
 
 
 def _later(steps, step):

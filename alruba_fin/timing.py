@@ -1241,9 +1241,12 @@ class Budget:
     counts as its clock's mean arrival.
     """
 
-    def __init__(self, views, model=None, share=GUARD_SHARE, derate=DERATE):
+    def __init__(self, views, model=None, share=GUARD_SHARE, derate=DERATE, floors=None, refuse=True):
         self.model = model
         self.derate = derate
+        # A planning pass charges every edit and refuses none, so that each
+        # entry's shortfall can be read afterwards
+        self.refuse = refuse
         views = list(views)
         # Clock nets that some check's clock pins sit behind, in any view
         self.clock_nets = {link[0] for view in views for chain in (view.clock_pins or {}).values() for link in chain}
@@ -1251,7 +1254,13 @@ class Budget:
                             for load in entry.get("loads", ())}
         self.views = {}
         for view in views:
-            self.views[view.name] = _ViewBudget(view, share, self.clock_nets)
+            floor = None
+            if floors is not None:
+                try:
+                    floor = floors[view.name]
+                except KeyError:
+                    raise StepError(f"the budget's floors have no view {view.name}") from None
+            self.views[view.name] = _ViewBudget(view, share, self.clock_nets, floor)
         self.refused = 0
         self.charged = 0
 
@@ -1274,6 +1283,8 @@ class Budget:
         return self.delays_by_view(self.model.delay(net, added_cap_ff, series_ohm))
 
     def fits(self, net, delays):
+        if not self.refuse:
+            return True
         delays = self.delays_by_view(delays)
         return all(budget.fits(net, delays.get(name, 0.0)) for name, budget in self.views.items())
 
@@ -1320,6 +1331,13 @@ class Budget:
     def headroom(self, net):
         """Least remaining allowance (ns) for a slower and a faster net, by view."""
         return {name: budget.headroom(net) for name, budget in self.views.items()}
+
+    def entries(self):
+        """(view, check, endpoint pin, what is left in ns) of every endpoint entry; negative where overdrawn."""
+        for name, budget in sorted(self.views.items()):
+            for (check, owner), left in zip(budget.owners, budget.left):
+                if not owner.startswith("net "):
+                    yield name, check, owner, left
 
 
 class Extractions(tuple):
@@ -1426,21 +1444,35 @@ def _clock_gain(check, terms, delay):
 
 
 class _ViewBudget:
-    def __init__(self, view, share, clock_nets=frozenset()):
+    def __init__(self, view, share, clock_nets=frozenset(), floor=None):
         self.corner = view.corner
+        # The bars are R0's. Where the steps plan against a later timing (R1,
+        # after recovery), R0's view gives the worst slacks and each endpoint's
+        # own floor, and the later view the slack that is spent.
+        base_view = floor or view
         bar = share * view.period_ns
         band = view.band_ns
-        setup_floor = view.setup_worst_ns - bar if math.isfinite(view.setup_worst_ns) else -math.inf
+        worst = base_view.setup_worst_ns
+        setup_floor = worst - bar if math.isfinite(worst) else -math.inf
         # Only a view whose worst setup slack lies in the band has a margin to keep
-        critical = math.isfinite(view.setup_worst_ns) and view.setup_worst_ns < band
-        setup_base = max(view.setup_worst_ns, 0.0) if critical else 0.0
+        critical = math.isfinite(worst) and worst < band
+        setup_base = max(worst, 0.0) if critical else 0.0
         # An endpoint within the hold margin of the view's worst hold slack, or
         # failing hold in R0, gets no hold budget.
-        hold_floor = (max(view.hold_worst_ns, 0.0) if math.isfinite(view.hold_worst_ns) else 0.0) + HOLD_MARGIN_NS
+        hold_worst = base_view.hold_worst_ns
+        hold_floor = (max(hold_worst, 0.0) if math.isfinite(hold_worst) else 0.0) + HOLD_MARGIN_NS
+        # An endpoint that failed in R0 may go back down to its R0 slack, which
+        # leaves TNS where R0 had it
+        own_base = {}
+        if floor is not None:
+            for end in floor.endpoints:
+                if math.isfinite(end.setup) and end.setup < setup_base:
+                    own_base[end.pin] = end.setup
         # The share is split over the endpoints that could end under the base
         # by spending it: those within the share of the base. One further up
         # may spend down to the base, which moves neither WNS nor TNS.
-        near = [end for end in view.endpoints if end.setup < band and end.setup - setup_base < bar]
+        near = [end for end in view.endpoints
+                if end.setup < band and end.setup - own_base.get(end.pin, setup_base) < bar]
         each = bar / len(near) if near else 0.0
         # Above a positive floor no endpoint can fail, so setup TNS cannot move
         # and each endpoint may spend part of the share. The rest is left for
@@ -1466,8 +1498,9 @@ class _ViewBudget:
                 if math.isinf(slack):
                     continue
                 if check == "setup":
-                    part = each if slack - setup_base < bar or setup_floor >= 0 else 0.0
-                    allowance = min(max(slack - setup_base, 0.0) + part, slack - setup_floor)
+                    base = own_base.get(end.pin, setup_base)
+                    part = each if slack - base < bar or setup_floor >= 0 else 0.0
+                    allowance = min(max(slack - base, 0.0) + part, slack - setup_floor)
                 else:
                     allowance = slack - hold_floor
                 number = len(self.left)
@@ -2402,7 +2435,7 @@ def run_budget(context, model):
         views = getattr(context, "planning", None) or context.reference
         if not isinstance(views, TimingViews):
             raise StepError("the run has no reference timing for the budget")
-        budget = Budget(views, model)
+        budget = Budget(views, model, floors=getattr(context, "floors", None))
         try:
             context.budget = budget
         except AttributeError:

@@ -26,7 +26,7 @@ Normal operation
 2. Reference timing. The four views (two modes, slow and fast corner) are
    timed on R0 with its own SPEF. This is the reference for the guard.
    Beside it R0 is timed with the guard's own extraction, plain and, where
-   the guard is among the steps, in the all-metal copy (step 6). The steps
+   the guard is among the steps, in the all-metal copy (step 7). The steps
    plan against the planning views: the
    reference with R0's all-metal timing merged in, endpoint by endpoint and
    net by net, the worse slack of the two (the reference alone where R0 was
@@ -37,7 +37,14 @@ Normal operation
    plain slack. The run keeps one endpoint budget on the planning views
    (see `Budget`_), and antenna repair, via doubling and fill charge it in
    turn, so that no step spends what an earlier one has spent.
-3. Antenna repair. Violations found by our calculator are repaired with a
+3. Timing recovery. Where R0 leaves too little setup slack for the edits,
+   cells on the paths that the edits would cost get a stronger drive before
+   any via or fill decision (see `Timing recovery`_). Where no endpoint
+   needs slack, or no swap is taken, the step ends there and the steps plan
+   against R0. Otherwise the block with the swaps (R1) is timed in every
+   view, and the steps after it plan against R1 while the bars and the
+   guard's floors stay R0's.
+4. Antenna repair. Violations found by our calculator are repaired with a
    jumper or a diode. All repairs route in one scratch routing session in
    which every other net is held as special wiring. A jumper's wire is
    imposed as planned. A diode net is routed along its own former path: its
@@ -58,7 +65,7 @@ Normal operation
    route with the same diodes; any other failure gets a diode, or one more
    diode for each gate, also from a fresh global route. Nothing routes after
    this step.
-4. Via doubling. Single vias on signal and clock nets that are neither
+5. Via doubling. Single vias on signal and clock nets that are neither
    dont-touch nor fixed get a second cut where the joint choice allows it.
    Each second cut is charged, by the cost model, to the endpoints whose
    worst paths run through its net. A clock net common to an endpoint's
@@ -68,7 +75,7 @@ Normal operation
    its enclosure metal that lies off the net's wires is charged as
    capacitance by its area. The sign-off extractor (OpenRCX) gives a via
    master's metal no capacitance, but that metal is on the wafer, and the
-   guard times it (step 6). A cut whose enclosures lie on the wires speeds
+   guard times it (step 7). A cut whose enclosures lie on the wires speeds
    its net, which helps setup on data and launch nets and is charged to hold
    there, and to setup on the capture side. Each cut is charged as both
    extractions see it, and the larger harm counts: with its enclosure metal,
@@ -84,7 +91,7 @@ Normal operation
    cut and keeps every rule. A candidate the budget refuses there counts as
    refused for timing. The report counts the vias doubled so
    (``doubled_when_offered_again``).
-5. Fill. Every layer that the density deck measures and R0 leaves short is
+6. Fill. Every layer that the density deck measures and R0 leaves short is
    filled to its target. Setup-critical nets (setup slack in the planning
    views under a tenth of the period) keep fill 2 um away on their own layer
    and 1 um on the layers above and below. Data nets on the listed setup
@@ -109,7 +116,7 @@ Normal operation
    (``keep_outs_refused_by_budget``, ``keep_outs_narrowed_past_budget``).
    A layer left short is reported with its cause and fails the density
    bar.
-6. Timing guard. The edited block is extracted and timed in the four views,
+7. Timing guard. The edited block is extracted and timed in the four views,
    once as extracted and once in a copy that holds all the wafer's metal:
    fill as grounded metal, and the enclosure metal of every via and the
    router's patches, where they lie off their net's wires and pins, drawn
@@ -148,12 +155,80 @@ Normal operation
    is always the worst paths' and always the last. An edit step
    reached after the time limit is skipped, but the guard always runs, so no
    edit is written untimed.
-7. Write. The final change list is replayed on a fresh copy of R0, and that
+8. Write. The final change list is replayed on a fresh copy of R0, and that
    copy is written as database, DEF and GDS. The report is written last.
 
 The order is justified in the report with the run's own figures (vias given up
 for antenna headroom, jumpers that took a via site, fill moved out of
 keep-outs).
+
+Timing recovery
+---------------
+
+Planning pass. Via doubling and fill are solved on R0 as in steps 5 and 6,
+with every edit charged to a budget that refuses none. Each endpoint entry
+then has what is left of its allowance (see `Budget`_), negative where the
+planned edits overdraw it. A setup entry below zero is a target and its
+need is the shortfall. Every other entry has a spare, what is left of it.
+The solution itself is not kept: the via and fill steps solve again after
+recovery, whole, against R1 or R0.
+
+Candidates. The cells that drive the data nets on a target's listed setup
+paths are candidates, the launch registers among them. A candidate takes
+the next stronger drive of its family (the master name less its drive
+suffix, with the same signal pins), and the one after that. A cell is left
+out, and counted by cause in the report, where it is fixed or dont-touch,
+has a pin on a dont-touch net, has a pin on a net that antenna repair will
+rewire (any net that R0 fails the antenna check on), or has no stronger
+drive in the library. Filler cells within the diode reach (15 um) of a
+violating gate are reserved for antenna repair, and decap cells are never
+taken.
+
+Placement. The stronger cell keeps the row and orientation and covers its
+own sites and filler sites that touch it, at its own origin or shifted by
+whole sites, nearest first. A placement is taken only where R0's wiring
+reaches the new cell as it is: every Via1 cut of a pin's net that lands on
+the old pin lies inside a Metal1 shape of the new pin of that name, every
+Metal1 piece of that net on the old pin overlaps the new pin, and no R0
+wire or via metal of any net on Metal1 or Metal2 comes nearer than the
+layer's minimum spacing (0.18 um and 0.21 um) to a shape of the new cell
+that belongs to another net or to an obstruction. No net is routed, so a
+clock pin never gets new wiring and no R0 via is lost. The freed sites are
+filled again with the largest plain fillers that fit, in the row's
+orientation. Recovery does not route: a cell whose stronger drive would need
+new wiring is counted and timed for the report alone.
+
+Timing. Every candidate is timed in swap sessions, one for each planning
+view in each extraction (the reference SPEF and R0's all-metal copy), with
+the cell replaced in the timer and the parasitics kept. The session reports
+the setup and hold slack of every endpoint that has a budget entry in its
+view. A swap's change at an entry is the change of the lesser slack of the
+two extractions. A swap is refused where it would take an entry below zero
+that was not already there, in either check, so it costs no hold that the
+budget would count and no spare that the planned edits need. Its gain is
+the sum over the targets of what it adds, up to each need, less what it
+takes from any target. Swaps are taken in order of gain per added cell
+area, each timed again before it is taken when a swap was taken since its
+last timing (the needs and spares move with every taken swap). Taking stops
+when no target is left, no swap gains 0.5 ps, the added area would pass 1%
+of R0's cell area (the other half of the area bar is left to diodes), or
+the choice has used 240 s or 15% of the time left. Then the candidates
+that did not fit are timed and taken the same way in the sessions alone,
+and what they would have bought is reported, so that the report shows the
+ceiling of swaps on the block; none of them is written.
+
+R1 and take-back. The swaps are replayed on a scratch copy of R0, exported
+again, extracted and timed in every view as the guard times (R1). A swap is
+taken back, together with every swap that shares a net with it, where R1
+shows an endpoint on whose listed path one of its nets lies losing hold
+against R0 below the hold floor, or losing setup against R0 by more than
+the sessions predicted plus 5 ps. R1 is then timed once more. The guard
+never undoes a swap.
+
+Budget after recovery. The steps plan against R1, and the budget keeps
+R0's bars: the worst slacks, the floor under the share and the hold floor
+are R0's, and an endpoint that failed setup in R0 may spend down to its R0
+slack, which leaves TNS where R0 had it.
 
 Budget
 ------
@@ -546,9 +621,16 @@ line is one change, applied in file order.
        ``replaces`` (filler instances removed) and ``fillers`` (filler
        instances added in the sites left over, each with ``inst``,
        ``master``, ``origin``, ``orient``). No other cell moves.
+   * - ``swap``
+     - ``inst``, ``old_master``, ``master`` (a stronger drive of the same
+       family with the same signal pins), ``old_origin``, ``origin``,
+       ``orient`` (the cell's own), ``replaces`` (filler instances removed)
+       and ``fillers`` (filler instances added in the freed sites). The new
+       cell and fillers tile the old cell's sites and the removed fillers'
+       exactly. The cell keeps every connection.
    * - ``wiring``
-     - ``net``, ``reason`` (``jumper`` or ``diode``), ``wire`` (the net's new
-       wire operations, which replace its wire whole)
+     - ``net``, ``reason`` (``jumper``, ``diode`` or ``swap``), ``wire`` (the
+       net's new wire operations, which replace its wire whole)
    * - ``via``
      - ``net``, ``at`` (via origin), ``old`` (via name), ``direction``
        (``E``, ``W``, ``N``, ``S``), ``new`` (a block via: ``name``,
@@ -561,9 +643,11 @@ line is one change, applied in file order.
      - ``layer`` and ``rects``; front-end fill written into the GDS alone
 
 Replay checks each record against the database before it changes anything: a
-via record whose via is missing, a diode over a non-filler cell or a wiring
-record for a dont-touch net stops the replay with an error and nothing is
-written.
+via record whose via is missing, a diode over a non-filler cell, a wiring
+record for a dont-touch net, or a swap of a dont-touch, fixed or already
+swapped cell, to a master of another family or other signal pins, or one
+that leaves a freed site empty or covers a cell that is not a filler, stops
+the replay with an error (exit 2) and nothing is written.
 
 Report
 ======
@@ -581,6 +665,18 @@ Report
      - The step order and the figures that support it
    * - ``steps``
      - Each step's name and wall time in seconds
+   * - ``recovery``
+     - The planning pass (its time, second cuts and edits charged), the
+       targets with their need (ns), the target-path cells by outcome
+       (placed, no stronger drive, no free filler sites, would need new
+       wiring, excluded with the cause), the fillers reserved for diodes,
+       the candidates timed, refused by a spare and without gain, the swaps
+       taken (cell, masters, shift, added area, gain) and their area, the
+       slack bought at each target and the need left, the nets rewired and
+       R0 vias lost to rewiring (zero while recovery does not route), what
+       the cells that did not fit would have bought, the swaps taken back
+       with the cause, and R1's totals by view. Where no endpoint is a
+       target the section says so and holds the planning pass alone.
    * - ``antenna``
      - Violations before and after, repairs (net, gate, method, ratio
        before and after), moved nets that were not targets and their

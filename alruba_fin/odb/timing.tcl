@@ -110,6 +110,12 @@ if {[arg spef] ne ""} {
     }
 }
 
+# A swap session answers commands on stdin in this view instead
+if {[dict exists $::view session]} {
+    source [file join [file dirname [info script]] swaps.tcl]
+    exit
+}
+
 proc json_string {text} {
     return "\"[string map {\\ \\\\ \" \\\" \n \\n \t \\t} $text]\""
 }
