@@ -4,8 +4,8 @@ import json
 import math
 import pathlib
 
-SECTIONS = ("inputs", "order", "steps", "antenna", "vias", "fill", "timing")
-TITLES = {"inputs": "Inputs", "order": "Order of the steps", "steps": "Steps",
+SECTIONS = ("inputs", "order", "steps", "recovery", "antenna", "vias", "fill", "timing")
+TITLES = {"inputs": "Inputs", "order": "Order of the steps", "steps": "Steps", "recovery": "Timing recovery",
           "antenna": "Antenna repair", "vias": "Via doubling", "fill": "Fill",
           "timing": "Timing"}
 TABLE_ROWS = 200

@@ -341,6 +341,10 @@ def run_steps(context, settings, writer, report, timings):
         # Via doubling sees the jumpers and diodes, and fill the second cuts
         if step in ("antenna", "vias") and result.records and _later(settings.steps, step):
             context.snapshot = reexport(context, writer, step, result.records)
+    # What the budget charged and credited by entry, for measuring the credit against the timing
+    ledger = getattr(getattr(context, "budget", None), "credit_ledger", None)
+    if callable(ledger) and isinstance(report.get("timing"), dict):
+        report["timing"]["credit_ledger"] = ledger()
     report["order"].update(order_figures(report))
 
 
@@ -445,8 +449,13 @@ def order_figures(report):
         section = report.get(step)
         if isinstance(section, dict) and isinstance(section.get("order"), dict):
             figures.update(section["order"])
+    recovery = report.get("recovery") if isinstance(report.get("recovery"), dict) else {}
+    swaps = recovery.get("swaps_kept", recovery.get("taken", "step not run" if not recovery else 0))
     reasons = [
-        "Antenna repair runs first: jumpers move wires and vias, so every via decision "
+        "Timing recovery runs before any edit, since the slack that a stronger drive buys is "
+        "room for the second cuts and fill that the planning pass found too costly; it takes "
+        f"no filler site that a diode may need (swaps kept: {swaps}).",
+        "Antenna repair runs next: jumpers move wires and vias, so every via decision "
         f"comes after them (jumpers that took a via site: "
         f"{figures['jumpers that took a via site']}).",
         "Via doubling runs before fill: a second cut has only the 0.41 um beside its via, "

@@ -1,6 +1,7 @@
 """Timing views, the delay cost of an edit, endpoint budgets and the timing guard."""
 
 import bisect
+import collections
 import concurrent.futures
 import dataclasses
 import heapq
@@ -1332,6 +1333,16 @@ class Budget:
         """Least remaining allowance (ns) for a slower and a faster net, by view."""
         return {name: budget.headroom(net) for name, budget in self.views.items()}
 
+    def credit_ledger(self):
+        """Entries that an edit's gain was credited to: view, check, endpoint, harm charged and gain credited (ns,
+        the gain before the credit's factor)."""
+        found = []
+        for name, budget in sorted(self.views.items()):
+            for number, gain in sorted(budget.gained.items()):
+                check, owner = budget.owners[number]
+                found.append([name, check, owner, round(budget.harmed.get(number, 0.0), 6), round(gain, 6)])
+        return found
+
     def entries(self):
         """(view, check, endpoint pin, what is left in ns) of every endpoint entry; negative where overdrawn."""
         for name, budget in sorted(self.views.items()):
@@ -1481,6 +1492,9 @@ class _ViewBudget:
             each = CHARGED_SETUP_PART * bar
         self.left = []
         self.owners = []
+        # Harm charged and gain credited by entry, for the report's measure of the credit
+        self.harmed = collections.Counter()
+        self.gained = collections.Counter()
         self.roles = {}
         self.clock_terms = {}
         # The loads that each clock pin sits behind, net by net, with their weight
@@ -1609,12 +1623,14 @@ class _ViewBudget:
     def charge(self, net, delay):
         for number, harm in self._costs(net, delay):
             self.left[number] -= harm
+            self.harmed[number] += harm
         # A made edit that helps an entry gives part of its gain back to it, so
         # that the cuts which slow the worst hold endpoint's clock pins a little
         # can pair with those which help it. Only the worst path's gain counts,
         # in the extraction that sees less of it.
         for number, gain in self._gains(net, delay):
             self.left[number] += CREDIT_PART * gain
+            self.gained[number] += gain
 
     def headroom(self, net):
         slower = faster = math.inf

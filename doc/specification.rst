@@ -127,7 +127,11 @@ Normal operation
    layer's width along its longer side, as many as fit across it, each as
    long as keeps the piece's area and starting at the end that touches the
    net. R0 is timed the same two ways, and the guard's targets must hold in
-   both. The first two rounds undo
+   both. The wafer's fill floats, while the all-metal copy ties it to
+   ground, so its coupling there is an upper bound: a fill tile between two
+   wires takes the whole coupling to ground instead of passing part of it on
+   in series. The all-metal timing rows, the guard's and the judge's, are
+   judged in that bound. The first two rounds undo
    edits in the order given by their summed cost. Where a view's worst setup
    slack in R0 less the guard's share is positive, a setup miss there undoes
    fill only in these rounds, since the via step kept its cuts within half of

@@ -31,6 +31,16 @@ How a block is finished
    * - Reference timing
      - Each mode is timed at the slow and the fast corner on R0's own SPEF,
        with propagated clocks and 5% early and late derates.
+   * - Timing recovery
+     - Where the planned second cuts and fill would cost more setup slack
+       at an endpoint than its share allows, cells on that endpoint's paths
+       get the next stronger drive of their family (``sg13g2_nand2_1`` to
+       ``sg13g2_nand2_2``), on free filler sites beside them, where R0's
+       wiring still reaches every pin of the new cell. Each swap is timed
+       in every view first and taken only where it costs no other endpoint
+       more than it can spare. The block with the swaps (R1) is then timed,
+       and the steps after it plan against R1. Where no endpoint needs
+       slack, nothing changes and the step costs only its planning pass.
    * - Antenna repair
      - Each violation gets a jumper or a diode, whichever adds less delay.
        A jumper breaks the wire on the violating layer and hops over the
@@ -67,7 +77,9 @@ How a block is finished
      - The edited block is extracted with OpenRCX and timed, once as
        extracted and once with all the wafer's metal (fill as grounded
        metal, and the enclosure metal of vias and the router's patches off
-       their wires as net metal). Second cuts and fill are undone,
+       their wires as net metal). Grounded fill bounds the coupling of the
+       wafer's floating fill from above, so the all-metal rows are judged in
+       that bound. Second cuts and fill are undone,
        costliest first, and in the last round by the failing endpoints'
        worst paths, until both timings meet the guard's targets, in at
        most three rounds. Every undo is timed, past the run's time limit if
@@ -80,7 +92,8 @@ How a block is finished
        written out as ``6_final.odb``, ``6_final.def`` and ``6_final.gds``.
 
 Nothing is routed after the antenna step, and no cell is moved. A diode only
-takes the sites of filler cells, and the sites left over get new fillers.
+takes the sites of filler cells, and a stronger drive only its own sites and
+those of filler cells beside it; the sites left over get new fillers.
 The order of the steps is fixed, and the report gives the run's own figures
 that support it.
 
@@ -284,10 +297,11 @@ The whole ``[edit]`` table may be left out.
        on top of the nets that R0 marks dont-touch
    * - ``steps``
      - list of strings
-     - all four
-     - each of ``antenna``, ``vias``, ``fill`` and ``guard`` at most once.
-       They always run in that order, whatever the order of the list.
-       ``[]`` passes R0 through unchanged.
+     - all five
+     - each of ``recovery``, ``antenna``, ``vias``, ``fill`` and ``guard``
+       at most once. They always run in that order, whatever the order of
+       the list. ``[]`` passes R0 through unchanged. Leave ``recovery`` out
+       to keep every cell's master as R0 has it.
    * - ``time_limit_min``
      - number
      - 30
@@ -738,7 +752,7 @@ below use.
    * - ``steps``
      - Each step's wall time in seconds, records written, and ``skipped``
        where the time limit was reached
-   * - ``antenna``, ``vias``, ``fill``, ``timing``
+   * - ``recovery``, ``antenna``, ``vias``, ``fill``, ``timing``
      - One section a step, below
    * - ``result``
      - Records by kind, the fingerprint of the finished block, and the cuts
@@ -750,6 +764,59 @@ below use.
 First check that ``status`` is ``finished``, that no step is ``skipped``,
 and that ``timing`` shows ``still over`` as ``none``. Then look at what each
 step left alone.
+
+Timing recovery
+---------------
+
+Recovery changes the block's netlist in one way only: a cell keeps its
+name, its connections and its function, and takes a stronger drive of the
+same family, which may sit a few sites to the left or right on what were
+filler cells. The change list holds each swap as a ``swap`` record, and a
+replay on R0 gives the same block. No net is routed for a swap, so every R0
+via stays where it was.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Key
+     - Meaning
+   * - ``planning pass``
+     - Its time, the second cuts it placed and the edits it charged. The
+       via and fill steps ran once with no timing refusals, to see what
+       they would cost.
+   * - ``targets``, ``need ns``
+     - Endpoint entries (view and pin) that the planned edits overdraw, and
+       by how much. ``need ns total`` sums them.
+   * - ``path cells``, ``path cells by outcome``
+     - Cells that drive the targets' path nets, and what became of them:
+       placed, no stronger drive in the library, no free filler sites,
+       would need new wiring, or left out for a dont-touch net or a net that
+       antenna repair will rewire. ``no stronger drive`` repeats that count.
+   * - ``candidates``, ``timed``, ``refused by spare``, ``no gain``
+     - Placed swaps, how many were timed, how many would overdraw an entry
+       (by check), and how many gained less than 0.5 ps.
+   * - ``swaps``, ``taken``, ``area um2``
+     - The swaps made, with the shift in um, the added area and the gain at
+       the targets, and their area against ``area cap um2`` (1% of R0's
+       cell area).
+   * - ``bought ns``, ``targets left``, ``need left ns total``
+     - Slack bought at each target, and what is still short.
+   * - ``if unplaced cells fitted``
+     - The same choice made among the cells that did not fit, in the timer
+       alone: what stronger drives could buy on this block if they had room
+       and wiring. Nothing of it is written.
+   * - ``taken back``, ``take back causes``, ``r1``
+     - Swaps that R1 showed costing hold, or setup beyond the prediction,
+       with the endpoints that showed it, and R1's totals by view.
+   * - ``nets rewired``, ``r0 vias lost to rewiring``
+     - Zero, since recovery routes nothing.
+
+After a run with swaps, check that the equivalence check passes on the
+finished netlist, that the area row counts the swaps with the diodes, and
+that signoff's drc and lvs pass around the swapped cells; the report's
+``swaps`` list gives their names. A swap never moves another cell, so the
+placement check should show nothing new.
 
 Antenna repair
 --------------

@@ -22,7 +22,7 @@ open item in `doc/known_issues.rst`.
 | Antenna repair | Our calculator (it agrees with `check_antennas` figure for figure) finds the violations; each gets a jumper or a diode, all routed in one scratch session with every other net held as special wiring; every target and every moved net is checked again, and failures get one more session |
 | Via doubling | Candidates for a second cut are screened against the layout, joined by pair conflicts, `ADJACENTCUTS` neighbourhoods, the array rule and each net's antenna headroom, and chosen per component by CP-SAT (one worker, fixed seed, deterministic limit, greedy hint); each cut is charged to its endpoints' timing budget as sign-off's plain extraction and the all-metal copy see it, a clock cut at each check's own clock pins from the net's RC tree; a made cut that helps an endpoint gives half its gain back, and every via still single is offered once more |
 | Fill | Density is measured the deck's way over its windows; each layer is filled to the larger of its window and block minimum plus one point with the kit's tile rules, farthest from clock and critical nets first, with wider keep-outs around the paths of endpoints near failing; where a window needs more, the keep-outs of the nets with most setup slack narrow first, each charged to the budget, then the rest, and clock keep-outs last |
-| Timing guard | The edited block is extracted and timed as extracted and in a copy with all the wafer's metal (fill grounded, via enclosures off the wires as net metal, since OpenRCX ignores both); edits are undone by their summed cost, and in the last round by the failing endpoints' worst paths, until the guard's bars hold, in at most three rounds; every undo is timed |
+| Timing guard | The edited block is extracted and timed as extracted and in a copy with all the wafer's metal (fill grounded, via enclosures off the wires as net metal, since OpenRCX ignores both; grounded fill bounds the floating fill's coupling from above, so the all-metal rows are judged in that bound); edits are undone by their summed cost, and in the last round by the failing endpoints' worst paths, until the guard's bars hold, in at most three rounds; every undo is timed |
 | Write | The final change list is replayed on a fresh copy of R0, which is written as ODB, DEF and GDS |
 
 The order of the steps, and the figures that support it, are in each run's
