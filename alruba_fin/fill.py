@@ -339,6 +339,9 @@ class Filler:
         self.charge = charge
         self.refused = {}
         self.past_budget = {}
+        # The cost model's delay of the fill that each keep-out narrowed past
+        # the budget could let in, measured and not charged: (layer, net, fF, ns)
+        self.past_budget_delays = []
         self.ring_taken = {}
         self.threads = threads
         self.log = log or (lambda message: None)
@@ -615,6 +618,10 @@ class Filler:
                     break
                 narrowed.append(net)
                 self.past_budget[layer] = self.past_budget.get(layer, 0) + 1
+                cap = owners.caps.get(net, 0.0)
+                delay = self.cost(net, cap) if self.cost is not None else None
+                self.past_budget_delays.append((layer, net, round(cap, 3),
+                                                None if delay is None else round(delay, 6)))
                 freed = owners.release(net)
                 if len(freed):
                     state.take_freed(freed)
@@ -1115,6 +1122,15 @@ def place_fill(context):
     records, report = summarize(filler, before, plans)
     report["keep_outs_refused_by_budget"] = dict(sorted(filler.refused.items()))
     report["keep_outs_narrowed_past_budget"] = dict(sorted(filler.past_budget.items()))
+    # What that fill could cost, as the cost model sees all its spare tiles (the upper bound)
+    delays = [item for item in filler.past_budget_delays if item[3] is not None]
+    report["narrowed_past_budget_delay_ns"] = {
+        layer: {"nets": sum(1 for item in delays if item[0] == layer),
+                "largest": max((item[3] for item in delays if item[0] == layer), default=0.0),
+                "sum": round(sum(item[3] for item in delays if item[0] == layer), 6)}
+        for layer in sorted({item[0] for item in delays})}
+    report["narrowed_past_budget_nets"] = [list(item) for item in
+                                           sorted(delays, key=lambda item: -item[3])[:20]]
     report["tight_keep_outs"] = {"nets": len(filler.tight), "same_layer_um": TIGHT_KEEP_OUT_UM,
                                  "adjacent_layer_um": TIGHT_KEEP_OUT_ADJACENT_UM,
                                  "narrowed_to_the_usual_on": sorted(filler.ring_taken)}

@@ -211,10 +211,8 @@ class Plan:
             raise dbio.InputError(f"{master.getName()} has signal pins "
                                   f"{pin_list(new_terminals)}, {old_master.getName()} has "
                                   f"{pin_list(old_terminals)}")
-        if not record["replaces"] and (master.getWidth() != old_master.getWidth()
-                                       or record["origin"] != origin):
-            raise dbio.InputError(f"swap {name} replaces no filler, which only a swap to a "
-                                  f"master of the same width in place allows")
+        if not record["replaces"] and master.getWidth() > old_master.getWidth():
+            raise dbio.InputError(f"swap {name} replaces no filler, which a wider master needs")
 
         replaced = self.replaced_fillers(f"swap {name}", record["replaces"])
         cells = [(name, master, record["origin"], record["orient"])]
@@ -329,6 +327,10 @@ class Plan:
                 swapped.setOrigin(*record["origin"])
                 swapped.setPlacementStatus("PLACED")
                 cells = cells[1:]
+                # A narrower cell's freed sites take its own supplies
+                for iterm in swapped.getITerms():
+                    if iterm.getSigType() in SUPPLY_TYPES and iterm.getNet() is not None:
+                        supplies.setdefault(iterm.getMTerm().getName(), iterm.getNet())
 
             for cell_name, master, origin, orient in cells:
                 inst = odb.dbInst.create(self.block, master, cell_name)

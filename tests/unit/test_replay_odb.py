@@ -379,6 +379,17 @@ def test_same_width_swap_in_place_needs_no_filler(copies, scripts, tmp_path):
     assert after["u1"]["pins"]["Y"] == "joined"
 
 
+def test_narrower_swap_in_place_fills_the_freed_site(copies, scripts, tmp_path):
+    database, fingerprint = copies["mixed"]
+    records = [swap("u5", "sg13g2_buf_2", "sg13g2_buf_1", 19, [], [("F0", "sg13g2_fill_1", 23, "R0")])]
+    path = write_list(tmp_path / "changes.jsonl", None, records, fingerprint=fingerprint,
+                      block="tiny")
+    openroad(ODB / "apply.py", path, database, tmp_path / "out", "--no-def")
+    after = cells_of(scripts, tmp_path / "out" / "6_final.odb", tmp_path)
+    assert after["u5"]["master"] == "sg13g2_buf_1" and after["u5"]["origin"] == site(19)
+    assert after["F0"]["master"] == "sg13g2_fill_1" and after["F0"]["origin"] == site(23)
+
+
 SWAP_REFUSALS = {
     "cell not in the block": ("tiny", [swap("u9", "sg13g2_inv_1", "sg13g2_inv_2", 2,
                                             ["FILLER_5"], [("F0", "sg13g2_fill_1", 6, "R0")])],
@@ -425,10 +436,8 @@ SWAP_REFUSALS = {
                                                  ["FILLER_5"],
                                                  [("F0", "sg13g2_fill_1", 6, "R0")])],
                                   "OpenDB refused to swap u1"),
-    "narrower in place without fillers": ("mixed", [swap("u5", "sg13g2_buf_2", "sg13g2_buf_1",
-                                                         19, [],
-                                                         [("F0", "sg13g2_fill_1", 23, "R0")])],
-                                          "replaces no filler"),
+    "wider in place without fillers": ("tiny", [swap("u1", "sg13g2_inv_1", "sg13g2_inv_2", 2, [])],
+                                       "replaces no filler, which a wider master needs"),
     "fixed filler": ("pinned", [swap("u3", "sg13g2_inv_1", "sg13g2_inv_2", 16, ["FILLER_19"])],
                      "filler FILLER_19 is FIRM"),
     "replaces a non-filler": ("tiny", [swap("u1", "sg13g2_inv_1", "sg13g2_inv_8", 2,
