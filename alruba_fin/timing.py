@@ -56,9 +56,10 @@ CUT_OHM = 20.0
 VIA_METAL_EXTRACTED = True
 
 # Enclosure metal off the wires in fF per um2, the all-metal view over grounded fill with nominal rules, one layer at a
-# time on the full-size finished block (Metal2 10.73 pF on 16,535 um2). Metal5 and up take Metal4's, unmeasured.
-ENCLOSURE_CAP_FF_PER_UM2 = {"Metal1": 0.638, "Metal2": 0.649, "Metal3": 0.783, "Metal4": 0.449,
-                            "Metal5": 0.449, "TopMetal1": 0.449, "TopMetal2": 0.449}
+# time, on release 3.0's finished imgpipe block (flow/measure/enclosure_charge.py; Metal2 12.98 pF on 18,274 um2).
+# Metal5 rests on 123 um2 only. The top metals had none and take Metal4's.
+ENCLOSURE_CAP_FF_PER_UM2 = {"Metal1": 0.516, "Metal2": 0.710, "Metal3": 0.784, "Metal4": 0.503,
+                            "Metal5": 0.919, "TopMetal1": 0.503, "TopMetal2": 0.503}
 
 # Capacitance of grounded fill to a wire: fF per um of facing run over the
 # space (same layer), per um2 of overlap (next layer), per um of run over one
