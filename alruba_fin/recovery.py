@@ -122,11 +122,8 @@ class Placer:
     comes within the metal spacing of another net's shape of the new cell.
     """
 
-    def __init__(self, snapshot, kit, reserved=(), spacing=None, decaps=True):
+    def __init__(self, snapshot, kit, reserved=(), spacing=None):
         self.snapshot = snapshot
-        # Decap cells are among the flow's filler cells; a placement on plain
-        # fillers is preferred, as for diodes
-        self.decaps = decaps
         self.masters = snapshot.masters
         self.dbu = snapshot.dbu
         meta = snapshot.meta
@@ -205,7 +202,7 @@ class Placer:
                 inst = self.snapshot.insts[other]
                 master = self.masters.get(inst["master"], {})
                 touching = x2 == edge if step < 0 else x1 == edge
-                if (not touching or not master.get("filler") or ("decap" in inst["master"] and not self.decaps)
+                if (not touching or not master.get("filler") or "decap" in inst["master"]
                         or inst["status"] in PINNED or other in self.reserved):
                     break
                 side.append((x1, x2, other))
@@ -224,14 +221,7 @@ class Placer:
         high = right[-1][1] if right else old_box[2]
         if high - low < width:
             return None, "no free filler sites beside the cell"
-        run = left + right
-
-        def covers_decap(x):
-            return any("decap" in self.snapshot.insts[name]["master"]
-                       for x1, x2, name in run if x1 < x + width and x < x2)
-
-        starts = sorted(range(low, high - width + 1, self.site),
-                        key=lambda x: (covers_decap(x), abs(x - old_box[0]), x))
+        starts = sorted(range(low, high - width + 1, self.site), key=lambda x: (abs(x - old_box[0]), x))
         reason = "no placement keeps R0's wiring"
         for x in starts:
             box = [x, old_box[1], x + width, old_box[3]]
