@@ -91,7 +91,9 @@ imgpipe-drop-judge:
 
 # Full size, outside CI: each block built, finished and judged
 .PHONY: full-imgpipe full-entropy full-drop
-full: full-imgpipe full-entropy full-drop
+# All three: the starts side by side, the tool runs one at a time, each judge beside the next run
+full:
+	bash tests/full_run.sh
 
 full-imgpipe: imgpipe-full-figures imgpipe-full-fin
 	$(call judge_finished,imgpipe-full)

@@ -66,13 +66,17 @@ It runs five lanes side by side and prints the time of each stage (logs in
 | antenna | the antenna test block (the reduced netlist spread over a tall core) from the stock flow's R0, whose antenna violations the tool must repair as check_antennas and the kit's deck judge it; then a case made from that R0 with one net's jumper obstructed, which must take exactly one diode on its own path, and the planted fault in the diode path that must fail that case |
 
 The full-size runs are one target per block, outside CI, and `make full`
-runs all three:
+runs all three (`tests/full_run.sh`: the starts side by side, the tool runs one
+at a time, each judge beside the next tool run, logs in `build/full/`):
 
+    make full
     make full-imgpipe
     make full-entropy
     make full-drop
 
-Each builds the block's full-size R0 and stock start (hours on first build;
+A tool run that exits 3, 4 or 5 has written its outputs, so it is still
+replayed, counted and judged, and the target then fails with the tool's
+status. Each builds the block's full-size R0 and stock start (hours on first build;
 each stage reruns only when the content of its inputs changes), runs the
 no-edit rerun, the coordinate-order via script and alruba-fin, and judges the
 result with signoff, the kit's KLayout decks and the via counter in fresh
