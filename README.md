@@ -43,7 +43,7 @@ run whose timing guard leaves a view over its bar writes its outputs and
 exits 3, or 5 where a view ends inside the guard's margin of its bar (the
 judge could go either way), or 4 where the guard's refill leaves a density
 window short.
-`alruba-fin --version` prints the version (3.0.0).
+`alruba-fin --version` prints the version (4.0.0).
 
 ## Build and test
 
