@@ -1,13 +1,5 @@
 #!/usr/bin/env bash
-# make full: every full-size block built, finished and judged, in about half the time of the
-# three full-* targets one after the other.
-#   1. The starts side by side: imgpipe and then its netlist drop (which reuses imgpipe's clock
-#      tree stage), and entropy beside them.
-#   2. The tool runs one at a time, so that each run time is a block's own; each block's judge
-#      runs beside the next tool run at a lower priority.
-#   3. imgpipe's change list replayed on the drop's R0, which must refuse it.
-# Each block's line at the end gives the tool's and the judge's status; the first failure is the
-# exit status, the tool's before the judge's.
+# make full: every full-size block built, finished and judged in one command
 set -uo pipefail
 root="$(cd "$(dirname "$0")/.." && pwd)"
 cd "$root"
@@ -16,6 +8,7 @@ mkdir -p "$logs"
 stamp() { date -u +%H:%M:%S; }
 say() { echo "full: $(stamp) $*" | tee -a "$logs/full.log"; }
 
+# The drop reuses imgpipe's clock tree stage, so it follows imgpipe; entropy goes beside them
 say "starts: imgpipe, then the drop; entropy beside them"
 ( make imgpipe-full-figures && make imgpipe-drop-figures ) > "$logs/starts-imgpipe.log" 2>&1 &
 imgpipe_starts=$!
@@ -27,9 +20,14 @@ wait "$entropy_starts" || { say "entropy start failed, see $logs/starts-entropy.
 [ "$starts" = 0 ] || exit 1
 say "starts built"
 
+# One tool run at a time, so that each run time is the block's own; each judge runs beside the
+# next tool run at a lower priority
 declare -A judge_pid tool_status
 for block in imgpipe-full entropy-full imgpipe-drop; do
     say "$block: no-edit rerun, via script and alruba-fin"
+    # An earlier run's status and bars are removed first. finish_block.sh keeps them when it
+    # stops before the tool run, and they would then stand for this run.
+    rm -f "build/$block/fin.status" "build/$block/bars.txt"
     status=0
     bash tests/finish_block.sh "$block" > "$logs/$block-fin.log" 2>&1 || status=$?
     tool_status[$block]=$(cat "build/$block/fin.status" 2>/dev/null || echo missing)
