@@ -2,9 +2,11 @@
 
 usage: python3 flow/measure/peak_memory.py OUT.json -- COMMAND [ARGS...]
 
-The tool runs several openroad processes side by side, so the peak is the
-largest sum over the tree at one sample, taken every two seconds. A process
-that lives between two samples is not seen.
+The tool runs several openroad processes side by side and forks workers
+that share their parent's pages, so the peak is the largest sum of the
+proportional set size (each shared page split among the processes that map
+it) over the tree at one sample, taken every two seconds. A process that
+lives between two samples is not seen.
 """
 
 import json
@@ -17,32 +19,39 @@ import time
 INTERVAL_S = 2.0
 
 
-def children():
+def parents():
     found = {}
     for entry in os.scandir("/proc"):
         if not entry.name.isdigit():
             continue
         try:
             fields = pathlib.Path(entry.path, "stat").read_text().rsplit(")", 1)[1].split()
-            rss_pages = int(fields[21])
-            found[int(entry.name)] = (int(fields[1]), rss_pages)
+            found[int(entry.name)] = int(fields[1])
         except (OSError, IndexError, ValueError):
             continue
     return found
 
 
-def tree_rss_bytes(root):
-    table = children()
+def pss_bytes(pid):
+    try:
+        for line in pathlib.Path(f"/proc/{pid}/smaps_rollup").read_text().splitlines():
+            if line.startswith("Pss:"):
+                return int(line.split()[1]) * 1024
+    except (OSError, ValueError, IndexError):
+        pass
+    return 0
+
+
+def tree_bytes(root):
     below = {}
-    for pid, (parent, _) in table.items():
+    for pid, parent in parents().items():
         below.setdefault(parent, []).append(pid)
     total, stack = 0, [root]
     while stack:
         pid = stack.pop()
-        if pid in table:
-            total += table[pid][1]
+        total += pss_bytes(pid)
         stack.extend(below.get(pid, ()))
-    return total * os.sysconf("SC_PAGE_SIZE")
+    return total
 
 
 def main(argv):
@@ -53,15 +62,15 @@ def main(argv):
     process = subprocess.Popen(command)
     peak = peak_at = 0
     while process.poll() is None:
-        rss = tree_rss_bytes(process.pid)
+        rss = tree_bytes(process.pid)
         if rss > peak:
             peak, peak_at = rss, time.monotonic() - started
         time.sleep(INTERVAL_S)
     result = {"command": command, "status": process.returncode, "seconds": round(time.monotonic() - started, 1),
-              "peak_rss_gib": round(peak / 2**30, 2), "peak_at_s": round(peak_at, 1),
+              "peak_pss_gib": round(peak / 2**30, 2), "peak_at_s": round(peak_at, 1),
               "sample_interval_s": INTERVAL_S}
     out.write_text(json.dumps(result, indent=1) + "\n")
-    print(f"peak_memory: {result['peak_rss_gib']} GiB at {result['peak_at_s']} s, exit {process.returncode}")
+    print(f"peak_memory: {result['peak_pss_gib']} GiB at {result['peak_at_s']} s, exit {process.returncode}")
     return process.returncode
 
 
