@@ -783,6 +783,9 @@ def recover(context):
             ceiling["targets_left"] = len(ledger.targets())
             ceiling["need_left_ns"] = round(sum(ledger.targets().values()), 6)
             ceiling["bought_ns"] = round(sum(after.values()) - ceiling["need_left_ns"], 6)
+            ceiling["swaps"] = [{"inst": swap.inst, "from": swap.old_master, "to": swap.master,
+                                 "added_um2": round(swap.added_um2, 3), "gain_ns": round(gain, 6)}
+                                for swap, gain in more]
     finally:
         sessions.close()
     report.update(figures)

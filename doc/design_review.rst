@@ -8,7 +8,8 @@ or illegal result, with the fix that went into the plan and the test or run
 that covers it. A row is closed only when that test or run exists and passes.
 Rows P1 to P11 come from the first review of the plan, rows P12 to P16 from
 its review when the second release was added, rows P17 to P21 from its review
-when the third was added, rows S1 to S5 from a second
+when the third was added, rows P22 to P26 from its review when the fourth was
+added, rows S1 to S5 from a second
 one, rows R1 and R2 from judged runs of the tool, rows R3 to R9
 from reading what had landed before the first release and from writing and
 trying the user guide, rows R10 to R15 from the judged runs on the
@@ -383,6 +384,79 @@ as of the commit named in the README.
        which the lane catches. A placer that finds no site and a jumper
        search that ignores the obstruction were each seen to fail the case.
        Closed.
+   * - P22
+     - The planning pass is the whole via and fill solve, costed at 3 minutes
+       while the same solve after R1 is costed at 6. With it at 6 the
+       entropy run comes to 31 minutes with one guard round and 35 after a
+       take-back, so the guard starts too late to time anything, and imgpipe
+       and the drop pay about 12 minutes for a pass that finds no target.
+     - high
+     - Planned: keep the planning solve and solve again only the components
+       and windows that hold a rewired net or a timing-refused candidate;
+       skip recovery's routing and R1 where no endpoint is a target. Built:
+       R1 is skipped where no swap is taken, but the planning solve is not
+       kept; the via and fill steps solve again whole after recovery.
+     - The full-size runs' step times. Entropy's first run with recovery
+       (``runs/entropy-full-fin.md``, release 4.0): recovery 374.8 s, of it
+       the planning pass 181.8 s, with no swap taken and R1 skipped; the run
+       took 33.6 min by the tool's clock. Open: the kept planning solve is
+       not built (known issues).
+   * - P23
+     - A ``nand2_1`` to ``nand2_2`` swap moves pin A from x 1.27-1.60 to
+       1.79-2.17, yet only the stub to the pin needs wiring. Rerouting each
+       swapped cell's nets whole puts about 13 countable R0 vias per swap at
+       the router's mercy, and a flip-flop swap would rip the leaf clock net.
+     - high
+     - Planned: keep R0's wiring where it still connects and route only the
+       stub. Built: a swap is placed only where R0's wiring reaches every pin
+       of the new cell as it is (each Via1 cut on an old pin inside the new
+       pin, no R0 metal within spacing of another net's shape), so no net is
+       routed, no R0 via is lost and no clock pin is rewired. A cell whose
+       stronger drive would need wiring is not a candidate.
+     - ``tests/unit/test_recovery_*.py`` (the nand2 swap refused by the
+       placer; the design's stub-routed case as a strict expected failure;
+       the flip-flop cases). Full size: entropy's report counts 127 path
+       cells whose stronger drive would need wiring and 0 R0 vias lost.
+       Open: stub routing is not built (known issues).
+   * - P24
+     - U1 drives net n into pin A of U2, and both are swapped. Taking U1 back
+       restores R0's wires of n, whose Via1 on U2's old A pin overlaps the
+       new Y pin, so n is shorted to U2's output, or left open if U2 was
+       shifted.
+     - high
+     - Swaps that share a net are taken back together. Since no swap
+       rewires a net, R0's wires stay in place under every swap and a
+       take-back only restores masters.
+     - ``tests/unit/test_recovery_*.py`` (two swaps sharing a net taken back
+       together, one sharing none kept). A forced run on the reduced entropy
+       block with four swaps passed signoff's drc, lvs, equiv, placement and
+       routing (``runs/recovery-reduced.md``).
+   * - P25
+     - R0 is routed with the antenna repair off, so a violating net's driver
+       can be the best swap, and the net is then both a jumper target and a
+       swap net in one session; a diode needs the filler gap that a swap
+       takes.
+     - high
+     - A cell with a pin on a net that R0 fails the antenna check on is not
+       a candidate, and filler cells within 15 um of each violating gate are
+       reserved before any swap claims fillers.
+     - ``tests/unit/test_recovery_*.py`` (a violating net's driver left
+       unswapped, a reserved filler never taken). Entropy's first run:
+       280 fillers reserved, its 7 antenna nets repaired.
+   * - P26
+     - A swap that adds load to a driver D slows a side branch to endpoint
+       F, whose planned edits leave it only 2 ps of its share. The swap fits
+       F's whole share but not its spare, so the via and fill steps then
+       refuse F's edits and the refusals only move.
+     - medium
+     - A swap is refused where it would take any endpoint entry below zero
+       that the planning pass left at or above it, so it is charged against
+       the spare, and each taken swap updates every entry it moved before
+       the next is chosen (each candidate is timed again first).
+     - ``tests/unit/test_recovery_*.py`` (a side endpoint with a small spare
+       refuses the swap, a larger spare takes it). Full size: entropy's
+       report counts the candidates refused by a spare (1 placed, 37 among
+       the cells timed as if fitted).
    * - S1
      - If OpenRCX ignores fill shapes, the guard times fill as grounded metal
        but the judge extracts the finished block without it, so fill delay
