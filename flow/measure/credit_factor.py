@@ -10,7 +10,10 @@ budget sees them. For each credited entry the change of its slack from R0 to the
 taken as the harm with a part f of the gain given back, so f = (change + harm) / gain. The fit over
 the entries weights each by its gain. The guard's timing stands in for the judge's, which reports
 totals only; the two agreed within a tenth of the bar on the release runs' totals. Edits that the
-guard undid stay in the ledger's harm and gain, so the fit is rough where the guard undid much.
+guard undid stay in the ledger's harm and gain, so the fit is rough where the guard undid much, and
+the harm is charged edit by edit against each endpoint's worst path, so where it is large its own
+error swamps the credit's. The fit is therefore also given over the entries whose harm is under a
+tenth of their gain.
 """
 
 import json
@@ -20,6 +23,7 @@ import statistics
 import sys
 
 LEAST_GAIN_NS = 1e-3
+CLEAN_HARM_PART = 0.1
 
 
 def views(folder):
@@ -84,7 +88,18 @@ def main(argv):
         raise SystemExit("credit_factor: no credited entry with a gain of 1 ps or more")
     weighted = sum(row["gain_ns"] * (row["change_ns"] + row["harm_ns"]) for row in rows) / \
         sum(row["gain_ns"] ** 2 for row in rows)
+    # Where the harm charged is a small part of the gain, the change is the gain's alone, and the
+    # factor does not carry the error of the harm
+    clean = [row for row in rows if row["harm_ns"] < CLEAN_HARM_PART * row["gain_ns"]]
+    clean_fit = None
+    if clean:
+        clean_fit = {"entries": len(clean),
+                     "by_check": {check: sum(1 for row in clean if row["check"] == check) for check in ("setup", "hold")},
+                     "factor_weighted": round(sum(row["gain_ns"] * (row["change_ns"] + row["harm_ns"]) for row in clean)
+                                              / sum(row["gain_ns"] ** 2 for row in clean), 4),
+                     "factor_median": round(statistics.median(row["factor"] for row in clean), 4)}
     result = {"fin": str(fin), "round": final.name, "entries": len(rows), "skipped": skipped,
+              "small_harm": clean_fit,
               "by_check": {check: sum(1 for row in rows if row["check"] == check) for check in ("setup", "hold")},
               "factor_weighted": round(weighted, 4),
               "factor_median": round(statistics.median(row["factor"] for row in rows), 4),
@@ -94,7 +109,8 @@ def main(argv):
               "rows": sorted(rows, key=lambda row: -row["gain_ns"])}
     out.write_text(json.dumps(result, indent=1) + "\n")
     print(f"credit_factor: {len(rows)} entries, weighted factor {result['factor_weighted']}, "
-          f"median {result['factor_median']}, quartiles {result['factor_quartiles']}")
+          f"median {result['factor_median']}, quartiles {result['factor_quartiles']}; where the harm is under "
+          f"a tenth of the gain: {clean_fit}")
     return 0
 
 
