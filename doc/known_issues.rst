@@ -99,9 +99,34 @@ Missed targets and open bars
        the guard's undo of stubs on the failing paths took the vias under
        their bar. The release run (tool of 85715b7, ``runs/release-3.0.md``)
        met 24 of 29 rows the same way: 144,866 vias, Metal2 33.9%, all-metal
-       slow setup TNS -1.6313 ns, and 32.0 min on a loaded machine.
+       slow setup TNS -1.6313 ns, and 32.0 min on a loaded machine. The
+       fourth release's timing recovery made no swap on it (see the next
+       item), so its first run with recovery gave the same edits and rows,
+       and 33.8 min (``runs/entropy-full-fin.md``).
+   * - Timing recovery on entropy
+     - The planning pass finds 70 target entries (35 lane endpoints in both
+       modes) needing 7.066 ns in all. Of the 730 cells that drive their
+       path nets, 519 have no stronger drive in the library (``xor2_1``,
+       ``xnor2_1``, ``a22oi_1``, ``o21ai_1``, and cells the flow's repair
+       already took to the largest drive), 194 drives have no free filler
+       site beside the cell and 127 would need new wiring; 5 cells fit, and
+       none gains 0.5 ps. Timed as if every cell that did not fit had been
+       placed and wired, 22 swaps would buy 2.087 ns, about 30% of the need,
+       with 56 targets still short (``runs/entropy-full-fin.md``). A swap on
+       the worst lane path stops at about 13 ps, where the next path to the
+       same register takes over (``runs/recovery-reduced.md``). So cell
+       swaps cannot buy the room that the via, Metal2 and all-metal setup
+       rows need on this block, and no further swap attempt was made; the
+       rows stay missed with release 3.0's figures. Recovery costs 375 s
+       there even with no swap (the planning pass 182 s, the choice and
+       the timing of the cells that did not fit 164 s), which adds to the
+       run time row's miss.
    * - Reduced entropy block
-     - Frozen again at 8.67 ns, where R0 keeps 0.150 ns of slow setup
+     - With recovery (tool of 53166c0 and later) the block has 14 target
+       entries needing 1.406 ns; 4 cells fit with R0's wiring and none
+       gains, and the cells that did not fit would buy 0.362 ns
+       (``runs/recovery-reduced.md``), so no swap is made and its rows are
+       the third release's. Frozen again at 8.67 ns, where R0 keeps 0.150 ns of slow setup
        slack. Every tool of the third release met 28 of 29 rows on it with
        the vias short: 256 with f421359, 234 with 85715b7 (21,984 against
        22,218, also in CI run 18), 254 in CI run 17 (``runs/entropy-reduced-fin.md``,
@@ -109,7 +134,7 @@ Missed targets and open bars
        the guard's worst-path round takes about 300 stubs off the lanes'
        failing paths in the all-metal view. The clock cuts stay under the
        script's 1,592 (1,420 with 85715b7). CI's entropy lane prints these
-       bars without failing on them; it fails on exit 3 or 4.
+       bars without failing on them; its judge target fails on exit 3 or 4.
    * - Antenna step run time
      - The plan gives the antenna step 6 minutes at full size. Since diode
        nets are routed along their own path (837d791) it took 76 s on
@@ -154,6 +179,29 @@ Parts not yet built
 
    * - Part
      - Status
+   * - Stub routing of swapped cells
+     - The plan routes a swapped cell's pin stub in the antenna step's
+       scratch session, keeping the rest of each net's R0 wiring, and holds
+       R0's wires as a blockage for take-back. Not built: recovery places a
+       stronger drive only where R0's wiring reaches the new pins as it is,
+       and routes nothing. The unit case of a same-origin ``nand2_1`` to
+       ``nand2_2`` swap that keeps its net's other R0 vias is a strict
+       expected failure for this reason. On entropy 127 path cells' drives
+       need wiring; the timer gives all cells that did not fit, these among
+       them, about 30% of the need, so stub routing alone cannot meet the
+       block's rows.
+   * - Kept planning solve
+     - The plan keeps the planning pass's via and fill solve and solves
+       again only the components and windows that a swap or R1 touched.
+       Not built: the via and fill steps solve again whole after recovery,
+       and the planning pass is paid in full on every block with a target
+       (182 s on entropy, ``runs/entropy-full-fin.md``).
+   * - Buffer insertion and weaker side loads
+     - Recovery only swaps a path cell to a stronger drive. Buffer insertion
+       is left out of this release by the plan. Weaker drives for the side
+       loads of path nets were probed on the reduced block (gains of the
+       same order as the stronger drives', and a cost at the loads' own
+       endpoints) and are not built.
    * - Decap cells for Activ density
      - Front-end fill goes only outside cells. Decap cells in place of filler
        cells are not implemented, because the kit's decap cells break M1.b.
@@ -200,9 +248,10 @@ Weaknesses found
   signoff's ``at_mean_arrival`` helper, which names the register it chose,
   or on a generated clock at a port. An SDC that gives port delays against a
   register's clock pin in another way is timed without that reference.
-* The peak memory of a tool run was sampled from the process table every 3
-  s (6.9 GiB in one process on imgpipe, 7.0 GiB on the drop from the run's
-  sixth minute), not measured by the operating system, and not on entropy.
+* The peak memory of a tool run is sampled every 2 s as the sum of the
+  proportional set sizes of its process tree (``flow/measure/peak_memory.py``),
+  so a process that lives between two samples is missed; the figures of the
+  release runs are in their record.
 * Clock vias on entropy. Release 2.0's tool doubled 407 of 14,453 clock vias
   at full size, because of the ports-of-clock budget entries of 50b8bd7
   (``runs/clock-vias-trace.md``). Three attempts followed: the charge at
@@ -224,13 +273,27 @@ Weaknesses found
   scales the wire capacitance to the view's load. The bar counts signal
   vias only.
 * The credit gives back half of a made edit's gain as the cost model sees
-  it; the half is a guess at the model's error, not measured. A credited
-  endpoint can lose real slack where the model overstates a gain, which
-  only the guard's timing then shows.
+  it. Measured against the guard's timing of the finished block
+  (``flow/measure/credit_factor.py``, the budget's credit ledger against the
+  change from R0 at each credited entry), the change implies a factor of
+  1.62 (median of 6,366 entries, weighted fit 1.65) on imgpipe and 2.27
+  (median of 1,134) on the reduced entropy block, and 0.95 over the only 10
+  entries, on the reduced block, whose harm was under a tenth of their gain.
+  Where the harm is large its own overcharge (each edit charged against the
+  endpoint's worst path) swamps the credit's error, so these fits say that
+  the budget as a whole is conservative rather than what the credit alone
+  is worth. The half was kept. The guard's timing stands in for the
+  judge's, which reports totals only, and edits the guard undid stay in the
+  ledger.
 * Fill keep-outs narrowed past the budget, and tight keep-outs narrowed
-  where a layer would stay short, are not charged at all; the guard times
-  what they add. The charge of a narrowed keep-out counts every spare tile
-  in it, of which fewer may be taken, so it is high.
+  where a layer would stay short, are not charged, since fill is the last
+  edit step and no later step reads the budget; the guard times what they
+  add. The fill report now gives the cost model's delay of what each such
+  keep-out could let in (``narrowed_past_budget_delay_ns``): on the reduced
+  entropy block 169 Metal2 nets, at most 5.1 ps each and 0.169 ns summed;
+  the full-size figure is in the release record. The charge of a narrowed
+  keep-out counts every spare tile in it, of which fewer may be taken, so it
+  is high.
 * The earlier full-size entropy R0 has no recorded digest. The rebuilt one
   gives the same script counts, single vias and start figures
   (``runs/release-2.0.md``).

@@ -308,3 +308,47 @@ which doubles cuts on those same nets without regard to timing. Each fix that ke
 short, and each that filled Metal2 cost TNS; the guard's undo of stubs on the failing paths takes the vias under
 their bar. These rows are listed with the best figures above. The release run with the tool of 85715b7 is in
 `runs/release-3.0.md`.
+
+## Fourth release: timing recovery, first run (tool of 53166c0)
+
+The tool of 53166c0 (recovery added; the enclosure charges still the old ones) ran on the frozen R0 in the
+release 3.0 clone, `FINISH_PART=tool bash tests/finish_block.sh entropy-full`, then `tests/judge_block.sh`, each in
+a fresh process, the judge at a lower priority beside the next tool run. Exit 3 in 33.6 min by the tool's clock
+(2,014 s: snapshot 38 s, reference timing 161 s, recovery 375 s, antenna 42 s, vias 176 s, fill 70 s, guard
+1,038 s, write 40 s); the finish script took 2,080 s. The replay gave the same DEF.
+
+Recovery's figures (`report.json`, section `recovery`):
+
+| Figure | Value |
+|---|---|
+| Planning pass | 181.8 s, 161,634 second cuts, 190,156 edits charged |
+| Targets | 70 entries (35 lane endpoints in both modes at the slow corner), need 7.066 ns in all, the largest 0.193 ns |
+| Cells driving the targets' path nets | 730 |
+| No stronger drive in the library | 519 |
+| No free filler sites beside the cell | 194 |
+| Stronger drive would need new wiring | 127 |
+| Placed with R0's wiring as it is | 5 cells (6 swaps tried), none gaining 0.5 ps; one refused by a side endpoint's spare |
+| Swaps taken, R1 | none, so R1 was skipped and the steps planned against R0 as in release 3.0 |
+| Fillers reserved for diodes | 280 |
+| Cells that did not fit, timed as if they had | 400 timings, 22 swaps taken in the timer alone, 132 um2 |
+| What those would have bought | 2.087 ns of the 7.066 ns; 56 of the 70 targets still short |
+| Sessions ready, choice | 25.7 s, 163.8 s |
+
+With no swap made, every edit was the release 3.0 run's: 144,866 second cuts, 5,207 clock cuts, Metal2 short
+(M2.j), all-metal slow setup TNS -0.7973 to -1.6313 ns, 24 of 29 rows, as in `runs/release-3.0.md`, and 33.8 min
+on the judge's clock against release 3.0's 32.0. The guard and the judge agreed within 0.857 of the setup
+tolerance and 0.118 of hold, and exit 3 agreed with the judge's rows.
+
+The cause is the library and the lanes, not a setting: 519 of the 730 path cells (`xor2_1`, `xnor2_1`,
+`a22oi_1`, `o21ai_1`, `nand3_1` and cells that the flow's repair had already taken to `nand2_2`, `nor2_2` or
+`buf_16`) have no stronger drive, and of the rest only 5 have a free filler site beside them and R0's wiring
+landing inside the new pins. Even if every cell that lacked room or wiring had fitted and been wired, the timer
+gives 2.09 ns of the 7.07 ns that the planned edits need, about 30%, with 56 targets still short. Stub routing,
+the plan's answer to the 127 cells that need wiring, would at most reach part of that 30% and was not built. A
+second or third attempt with swaps cannot cover the need on this block, so none was made on the rows; the
+release run of the final tool is recorded below as the block's figure. The misses are listed in
+`doc/known_issues.rst`.
+
+Peak memory of the tool run, sampled every 2 s: 57.9 GiB as the sum of resident sizes, which counts the pages
+that forked via workers share with their parent once in each and is therefore not a memory figure; the sampler
+now sums proportional set sizes (`flow/measure/peak_memory.py`), used for the later runs.
