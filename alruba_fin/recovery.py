@@ -596,8 +596,8 @@ def antenna_exclusions(context, snapshot):
             if not master.get("filler"):
                 continue
             x1, y1, x2, y2 = inst["bbox"]
-            cx, cy = (x1 + x2) / 2, (y1 + y2) / 2
-            if any(abs(cx - x) <= reach and abs(cy - y) <= reach for x, y in centres):
+            # Any part of the filler within the diode reach of a gate, measured as the antenna step does
+            if any(max(x1 - x, x - x2, 0) + max(y1 - y, y - y2, 0) <= reach for x, y in centres):
                 reserved.add(inst["name"])
     return nets, reserved
 
@@ -638,17 +638,19 @@ def candidates_for(context, targets, planning, placer, excluded_nets, report):
         if not stronger:
             figures["no stronger drive in the library"] += 1
             continue
-        placed = 0
+        # Each cell counts once: placed where any drive fits, else by its nearest drive's cause
+        causes = []
         for master in stronger:
             swap, reason = placer.place(name, master)
             if swap is None:
-                figures[reason if reason.startswith("no ") else "stronger drive would need new wiring"] += 1
+                causes.append(reason if reason.startswith("no ") else "stronger drive would need new wiring")
                 blocked.append(placer.in_place(name, master))
                 continue
             swaps.append(swap)
-            placed += 1
-        if placed:
+        if len(causes) < len(stronger):
             figures["cells with a placement"] += 1
+        else:
+            figures[causes[0]] += 1
     report["path_cells"] = len(cells)
     report["path_cells_by_outcome"] = dict(sorted(figures.items()))
     return swaps, blocked
@@ -710,14 +712,18 @@ def open_sessions(context, planning, left, folder):
             sessions.append(Session(name, _session_arguments(context, view.name, corner, mode, spef, path, root),
                                     folder))
             pairs[view.name].append(name)
-    for session in sessions:
-        word, rest = session.answer()
-        if word != "ready":
-            raise StepError(f"swap session {session.name} began with {word}, see {session.log_path}")
-        session.ready = rest
-        watched, _, wanted = rest.partition(" of ")
-        if watched.strip() != wanted.split()[0]:
-            raise StepError(f"swap session {session.name} found {rest}, see {session.log_path}")
+    try:
+        for session in sessions:
+            word, rest = session.answer()
+            if word != "ready":
+                raise StepError(f"swap session {session.name} began with {word}, see {session.log_path}")
+            session.ready = rest
+            watched, _, wanted = rest.partition(" of ")
+            if watched.strip() != wanted.split()[0]:
+                raise StepError(f"swap session {session.name} found {rest}, see {session.log_path}")
+    except BaseException:
+        Sessions(sessions).close()
+        raise
     return Sessions(sessions), pairs
 
 

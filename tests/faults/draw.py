@@ -100,9 +100,9 @@ def unique_lines(lines):
 
 
 # Population of lines with their fault sites
-def python_population(taken):
+def python_population(taken, module=None):
     population = []
-    for name in git_files("alruba_fin/*.py"):
+    for name in git_files(module or "alruba_fin/*.py"):
         source = (ROOT / name).read_text()
         lines = source.splitlines()
         unique = unique_lines(lines)
@@ -272,11 +272,19 @@ def main():
                         help="rows to draw from constraints and flow settings")
     parser.add_argument("--diode", type=int, default=0,
                         help="rows to draw from the diode path, checked by the antenna lane")
+    parser.add_argument("--module", help="draw the Python rows from this one module of alruba_fin")
     parser.add_argument("--named", action="append", default=[], choices=sorted(NAMED))
     parser.add_argument("--table", type=pathlib.Path, default=TABLE)
     parser.add_argument("--jobs", type=int, default=int(os.environ.get("NUM_CORES", os.cpu_count())))
     parser.add_argument("--dry-run", action="store_true", help="print the rows, append nothing")
     arguments = parser.parse_args()
+
+    if arguments.module is not None:
+        if not arguments.python:
+            sys.exit("--module restricts the Python rows, so it needs --python")
+        if not (arguments.module.startswith("alruba_fin/") and arguments.module.endswith(".py")
+                and git_files(arguments.module) == [arguments.module]):
+            sys.exit(f"{arguments.module} is not a module of alruba_fin that git lists")
 
     rows = read_table(arguments.table)
     taken = {(row["file"], row["line"]) for row in rows}
@@ -284,7 +292,8 @@ def main():
     # always draws the same rows next. Lines already in the table are skipped.
     draw = str(len(rows))
     generator = random.Random(f"{SEED}/{draw}")
-    python = pick(generator, python_population(taken), arguments.python) if arguments.python else []
+    python = (pick(generator, python_population(taken, arguments.module), arguments.python)
+              if arguments.python else [])
     settings = pick(generator, settings_population(taken), arguments.settings) if arguments.settings else []
     diode = pick(generator, diode_population(taken), arguments.diode) if arguments.diode else []
 
