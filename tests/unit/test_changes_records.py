@@ -179,8 +179,8 @@ def test_tool_version_has_one_source():
     project = tomllib.loads((root / "pyproject.toml").read_text())
     assert "version" not in project["project"] and "version" in project["project"]["dynamic"]
     assert project["tool"]["setuptools"]["dynamic"]["version"] == {"attr": "alruba_fin.__version__"}
-    assert alruba_fin.__version__ == "3.0.0"
+    assert alruba_fin.__version__ == "4.0.0"
     assert changes.header("b", "sha256:0", 1000)["tool"] == f"alruba-fin {alruba_fin.__version__}"
     done = subprocess.run([sys.executable, "-m", "alruba_fin", "--version"], capture_output=True, text=True,
                           cwd=root, timeout=60)
-    assert done.returncode == 0 and done.stdout.strip() == "alruba-fin 3.0.0"
+    assert done.returncode == 0 and done.stdout.strip() == "alruba-fin 4.0.0"
