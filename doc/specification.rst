@@ -705,11 +705,14 @@ Report
      - For each layer the block density before and after, its target, and
        each window still short with the cause; the keep-outs (clock,
        critical and tight nets), the keep-outs that the budget refused and
-       those narrowed past it, by layer
+       those narrowed past it, by layer, with the cost model's delay of the
+       fill that those narrowed past it could let in (all their spare tiles;
+       measured, not charged)
    * - ``timing``
      - For each view, setup and hold WNS and TNS of R0 and of the finished
-       block, the guard's rounds and what each undid, and the TNS change by
-       kind of edit
+       block, the guard's rounds and what each undid, the TNS change by
+       kind of edit, and the budget's credit ledger (view, check, endpoint,
+       the harm charged and the gain credited, before the credit's factor)
 
 Errors
 ======
