@@ -40,6 +40,14 @@ Modules
      - ``single_vias(snapshot, settings)``, ``candidates(via, kit)``,
        ``choose_vias(context) -> StepResult`` (conflict graph, components,
        CP-SAT)
+   * - ``recovery``
+     - ``recover(context) -> StepResult`` (planning pass, targets, swaps);
+       ``Placer(snapshot, kit, reserved)`` (a stronger drive on free fillers
+       where R0's wiring reaches the new pins), ``Session`` and ``Sessions``
+       (one ``openroad`` process a planning view and extraction, running
+       ``odb/swaps.tcl`` from ``odb/timing.tcl``, one command a line on
+       stdin), ``Ledger`` and ``choose`` (the lazy choice by gain per area),
+       ``take_back(swaps, r0, r1, prediction)``
    * - ``antenna``
      - ``AntennaModel(kit, snapshot)``: ``ratios(net)`` per gate and layer,
        ``violations()``, ``headroom(net)``; ``repair_antennas(context) ->
@@ -76,6 +84,13 @@ folder of the step), ``openroad`` (a helper that runs a script under
 
 ``StepResult`` carries ``records`` (new change records), ``report`` (the
 step's section of the report) and ``seconds``.
+
+Recovery runs before the steps proper, from ``run.recover_timing``. Where it
+takes swaps the run replays them on a scratch copy of R0, exports a new
+snapshot, times that copy in every view as the guard does (R1), takes back
+what R1 shows costing too much, and sets ``context.planning`` to R1 and
+``context.floors`` to R0's planning views, which the one budget then reads.
+A replay of the same records is done once and its database reused.
 
 After the antenna step the run replays its records on a scratch copy of R0
 and exports a new snapshot, so via doubling sees the jumpers and diodes.
