@@ -137,8 +137,36 @@ routed again with imgpipe's settings (`runs/imgpipe-drop-build.md`).
 
 ## Status
 
+Release 4.0 (version 4.0.0) adds timing recovery: before any via or fill decision the tool swaps cells on the
+paths that the planned edits would cost to a stronger drive of the same family, where it fits on free filler sites
+with R0's wiring as it is, and the steps then plan against the block with the swaps (R1). It was judged on the
+three full-size blocks with the tool of 45750fc in the release 3.0 clone, whose R0s and stock starts were rebuilt
+from committed files that day, the tool and the judge in fresh processes on a loaded machine
+(`runs/release-4.0.md`, which says what of `make full` was run by hand). `make full` as one command
+(`tests/full_run.sh`) has not run yet. The commits after 45750fc change recovery's report, the reserved fillers'
+distance measure, the sessions' clean-up and a test; they were not run at full size.
+
+| Row | imgpipe | entropy (9.45 ns) | netlist drop |
+|---|---|---|---|
+ROWS_PLACEHOLDER
+
+Recovery found targets on all three blocks. On the drop it swapped one cell (`sg13g2_nor2_1` to `_2`, 0.179 ns at
+its targets), and signoff's drc, lvs, equiv and placement passed around it; on imgpipe the placeable cells gained
+nothing. On entropy it made no swap: 519 of the 730 cells on its targets' paths have no stronger drive in the
+library, and even every cell that lacked room or wiring, timed as if it had fitted, would buy about 30% of the
+7.07 ns that the planned edits need (`runs/entropy-full-fin.md`). Entropy's via, Metal2, all-metal setup, run time
+and clock rows therefore stay missed as in release 3.0, and recovery adds its planning pass to the run time. Stub
+routing of swapped cells and the kept planning solve are not built. Every open item is in `doc/known_issues.rst`.
+
+The reduced blocks run end to end in CI, the reduced entropy block with recovery (14 targets, no swap). CI run
+21, a clean checkout of 01cbe02, passed in 21 min 50 s on a machine loaded by the full-size entropy run: the
+reduced imgpipe block met 29 of 29 rows, the reduced entropy block 28 of 29 with its vias 235 short
+(`runs/ci-reduced.md`).
+
+### Release 3.0
+
 Release 3.0 (version 3.0.0) was judged on imgpipe, entropy at its clock limit (9.45 ns) and the netlist drop,
-with the tool of 85715b7, whose `alruba_fin/` is the same as this commit's. Every R0 and stock start was
+with the tool of 85715b7 (version 3.0.0). Every R0 and stock start was
 rebuilt from committed files in a fresh clone with an empty build folder, byte-identical to the earlier builds
 (release 2.0's for imgpipe and the drop, the frozen block's for entropy), and the tool and the judge ran in fresh
 processes (`runs/release-3.0.md`, which says which steps of `make full` were run by hand and why). The figures

@@ -313,3 +313,33 @@ antenna  antenna block, end to end      907 s  ok
 
 Passed in 13 min 33 s (813 s) with an empty HOME on an idle machine, with the release's tool; the reduced blocks'
 figures were those of run 18.
+
+## Run 20: clean checkout of 5ca886e, `bash .ci/run`, five lanes
+
+Failed after 20 min 8 s: every lane passed but the tests lane, where `test_tool_version_has_one_source` still
+expected version 3.0.0 after the bump to 4.0.0. The test was brought to 4.0.0 (01cbe02). The machine was loaded
+by the full-size drop judge and entropy's tool run.
+
+## Run 21: clean checkout of 01cbe02, `bash .ci/run`, five lanes
+
+Passed in 21 min 50 s with an empty HOME, with the release 4.0 tool (timing recovery, the enclosure charges
+measured again), on a machine loaded by the full-size entropy run and its judge. The stub cases of the make
+targets (`tests/finish_exit_case.sh`, `tests/full_run_case.sh`) passed first. The reduced imgpipe block met 29 of
+29 rows (10,725 second cuts against 10,589; 857 clock cuts against 838; copies within 0.03 and 0.10 of the
+tolerances). The reduced entropy block ran recovery: 14 targets needing 1.467 ns, 4 cells placeable, no swap
+(the cells that did not fit would have bought 0.370 ns); it met 28 of 29 rows, the vias 235 short (21,983 against
+22,218; 1,398 clock cuts against 1,592), exit 0 in 5.5 min, copies within 0.38 and 0.31.
+
+```
+block    reduced block, alruba-fin      198 s  ok
+block    reduced block, judges          172 s  ok
+entropy  reduced entropy, stock flow    651 s  ok
+entropy  reduced entropy, alruba-fin    406 s  ok
+entropy  reduced entropy, judges        232 s  ok
+tests    tests without openroad         367 s  ok
+tests    smoke bench, both sizes        125 s  ok
+tests    planted faults                 140 s  ok
+dev      development block              586 s  ok
+dev      tests with openroad            156 s  ok
+antenna  antenna block, end to end      940 s  ok
+```
