@@ -352,3 +352,12 @@ release run of the final tool is recorded below as the block's figure. The misse
 Peak memory of the tool run, sampled every 2 s: 57.9 GiB as the sum of resident sizes, which counts the pages
 that forked via workers share with their parent once in each and is therefore not a memory figure; the sampler
 now sums proportional set sizes (`flow/measure/peak_memory.py`), used for the later runs.
+
+## Fourth release: the release tool (45750fc)
+
+The release tool, with the enclosure charges measured again, made no swap either (70 targets, 7.433 ns of need;
+the same 5 placeable cells without gain). The machine was loaded by CI and the drop's judge, so recovery took
+753 s and the guard had time for two rounds; it met 24 of 29 rows with 144,930 vias, 5,197 clock cuts, Metal2
+33.9%, all-metal slow setup TNS -2.094 ns and 43.2 min, and the copies' setup TNS changes were 1.61 of the
+tolerance apart (`runs/release-4.0.md`, which has the table against release 3.0). This is the block's release 4.0
+figure; the best figures of the earlier attempts stand as listed.
