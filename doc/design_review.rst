@@ -399,8 +399,11 @@ as of the commit named in the README.
      - The full-size runs' step times. Entropy's first run with recovery
        (``runs/entropy-full-fin.md``, release 4.0): recovery 374.8 s, of it
        the planning pass 181.8 s, with no swap taken and R1 skipped; the run
-       took 33.6 min by the tool's clock. Open: the kept planning solve is
-       not built (known issues).
+       took 33.6 min by the tool's clock. Release run (``runs/release-4.0.md``):
+       imgpipe recovery 210 s with R1 skipped, 15.7 min in all; the drop
+       recovery 231 s and R1 169 s for its one swap, 20.4 min; entropy 753 s
+       on a loaded machine, 43.2 min. Open: the kept planning solve is not
+       built (known issues).
    * - P23
      - A ``nand2_1`` to ``nand2_2`` swap moves pin A from x 1.27-1.60 to
        1.79-2.17, yet only the stub to the pin needs wiring. Rerouting each
@@ -430,7 +433,9 @@ as of the commit named in the README.
      - ``tests/unit/test_recovery_*.py`` (two swaps sharing a net taken back
        together, one sharing none kept). A forced run on the reduced entropy
        block with four swaps passed signoff's drc, lvs, equiv, placement and
-       routing (``runs/recovery-reduced.md``).
+       routing (``runs/recovery-reduced.md``), and so did the drop's release
+       run with its one swap (``runs/release-4.0.md``). Closed for swaps that
+       route nothing.
    * - P25
      - R0 is routed with the antenna repair off, so a violating net's driver
        can be the best swap, and the net is then both a jumper target and a

@@ -102,7 +102,14 @@ Missed targets and open bars
        slow setup TNS -1.6313 ns, and 32.0 min on a loaded machine. The
        fourth release's timing recovery made no swap on it (see the next
        item), so its first run with recovery gave the same edits and rows,
-       and 33.8 min (``runs/entropy-full-fin.md``).
+       and 33.8 min (``runs/entropy-full-fin.md``). The release 4.0 run (tool
+       of 45750fc, ``runs/release-4.0.md``) met 24 of 29 rows with 144,930
+       vias, 5,197 clock cuts, Metal2 33.9% and all-metal slow setup TNS
+       -2.0940 ns in 43.2 min: on a machine loaded by CI and a judge,
+       recovery took 753 s and the guard had time for two rounds instead of
+       four, so it left more metal beside the failing lane paths. The
+       guard's and the judge's slow all-metal TNS changes were 1.61 of the
+       tolerance apart in that run.
    * - Timing recovery on entropy
      - The planning pass finds 70 target entries (35 lane endpoints in both
        modes) needing 7.066 ns in all. Of the 730 cells that drive their

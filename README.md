@@ -19,6 +19,7 @@ open item in `doc/known_issues.rst`.
 |---|---|
 | Snapshot | Exports the routed database (OpenDB, in its own `openroad` process) to a byte-stable snapshot with a fingerprint |
 | Reference timing | Times R0 in four views (two modes, slow corner with maximum RC, fast corner with minimum RC, 5% derates, propagated clocks), one view per process, and beside it in the guard's own copy with all the wafer's metal; the steps plan against the worse of the two at each endpoint, and charge one endpoint budget in turn |
+| Timing recovery | The via and fill steps are first solved with nothing refused, and every endpoint entry that they would overdraw is a target; cells driving the targets' path nets take the next stronger drive of their family where it fits on free filler sites with R0's wiring reaching the new pins as it is, each swap timed in every planning view and both extractions and taken by gain per area while no other endpoint loses more than it can spare; the block with the swaps (R1) is timed and the steps plan against it, while the bars stay R0's |
 | Antenna repair | Our calculator (it agrees with `check_antennas` figure for figure) finds the violations; each gets a jumper or a diode, all routed in one scratch session with every other net held as special wiring; every target and every moved net is checked again, and failures get one more session |
 | Via doubling | Candidates for a second cut are screened against the layout, joined by pair conflicts, `ADJACENTCUTS` neighbourhoods, the array rule and each net's antenna headroom, and chosen per component by CP-SAT (one worker, fixed seed, deterministic limit, greedy hint); each cut is charged to its endpoints' timing budget as sign-off's plain extraction and the all-metal copy see it, a clock cut at each check's own clock pins from the net's RC tree; a made cut that helps an endpoint gives half its gain back, and every via still single is offered once more |
 | Fill | Density is measured the deck's way over its windows; each layer is filled to the larger of its window and block minimum plus one point with the kit's tile rules, farthest from clock and critical nets first, with wider keep-outs around the paths of endpoints near failing; where a window needs more, the keep-outs of the nets with most setup slack narrow first, each charged to the budget, then the rest, and clock keep-outs last |
@@ -148,7 +149,18 @@ distance measure, the sessions' clean-up and a test; they were not run at full s
 
 | Row | imgpipe | entropy (9.45 ns) | netlist drop |
 |---|---|---|---|
-ROWS_PLACEHOLDER
+| Vias: second cuts on R0's single signal vias, 5% over the higher script count | 166,552 against 157,344 (+5.9%), met | 144,930 against 143,181 (+1.2%), missed | 167,991 against 158,393 (+6.1%), met |
+| Clock vias (the project's target: at least the higher script count) | 8,144 against 7,948, met | 5,197 against 9,489, missed | 8,180 against 7,933, met |
+| Antennas | 0 by both judges, met | R0's 7 nets to 0, met | 0 by both judges, met |
+| Fill: zero density violations | met | Metal2 33.9% against its 35% block minimum (M2.j), missed | met |
+| No new DRC; routing, lvs and grid as R0 | met | met | met, with one swapped cell |
+| Setup within 2% of the period, plain and all metal | worst: all-metal slow TNS -0.0463 to -0.1489 ns (bar 0.160), met | plain met; all-metal slow TNS -0.7973 to -2.0940 ns (bar 0.189), missed | worst: all-metal slow TNS 0 to -0.0369 ns (bar 0.160), met |
+| Hold no worse than R0 (rerun spread 0), plain and all metal | met | met | met (fast hold -0.0181 to +0.0061 ns) |
+| Area under 2% (swaps and diodes counted), legal placement, logic equal | +0.03%, met | +0.00%, met | +0.04%, met |
+| Run time, 30 minutes a block (aim) | 15.7 min, met | 43.2 min on a loaded machine (33.8 min in the first recovery run), missed | 20.4 min, met |
+| Rows met | 29 of 29 | 24 of 29 | 29 of 29 |
+| Recovery | 12 targets, no swap | 70 targets (7.07 to 7.43 ns of need), no swap | 10 targets, 1 swap |
+| Tool exit status and agreement of the guard with the judge | 0; 0.34 of the setup tolerance, 0.44 of hold | 3 (agrees with the judge); 1.61 (missed) and 0.11 | 0; 0.24 and 0.50; its R0 refuses imgpipe's change list |
 
 Recovery found targets on all three blocks. On the drop it swapped one cell (`sg13g2_nor2_1` to `_2`, 0.179 ns at
 its targets), and signoff's drc, lvs, equiv and placement passed around it; on imgpipe the placeable cells gained
