@@ -138,12 +138,13 @@ there then. STATUS bit 0 is high from the commit until the handshake has
 returned, and a commit written while it is high is ignored. The staged
 settings must not be written while STATUS bit 0 is high.
 
-A commit may be made while streams are open. Each lane codes a stream with
-the settings that were active when the stream's first symbol entered its
-coder, so new settings apply from each lane's next stream. A stream whose
-first symbol the lane takes after STATUS bit 0 has fallen again uses the new
-settings, and a stream whose first symbol entered the coder before the commit
-was written keeps the old ones to its end.
+A commit may be made while streams are open. Each lane codes a stream with the
+settings that were active when the stream's first symbol entered its coder, so
+new settings apply from each lane's next stream. A lane holds at most one
+symbol that has not yet entered its coder. A stream whose first symbol the
+lane takes after STATUS bit 0 has fallen again uses the new settings, and a
+stream whose first symbol entered the coder before the commit was written
+keeps the old ones to its end.
 
 The counters count on ``clk_core``. The register bank asks for a copy of them
 over the same kind of handshake, again and again, so a read returns the
@@ -637,9 +638,8 @@ stream must follow one of the two codings from its first byte to its last,
 and the testbench prints which one it saw. A stream whose first symbol is
 taken after the STATUS read that returned 0 must show the new settings, and a
 lane never goes back to the old settings after a stream that showed the new
-ones in the same commit. The testbench assumes that a lane holds at most one
-symbol that has not yet entered its coder, which the specification does not
-state.
+ones in the same commit. The testbench relies on a lane holding at most one
+symbol that has not yet entered its coder.
 
 A register reset in the middle of a commit is judged by the time from the
 CONTROL write to the reset. The core side puts a commit in use three core

@@ -69,15 +69,16 @@ K(s) + floor((K(s+1) - K(s)) * (v mod L) / L). The knots need not rise.
 Statistics
 ----------
 
-For every processed pixel the statistics unit adds each channel to a sum and
-keeps its minimum and maximum. It counts frames (start-of-frame markers since
-the last pixel reset) and the lines of the current frame. The figures restart
-with each start of frame. Every end of line copies them, the pixel included,
-to a line-end snapshot, and the newest snapshot is handed to ``clk_reg``
-whenever the previous hand-over has finished. The register copy therefore
-shows the whole frame soon after its last line has ended, and STATS_FRAME
-tells which frame and how many lines it covers. Statistics count every pixel
-that the pipeline processes, also those that an output reset drops.
+For every processed pixel (the word that goes into the FIFO, after gamma) the
+statistics unit adds each channel to a sum and keeps its minimum and maximum.
+It counts frames (start-of-frame markers since the last pixel reset) and the
+lines of the current frame. The figures restart with each start of frame.
+Every end of line copies them, the pixel included, to a line-end snapshot, and
+the newest snapshot is handed to ``clk_reg`` whenever the previous hand-over
+has finished. The register copy therefore shows the whole frame soon after its
+last line has ended, unless a pixel reset follows, and STATS_FRAME tells which
+frame and how many lines it covers. Statistics count every pixel that the
+pipeline processes, also those that an output reset drops.
 
 Settings
 --------
@@ -169,7 +170,7 @@ Registers
 Addresses are word addresses. Reads of unlisted addresses return 0, and
 writes to them, or to read-only registers, are ignored. Fields are right
 aligned, and unused bits read 0. Coefficients and matrix entries read back
-as their raw two's complement bits.
+as their raw two's complement bits. Settings read back their staged values.
 
 .. list-table::
    :header-rows: 1
@@ -314,7 +315,8 @@ The reduced configuration has no statistics, so it lacks the statistics
 acknowledge, request and snapshot crossings; its SDCs
 (``constraints/imgpipe_reduced_func.sdc`` and
 ``constraints/imgpipe_reduced_pixout.sdc``, written by
-``flow/scripts/reduced_top.py``) leave out their constraints.
+``flow/scripts/reduced_top.py``) leave out their constraints and default to
+the reduced block's pixel period of 6.2 ns.
 
 Resets
 ======
@@ -328,7 +330,10 @@ from the moment their reset pin falls until after the release.
 A pixel reset drops every pixel in the pipeline, returns the active settings
 to their reset values and the frame counter to 0, and treats the next pixel
 as the start of a frame. It also clears the FIFO, as below. The staged
-settings on ``clk_reg`` are kept, so a new commit restores them.
+settings on ``clk_reg`` are kept, so a new commit restores them. The register
+copy of the statistics is kept too, but a line-end snapshot that has not yet
+been handed over is dropped, and the copy can then show an earlier line of
+the last frame until the next line end.
 
 A register reset returns the staged settings and the register copy of the
 statistics to their reset values. The pixel stream goes on with the active
@@ -416,11 +421,13 @@ the two long edges. Its ports then reach their input buffers over a few
 hundred microns, so its R0 breaks antenna rules that the reduced block's R0
 keeps (``runs/imgpipe-antenna-baseline.md``).
 
-At equal clock rates a pixel spends 12 ``clk_pix`` cycles in the pipeline,
-and the write side learns of a read about 6 cycles after the write. The input
-therefore takes about 16 pixels in 18 cycles in the full configuration when
-the output never stalls (the testbench's run without stalls measured 768
-pixels in 938 cycles, with the output clock 12% slower).
+At equal clock rates in mode func a pixel spends 12 ``clk_pix`` cycles in
+the pipeline, and the write side learns of a read about 6 cycles after the
+write. The input therefore takes about 16 pixels in 18 cycles in the full
+configuration when the output never stalls (the testbench's run without
+stalls measured 768 pixels in 938 cycles, with the output clock 12% slower).
+In mode pixout both sides of the FIFO take the same clock edges. The round
+trip is then a cycle longer, and the input takes 16 pixels in 19 cycles.
 
 Size
 ====

@@ -351,14 +351,12 @@ Weaknesses found
 * The reduced entropy block has 4,254 synthesized cells, about twice the 2,000
   that the plan gives, because its range coder, counters, queue and FIFO do
   not shrink with the parameters (``doc/entropy.rst``, Size).
-* entropy's smoke test holds twelve runs, signoff's limit, so four runs
-  (the div workload, the stall-free workload and two second-seed resets)
-  left the list for the commit and register-reset tests. The div test is
-  still in the bench. The bench takes a lane to hold at most one symbol
-  ahead of its coder, which the specification does not say, and it cannot
-  see when a symbol enters the coder, so a stream whose first symbol is
-  taken while a commit is in flight may show either setting. A core reset
-  late in a commit is modelled but not exercised.
+* entropy's smoke test holds twelve runs, signoff's limit, so four runs (the
+  div workload, the stall-free workload and two second-seed resets) left the
+  list for the commit and register-reset tests. The div test is still in the
+  bench. The bench cannot see when a symbol enters the coder, so a stream
+  whose first symbol is taken while a commit is in flight may show either
+  setting. A core reset late in a commit is modelled but not exercised.
 * The byte port's hold is left out of the flow's own repair, because the
   flow times the forwarded clock with both corners in one session, and is
   padded by one delay cell an output instead. Signoff judges that hold.
