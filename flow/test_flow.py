@@ -182,6 +182,14 @@ def test_reduced_top_is_written_from_imgpipe(tmp_path):
     stale.write_text((FLOW_DIR.parent / "rtl" / "imgpipe" / "imgpipe_reduced.sv").read_text() + "// edited\n")
     result = run([sys.executable, script, "--check", "--target", stale])
     assert result.returncode != 0 and "not what" in result.stderr
+    # an SDC without its pixel period default fails
+    constraints = tmp_path / "constraints"
+    constraints.mkdir()
+    for mode in ("func", "pixout"):
+        text = (FLOW_DIR.parent / "constraints" / f"imgpipe_{mode}.sdc").read_text()
+        (constraints / f"imgpipe_{mode}.sdc").write_text(text.replace("set pix_period 8.0\n", ""))
+    result = run([sys.executable, script, "--constraints", constraints, "--target", tmp_path / "out.sv"])
+    assert result.returncode != 0 and "pix_period" in result.stderr
 
 
 def test_a_changed_stage_runner_changes_every_stamp(tmp_path, monkeypatch):

@@ -17,7 +17,7 @@ name = "clk_out"
 period_ns = 9.0
 [[timing.clock]]
 name = "clk_div"
-period_ns = 22.66
+period_ns = 18.9
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.05, 0.2]

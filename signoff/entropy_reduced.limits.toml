@@ -17,7 +17,7 @@ name = "clk_out"
 period_ns = 9.0
 [[timing.clock]]
 name = "clk_div"
-period_ns = 19.0
+period_ns = 17.34
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.05, 0.2]
