@@ -62,7 +62,7 @@ set_output_delay -clock out_clk_forwarded -max $receiver_setup $out_outputs
 set_output_delay -clock out_clk_forwarded -min [expr {-$receiver_hold}] $out_outputs
 
 # Reset inputs
-# Each reset port reaches only the asynchronous pins of reset synchronizers (rst_core_n and rst_out_n also through the FIFO clear's gate).
+# Each reset port reaches only the asynchronous pins of reset synchronizers: its own domain's, the other side's reset link for rst_core_n and rst_reg_n, and the FIFO clear's for rst_core_n and rst_out_n. On the core side an output reset enters the clear through a synchronizer, so it clears no core register between edges, and only the write side's alive flag, which feeds the output side alone, drops at once.
 set_max_delay -ignore_clock_latency [expr {min($core_period, $reg_period)}] -from [get_ports {rst_core_n rst_reg_n rst_out_n}]
 # No hold check: the release is resynchronized, and assertion is asynchronous by design.
 set_false_path -hold -from [get_ports {rst_core_n rst_reg_n rst_out_n}]
@@ -87,20 +87,20 @@ set_false_path -hold -from [get_clocks clk_div] -to [get_cells {*u_fifo.u_read_p
 
 # Crossings clk_reg to clk_core
 set core_reg_bound [expr {min($core_period, $reg_period)}]
-# Commit and counter requests into their first synchronizer stages.
-set_max_delay -ignore_clock_latency $core_reg_bound -from [get_clocks clk_reg] -to [get_cells *u_request_sync.sync_meta*]
+# Commit and counter requests and the register side's reset busy flag into their first synchronizer stages.
+set_max_delay -ignore_clock_latency $core_reg_bound -from [get_clocks clk_reg] -to [get_cells {*u_request_sync.sync_meta* *u_core_link.other_busy_meta*}]
 # No hold check on an asynchronous crossing: the synchronizer absorbs any arrival.
-set_false_path -hold -from [get_clocks clk_reg] -to [get_cells *u_request_sync.sync_meta*]
-# Staged settings into the core's copy: held unchanged from the commit request until its acknowledge returns, and a copy that a register reset cut across is never used.
+set_false_path -hold -from [get_clocks clk_reg] -to [get_cells {*u_request_sync.sync_meta* *u_core_link.other_busy_meta*}]
+# Staged settings into the core's copy: held unchanged from the commit request until its acknowledge returns. A copy that a register reset cut across is never used, since its use waits three core clocks for the request and for the reset link.
 set_max_delay -ignore_clock_latency $core_reg_bound -from [get_clocks clk_reg] -to [get_cells *config_taken*]
 # No hold check: the settings are quiet while they are copied.
 set_false_path -hold -from [get_clocks clk_reg] -to [get_cells *config_taken*]
 
 # Crossings clk_core to clk_reg
-# Commit and counter acknowledges into their first synchronizer stages.
-set_max_delay -ignore_clock_latency $core_reg_bound -from [get_clocks clk_core] -to [get_cells *u_regs.u_acknowledge_sync.sync_meta*]
+# Commit and counter acknowledges and the core side's reset busy flag into their first synchronizer stages.
+set_max_delay -ignore_clock_latency $core_reg_bound -from [get_clocks clk_core] -to [get_cells {*u_regs.u_acknowledge_sync.sync_meta* *u_reg_link.other_busy_meta*}]
 # No hold check on an asynchronous crossing: the synchronizer absorbs any arrival.
-set_false_path -hold -from [get_clocks clk_core] -to [get_cells *u_regs.u_acknowledge_sync.sync_meta*]
+set_false_path -hold -from [get_clocks clk_core] -to [get_cells {*u_regs.u_acknowledge_sync.sync_meta* *u_reg_link.other_busy_meta*}]
 # Counter snapshot into the register copy: held unchanged while the acknowledge is high.
 set_max_delay -ignore_clock_latency $core_reg_bound -from [get_clocks clk_core] -to [get_cells *u_regs.counter_copy*]
 # No hold check: the snapshot is quiet while it is copied.

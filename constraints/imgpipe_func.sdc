@@ -55,7 +55,7 @@ set_output_delay {*}$out_side -max [expr {$port_share * $out_period}] $out_outpu
 set_output_delay {*}$out_side -min 0.0 $out_outputs
 
 # Reset inputs
-# Each reset port reaches only the asynchronous pins of its two-flop reset synchronizer.
+# Each reset port reaches only the asynchronous pins of two-flop reset synchronizers: its own domain's, and for rst_pix_n and rst_reg_n also the one in the other side's reset link.
 set_max_delay -ignore_clock_latency [expr {min($pix_period, $reg_period, $out_period)}] -from [get_ports {rst_pix_n rst_reg_n rst_out_n}]
 # No hold check: the release is resynchronized, and assertion is asynchronous by design.
 set_false_path -hold -from [get_ports {rst_pix_n rst_reg_n rst_out_n}]
@@ -79,20 +79,20 @@ set_false_path -hold -from [get_clocks clk_out] -to [get_cells {*u_fifo.u_read_p
 
 # Crossings clk_reg to clk_pix
 set pix_reg_bound [expr {min($pix_period, $reg_period)}]
-# Commit request and statistics acknowledge into their first synchronizer stages.
-set_max_delay -ignore_clock_latency $pix_reg_bound -from [get_clocks clk_reg] -to [get_cells {*u_commit_sync.sync_meta* *u_stats.u_acknowledge_sync.sync_meta*}]
+# Commit request, statistics acknowledge and the register side's reset busy flag into their first synchronizer stages.
+set_max_delay -ignore_clock_latency $pix_reg_bound -from [get_clocks clk_reg] -to [get_cells {*u_commit_sync.sync_meta* *u_stats.u_acknowledge_sync.sync_meta* *u_pix_link.other_busy_meta*}]
 # No hold check on an asynchronous crossing: the synchronizer absorbs any arrival.
-set_false_path -hold -from [get_clocks clk_reg] -to [get_cells {*u_commit_sync.sync_meta* *u_stats.u_acknowledge_sync.sync_meta*}]
-# Staged settings into the active copy: held unchanged from the commit request until its acknowledge returns.
-set_max_delay -ignore_clock_latency $pix_reg_bound -from [get_clocks clk_reg] -to [get_cells *config_active*]
+set_false_path -hold -from [get_clocks clk_reg] -to [get_cells {*u_commit_sync.sync_meta* *u_stats.u_acknowledge_sync.sync_meta* *u_pix_link.other_busy_meta*}]
+# Staged settings into the pixel side's copy: held unchanged from the commit request until its acknowledge returns. A copy that a register reset cut across is never used, since its use waits three clocks for the request and for the reset link.
+set_max_delay -ignore_clock_latency $pix_reg_bound -from [get_clocks clk_reg] -to [get_cells *config_taken*]
 # No hold check: the settings are quiet while they are copied.
-set_false_path -hold -from [get_clocks clk_reg] -to [get_cells *config_active*]
+set_false_path -hold -from [get_clocks clk_reg] -to [get_cells *config_taken*]
 
 # Crossings clk_pix to clk_reg
-# Commit acknowledge and statistics request into their first synchronizer stages.
-set_max_delay -ignore_clock_latency $pix_reg_bound -from [get_clocks clk_pix] -to [get_cells *u_regs.u_handshake_sync.sync_meta*]
+# Commit acknowledge, statistics request and the pixel side's reset busy flag into their first synchronizer stages.
+set_max_delay -ignore_clock_latency $pix_reg_bound -from [get_clocks clk_pix] -to [get_cells {*u_regs.u_handshake_sync.sync_meta* *u_reg_link.other_busy_meta*}]
 # No hold check on an asynchronous crossing: the synchronizer absorbs any arrival.
-set_false_path -hold -from [get_clocks clk_pix] -to [get_cells *u_regs.u_handshake_sync.sync_meta*]
+set_false_path -hold -from [get_clocks clk_pix] -to [get_cells {*u_regs.u_handshake_sync.sync_meta* *u_reg_link.other_busy_meta*}]
 # Statistics snapshot into the register copy: held unchanged while the request is open.
 set_max_delay -ignore_clock_latency $pix_reg_bound -from [get_clocks clk_pix] -to [get_cells *u_regs.stats*]
 # No hold check: the snapshot is quiet while it is copied.

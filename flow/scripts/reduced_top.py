@@ -88,11 +88,12 @@ def reduced(source):
 
 # Constraints on the statistics' crossings, which the reduced block does not have
 SDC_EDITS = [
-    ("# Commit request and statistics acknowledge into their first synchronizer stages.\n",
-     "# Commit request into its first synchronizer stage.\n", 1),
-    ("{*u_commit_sync.sync_meta* *u_stats.u_acknowledge_sync.sync_meta*}", "*u_commit_sync.sync_meta*", 2),
-    ("# Commit acknowledge and statistics request into their first synchronizer stages.\n",
-     "# Commit acknowledge into its first synchronizer stage.\n", 1),
+    ("# Commit request, statistics acknowledge and the register side's reset busy flag into their first synchronizer stages.\n",
+     "# Commit request and the register side's reset busy flag into their first synchronizer stages.\n", 1),
+    ("{*u_commit_sync.sync_meta* *u_stats.u_acknowledge_sync.sync_meta* *u_pix_link.other_busy_meta*}",
+     "{*u_commit_sync.sync_meta* *u_pix_link.other_busy_meta*}", 2),
+    ("# Commit acknowledge, statistics request and the pixel side's reset busy flag into their first synchronizer stages.\n",
+     "# Commit acknowledge and the pixel side's reset busy flag into their first synchronizer stages.\n", 1),
     ("# Statistics snapshot into the register copy: held unchanged while the request is open.\n"
      "set_max_delay -ignore_clock_latency $pix_reg_bound -from [get_clocks clk_pix] -to [get_cells *u_regs.stats*]\n"
      "# No hold check: the snapshot is quiet while it is copied.\n"

@@ -58,12 +58,40 @@ module entropy #(
   sg13g2_buf_4 u_out_clock_buffer (.A(out_clock), .X(out_clk));
 
   // FIFO clear, from either reset pin
-  logic clear_n, core_clear_n, out_clear_n;
+  // On the core side an output reset starts the clear on a core clock edge, so the lanes, the packer
+  // and the write side never change between edges under the counters, which keep counting through
+  // it. A core reset clears the counters too, so it still starts the clear at once. The write side's
+  // alive flag drops at once for either pin, so that the read side never leaves its own clear while
+  // the write side still runs on from before.
+  logic clear_n, out_reset_core_n, core_clear_meta, core_clear_n, out_clear_n;
 
   assign clear_n = rst_core_n && rst_out_n;
 
-  entropy_reset_sync u_core_clear (.clock(clk_core), .async_reset_n(clear_n), .reset_n(core_clear_n));
+  entropy_reset_sync u_out_reset_core (.clock(clk_core), .async_reset_n(rst_out_n), .reset_n(out_reset_core_n));
+
+  always_ff @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n) begin
+      core_clear_meta <= 1'b0;
+      core_clear_n <= 1'b0;
+    end else begin
+      core_clear_meta <= out_reset_core_n;
+      core_clear_n <= core_clear_meta;
+    end
+
   entropy_reset_sync u_out_clear (.clock(out_clock), .async_reset_n(clear_n), .reset_n(out_clear_n));
+
+  // Reset links of the register and core sides
+  logic reg_busy, reg_hold, core_busy, core_hold;
+
+  entropy_reset_link u_reg_link (
+    .clock(clk_reg), .reset_n(reg_reset_n), .other_reset_pin_n(rst_core_n), .other_busy(core_busy),
+    .busy(reg_busy), .hold(reg_hold)
+  );
+
+  entropy_reset_link u_core_link (
+    .clock(clk_core), .reset_n(core_reset_n), .other_reset_pin_n(rst_reg_n), .other_busy(reg_busy),
+    .busy(core_busy), .hold(core_hold)
+  );
 
   // Register bank
   logic [CONFIG_BITS-1:0]  config_staged, config_active;
@@ -75,7 +103,7 @@ module entropy #(
     .LANES(LANES), .SYMBOL_BITS(SYMBOL_BITS), .FRAME_BYTES(FRAME_BYTES),
     .CONFIG_BITS(CONFIG_BITS), .CONFIG_DEFAULT(CONFIG_DEFAULT)
   ) u_regs (
-    .clock(clk_reg), .reset_n(reg_reset_n),
+    .clock(clk_reg), .reset_n(reg_reset_n), .hold(reg_hold),
     .reg_valid(reg_valid), .reg_ready(reg_ready), .reg_write(reg_write), .reg_addr(reg_addr),
     .reg_wdata(reg_wdata), .reg_rvalid(reg_rvalid), .reg_rdata(reg_rdata),
     .config_staged(config_staged), .commit_request(commit_request), .commit_acknowledge(commit_acknowledge),
@@ -87,13 +115,14 @@ module entropy #(
   logic commit_request_synced, counter_request_synced;
 
   entropy_sync #(.BITS(2)) u_request_sync (
-    .clock(clk_core), .reset_n(core_reset_n),
+    .clock(clk_core), .reset_n(core_reset_n), .clear(core_hold),
     .source({commit_request, counter_request}), .synced({commit_request_synced, counter_request_synced})
   );
 
   // The staged settings are taken when the request is first seen and put in use three clocks later, only if
-  // the request is still there. A register reset withdraws the request at the moment it clears the staged
-  // settings, so a copy that such a reset cut across is never used.
+  // the request is still up and no reset of the register side has been seen meanwhile. A register reset
+  // withdraws the request at the moment it clears the staged settings, so a copy that such a reset cut
+  // across is never used.
   logic [CONFIG_BITS-1:0] config_taken;
   logic [1:0]             commit_wait;
 
@@ -102,7 +131,7 @@ module entropy #(
       commit_acknowledge <= 1'b0;
       commit_wait <= '0;
       config_active <= CONFIG_DEFAULT;
-    end else if (!commit_request_synced) begin
+    end else if (core_hold || !commit_request_synced) begin
       commit_acknowledge <= 1'b0;
       commit_wait <= '0;
     end else if (!commit_acknowledge) begin
@@ -115,7 +144,7 @@ module entropy #(
     end
 
   always_ff @(posedge clk_core)
-    if (commit_request_synced && !commit_acknowledge && commit_wait == '0) config_taken <= config_staged;
+    if (!core_hold && commit_request_synced && !commit_acknowledge && commit_wait == '0) config_taken <= config_staged;
 
   // Lanes
   logic             fifo_open;
@@ -146,7 +175,7 @@ module entropy #(
   );
 
   entropy_fifo #(.BITS(8), .DEPTH(FIFO_DEPTH)) u_fifo (
-    .write_clock(clk_core), .write_reset_n(core_clear_n),
+    .write_clock(clk_core), .write_reset_n(core_clear_n), .write_alive_reset_n(core_clear_n && out_reset_core_n),
     .write_enable(fifo_write), .write_data(fifo_data), .write_full(fifo_full), .write_open(fifo_open),
     .read_clock(out_clock), .read_reset_n(out_clear_n),
     .read_valid(out_valid), .read_ready(out_ready), .read_data(out_data)
@@ -164,12 +193,23 @@ module entropy #(
     end
 
   // Counter hand-over
+  // The snapshot is loaded one clock before the acknowledge rises, so a core reset that cuts a load
+  // short also keeps the acknowledge down.
+  logic counter_load, counter_loaded;
+
   always_ff @(posedge clk_core or negedge core_reset_n)
-    if (!core_reset_n) counter_acknowledge <= 1'b0;
-    else if (counter_request_synced && !counter_acknowledge) counter_acknowledge <= 1'b1;
-    else if (!counter_request_synced) counter_acknowledge <= 1'b0;
+    if (!core_reset_n) begin
+      counter_load <= 1'b0;
+      counter_loaded <= 1'b0;
+      counter_acknowledge <= 1'b0;
+    end else begin
+      counter_load <= !core_hold && counter_request_synced && !counter_acknowledge && !counter_load && !counter_loaded;
+      counter_loaded <= counter_load && !core_hold;
+      if (core_hold || !counter_request_synced) counter_acknowledge <= 1'b0;
+      else if (counter_loaded) counter_acknowledge <= 1'b1;
+    end
 
   // The snapshot has no reset, so a core reset cannot change it under the register side's copy.
   always_ff @(posedge clk_core)
-    if (counter_request_synced && !counter_acknowledge) counter_snapshot <= counters;
+    if (counter_load) counter_snapshot <= counters;
 endmodule

@@ -1,13 +1,15 @@
 // Asynchronous byte FIFO from the core clock to the output clock.
-// Both sides are cleared together, asynchronously, and each leaves the clear through its own
-// synchronizer. A side moves no data until it has seen, through a synchronizer, that the other
-// side is out of the clear too. Pointers cross as Gray codes.
+// Both sides are cleared together, and each leaves the clear through its own synchronizer. A side
+// moves no data until it has seen, through a synchronizer, that the other side is out of the clear
+// too. Pointers cross as Gray codes. The write side's clear can start a few clocks after the read
+// side's, so its alive flag has a reset of its own that drops at once.
 module entropy_fifo #(
   parameter int BITS = 8,
   parameter int DEPTH = 16
 ) (
   input  logic            write_clock,
   input  logic            write_reset_n,
+  input  logic            write_alive_reset_n,
   input  logic            write_enable,
   input  logic [BITS-1:0] write_data,
   output logic            write_full,
@@ -35,23 +37,25 @@ module entropy_fifo #(
 
   // Write side
   entropy_sync u_read_alive_sync (
-    .clock(write_clock), .reset_n(write_reset_n), .source(read_alive), .synced(write_open)
+    .clock(write_clock), .reset_n(write_reset_n), .clear(1'b0), .source(read_alive), .synced(write_open)
   );
 
   entropy_sync #(.BITS(ADDRESS_BITS + 1)) u_read_pointer_sync (
-    .clock(write_clock), .reset_n(write_reset_n), .source(read_gray), .synced(read_gray_synced)
+    .clock(write_clock), .reset_n(write_reset_n), .clear(1'b0), .source(read_gray), .synced(read_gray_synced)
   );
 
   assign write_next = write_pointer + 1'b1;
   assign write_full = write_pointer - gray_to_binary(read_gray_synced) == (ADDRESS_BITS + 1)'(DEPTH);
 
+  always_ff @(posedge write_clock or negedge write_alive_reset_n)
+    if (!write_alive_reset_n) write_alive <= 1'b0;
+    else write_alive <= 1'b1;
+
   always_ff @(posedge write_clock or negedge write_reset_n)
     if (!write_reset_n) begin
-      write_alive <= 1'b0;
       write_pointer <= '0;
       write_gray <= '0;
     end else begin
-      write_alive <= 1'b1;
       if (write_enable) begin
         write_pointer <= write_next;
         write_gray <= write_next ^ (write_next >> 1);
@@ -65,11 +69,11 @@ module entropy_fifo #(
   logic read_open, read_take;
 
   entropy_sync u_write_alive_sync (
-    .clock(read_clock), .reset_n(read_reset_n), .source(write_alive), .synced(read_open)
+    .clock(read_clock), .reset_n(read_reset_n), .clear(1'b0), .source(write_alive), .synced(read_open)
   );
 
   entropy_sync #(.BITS(ADDRESS_BITS + 1)) u_write_pointer_sync (
-    .clock(read_clock), .reset_n(read_reset_n), .source(write_gray), .synced(write_gray_synced)
+    .clock(read_clock), .reset_n(read_reset_n), .clear(1'b0), .source(write_gray), .synced(write_gray_synced)
   );
 
   assign read_next = read_pointer + 1'b1;

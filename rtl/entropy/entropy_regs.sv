@@ -12,6 +12,7 @@ module entropy_regs #(
 ) (
   input  logic                    clock,
   input  logic                    reset_n,
+  input  logic                    hold,
 
   input  logic                    reg_valid,
   output logic                    reg_ready,
@@ -43,13 +44,11 @@ module entropy_regs #(
 
   logic accept, writing;
   logic commit_acknowledge_synced, counter_acknowledge_synced;
-  logic commit_busy;
+  logic commit_busy, commit_pending;
   logic [COUNTER_BITS-1:0] counter_copy;
 
-  // Both acknowledges start high after a reset, so that no request is raised before the core side
-  // is seen to have dropped the acknowledge of a handshake that the reset cut short.
-  entropy_sync #(.BITS(2), .RESET_VALUE(2'b11)) u_acknowledge_sync (
-    .clock(clock), .reset_n(reset_n),
+  entropy_sync #(.BITS(2)) u_acknowledge_sync (
+    .clock(clock), .reset_n(reset_n), .clear(hold),
     .source({commit_acknowledge, counter_acknowledge}),
     .synced({commit_acknowledge_synced, counter_acknowledge_synced})
   );
@@ -69,18 +68,31 @@ module entropy_regs #(
     else if (writing && reg_addr == ADDRESS_INIT_PROB) config_staged[10:3] <= reg_wdata[7:0];
 
   // Commit handshake
-  assign commit_busy = commit_request || commit_acknowledge_synced;
+  // A commit written while hold is up, or cut short by a core reset, is kept and raised afterwards.
+  assign commit_busy = commit_pending || commit_request || commit_acknowledge_synced;
 
   always_ff @(posedge clock or negedge reset_n)
-    if (!reset_n) commit_request <= 1'b0;
-    else if (writing && reg_addr == ADDRESS_CONTROL && reg_wdata[0] && !commit_busy) commit_request <= 1'b1;
-    else if (commit_acknowledge_synced) commit_request <= 1'b0;
+    if (!reset_n) begin
+      commit_pending <= 1'b0;
+      commit_request <= 1'b0;
+    end else if (hold) begin
+      commit_request <= 1'b0;
+    end else if (commit_request && commit_acknowledge_synced) begin
+      commit_pending <= 1'b0;
+      commit_request <= 1'b0;
+    end else if (commit_pending && !commit_request && !commit_acknowledge_synced) begin
+      commit_request <= 1'b1;
+    end else if (writing && reg_addr == ADDRESS_CONTROL && reg_wdata[0] && !commit_busy) begin
+      commit_pending <= 1'b1;
+    end
 
   // Counter hand-over
   always_ff @(posedge clock or negedge reset_n)
     if (!reset_n) begin
       counter_request <= 1'b0;
       counter_copy <= '0;
+    end else if (hold) begin
+      counter_request <= 1'b0;
     end else if (counter_request && counter_acknowledge_synced) begin
       counter_request <= 1'b0;
       counter_copy <= counter_snapshot;

@@ -77,6 +77,19 @@ module imgpipe #(
   imgpipe_reset_sync u_reg_reset (.clock(clk_reg), .async_reset_n(rst_reg_n), .reset_n(reg_reset_n));
   imgpipe_reset_sync u_out_reset (.clock(out_clock), .async_reset_n(rst_out_n), .reset_n(out_reset_n));
 
+  // Reset links of the register and pixel sides
+  logic reg_busy, reg_hold, pix_busy, pix_hold;
+
+  imgpipe_reset_link u_reg_link (
+    .clock(clk_reg), .reset_n(reg_reset_n), .other_reset_pin_n(rst_pix_n), .other_busy(pix_busy),
+    .busy(reg_busy), .hold(reg_hold)
+  );
+
+  imgpipe_reset_link u_pix_link (
+    .clock(clk_pix), .reset_n(pix_reset_n), .other_reset_pin_n(rst_reg_n), .other_busy(reg_busy),
+    .busy(pix_busy), .hold(pix_hold)
+  );
+
   // Register bank
   logic [CONFIG_BITS-1:0] config_staged, config_active;
   logic                   commit_request, commit_acknowledge;
@@ -87,7 +100,7 @@ module imgpipe #(
     .WIDTH(WIDTH), .CHANNELS(CHANNELS), .TAPS(TAPS), .COEF_BITS(COEF_BITS), .COLOUR_BITS(COLOUR_BITS),
     .GAMMA_SEGMENTS(GAMMA_SEGMENTS), .CONFIG_BITS(CONFIG_BITS), .CONFIG_DEFAULT(CONFIG_DEFAULT)
   ) u_regs (
-    .clock(clk_reg), .reset_n(reg_reset_n),
+    .clock(clk_reg), .reset_n(reg_reset_n), .hold(reg_hold),
     .reg_valid(reg_valid), .reg_ready(reg_ready), .reg_write(reg_write), .reg_addr(reg_addr),
     .reg_wdata(reg_wdata), .reg_rvalid(reg_rvalid), .reg_rdata(reg_rdata),
     .config_staged(config_staged), .commit_request(commit_request), .commit_acknowledge(commit_acknowledge),
@@ -95,22 +108,37 @@ module imgpipe #(
   );
 
   // Settings in use on the pixel clock
+  // The staged settings are copied when the request is first seen and put in use three clocks later,
+  // only if the request is still up and no reset of the register side has been seen meanwhile. A
+  // register reset clears the staged settings and withdraws the request at once, so a copy that such
+  // a reset cut across is never used.
   logic commit_request_synced;
+  logic [CONFIG_BITS-1:0] config_taken;
+  logic [1:0] commit_wait;
 
   imgpipe_sync u_commit_sync (
-    .clock(clk_pix), .reset_n(pix_reset_n), .clear(1'b0), .source(commit_request), .synced(commit_request_synced)
+    .clock(clk_pix), .reset_n(pix_reset_n), .clear(pix_hold), .source(commit_request), .synced(commit_request_synced)
   );
 
   always_ff @(posedge clk_pix or negedge pix_reset_n)
     if (!pix_reset_n) begin
       commit_acknowledge <= 1'b0;
+      commit_wait <= '0;
       config_active <= CONFIG_DEFAULT;
-    end else if (commit_request_synced && !commit_acknowledge) begin
-      commit_acknowledge <= 1'b1;
-      config_active <= config_staged;
-    end else if (!commit_request_synced) begin
+    end else if (pix_hold || !commit_request_synced) begin
       commit_acknowledge <= 1'b0;
+      commit_wait <= '0;
+    end else if (!commit_acknowledge) begin
+      if (commit_wait == 2'd3) begin
+        commit_acknowledge <= 1'b1;
+        config_active <= config_taken;
+      end else begin
+        commit_wait <= commit_wait + 2'd1;
+      end
     end
+
+  always_ff @(posedge clk_pix)
+    if (!pix_hold && commit_request_synced && !commit_acknowledge && commit_wait == '0) config_taken <= config_staged;
 
   // Pixel pipeline
   logic accept;
@@ -147,7 +175,7 @@ module imgpipe #(
   );
 
   imgpipe_stats #(.CHANNELS(CHANNELS)) u_stats (
-    .clock(clk_pix), .reset_n(pix_reset_n),
+    .clock(clk_pix), .reset_n(pix_reset_n), .hold(pix_hold),
     .in_valid(result_valid), .in_sof(result_sof), .in_eol(result_eol), .in_data(result_data),
     .request(stats_request), .acknowledge(stats_acknowledge), .snapshot(stats_snapshot)
   );

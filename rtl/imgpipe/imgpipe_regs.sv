@@ -2,6 +2,8 @@
 // Writes take effect on the accepting edge and reads answer one clock later. The settings are staged
 // here and reach the pixel clock only on a commit, through a four-phase handshake during which they
 // must not be written. Statistics arrive from the pixel clock the same way and are held for reading.
+// While hold is up after a reset of either side, both handshakes stay idle. A commit written
+// meanwhile, or cut short by a pixel reset, is kept and its request raised afterwards.
 module imgpipe_regs #(
   parameter int WIDTH = 256,
   parameter int CHANNELS = 3,
@@ -15,6 +17,7 @@ module imgpipe_regs #(
 ) (
   input  logic                   clock,
   input  logic                   reset_n,
+  input  logic                   hold,
 
   input  logic                   reg_valid,
   output logic                   reg_ready,
@@ -52,10 +55,10 @@ module imgpipe_regs #(
   logic accept, writing;
   logic commit_acknowledge_synced, stats_request_synced;
   logic [STATS_BITS-1:0] stats;
-  logic commit_busy;
+  logic commit_busy, commit_pending;
 
   imgpipe_sync #(.BITS(2)) u_handshake_sync (
-    .clock(clock), .reset_n(reset_n), .clear(1'b0),
+    .clock(clock), .reset_n(reset_n), .clear(hold),
     .source({commit_acknowledge, stats_request}),
     .synced({commit_acknowledge_synced, stats_request_synced})
   );
@@ -85,18 +88,30 @@ module imgpipe_regs #(
     end
 
   // Commit handshake
-  assign commit_busy = commit_request || commit_acknowledge_synced;
+  assign commit_busy = commit_pending || commit_request || commit_acknowledge_synced;
 
   always_ff @(posedge clock or negedge reset_n)
-    if (!reset_n) commit_request <= 1'b0;
-    else if (writing && reg_addr == ADDRESS_CONTROL && reg_wdata[0] && !commit_busy) commit_request <= 1'b1;
-    else if (commit_acknowledge_synced) commit_request <= 1'b0;
+    if (!reset_n) begin
+      commit_pending <= 1'b0;
+      commit_request <= 1'b0;
+    end else if (hold) begin
+      commit_request <= 1'b0;
+    end else if (commit_request && commit_acknowledge_synced) begin
+      commit_pending <= 1'b0;
+      commit_request <= 1'b0;
+    end else if (commit_pending && !commit_request && !commit_acknowledge_synced) begin
+      commit_request <= 1'b1;
+    end else if (writing && reg_addr == ADDRESS_CONTROL && reg_wdata[0] && !commit_busy) begin
+      commit_pending <= 1'b1;
+    end
 
   // Statistics hand-over
   always_ff @(posedge clock or negedge reset_n)
     if (!reset_n) begin
       stats_acknowledge <= 1'b0;
       stats <= '0;
+    end else if (hold) begin
+      stats_acknowledge <= 1'b0;
     end else if (stats_request_synced && !stats_acknowledge) begin
       stats_acknowledge <= 1'b1;
       stats <= stats_snapshot;

@@ -8,6 +8,7 @@ module imgpipe_stats #(
 ) (
   input  logic                  clock,
   input  logic                  reset_n,
+  input  logic                  hold,
 
   input  logic                  in_valid,
   input  logic                  in_sof,
@@ -70,21 +71,26 @@ module imgpipe_stats #(
     else if (line_done) line_end <= running;
 
   // Hand-over
+  // The snapshot is loaded one clock before the request rises, so a reset of this side that cuts a
+  // load short also keeps the request down.
   logic acknowledge_synced;
-  logic take;
+  logic take, taken;
 
   imgpipe_sync u_acknowledge_sync (
-    .clock(clock), .reset_n(reset_n), .clear(1'b0), .source(acknowledge), .synced(acknowledge_synced)
+    .clock(clock), .reset_n(reset_n), .clear(hold), .source(acknowledge), .synced(acknowledge_synced)
   );
-
-  assign take = !request && !acknowledge_synced && line_end_fresh;
 
   always_ff @(posedge clock or negedge reset_n)
     if (!reset_n) begin
+      take <= 1'b0;
+      taken <= 1'b0;
       request <= 1'b0;
       line_end_fresh <= 1'b0;
     end else begin
-      if (take) request <= 1'b1;
+      take <= !hold && !take && !taken && !request && !acknowledge_synced && line_end_fresh;
+      taken <= take && !hold;
+      if (hold) request <= 1'b0;
+      else if (taken) request <= 1'b1;
       else if (acknowledge_synced) request <= 1'b0;
       line_end_fresh <= line_done || (line_end_fresh && !take);
     end
