@@ -44,7 +44,7 @@ module entropy_regs #(
 
   logic accept, writing;
   logic commit_acknowledge_synced, counter_acknowledge_synced;
-  logic commit_busy, commit_pending;
+  logic commit_busy, commit_pending, commit_written;
   logic [COUNTER_BITS-1:0] counter_copy;
 
   entropy_sync #(.BITS(2)) u_acknowledge_sync (
@@ -70,6 +70,7 @@ module entropy_regs #(
   // Commit handshake
   // A commit written while hold is up, or cut short by a core reset, is kept and raised afterwards.
   assign commit_busy = commit_pending || commit_request || commit_acknowledge_synced;
+  assign commit_written = writing && reg_addr == ADDRESS_CONTROL && reg_wdata[0] && !commit_busy;
 
   always_ff @(posedge clock or negedge reset_n)
     if (!reset_n) begin
@@ -77,13 +78,15 @@ module entropy_regs #(
       commit_request <= 1'b0;
     end else if (hold) begin
       commit_request <= 1'b0;
+      if (commit_written) commit_pending <= 1'b1;
     end else if (commit_request && commit_acknowledge_synced) begin
       commit_pending <= 1'b0;
       commit_request <= 1'b0;
     end else if (commit_pending && !commit_request && !commit_acknowledge_synced) begin
       commit_request <= 1'b1;
-    end else if (writing && reg_addr == ADDRESS_CONTROL && reg_wdata[0] && !commit_busy) begin
+    end else if (commit_written) begin
       commit_pending <= 1'b1;
+      commit_request <= 1'b1;
     end
 
   // Counter hand-over

@@ -55,7 +55,7 @@ module imgpipe_regs #(
   logic accept, writing;
   logic commit_acknowledge_synced, stats_request_synced;
   logic [STATS_BITS-1:0] stats;
-  logic commit_busy, commit_pending;
+  logic commit_busy, commit_pending, commit_written;
 
   imgpipe_sync #(.BITS(2)) u_handshake_sync (
     .clock(clock), .reset_n(reset_n), .clear(hold),
@@ -89,6 +89,7 @@ module imgpipe_regs #(
 
   // Commit handshake
   assign commit_busy = commit_pending || commit_request || commit_acknowledge_synced;
+  assign commit_written = writing && reg_addr == ADDRESS_CONTROL && reg_wdata[0] && !commit_busy;
 
   always_ff @(posedge clock or negedge reset_n)
     if (!reset_n) begin
@@ -96,13 +97,15 @@ module imgpipe_regs #(
       commit_request <= 1'b0;
     end else if (hold) begin
       commit_request <= 1'b0;
+      if (commit_written) commit_pending <= 1'b1;
     end else if (commit_request && commit_acknowledge_synced) begin
       commit_pending <= 1'b0;
       commit_request <= 1'b0;
     end else if (commit_pending && !commit_request && !commit_acknowledge_synced) begin
       commit_request <= 1'b1;
-    end else if (writing && reg_addr == ADDRESS_CONTROL && reg_wdata[0] && !commit_busy) begin
+    end else if (commit_written) begin
       commit_pending <= 1'b1;
+      commit_request <= 1'b1;
     end
 
   // Statistics hand-over
