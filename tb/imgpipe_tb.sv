@@ -80,10 +80,20 @@ module imgpipe_tb;
     if (out_period > 9.27 || out_period < 8.73) out_step = -out_step;
   end
 
-  // Ports stay shut while their domain is in reset
-  always @(posedge clk_pix) if (!rst_pix_n && pix_ready) fail("pix_ready high during pixel reset");
-  always @(posedge clk_reg) if (!rst_reg_n && (reg_ready || reg_rvalid)) fail("register port active during register reset");
-  always @(posedge out_clock) if (!rst_out_n && out_valid) fail("out_valid high during output reset");
+  // Ports stay shut while their domain is in reset. An edge counts if the reset pin was low at it and
+  // still is 1 ps later, so that a pin falling in the edge's own time step is no race.
+  always @(posedge clk_pix) begin
+    automatic bit in_reset = !rst_pix_n;
+    #0.001 if (in_reset && !rst_pix_n && pix_ready) fail("pix_ready high during pixel reset");
+  end
+  always @(posedge clk_reg) begin
+    automatic bit in_reset = !rst_reg_n;
+    #0.001 if (in_reset && !rst_reg_n && (reg_ready || reg_rvalid)) fail("register port active during register reset");
+  end
+  always @(posedge out_clock) begin
+    automatic bit in_reset = !rst_out_n;
+    #0.001 if (in_reset && !rst_out_n && out_valid) fail("out_valid high during output reset");
+  end
   always @(negedge rst_pix_n) #0.001 if (pix_ready) fail("pix_ready stays high after pixel reset asserts");
   always @(negedge rst_reg_n) #0.001 if (reg_ready) fail("reg_ready stays high after register reset asserts");
   always @(negedge rst_out_n) #0.001 if (out_valid) fail("out_valid stays high after output reset asserts");
@@ -189,6 +199,10 @@ module imgpipe_tb;
   int    dropped = 0;
   int    quiet = 0;
 
+  // The commit sweeps gather the output and decide afterwards which settings made it
+  bit    collecting = 0;
+  logic [PIXEL_BITS+1:0] collected [$];
+
   // After an output reset the output resumes somewhere in the expected stream. Every start that agrees
   // with all output so far stays a candidate until one is left, since saturated pixels repeat.
   int candidates [$];
@@ -226,7 +240,8 @@ module imgpipe_tb;
     if (out_fire) begin
       received++;
       quiet = 0;
-      if (resyncing) place(out_beat); else if (stale.size() != 0 && !out_beat[PIXEL_BITS+1] && out_beat === stale[0]) begin
+      if (collecting) collected.push_back(out_beat);
+      else if (resyncing) place(out_beat); else if (stale.size() != 0 && !out_beat[PIXEL_BITS+1] && out_beat === stale[0]) begin
         void'(stale.pop_front());
       end else begin
         dropped += stale.size();
@@ -266,7 +281,7 @@ module imgpipe_tb;
     pix_data = value;
     do pixel_at_edge(); while (!pix_fire);
     pix_valid = 0;
-    begin
+    if (!collecting) begin
       logic [PIXEL_BITS-1:0] result = model_pixel(x, y);
       expected.push_back({pix_sof, pix_eol, result});
       model_stats(x, y, pix_sof, pix_eol, result);
@@ -563,6 +578,306 @@ module imgpipe_tb;
     frame_and_check(random_width(), 4);
   endtask
 
+  // Commits cut short by a reset
+  // Candidate settings: 0 the reset values, 1 A (in use before the commit), 2 B (committed), 3 C (the next commit)
+  localparam int CANDIDATES = 4;
+  localparam int RESET_VALUES = 0, SETTINGS_A = 1, SETTINGS_B = 2, SETTINGS_C = 3;
+  string candidate_name [CANDIDATES] = '{"the reset values", "A", "B", "C"};
+  int candidate_coef [CANDIDATES][HALF*HALF];
+  int candidate_matrix [CANDIDATES][CHANNELS*CHANNELS];
+  int candidate_knot [CANDIDATES][KNOTS];
+  int candidate_shift [CANDIDATES];
+  int outcomes [CANDIDATES];
+
+  function automatic void keep_candidate(int index);
+    candidate_coef[index] = staged_coef;
+    candidate_matrix[index] = staged_matrix;
+    candidate_knot[index] = staged_knot;
+    candidate_shift[index] = staged_shift;
+  endfunction
+
+  function automatic void use_candidate(int index);
+    active_coef = candidate_coef[index];
+    active_matrix = candidate_matrix[index];
+    active_knot = candidate_knot[index];
+    active_shift = candidate_shift[index];
+  endfunction
+
+  // Smooth random settings whose filter differs from every earlier candidate's, so that each
+  // candidate gives its own output. The reduced configuration has only 16 sets of smooth coefficients.
+  task automatic write_distinct_settings(int index);
+    bit clash;
+    do begin
+      int weight = 0;
+      for (int tap = 0; tap < HALF * HALF; tap++) begin
+        int copies = (tap / HALF == HALF - 1 ? 1 : 2) * (tap % HALF == HALF - 1 ? 1 : 2);
+        staged_coef[tap] = $urandom_range((1 << (COEF_BITS - 1)) - 1);
+        weight += copies * staged_coef[tap];
+      end
+      staged_shift = weight > 1 ? $clog2(weight) : 0;
+      clash = weight == 0;
+      for (int other = 0; other < index; other++) begin
+        bit same = staged_shift == candidate_shift[other];
+        for (int tap = 0; tap < HALF * HALF; tap++) if (staged_coef[tap] != candidate_coef[other][tap]) same = 0;
+        if (same) clash = 1;
+      end
+    end while (clash);
+    for (int entry = 0; entry < CHANNELS * CHANNELS; entry++)
+      if (entry % (CHANNELS + 1) == 0) staged_matrix[entry] = $urandom_range(1 << (COLOUR_BITS - 2), (1 << (COLOUR_BITS - 1)) - 1);
+      else staged_matrix[entry] = signed_of($urandom, COLOUR_BITS - 3);
+    foreach (staged_knot[knot]) staged_knot[knot] = $urandom_range(255);
+    keep_candidate(index);
+
+    for (int tap = 0; tap < HALF * HALF; tap++)
+      reg_write32(ADDRESS_COEF + 8'(tap), 32'(staged_coef[tap]) & ((1 << COEF_BITS) - 1));
+    reg_write32(ADDRESS_SHIFT, staged_shift);
+    for (int entry = 0; entry < CHANNELS * CHANNELS; entry++)
+      reg_write32(ADDRESS_MATRIX + 8'(entry), 32'(staged_matrix[entry]) & ((1 << COLOUR_BITS) - 1));
+    foreach (staged_knot[knot]) reg_write32(ADDRESS_KNOT + 8'(knot), staged_knot[knot]);
+  endtask
+
+  // Writes CONTROL = 1 and returns the clk_reg edge that took it
+  task automatic write_commit(output real taken);
+    reg_valid = 1;
+    reg_write = 1;
+    reg_addr = ADDRESS_CONTROL;
+    reg_wdata = 1;
+    do reg_at_edge(); while (!reg_fire);
+    taken = $realtime - 0.01;
+    reg_valid = 0;
+  endtask
+
+  // Polls STATUS until bit 0 reads 0. The first read is offered at once, also during a register reset.
+  task automatic wait_commit_done(output bit done, output real finished);
+    logic [31:0] status;
+    real started = $realtime;
+    done = 0;
+    finished = 0;
+    do begin
+      reg_access(0, ADDRESS_STATUS, 'x, status);
+      if (!status[0]) begin
+        done = 1;
+        finished = $realtime;
+        return;
+      end
+    end while ($realtime - started < 80 * (pix_period + reg_period));
+  endtask
+
+  // Both resets, then the reset values in use and staged
+  task automatic restart(real period);
+    pix_valid = 0;
+    reg_valid = 0;
+    rst_pix_n = 0;
+    rst_reg_n = 0;
+    pix_period = period;
+    repeat (3) @(posedge clk_pix);
+    repeat (3) @(posedge clk_reg);
+    collected.delete();
+    frames_seen = 0;
+    staged_defaults();
+    activate();
+    keep_candidate(RESET_VALUES);
+    #($urandom_range(1000) / 1000.0 * reg_period) rst_reg_n = 1;
+    #($urandom_range(1000) / 1000.0 * pix_period) rst_pix_n = 1;
+    watchdog_start = $realtime;
+    repeat (3) reg_at_edge();
+  endtask
+
+  // Sends a frame and finds the candidates whose model output matches every pixel of it. The frame
+  // passes if one of them is allowed (a bit mask of candidates); its statistics are then checked too.
+  task automatic classify_frame(int width, int lines, int allowed, string what, output string failure);
+    int total = width * lines, waited = 0;
+    int agree [CANDIDATES];
+    string counts = "";
+    int matched = 0;
+    failure = "";
+    if (collected.size() != 0) begin
+      failure = $sformatf("%0d pixels came out before %s was sent", collected.size(), what);
+      return;
+    end
+    send_frame(width, lines);
+    while (collected.size() < total && waited < 400) begin
+      pixel_at_edge();
+      waited++;
+    end
+    if (collected.size() != total) begin
+      failure = $sformatf("%s of %0d pixels gave %0d", what, total, collected.size());
+      return;
+    end
+
+    // Candidate C is only set for the frame that expects it
+    for (int index = 0; index < CANDIDATES; index++) begin
+      agree[index] = 0;
+      if (index == SETTINGS_C && !allowed[SETTINGS_C]) continue;
+      use_candidate(index);
+      for (int pixel = 0; pixel < total; pixel++) begin
+        int x = pixel % width, y = pixel / width;
+        if (collected[pixel] === {pixel == 0, x == width - 1, model_pixel(x, y)}) agree[index]++;
+      end
+      if (agree[index] == total) matched |= 1 << index;
+      if (counts != "") counts = {counts, ", "};
+      counts = {counts, $sformatf("%s %0d", candidate_name[index], agree[index])};
+    end
+
+    if ((matched & allowed) == 0) begin
+      string expected_names = "";
+      for (int index = 0; index < CANDIDATES; index++)
+        if (allowed[index]) begin
+          if (expected_names != "") expected_names = {expected_names, " or "};
+          expected_names = {expected_names, candidate_name[index]};
+        end
+      if (matched != 0) begin
+        for (int index = 0; index < CANDIDATES; index++)
+          if (matched[index]) begin
+            failure = $sformatf("%s was processed with %s, expected %s", what, candidate_name[index], expected_names);
+            break;
+          end
+      end else
+        failure = $sformatf("%s matches no single set of settings, expected %s (pixels of %0d that match: %s)",
+                            what, expected_names, total, counts);
+      collected.delete();
+      return;
+    end
+
+    for (int index = 0; index < CANDIDATES; index++)
+      if (matched[index] && allowed[index]) begin
+        outcomes[index]++;
+        break;
+      end
+    for (int pixel = 0; pixel < total; pixel++)
+      model_stats(pixel % width, pixel / width, collected[pixel][PIXEL_BITS+1], collected[pixel][PIXEL_BITS],
+                  collected[pixel][PIXEL_BITS-1:0]);
+    collected.delete();
+    check_stats();
+  endtask
+
+  // One case: A in use, B committed, and a reset of the register or the pixel side at the given time
+  // after the edge that took the commit. Once STATUS reads 0, either a frame shows the settings in use
+  // before C is committed, or C is committed at once. The frame after the commit of C must use C.
+  task automatic commit_under_reset(bit pixel_side, bit commit_at_once, real offset, real length, output string failure);
+    real taken, finished;
+    bit done;
+    int width = $urandom_range(TAPS + 3, 16);
+    failure = "";
+    restart(pix_period);
+
+    write_distinct_settings(SETTINGS_A);
+    write_commit(taken);
+    wait_commit_done(done, finished);
+    if (!done) begin
+      failure = "the commit of A stays busy";
+      return;
+    end
+
+    write_distinct_settings(SETTINGS_B);
+    write_commit(taken);
+    #(taken + offset - $realtime);
+    if (pixel_side) begin
+      rst_pix_n = 0;
+      frames_seen = 0;
+      #(length) rst_pix_n = 1;
+    end else begin
+      rst_reg_n = 0;
+      staged_defaults();
+      fork
+        begin
+          automatic real hold = length;
+          #(hold) rst_reg_n = 1;
+        end
+      join_none
+      // The first read is offered 10 ps later, so that a reset falling on a clk_reg edge cannot meet it there
+      #0.01;
+    end
+    wait_commit_done(done, finished);
+    if (!done) begin
+      failure = "STATUS still reads 1 long after the reset";
+      return;
+    end
+    if (!commit_at_once) begin
+      classify_frame(width, TAPS + 1, pixel_side ? (1 << SETTINGS_B | 1 << RESET_VALUES) : (1 << SETTINGS_A | 1 << SETTINGS_B),
+                     "the frame after the reset", failure);
+      if (failure != "") return;
+    end
+
+    // C differs from B in the shift after a pixel reset, and is the reset values with a shift after a register reset
+    staged_shift = pixel_side ? staged_shift + $urandom_range(1, 2) : $urandom_range(1, 3);
+    keep_candidate(SETTINGS_C);
+    reg_write32(ADDRESS_SHIFT, staged_shift);
+    write_commit(taken);
+    wait_commit_done(done, finished);
+    if (!done) begin
+      failure = "the commit of C stays busy";
+      return;
+    end
+    classify_frame(width, TAPS + 1, 1 << SETTINGS_C, "the frame after the commit of C", failure);
+  endtask
+
+  // Sweeps the reset over the whole handshake, at every clk_pix period of +pix_periods (a comma
+  // separated list in ns), with +offsets points in time and four reset lengths at each
+  task automatic run_commit_reset(bit pixel_side);
+    string text = "";
+    real periods [$];
+    int offsets = 12;
+    int cases = 0, failures [2] = '{0, 0};
+    string first_failure = "";
+    string side = "register";
+
+    if (pixel_side) side = "pixel";
+    void'($value$plusargs("offsets=%d", offsets));
+    if ($value$plusargs("pix_periods=%s", text)) begin
+      int from = 0;
+      for (int index = 0; index <= text.len(); index++)
+        if (index == text.len() || text[index] == ",") begin
+          periods.push_back(text.substr(from, index - 1).atoreal());
+          from = index + 1;
+        end
+    end else periods.push_back(pix_period);
+    collecting = 1;
+
+    foreach (periods[period_index]) begin
+      real taken, finished, span, lengths [4];
+      bit done;
+      int period_cases [2] = '{0, 0}, period_failures [2] = '{0, 0};
+      outcomes = '{default: 0};
+
+      // Handshake length of a plain commit, from the edge that takes it to STATUS reading 0
+      restart(periods[period_index]);
+      write_commit(taken);
+      wait_commit_done(done, finished);
+      if (!done) fail("a commit of the reset values stays busy");
+      span = finished - taken;
+      lengths = '{reg_period, 2 * reg_period, 3 * reg_period, span > 10 * reg_period ? span : 10 * reg_period};
+
+      for (int point = 0; point < offsets; point++)
+        foreach (lengths[length_index])
+          for (int at_once = 0; at_once < 2; at_once++) begin
+            real offset = 1.0 + (point + $urandom_range(999) / 1000.0) * span / offsets;
+            string failure, order = "frame before C";
+            if (at_once) order = "C committed at once";
+            commit_under_reset(pixel_side, at_once, offset, lengths[length_index], failure);
+            period_cases[at_once]++;
+            if (failure != "") begin
+              string text_case = $sformatf("clk_pix %0.3f ns, %s reset %0.1f ns after the commit for %0.1f ns, %s: %s",
+                                           pix_period, side, offset, lengths[length_index],
+                                           order, failure);
+              $display("case failed at %0t ps: %s", $time, text_case);
+              period_failures[at_once]++;
+              if (first_failure == "") first_failure = text_case;
+            end
+          end
+      $display("SWEEP %s reset, clk_pix %0.3f ns, handshake %0.1f ns: %0d of %0d cases with a frame before C failed, %0d of %0d with C committed at once; frames that passed used A %0d, B %0d, the reset values %0d, C %0d times",
+               side, pix_period, span, period_failures[0], period_cases[0], period_failures[1], period_cases[1],
+               outcomes[SETTINGS_A], outcomes[SETTINGS_B], outcomes[RESET_VALUES], outcomes[SETTINGS_C]);
+      cases += period_cases[0] + period_cases[1];
+      failures[0] += period_failures[0];
+      failures[1] += period_failures[1];
+    end
+
+    if (failures[0] + failures[1] != 0)
+      fail($sformatf("%0d of %0d commits cut short by a %s reset went wrong (%0d with a frame before C, %0d with C committed at once); first: %s",
+                     failures[0] + failures[1], cases, side, failures[0], failures[1], first_failure));
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
@@ -578,6 +893,8 @@ module imgpipe_tb;
       "reset_pix": run_pixel_reset();
       "reset_reg": run_register_reset();
       "reset_out": run_output_reset();
+      "commit_reset": run_commit_reset(0);
+      "commit_reset_pix": run_commit_reset(1);
       default: fail({"no test named ", test});
     endcase
     $display("%0d pixels out, %0d dropped by resets", received, dropped + stale.size());
@@ -585,10 +902,12 @@ module imgpipe_tb;
     $finish;
   end
 
-  // Watchdog
+  // Watchdog, restarted by the sweeps at every case
+  real watchdog_start = 0;
+
   initial begin
     #1;
-    #(200_000.0 * pix_period);
+    while ($realtime - watchdog_start < 200_000.0 * pix_period) #1000;
     fail("watchdog");
   end
 endmodule
