@@ -87,11 +87,12 @@ module entropy_tb;
     end
   end
 
-  // Ports stay shut while the logic behind them is in reset
+  // Ports stay shut while the logic behind them is in reset. An output reset reaches the lanes through a
+  // two-flop synchronizer on clk_core, so they take symbols up to the second core edge after rst_out_n falls.
   wire core_side_clear = !rst_core_n || !rst_out_n;
+  int  out_low_edges = 0;
 
   always @(posedge clk_core) if (armed) begin
-    if (core_side_clear && sym_ready !== '0) fail($sformatf("sym_ready %b during a FIFO-side reset", sym_ready));
     if (core_side_clear && out_valid !== 0) fail("out_valid high during a FIFO-side reset");
     if (rst_core_n && $isunknown(sym_ready)) fail("sym_ready unknown");
   end
@@ -105,8 +106,8 @@ module entropy_tb;
   end
   always @(negedge rst_core_n) #0.001 if (armed && (sym_ready !== '0 || out_valid !== 0))
     fail("sym_ready or out_valid stays high after the core reset asserts");
-  always @(negedge rst_out_n) #0.001 if (armed && (sym_ready !== '0 || out_valid !== 0))
-    fail("sym_ready or out_valid stays high after the output reset asserts");
+  always @(negedge rst_out_n) #0.001 if (armed && out_valid !== 0)
+    fail("out_valid stays high after the output reset asserts");
   always @(negedge rst_reg_n) #0.001 if (armed && (reg_ready !== 0 || reg_rvalid !== 0))
     fail("reg_ready or reg_rvalid stays high after the register reset asserts");
 
@@ -144,7 +145,8 @@ module entropy_tb;
   int active_rate = RESET_RATE, active_init = RESET_INIT_PROB;
 
   // The commit in flight, from the CONTROL write that the design takes until a STATUS read returns 0
-  bit      commit_pending = 0, status_refusing = 1, commit_core_reset = 0, commit_late = 0;
+  bit      commit_pending = 0, status_refusing = 1, commit_core_reset = 0, commit_late = 0, commit_held_back = 0;
+  realtime reg_reset_fell_at = -1.0;
   int      commit_rate, commit_init, commit_window = 0;
   realtime commit_written_at;
   int      commits_taken = 0, commits_ignored = 0, open_at_commit = 0;
@@ -505,10 +507,16 @@ module entropy_tb;
       return;
     end
     if (settings_unsure && answer[unsure_question] >= 0) unsure_answered();
+    if (settings_unsure && lanes_idle()) begin
+      settings_unsure = 0;
+      $display("commit at %0t ps replaces settings in doubt before any stream has used them", $time);
+    end
     if (settings_unsure) fail("bench: a commit before the streams showed which settings are active");
     commit_pending = 1;
     commit_core_reset = 0;
     commit_late = 0;
+    // A commit written soon after a register reset waits for the reset link, so its request rises late
+    commit_held_back = reg_reset_fell_at >= 0 && $realtime - reg_reset_fell_at < 12 * (core_period + reg_period);
     commit_rate = staged_rate;
     commit_init = staged_init;
     commit_written_at = $realtime;
@@ -521,6 +529,12 @@ module entropy_tb;
         behind.push_back(lane);
       end else if (coder_open[lane]) open_at_commit++;
     while (behind.size() > 0) catch_up(behind.pop_front());
+  endfunction
+
+  function automatic bit lanes_idle();
+    for (int lane = 0; lane < LANES; lane++)
+      if (coder_open[lane] || expect_tail[lane] != expect_head[lane]) return 0;
+    return 1;
   endfunction
 
   function automatic void settings_in_doubt(string when);
@@ -559,6 +573,7 @@ module entropy_tb;
     realtime held = $realtime - commit_written_at;
     commit_pending = 0;
     if (commit_core_reset || commit_late) settings_in_doubt("a register reset cut a commit that a core reset had met");
+    else if (commit_held_back) settings_in_doubt("a register reset cut a commit that waited for the reset link");
     else if (held < 3 * core_period - 0.05) begin
       $display("register reset %.2f ns after the commit was written, before the core side can use it", held);
       for (int lane = 0; lane < LANES; lane++)
@@ -621,10 +636,19 @@ module entropy_tb;
   // Symbols, taken on the edge as the design takes them
   int taken_lanes [$];
 
-  always @(posedge clk_core) if (armed) begin
+  always @(posedge clk_core) begin
+    out_low_edges = rst_out_n ? 0 : out_low_edges + 1;
+    if (armed) monitor_core_edge();
+  end
+
+  task automatic monitor_core_edge();
+    if ((!rst_core_n || out_low_edges > 2) && sym_ready !== '0)
+      fail($sformatf("sym_ready %b during a FIFO-side reset", sym_ready));
     for (int lane = 0; lane < LANES; lane++) if (sym_valid[lane] && sym_ready[lane] === 1) taken_lanes.push_back(lane);
     while (taken_lanes.size() > 0) model_taken(taken_lanes.pop_front());
-  end
+    // The lanes' clear after an output reset lands just after the second core edge
+    if (rst_core_n && out_low_edges == 2) model_clear();
+  endtask
 
   // Register port: commits, STATUS reads and register resets
   bit      status_read_pending = 0;
@@ -641,10 +665,12 @@ module entropy_tb;
       commit_written();
   end
 
+  // After a register reset STATUS reads 0 and a commit is taken at once
   always @(negedge rst_reg_n) if (armed) begin
     staged_rate = RESET_RATE;
     staged_init = RESET_INIT_PROB;
-    status_refusing = 1;
+    status_refusing = 0;
+    reg_reset_fell_at = $realtime;
     status_read_pending = 0;
     if (commit_pending) commit_cut();
   end
@@ -1312,22 +1338,17 @@ module entropy_tb;
     check_counters();
   endtask
 
-  // STATUS after a register reset. The core side drops its acknowledge within three core edges of the
-  // reset withdrawing the request, and the reset is held for longer than four core periods, so the
-  // acknowledge is low at the release. STATUS must then read 1 up to the fourth clk_reg edge after the pin
-  // rises (two for the release, two for the acknowledge's synchronizer) and 0 from the fifth.
+  // STATUS after a register reset. The reset clears the commit in progress, so STATUS reads 0 from the
+  // first cycle after the release, unless a commit was written in that cycle. Such a commit is taken and
+  // waits for the reset link, so STATUS then reads 1 until it has been put in use.
   int reset_released_edge = 0, status_busy_seen = 0;
 
-  function automatic void status_after_release(logic [31:0] status, bit refused);
-    int    edge_number = accepted_edge - reset_released_edge;
-    string after = refused ? ", after a commit in the first cycle that it had to refuse" : "";
-    if (edge_number <= 4 && status !== 1)
+  function automatic void status_after_release(logic [31:0] status, bit committed);
+    int edge_number = accepted_edge - reset_released_edge;
+    if (!committed && status !== 0)
       fail($sformatf("STATUS reads %h on a read taken %0d clk_reg edges after the register reset's pin rose, %s",
-                     status, edge_number, "before the acknowledge can be seen low"));
-    if (edge_number >= 5 && status !== 0)
-      fail($sformatf("STATUS reads %h on a read taken %0d clk_reg edges after the register reset's pin rose%s", status,
-                     edge_number, after));
-    if (status === 1) status_busy_seen++;
+                     status, edge_number, "with no commit written since"));
+    if (committed && status === 1) status_busy_seen++;
   endfunction
 
   // A register reset at a point of a commit's handshake: 0 in the cycle in which the CONTROL write is
@@ -1371,6 +1392,7 @@ module entropy_tb;
       reg_read32(ADDRESS_STATUS, data);
       status_after_release(data, write_first);
     end
+    if (write_first) status_idle();
     reg_expect(ADDRESS_RATE, RESET_RATE, "RATE after the register reset");
     reg_expect(ADDRESS_INIT_PROB, RESET_INIT_PROB, "INIT_PROB after the register reset");
 
@@ -1416,7 +1438,7 @@ module entropy_tb;
     for (int round = 0; round < 2; round++)
       for (int point = 0; point < 3; point++) register_reset_commit(point, (point + round) % 2 == 1);
     register_reset_commit(-1, 1);
-    if (status_busy_seen == 0) fail("bench: no read after a register reset found STATUS busy");
+    if (status_busy_seen == 0) fail("bench: no read after a commit in the first cycle after a register reset found STATUS busy");
     core_reset_commit();
     check_counters();
   endtask

@@ -95,6 +95,7 @@ module entropy_fifo #(
       else if (read_ready) read_valid <= 1'b0;
     end
 
-  always_ff @(posedge read_clock)
-    if (read_take) read_data <= memory[read_pointer[ADDRESS_BITS-1:0]];
+  always_ff @(posedge read_clock or negedge read_reset_n)
+    if (!read_reset_n) read_data <= '0;
+    else if (read_take) read_data <= memory[read_pointer[ADDRESS_BITS-1:0]];
 endmodule
