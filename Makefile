@@ -22,6 +22,13 @@ test-fast:
 test-openroad: dev-block
 	$(PYTHON) -m pytest -q -p no:cacheprovider -m "needs_openroad" tests/unit tests/spec flow/test_grounded_fill.py
 
+# Reset domains of every design; all five are checked before the target fails
+.PHONY: reset-domains
+reset-domains:
+	@status=0; for design in entropy entropy_reduced imgpipe imgpipe_reduced imgpipe_drop; do \
+		$(PYTHON) flow/checks/reset_domains.py designs/$$design.json --work build/reset-domains/$$design || status=1; \
+	done; exit $$status
+
 # Smoke benches of the test blocks, through signoff's own Verilator run
 bench:
 	signoff run signoff/imgpipe_reduced.toml --only design,bench --out build/signoff-bench-reduced

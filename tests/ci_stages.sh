@@ -30,6 +30,7 @@ lane_block() {
 
 lane_tests() {
     stage tests "tests without openroad" $make_ test-fast &&
+    stage tests "reset domains" $make_ reset-domains &&
     stage tests "smoke bench, both sizes" $make_ bench &&
     stage tests "planted faults" $make_ faults
 }
