@@ -49,6 +49,7 @@ module entropy_tb;
   real   core_period = 10.0;
   int    errors = 0;
   bit    armed = 0;
+  bit    trial = 0;
 
   function automatic void fail(string text);
     errors++;
@@ -100,8 +101,18 @@ module entropy_tb;
     if (core_side_clear && out_valid !== 0) fail("out_valid high during a FIFO-side reset");
     if ($isunknown(out_valid)) fail("out_valid unknown");
   end
+  // A reset that falls at the very edge is left to the check at its fall
+  realtime reg_reset_fell = -1.0;
+
+  always @(negedge rst_reg_n) reg_reset_fell = $realtime;
+
+  always @(posedge clk_reg) if (armed && !rst_reg_n) begin
+    realtime edge_at = $realtime;
+    #0.001 if (!rst_reg_n && reg_reset_fell < edge_at && (reg_ready !== 0 || reg_rvalid !== 0))
+      fail("register port active during the register reset");
+  end
+
   always @(posedge clk_reg) if (armed) begin
-    if (!rst_reg_n && (reg_ready !== 0 || reg_rvalid !== 0)) fail("register port active during the register reset");
     if ($isunknown(reg_ready) || $isunknown(reg_rvalid)) fail("register handshake unknown");
   end
   always @(negedge rst_core_n) #0.001 if (armed && (sym_ready !== '0 || out_valid !== 0))
@@ -645,9 +656,11 @@ module entropy_tb;
     if ((!rst_core_n || out_low_edges > 2) && sym_ready !== '0)
       fail($sformatf("sym_ready %b during a FIFO-side reset", sym_ready));
     for (int lane = 0; lane < LANES; lane++) if (sym_valid[lane] && sym_ready[lane] === 1) taken_lanes.push_back(lane);
-    while (taken_lanes.size() > 0) model_taken(taken_lanes.pop_front());
+    while (taken_lanes.size() > 0)
+      if (trial) trial_taken(taken_lanes.pop_front());
+      else model_taken(taken_lanes.pop_front());
     // The lanes' clear after an output reset lands just after the second core edge
-    if (rst_core_n && out_low_edges == 2) model_clear();
+    if (!trial && rst_core_n && out_low_edges == 2) model_clear();
   endtask
 
   // Register port: commits, STATUS reads and register resets
@@ -658,10 +671,11 @@ module entropy_tb;
   always @(posedge clk_reg) begin
     reg_edges++;
     if (rst_reg_n && reg_valid && reg_ready === 1) accepted_edge = reg_edges;
-    if (armed && status_read_pending && reg_rvalid === 1) status_seen(reg_rdata[0], status_read_at);
+    if (armed && !trial && status_read_pending && reg_rvalid === 1) status_seen(reg_rdata[0], status_read_at);
     status_read_pending = armed && rst_reg_n && reg_valid && reg_ready === 1 && !reg_write && reg_addr == ADDRESS_STATUS;
     status_read_at = $realtime;
-    if (armed && rst_reg_n && reg_valid && reg_ready === 1 && reg_write && reg_addr == ADDRESS_CONTROL && reg_wdata[0])
+    if (armed && !trial && rst_reg_n && reg_valid && reg_ready === 1 && reg_write && reg_addr == ADDRESS_CONTROL &&
+        reg_wdata[0])
       commit_written();
   end
 
@@ -739,7 +753,8 @@ module entropy_tb;
 
   always @(posedge out_clk) if (armed && out_valid === 1 && out_ready) begin
     if ($isunknown(out_data)) fail("out_data unknown while out_valid");
-    receive_byte(int'(out_data));
+    if (trial) trial_receive(int'(out_data));
+    else receive_byte(int'(out_data));
   end
 
   // Output stalls
@@ -756,6 +771,7 @@ module entropy_tb;
   int   special_length [2];
   int   longest_run = 60;
   int   shortest_stream = 1;
+  bit   planned [LANES];
 
   task automatic core_at_edge();
     @(posedge clk_core);
@@ -767,6 +783,10 @@ module entropy_tb;
     int length = 0;
     int wanted = $urandom_range(99) < 15 ? 1 : $urandom_range(2, 80);
     if (shortest_stream > 1) wanted = $urandom_range(shortest_stream, 80);
+    if (planned[lane]) begin
+      planned[lane] = 0;
+      return;
+    end
     if (plan_special[lane] > 0) begin
       int which = 2 - plan_special[lane];
       plan_special[lane]--;
@@ -808,6 +828,7 @@ module entropy_tb;
     initial begin
       lane_eager[lane] = 0;
       plan_special[lane] = 0;
+      planned[lane] = 0;
       stream_requests[lane] = 0;
       forever begin
         core_at_edge();
@@ -1443,6 +1464,349 @@ module entropy_tb;
     check_counters();
   endtask
 
+  // Commits that a reset cuts short. The bench model stands aside here: every stream is planned ahead and
+  // coded with each candidate setting, and its bytes tell which one the lane used. The candidates are A,
+  // active before the commit, B, committed when the reset strikes, C, committed once STATUS reads 0 after
+  // it, and the reset values R, each whole or as RATE of one with INIT_PROB of another.
+  localparam int SETS = 4, CANDIDATES = SETS * SETS, CODING_MAX = 256;
+  localparam int SET_A = 0, SET_B = 1, SET_C = 2, SET_R = 3;
+  localparam int LENGTHS = 4, PERIODS = 6;
+
+  int    set_rate [SETS], set_init [SETS];
+  int    trial_symbols [LANES][STREAM_MAX];
+  int    trial_symbol_count [LANES], trial_byte_count [LANES];
+  int    trial_bytes [LANES][CODING_MAX];
+  bit    trial_done [LANES];
+  int    trial_coding [LANES][CANDIDATES][CODING_MAX];
+  int    trial_coding_length [LANES][CANDIDATES];
+  int    trial_cases [2][PERIODS][2][LENGTHS], trial_misses [2][PERIODS][2][LENGTHS];
+  real   trial_periods [PERIODS];
+  string trial_first = "";
+
+  function automatic void trial_taken(int lane);
+    symbols_seen[lane]++;
+    symbols_taken[lane]++;
+    if (trial_symbol_count[lane] == STREAM_MAX) fail("bench: stream has too many symbols");
+    trial_symbols[lane][trial_symbol_count[lane]] = int'(sym_data[lane*SYMBOL_BITS +: SYMBOL_BITS]);
+    trial_symbol_count[lane]++;
+    if (sym_last[lane]) streams_ended[lane]++;
+  endfunction
+
+  function automatic void trial_receive(int value);
+    int lane = parse_lane;
+    received++;
+    bytes_out++;
+    if (parse_left == 0) begin
+      parse_last = value[7];
+      parse_lane = (value >> 4) & 7;
+      parse_left = (value & 15) + 1;
+      frames++;
+      if (parse_lane >= LANES) fail($sformatf("frame header %h names lane %0d", value, parse_lane));
+      if (parse_left > FRAME_BYTES) fail($sformatf("frame header %h gives %0d bytes", value, parse_left));
+      return;
+    end
+    if (trial_done[lane]) fail($sformatf("lane %0d sends byte %h after the last frame of its stream", lane, value));
+    if (trial_byte_count[lane] == CODING_MAX) fail($sformatf("lane %0d sends a stream of more than %0d bytes", lane, CODING_MAX));
+    trial_bytes[lane][trial_byte_count[lane]] = value;
+    trial_byte_count[lane]++;
+    if (parse_left == 1 && parse_last) begin
+      trial_done[lane] = 1;
+      streams_out[lane]++;
+    end
+    parse_left--;
+  endfunction
+
+  function automatic string set_name(int set);
+    case (set)
+      SET_A: return "A";
+      SET_B: return "B";
+      SET_C: return "C";
+      default: return "R";
+    endcase
+  endfunction
+
+  function automatic string set_text(int candidate);
+    int rate_from = candidate / SETS, init_from = candidate % SETS;
+    if (rate_from == init_from)
+      return $sformatf("%s (RATE %0d, INIT_PROB %0d)", set_name(rate_from), set_rate[rate_from], set_init[rate_from]);
+    return $sformatf("a mix, RATE %0d of %s with INIT_PROB %0d of %s", set_rate[rate_from], set_name(rate_from),
+                     set_init[init_from], set_name(init_from));
+  endfunction
+
+  function automatic string side_name(int side);
+    if (side == 0) return "register";
+    return "core";
+  endfunction
+
+  function automatic bit [CANDIDATES-1:0] whole(int set);
+    return CANDIDATES'(1) << (set * SETS + set);
+  endfunction
+
+  // New settings for one set, apart from the other three in both fields, so that all sixteen candidates differ
+  function automatic void trial_pick(int which);
+    bit clash;
+    do begin
+      set_rate[which] = $urandom_range(1, 7);
+      set_init[which] = $urandom_range(1, 254);
+      clash = 0;
+      for (int other = 0; other < SETS; other++)
+        if (other != which && (set_rate[other] == set_rate[which] || set_init[other] == set_init[which])) clash = 1;
+    end while (clash);
+  endfunction
+
+  // Sets that have not been picked yet hold RATE 0
+  function automatic bit candidate_known(int candidate);
+    return set_rate[candidate / SETS] != 0 && set_rate[candidate % SETS] != 0;
+  endfunction
+
+  function automatic bit codings_alike(int lane, int first, int second);
+    if (trial_coding_length[lane][first] != trial_coding_length[lane][second]) return 0;
+    for (int index = 0; index < trial_coding_length[lane][first]; index++)
+      if (trial_coding[lane][first][index] != trial_coding[lane][second][index]) return 0;
+    return 1;
+  endfunction
+
+  // A stream for the lane, drawn again until its bytes differ for every two candidates
+  function automatic void trial_plan(int lane);
+    for (int attempt = 0; attempt < 100; attempt++) begin
+      bit alike = 0;
+      plan_length[lane] = (40 + SYMBOL_BITS - 1) / SYMBOL_BITS + $urandom_range(0, 3);
+      for (int index = 0; index < plan_length[lane]; index++) plan[lane][index] = $urandom_range(NODES - 1);
+      for (int candidate = 0; candidate < CANDIDATES && !alike; candidate++) if (candidate_known(candidate)) begin
+        int init = set_init[candidate % SETS];
+        coder_start(SCRATCH, set_rate[candidate / SETS], init);
+        for (int index = 0; index < plan_length[lane]; index++) code_symbol(SCRATCH, plan[lane][index]);
+        coder_flush(SCRATCH, init);
+        if (stream_byte_count[SCRATCH] > CODING_MAX) fail("bench: a planned stream is longer than its buffer");
+        trial_coding_length[lane][candidate] = stream_byte_count[SCRATCH];
+        for (int index = 0; index < stream_byte_count[SCRATCH]; index++)
+          trial_coding[lane][candidate][index] = stream_bytes[SCRATCH][index];
+        for (int other = 0; other < candidate && !alike; other++)
+          if (candidate_known(other)) alike = codings_alike(lane, other, candidate);
+      end
+      if (!alike) return;
+    end
+    fail("bench: no stream tells the candidate settings apart");
+  endfunction
+
+  function automatic int trial_shown(int lane);
+    for (int candidate = 0; candidate < CANDIDATES; candidate++) if (candidate_known(candidate)) begin
+      bit same = trial_byte_count[lane] == trial_coding_length[lane][candidate];
+      for (int index = 0; same && index < trial_byte_count[lane]; index++)
+        same = trial_bytes[lane][index] == trial_coding[lane][candidate][index];
+      if (same) return candidate;
+    end
+    return -1;
+  endfunction
+
+  // One planned stream on every lane. Each lane must show one of the allowed settings, and all the same one.
+  task automatic trial_streams(bit [CANDIDATES-1:0] allowed, string when, inout string problem);
+    int waited = 0;
+    int shown [LANES];
+    bit finished;
+    for (int lane = 0; lane < LANES; lane++) begin
+      trial_plan(lane);
+      trial_symbol_count[lane] = 0;
+      trial_byte_count[lane] = 0;
+      trial_done[lane] = 0;
+      planned[lane] = 1;
+      stream_requests[lane]++;
+    end
+    do begin
+      core_at_edge();
+      if (++waited > 20000) fail("a planned stream never came out");
+      finished = !sources_busy();
+      for (int lane = 0; lane < LANES; lane++) if (!trial_done[lane]) finished = 0;
+    end while (!finished);
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (trial_symbol_count[lane] != plan_length[lane]) fail("bench: a lane took other symbols than planned");
+      for (int index = 0; index < plan_length[lane]; index++)
+        if (trial_symbols[lane][index] != plan[lane][index]) fail("bench: a lane took other symbols than planned");
+      shown[lane] = trial_shown(lane);
+      if (problem != "") continue;
+      if (shown[lane] < 0)
+        problem = $sformatf("%s, lane %0d sends a stream of %0d bytes that none of the candidate settings gives", when,
+                            lane, trial_byte_count[lane]);
+      else if (!allowed[shown[lane]]) problem = $sformatf("%s, lane %0d codes with %s", when, lane, set_text(shown[lane]));
+      else if (shown[lane] != shown[0])
+        problem = $sformatf("%s, lane 0 codes with %s and lane %0d with %s", when, set_text(shown[0]), lane,
+                            set_text(shown[lane]));
+    end
+  endtask
+
+  task automatic trial_commit(int which);
+    reg_write32(ADDRESS_RATE, set_rate[which]);
+    reg_write32(ADDRESS_INIT_PROB, set_init[which]);
+    reg_write32(ADDRESS_CONTROL, 1);
+  endtask
+
+  // STATUS polled until it reads 0, for longer than any handshake of the two clocks can take
+  task automatic trial_status_idle(string when, inout string problem);
+    logic [31:0] data;
+    realtime     started = $realtime;
+    if (problem != "") return;
+    do begin
+      reg_read32(ADDRESS_STATUS, data);
+      if (data === 0) return;
+      if (data !== 1) begin
+        problem = $sformatf("STATUS reads %h %s", data, when);
+        return;
+      end
+    end while ($realtime - started < 40 * core_period + 40 * reg_nominal);
+    problem = $sformatf("STATUS still reads 1 %.0f ns %s", $realtime - started, when);
+  endtask
+
+  // Both resets, and A committed from the reset values and seen in use
+  task automatic trial_restart();
+    string problem = "";
+    reg_valid = 0;
+    rst_core_n = 0;
+    rst_reg_n = 0;
+    #(4 * core_period + 4 * reg_nominal) rst_reg_n = 1;
+    #(2 * core_period) rst_core_n = 1;
+    trial_status_idle("after both resets", problem);
+    trial_pick(SET_A);
+    trial_commit(SET_A);
+    trial_status_idle("after a commit with no reset", problem);
+    trial_streams(whole(SET_A), "after a commit with no reset", problem);
+    if (problem != "") fail({"commit_reset: ", problem});
+  endtask
+
+  // A commit of B that a reset of the register side (side 0) or the core side (1) cuts short, the reset falling
+  // delay ns after the clk_reg edge that takes the CONTROL write. With streams_first, one stream a lane shows
+  // the settings in use once STATUS reads 0, and C is committed after it, else C is committed at once.
+  task automatic trial_case(int side, int period_index, int length_index, real delay, bit streams_first);
+    real         length;
+    realtime     written_at;
+    string       problem = "", where, after;
+    logic [31:0] data;
+
+    if (length_index < 3) length = (length_index + 1) * reg_nominal;
+    else if (side == 1) length = 8 * core_period;
+    else length = 6 * core_period > 20 * reg_nominal ? 6 * core_period : 20 * reg_nominal;
+    trial_pick(SET_B);
+    trial_pick(SET_C);
+    trial_commit(SET_B);
+    written_at = $realtime - 0.01;
+    where = $sformatf("clk_core %.3f ns, %s reset of %.1f ns from %.1f ns after the CONTROL write of B, %s", core_period,
+                      side_name(side), length, delay,
+                      streams_first ? "streams before the commit of C" : "C committed as soon as STATUS read 0");
+    if (written_at + delay > $realtime) #(written_at + delay - $realtime);
+
+    if (side == 0) begin
+      rst_reg_n = 0;
+      reg_valid = 1;
+      reg_write = 0;
+      reg_addr = ADDRESS_STATUS;
+      #(length) rst_reg_n = 1;
+      reg_read32(ADDRESS_STATUS, data);
+      if (data !== 0) problem = $sformatf("STATUS reads %h on the first read after the register reset, with no commit since", data);
+    end else begin
+      rst_core_n = 0;
+      #(length) rst_core_n = 1;
+    end
+    trial_status_idle("after the release", problem);
+    if (streams_first && problem == "")
+      trial_streams(side == 0 ? whole(SET_A) | whole(SET_B) : whole(SET_B) | whole(SET_R), "once STATUS read 0", problem);
+    if (problem == "") begin
+      after = $sformatf("with %s committed after STATUS read 0", set_text(SET_C * SETS + SET_C));
+      trial_commit(SET_C);
+      trial_status_idle({"after the commit of C ", after}, problem);
+      trial_streams(whole(SET_C), after, problem);
+    end
+
+    trial_cases[side][period_index][streams_first][length_index]++;
+    if (problem == "") begin
+      set_rate[SET_A] = set_rate[SET_C];
+      set_init[SET_A] = set_init[SET_C];
+    end else begin
+      trial_misses[side][period_index][streams_first][length_index]++;
+      $display("commit_reset wrong at %0t ps (%s): %s", $time, where, problem);
+      if (trial_first == "") trial_first = $sformatf("%s: %s", where, problem);
+      trial_restart();
+    end
+    set_rate[SET_B] = 0;
+    set_init[SET_B] = 0;
+    set_rate[SET_C] = 0;
+    set_init[SET_C] = 0;
+  endtask
+
+  // Register resets, then core resets, of 1, 2 and 3 clk_reg cycles and a long one, at points spread over the
+  // commit handshake, with clk_core from about clk_reg's period to 14 times slower
+  task automatic run_commit_reset();
+    string side_wanted = "both", summary = "";
+    real   only_period = 0;
+    int    points = 12, periods = PERIODS, cases = 0, misses = 0;
+    void'($value$plusargs("side=%s", side_wanted));
+    void'($value$plusargs("core_ns=%f", only_period));
+    void'($value$plusargs("points=%d", points));
+    if (divided) fail("commit_reset runs in mode func");
+    if (side_wanted != "both" && side_wanted != "register" && side_wanted != "core") fail({"no side named ", side_wanted});
+    trial_periods = '{core_period, 24.0, 40.0, 60.0, 100.0, 137.776};
+    if (only_period > 0) begin
+      trial_periods[0] = only_period;
+      periods = 1;
+    end
+    foreach (set_rate[set]) begin
+      set_rate[set] = 0;
+      set_init[set] = 0;
+    end
+    set_rate[SET_R] = RESET_RATE;
+    set_init[SET_R] = RESET_INIT_PROB;
+    trial = 1;
+
+    for (int side = 0; side < 2; side++) begin
+      if (side_wanted == (side == 0 ? "core" : "register")) continue;
+      for (int period_index = 0; period_index < periods; period_index++) begin
+        real span;
+        core_period = trial_periods[period_index];
+        span = 12 * core_period + 8 * reg_nominal;
+        trial_restart();
+        for (int length_index = 0; length_index < LENGTHS; length_index++)
+          for (int point = 0; point < points + points / 2; point++) begin
+            bit streams_first = point >= points;
+            int slot = streams_first ? point - points : point;
+            int count = streams_first ? points / 2 : points;
+            trial_case(side, period_index, length_index, (slot + $urandom_range(0, 999) / 1000.0) * span / count,
+                       streams_first);
+          end
+      end
+    end
+
+    // Counts by clock, then by the reset's length, for C committed at once and for streams first
+    for (int side = 0; side < 2; side++)
+      for (int period_index = 0; period_index < periods; period_index++) begin
+        int    period_cases = 0, period_misses = 0;
+        string lengths [2];
+        for (int streams_first = 0; streams_first < 2; streams_first++) begin
+          lengths[streams_first] = "";
+          for (int length_index = 0; length_index < LENGTHS; length_index++) begin
+            period_cases += trial_cases[side][period_index][streams_first][length_index];
+            period_misses += trial_misses[side][period_index][streams_first][length_index];
+            if (length_index > 0) lengths[streams_first] = {lengths[streams_first], ", "};
+            lengths[streams_first] = {lengths[streams_first], $sformatf("%0d/%0d",
+                                      trial_misses[side][period_index][streams_first][length_index],
+                                      trial_cases[side][period_index][streams_first][length_index])};
+          end
+        end
+        if (period_cases == 0) continue;
+        $display("commit_reset %s resets, clk_core %.3f ns: %0d of %0d wrong; by length (1, 2, 3 clk_reg cycles, long) %s with C at once, %s with streams first",
+                 side_name(side), trial_periods[period_index], period_misses, period_cases, lengths[0],
+                 lengths[1]);
+        cases += period_cases;
+        misses += period_misses;
+        if (period_misses > 0) begin
+          if (summary != "") summary = {summary, ", "};
+          summary = {summary, $sformatf("%s %.3f ns %0d/%0d", side_name(side), trial_periods[period_index],
+                                        period_misses, period_cases)};
+        end
+      end
+    if (misses > 0)
+      fail($sformatf("commit_reset: %0d of %0d commits cut short by a reset went wrong (%s); first at %s", misses, cases,
+                     summary, trial_first));
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("mode=%s", mode));
@@ -1480,6 +1844,7 @@ module entropy_tb;
     else if (test == "reset_out") run_reset("output");
     else if (test == "commit_open") run_commit_open();
     else if (test == "reset_commit") run_reset_commit();
+    else if (test == "commit_reset") run_commit_reset();
     else fail({"no test named ", test});
     $display("%0d bytes in %0d frames, %0d streams decoded, %0d carries, %0d held bytes (at most %0d in a row), %0d carries over held bytes",
              received, frames, streams_decoded, total_carries, total_held, longest_held, total_carries_over_held);
@@ -1491,10 +1856,10 @@ module entropy_tb;
     $finish;
   end
 
-  // Watchdog
+  // Watchdog, in core cycles, since commit_reset changes the core period
   initial begin
-    #1;
-    #(400_000.0 * core_period);
+    wait (clocks_on);
+    repeat (400_000) @(posedge clk_core);
     fail("watchdog");
   end
 endmodule
