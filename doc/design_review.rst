@@ -14,7 +14,8 @@ one, rows R1 and R2 from judged runs of the tool, rows R3 to R9
 from reading what had landed before the first release and from writing and
 trying the user guide, rows R10 to R15 from the judged runs on the
 entropy block and the netlist drop, and rows R16 to R21 from the judged runs
-on the entropy block at its clock limit. Status is given
+on the entropy block at its clock limit. Rows B1 to B3 come from reading the
+test blocks' reset handling against their specifications. Status is given
 as of the commit named in the README.
 
 .. list-table::
@@ -246,10 +247,10 @@ as of the commit named in the README.
        gives the output domain a runt pulse in mode div.
      - high
      - A reset of either side clears both pointers (asserted
-       asynchronously into the other side, released there through its
-       synchronizer), neither port moves data until both sides are out of
-       reset, the divider is cleared synchronously, and the output clock is
-       driven out beside the byte port.
+       asynchronously into the output side, through a synchronizer into the
+       core side for an output reset, see B3), neither port moves data until
+       both sides are out of reset, the divider is cleared synchronously, and
+       the output clock is driven out beside the byte port.
      - The testbench's reset tests in both modes.
        Status: The testbench's reset_core, reset_reg and reset_out tests, in modes
        func and div, pass on both configurations under Verilator and Icarus
@@ -842,3 +843,47 @@ as of the commit named in the README.
        attempt), still under the script's 9,489, with 3,891 refused at the
        worst fast hold endpoint; imgpipe and the drop meet their targets.
        Open for entropy.
+   * - B1
+     - imgpipe: a register reset 2 to 12.5 ns after a commit's CONTROL write
+       clears the staged settings while the pixel side's synchronizer still
+       shows the request, and the pixel side copies the cleared settings, so
+       the frame after it runs with the reset values.
+     - high
+     - The pixel side copies the staged settings when it first sees the
+       request and uses the copy three clocks later, only if the request is
+       still up and no register reset has been seen through the reset link.
+     - Bench test commit_reset on the full, reduced and drop builds (fails
+       173 of 960 cases on the RTL before the fix, passes after it). Closed
+       for the RTL; layouts in the README.
+   * - B2
+     - imgpipe and entropy: a register reset withdraws a commit request that
+       the slow side has not yet seen fall. STATUS then reads 0, a new
+       request merges with the withdrawn one, the slow side answers the old
+       one, and the new commit is lost (clk_pix 32 ns and slower, clk_core
+       40 ns and slower with clk_reg at 10 ns). The same can happen after a
+       reset of the slow side, and in the statistics and counter hand-overs.
+     - high
+     - A reset link on each side of the register/pixel and register/core
+       pairs: the other side's reset is seen through synchronizers, the
+       handshakes stay idle and their synchronizers are cleared until the
+       other side reports that it has dealt with the reset, and a commit
+       written or cut short meanwhile is kept and raised afterwards. The
+       snapshots are loaded a clock before their request or acknowledge
+       rises.
+     - Bench tests commit_reset (both blocks, all builds) and
+       commit_reset_pix (imgpipe); entropy's fails 15 of 864 cases before
+       the fix. Closed for the RTL; layouts in the README.
+   * - B3
+     - entropy: an output reset clears the lanes, the packer and the FIFO's
+       write side at any phase of ``clk_core``, while the counters, which
+       only a core reset clears, count from them, so an increment can be
+       torn.
+     - high
+     - The core side of the FIFO clear takes ``rst_out_n`` through a
+       synchronizer and starts on a core edge. The write side's alive flag
+       still drops at once, so the read side cannot leave its clear early,
+       and the output byte is cleared with the read side.
+     - ``make reset-domains`` (``flow/checks/reset_domains.py``): 259
+       violations on entropy and 76 on the reduced build before the fix,
+       none after; bench test reset_out in both modes. Closed for the RTL;
+       layouts in the README.

@@ -344,12 +344,23 @@ Crossings
    * - Staged settings, counter snapshot
      - reg to core, core to reg
      - Held data, copied when the synchronized request rises
+   * - Reset busy flags
+     - reg, core and core, reg
+     - Two-flop synchronizers (``u_core_link.other_busy_meta``,
+       ``u_reg_link.other_busy_meta``)
    * - ``rst_core_n``, ``rst_reg_n``, ``rst_out_n``
      - pin, own domain
      - Reset synchronizers
+   * - ``rst_reg_n``, ``rst_core_n``
+     - pin, the other side
+     - Reset synchronizer in the reset link, then two flops
    * - FIFO clear (``rst_core_n`` and ``rst_out_n`` together)
-     - pin, core and out
-     - Reset synchronizer in each domain
+     - pin, out
+     - Reset synchronizer
+   * - FIFO clear from ``rst_out_n``
+     - pin, core
+     - Reset synchronizer (``u_out_reset_core``), then two flops that
+       ``rst_core_n`` clears at once
 
 ``out_clk_sel`` is static and crosses nothing.
 
@@ -362,15 +373,34 @@ release. A port never takes or sends a transfer while the logic behind it is
 in reset: ``sym_ready``, ``reg_ready``, ``reg_rvalid`` and ``out_valid`` are
 low from the moment their reset pin falls until after the release.
 
-The FIFO has a clear of its own, asserted asynchronously on both sides while
-either ``rst_core_n`` or ``rst_out_n`` is low, and released on each side
-through that side's synchronizer. The clear zeroes both pointers. It also
-resets the lanes and the packer, so every open stream is abandoned and the
-next symbol of each lane starts a new stream. Each side tells the other that
-it is out of the clear through a synchronized alive flag, and neither port
-moves data until both sides are out of it: ``sym_ready`` stays low until the
-core side has seen the read side alive, and ``out_valid`` until the read side
-has seen the write side alive.
+The FIFO has a clear of its own, held on both sides while either
+``rst_core_n`` or ``rst_out_n`` is low, and released on each side through
+that side's synchronizer. The clear zeroes both pointers. It also resets the
+lanes and the packer, so every open stream is abandoned and the next symbol
+of each lane starts a new stream. On the output side the clear is asserted
+at once for either pin. On the core side it is asserted at once for
+``rst_core_n``, which clears the counters too, but ``rst_out_n`` reaches it
+through a synchronizer on ``clk_core``, so the clear starts at the second
+core edge after ``rst_out_n`` falls. The lanes, the packer and the write side
+therefore never change between core edges under the counters, which keep
+counting through an output reset. Until then ``sym_ready`` can stay high, and
+the symbols taken meanwhile are counted and abandoned. Each side tells the
+other that it is out of the clear through a synchronized alive flag, and
+neither port moves data until both sides are out of it: ``sym_ready`` stays
+low until the core side has seen the read side alive, and ``out_valid`` until
+the read side has seen the write side alive. The write side's alive flag
+drops at once for either pin, so the read side cannot leave its clear while
+the write side still runs on from before.
+
+The register and core sides learn of each other's resets through a reset
+link on each side (``u_reg_link`` and ``u_core_link``). A side sees the other
+side's reset through a reset synchronizer and two more flops, so that reset
+never clears a register of this side between clock edges. While it sees it,
+and until the other side reports that it has dealt with a reset of this side,
+the side keeps its commit and counter handshakes idle and clears their
+synchronizers. A request or acknowledge from before a reset therefore can
+never be taken for a new one, at any ratio of the clocks and for a reset of
+any length.
 
 .. list-table::
    :header-rows: 1
@@ -381,9 +411,10 @@ has seen the write side alive.
    * - core
      - Abandons every open stream, clears the FIFO, returns the active
        settings to their reset values and the counters to 0. In mode div it
-       also stops the output clock. A commit whose request is still up at
-       the release completes after it with the staged settings, because the
-       register side holds them until the acknowledge returns.
+       also stops the output clock. A commit whose handshake the core reset
+       cuts short stays pending on the register side and completes after the
+       release with the staged settings, so STATUS bit 0 stays high until
+       then.
    * - output
      - Drops the byte on the output port, clears the FIFO and abandons every
        open stream. The settings and counters are kept.
@@ -394,10 +425,12 @@ has seen the write side alive.
        counter handshake. A commit that the reset cuts short has either been
        put in use by the core side with the settings staged before the
        reset, or is dropped and leaves the active settings as they were,
-       never a mix of the two. STATUS bit 0 reads 1 from the reset until the
-       register side sees the core side's acknowledge low, which is two
-       ``clk_reg`` edges after the release when the core side holds no
-       acknowledge. A commit written after that is taken as usual.
+       never a mix of the two. The reset ends the commit on the register
+       side, so STATUS bit 0 reads 0 from the first cycle after the release.
+       A commit written after that is taken as usual, including one in the
+       first cycle. Its request waits until the core side has dropped the
+       withdrawn one, so STATUS bit 0 can stay high for a few core clocks
+       longer than usual.
 
 After a reset of either FIFO side, the output therefore resumes with the
 first frame of new streams, and no byte of an abandoned stream comes out
@@ -606,30 +639,39 @@ core cycles fails a run that hangs.
        once six core periods have passed while STATUS still reads 1. Each
        point runs twice, once with a STATUS read and once with a commit
        offered from the first cycle after the release, and a register reset
-       without a commit follows. The offered commit must be ignored. STATUS
-       must read 1 on a read taken up to the fourth ``clk_reg`` edge after
-       ``rst_reg_n`` rises (two edges for the release and two for the
-       acknowledge's synchronizer) and 0 from the fifth. The bound holds
-       because the reset is held for more than four core periods, and the
-       core side drops its acknowledge within three core edges of the
-       request falling. RATE and INIT_PROB read their reset values, the next
-       streams show the settings that the rule below allows, and a commit
-       written after STATUS falls applies to the streams after it. Last
-       comes a core reset while a commit's request is up. STATUS reads 1
-       during it, and the streams after the release show the staged
-       settings.
+       without a commit follows. The offered commit must be taken, and STATUS
+       must read 1 after it until it has been put in use. With a STATUS read
+       offered instead, STATUS must read 0 on every read after the release.
+       RATE and INIT_PROB read their reset values, the next streams show the
+       settings that the rule below allows, and a commit written after
+       STATUS falls applies to the streams after it. Last comes a core reset
+       while a commit's request is up. STATUS reads 1 during it, and the
+       streams after the release show the staged settings.
+   * - commit_reset
+     - A commit of B over active settings A, cut short by a register reset
+       and, in a second sweep, by a core reset, at ``clk_core`` periods of
+       the block's own, 24, 40, 60, 100 and 137.776 ns. The reset lasts one
+       to three ``clk_reg`` cycles or a long time, and falls at 12 points
+       spread over the handshake. STATUS is polled to 0, and then either C
+       is committed at once, or one stream a lane must show A or B (B or the
+       reset values after a core reset) before C is committed. The streams
+       after C must show C. Each stream is drawn so that the 16 codings of
+       A, B, C, the reset values and their mixes all differ, so its bytes
+       name the settings it was coded with. The test runs in mode func
+       only.
    * - div
      - The workload with ``+mode=div``
 
-The three reset tests and the two commit tests also run with ``+mode=div``.
-After each reset the reset tests run more streams, commit new settings and
-check the counters again. The signoff bench holds at most twelve runs, so the
-``div`` test and the workload with ``+stall=0`` are left out of it, and
-commit_open runs with ``+stall=0`` in mode func instead.
+The reset tests other than reset_reg and the commit tests other than
+commit_reset also run with ``+mode=div``. After each reset the reset tests run
+more streams, commit new settings and check the counters again. The signoff
+bench holds at most twelve runs, so the ``div`` test, the workload with
+``+stall=0`` and reset_reg in mode div are left out of it, and commit_open
+runs with ``+stall=0`` in mode func instead.
 
 The model follows a commit from the ``clk_reg`` edge at which the port takes
-the CONTROL write until a STATUS read returns 0. A commit written in between,
-or after a register reset before STATUS has read 0, must be ignored. The
+the CONTROL write until a STATUS read returns 0. A commit written in between
+must be ignored, and one written after a register reset is taken. The
 testbench cannot see when a symbol enters a coder. A stream whose first
 symbol is taken while a commit is in flight is therefore coded twice, with
 the old settings and with the committed ones, and so is a stream whose first
@@ -648,12 +690,15 @@ only if the request is still there. A commit withdrawn less than three core
 periods after the write is therefore never used, and the model keeps the old
 settings. One withdrawn more than four core periods after the write is always
 used, and the model takes the new settings. In between, the next streams may
-show either, but all of them must show the same. A core reset less than five
+show either, but all of them must show the same. A commit written soon after
+a register reset waits for the reset link, so a later reset that cuts it
+leaves either setting possible. A core reset less than five
 core periods after the write comes before the core side can have acknowledged,
 so the request is still up at the release and the model expects the commit to
 complete with the staged settings.
 
-A core or output reset clears the model when its pin falls. Every open
+A core or output reset clears the model when its pin falls, and an output
+reset again after the second core edge, when the lanes' clear lands. Every open
 stream is closed, every lane's expected bytes are dropped, and the frame
 parser waits for a header. The next symbol that a lane takes starts a new
 stream, so the output after the release must begin with a header and the
@@ -676,13 +721,16 @@ were counted and then cleared.
 
    * - Port or signal
      - Check
-   * - ``sym_ready``, ``out_valid``
+   * - ``sym_ready``
+     - Low at every edge of ``clk_core`` while ``rst_core_n`` is low, or from
+       the third edge on after ``rst_out_n`` fell, and 1 ps after
+       ``rst_core_n`` falls
+   * - ``out_valid``
      - Low while ``rst_core_n`` or ``rst_out_n`` is low, at every edge of
-       ``clk_core`` (both) and of ``out_clk`` (``out_valid``), and 1 ps
-       after either pin falls
+       ``clk_core`` and of ``out_clk``, and 1 ps after either pin falls
    * - ``reg_ready``, ``reg_rvalid``
-     - Low at every edge of ``clk_reg`` while ``rst_reg_n`` is low, and 1 ps
-       after it falls
+     - Low 1 ps after every edge of ``clk_reg`` at which ``rst_reg_n`` was
+       already low, and 1 ps after it falls
    * - ``reg_rvalid``
      - High at a ``clk_reg`` edge exactly when a read was taken at the edge
        before and the register reset has not fallen since

@@ -85,10 +85,13 @@ Settings
 
 Settings are written to staged registers on ``clk_reg``. Writing 1 to bit 0
 of CONTROL commits them: a four-phase handshake copies all staged settings at
-once into the active copy on ``clk_pix``. STATUS bit 0 is high from the
-commit until the handshake has returned, and a commit written while it is
-high is ignored. The staged settings must not be written while STATUS bit 0
-is high, and a commit should be made between frames, with the pipeline
+once into the active copy on ``clk_pix``. The pixel side copies the staged
+settings at the first pixel edge at which it sees the request, and puts the
+copy in use and acknowledges three pixel edges later, only if the request is
+still up and no register reset has been seen meanwhile. STATUS bit 0 is high
+from the commit until the handshake has returned, and a commit written while
+it is high is ignored. The staged settings must not be written while STATUS
+bit 0 is high, and a commit should be made between frames, with the pipeline
 empty, because pixels already in flight see the new settings in their later
 stages.
 
@@ -301,13 +304,23 @@ Crossings
      - Two-flop synchronizer (``u_regs.u_handshake_sync``)
    * - Staged settings
      - reg, pix
-     - Held data, copied when the synchronized commit request rises
+     - Held data, copied into ``config_taken`` when the synchronized commit
+       request rises, and used three pixel edges later only if the request
+       is still up and no register reset has been seen
    * - Statistics snapshot
      - pix, reg
      - Held data, copied when the synchronized statistics request rises
+   * - Reset busy flags
+     - reg, pix and pix, reg
+     - Two-flop synchronizers (``u_pix_link.other_busy_meta``,
+       ``u_reg_link.other_busy_meta``)
    * - ``rst_pix_n``, ``rst_reg_n``, ``rst_out_n``
      - pin, own domain
      - Reset synchronizers (``u_pix_reset``, ``u_reg_reset``, ``u_out_reset``)
+   * - ``rst_reg_n``, ``rst_pix_n``
+     - pin, the other side
+     - Reset synchronizer in the reset link (``u_pix_link.u_other_reset``,
+       ``u_reg_link.u_other_reset``), then two flops
 
 ``out_clk_sel`` is static and crosses nothing.
 
@@ -330,7 +343,9 @@ from the moment their reset pin falls until after the release.
 A pixel reset drops every pixel in the pipeline, returns the active settings
 to their reset values and the frame counter to 0, and treats the next pixel
 as the start of a frame. It also clears the FIFO, as below. The staged
-settings on ``clk_reg`` are kept, so a new commit restores them. The register
+settings on ``clk_reg`` are kept, so a new commit restores them. A commit
+whose handshake the pixel reset cuts short stays pending, and completes after
+the release with the staged settings, so STATUS bit 0 stays high until then. The register
 copy of the statistics is kept too, but a line-end snapshot that has not yet
 been handed over is dropped, and the copy can then show an earlier line of
 the last frame until the next line end.
@@ -338,7 +353,25 @@ the last frame until the next line end.
 A register reset returns the staged settings and the register copy of the
 statistics to their reset values. The pixel stream goes on with the active
 settings, and the statistics copy is refreshed at the next end of line. A
-hand-over in progress completes, because its data is held by the other side.
+commit that the reset cuts short has either been put in use with the
+settings staged before the reset, or is dropped and leaves the active
+settings as they were, never a mix of the two. The reset ends the commit on
+the register side, so STATUS bit 0 reads 0 from the first cycle after the
+release. A commit written after that is taken as usual, including one in the
+first cycle. Its request waits until the pixel side has dropped the withdrawn
+one, so STATUS bit 0 can stay high for a few pixel clocks longer than usual.
+
+The register and pixel sides learn of each other's resets through a reset
+link on each side (``u_reg_link`` and ``u_pix_link``). A side sees the other
+side's reset through a reset synchronizer and two more flops, so that reset
+never clears a register of this side between clock edges. While it sees it,
+and until the other side reports that it has dealt with a reset of this side,
+the side keeps its commit and statistics handshakes idle and clears their
+synchronizers. A request or acknowledge from before a reset therefore can
+never be taken for a new one, at any ratio of the clocks and for a reset of
+any length. Each side reports through a busy flag that is set at once when
+the other side's reset pin falls and is cleared once the hold has cleared its
+handshakes.
 
 An output reset drops the word in the output register and clears the FIFO.
 
@@ -529,6 +562,15 @@ around 10 and 9 ns. Both sides stall at random unless ``+stall=0``.
    * - reset_reg
      - Register reset during a stream of STATUS reads and a running frame; a
        read of ID is offered from the first cycle after the release
+   * - commit_reset
+     - Register resets at points across a commit's handshake, of one to three
+       ``clk_reg`` cycles and one longer than the handshake, at each
+       ``clk_pix`` period of ``+pix_periods`` (8 to 89 ns in the bench). The
+       next frame must use the earlier or the committed settings, and a commit
+       written as soon as STATUS reads 0 must be in use for the frame after it
+   * - commit_reset_pix
+     - The same with a pixel reset. The frame after it uses the committed
+       settings or the reset values
    * - reset_out
      - Output reset in the middle of a frame with ``out_ready`` high from the
        last reset cycle on; the output must continue as a contiguous run of

@@ -222,6 +222,28 @@ Parts not yet built
 Weaknesses found
 ================
 
+- The reset-domain check (``make reset-domains``) reads the RTL as yosys
+  elaborates it, not the synthesized or routed netlist. It traces only
+  bitwise cells and muxes bit by bit, so an adder or comparator counts every
+  input as reaching every output, which can only add violations. It does not
+  look at clock or select pins, so a cleared register that drives a clock
+  mux select is not checked, and it takes the divided clock of entropy's
+  mode div as a domain of its own. Reset release timing is left to STA.
+- The commit and reset tests cannot show a torn copy or a metastable flop, as
+  no RTL simulation can. That a register reset never tears the settings in
+  use rests on the three-clock wait before the copy is used and on the reset
+  link, as the Resets sections of the block specifications explain, and was
+  not checked on a gate netlist with timing.
+- After a reset of one side, the other side's commit and hand-over stay idle
+  until that side's clock has run a few edges, because the reset link counts
+  on both clocks. A commit written meanwhile waits, and STATUS bit 0 reads 1
+  until it completes.
+- The bench sweeps of commit_reset run ``clk_reg`` at its usual 10 ns and
+  resets of at least one ``clk_reg`` cycle. A faster register clock and
+  shorter reset pulses were not swept. entropy's commit_reset runs in mode
+  func only, and reset_reg no longer runs in mode div in the signoff bench,
+  which holds twelve runs.
+
 * The guard's worst-path round undoes only edits on the failing path's own
   nets. A loss that an edit on a neighbouring net causes through coupling
   is found but left as it is; the drop's SRAM hold miss was such a case
