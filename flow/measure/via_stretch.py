@@ -1,6 +1,10 @@
-"""Plant long router patches on the nets of the worst setup path in a copy of a finished block (openroad -python).
+"""Plant long router patches on the nets of a worst setup path in a copy of a finished block (openroad -python).
 
-usage: via_stretch.py SOURCE_FOLDER TARGET_FOLDER SETUP_REPORT [--length 500]
+usage: via_stretch.py SOURCE_FOLDER TARGET_FOLDER SETUP_REPORT [--length 500] [--nets 3]
+
+The path is the worst one in the report with at least --nets nets that have a via above Metal1, or
+the one with most such nets. A worst path of a single net (an SRAM output straight into a register,
+say) can keep too much slack for its one patch to show.
 """
 
 import argparse
@@ -16,9 +20,9 @@ PIN = re.compile(r"^\s*(?:\d+\s+)?(?:[\d.]+\s+){2,4}[\^v] (\S+) \(")
 SLACK = re.compile(r"^\s*(-?[\d.]+)\s+slack \((?:MET|VIOLATED)\)")
 
 
-def worst_path(report):
-    """Pins of the data path with the least slack in an OpenSTA path report, and that slack."""
-    worst = None
+def report_paths(report):
+    """Pins of each data path in an OpenSTA path report with its slack, the least slack first."""
+    paths = []
     for text in re.split(r"^(?=Startpoint: )", pathlib.Path(report).read_text(), flags=re.M)[1:]:
         start = re.match(r"Startpoint: (\S+)", text).group(1)
         slack = next((float(found.group(1)) for found in map(SLACK.match, text.splitlines()) if found), None)
@@ -28,11 +32,10 @@ def worst_path(report):
         first = next((index for index, pin in enumerate(pins) if pin == start or pin.startswith(start + "/")), None)
         if slack is None or first is None:
             continue
-        if worst is None or slack < worst[1]:
-            worst = (pins[first:], slack)
-    if worst is None:
+        paths.append((pins[first:], slack))
+    if not paths:
         sys.exit(f"via_stretch: no path with a slack in {report}")
-    return worst
+    return sorted(paths, key=lambda path: path[1])
 
 
 def plain(name):
@@ -57,12 +60,8 @@ def path_nets(block, pins):
     return nets
 
 
-def stretch(net, length, die):
-    """Patches of the layer's width through each via of the net above Metal1.
-
-    Each patch sits on the via's exit layer and runs along the layer's direction up to `length`
-    either side of the via, and never past the die.
-    """
+def upper_vias(net):
+    """Junction, exit layer and place of each via of the net above Metal1."""
     decoder = odb.dbWireDecoder()
     decoder.begin(net.getWire())
     vias = []
@@ -77,6 +76,16 @@ def stretch(net, length, die):
             point = decoder.getPoint_ext()[:2]
         elif step in (odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA) and decoder.getLayer().getRoutingLevel() > 1:
             vias.append((decoder.getJunctionId(), decoder.getLayer(), tuple(point)))
+    return vias
+
+
+def stretch(net, length, die):
+    """Patches of the layer's width through each via of the net above Metal1.
+
+    Each patch sits on the via's exit layer and runs along the layer's direction up to `length`
+    either side of the via, and never past the die.
+    """
+    vias = upper_vias(net)
     patches = []
     encoder = odb.dbWireEncoder()
     encoder.append(net.getWire())
@@ -99,16 +108,23 @@ def main(argv):
     parser.add_argument("target", type=pathlib.Path)
     parser.add_argument("report", type=pathlib.Path)
     parser.add_argument("--length", type=float, default=500.0, help="patch reach either side of the via, um")
+    parser.add_argument("--nets", type=int, default=3, help="nets with upper vias that the chosen path needs")
     arguments = parser.parse_args(argv)
 
     database = odb.dbDatabase.create()
     if odb.read_db(database, str(arguments.source / "6_final.odb")) is None:
         sys.exit(f"via_stretch: cannot read {arguments.source / '6_final.odb'}")
     block = database.getChip().getBlock()
-    pins, slack = worst_path(arguments.report)
-    nets = path_nets(block, pins)
+    chosen = None
+    for pins, slack in report_paths(arguments.report):
+        nets = [net for net in path_nets(block, pins) if upper_vias(net)]
+        if chosen is None or len(nets) > len(chosen[2]):
+            chosen = (pins, slack, nets)
+        if len(nets) >= arguments.nets:
+            break
+    pins, slack, nets = chosen
     if not nets:
-        sys.exit(f"via_stretch: no routed signal net on the worst path of {arguments.report}")
+        sys.exit(f"via_stretch: no path in {arguments.report} has a routed net with a via above Metal1")
     length = round(arguments.length * block.getDbUnitsPerMicron())
     die = block.getDieArea()
     planted = {}
@@ -117,7 +133,7 @@ def main(argv):
         if patches:
             planted[plain(net.getName())] = patches
     if not planted:
-        sys.exit("via_stretch: no net on the worst path has a via above Metal1")
+        sys.exit("via_stretch: no net on the chosen path has a via above Metal1")
 
     # the stage as the judge reads it; signoff's plain extraction ignores router patches
     arguments.target.mkdir(parents=True, exist_ok=True)
