@@ -343,3 +343,42 @@ dev      development block              586 s  ok
 dev      tests with openroad            156 s  ok
 antenna  antenna block, end to end      940 s  ok
 ```
+
+## Run 22: clean checkout of 4e78aa9, `bash .ci/run`, five lanes (failed)
+
+The first CI run on the repaired block RTL (the reset links, entropy's synchronous core-side clear), with an
+empty HOME, on a machine loaded by the full-size imgpipe and entropy rebuilds (load about 12 on 15 cores). It took
+37 min 28 s and failed in two lanes.
+
+- Block lane: the judge's planted via patches were let through. The reduced imgpipe's worst setup paths at
+  6.2 ns are now SRAM outputs straight into registers (slack about 0.21 ns), one net each, and 500 um patches on
+  that one net took 0.063 ns off the all-metal slow WNS (0.2053 to 0.1426 ns), under the row's 0.124 ns. Fix
+  (1f7607f): the patches go on the worst path with at least three nets that have a via above Metal1. On this
+  run's finished block that is a path of slack 3.55 ns, 102 patches on 7 nets, and the all-metal slow WNS fell
+  to -35.3 ns, so the row misses as it must. Every other judge row of the lane ran; its bars were not printed,
+  since the judge stopped at the planted-fault check.
+- Tests lane: the planted-fault runner's rows F01 and F09 failed because their checks timed out on the clean
+  copy (`tests/unit/test_cli_run.py` and `tests/unit/test_replay_odb.py`, 150 s each, with the other checks and
+  the rebuilds beside them). Run alone on the same loaded machine, both files passed in 77 s. This was not
+  changed; the next run shows whether it holds on a quieter machine.
+
+The reduced entropy block met 29 of 29 rows (22,359 second cuts against 22,317; 1,618 clock cuts against
+1,592; all-metal slow setup WNS 0.0261 to -0.0469 ns, TNS 0 to -0.1109 ns against a bar of 0.173 ns; 4.9 min),
+and the antenna and development lanes passed. The new reset-domain stage took 13 s, and the smoke benches,
+now with the commit_reset tests, 534 s.
+
+```
+block    reduced block, stock flow      912 s  ok
+block    reduced block, alruba-fin      375 s  ok
+block    reduced block, judges          388 s  FAILED
+entropy  reduced entropy, stock flow   1633 s  ok
+entropy  reduced entropy, alruba-fin    373 s  ok
+entropy  reduced entropy, judges        242 s  ok
+tests    tests without openroad         859 s  ok
+tests    reset domains                   13 s  ok
+tests    smoke bench, both sizes        534 s  ok
+tests    planted faults                 183 s  FAILED
+dev      development block             1156 s  ok
+dev      tests with openroad            501 s  ok
+antenna  antenna block, end to end     1904 s  ok
+```
