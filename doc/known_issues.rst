@@ -14,6 +14,27 @@ Missed targets and open bars
 
    * - Item
      - Status and reason
+   * - imgpipe after the reset repair: antennas
+     - On the rebuilt imgpipe block the tool reports 0 antenna violations
+       after its repair, but check_antennas still finds ``_31079_`` over the
+       limit at Metal3 on two buffer inputs (245.1 against 200), although the
+       tool's jumper on that net was planned to bring them to 42.7 and 54.9 and
+       is in the finished database. Why the tool's calculator and
+       check_antennas disagree after that jumper was not traced. The kit's
+       deck also flags the input net ``reg_wdata[3]`` on Metal5 and the top
+       metals, as on R0, and so it does on the rebuilt drop; check_antennas
+       and the tool's calculator do not, so the tool leaves it
+       (``runs/reset-repair-layouts.md``).
+   * - imgpipe after the reset repair: hold at the typical corner
+     - The judge's typical-corner hold view of the rebuilt imgpipe block lost
+       0.3 ps on its worst endpoint (0.1187 to 0.1184 ns, rerun spread 0).
+       The tool times only the slow and fast corners, so it could not see it,
+       and its exit 0 disagrees with the judge's missed row.
+   * - entropy's R0 after the reset repair
+     - The R0 built from the repaired sources misses slow setup at the frozen
+       9.45 ns by 0.258 ns (TNS -1.75 ns) on lane 0's coder registers, whose
+       logic the repair did not change. The period was kept: the sweep that
+       set it passed R0 by only 19 ps, and a new sweep was not run.
    * - Stock start hold
      - The full-size stock start misses hold at the fast corner by 36 ps on
        two SRAM data pins (``runs/imgpipe-baseline.md``). Its diodes and the
@@ -109,7 +130,13 @@ Missed targets and open bars
        recovery took 753 s and the guard had time for two rounds instead of
        four, so it left more metal beside the failing lane paths. The
        guard's and the judge's slow all-metal TNS changes were 1.61 of the
-       tolerance apart in that run.
+       tolerance apart in that run. On the block rebuilt after the reset
+       repair the same tool met 24 of 29 rows with the same five missed:
+       134,416 vias against a bar of 145,941, 9,188 clock cuts against the
+       script's 9,390, Metal2 under its minimum, all-metal slow setup TNS
+       -4.1305 to -5.4637 ns (bar 0.189 ns), and 32.9 min on a loaded
+       machine; recovery swapped one inverter there
+       (``runs/reset-repair-layouts.md``).
    * - Timing recovery on entropy
      - The planning pass finds 70 target entries (35 lane endpoints in both
        modes) needing 7.066 ns in all. Of the 730 cells that drive their
@@ -127,14 +154,17 @@ Missed targets and open bars
        rows stay missed with release 3.0's figures. Recovery costs 375 s
        there even with no swap (the planning pass 182 s, the choice and
        the timing of the cells that did not fit 164 s), which adds to the
-       run time row's miss.
+       run time row's miss. On the rebuilt block it found 80 targets
+       needing 12.21 ns; 571 of 896 path cells have no stronger drive, and
+       one swap (5.4 ps) was made.
    * - Reduced entropy block
      - With recovery (tool of 53166c0 and later) the block has 14 target
        entries needing 1.406 ns; 4 cells fit with R0's wiring and none
        gains, and the cells that did not fit would buy 0.362 ns
        (``runs/recovery-reduced.md``), so no swap is made and its rows are
        the third release's. Frozen again at 8.67 ns, where R0 keeps 0.150 ns of slow setup
-       slack. Every tool of the third release met 28 of 29 rows on it with
+       slack. Rebuilt after the reset repair, it met 29 of 29 rows in CI
+       run 22 (22,359 second cuts against a bar of 22,317). Every tool of the third release met 28 of 29 rows on it with
        the vias short: 256 with f421359, 234 with 85715b7 (21,984 against
        22,218, also in CI run 18), 254 in CI run 17 (``runs/entropy-reduced-fin.md``,
        ``runs/ci-reduced.md``). The via step plans more than the bar, and

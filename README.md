@@ -106,9 +106,9 @@ before it.
 
 imgpipe (`doc/imgpipe.rst`) is an image pipeline with a 5 x 5 window filter,
 colour and gamma, statistics, an asynchronous FIFO to a muxed output clock
-and a register bank. The full configuration synthesizes to 32,654 cells
+and a register bank. The full configuration synthesizes to 33,411 cells
 (buffers excluded) with 15 line-buffer SRAMs (RM_IHPSG13_1P_256x8), and is
-routed at a pixel period of 8 ns. The reduced one, for CI, has 2,100 cells
+routed at a pixel period of 8 ns. The reduced one, for CI, has 2,176 cells
 and one SRAM (RM_IHPSG13_1P_256x32) at 6.2 ns: imgpipe's top, written by
 `flow/scripts/reduced_top.py`, with small parameters and without the colour
 stage and the statistics. The sources and flow settings of each were frozen
@@ -120,10 +120,11 @@ logic with no macro: lanes of binarizer, context models in flip-flops and a
 range coder with carry resolution, a shared byte packer, an asynchronous FIFO
 to an output domain on a clock mux (an external clock, or the core clock
 divided by two), and a register bank. The full configuration (4 lanes of
-6-bit symbols) synthesizes to about 27,000 cells and is routed at 65%
+6-bit symbols) synthesizes to about 26,300 cells and is routed at 65%
 utilization. Its core period is 9.45 ns, the shortest at which R0 routed
-clean and passed slow setup in a sweep of the final sources and flow
-(`runs/entropy-full-sweep.md`). The reduced one, for CI, has about 4,300
+clean and passed slow setup in a sweep of the sources and flow before the
+reset repair below (`runs/entropy-full-sweep.md`). The R0 built from the
+repaired sources misses slow setup at that period by 0.258 ns. The reduced one, for CI, has about 4,300
 cells (one lane of 3-bit symbols) at 8.67 ns, set the same way
 (`runs/entropy-reduced-baseline.md`). Release 2.0's entropy block, at
 11.33 ns, was not at its clock limit: its R0 kept about 7% of the period as
@@ -137,6 +138,41 @@ revision's synthesis, placed by the legalizer among the unchanged cells and
 routed again with imgpipe's settings (`runs/imgpipe-drop-build.md`).
 
 ## Status
+
+The test blocks' reset handling was repaired: a reset link between the register side and the pixel or core side
+keeps a request or acknowledge from before a reset of either side from being taken for a new one, imgpipe's
+pixel side uses its copy of the staged settings only three clocks after taking it, and entropy's core side of
+the FIFO clear starts on a core edge for an output reset (`doc/imgpipe.rst` and `doc/entropy.rst`, sections
+Resets; review rows B1 to B3). The benches' commit_reset tests and `make reset-domains` fail on the RTL before
+the repair and pass on it. Every full-size R0 and stock start was rebuilt from committed files (831888d for
+imgpipe and the drop, 9427e67 for entropy, whose block files equal those of this README's commit), and the tool
+of version 4.0.0 and the judge ran on them one block at a time (`runs/reset-repair-layouts.md`, which says what
+of `make full` was run by hand; `make full` as one command has not run). Release 4.0's figures below are of the
+blocks before the repair.
+
+| Row | imgpipe | entropy (9.45 ns) | netlist drop |
+|---|---|---|---|
+| Vias, 5% over the higher script count | 168,478 against 158,793 (+6.1%), met | 134,416 against 138,991 (-3.3%), missed | 170,637 against 160,874 (+6.1%), met |
+| Clock vias (the project's target: at least the higher script count) | 8,642 against 8,478, met | 9,188 against 9,390, missed | 8,776 against 8,557, met |
+| Antennas | check_antennas 1 net (`_31079_`) and the kit's deck 1 net (`reg_wdata[3]`), missed | R0's nets to 0, met | the kit's deck 1 net (`reg_wdata[3]`), missed |
+| Fill: zero density violations | met | Metal2 under its block minimum (M2.j), missed | met |
+| No new DRC; routing, lvs and grid as R0 | met | met | met |
+| Setup within 2% of the period, plain and all metal | worst: all-metal slow WNS 0.2312 to 0.1464 ns (bar 0.160), met | plain met; all-metal slow TNS -4.1305 to -5.4637 ns (bar 0.189), missed | worst: all-metal slow TNS 0 to -0.0319 ns, met |
+| Hold no worse than R0 (rerun spread 0) | typical corner 0.1187 to 0.1184 ns, missed; the rest met | met | met |
+| Area under 2%, legal placement, logic equal | +0.03%, met | +0.00%, met | +0.04%, met |
+| Run time, 30 minutes a block (aim) | 19.2 min (loaded), met | 32.9 min (loaded), missed | 21.9 min, met |
+| Rows met | 27 of 29 | 24 of 29 | 28 of 29 |
+| Recovery | 8 targets, no swap | 80 targets (12.21 ns of need), 1 swap | 6 targets, no swap |
+| Tool exit status and agreement of the guard with the judge | 0, against a missed hold row; 0.054 and 0.35 | 3 (agrees with the judge); 0.549 and 0.102 | 0; 0.334 and 0.096; its R0 refuses imgpipe's change list |
+
+On the rebuilt imgpipe block the tool's antenna repair reported every net fixed, but check_antennas still finds
+one net that a jumper was planned to fix, and the kit's deck flags one input net that neither check_antennas nor
+the tool's calculator flags (the drop shows the same input net). The typical corner, which the tool does not
+time, lost 0.3 ps of hold. entropy misses the same five rows as in release 4.0. The reduced blocks, rebuilt in
+CI run 22, met 29 of 29 rows (entropy) and ran every judge row but the planted via patches (imgpipe), which
+1f7607f repaired (`runs/ci-reduced.md`).
+
+### Release 4.0
 
 Release 4.0 (version 4.0.0) adds timing recovery: before any via or fill decision the tool swaps cells on the
 paths that the planned edits would cost to a stronger drive of the same family, where it fits on free filler sites
