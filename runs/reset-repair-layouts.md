@@ -64,8 +64,11 @@ Timing of the new R0s at the slow corner (signoff's extraction):
 entropy's R0 now misses slow setup at 9.45 ns by 0.258 ns on the coder's `low` and `range` registers of lane
 0, whose logic the repair did not touch: the placement moved with the netlist. Its period was set by a sweep in
 which R0 passed by 19 ps (`runs/entropy-full-sweep.md`), so a shift of this size is within the sweep's noise.
-The period was kept, and the miss is listed. signoff's `sdc` check passed on both entropy starts with
-`clk_div` at 18.9 ns, and `exceptions` and `constrained` passed on all three blocks with the new crossings.
+The period was kept, and the miss is listed. signoff's `sdc` check, whose period items compare every clock of
+each mode with the limits file, passed in modes func and div on entropy's R0 and stock start with `clk_div` at
+18.9 ns, and on the reduced entropy block's R0 and finished block (CI run 22) with 17.34 ns. The reduced
+imgpipe block's benches ran at `clk_pix` 6.2 ns in CI run 22. `exceptions` and `constrained` passed on all
+three full-size blocks with the new crossings.
 
 ![imgpipe placement](imgpipe-full-r5-placement.png)
 
