@@ -164,7 +164,7 @@ Missed targets and open bars
        (``runs/recovery-reduced.md``), so no swap is made and its rows are
        the third release's. Frozen again at 8.67 ns, where R0 keeps 0.150 ns of slow setup
        slack. Rebuilt after the reset repair, it met 29 of 29 rows in CI
-       run 22 (22,359 second cuts against a bar of 22,317). Every tool of the third release met 28 of 29 rows on it with
+       runs 22 and 23 (22,359 second cuts against a bar of 22,317). Every tool of the third release met 28 of 29 rows on it with
        the vias short: 256 with f421359, 234 with 85715b7 (21,984 against
        22,218, also in CI run 18), 254 in CI run 17 (``runs/entropy-reduced-fin.md``,
        ``runs/ci-reduced.md``). The via step plans more than the bar, and

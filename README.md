@@ -168,9 +168,9 @@ blocks before the repair.
 On the rebuilt imgpipe block the tool's antenna repair reported every net fixed, but check_antennas still finds
 one net that a jumper was planned to fix, and the kit's deck flags one input net that neither check_antennas nor
 the tool's calculator flags (the drop shows the same input net). The typical corner, which the tool does not
-time, lost 0.3 ps of hold. entropy misses the same five rows as in release 4.0. The reduced blocks, rebuilt in
-CI run 22, met 29 of 29 rows (entropy) and ran every judge row but the planted via patches (imgpipe), which
-1f7607f repaired (`runs/ci-reduced.md`).
+time, lost 0.3 ps of hold. entropy misses the same five rows as in release 4.0. Both reduced blocks, rebuilt
+in CI, met 29 of 29 rows in CI run 23, a clean checkout of 63e1970 that passed in 18 min 47 s
+(`runs/ci-reduced.md`).
 
 ### Release 4.0
 

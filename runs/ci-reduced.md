@@ -382,3 +382,28 @@ dev      development block             1156 s  ok
 dev      tests with openroad            501 s  ok
 antenna  antenna block, end to end     1904 s  ok
 ```
+
+## Run 23: clean checkout of 63e1970, `bash .ci/run`, five lanes
+
+Passed in 18 min 47 s (03:58:38 to 04:17:25) with an empty HOME, on an otherwise idle machine, with the repaired
+block RTL and the planted via patches of 1f7607f. The planted via patches were caught by the all-metal view
+(`setup func/fast_1p32V_m40C, all metal: WNS 3.5760 -> -6.1433`), and both planted fill tiles by routing and
+lvs. The fault rows F01 and F09 that timed out in run 22 ran in time. The reduced imgpipe block met 29 of 29 rows
+(11,057 second cuts against a bar of 11,022; 942 clock cuts against 937; 2.2 min), and the reduced entropy block
+29 of 29 (22,359 against 22,317; 1,618 clock cuts against 1,592; 4.3 min).
+
+```
+block    reduced block, stock flow      383 s  ok
+block    reduced block, alruba-fin      180 s  ok
+block    reduced block, judges          122 s  ok
+entropy  reduced entropy, stock flow    596 s  ok
+entropy  reduced entropy, alruba-fin    337 s  ok
+entropy  reduced entropy, judges        174 s  ok
+tests    tests without openroad         379 s  ok
+tests    reset domains                    5 s  ok
+tests    smoke bench, both sizes        217 s  ok
+tests    planted faults                  69 s  ok
+dev      development block              514 s  ok
+dev      tests with openroad            160 s  ok
+antenna  antenna block, end to end      852 s  ok
+```
