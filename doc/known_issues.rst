@@ -19,8 +19,14 @@ Missed targets and open bars
        after its repair, but check_antennas still finds ``_31079_`` over the
        limit at Metal3 on two buffer inputs (245.1 against 200), although the
        tool's jumper on that net was planned to bring them to 42.7 and 54.9 and
-       is in the finished database. Why the tool's calculator and
-       check_antennas disagree after that jumper was not traced. The kit's
+       is in the finished database. The jumper breaks the net's Metal3 wire
+       between x = 738.22 and 738.72 um and hops over on Metal4, and the via
+       step then doubled the jumper's Via2 at (738.72, 868.98) to the west
+       (``Via2_YX_2W``), whose Metal3 enclosure (0.555 um west of the cut)
+       bridges the break, so the long Metal3 piece is joined to the gates
+       again. The via step's antenna headroom counts added area but does not
+       see that an enclosure reconnects the pieces of a jumper; it is not
+       fixed, and no unit case covers it yet. The kit's
        deck also flags the input net ``reg_wdata[3]`` on Metal5 and the top
        metals, as on R0, and so it does on the rebuilt drop; check_antennas
        and the tool's calculator do not, so the tool leaves it
