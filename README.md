@@ -166,7 +166,8 @@ blocks before the repair.
 | Tool exit status and agreement of the guard with the judge | 0, against a missed hold row; 0.054 and 0.35 | 3 (agrees with the judge); 0.549 and 0.102 | 0; 0.334 and 0.096; its R0 refuses imgpipe's change list |
 
 On the rebuilt imgpipe block the tool's antenna repair reported every net fixed, but check_antennas still finds
-one net that a jumper was planned to fix, and the kit's deck flags one input net that neither check_antennas nor
+one net that a jumper fixed and the via step then rejoined (a second cut's Metal3 enclosure closes the jumper's
+break; not fixed), and the kit's deck flags one input net that neither check_antennas nor
 the tool's calculator flags (the drop shows the same input net). The typical corner, which the tool does not
 time, lost 0.3 ps of hold. entropy misses the same five rows as in release 4.0. Both reduced blocks, rebuilt
 in CI, met 29 of 29 rows in CI run 23, a clean checkout of 63e1970 that passed in 18 min 47 s
