@@ -14,7 +14,7 @@ one, rows R1 and R2 from judged runs of the tool, rows R3 to R9
 from reading what had landed before the first release and from writing and
 trying the user guide, rows R10 to R15 from the judged runs on the
 entropy block and the netlist drop, and rows R16 to R21 from the judged runs
-on the entropy block at its clock limit. Rows B1 to B3 come from reading the
+on the entropy block at its clock limit, row R22 from the runs on the rebuilt blocks. Rows B1 to B3 come from reading the
 test blocks' reset handling against their specifications. Status is given
 as of the commit named in the README.
 
@@ -843,6 +843,16 @@ as of the commit named in the README.
        attempt), still under the script's 9,489, with 3,891 refused at the
        worst fast hold endpoint; imgpipe and the drop meet their targets.
        Open for entropy.
+   * - R22
+     - A jumper breaks a net's Metal3 wire for 0.5 um and hops over on
+       Metal4; the via step then doubles the jumper's own Via2 toward the
+       break, and the second cut's Metal3 enclosure closes it, so the gates
+       see the long piece again (imgpipe rebuilt after the reset repair, net
+       ``_31079_``, check_antennas 245.1 against 200).
+     - high
+     - Not built: the via step must refuse a second cut whose enclosure
+       joins pieces of a net that antenna repair split.
+     - ``runs/reset-repair-layouts.md``. Open, no unit case yet.
    * - B1
      - imgpipe: a register reset 2 to 12.5 ns after a commit's CONTROL write
        clears the staged settings while the pixel side's synchronizer still
