@@ -877,7 +877,8 @@ as of the commit named in the README.
        pairs: the other side's reset is seen through synchronizers, the
        handshakes stay idle and their synchronizers are cleared until the
        other side reports that it has dealt with the reset, and a commit
-       written or cut short meanwhile is kept and raised afterwards. The
+       written meanwhile, or cut short before its acknowledge is seen, is
+       kept and raised afterwards. The
        snapshots are loaded a clock before their request or acknowledge
        rises.
      - Bench tests commit_reset (both blocks, all builds) and

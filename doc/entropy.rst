@@ -253,8 +253,7 @@ aligned, and unused bits read 0.
    * - 0x02
      - STATUS
      - R
-     - Bit 0: commit busy; 1 from a register reset until the core side's
-       acknowledge is seen low
+     - Bit 0: commit busy
    * - 0x03
      - RATE
      - RW
@@ -411,10 +410,11 @@ any length.
    * - core
      - Abandons every open stream, clears the FIFO, returns the active
        settings to their reset values and the counters to 0. In mode div it
-       also stops the output clock. A commit whose handshake the core reset
-       cuts short stays pending on the register side and completes after the
-       release with the staged settings, so STATUS bit 0 stays high until
-       then.
+       also stops the output clock. A commit that the core reset cuts short
+       completes after the release with the staged settings, with STATUS bit
+       0 high until then, unless the register side had already seen it
+       acknowledged, in which case the reset undoes it. The active settings
+       are then the staged ones or the reset values, never a mix.
    * - output
      - Drops the byte on the output port, clears the FIFO and abandons every
        open stream. The settings and counters are kept.

@@ -344,8 +344,10 @@ A pixel reset drops every pixel in the pipeline, returns the active settings
 to their reset values and the frame counter to 0, and treats the next pixel
 as the start of a frame. It also clears the FIFO, as below. The staged
 settings on ``clk_reg`` are kept, so a new commit restores them. A commit
-whose handshake the pixel reset cuts short stays pending, and completes after
-the release with the staged settings, so STATUS bit 0 stays high until then. The register
+that the pixel reset cuts short completes after the release with the staged
+settings, with STATUS bit 0 high until then, unless the register side had
+already seen it acknowledged, in which case the reset undoes it. The active
+settings are then the staged ones or the reset values, never a mix. The register
 copy of the statistics is kept too, but a line-end snapshot that has not yet
 been handed over is dropped, and the copy can then show an earlier line of
 the last frame until the next line end.

@@ -68,7 +68,9 @@ module entropy_regs #(
     else if (writing && reg_addr == ADDRESS_INIT_PROB) config_staged[10:3] <= reg_wdata[7:0];
 
   // Commit handshake
-  // A commit written while hold is up, or cut short by a core reset, is kept and raised afterwards.
+  // A commit written while hold is up, or cut short by a core reset before its acknowledge is seen
+  // here, is kept and raised afterwards; one whose acknowledge was seen is over, and a core reset
+  // undoes it.
   assign commit_busy = commit_pending || commit_request || commit_acknowledge_synced;
   assign commit_written = writing && reg_addr == ADDRESS_CONTROL && reg_wdata[0] && !commit_busy;
 

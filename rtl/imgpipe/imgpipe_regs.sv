@@ -3,7 +3,8 @@
 // here and reach the pixel clock only on a commit, through a four-phase handshake during which they
 // must not be written. Statistics arrive from the pixel clock the same way and are held for reading.
 // While hold is up after a reset of either side, both handshakes stay idle. A commit written
-// meanwhile, or cut short by a pixel reset, is kept and its request raised afterwards.
+// meanwhile, or cut short by a pixel reset before its acknowledge is seen here, is kept and its
+// request raised afterwards; one whose acknowledge was seen is over, and a pixel reset undoes it.
 module imgpipe_regs #(
   parameter int WIDTH = 256,
   parameter int CHANNELS = 3,
