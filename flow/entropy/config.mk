@@ -12,6 +12,13 @@ export SDC_FILE = $(FLOW_DIR)/../constraints/entropy_div.sdc
 export CORE_PERIOD_NS = 9.45
 export ABC_CLOCK_PERIOD_IN_PS = $(shell awk "BEGIN { print $(CORE_PERIOD_NS) * 1000 }")
 
+# Each coding lane is mapped as a module of its own and flattened afterwards,
+# so the four lanes get the same gates and keep them when other logic changes.
+# Mapped with the whole block, ABC gave the lanes coder paths up to 0.4 ns
+# apart, and lane 0's moved by 0.37 ns when unrelated logic was added.
+export SYNTH_KEEP_MODULES = $(foreach lane,0 1 2 3,entropy_lane$$entropy.g_lane[$(lane)].u_lane)
+export SYNTH_SCRIPT = $(FLOW_DIR)/entropy/synth.tcl
+
 export CORE_UTILIZATION = 65
 export CORE_ASPECT_RATIO = 1.0
 export PLACE_DENSITY = 0.70
