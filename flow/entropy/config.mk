@@ -19,8 +19,11 @@ export ABC_CLOCK_PERIOD_IN_PS = $(shell awk "BEGIN { print $(CORE_PERIOD_NS) * 1
 export SYNTH_KEEP_MODULES = $(foreach lane,0 1 2 3,entropy_lane$$entropy.g_lane[$(lane)].u_lane)
 export SYNTH_SCRIPT = $(FLOW_DIR)/entropy/synth.tcl
 
-export CORE_UTILIZATION = 65
-export CORE_ASPECT_RATIO = 1.0
+# The core that 65% utilization gave with the lanes mapped with the whole
+# block. That netlist held 8,476 of ABC's buffers, which placement takes out,
+# so the lanes' own mapping at 65% would give a core 12% smaller.
+export DIE_AREA = 0 0 927.745 927.745
+export CORE_AREA = 17.5 17.5 910.245 910.245
 export PLACE_DENSITY = 0.70
 
 include $(FLOW_DIR)/ihp/kit.mk

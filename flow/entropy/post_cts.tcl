@@ -65,6 +65,47 @@ estimate_parasitics -placement
 
 repair_timing_helper
 
+# Buffer chains of the repair
+# The setup repair can string a chain of rebuffer cells onto one net and then
+# leave the paths through it failing (27 buffers, 3 ns, on a lane's coder
+# path). Chains of four or more are taken out and the repair runs again.
+set chained {}
+foreach inst [$block getInsts] {
+  if { ![string match rebuffer* [$inst getName]] } { continue }
+  set length 1
+  foreach direction {forward backward} {
+    set current $inst
+    while { 1 } {
+      set next NULL
+      foreach iterm [$current getITerms] {
+        set net [$iterm getNet]
+        if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } { continue }
+        if { $direction eq "forward" && [$iterm isOutputSignal] } {
+          set sinks [lmap sink [$net getITerms] { if { [$sink isInputSignal] } { set sink } else { continue } }]
+          if { [llength $sinks] == 1 && [llength [$net getBTerms]] == 0 } {
+            set next [[lindex $sinks 0] getInst]
+          }
+        }
+        if { $direction eq "backward" && [$iterm isInputSignal] } {
+          foreach driver [$net getITerms] {
+            if { [$driver isOutputSignal] && [llength [$net getITerms]] == 2 } { set next [$driver getInst] }
+          }
+        }
+      }
+      if { $next eq "NULL" || ![string match sg13g2_buf_* [[$next getMaster] getName]] } { break }
+      set current $next
+      incr length
+      if { $length > 1000 } { break }
+    }
+  }
+  if { $length >= 4 } { lappend chained [$inst getName] }
+}
+puts "post_cts: [llength $chained] rebuffer cells in chains of four or more buffers"
+if { [llength $chained] > 0 } {
+  remove_buffers {*}$chained
+  repair_timing_helper
+}
+
 set padded 0
 set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
 foreach port [$block getBTerms] {
