@@ -229,3 +229,45 @@ def test_figures_of_a_stage_follow_its_layout_and_the_measuring_scripts(tmp_path
     (build / "stamps" / "r0.json").write_text('{"stamp": "layout-2"}')
     assert figures.inputs_stamp(build, "r0", config) != second
     assert any(path.name != "imgpipe.toml" for path in figures.config_files(config))
+
+
+# entropy's post-tree hook
+CHAIN_BLOCK = """
+set lefs $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+read_lef $lefs/sg13g2_tech.lef
+read_lef $lefs/sg13g2_stdcell.lef
+set db [ord::get_db]
+set chip [odb::dbChip_create $db [$db getTech]]
+set block [odb::dbBlock_create $chip top]
+proc cell {name master} { odb::dbInst_create $::block [$::db findMaster $master] $name }
+proc wire {name driver sinks} {
+  set net [odb::dbNet_create $::block $name]
+  [[$::block findInst $driver] findITerm [expr {[string match *inv* [[[$::block findInst $driver] getMaster] getName]] ? "Y" : "X"}]] connect $net
+  foreach sink $sinks { [[$::block findInst $sink] findITerm A] connect $net }
+}
+# a source, five rebuffer cells in a row, a two-cell row and a rebuffer with two loads
+foreach name {source load_a load_b load_c load_d} { cell $name sg13g2_inv_1 }
+foreach index {1 2 3 4 5 6 7 8} { cell rebuffer$index sg13g2_buf_1 }
+wire n0 source {rebuffer1 rebuffer6 rebuffer8}
+wire n1 rebuffer1 rebuffer2
+wire n2 rebuffer2 rebuffer3
+wire n3 rebuffer3 rebuffer4
+wire n4 rebuffer4 rebuffer5
+wire n5 rebuffer5 load_a
+wire n6 rebuffer6 rebuffer7
+wire n7 rebuffer7 load_b
+wire n8 rebuffer8 {load_c load_d}
+"""
+
+
+@needs("openroad")
+def test_post_tree_hook_finds_only_chains_of_four(tmp_path):
+    hook = (FLOW_DIR / "entropy" / "post_cts.tcl").read_text()
+    start = hook.index("# Buffer chains of the repair")
+    end = hook.index("if { [llength $chained] > 0 }")
+    script = tmp_path / "chains.tcl"
+    script.write_text(CHAIN_BLOCK + hook[start:end] + 'puts "chained: [lsort $chained]"\n')
+    result = run(["openroad", "-no_splash", "-no_init", "-exit", script], env=dict(os.environ))
+    assert result.returncode == 0, result.stdout + result.stderr
+    found = [line for line in result.stdout.splitlines() if line.startswith("chained:")]
+    assert found == ["chained: rebuffer1 rebuffer2 rebuffer3 rebuffer4 rebuffer5"], result.stdout
