@@ -63,7 +63,11 @@ set byte_port [get_ports {out_valid out_data*}]
 set_false_path -hold -to $byte_port
 estimate_parasitics -placement
 
-repair_timing_helper
+# Setup is repaired to a margin on estimated wires, since routing took up to
+# 0.16 ns from a lane's coder path after the tree, where the repair had left
+# it at zero.
+set setup_margin 0.15
+repair_timing_helper -setup_margin $setup_margin
 
 # Buffer chains of the repair
 # The setup repair can string a chain of rebuffer cells onto one net and then
@@ -103,7 +107,7 @@ foreach inst [$block getInsts] {
 puts "post_cts: [llength $chained] rebuffer cells in chains of four or more buffers"
 if { [llength $chained] > 0 } {
   remove_buffers {*}$chained
-  repair_timing_helper
+  repair_timing_helper -setup_margin $setup_margin
 }
 
 set padded 0
