@@ -18,4 +18,6 @@ include $(FLOW_DIR)/ihp/kit.mk
 # The forwarded clock's port buffer is kept off the output domain's clock net
 # while the tree is built (see flow/entropy/pre_cts.tcl).
 export PRE_CTS_TCL = $(FLOW_DIR)/entropy/pre_cts.tcl
-export POST_CTS_TCL = $(FLOW_DIR)/entropy/post_cts.tcl
+# The reduced block keeps the post-tree steps it was frozen with, without the
+# full block's repair margin and buffer chain removal.
+export POST_CTS_TCL = $(FLOW_DIR)/entropy_reduced/post_cts.tcl
