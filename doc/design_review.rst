@@ -14,7 +14,7 @@ one, rows R1 and R2 from judged runs of the tool, rows R3 to R9
 from reading what had landed before the first release and from writing and
 trying the user guide, rows R10 to R15 from the judged runs on the
 entropy block and the netlist drop, and rows R16 to R21 from the judged runs
-on the entropy block at its clock limit, row R22 from the runs on the rebuilt blocks. Rows B1 to B3 come from reading the
+on the entropy block at its clock limit, rows R22 and R23 from the runs on the rebuilt blocks. Rows B1 to B3 come from reading the
 test blocks' reset handling against their specifications. Status is given
 as of the commit named in the README.
 
@@ -853,6 +853,19 @@ as of the commit named in the README.
      - Not built: the via step must refuse a second cut whose enclosure
        joins pieces of a net that antenna repair split.
      - ``runs/reset-repair-layouts.md``. Open, no unit case yet.
+   * - R23
+     - entropy rebuilt after the reset repair: R0 misses slow setup at its
+       frozen 9.45 ns by 0.258 ns on lane 0's coder. The whole-block mapping
+       gave lane 0 gates 0.37 ns slower than before, and the setup repair
+       after the tree strung 27 ``rebuffer`` cells (3 ns) on one of its nets.
+     - high
+     - Each lane is mapped alone and flattened afterwards, in the die the
+       block had; after the tree, chains of four or more ``rebuffer`` cells
+       are taken out and setup is repaired to 0.15 ns on estimated wires.
+     - ``runs/entropy-r0-repair.md``: R0 passes at 9.45 ns with +0.148 ns
+       in modes func and div; two controls with the whole-block mapping
+       fail. Unit test of the hook's chain search. Closed for the full
+       configuration; the period was not swept again (known issues).
    * - B1
      - imgpipe: a register reset 2 to 12.5 ns after a commit's CONTROL write
        clears the staged settings while the pixel side's synchronizer still

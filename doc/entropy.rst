@@ -477,7 +477,8 @@ Size
 
 The cells were counted as for imgpipe, on the netlist of the stock flow's
 synthesis (``1_2_yosys.v``, platform ihp-sg13g2, Yosys with the slang front
-end, ``ABC_AREA=1``). Every instance counts except the ``sg13g2_buf_*``
+end, ``ABC_AREA=1``, the full configuration's lanes mapped each alone as
+described under Flow). Every instance counts except the ``sg13g2_buf_*``
 buffers that ``REMOVE_ABC_BUFFERS`` takes out.
 
 .. list-table::
@@ -489,13 +490,13 @@ buffers that ``REMOVE_ABC_BUFFERS`` takes out.
      - Buffers
      - Flip-flops
    * - Full
-     - 26,857
-     - 8,488
-     - 4,514
+     - 27,643
+     - 2,088
+     - 4,593
    * - Reduced
-     - 4,254
-     - 284
-     - 679
+     - 4,296
+     - 288
+     - 723
 
 Most of a full lane is its context models. Each model bit is a flip-flop
 with its write enable, and the read multiplexer adds about one more cell a
@@ -510,11 +511,12 @@ parameters: the 24-bit range coder with its 16 x 8 multiplier, the counters
 (held on the core clock, in the snapshot and in the register copy), the
 queue and the FIFO.
 
-We timed both netlists in OpenSTA at the slow corner (1.08 V, 125 C), with
-ideal clocks, the 5% derate and the constraints of mode div. The longest
-core path of the full configuration takes 9.85 ns, from a lane's node
+When the configurations were sized, we timed both netlists in OpenSTA at the
+slow corner (1.08 V, 125 C), with ideal clocks, the 5% derate and the
+constraints of mode div. The longest core path of the full configuration
+took 9.85 ns, from a lane's node
 register through the model multiplexer, the multiplier and two adders to
-bit 24 of *low*. The reduced configuration's takes 7.62 ns. With about 25%
+bit 24 of *low*. The reduced configuration's took 7.62 ns. With about 25%
 added for wires, clock skew and uncertainty, the first estimates of the core
 period were 12.5 ns (full) and 9.5 ns (reduced).
 
@@ -530,8 +532,11 @@ routed again at periods from 10.67 ns down, in 3% steps and then 1% steps
 (``runs/entropy-full-sweep.md``, ``runs/entropy-reduced-baseline.md``). Each
 configuration is frozen at the shortest period at which R0 routes clean and
 passes setup at the slow corner in signoff, with no margin added: 9.45 ns for
-the full configuration (R0 WNS +0.019 ns) and 8.67 ns for the reduced one
-(+0.150 ns).
+the full configuration (R0 WNS +0.019 ns in the sweep) and 8.67 ns for the
+reduced one (+0.150 ns). The full configuration's flow has changed since its
+sweep (Flow). Its R0 now passes slow setup at 9.45 ns in both modes with
++0.148 ns, 1.6% of the period, and TNS 0 (``runs/entropy-r0-repair.md``).
+The period was not swept again with that flow.
 
 Flow
 ====
@@ -547,6 +552,30 @@ therefore takes the port buffer off the net for the tree build, and
 ``flow/entropy/post_cts.tcl`` hangs it on the leaf of the new tree that
 clocks the most read-side registers, so ``out_clk`` leaves with about the
 insertion delay of the data it goes with.
+
+The full configuration, which runs at its clock limit, has three more
+settings for its lanes' coder paths.
+
+* Each lane is mapped by ABC as a module of its own and flattened afterwards
+  under the names that a flat synthesis gives (``flow/entropy/synth.tcl``).
+  Mapped with the whole block, the four lanes came out as four different
+  netlists, and any change elsewhere remapped them. Adding the reset links
+  cost lane 0's worst coder path 0.37 ns at synthesis.
+* The die is given as a 927.745 um square, the size that 65% utilization gave
+  the whole-block netlist. That netlist held about 8,500 of ABC's buffers,
+  which placement takes out, while the lane-wise one holds about 2,100, so
+  65% of its area would give a core 12% smaller and 78% utilization after
+  placement.
+* After the tree, the setup repair works to 0.15 ns of slack on estimated
+  wires, since routing took up to 0.16 ns from a lane's worst path where the
+  repair had left it at zero. The repair can also string a chain of
+  ``rebuffer`` cells on one net and then leave the paths through it failing
+  (27 cells and 3 ns on lane 0). Rows of four or more such buffers are
+  taken out and the repair runs once more.
+
+The reduced configuration is built as it was frozen, mapped flat at 65%
+utilization and with the post-tree steps that it had then
+(``flow/entropy_reduced/post_cts.tcl``).
 
 Verification
 ============

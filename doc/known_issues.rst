@@ -36,11 +36,21 @@ Missed targets and open bars
        0.3 ps on its worst endpoint (0.1187 to 0.1184 ns, rerun spread 0).
        The tool times only the slow and fast corners, so it could not see it,
        and its exit 0 disagrees with the judge's missed row.
-   * - entropy's R0 after the reset repair
-     - The R0 built from the repaired sources misses slow setup at the frozen
-       9.45 ns by 0.258 ns (TNS -1.75 ns) on lane 0's coder registers, whose
-       logic the repair did not change. The period was kept: the sweep that
-       set it passed R0 by only 19 ps, and a new sweep was not run.
+   * - entropy's period after the flow change
+     - The full configuration's R0 passes slow setup at 9.45 ns with
+       +0.148 ns since its lanes are mapped alone and the post-tree repair
+       works to a margin without buffer chains (``doc/entropy.rst``, Flow).
+       9.45 ns was the shortest passing period of the sweep's flow, and the
+       period was not swept again with the new one, so the block's limit
+       may now lie somewhat below 9.45 ns.
+   * - Buffer chains of the setup repair
+     - entropy's post-tree hook takes chains of four or more ``rebuffer``
+       cells out once and repairs again. With the whole-block mapping the
+       second repair strung a new 27-cell chain on the same path of lane 0
+       (``runs/entropy-r0-repair.md``), so one round is not enough in
+       general. The repair at global routing is left as the flow runs it and
+       can build chains too (one of four cells in the new R0). imgpipe and
+       the reduced entropy block keep the stock post-tree repair.
    * - Stock start hold
      - The full-size stock start misses hold at the fast corner by 36 ps on
        two SRAM data pins (``runs/imgpipe-baseline.md``). Its diodes and the
@@ -402,11 +412,12 @@ Weaknesses found
   and GatPoly fill to the GDS alone.
 
 * entropy's frozen period (9.45 ns) is the shortest of the second sweep at
-  which R0 passed slow setup, but the sweep is not monotonic: 9.55 ns failed
+  which R0 passed slow setup with the flow of that sweep, but the sweep is
+  not monotonic: 9.55 ns failed
   by 17 ps between 9.64 ns (+58 ps) and 9.45 ns (+19 ps), and in the first
   sweep, before the byte port's hold padding was fixed, 9.45 ns failed by
   46 ps. A period found this way moves with the flow's noise by about 1%.
-* The reduced entropy block has 4,254 synthesized cells, about twice the 2,000
+* The reduced entropy block has 4,296 synthesized cells, about twice the 2,000
   that the plan gives, because its range coder, counters, queue and FIFO do
   not shrink with the parameters (``doc/entropy.rst``, Size).
 * entropy's smoke test holds twelve runs, signoff's limit, so four runs (the

@@ -120,11 +120,14 @@ logic with no macro: lanes of binarizer, context models in flip-flops and a
 range coder with carry resolution, a shared byte packer, an asynchronous FIFO
 to an output domain on a clock mux (an external clock, or the core clock
 divided by two), and a register bank. The full configuration (4 lanes of
-6-bit symbols) synthesizes to about 26,300 cells and is routed at 65%
-utilization. Its core period is 9.45 ns, the shortest at which R0 routed
-clean and passed slow setup in a sweep of the sources and flow before the
-reset repair below (`runs/entropy-full-sweep.md`). The R0 built from the
-repaired sources misses slow setup at that period by 0.258 ns. The reduced one, for CI, has about 4,300
+6-bit symbols) synthesizes to about 27,600 cells, with each lane mapped on
+its own, and is routed in the die that 65% utilization gave it. Its core
+period is 9.45 ns, the shortest at which R0 routed clean and passed slow
+setup in a sweep of the sources and flow before the reset repair below
+(`runs/entropy-full-sweep.md`). After the repair the flow gained the lane-wise
+mapping and a post-tree repair to 0.15 ns without buffer chains, and R0 passes
+slow setup at 9.45 ns with +0.148 ns (`runs/entropy-r0-repair.md`); the
+period was not swept again. The reduced one, for CI, has about 4,300
 cells (one lane of 3-bit symbols) at 8.67 ns, set the same way
 (`runs/entropy-reduced-baseline.md`). Release 2.0's entropy block, at
 11.33 ns, was not at its clock limit: its R0 kept about 7% of the period as
