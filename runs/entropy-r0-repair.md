@@ -20,9 +20,9 @@ synthesized netlist (slow corner, ideal clocks, mode func), the worst coder path
 | After it, each lane mapped as a module of its own (207fc9c) | +1.532 | +1.605 | +1.605 | +1.396 |
 
 (ns at 9.45 ns, worst endpoint of `low`.) Lane 0 lost 0.37 ns at synthesis, and the lanes spread over up to
-0.38 ns with identical RTL. The last row is not comparable with the others: the whole-block netlists hold
-8,476 of ABC's buffers and the lane-wise one 2,088, and placement takes ABC's buffers out and buffers again. Placed in the same die, before the tree's repair, the
-whole-block mapping's worst path read -0.966 ns on placement parasitics and the lane-wise one -1.248 ns, so
+0.43 ns with identical RTL. The last row is not comparable with the others: the whole-block netlists hold
+8,476 of ABC's buffers and the lane-wise one 2,088, and placement takes ABC's buffers out and buffers again.
+Placed in the same die, before the tree's repair, the whole-block mapping's worst path read -0.966 ns on placement parasitics and the lane-wise one -1.248 ns, so
 the lane-wise mapping is not faster once placed. What it changes is that the four lanes get the same gates,
 and keep them when other logic changes.
 
@@ -47,21 +47,22 @@ and keep them when other logic changes.
   the reset repair. The control with the whole-block mapping still missed by 0.186 ns on lane 0, whose gates are
   the slow ones. With each lane mapped alone, R0 missed by 0.047 ns on one endpoint of lane 1. Its lanes,
   now the same gates, ended between -0.047 and +0.223 ns, so routing moves a lane's worst path by about
-  0.2 ns either way from the tree's estimate (0.007 to 0.213 on lane 0, -0.006 to -0.047 on lane 1; the
-  control's lane 0 lost 0.155 ns).
+  0.2 ns either way from the tree's estimate (lane 0 went from 0.007 to 0.213 ns, lane 1 from -0.006 to -0.047 ns,
+  and the control's lane 0 lost 0.155 ns).
 - With a setup margin of 0.15 ns the tree's repair left every lane at +0.116 to +0.152 ns on placement
   parasitics, and R0 passed slow setup at 9.45 ns in modes func and div with +0.1481 ns (lanes +0.148 to
   +0.260 ns; the worst path outside the lanes, `counters[159]`, at +0.624 ns). Fast hold WNS is +0.0628 ns.
   signoff's slack, corners and parasitics checks passed (35 of 35 slack items).
 - The control with the whole-block mapping and the same hook failed by 0.338 ns: after the chains were taken
-  out, the second repair strung a new 27-cell chain on the same path of lane 0 (`low[6]`). Only the lane-wise
-  mapping kept the repair from building it, so both changes stay. The hook takes chains out once; the
+  out, the second repair strung a new 27-cell chain on the same path of lane 0 (`low[6]`). With the lane-wise
+  mapping the second repair left no chain of four or more, so both changes stay. The hook takes chains out once; the
   control shows that a repair can build one again.
 
 Each R0 was judged by `signoff run signoff/entropy.toml -D build=... -D stage=r0 -D core_period=9.45 --only
 slack,corners,parasitics` in its own output folder. The per-lane figures of the tree come from OpenSTA on each
 build's `4_cts.odb` with `estimate_parasitics -placement` and mode func's SDC; the synthesis figures from
-OpenSTA on `1_2_yosys.v` with no wires. The builds other than affd474 were made in scratch clones with the
+OpenSTA on `1_2_yosys.v` with no wires. The figures before the reset repair come from synthesis, placement and
+the tree rebuilt at 2dba874^ (no R0). The builds other than affd474 were made in scratch clones with the
 changes named, and were not kept.
 
 ![entropy placement](entropy-full-r6-placement.png)
