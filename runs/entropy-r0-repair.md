@@ -65,4 +65,25 @@ OpenSTA on `1_2_yosys.v` with no wires. The figures before the reset repair come
 the tree rebuilt at 2dba874^ (no R0). The builds other than affd474 were made in scratch clones with the
 changes named, and were not kept.
 
+## The block of the README
+
+`make entropy-full-figures` in a fresh clone of affd474 with an empty `build/`, 3 cores a variant. Its entropy
+block files (RTL, constraints, `flow/entropy/`, `flow/ihp/`, the stage runner) equal those of the README's commit;
+later commits change the reduced block's hook path, tests and documents.
+
+| | R0 | Stock start |
+|---|---|---|
+| `6_final.def` SHA-256 | `443fb069a30918f66e4a015b246735004eceae4ca7f02efba59a6a448a9208c3` | `3d0716a7376a1278ebea55de95394dc3ea704c791a9ebcd02d8fc6ff13bb4ae8` |
+| Slow setup WNS / TNS (func and div) | +0.1481 / 0 ns | +0.1346 / 0 ns |
+| Fast hold WNS | +0.0628 ns | +0.0650 ns |
+| Single vias, signal and clock | 193,802 and 14,917 | 193,768 and 14,932 |
+| Utilization after routing (the flow's report) | 70% | |
+| signoff, layout checks | all pass but antenna (R0 has no antenna repair: 10 nets by check_antennas) | all pass |
+| signoff, drc | density minimums only (AFil.g, Metal1 to TopMetal2; R0 has no fill) | density minimums up to Metal4, as the stock start of 9427e67 |
+
+Stage times: synthesis 30 s, floorplan 25 s, placement 175 s, tree 182 s, R0 2,274 s and the stock start
+2,601 s side by side.
+
 ![entropy placement](entropy-full-r6-placement.png)
+
+The picture is of the new R0, drawn by `flow/measure/placement_picture.py --width 600`.
