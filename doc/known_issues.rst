@@ -152,7 +152,13 @@ Missed targets and open bars
        script's 9,390, Metal2 under its minimum, all-metal slow setup TNS
        -4.1305 to -5.4637 ns (bar 0.189 ns), and 32.9 min on a loaded
        machine; recovery swapped one inverter there
-       (``runs/reset-repair-layouts.md``).
+       (``runs/reset-repair-layouts.md``). On the block with the mended R0
+       (lanes mapped alone, ``runs/entropy-r0-repair.md``) it met 24 of 29
+       rows with the vias met (150,414 against 150,305) and five missed:
+       5,908 clock cuts against 9,380, Metal2's block minimum, all-metal slow
+       setup TNS -0.0134 to -0.3626 ns (bar 0.189 ns), 32.4 min with CI
+       beside it, and the input net ``reg_wdata[1]`` that only the kit's
+       deck flags (as on R0). Recovery swapped two cells there.
    * - Timing recovery on entropy
      - The planning pass finds 70 target entries (35 lane endpoints in both
        modes) needing 7.066 ns in all. Of the 730 cells that drive their

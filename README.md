@@ -153,28 +153,36 @@ of version 4.0.0 and the judge ran on them one block at a time (`runs/reset-repa
 of `make full` was run by hand; `make full` as one command has not run). Release 4.0's figures below are of the
 blocks before the repair.
 
+entropy's R0 of 9427e67 missed slow setup at 9.45 ns by 0.258 ns. Its lanes are now mapped each alone, in the
+die the block had, and the repair after the tree works to 0.15 ns without the buffer chains it strung on lane 0
+(review row R23). R0 and the stock start were rebuilt from committed files at affd474, whose entropy block files
+equal this README's commit, and R0 passes slow setup at 9.45 ns with +0.148 ns in both modes
+(`runs/entropy-r0-repair.md`). The tool of version 4.0.0 and the judge then ran on that block (`make
+full-entropy`'s steps by hand); the entropy column below is of that run.
+
 | Row | imgpipe | entropy (9.45 ns) | netlist drop |
 |---|---|---|---|
-| Vias, 5% over the higher script count | 168,478 against 158,793 (+6.1%), met | 134,416 against 138,991 (-3.3%), missed | 170,637 against 160,874 (+6.1%), met |
-| Clock vias (the project's target: at least the higher script count) | 8,642 against 8,478, met | 9,188 against 9,390, missed | 8,776 against 8,557, met |
-| Antennas | check_antennas 1 net (`_31079_`) and the kit's deck 1 net (`reg_wdata[3]`), missed | R0's nets to 0, met | the kit's deck 1 net (`reg_wdata[3]`), missed |
+| Vias, 5% over the higher script count | 168,478 against 158,793 (+6.1%), met | 150,414 against 143,148 (+5.1%), met | 170,637 against 160,874 (+6.1%), met |
+| Clock vias (the project's target: at least the higher script count) | 8,642 against 8,478, met | 5,908 against 9,380, missed | 8,776 against 8,557, met |
+| Antennas | check_antennas 1 net (`_31079_`) and the kit's deck 1 net (`reg_wdata[3]`), missed | check_antennas: R0's 10 nets to 0; the kit's deck 1 net (`reg_wdata[1]`, as on R0), missed | the kit's deck 1 net (`reg_wdata[3]`), missed |
 | Fill: zero density violations | met | Metal2 under its block minimum (M2.j), missed | met |
 | No new DRC; routing, lvs and grid as R0 | met | met | met |
-| Setup within 2% of the period, plain and all metal | worst: all-metal slow WNS 0.2312 to 0.1464 ns (bar 0.160), met | plain met; all-metal slow TNS -4.1305 to -5.4637 ns (bar 0.189), missed | worst: all-metal slow TNS 0 to -0.0319 ns, met |
+| Setup within 2% of the period, plain and all metal | worst: all-metal slow WNS 0.2312 to 0.1464 ns (bar 0.160), met | plain met; all-metal slow TNS -0.0134 to -0.3626 ns (bar 0.189), missed | worst: all-metal slow TNS 0 to -0.0319 ns, met |
 | Hold no worse than R0 (rerun spread 0) | typical corner 0.1187 to 0.1184 ns, missed; the rest met | met | met |
 | Area under 2%, legal placement, logic equal | +0.03%, met | +0.00%, met | +0.04%, met |
-| Run time, 30 minutes a block (aim) | 19.2 min (loaded), met | 32.9 min (loaded), missed | 21.9 min, met |
+| Run time, 30 minutes a block (aim) | 19.2 min (loaded), met | 32.4 min (CI beside its second half), missed | 21.9 min, met |
 | Rows met | 27 of 29 | 24 of 29 | 28 of 29 |
-| Recovery | 8 targets, no swap | 80 targets (12.21 ns of need), 1 swap | 6 targets, no swap |
-| Tool exit status and agreement of the guard with the judge | 0, against a missed hold row; 0.054 and 0.35 | 3 (agrees with the judge); 0.549 and 0.102 | 0; 0.334 and 0.096; its R0 refuses imgpipe's change list |
+| Recovery | 8 targets, no swap | 64 targets, 2 swaps | 6 targets, no swap |
+| Tool exit status and agreement of the guard with the judge | 0, against a missed hold row; 0.054 and 0.35 | 3 (agrees with the judge); 0.945 and 0.354 | 0; 0.334 and 0.096; its R0 refuses imgpipe's change list |
 
 On the rebuilt imgpipe block the tool's antenna repair reported every net fixed, but check_antennas still finds
 one net that a jumper fixed and the via step then rejoined (a second cut's Metal3 enclosure closes the jumper's
 break; not fixed), and the kit's deck flags one input net that neither check_antennas nor
 the tool's calculator flags (the drop shows the same input net). The typical corner, which the tool does not
-time, lost 0.3 ps of hold. entropy misses the same five rows as in release 4.0. Both reduced blocks, rebuilt
-in CI, met 29 of 29 rows in CI run 23, a clean checkout of 63e1970 that passed in 18 min 47 s
-(`runs/ci-reduced.md`).
+time, lost 0.3 ps of hold. On the mended entropy block the tool now meets the via row and misses clock vias,
+Metal2's block minimum, all-metal slow setup TNS, run time and one input net that only the kit's deck flags.
+Both reduced blocks, rebuilt in CI, met 29 of 29 rows in CI run 24, a clean checkout of 77111df that passed in
+17 min 9 s beside the full-size entropy judge (`runs/ci-reduced.md`).
 
 ### Release 4.0
 

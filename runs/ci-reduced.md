@@ -407,3 +407,29 @@ dev      development block              514 s  ok
 dev      tests with openroad            160 s  ok
 antenna  antenna block, end to end      852 s  ok
 ```
+
+## Run 24: clean checkout of 77111df, `bash .ci/run`, five lanes
+
+Passed in 17 min 9 s (08:05:13 to 08:22:22) with an empty HOME, beside the full-size entropy judge of
+`runs/entropy-r0-repair.md`. The checkout holds entropy's lane-wise mapping and post-tree hook for the full
+configuration, the reduced block's own copy of the hook as it was frozen, and the hook's new unit test. The
+planted via patches were caught by the all-metal view (`WNS 3.5760 -> -6.1433`), both planted fill tiles by
+routing and lvs. The reduced imgpipe block met 29 of 29 rows (11,057 second cuts against 11,022; 942 clock
+cuts against 937; 2.1 min), and the reduced entropy block 29 of 29 (22,359 against 22,317; 1,618 clock cuts
+against 1,592), the same counts as in run 23, as its build is unchanged.
+
+```
+block    reduced block, stock flow      375 s  ok
+block    reduced block, alruba-fin      176 s  ok
+block    reduced block, judges          111 s  ok
+entropy  reduced entropy, stock flow    614 s  ok
+entropy  reduced entropy, alruba-fin    261 s  ok
+entropy  reduced entropy, judges        131 s  ok
+tests    tests without openroad         365 s  ok
+tests    reset domains                    5 s  ok
+tests    smoke bench, both sizes        217 s  ok
+tests    planted faults                  60 s  ok
+dev      development block              504 s  ok
+dev      tests with openroad            142 s  ok
+antenna  antenna block, end to end      782 s  ok
+```

@@ -87,3 +87,37 @@ Stage times: synthesis 30 s, floorplan 25 s, placement 175 s, tree 182 s, R0 2,2
 ![entropy placement](entropy-full-r6-placement.png)
 
 The picture is of the new R0, drawn by `flow/measure/placement_picture.py --width 600`.
+
+## The tool and the judge on the new block
+
+`tests/finish_block.sh entropy-full` under `flow/measure/peak_memory.py`, then `tests/judge_block.sh
+entropy-full`, in the same clone (the steps of `make full-entropy`, run by a script outside the repository). The
+tool is version 4.0.0, unchanged. CI run 24 ran beside the second half of the tool run and the judge.
+
+Exit 3 in 32.4 min (1,934 s by the tool's clock: snapshot 49 s, reference timing 207 s, recovery 493 s, R1
+timing 184 s, antenna 46 s, vias 192 s, fill 79 s, guard 532 s), peak memory 14.2 GiB. Recovery found 64
+targets and swapped two cells (`_33870_` `sg13g2_and2_1` to `_2`, 78 ps; `_34617_` `sg13g2_mux2_1` to `_2`,
+14 ps); 517 path cells have no stronger drive. The guard left all-metal slow setup at WNS -0.1622 ns and TNS
+-0.8346 ns against floors of -0.1794 and -0.1886 ns, a miss, hence exit 3.
+
+```
+vias                                   met     150414 (+5.1% against the higher script count)  (bar: >= 1.05 x 143148 = 150305)
+clock vias                             MISSED  5908 of R0's 14917 single clock vias doubled  (target: >= the higher script count 9380 (project target))
+antennas                               MISSED  kit deck 1 nets, check_antennas 0 nets, 0 listed unfixable  (bar: 0, apart from nets listed unfixable)
+fill                                   MISSED  rule/M2.j  (bar: 0 density violations)
+setup func/slow_1p08V_125C             met     WNS 0.1481 -> 0.1552, TNS 0.0000 -> 0.0000  (bar: WNS and TNS within 0.189 ns of R0)
+setup func/slow_1p08V_125C, all metal  MISSED  WNS -0.0076 -> -0.1054, TNS -0.0134 -> -0.3626  (bar: WNS and TNS within 0.189 ns of R0)
+area                                   met     551588 -> 551603 um2 (+0.00%)  (bar: added cell area under 2%)
+run time                               MISSED  32.4 min  (bar: 30 minutes (aim))
+bars: 24 met, 5 missed
+```
+
+The other rows (drc, routing, lvs, grid, placement, equiv, every other setup and hold view, the typical corner
+among them) were met, and div matches func. The guard agreed with the judge within 0.945 of the setup tolerance
+and 0.354 of hold, and its exit 3 agrees with the judge's missed rows.
+
+- Antennas. check_antennas found 10 nets over the limit on R0 and none on the finished block. The kit's deck
+  flags `reg_wdata[1]`, an input net, as it did on R0; check_antennas and the tool's calculator never flagged
+  it, as with imgpipe's `reg_wdata[3]`.
+- The via row is met now (it missed by 3.3% on the block of 9427e67). The clock row, Metal2's block minimum,
+  all-metal slow setup and run time stay missed. R0 itself is at -0.0076 ns in the all-metal slow view.
