@@ -148,7 +148,8 @@ pixel side uses its copy of the staged settings only three clocks after taking i
 the FIFO clear starts on a core edge for an output reset (`doc/imgpipe.rst` and `doc/entropy.rst`, sections
 Resets; review rows B1 to B3). The benches' commit_reset tests and `make reset-domains` fail on the RTL before
 the repair and pass on it. Every full-size R0 and stock start was rebuilt from committed files (831888d for
-imgpipe and the drop, 9427e67 for entropy, whose block files equal those of this README's commit), and the tool
+imgpipe and the drop, whose layout inputs equal this README's commit's but for a comment in the register
+bank, and 9427e67 for entropy, built again below), and the tool
 of version 4.0.0 and the judge ran on them one block at a time (`runs/reset-repair-layouts.md`, which says what
 of `make full` was run by hand; `make full` as one command has not run). Release 4.0's figures below are of the
 blocks before the repair.
