@@ -514,9 +514,8 @@ queue and the FIFO.
 When the configurations were sized, we timed both netlists in OpenSTA at the
 slow corner (1.08 V, 125 C), with ideal clocks, the 5% derate and the
 constraints of mode div. The longest core path of the full configuration
-took 9.85 ns, from a lane's node
-register through the model multiplexer, the multiplier and two adders to
-bit 24 of *low*. The reduced configuration's took 7.62 ns. With about 25%
+took 9.85 ns, from a lane's node register through the model multiplexer, the
+multiplier and two adders to bit 24 of *low*. The reduced configuration's took 7.62 ns. With about 25%
 added for wires, clock skew and uncertainty, the first estimates of the core
 period were 12.5 ns (full) and 9.5 ns (reduced).
 
@@ -559,8 +558,8 @@ settings for its lanes' coder paths.
 * Each lane is mapped by ABC as a module of its own and flattened afterwards
   under the names that a flat synthesis gives (``flow/entropy/synth.tcl``).
   Mapped with the whole block, the four lanes came out as four different
-  netlists, and any change elsewhere remapped them. Adding the reset links
-  cost lane 0's worst coder path 0.37 ns at synthesis.
+  netlists, and any change elsewhere remapped them (the reset links cost
+  lane 0's worst coder path 0.37 ns at synthesis).
 * The die is given as a 927.745 um square, the size that 65% utilization gave
   the whole-block netlist. That netlist held about 8,500 of ABC's buffers,
   which placement takes out, while the lane-wise one holds about 2,100, so
